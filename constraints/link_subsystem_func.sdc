@@ -1,0 +1,103 @@
+# link_subsystem, functional mode
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+set lane_clocks {}
+for {set port 0} {$port < 8} {incr port} {
+    foreach lane {0 1 2 3} {
+        set name port${port}_lane${lane}_rx_clk
+        create_clock -name $name -period 994.4 [get_ports $name]
+        lappend lane_clocks $name
+    }
+}
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation: 5% on cells and nets, 10% on the RAMs, whose Liberty is typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+
+# Mode
+# Functional mode holds scan shifting off; shift mode is timed in its own file.
+set_case_analysis 0 [get_ports scan_enable]
+
+# Drivers and loads
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Lane inputs, against the abutting PHY
+for {set port 0} {$port < 8} {incr port} {
+    foreach lane {0 1 2 3} {
+        set outside [at_mean_arrival port${port}_lane${lane}_rx_clk]
+        set_input_delay {*}$outside -max 350 [get_ports port${port}_lane${lane}_rx_data*]
+        set_input_delay {*}$outside -min 0 [get_ports port${port}_lane${lane}_rx_data*]
+    }
+}
+
+# Lane outputs
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 350 [get_ports port*_lane*_tx_data*]
+set_output_delay {*}$outside -min 0 [get_ports port*_lane*_tx_data*]
+
+# Switch-core buses, credits and link state
+set core_inputs [get_ports {port*_tx_tlp_* port*_rx_tlp_ready port*_credit_release_* port*_credit_rx_empty port*_link_state*}]
+set core_outputs [get_ports {port*_rx_tlp_valid port*_rx_tlp_data* port*_rx_tlp_sop* port*_rx_tlp_eop* port*_rx_tlp_error port*_tx_tlp_ready port*_credit_tx_limit_* port*_link_dl_up port*_link_retrain}]
+set_input_delay {*}$outside -max 500 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 500 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Ring host
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 1600 [get_ports ring_request_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_request_*]
+set_output_delay {*}$outside -max 1600 [get_ports ring_response_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_response_*]
+
+# Scan ports, each against the clock of its chain: thirteen a tile, then the spine's
+for {set chain 0} {$chain < 112} {incr chain} {
+    set port [expr {$chain / 13}]
+    set local [expr {$chain % 13}]
+    if {$chain >= 104} {
+        set clock [expr {$chain == 111 ? "ring_clk" : "core_clk"}]
+    } elseif {$local < 8} {
+        set clock core_clk
+    } elseif {$local < 12} {
+        set clock port${port}_lane[expr {$local - 8}]_rx_clk
+    } else {
+        set clock ring_clk
+    }
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 500 [get_ports scan_in[$chain]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$outside -max 500 [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+}
+
+# Asynchronous resets
+# Each reset is released through two-flop synchronizers in every domain it reaches,
+# so only a bound on its spread is needed and hold is meaningless.
+set reset_ports [get_ports {core_rst_n ring_rst_n port*_rx_rst_n}]
+set_max_delay 900 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Clock-domain crossings
+# Gray pointers of the elastic buffers cross from each lane clock through two-flop synchronizers.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
+# Read pointers return to the lane clocks through two-flop synchronizers.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
+# Ring node toggles cross through synchronizers; the flit fields they qualify are held stable.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
