@@ -1,0 +1,62 @@
+# Synthesis of one level
+# Usage: gatesyn tools/synth.tcl TOP OUT_DIR FILE_LIST SDC [BLACKBOX ...]
+
+lassign $argv top out_dir file_list sdc_file
+set blackboxes [lrange $argv 4 end]
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# Libraries: slow corner, three Vt flavors, RAMs last
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    lappend libraries $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libraries $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $::env(KIT_BUILD)/fakeram_256x128.lib $::env(KIT_BUILD)/fakeregfile_32x46.lib
+foreach extra [split [string trim [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]]] {
+    if {$extra ne ""} { lappend libraries $extra }
+}
+read_liberty $libraries
+
+# Cells kept out of mapping
+# DFFHQx4 has no scan twin; scan flops and clock gates come only from the scan
+# swap and the RTL wrappers.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+
+# Sources
+set sources {}
+foreach line [split [read [open $file_list]] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
+}
+set options [list -top $top]
+foreach box $blackboxes { lappend options -blackbox $box }
+read_rtl {*}$options {*}$sources
+
+# Registers stay as written, so that sign-off and equivalence match them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Elastic-buffer watermarks stay as nets for the ECO
+if {[llength [info commands get_cells]] && $top eq "link_tile"} {
+    set_keep_hierarchy -ports eb_watermark_source
+}
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+file mkdir $out_dir
+synthesize -effort medium -stages $out_dir/stages
+write_netlist $out_dir/$top.v
+
+# Reports
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_checks -path_count 20 -format end > $out_dir/timing_end.rpt
+report_checks -path_count 5 > $out_dir/timing.rpt
+report_wns > $out_dir/wns.rpt
+report_tns >> $out_dir/wns.rpt
+report_design_area > $out_dir/area.rpt
