@@ -32,7 +32,7 @@ foreach line [split [read [open $file_list]] "\n"] {
     set line [string trim $line]
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
-set options [list -top $top]
+set options [list -top $top -ignore_assertions]
 foreach box $blackboxes { lappend options -blackbox $box }
 read_rtl {*}$options {*}$sources
 
@@ -42,7 +42,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Elastic-buffer watermarks stay as nets for the ECO
-if {[llength [info commands get_cells]] && $top eq "link_tile"} {
+if {$top eq "link_tile"} {
     set_keep_hierarchy -ports eb_watermark_source
 }
 
