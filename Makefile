@@ -52,5 +52,5 @@ synth: synth-tile synth-top
 
 FORCE:
 
--include flow/layout.mk
--include model/model.mk
+include flow/layout.mk
+include model/model.mk

@@ -48,7 +48,7 @@ set_output_delay {*}$outside -max 350 [get_ports port*_lane*_tx_data*]
 set_output_delay {*}$outside -min 0 [get_ports port*_lane*_tx_data*]
 
 # Switch-core buses, credits and link state
-set core_inputs [get_ports {port*_tx_tlp_* port*_rx_tlp_ready port*_credit_release_* port*_credit_rx_empty port*_link_state*}]
+set core_inputs [get_ports {port*_tx_tlp_valid port*_tx_tlp_data* port*_tx_tlp_sop* port*_tx_tlp_eop* port*_rx_tlp_ready port*_credit_release_* port*_credit_rx_empty port*_link_state*}]
 set core_outputs [get_ports {port*_rx_tlp_valid port*_rx_tlp_data* port*_rx_tlp_sop* port*_rx_tlp_eop* port*_rx_tlp_error port*_tx_tlp_ready port*_credit_tx_limit_* port*_link_dl_up port*_link_retrain}]
 set_input_delay {*}$outside -max 500 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -57,10 +57,10 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Ring host
 set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 1600 [get_ports ring_request_*]
-set_input_delay {*}$outside -min 0 [get_ports ring_request_*]
-set_output_delay {*}$outside -max 1600 [get_ports ring_response_*]
-set_output_delay {*}$outside -min 0 [get_ports ring_response_*]
+set_input_delay {*}$outside -max 1600 [get_ports {ring_request_valid ring_request_write ring_request_port* ring_request_address* ring_request_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_request_valid ring_request_write ring_request_port* ring_request_address* ring_request_data*}]
+set_output_delay {*}$outside -max 1600 [get_ports {ring_request_ready ring_response_*}]
+set_output_delay {*}$outside -min 0 [get_ports {ring_request_ready ring_response_*}]
 
 # Scan ports, each against the clock of its chain: thirteen a tile, then the spine's
 for {set chain 0} {$chain < 112} {incr chain} {

@@ -43,7 +43,7 @@ set_output_delay {*}$outside -max 350 [get_ports lane*_tx_data*]
 set_output_delay {*}$outside -min 0 [get_ports lane*_tx_data*]
 
 # Inner edge toward the spine stations, budgeted for the farthest tiles
-set inner_inputs [get_ports {tx_tlp_* rx_tlp_ready credit_release_* credit_rx_empty link_state*}]
+set inner_inputs [get_ports {tx_tlp_valid tx_tlp_data* tx_tlp_sop* tx_tlp_eop* rx_tlp_ready credit_release_* credit_rx_empty link_state*}]
 set inner_outputs [get_ports {rx_tlp_valid rx_tlp_data* rx_tlp_sop* rx_tlp_eop* rx_tlp_error tx_tlp_ready credit_tx_limit_* link_dl_up link_retrain}]
 set_input_delay {*}$outside -max 600 $inner_inputs
 set_input_delay {*}$outside -min 0 $inner_inputs
