@@ -17,7 +17,7 @@ package link_pkg;
   parameter int MIN_FRAMED_DWORDS = 5;
 
   // Receive bus
-  parameter int RX_READY_LOW_MAX = 20;
+  parameter int RX_READY_LOW_MAX = 4;
   parameter int MAX_LANE_SKEW = 8;
 
   // Scrambler seeds, lane 0 to 3
@@ -35,7 +35,7 @@ package link_pkg;
   // Data stream tokens
   parameter logic [31:0] TOKEN_IDL = 32'h00000000;
   parameter logic [31:0] TOKEN_EDB = 32'hC0C0C0C0;
-  parameter logic [31:0] TOKEN_EDS = 32'h0009801F;
+  parameter logic [31:0] TOKEN_EDS = 32'h0090801F;
   parameter logic [15:0] TOKEN_SDP = 16'hACF0;
   parameter int SKP_INTERVAL_BLOCKS = 32;
   parameter int SKP_MAX_BLOCKS = 37;

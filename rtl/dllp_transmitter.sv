@@ -1,0 +1,201 @@
+// DLLP transmitter
+
+module dllp_transmitter
+  import link_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+
+  // ACK and NAK requests
+  input  logic             ack_request,
+  input  logic             nak_request,
+  input  logic [11:0]      acknak_seq,
+  output logic             acknak_taken,
+
+  // UpdateFC requests, one per credit class
+  input  logic [2:0]       fc_request,
+  input  logic [2:0][7:0]  fc_header,
+  input  logic [2:0][11:0] fc_data,
+  output logic [2:0]       fc_taken,
+
+  // InitFC requests
+  input  logic             initfc_request,
+  input  logic             initfc_phase,
+
+  // Framer side
+  output logic             dllp_valid,
+  output logic [63:0]      dllp_data,
+  output logic             dllp_is_acknak,
+  input  logic             dllp_ready
+);
+
+  import link_crc_pkg::*;
+
+  // Source order is also the priority order
+  localparam int SOURCES = 5;
+  localparam int SOURCE_ACKNAK = 0;
+  localparam int SOURCE_INITFC = 1;
+  localparam int SOURCE_FC = 2;
+
+  localparam int INITFC_TIMER_BITS = $clog2(INITFC_PERIOD);
+
+  logic [SOURCES-1:0] held_source;
+  logic [SOURCES-1:0] taken_source;
+  logic [SOURCES-1:0] taken_last;
+  logic [SOURCES-1:0] requests;
+  logic [SOURCES-1:0] available_hold;
+  logic [SOURCES-1:0] available_advance;
+  logic [SOURCES-1:0] pick_hold;
+  logic [SOURCES-1:0] pick_advance;
+  logic [SOURCES-1:0][63:0] candidate;
+  logic [63:0] data_hold;
+  logic [63:0] data_advance;
+  logic taken_now;
+  logic [19:0] taken_fields;
+  logic taken_nak;
+  logic [SOURCES-1:0] still_current;
+  logic [SOURCES-1:0] confirmed;
+
+  logic [1:0] initfc_index;
+  logic [INITFC_TIMER_BITS-1:0] initfc_timer;
+  logic initfc_timer_done;
+  logic initfc_phase_last;
+  logic initfc_pending;
+  logic [7:0] initfc_type;
+
+  // Pack the DLLP bytes and CRC into SDP and CRC dwords
+  function automatic logic [63:0] frame_dllp(input logic [31:0] dllp_bytes);
+    logic [15:0] crc;
+    crc = dllp_crc16(dllp_bytes);
+    return {crc, dllp_bytes[31:16], dllp_bytes[15:0], TOKEN_SDP};
+  endfunction
+
+  // Build FC bytes: type, header credits, data credits
+  function automatic logic [31:0] fc_bytes(input logic [7:0] dllp_type, input logic [7:0] header, input logic [11:0] data);
+    return {data[7:0], header[1:0], 2'b00, data[11:8], 2'b00, header[7:2], dllp_type};
+  endfunction
+
+  // Step through P, NP and Cpl, then repeat after the InitFC period
+  assign initfc_timer_done = (initfc_timer == INITFC_TIMER_BITS'(INITFC_PERIOD - 1));
+  assign initfc_pending = initfc_request && (initfc_index != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset || !initfc_request || (initfc_phase != initfc_phase_last)) begin
+      initfc_index <= 2'd0;
+      initfc_timer <= '0;
+    end else begin
+      if (taken_source[SOURCE_INITFC]) begin
+        initfc_index <= initfc_index + 2'd1;
+      end else if ((initfc_index == 2'd3) && initfc_timer_done) begin
+        initfc_index <= 2'd0;
+      end
+      if ((initfc_index == 2'd3) && initfc_timer_done) begin
+        initfc_timer <= '0;
+      end else if (!initfc_timer_done) begin
+        initfc_timer <= initfc_timer + 1'b1;
+      end
+    end
+    initfc_phase_last <= initfc_phase;
+  end
+
+  // Select the InitFC type of the current class
+  always_comb begin
+    case ({initfc_phase, initfc_index})
+      3'b000: initfc_type = DLLP_INITFC1_P;
+      3'b001: initfc_type = DLLP_INITFC1_NP;
+      3'b010: initfc_type = DLLP_INITFC1_CPL;
+      3'b100: initfc_type = DLLP_INITFC2_P;
+      3'b101: initfc_type = DLLP_INITFC2_NP;
+      default: initfc_type = DLLP_INITFC2_CPL;
+    endcase
+  end
+
+  // Build every candidate DLLP in parallel
+  always_comb begin
+    candidate[SOURCE_ACKNAK] = frame_dllp({acknak_seq[7:0], 4'b0000, acknak_seq[11:8], 8'h00, nak_request ? DLLP_NAK : DLLP_ACK});
+    candidate[SOURCE_INITFC] = frame_dllp(fc_bytes(initfc_type,
+                                                   INIT_HEADER_CREDITS[initfc_index[1] ? 2 : initfc_index[0] ? 1 : 0],
+                                                   INIT_DATA_CREDITS[initfc_index[1] ? 2 : initfc_index[0] ? 1 : 0]));
+    candidate[SOURCE_FC + 0] = frame_dllp(fc_bytes(DLLP_UPDATEFC_P, fc_header[0], fc_data[0]));
+    candidate[SOURCE_FC + 1] = frame_dllp(fc_bytes(DLLP_UPDATEFC_NP, fc_header[1], fc_data[1]));
+    candidate[SOURCE_FC + 2] = frame_dllp(fc_bytes(DLLP_UPDATEFC_CPL, fc_header[2], fc_data[2]));
+  end
+
+  // Keep the fields of the DLLP the framer takes: sequence number or FC credits
+  assign taken_now = dllp_valid && dllp_ready;
+  assign taken_source = taken_now ? held_source : '0;
+
+  always_ff @(posedge clk) begin
+    if (taken_now) begin
+      taken_fields <= {dllp_data[29:24], dllp_data[39:38], dllp_data[35:32], dllp_data[47:40]};
+      taken_nak <= (dllp_data[23:16] == DLLP_NAK);
+    end
+  end
+
+  // Confirm a taken DLLP only if the request still holds the values it carried,
+  // because the requester may have refreshed them while the DLLP waited.
+  always_comb begin
+    still_current = '0;
+    still_current[SOURCE_ACKNAK] = (acknak_seq == taken_fields[11:0]) && (nak_request == taken_nak);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      still_current[SOURCE_FC + class_index] = ({fc_header[class_index], fc_data[class_index]} == taken_fields);
+    end
+  end
+
+  assign confirmed = taken_last & still_current;
+
+  // Mask confirmed requests for the cycle the requester still shows them,
+  // and the request taken this cycle
+  assign requests = {fc_request, initfc_pending, ack_request || nak_request};
+  assign available_hold = requests & ~confirmed;
+  assign available_advance = available_hold & ~held_source;
+
+  // Pick the highest priority request for both outcomes of this cycle
+  always_comb begin
+    pick_hold = '0;
+    pick_advance = '0;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (available_hold[source]) begin
+        pick_hold = '0;
+        pick_hold[source] = 1'b1;
+      end
+      if (available_advance[source]) begin
+        pick_advance = '0;
+        pick_advance[source] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    data_hold = '0;
+    data_advance = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      data_hold = data_hold | (pick_hold[source] ? candidate[source] : '0);
+      data_advance = data_advance | (pick_advance[source] ? candidate[source] : '0);
+    end
+  end
+
+  // Load the presentation register every cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dllp_valid <= 1'b0;
+      dllp_is_acknak <= 1'b0;
+      held_source <= '0;
+      taken_last <= '0;
+    end else begin
+      dllp_valid <= taken_now ? |available_advance : |available_hold;
+      dllp_is_acknak <= taken_now ? pick_advance[SOURCE_ACKNAK] : pick_hold[SOURCE_ACKNAK];
+      held_source <= taken_now ? pick_advance : pick_hold;
+      taken_last <= taken_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dllp_data <= taken_now ? data_advance : data_hold;
+  end
+
+  // Report what the framer took, one cycle later
+  assign acknak_taken = confirmed[SOURCE_ACKNAK];
+  assign fc_taken = confirmed[SOURCE_FC +: 3];
+
+endmodule

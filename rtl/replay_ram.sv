@@ -1,0 +1,21 @@
+// Replay RAM wrapper
+
+module replay_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .ce_in(ce),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk)
+  );
+
+endmodule

@@ -1,0 +1,132 @@
+// Tile register map
+
+module tile_registers
+  import link_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // Access from the ring node
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [5:0]  access_address,
+  input  logic [15:0] access_data,
+  output logic        response_valid,
+  output logic [15:0] response_data,
+  output logic        response_error,
+
+  // Status
+  input  logic        dl_up,
+  input  logic [1:0]  dl_state,
+  input  logic [3:0]  link_state,
+  input  logic [1:0]  replay_num,
+
+  // Event pulses
+  input  logic        rx_bad_tlp,
+  input  logic        rx_bad_dllp,
+  input  logic        replay_started,
+  input  logic        rx_overflow,
+  input  logic        rx_framing_error,
+
+  // Control outputs
+  output logic        force_retrain,
+  output logic [15:0] replay_timer_limit,
+  output logic [15:0] ack_latency_limit
+);
+
+  localparam int COUNTERS = 5;
+  localparam int COUNT_BAD_TLP = 0;
+  localparam int COUNT_BAD_DLLP = 1;
+  localparam int COUNT_REPLAY = 2;
+  localparam int COUNT_OVERFLOW = 3;
+  localparam int COUNT_FRAMING = 4;
+
+  logic [15:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0] counter_clear;
+  logic                write_access;
+  logic [15:0]         read_data;
+  logic                read_error;
+
+  assign write_access = access_valid && access_write;
+
+  // Gather event pulses
+  assign counter_event[COUNT_BAD_TLP] = rx_bad_tlp;
+  assign counter_event[COUNT_BAD_DLLP] = rx_bad_dllp;
+  assign counter_event[COUNT_REPLAY] = replay_started;
+  assign counter_event[COUNT_OVERFLOW] = rx_overflow;
+  assign counter_event[COUNT_FRAMING] = rx_framing_error;
+
+  assign counter_clear[COUNT_BAD_TLP] = write_access && (access_address == REG_RX_BAD_TLP);
+  assign counter_clear[COUNT_BAD_DLLP] = write_access && (access_address == REG_RX_BAD_DLLP);
+  assign counter_clear[COUNT_REPLAY] = write_access && (access_address == REG_REPLAY_COUNT);
+  assign counter_clear[COUNT_OVERFLOW] = write_access && (access_address == REG_RX_OVERFLOW);
+  assign counter_clear[COUNT_FRAMING] = write_access && (access_address == REG_FRAMING_ERROR);
+
+  // Count events, saturating
+  // An event in the cycle of a clearing write is kept, so the counter restarts at 1.
+  always_ff @(posedge clk) begin
+    for (int counter_index = 0; counter_index < COUNTERS; counter_index++) begin
+      if (reset) begin
+        counter[counter_index] <= '0;
+      end else if (counter_clear[counter_index]) begin
+        counter[counter_index] <= 16'(counter_event[counter_index]);
+      end else if (counter_event[counter_index] && counter[counter_index] != 16'hFFFF) begin
+        counter[counter_index] <= counter[counter_index] + 16'd1;
+      end
+    end
+  end
+
+  // Hold the writable registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      force_retrain <= 1'b0;
+      replay_timer_limit <= 16'(REPLAY_TIMER_LIMIT);
+      ack_latency_limit <= 16'(ACK_LATENCY_LIMIT);
+    end else begin
+      force_retrain <= write_access && (access_address == REG_CONTROL) && access_data[0];
+      if (write_access && access_address == REG_REPLAY_TIMER_LIMIT) begin
+        replay_timer_limit <= access_data;
+      end
+      if (write_access && access_address == REG_ACK_LATENCY_LIMIT) begin
+        ack_latency_limit <= access_data;
+      end
+    end
+  end
+
+  // Decode reads
+  always_comb begin
+    read_data = '0;
+    read_error = 1'b0;
+    case (access_address)
+      REG_STATUS: read_data = {7'd0, replay_num, link_state, dl_state, dl_up};
+      REG_CONTROL: read_data = {15'd0, force_retrain};
+      REG_RX_BAD_TLP: read_data = counter[COUNT_BAD_TLP];
+      REG_RX_BAD_DLLP: read_data = counter[COUNT_BAD_DLLP];
+      REG_REPLAY_COUNT: read_data = counter[COUNT_REPLAY];
+      REG_RX_OVERFLOW: read_data = counter[COUNT_OVERFLOW];
+      REG_FRAMING_ERROR: read_data = counter[COUNT_FRAMING];
+      REG_REPLAY_TIMER_LIMIT: read_data = replay_timer_limit;
+      REG_ACK_LATENCY_LIMIT: read_data = ack_latency_limit;
+      REG_EB_WATERMARK_BASE, REG_EB_WATERMARK_BASE + 6'd1, REG_EB_WATERMARK_BASE + 6'd2, REG_EB_WATERMARK_BASE + 6'd3: read_data = '0;
+      REG_EB_ERROR_STATUS: read_data = '0;
+      default: read_error = 1'b1;
+    endcase
+  end
+
+  // Register the response
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+      response_data <= '0;
+      response_error <= 1'b0;
+    end else begin
+      response_valid <= access_valid;
+      if (access_valid) begin
+        response_data <= read_data;
+        response_error <= read_error;
+      end
+    end
+  end
+
+endmodule
