@@ -1,0 +1,40 @@
+# Tile routing
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+open_stage 7_cts
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
+
+# Route globally and repair against the global routes
+global_route -congestion_report_file $layout_dir/8_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin)
+unset_dont_use $settings(hold_cells)
+repair_timing -hold -hold_margin $settings(hold_margin)
+set_dont_use $settings(dont_use)
+detailed_placement
+check_placement
+
+# Route again from the repaired placement and count the overflow
+global_route -congestion_report_file $layout_dir/8_congestion.rpt
+set overflow [congestion_count $layout_dir/8_congestion.rpt]
+estimate_parasitics -global_routing
+report_stage 8_global_route $overflow
+
+# Route in detail, then repair on extracted wires
+# Hold read from placement estimates was 40 ps too kind on the scan inputs, so
+# the last repair works on extracted parasitics and routes its changes.
+detailed_route -output_drc $layout_dir/8_route_drc.rpt
+unset_dont_use $settings(hold_cells)
+repair_routed_timing -setup_margin $settings(setup_margin) -hold_margin $settings(hold_margin) \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $layout_dir/8_route_drc.rpt]
+set_dont_use $settings(dont_use)
+set antennas [check_antennas -report_file $layout_dir/8_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+save_stage 8_route
+report_stage 8_route $overflow [drc_count $layout_dir/8_route_drc.rpt]

@@ -1,0 +1,123 @@
+# Layout settings of link_tile
+
+set settings(threads) 4
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+set settings(clock_wire_layer) M5
+
+# Floorplan
+# The outline comes from the netlist's area at 52% utilization and a 4:1 strip,
+# unless tile_outline pins it as {width height} in microns after the freeze.
+set settings(utilization) 0.52
+set settings(aspect) 4.0
+set settings(tile_outline) {}
+set settings(core_margin_x) 0.864
+set settings(core_margin_y) 0.0
+set settings(site) asap7sc7p5t
+# The floorplan check allows this much growth over the first placement
+set settings(check_utilization_growth) 0.08
+
+# Zones from east (lane edge) to west (spine edge), nominal widths in microns
+# for a 240 um strip; each is scaled to the outline as built.
+set settings(zones) {lane 50 link 60 replay 90 inner 40}
+
+# Units by zone, as instance-name patterns
+set settings(zone_units,lane) {
+    *gearbox* *descrambler* *elastic_buffer* *eb_ram* *watermarks*
+    *tx_scrambler* *lane_reset* *reset_sync_lane*
+}
+set settings(zone_units,link) {
+    *deskew* *rx_framer* *rx_lcrc* *dllp_receiver* *dllp_transmitter*
+    *ack_nak_scheduler* *tx_framer* *tx_lane_pipeline*
+}
+set settings(zone_units,replay) {
+    *tx_sequencer* *tx_lcrc* *replay_buffer*
+}
+set settings(zone_units,inner) {
+    *tx_tlp_input* *rx_tlp_output* *credit_counters* *link_control*
+    *ring_node* *tile_registers* *reset_sync_core* *reset_sync_rx_core* *reset_sync_ring*
+}
+
+# Ports on the lane edge; all others are on the inner edge
+set settings(lane_edge_ports) {lane* rx_rst_n}
+
+# Placement regions hold every cell of a zone during global placement, inset from
+# the zone edges so that the glue between units keeps room at every boundary.
+set settings(region_type) INCLUSIVE
+set settings(region_inset) 2.0
+
+# Macros
+set settings(eb_ram_master) fakeregfile_32x46
+set settings(replay_ram_master) fakeram_256x128
+# Names are matched without their escapes, so g_lane[0] matches *lane?0?*
+set settings(eb_ram_patterns) {*lane0* *lane1* *lane2* *lane3*}
+set settings(eb_ram_alternates) {*lane?0?* *lane?1?* *lane?2?* *lane?3?*}
+set settings(replay_ram_patterns) {{*bank0* *bank?0?*} {*bank1* *bank?1?*}}
+# Space on the pin side of each elastic-buffer RAM, and between a RAM column and the zone edge
+set settings(eb_ram_pin_channel) 8.0
+set settings(eb_ram_edge_gap) 4.0
+set settings(replay_ram_west_gap) 3.0
+set settings(macro_halo) 1.0
+
+# Pins
+set settings(pin_layers) {M4 M6}
+set settings(pin_min_distance) 2
+set settings(west_pin_groups) {
+    tx_tlp {tx_tlp_*}
+    rx_tlp {rx_tlp_*}
+    credit {credit_*}
+    link {link_*}
+    core {core_clk core_rst_n}
+    scan {scan_enable scan_in* scan_out*}
+    ring {ring_*}
+}
+
+# Power grid
+set settings(rail_width) 0.018
+set settings(rail_pitch) 0.54
+set settings(m5_width) 0.12
+set settings(m5_spacing) 0.072
+set settings(m5_pitch) 5.4
+set settings(m5_offset) 0.3
+set settings(m6_width) 0.288
+set settings(m6_spacing) 0.096
+set settings(m6_pitch) 5.4
+set settings(m6_offset) 0.513
+set settings(tap_distance) 25
+set settings(tap_master) TAPCELL_ASAP7_75t_R
+
+# Scan
+set settings(scan_chains) 13
+set settings(scan_core_chains) 8
+set settings(scan_max_length) 800
+set settings(scan_buffer) BUFx2_ASAP7_75t_R
+set settings(scan_enable_port) scan_enable
+set settings(scan_enable_fanout) 24
+# First stages of the two-flop synchronizers, by name
+set settings(sync_first_stage) {*sync*.meta*}
+# Clock port of each chain, in chain order
+set settings(scan_chain_clocks) {
+    core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+    lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk ring_clk
+}
+
+# Placement
+set settings(place_density) 0.62
+set settings(port_buffer) BUFx2_ASAP7_75t_R
+
+# Clock tree
+set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
+set settings(cts_max_skew) 30
+set settings(ram_clock_pins) {clk rclk wclk}
+set settings(setup_margin) 10
+set settings(hold_margin) 15
+# Delay cells are barred from mapping but serve hold repair
+set settings(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set settings(min_layer) M2
+set settings(max_layer) M6
+set settings(clock_min_layer) M4
+set settings(layer_adjustment) 0.25
+# Fillers of every Vt, since rows of each implant need their own
+set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
