@@ -1,0 +1,86 @@
+# link_tile sign-off configuration
+include = "signoff/link_tile.limits.toml"
+design = "designs/link_tile.json"
+
+[files]
+synth = "build/link_tile/synth/link_tile.v"
+def = "build/link_tile/layout/9_finish.def"
+gds = "build/link_tile/layout/link_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/link_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_tile_shift.sdc"]
+
+# RAMs: typical Liberty only, copied at build time without power groups
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/kit/fakeram_256x128.lef"
+lib = { typical = "build/kit/fakeram_256x128.lib" }
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { typical = "build/kit/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# Tile port budgets, derived in the specification for all eight positions
+[[timing.port]]
+name = ["lane*_rx_data"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["lane*_tx_data"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["tx_tlp_valid", "tx_tlp_data", "tx_tlp_sop", "tx_tlp_sop_dword", "tx_tlp_eop", "tx_tlp_eop_dword", "rx_tlp_ready", "credit_release_*", "credit_rx_empty", "link_state"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rx_tlp_*", "tx_tlp_ready", "credit_tx_limit_*", "link_dl_up", "link_retrain"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement"
+
+# Asynchronous inputs and crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
