@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit lint synth synth-tile synth-top test bench early equiv floorplan-check signoff clean-level
+.PHONY: all kit lint synth synth-tile synth-top test test-bench test-placed check-placed check-placed-broken equiv equiv-broken early
 
 BUILD := build
 KIT_BUILD := $(BUILD)/kit
@@ -10,6 +10,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 
 include tools/tools.mk
+include flow/layout.mk
 
 all: synth
 
@@ -52,5 +53,61 @@ synth: synth-tile synth-top
 
 FORCE:
 
-include flow/layout.mk
+# Checks of the placed tile, one session for each mode
+PLACED_TILE := $(TILE_LAYOUT)/6_scan_stitch
+check-placed: $(PLACED_TILE).odb scripts/check_placed.tcl
+	for mode in func shift; do \
+		$(tile_env) STAGE_DB=$(abspath $(PLACED_TILE).def) CHECK_SDC_FILES=$(abspath constraints/link_tile_$$mode.sdc) \
+			$(PNR) scripts/check_placed.tcl > $(TILE_LAYOUT)/check_placed_$$mode.log 2>&1 \
+			|| { grep "check_placed:" $(TILE_LAYOUT)/check_placed_$$mode.log; exit 1; }; \
+		grep "check_placed: PASS" $(TILE_LAYOUT)/check_placed_$$mode.log; \
+	done
+
+# The same check on a broken copy: a macro moved off the die, supplies cut, a port delay gone
+check-placed-broken: $(PLACED_TILE).odb scripts/check_placed.tcl
+	sed -E -e '0,/fakeregfile_32x46 \+ FIXED \( [0-9]+ [0-9]+ \)/s//fakeregfile_32x46 + FIXED ( 9000000 9000000 )/' \
+		-e 's/\( \* VDD \)//g' $(PLACED_TILE).def > $(TILE_LAYOUT)/broken_placed.def
+	grep -v "lane\*_tx_data" constraints/link_tile_func.sdc | sed 's/rx_tlp_ready credit_release/rx_tlp_ready no_such_port credit_release/' \
+		> $(TILE_LAYOUT)/broken_func.sdc
+	@if $(tile_env) STAGE_DB=$(abspath $(TILE_LAYOUT)/broken_placed.def) CHECK_SDC_FILES=$(abspath $(TILE_LAYOUT)/broken_func.sdc) \
+		$(PNR) scripts/check_placed.tcl > $(TILE_LAYOUT)/check_placed_broken.log 2>&1; then \
+		echo "FAIL: the placed check passed a broken design"; exit 1; \
+	fi
+	@for expected in "match nothing" "unconstrained endpoints" "outside the die" "supply pins unconnected"; do \
+		grep -q "check_placed: FAIL.*$$expected" $(TILE_LAYOUT)/check_placed_broken.log \
+			|| { echo "FAIL: the placed check missed: $$expected"; exit 1; }; \
+	done
+	@echo "PASS: the placed check failed the broken design on all four counts"
+
+# Equivalence of the placed tile's netlist with the RTL
+TILE_EQUIV := $(BUILD)/link_tile/equiv
+$(TILE_EQUIV)/placed.v: $(PLACED_TILE).odb scripts/write_netlist.tcl
+	mkdir -p $(TILE_EQUIV)
+	$(tile_env) STAGE_DB=$(abspath $(PLACED_TILE).odb) NETLIST_OUT=$(abspath $@) $(PNR) scripts/write_netlist.tcl > $(TILE_EQUIV)/write_netlist.log 2>&1
+
+equiv: $(TILE_EQUIV)/placed.v
+	KIT_BUILD=$(KIT_BUILD) THREADS=$(THREADS) tools/equiv.sh link_tile rtl/link_tile.f $(TILE_EQUIV)/placed.v $(TILE_SYNTH)/stages $(TILE_EQUIV)/run
+
+# The same proof against a netlist with one gate's inputs swapped for a constant
+equiv-broken: $(TILE_EQUIV)/placed.v
+	python3 scripts/break_netlist.py $(TILE_EQUIV)/placed.v $(TILE_EQUIV)/broken.v
+	@if KIT_BUILD=$(KIT_BUILD) THREADS=$(THREADS) EQUIV_WALL_S=300 tools/equiv.sh link_tile rtl/link_tile.f $(TILE_EQUIV)/broken.v $(TILE_SYNTH)/stages $(TILE_EQUIV)/broken_run; then \
+		echo "FAIL: the equivalence check passed a broken netlist"; exit 1; \
+	fi
+	@echo "PASS: the equivalence check failed the broken netlist"
+
+# Sign-off's own checks of sources and bench, and of constraints before routing
+test-bench: kit
+	signoff run signoff/link_tile.toml --only lock,design,bench --out $(BUILD)/ci/link_tile.bench -j $(THREADS)
+	signoff run signoff/link_subsystem.toml --only lock,design,bench --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
+
+early: $(PLACED_TILE).odb $(TOP_SYNTH)/link_subsystem.v
+	signoff run signoff/link_tile.toml --early $(PLACED_TILE).def --out $(BUILD)/ci/link_tile.early -j $(THREADS)
+	signoff run signoff/link_subsystem.toml --early $(TOP_SYNTH)/link_subsystem.v --out $(BUILD)/ci/link_subsystem.early -j $(THREADS)
+
+test-placed: check-placed check-placed-broken floorplan-check floorplan-check-broken
+
+# Continuous integration
+test: test-bench test-placed equiv equiv-broken early
+
 include model/model.mk

@@ -17,11 +17,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Variation: 5% on cells and nets, 10% on the RAMs, whose Liberty is typical only
+# Variation: 5% on cells and nets
+# The RAMs sit inside the tiles, whose timing views already carry their derate.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
 
 # Mode
 # Shift mode holds scan_enable high, so every scan flop takes its scan input.
