@@ -53,7 +53,7 @@ module replay_buffer
   output logic                   link_retrain_request
 );
 
-  localparam int OUTPUT_LINES = 4;
+  localparam int OUTPUT_LINES = 5;
   localparam int BUFFER_LINES = OUTPUT_LINES - 1;
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
@@ -346,8 +346,9 @@ module replay_buffer
   assign write_urgent = skid_valid & crc_line_valid;
   assign write_data = skid_valid ? skid_data : crc_line_data;
 
-  // A read takes the bank first unless the skid would overflow
-  assign write_now = write_pending & !(read_issue & (read_line[0] == write_line[0]));
+  // A sequential read takes the bank first unless the skid would overflow. The first read of a replay
+  // gives way to any write, so that the write side does not wait for the NAK match.
+  assign write_now = write_pending & !(normal_issue & (read_next_line[0] == write_line[0]));
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -401,7 +402,7 @@ module replay_buffer
                      & !deferred_try;
 
   assign normal_issue = normal_want & !(write_urgent & (read_next_line[0] == write_line[0]));
-  assign start_issue = start & !(write_urgent & (start_first[0] == write_line[0]));
+  assign start_issue = start & !(write_pending & (start_first[0] == write_line[0]));
 
   assign read_issue = normal_issue | start_issue;
   assign read_line = start ? start_first[8:0] : read_next_line[8:0];
@@ -524,14 +525,11 @@ module replay_buffer
   line_tag_t    buffer_head_tag;
   logic [1:0]   buffer_read;
   logic [1:0]   buffer_write;
-  logic [1:0]   buffer_count;
+  logic [2:0]   buffer_count;
   logic         out_free;
   logic         buffer_pop;
   logic         buffer_push;
 
-  function automatic logic [1:0] next_slot(input logic [1:0] slot);
-    return (slot == 2'(BUFFER_LINES - 1)) ? 2'd0 : slot + 2'd1;
-  endfunction
 
   // Track reads through the RAM, dropping those cut by a replay start
   always_ff @(posedge clk) begin
@@ -555,46 +553,36 @@ module replay_buffer
 
   assign take = tlp_line_valid & tlp_line_ready;
   assign out_free = !out_valid | take;
-  assign buffer_pop = out_free & (buffer_count != 2'd0);
-  assign buffer_push = arrive_valid & !(out_free & (buffer_count == 2'd0));
+  assign buffer_pop = out_free & (buffer_count != 3'd0);
+  assign buffer_push = arrive_valid & !(out_free & (buffer_count == 3'd0));
 
   always_ff @(posedge clk) begin
     if (clear | start) begin
       out_valid <= 1'b0;
       buffer_read <= 2'd0;
       buffer_write <= 2'd0;
-      buffer_count <= 2'd0;
+      buffer_count <= 3'd0;
     end else begin
       if (out_free) begin
-        out_valid <= (buffer_count != 2'd0) | arrive_valid;
+        out_valid <= (buffer_count != 3'd0) | arrive_valid;
       end
       if (buffer_pop) begin
-        buffer_read <= next_slot(buffer_read);
+        buffer_read <= buffer_read + 2'd1;
       end
       if (buffer_push) begin
-        buffer_write <= next_slot(buffer_write);
+        buffer_write <= buffer_write + 2'd1;
       end
-      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
+      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
     end
   end
 
-  // Oldest buffered line, slot 3 never used
-  always_comb begin
-    case (buffer_read)
-      2'd1:    buffer_head_data = buffer_data[1];
-      2'd2:    buffer_head_data = buffer_data[2];
-      default: buffer_head_data = buffer_data[0];
-    endcase
-    case (buffer_read)
-      2'd1:    buffer_head_tag = buffer_tag[1];
-      2'd2:    buffer_head_tag = buffer_tag[2];
-      default: buffer_head_tag = buffer_tag[0];
-    endcase
-  end
+  // Oldest buffered line
+  assign buffer_head_data = buffer_data[buffer_read];
+  assign buffer_head_tag = buffer_tag[buffer_read];
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      if (buffer_count != 2'd0) begin
+      if (buffer_count != 3'd0) begin
         out_data <= buffer_head_data;
       end else if (arrive_valid) begin
         out_data <= arrive_data;
@@ -611,7 +599,7 @@ module replay_buffer
     if (clear) begin
       out_tag <= '0;
     end else if (out_free) begin
-      if (buffer_count != 2'd0) begin
+      if (buffer_count != 3'd0) begin
         out_tag <= buffer_head_tag;
       end else if (arrive_valid) begin
         out_tag <= arrive_tag;
@@ -626,7 +614,7 @@ module replay_buffer
     end else if (start) begin
       inflight <= 3'(start_issue);
     end else begin
-      inflight <= inflight + 3'(read_issue) - 3'(take);
+      inflight <= inflight + 3'(normal_issue) - 3'(take);
     end
   end
 
@@ -659,7 +647,7 @@ module replay_buffer
   assert property (skid_never_overflows);
 
   property buffer_never_overflows;
-    @(posedge clk) disable iff (clear) (inflight <= 3'(OUTPUT_LINES)) & (buffer_count <= 2'(BUFFER_LINES));
+    @(posedge clk) disable iff (clear) (inflight <= 3'(OUTPUT_LINES)) & (buffer_count <= 3'(BUFFER_LINES));
   endproperty
   assert property (buffer_never_overflows);
 

@@ -105,8 +105,10 @@ module tx_tlp_input
   assign tlp_dwords = data_dwords + (format[0] ? 11'd4 : 11'd3) + {10'd0, digest};
   assign tlp_lines = 5'((data_dwords + (format[0] ? 11'd9 : 11'd8) + {10'd0, digest}) >> 2);
   assign tlp_beats = 9'((tlp_dwords + 11'd3) >> 2);
-  assign more_beats = (tlp_dwords > 11'd4);
   assign extra_line = (tlp_dwords[1:0] == 2'd0) | (tlp_dwords[1:0] == 2'd3);
+
+  // Find a TLP longer than one beat from the fields, because the length adder is too slow for ready
+  assign more_beats = format[1] ? (format[0] | digest | (length != 10'd1)) : (format[0] & digest);
 
   // Track the TLP by its header length, one cycle behind the pins
   assign sop_beat = transfer & !in_tlp & bus_sop;
@@ -116,8 +118,7 @@ module tx_tlp_input
   assign in_tlp_next = in_tlp ? !(transfer & (beats_left == 9'd1)) : (sop_beat & more_beats);
   assign extra_line_now = in_tlp ? extra_line_held : extra_line;
 
-  // The beat on the pins now is the last one of the TLP; ready is always low after a sop, so the
-  // decoded length is not needed here
+  // Find the last beat on the pins. Ready is low after every sop, so the decoded length is not needed.
   assign final_beat_next = in_tlp & (beats_left == (transfer ? 9'd2 : 9'd1));
 
   // Drop the rest of a TLP cut by a link-layer reset
@@ -144,14 +145,14 @@ module tx_tlp_input
     end
   end
 
-  // Room for a TLP of the maximum size, and for one more when a sop is not yet counted in lines_free
+  // Check room for a TLP of the maximum size, or for two while a sop is not yet counted in lines_free
   assign uncounted = alloc_valid | sop_beat;
   assign room_one = (lines_free >= 10'(MAX_LINES)) & (entries_free >= ENTRY_COUNT_WIDTH'(1));
   assign room_two = (lines_free >= 10'(2 * MAX_LINES)) & (entries_free >= ENTRY_COUNT_WIDTH'(2));
   assign sop_allowed = dl_active & !dl_reset & !replay_pending & !replay_active & (uncounted ? room_two : room_one);
 
-  // Ready falls in the cycle after every cycle that may carry a sop, so the header is decoded before
-  // the next beat is taken; from the second beat to the last one ready stays high.
+  // Drop ready after every cycle that may carry a sop, so that its header is decoded before the next
+  // beat. From the second beat to the last one, ready stays high.
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_tlp_ready <= 1'b0;
@@ -241,7 +242,7 @@ module tx_tlp_input
   endproperty
   assert property (no_stray_beat);
 
-  // A held beat is never overwritten
+  // Check that a held beat is never overwritten
   property held_beat_kept;
     @(posedge clk) disable iff (reset) held |-> !transfer;
   endproperty

@@ -1,0 +1,772 @@
+// Transmit TLP path testbench
+
+module replay_buffer_tb;
+
+  import link_pkg::*;
+
+  localparam int DEPTH = REPLAY_INDEX_DEPTH;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  logic         clk = 1'b0;
+  logic         reset = 1'b1;
+  logic         dl_reset = 1'b0;
+  logic         dl_active = 1'b1;
+
+  logic         tx_tlp_valid = 1'b0;
+  logic         tx_tlp_ready;
+  logic [127:0] tx_tlp_data = '0;
+  logic         tx_tlp_sop = 1'b0;
+  logic         tx_tlp_eop = 1'b0;
+  logic [1:0]   tx_tlp_eop_dword = 2'd0;
+
+  logic [9:0]             lines_free;
+  logic [COUNT_WIDTH-1:0] entries_free;
+  logic                   alloc_valid;
+  logic [4:0]             alloc_lines;
+  logic                   beat_valid;
+  logic [127:0]           beat_data;
+  logic                   beat_sop;
+  logic                   beat_eop;
+  logic [10:0]            beat_tlp_dwords;
+  logic                   line_valid;
+  logic [127:0]           line_data;
+  logic                   line_first;
+  logic                   line_last;
+  logic [1:0]             line_last_dwords;
+  logic                   entry_valid;
+  logic [11:0]            entry_seq;
+  logic [4:0]             entry_lines;
+  logic [1:0]             entry_last_dwords;
+  logic                   crc_line_valid;
+  logic [127:0]           crc_line_data;
+
+  logic         dllp_ack_valid = 1'b0;
+  logic         dllp_nak_valid = 1'b0;
+  logic [11:0]  dllp_ack_seq = '0;
+  logic [15:0]  replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+
+  logic         tlp_line_valid;
+  logic         tlp_line_ready = 1'b0;
+  logic [127:0] tlp_line_data;
+  logic         tlp_line_first;
+  logic         tlp_line_last;
+  logic [1:0]   tlp_line_last_dwords;
+  logic         tlp_line_replay;
+  logic         replay_pending;
+  logic         replay_active;
+  logic         replay_started;
+  logic [1:0]   replay_num;
+  logic         link_retrain_request;
+
+  int   errors = 0;
+  int   cycle = 0;
+  logic finished = 1'b0;
+
+  tx_tlp_input u_input (
+    .clk(clk),
+    .reset(reset),
+    .dl_reset(dl_reset),
+    .dl_active(dl_active),
+    .tx_tlp_valid(tx_tlp_valid),
+    .tx_tlp_ready(tx_tlp_ready),
+    .tx_tlp_data(tx_tlp_data),
+    .tx_tlp_sop(tx_tlp_sop),
+    .tx_tlp_eop(tx_tlp_eop),
+    .tx_tlp_sop_dword(2'd0),
+    .tx_tlp_eop_dword(tx_tlp_eop_dword),
+    .lines_free(lines_free),
+    .entries_free(entries_free),
+    .replay_pending(replay_pending),
+    .replay_active(replay_active),
+    .alloc_valid(alloc_valid),
+    .alloc_lines(alloc_lines),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_sop(beat_sop),
+    .beat_eop(beat_eop),
+    .beat_tlp_dwords(beat_tlp_dwords)
+  );
+
+  tx_sequencer u_sequencer (
+    .clk(clk),
+    .reset(reset),
+    .dl_reset(dl_reset),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_sop(beat_sop),
+    .beat_eop(beat_eop),
+    .beat_tlp_dwords(beat_tlp_dwords),
+    .line_valid(line_valid),
+    .line_data(line_data),
+    .line_first(line_first),
+    .line_last(line_last),
+    .line_last_dwords(line_last_dwords),
+    .entry_valid(entry_valid),
+    .entry_seq(entry_seq),
+    .entry_lines(entry_lines),
+    .entry_last_dwords(entry_last_dwords)
+  );
+
+  tx_lcrc u_lcrc (
+    .clk(clk),
+    .reset(reset),
+    .dl_reset(dl_reset),
+    .line_valid(line_valid),
+    .line_data(line_data),
+    .line_first(line_first),
+    .line_last(line_last),
+    .line_last_dwords(line_last_dwords),
+    .crc_line_valid(crc_line_valid),
+    .crc_line_data(crc_line_data)
+  );
+
+  replay_buffer u_buffer (
+    .clk(clk),
+    .reset(reset),
+    .dl_reset(dl_reset),
+    .scan_enable(1'b0),
+    .alloc_valid(alloc_valid),
+    .alloc_lines(alloc_lines),
+    .lines_free(lines_free),
+    .entries_free(entries_free),
+    .entry_valid(entry_valid),
+    .entry_seq(entry_seq),
+    .entry_lines(entry_lines),
+    .entry_last_dwords(entry_last_dwords),
+    .crc_line_valid(crc_line_valid),
+    .crc_line_data(crc_line_data),
+    .dllp_ack_valid(dllp_ack_valid),
+    .dllp_nak_valid(dllp_nak_valid),
+    .dllp_ack_seq(dllp_ack_seq),
+    .replay_timer_limit(replay_timer_limit),
+    .tlp_line_valid(tlp_line_valid),
+    .tlp_line_ready(tlp_line_ready),
+    .tlp_line_data(tlp_line_data),
+    .tlp_line_first(tlp_line_first),
+    .tlp_line_last(tlp_line_last),
+    .tlp_line_last_dwords(tlp_line_last_dwords),
+    .tlp_line_replay(tlp_line_replay),
+    .replay_pending(replay_pending),
+    .replay_active(replay_active),
+    .replay_started(replay_started),
+    .replay_num(replay_num),
+    .link_retrain_request(link_retrain_request)
+  );
+
+  always #5 clk = !clk;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
+  // Switch core model: TLPs queued as dword lists
+  typedef logic [31:0] dword_list_t [$];
+
+  dword_list_t offered [$];
+  dword_list_t current;
+  dword_list_t sop_tlp;
+  dword_list_t framed [4096];
+  logic        current_on = 1'b0;
+  logic        sop_check = 1'b0;
+  logic        abandon = 1'b0;
+  int          accepted = 0;
+  int          beat_index = 0;
+  int          gap_left = 0;
+  int          gap_max = 0;
+  int          sop_count = 0;
+  int          last_sop_cycle = 0;
+
+  function automatic dword_list_t make_tlp(input int data_dwords, input bit four_dword_header, input bit digest);
+    dword_list_t tlp;
+    logic [31:0] dword0;
+    int total;
+    dword0 = $urandom();
+    dword0[6:5] = {data_dwords != 0, four_dword_header};
+    dword0[4:0] = 5'd0;
+    dword0[23] = digest;
+    dword0[17:16] = 2'(data_dwords >> 8);
+    dword0[31:24] = 8'(data_dwords);
+    total = (four_dword_header ? 4 : 3) + data_dwords + int'(digest);
+    tlp.push_back(dword0);
+    for (int index = 1; index < total; index++) tlp.push_back($urandom());
+    return tlp;
+  endfunction
+
+  // Expected framed TLP: STP, TLP dwords, LCRC
+  function automatic dword_list_t frame_tlp(input dword_list_t tlp, input logic [11:0] seq);
+    dword_list_t result;
+    logic [31:0] crc;
+    logic [31:0] stp;
+    stp = link_crc_pkg::stp_token(11'(tlp.size() + 2), seq);
+    crc = link_crc_pkg::lcrc_dword(link_crc_pkg::LCRC_INIT, stp);
+    result.push_back(stp);
+    foreach (tlp[index]) begin
+      crc = link_crc_pkg::lcrc_dword(crc, tlp[index]);
+      result.push_back(tlp[index]);
+    end
+    result.push_back(link_crc_pkg::lcrc_final(crc));
+    return result;
+  endfunction
+
+  // Drive the transmit bus from registers, valid held from sop to eop, optional idle cycles between TLPs
+  always @(posedge clk) begin
+    // Count a TLP once the input stage has kept it; it drops a TLP whose sop it sees with the link layer down
+    if (sop_check) begin
+      sop_check = 1'b0;
+      if (dl_active && !dl_reset) begin
+        framed[accepted % 4096] = frame_tlp(sop_tlp, 12'(accepted));
+        accepted++;
+      end
+    end
+    if (tx_tlp_valid && tx_tlp_ready) begin
+      if (tx_tlp_sop) begin
+        sop_tlp = current;
+        sop_check = 1'b1;
+        sop_count++;
+        last_sop_cycle = cycle;
+      end
+      if (tx_tlp_eop) begin
+        current_on = 1'b0;
+        gap_left = (gap_max > 0) ? $urandom_range(gap_max) : 0;
+      end else begin
+        beat_index++;
+      end
+    end
+
+    // Withdraw a TLP whose sop has not been taken
+    if (abandon && current_on && beat_index == 0) current_on = 1'b0;
+
+    if (!current_on && gap_left > 0) begin
+      gap_left--;
+    end else if (!current_on && offered.size() > 0 && !reset) begin
+      current = offered.pop_front();
+      current_on = 1'b1;
+      beat_index = 0;
+    end
+
+    if (current_on) begin
+      logic [127:0] beat;
+      int beats;
+      beats = (current.size() + 3) / 4;
+      beat = '0;
+      for (int dword_index = 0; dword_index < 4; dword_index++) begin
+        if (4 * beat_index + dword_index < current.size()) beat[32*dword_index +: 32] = current[4*beat_index + dword_index];
+      end
+      tx_tlp_valid <= 1'b1;
+      tx_tlp_data <= beat;
+      tx_tlp_sop <= (beat_index == 0);
+      tx_tlp_eop <= (beat_index == beats - 1);
+      tx_tlp_eop_dword <= 2'(current.size() - 1);
+    end else begin
+      tx_tlp_valid <= 1'b0;
+      tx_tlp_sop <= 1'b0;
+      tx_tlp_eop <= 1'b0;
+    end
+  end
+
+  // Bus monitor: ready falls after every cycle that may carry a sop, stays high from the second beat
+  // to the eop, and is high between TLPs only with room for a TLP of the maximum size
+  localparam int MAX_LINES = (MAX_FRAMED_DWORDS + 3) / 4;
+
+  logic monitor_inside = 1'b0;
+  logic monitor_open = 1'b0;
+  logic monitor_sop = 1'b0;
+  logic monitor_allowed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      monitor_inside = 1'b0;
+      monitor_open = 1'b0;
+      monitor_sop = 1'b0;
+    end else begin
+      if (monitor_open && tx_tlp_ready) fail("ready high in the cycle after a possible sop");
+      if (monitor_inside && !monitor_sop && !tx_tlp_ready) fail("ready low inside a TLP after its second cycle");
+      if (!monitor_inside && tx_tlp_ready && !monitor_allowed) fail("ready high between TLPs without room or without DL_Active");
+      if (lines_free > 10'(REPLAY_LINES) || int'(entries_free) > DEPTH) fail("replay space counted below zero");
+      monitor_open = !monitor_inside && tx_tlp_ready;
+      monitor_sop = tx_tlp_valid && tx_tlp_ready && tx_tlp_sop && !tx_tlp_eop;
+      if (tx_tlp_valid && tx_tlp_ready) begin
+        if (tx_tlp_sop) monitor_inside = 1'b1;
+        if (tx_tlp_eop) monitor_inside = 1'b0;
+      end
+    end
+    monitor_allowed = dl_active && !dl_reset && !replay_pending && !replay_active
+                      && lines_free >= 10'(MAX_LINES) && entries_free != '0;
+  end
+
+  // Link partner state, used by the framer model
+  logic partner_on = 1'b0;
+  int   partner_next_seq = 0;
+  int   partner_drop_percent = 0;
+  logic partner_nak_owed = 1'b0;
+  int   partner_wait = 0;
+
+  // Framer model: collects lines into framed TLPs and checks them
+  int          ready_percent = 100;
+  dword_list_t receiving;
+  int          received_first = 0;
+  int          received_replay = 0;
+  int          next_first_seq = 0;
+  int          lines_taken = 0;
+  int          first_line_cycle = 0;
+  logic [11:0] last_replay_seq = '0;
+  int          replay_first_cycle = -1;
+  logic        replay_first_armed = 1'b0;
+  logic        in_tlp = 1'b0;
+
+  always @(posedge clk) begin
+    if (in_tlp && tlp_line_ready && !tlp_line_valid && !dl_reset) fail("gap inside a TLP on the line stream");
+    if (tlp_line_valid && tlp_line_ready) begin
+      int used;
+      lines_taken++;
+      if (tlp_line_first) begin
+        if (in_tlp) fail("first line inside a TLP");
+        in_tlp = 1'b1;
+        receiving.delete();
+        if (tlp_line_replay && replay_first_armed) begin
+          replay_first_cycle = cycle;
+          replay_first_armed = 1'b0;
+        end
+        if (!tlp_line_replay) first_line_cycle = cycle;
+      end else if (!in_tlp) begin
+        fail("line outside a TLP");
+      end
+      used = tlp_line_last ? int'(tlp_line_last_dwords) + 1 : 4;
+      for (int index = 0; index < used; index++) receiving.push_back(tlp_line_data[32*index +: 32]);
+      if (tlp_line_last) begin
+        logic [11:0] seq;
+        logic [10:0] length;
+        in_tlp = 1'b0;
+        seq = {receiving[0][23:20], receiving[0][31:24]};
+        length = {receiving[0][14:8], receiving[0][7:4]};
+        if (receiving[0][3:0] != 4'hF) fail("no STP in dword 0");
+        if (int'(length) != receiving.size()) fail($sformatf("STP length %0d, framed %0d", length, receiving.size()));
+        if (receiving != framed[seq]) fail($sformatf("framed TLP seq %0d differs", seq));
+        if (partner_on) begin
+          if (int'(seq) == partner_next_seq % 4096 && $urandom_range(99) >= partner_drop_percent) begin
+            partner_next_seq++;
+          end else if (int'(seq) == partner_next_seq % 4096) begin
+            partner_nak_owed = 1'b1;
+          end
+        end
+        if (tlp_line_replay) begin
+          received_replay++;
+          last_replay_seq = seq;
+        end else begin
+          if (int'(seq) != next_first_seq % 4096) fail($sformatf("first transmission seq %0d, expected %0d", seq, next_first_seq));
+          next_first_seq++;
+          received_first++;
+        end
+      end
+    end
+    if (dl_reset) in_tlp = 1'b0;
+    tlp_line_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // RAM port use
+  int ram_writes = 0;
+  int ram_reads = 0;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (u_buffer.ram_ce[bank] && u_buffer.ram_we[bank]) ram_writes++;
+      if (u_buffer.ram_ce[bank] && !u_buffer.ram_we[bank]) ram_reads++;
+    end
+  end
+
+  // Link partner for the random step: drops some TLPs and answers with ACK or NAK
+  // Without it, an ACK every 16 cycles can be sent for all first transmissions taken
+  logic auto_ack = 1'b0;
+
+  always @(posedge clk) begin
+    if (auto_ack && !partner_on) begin
+      dllp_ack_valid <= (cycle % 16 == 0) && (next_first_seq > 0);
+      dllp_ack_seq <= 12'(next_first_seq - 1);
+    end
+    if (partner_on) begin
+      if (partner_wait > 0) begin
+        partner_wait--;
+        dllp_ack_valid <= 1'b0;
+        dllp_nak_valid <= 1'b0;
+      end else begin
+        partner_wait = $urandom_range(30, 5);
+        dllp_ack_valid <= !partner_nak_owed;
+        dllp_nak_valid <= partner_nak_owed;
+        dllp_ack_seq <= 12'(partner_next_seq - 1);
+        partner_nak_owed = 1'b0;
+      end
+    end
+  end
+
+  int   nak_sample_cycle = 0;
+  logic pending_at_nak = 1'b0;
+
+  always @(posedge clk) begin
+    if (dllp_nak_valid) begin
+      nak_sample_cycle = cycle;
+      pending_at_nak = replay_pending;
+    end
+  end
+
+  int replays_seen = 0;
+  int retrains_seen = 0;
+
+  always @(posedge clk) begin
+    if (replay_started) replays_seen++;
+    if (link_retrain_request) retrains_seen++;
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Inputs from the initial block change at the falling edge
+  task automatic send_dllp(input bit nak, input int seq);
+    @(negedge clk);
+    dllp_ack_valid = !nak;
+    dllp_nak_valid = nak;
+    dllp_ack_seq = 12'(seq);
+    @(negedge clk);
+    dllp_ack_valid = 1'b0;
+    dllp_nak_valid = 1'b0;
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int waited = 0;
+    while ((offered.size() != 0 || current_on || sop_check || u_buffer.inflight != 0 || u_buffer.read_next_line != u_buffer.write_line
+            || replay_active || replay_pending || line_valid || crc_line_valid || beat_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic check_empty(input string step);
+    if (lines_free != 10'(REPLAY_LINES)) fail($sformatf("%s: lines_free %0d", step, lines_free));
+    if (int'(entries_free) != DEPTH) fail($sformatf("%s: entries_free %0d", step, entries_free));
+  endtask
+
+  task automatic offer_mix(input int count);
+    for (int index = 0; index < count; index++) begin
+      int data;
+      data = $urandom_range(4) == 0 ? 0 : $urandom_range(64);
+      offered.push_back(make_tlp(data, 1'($urandom()), 1'($urandom_range(3) == 0)));
+    end
+  endtask
+
+  function automatic int offers_left();
+    return offered.size() + int'(current_on);
+  endfunction
+
+  // Keep only a TLP already on the bus
+  task automatic drop_offers();
+    offered.delete();
+  endtask
+
+  task automatic restart();
+    @(negedge clk);
+    dl_reset = 1'b1;
+    @(negedge clk);
+    dl_reset = 1'b0;
+    accepted = 0;
+    next_first_seq = 0;
+    wait_cycles(2);
+  endtask
+
+  initial begin
+    int start_lines;
+    int start_cycle;
+    int start_reads;
+    int start_writes;
+    int nak_cycle;
+    int gaps;
+    int expected_count;
+    int random_count;
+    int sops;
+    int sop_cycle;
+    int data_sizes [7] = '{0, 0, 2, 5, 64, 64, 64};
+    bit header_sizes [7] = '{0, 1, 1, 1, 0, 1, 1};
+    bit digests [7] = '{0, 0, 0, 0, 0, 0, 1};
+
+    wait_cycles(4);
+    @(negedge clk);
+    reset = 1'b0;
+    wait_cycles(4);
+
+    // Mixed sizes, framing and LCRC
+    $display("step 1: mixed TLP sizes");
+    ready_percent = 100;
+    offer_mix(20);
+    wait_quiet(5000);
+    if (received_first != 20) fail($sformatf("received %0d of 20 TLPs", received_first));
+    if (int'(entries_free) != DEPTH - 20) fail($sformatf("entries_free %0d with 20 TLPs held", entries_free));
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after ACK");
+
+    // Mixed sizes with a stalling framer
+    $display("step 2: stalling framer, idle cycles between TLPs");
+    ready_percent = 60;
+    gap_max = 3;
+    offer_mix(50);
+    while (offers_left() != 0) begin
+      wait_cycles(20);
+      send_dllp(1'b0, next_first_seq - 1);
+    end
+    wait_quiet(5000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    if (received_first != 70) fail($sformatf("received %0d of 70 TLPs", received_first));
+    check_empty("after stalls");
+    gap_max = 0;
+
+    // Back-to-back 256-byte TLPs, framer taking a line every cycle
+    $display("step 3: throughput with 256-byte TLPs");
+    ready_percent = 100;
+    for (int index = 0; index < 200; index++) offered.push_back(make_tlp(64, 1'b1, 1'b0));
+    wait_cycles(200);
+    start_lines = lines_taken;
+    start_cycle = cycle;
+    start_reads = ram_reads;
+    start_writes = ram_writes;
+    gaps = 0;
+    for (int index = 0; index < 1800; index++) begin
+      @(negedge clk);
+      if (!(tlp_line_valid && tlp_line_ready)) gaps++;
+      dllp_ack_valid = (index % 36 == 0);
+      dllp_ack_seq = 12'(next_first_seq - 1);
+    end
+    @(negedge clk);
+    dllp_ack_valid = 1'b0;
+    $display("  lines %0d in %0d cycles, line gaps %0d", lines_taken - start_lines, cycle - start_cycle, gaps);
+    $display("  RAM bits a cycle: write %0.2f, read %0.2f",
+             128.0 * (ram_writes - start_writes) / (cycle - start_cycle),
+             128.0 * (ram_reads - start_reads) / (cycle - start_cycle));
+    if (gaps != 0) fail("line stream has gaps");
+    if (128.0 * (ram_writes - start_writes) / (cycle - start_cycle) < 126.0) fail("write rate under 126 bits a cycle");
+    if (128.0 * (ram_reads - start_reads) / (cycle - start_cycle) < 126.0) fail("read rate under 126 bits a cycle");
+    drop_offers();
+    wait_quiet(2000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after throughput");
+
+    // Bus rate by TLP size: one cycle with ready low after every sop
+    $display("step 4: bus rate and latency by TLP size");
+    auto_ack = 1'b1;
+    for (int size = 0; size < 7; size++) begin
+      int dwords;
+      int beats;
+      real rate;
+      dwords = (header_sizes[size] ? 4 : 3) + data_sizes[size] + int'(digests[size]);
+      beats = (dwords + 3) / 4;
+      sops = sop_count;
+      for (int index = 0; index < 30; index++) offered.push_back(make_tlp(data_sizes[size], header_sizes[size], digests[size]));
+      while (sop_count < sops + 5) @(posedge clk);
+      sop_cycle = last_sop_cycle;
+      while (sop_count < sops + 30) @(posedge clk);
+      rate = real'(last_sop_cycle - sop_cycle) / 25.0;
+      $display("  %0d-dword TLPs: %0.2f cycles each", dwords, rate);
+      if (rate != real'((beats == 1) ? 2 : beats + 1)) fail($sformatf("%0d-dword TLPs take %0.2f cycles", dwords, rate));
+      wait_quiet(2000);
+    end
+    auto_ack = 1'b0;
+    @(negedge clk);
+    dllp_ack_valid = 1'b0;
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after rates");
+
+    // Latency from the sop on the bus to the first line taken by the framer, path idle
+    for (int size = 0; size < 2; size++) begin
+      offered.push_back(make_tlp(size == 0 ? 0 : 64, 1'b1, 1'b0));
+      wait_quiet(2000);
+      $display("  %0d-beat TLP: sop in cycle %0d, first line in cycle %0d", size == 0 ? 1 : 17, last_sop_cycle, first_line_cycle);
+      if (first_line_cycle - last_sop_cycle != ((size == 0) ? 9 : 10)) fail("first line latency changed");
+    end
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after latency");
+
+    // Sustained RAM traffic with a framer that stalls
+    $display("step 5: RAM conflicts under stalls");
+    ready_percent = 85;
+    for (int index = 0; index < 120; index++) offered.push_back(make_tlp(64, 1'b1, 1'b0));
+    while (offers_left() != 0) begin
+      wait_cycles(30);
+      send_dllp(1'b0, next_first_seq - 1);
+    end
+    wait_quiet(5000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after stalls");
+    ready_percent = 100;
+
+    // NAK timing with the transmitter idle
+    $display("step 6: NAK replay timing");
+    received_replay = 0;
+    for (int index = 0; index < 4; index++) offered.push_back(make_tlp(16 * index, 1'b1, 1'b0));
+    wait_quiet(2000);
+    replay_first_armed = 1'b1;
+    send_dllp(1'b1, accepted - 4);
+    wait_quiet(2000);
+    nak_cycle = nak_sample_cycle;
+    if (!pending_at_nak) fail("replay_pending low in the NAK cycle");
+    $display("  NAK in cycle %0d, first replayed line in cycle %0d", nak_cycle, replay_first_cycle);
+    if (replay_first_cycle - nak_cycle != 3) fail($sformatf("replay line %0d cycles after NAK, expected 3", replay_first_cycle - nak_cycle));
+    if (received_replay != 3) fail($sformatf("replayed %0d TLPs, expected 3", received_replay));
+    if (replay_num != 2'd1) fail($sformatf("REPLAY_NUM %0d after one replay", replay_num));
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after NAK");
+    if (replay_num != 2'd0) fail("REPLAY_NUM not cleared by ACK");
+
+    // NAK while a TLP is under way at the framer
+    $display("step 7: NAK during a TLP");
+    received_replay = 0;
+    for (int index = 0; index < 6; index++) offered.push_back(make_tlp(64, 1'b1, 1'b0));
+    wait_cycles(40);
+    send_dllp(1'b1, accepted - 7);
+    wait_quiet(3000);
+    if (received_replay == 0) fail("no replay after NAK during a TLP");
+    $display("  replayed %0d TLPs", received_replay);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after NAK during TLP");
+
+    // ACK during a replay skips purged entries
+    $display("step 8: ACK during replay");
+    received_replay = 0;
+    replays_seen = 0;
+    for (int index = 0; index < 10; index++) offered.push_back(make_tlp(64, 1'b1, 1'b0));
+    wait_quiet(3000);
+    ready_percent = 20;
+    send_dllp(1'b1, accepted - 11);
+    wait_cycles(30);
+    send_dllp(1'b0, accepted - 3);
+    wait_quiet(5000);
+    ready_percent = 100;
+    $display("  replayed %0d of 10 TLPs, last seq %0d", received_replay, last_replay_seq);
+    if (received_replay >= 10 || received_replay < 2) fail("ACK during replay did not cut the replay");
+    if (int'(last_replay_seq) != (accepted - 1) % 4096) fail("replay did not reach the last TLP");
+    if (replays_seen != 1) fail($sformatf("%0d replays for one NAK", replays_seen));
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after ACK during replay");
+
+    // Replay timer and REPLAY_NUM rollover
+    $display("step 9: replay timer and REPLAY_NUM");
+    replay_timer_limit = 16'd200;
+    replays_seen = 0;
+    retrains_seen = 0;
+    received_replay = 0;
+    for (int index = 0; index < 3; index++) offered.push_back(make_tlp(8, 1'b0, 1'b0));
+    start_cycle = cycle;
+    while (replays_seen < 4 && cycle - start_cycle < 3000) @(posedge clk);
+    $display("  4 replays after %0d cycles, REPLAY_NUM %0d, retrain pulses %0d", cycle - start_cycle, replay_num, retrains_seen);
+    if (replays_seen != 4) fail("replay timer did not fire 4 times");
+    if (cycle - start_cycle < 4 * 200) fail("replay timer fired early");
+    wait_cycles(2);
+    if (retrains_seen != 1) fail("no retrain request on the 4th replay");
+    if (replay_num != 2'd0) fail("REPLAY_NUM did not roll over");
+    wait_quiet(2000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after timer");
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+
+    // Fill the index and the lines, then release
+    $display("step 10: full buffer");
+    for (int index = 0; index < 40; index++) offered.push_back(make_tlp(64, 1'b1, 1'b1));
+    wait_cycles(1500);
+    $display("  accepted %0d, lines_free %0d, entries_free %0d, ready %0d", accepted, lines_free, entries_free, tx_tlp_ready);
+    if (tx_tlp_ready) fail("ready high with the buffer full");
+    if (lines_free >= 10'd18 && entries_free != 0) fail("buffer stopped with room left");
+    while (offers_left() != 0) begin
+      wait_cycles(50);
+      send_dllp(1'b0, next_first_seq - 1);
+    end
+    wait_quiet(3000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("after full buffer");
+
+    // Link-layer reset at each cycle after a sop, also while the sop beat is held in the input stage
+    $display("step 11: link-layer reset");
+    for (int cut = 0; cut < 24; cut++) begin
+      sops = sop_count;
+      offered.push_back(make_tlp((cut % 3 == 0) ? 0 : 64, 1'b1, 1'b0));
+      offered.push_back(make_tlp(2, 1'b1, 1'b0));
+      offered.push_back(make_tlp(64, 1'b0, 1'b1));
+      while (sop_count == sops) @(posedge clk);
+      wait_cycles(cut);
+      @(negedge clk);
+      dl_active = 1'b0;
+      abandon = 1'b1;
+      drop_offers();
+      restart();
+      wait_cycles(30);
+      if (current_on) fail("TLP under way not taken to its end after a link-layer reset");
+      check_empty($sformatf("after reset %0d cycles after a sop", cut));
+      if (tlp_line_valid || beat_valid || line_valid || crc_line_valid) fail("line valid after reset");
+      @(negedge clk);
+      abandon = 1'b0;
+      dl_active = 1'b1;
+      wait_cycles(4);
+    end
+    received_first = 0;
+    offer_mix(10);
+    expected_count = offered.size();
+    wait_quiet(3000);
+    if (received_first != expected_count) fail($sformatf("after reset received %0d of %0d", received_first, expected_count));
+
+    // Random traffic against a lossy link partner
+    $display("step 12: random traffic with a lossy partner");
+    received_first = 0;
+    received_replay = 0;
+    replays_seen = 0;
+    partner_next_seq = accepted;
+    partner_drop_percent = 5;
+    replay_timer_limit = 16'd400;
+    partner_on = 1'b1;
+    ready_percent = 70;
+    gap_max = 2;
+    offer_mix(400);
+    random_count = offered.size();
+    expected_count = accepted + offers_left();
+    start_cycle = cycle;
+    while ((partner_next_seq < expected_count || offers_left() != 0) && cycle - start_cycle < 60000) @(posedge clk);
+    partner_drop_percent = 0;
+    wait_cycles(200);
+    partner_on = 1'b0;
+    wait_cycles(DEPTH + 40);
+    $display("  %0d TLPs, %0d first transmissions, %0d replayed TLPs, %0d replays, %0d cycles",
+             random_count, received_first, received_replay, replays_seen, cycle - start_cycle);
+    if (partner_next_seq != expected_count) fail($sformatf("partner received %0d of %0d", partner_next_seq, expected_count));
+    if (received_replay == 0) fail("no replays in the random step");
+    check_empty("after random traffic");
+    ready_percent = 100;
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+
+    finished = 1'b1;
+    if (errors == 0) $display("PASS");
+    else $display("FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // Report a run cut short, by an assertion for instance
+  final begin
+    if (!finished) $display("FAIL (stopped before the end)");
+  end
+
+  initial begin
+    repeat (100000) @(posedge clk);
+    $display("FAIL (timeout)");
+    finished = 1'b1;
+    $finish;
+  end
+
+endmodule
