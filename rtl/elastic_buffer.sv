@@ -29,7 +29,7 @@ module elastic_buffer (
   localparam logic [5:0] OVERFLOW_FILL = 6'd28;
   localparam logic [5:0] READ_MIN_FILL = 6'd2;
 
-  // Highest fill after a common move: the resync fill plus the largest lane skew and two
+  // Highest fill after a common move, the resync fill plus the largest skew and two
   localparam logic [5:0] MOVE_LIMIT_FILL = 6'd20;
 
   // Cycles from the first visible word of a new stream to the start of reading, so
@@ -68,7 +68,7 @@ module elastic_buffer (
   logic [5:0] excess;
   logic [5:0] move_words;
 
-  // Write half: one word per valid cycle, pointer published in Gray code
+  // Write one word per valid cycle and publish the pointer in Gray code
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_pointer <= '0;
@@ -172,8 +172,8 @@ module elastic_buffer (
     end
   end
 
-  // Move with the other lanes, and further if this lane ran far ahead of them; the step
-  // is registered, and the fill only grows while the lanes wait, so it never overshoots
+  // Move with the other lanes, and further if this lane ran far ahead of them. The step
+  // is registered, which is safe because the fill only grows while the lanes wait.
   assign excess = fill - MOVE_LIMIT_FILL;
 
   always_ff @(posedge clk) begin
@@ -184,7 +184,7 @@ module elastic_buffer (
     end
   end
 
-  // Read half: step, skip one word, or move
+  // Step, skip one word, or move the read pointer
   assign read_address = read_skip ? read_pointer[4:0] + 5'd1 : read_pointer[4:0];
 
   always_ff @(posedge clk) begin

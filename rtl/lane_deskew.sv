@@ -33,6 +33,7 @@ module lane_deskew
   localparam int FIELD_DATA = 36;
   localparam int FIELD_SKP = 37;
   localparam int FIELD_SDS = 38;
+  localparam int FIELD_EIEOS = 39;
   localparam int FIELD_ALIGN_END = 40;
   localparam int FIELD_PAUSE = 41;
   localparam int FIELD_HEADER_ERROR = 42;
@@ -64,7 +65,8 @@ module lane_deskew
   logic [LANES-1:0]        previous_skp;
   logic [LANES-1:0]        previous_skip;
 
-  logic [5:0] lowest_fill;
+  logic [5:0] lower_fill_low;
+  logic [5:0] lower_fill_high;
   logic [5:0] lowest_fill_held;
   logic       all_idle;
   logic       idle_before;
@@ -96,7 +98,7 @@ module lane_deskew
   logic                  sds_now;
   logic                  add_now;
   logic                  aligned_now;
-  logic                  process_mismatch;
+  logic                  take_mismatch;
   logic                  content_mismatch;
   logic                  hold_mismatch;
   logic                  hold_timeout;
@@ -106,8 +108,7 @@ module lane_deskew
   logic                  aligned_next;
   logic [127:0]          beat_data;
 
-  // Read slots: each lane follows its own gearbox pauses until the lanes are in step,
-  // then all follow lane 0
+  // Let each lane follow its own gearbox pauses until the lanes are in step, then lane 0
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       slot[lane] = aligned_now ? !idle_slot[0] : !idle_slot[lane];
@@ -130,23 +131,23 @@ module lane_deskew
   assign add_now = all_loaded && !any_sds && add_due && !add_waited;
   assign aligned_now = aligned || release_hold;
 
-  // Words taken this cycle: fresh reads, or the held words on release
+  // Take fresh reads, or the held words on release
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       take[lane] = ((state[lane] == LANE_READ) && read_fresh[lane]) || (in_hold[lane] && release_hold);
       word_data[lane] = read_word[lane][FIELD_DATA];
       word_error[lane] = read_word[lane][FIELD_HEADER_ERROR] || read_word[lane][FIELD_ALIGNMENT_LOST];
-      content_differs[lane] = read_word[lane][39:FIELD_INDEX] != read_word[0][39:FIELD_INDEX];
+      content_differs[lane] = read_word[lane][FIELD_EIEOS:FIELD_INDEX] != read_word[0][FIELD_EIEOS:FIELD_INDEX];
     end
   end
 
   // Check that deskewed lanes stay in step
-  assign process_mismatch = aligned_now && (|take) && !(&take);
+  assign take_mismatch = aligned_now && (|take) && !(&take);
   assign content_mismatch = aligned_now && (&take) && (|content_differs);
   assign hold_mismatch = all_loaded && !hold_types_match;
   assign hold_timeout = hold_timer == HOLD_LIMIT;
   assign fault = !fault_held &&
-                 (process_mismatch || content_mismatch || hold_mismatch || hold_timeout ||
+                 (take_mismatch || content_mismatch || hold_mismatch || hold_timeout ||
                   (|eb_overflow) || (|eb_underflow));
 
   assign beat = aligned_now && (&take) && (&word_data) && !content_mismatch;
@@ -190,24 +191,25 @@ module lane_deskew
   // Restart all lanes together by one common step, so that the latest lane holds the
   // resync fill and the lanes keep their offsets for the deskew that follows
   always_comb begin
-    lowest_fill = fill[0];
     all_idle = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (fill[lane] < lowest_fill) begin
-        lowest_fill = fill[lane];
-      end
       if (state[lane] != LANE_IDLE) begin
         all_idle = 1'b0;
       end
     end
   end
 
+  // Take the lowest fill in two registered steps, which only makes it more cautious
   always_ff @(posedge clk) begin
     if (reset) begin
+      lower_fill_low <= '0;
+      lower_fill_high <= '0;
       lowest_fill_held <= '0;
       idle_before <= 1'b0;
     end else begin
-      lowest_fill_held <= lowest_fill;
+      lower_fill_low <= (fill[1] < fill[0]) ? fill[1] : fill[0];
+      lower_fill_high <= (fill[3] < fill[2]) ? fill[3] : fill[2];
+      lowest_fill_held <= (lower_fill_high < lower_fill_low) ? lower_fill_high : lower_fill_low;
       idle_before <= all_idle;
     end
   end
@@ -280,7 +282,8 @@ module lane_deskew
   end
 
   // Leave out the read slot after the word before each gearbox pause, or after a whole
-  // frame of words without a pause; words are counted, so that holds do not move it
+  // frame of words without a pause. Words are counted, not cycles, so that holds do not
+  // move the slot.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (reset || (state[lane] == LANE_IDLE)) begin
@@ -308,7 +311,7 @@ module lane_deskew
   assign sds_sent_next = !fault_held && !release_hold && (sds_sent || sds_now);
   assign add_waited_next = !fault_held && !release_hold && (add_waited || add_now);
 
-  // Decide the release a cycle ahead: every lane holds the same kind of ordered set,
+  // Decide the release a cycle ahead, once every lane holds the same kind of ordered set
   // and the SDS pulse or the added SKP word has had its cycle
   assign release_next = !fault && (&hold_loaded_next) && ((&hold_sds_next) || !(|hold_sds_next)) &&
                         ((|hold_sds_next) ? sds_sent_next : (!(aligned_next && (|add_request)) || add_waited_next));
@@ -327,7 +330,7 @@ module lane_deskew
     end
   end
 
-  // Unstripe: byte d of lane l is byte l of dword d
+  // Unstripe, with byte d of lane l as byte l of dword d
   always_comb begin
     for (int dword = 0; dword < 4; dword++) begin
       for (int lane = 0; lane < LANES; lane++) begin

@@ -129,11 +129,10 @@ module rx_descrambler
 
   assign plain = block_data ? word_data ^ key : word_data;
 
-  // Reseed after every EIEOS, advance on data words
+  // Reseed after every EIEOS, advance on data words. No reset is needed, because the
+  // gearbox reseeds on its first alignment, before any data word.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      lfsr <= SEED;
-    end else if (reseed || (word_valid && held_eieos && block_end)) begin
+    if (reseed || (word_valid && held_eieos && block_end)) begin
       lfsr <= SEED;
     end else if (word_valid && block_data) begin
       lfsr <= lfsr_next;

@@ -24,13 +24,16 @@ module rx_gearbox
   logic [65:0] search_window;
   logic [31:0] body_match;
   logic [31:0] start_match;
-  logic [31:0] run_first;
-  logic [31:0] run_second;
-  logic [31:0] run_third;
-  logic [31:0] run_fourth;
+  logic [4:0]  start_offset;
+  logic        start_seen;
+  logic [4:0]  start_seen_offset;
+  logic [31:0] body_seen;
+  logic        candidate;
+  logic [4:0]  candidate_offset;
+  logic [1:0]  candidate_words;
+  logic        candidate_body;
+  logic        found;
   logic        load;
-  logic [4:0]  load_offset;
-  logic [4:0]  found_offset;
 
   // Block state
   logic        aligned;
@@ -41,8 +44,10 @@ module rx_gearbox
   logic        lost_pending;
 
   // Extraction
-  logic [65:0] block_window;
-  logic [63:0] payload_window;
+  logic [72:0] next_window;
+  logic [5:0]  next_offset;
+  logic [40:0] coarse_window;
+  logic [33:0] block_bits;
   logic [31:0] payload;
   logic [1:0]  header;
   logic        header_bad;
@@ -55,6 +60,19 @@ module rx_gearbox
   logic [5:0]  step_offset;
   logic [5:0]  load_header;
   logic        load_skip;
+  logic [5:0]  load_following;
+  logic        load_following_skip;
+  logic [5:0]  candidate_header;
+  logic [5:0]  following_offset;
+  logic        following_skip;
+  logic [5:0]  following_next;
+  logic        following_skip_next;
+  logic        block_done_next;
+  logic [2:0]  shift_bytes;
+  logic        block_done;
+  logic        next_aligned;
+  logic [1:0]  next_word;
+  logic        next_skip;
   logic [1:0]  step_word;
   logic        step_skip;
   logic        step_aligned;
@@ -92,74 +110,115 @@ module rx_gearbox
     end
   end
 
-  // Follow each offset through the four words of the block
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      run_first <= '0;
-      run_second <= '0;
-      run_third <= '0;
-      run_fourth <= '0;
-    end else begin
-      run_first <= start_match & {32{history_filled[2]}};
-      run_second <= run_first & body_match;
-      run_third <= run_second & body_match;
-      run_fourth <= run_third & body_match;
-    end
-  end
-
-  // Encode the lowest matching offset
+  // Encode the match with ORs, because the header and first word match at one offset at most
   always_comb begin
-    found_offset = '0;
-    for (int offset = 31; offset >= 0; offset--) begin
-      if (run_fourth[offset]) begin
-        found_offset = 5'(offset);
+    start_offset = '0;
+    for (int offset = 0; offset < 32; offset++) begin
+      if (start_match[offset]) begin
+        start_offset = start_offset | 5'(offset);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= (|start_match) && history_filled[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_seen_offset <= start_offset;
+    body_seen <= body_match;
+  end
+
+  // Follow the newest candidate through the three remaining words of the block
+  assign candidate_body = body_seen[candidate_offset];
+  assign found = candidate && candidate_body && (candidate_words == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate <= 1'b0;
+      candidate_offset <= '0;
+      candidate_words <= '0;
+    end else if (start_seen) begin
+      candidate <= 1'b1;
+      candidate_offset <= start_seen_offset;
+      candidate_words <= '0;
+    end else if (candidate) begin
+      candidate <= candidate_body && (candidate_words != 2'd2);
+      candidate_words <= candidate_words + 2'd1;
+    end
+  end
+
+  // Place the block after a found EIEOS, and the block after that
+  assign candidate_header = (candidate_offset == 5'd31) ? 6'd1 : {1'b0, candidate_offset} + 6'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       load <= 1'b0;
-      load_offset <= '0;
+      load_header <= '0;
+      load_skip <= 1'b0;
+      load_following <= '0;
+      load_following_skip <= 1'b0;
     end else begin
-      load <= |run_fourth;
-      load_offset <= found_offset;
+      load <= found;
+      load_header <= candidate_header;
+      load_skip <= candidate_offset == 5'd31;
+      load_following <= (candidate_header >= 6'd31) ? candidate_header - 6'd30 : candidate_header + 6'd2;
+      load_following_skip <= candidate_header >= 6'd31;
     end
   end
 
-  // Extract the payload word and header two words behind the search; the header
-  // offset runs from 1 to 32 so that a word leaves in the cycle its last bit arrives
-  assign block_window = {history[2], history[3], history[4][31:30]};
-  assign payload_window = {history[2], history[3]};
-  assign payload = 32'(payload_window >> header_offset);
-  assign header = 2'(block_window >> header_offset);
+  // Extract the header and payload word two words behind the search. The header offset
+  // runs from 1 to 32, so that a word leaves in the cycle in which its last bit arrives.
+  // The shift by whole bytes is made a cycle early, on the words of the next window and
+  // with the next offset, and only the shift by 0 to 7 bits is left to this cycle.
+  assign next_window = {7'd0, history[1], history[2], history[3][31:30]};
+
+  always_ff @(posedge clk) begin
+    coarse_window <= 41'(next_window >> {shift_bytes, 3'd0});
+  end
+
+  assign block_bits = 34'(coarse_window >> header_offset[2:0]);
+  assign header = block_bits[1:0];
+  assign payload = block_bits[33:2];
 
   assign emit = aligned & ~skip;
   assign header_bad = (header != SYNC_DATA) && (header != SYNC_ORDERED_SET);
 
-  // Count bad headers from the registered word 0 of each block; the fourth in a row
-  // drops the alignment after the word that follows it
+  // Count bad headers from the registered word 0 of each block. The fourth in a row
+  // drops the alignment after the word that follows it.
   assign header_checked = word_valid && (word_index == 2'd0);
   assign lose = header_checked && header_error && (error_count == 2'd3);
 
-  // Step to the next word, and to the next block header after word 3
+  // Step to the next word, and to the next block header after word 3. The header offset
+  // of the following block, and whether this cycle ends a block, are worked out a cycle
+  // ahead, because they select the byte shift.
   always_comb begin
-    step_offset = header_offset;
-    step_word = block_word;
-    step_skip = 1'b0;
+    step_offset = block_done ? following_offset : header_offset;
+    step_word = emit ? block_word + 2'd1 : block_word;
+    step_skip = block_done && following_skip;
     step_aligned = aligned & ~lose;
-    if (emit) begin
-      step_word = block_word + 2'd1;
-      if (block_word == 2'd3) begin
-        step_skip = header_offset >= 6'd31;
-        step_offset = step_skip ? header_offset - 6'd30 : header_offset + 6'd2;
-      end
+  end
+
+  always_comb begin
+    following_next = following_offset;
+    following_skip_next = following_skip;
+    if (load) begin
+      following_next = load_following;
+      following_skip_next = load_following_skip;
+    end else if (block_done) begin
+      following_next = (following_offset >= 6'd31) ? following_offset - 6'd30 : following_offset + 6'd2;
+      following_skip_next = following_offset >= 6'd31;
     end
   end
 
-  // Place the block after a found EIEOS
-  assign load_skip = load_offset == 5'd31;
-  assign load_header = load_skip ? 6'd1 : {1'b0, load_offset} + 6'd2;
+  always_ff @(posedge clk) begin
+    following_offset <= following_next;
+    following_skip <= following_skip_next;
+  end
 
   // Flag a load that moved the block boundary of an aligned lane, one cycle later
   always_ff @(posedge clk) begin
@@ -180,25 +239,43 @@ module rx_gearbox
   assign realign = loaded && predicted_aligned &&
                    ((predicted_offset != header_offset) || (predicted_word != block_word) || (predicted_skip != skip));
 
+  assign next_offset = load ? load_header : step_offset;
+  assign next_aligned = load || step_aligned;
+  assign next_word = load ? 2'd0 : step_word;
+  assign next_skip = load ? load_skip : step_skip;
+  assign block_done_next = next_aligned && !next_skip && (next_word == 2'd3);
+
+  // Work out the byte shift of the next window one cycle early, from the same choice
+  // that the header offset will make then
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shift_bytes <= '0;
+    end else if (found) begin
+      shift_bytes <= candidate_header[5:3];
+    end else if (block_done_next) begin
+      shift_bytes <= following_next[5:3];
+    end else begin
+      shift_bytes <= next_offset[5:3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       aligned <= 1'b0;
       header_offset <= '0;
       block_word <= '0;
       skip <= 1'b0;
-      error_count <= '0;
-    end else if (load) begin
-      aligned <= 1'b1;
-      header_offset <= load_header;
-      block_word <= '0;
-      skip <= load_skip;
+      block_done <= 1'b0;
       error_count <= '0;
     end else begin
-      aligned <= step_aligned;
-      header_offset <= step_offset;
-      block_word <= step_word;
-      skip <= step_skip;
-      if (header_checked) begin
+      aligned <= next_aligned;
+      header_offset <= next_offset;
+      block_word <= next_word;
+      skip <= next_skip;
+      block_done <= block_done_next;
+      if (load) begin
+        error_count <= '0;
+      end else if (header_checked) begin
         error_count <= header_error ? error_count + 2'd1 : 2'd0;
       end
     end

@@ -1,0 +1,496 @@
+// Receive front end unit test
+
+`timescale 1ns / 1fs
+
+module rx_front_end_tb;
+
+  import link_pkg::*;
+
+  localparam int STREAM_BLOCKS = 6000;
+  localparam int PREFIX_WORDS = 40;
+
+  // Clocks and resets
+  logic       clk = 1'b0;
+  logic [3:0] lane_clk = '0;
+  logic       test_reset = 1'b1;
+  logic       reset = 1'b1;
+  logic [3:0] lane_reset;
+  logic [3:0][31:0] lane_data = '0;
+
+  real lane_half [4];
+  real lane_phase [4];
+  bit  lane_run = 1'b0;
+  longint cycle = 0;
+
+  // Device outputs
+  logic         rxb_valid;
+  logic [127:0] rxb_data;
+  logic         rxb_block_start;
+  logic         rxb_block_end;
+  logic         rxb_sds;
+  logic         rxb_error;
+  logic         rxb_aligned;
+  logic [3:0]   eb_overflow;
+  logic [3:0]   eb_underflow;
+
+  rx_front_end dut (
+    .clk(clk),
+    .reset(reset),
+    .lane_clk(lane_clk),
+    .lane_reset(lane_reset),
+    .lane_data(lane_data),
+    .rxb_valid(rxb_valid),
+    .rxb_data(rxb_data),
+    .rxb_block_start(rxb_block_start),
+    .rxb_block_end(rxb_block_end),
+    .rxb_sds(rxb_sds),
+    .rxb_error(rxb_error),
+    .rxb_aligned(rxb_aligned),
+    .eb_overflow(eb_overflow),
+    .eb_underflow(eb_underflow)
+  );
+
+  // Lane streams and the beats expected from them
+  bit [31:0]  lane_words [4][$];
+  int         word_position [4];
+  longint     word_sampled [4][$];
+  bit [127:0] expected_beat [$];
+  bit         expected_start [$];
+  int         expected_last_word [4][$];
+  int         restart_beat;
+
+  // Results of one scenario
+  int     beats_seen;
+  int     beat_mismatches;
+  int     errors_seen;
+  int     overflows_seen;
+  int     underflows_seen;
+  int     sds_seen;
+  int     failures = 0;
+  int     unknowns_seen;
+  bit     clocks_from_reset = 1'b0;
+  int     latency_first_min;
+  int     latency_first_max;
+  int     latency_other_min;
+  int     latency_other_max;
+  int     fill_low [4];
+  int     fill_high [4];
+  int     group_fill_low;
+  int     group_fill_high;
+  int     skp_adds;
+  int     skp_drops;
+  longint aligned_cycle;
+
+  // Core clock, 1 ns
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset <= test_reset;
+  end
+
+  // Lane clocks start at a chosen phase after a core edge
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always begin
+      if (!lane_run) begin
+        lane_clk[lane] = 1'b0;
+        @(posedge lane_run);
+        #(lane_phase[lane]);
+      end else begin
+        lane_clk[lane] = 1'b1;
+        #(lane_half[lane]);
+        lane_clk[lane] = 1'b0;
+        #(lane_half[lane]);
+      end
+    end
+
+    // Assert the lane reset at once and release it after two lane edges
+    logic reset_meta;
+    logic reset_held;
+
+    always @(posedge lane_clk[lane] or posedge test_reset) begin
+      if (test_reset) begin
+        reset_meta <= 1'b1;
+        reset_held <= 1'b1;
+      end else begin
+        reset_meta <= 1'b0;
+        reset_held <= reset_meta;
+      end
+    end
+
+    assign lane_reset[lane] = reset_held;
+
+    // Drive the next lane word after each edge, to be sampled at the following edge
+    always @(posedge lane_clk[lane]) begin
+      word_sampled[lane].push_back(cycle);
+      #0.05;
+      if (word_position[lane] < lane_words[lane].size()) begin
+        lane_data[lane] = lane_words[lane][word_position[lane]];
+      end else begin
+        lane_data[lane] = '0;
+      end
+      word_position[lane]++;
+    end
+  end
+
+  // Transmit LFSR per contract, one bit at a time
+  function automatic bit [22:0] lfsr_step(input bit [22:0] state);
+    return {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+  endfunction
+
+  // Build the four lane streams, with EIEOS, SDS, then data and a SKP every interval
+  task automatic build_streams(input int prefix_bits [4], input int skp_interval,
+                               input int flip_block, input int flip_lane, input int restart_block,
+                               input int restart_gap_bits);
+    bit         bits [4][$];
+    bit [22:0]  lfsr [4];
+    bit [127:0] beats [4];
+    bit [31:0]  word;
+    bit [1:0]   header;
+    int         kind;
+    int         data_blocks;
+    int         segment_start;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_words[lane].delete();
+      expected_last_word[lane].delete();
+      lfsr[lane] = SCRAMBLER_SEED[lane];
+      for (int index = 0; index < prefix_bits[lane]; index++) begin
+        bits[lane].push_back(1'b0);
+      end
+    end
+    expected_beat.delete();
+    expected_start.delete();
+    data_blocks = 0;
+    segment_start = 0;
+    restart_beat = -1;
+
+    for (int block = 0; block < STREAM_BLOCKS; block++) begin
+      // Stop the stream for a while, then start again with EIEOS and SDS
+      if (block == restart_block) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int index = 0; index < restart_gap_bits; index++) begin
+            bits[lane].push_back(1'b0);
+          end
+        end
+        segment_start = block;
+        restart_beat = expected_beat.size();
+      end
+
+      // 0 EIEOS, 1 SDS, 2 SKP, 3 data
+      if (block - segment_start < 2) begin
+        kind = 0;
+      end else if (block - segment_start == 2) begin
+        kind = 1;
+      end else if (((block - segment_start - 3) % skp_interval) == skp_interval - 1) begin
+        kind = 2;
+      end else begin
+        kind = 3;
+      end
+      if (kind == 3) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          beats[beat] = {$urandom, $urandom, $urandom, $urandom};
+          expected_beat.push_back(beats[beat]);
+          expected_start.push_back(beat == 0);
+        end
+        data_blocks++;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        header = (kind == 3) ? 2'b10 : 2'b01;
+        if ((block == flip_block) && (lane == flip_lane)) begin
+          header[1] = ~header[1];
+        end
+        bits[lane].push_back(header[0]);
+        bits[lane].push_back(header[1]);
+        for (int index = 0; index < 4; index++) begin
+          case (kind)
+            0: word = WORD_EIEOS;
+            1: word = (index == 0) ? WORD_SDS_FIRST : WORD_SDS;
+            2: word = (index == 3) ? WORD_SKP_END : WORD_SKP;
+            default: begin
+              for (int byte_index = 0; byte_index < 4; byte_index++) begin
+                word[8 * byte_index +: 8] = beats[index][8 * (4 * byte_index + lane) +: 8];
+              end
+            end
+          endcase
+          for (int bit_index = 0; bit_index < 32; bit_index++) begin
+            if (kind == 3) begin
+              bits[lane].push_back(word[bit_index] ^ lfsr[lane][22]);
+              lfsr[lane] = lfsr_step(lfsr[lane]);
+            end else begin
+              bits[lane].push_back(word[bit_index]);
+            end
+          end
+          if (kind == 3) begin
+            expected_last_word[lane].push_back((bits[lane].size() - 1) / 32);
+          end
+        end
+        if (kind == 0) begin
+          lfsr[lane] = SCRAMBLER_SEED[lane];
+        end
+      end
+    end
+
+    // Pack bits into lane words, bit 0 first on the wire
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index + 32 <= bits[lane].size(); index += 32) begin
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+          word[bit_index] = bits[lane][index + bit_index];
+        end
+        lane_words[lane].push_back(word);
+      end
+    end
+  endtask
+
+  // Check every beat against the expected data blocks, and count the latency from the latest lane
+  always @(negedge clk) begin
+    int latency;
+    int lane_latency;
+    if (!reset && lane_run) begin
+      if (rxb_valid && ((errors_seen == 0) || (sds_seen == 2))) begin
+        if (beats_seen >= expected_beat.size()) begin
+          beat_mismatches++;
+        end else begin
+          if ((rxb_data !== expected_beat[beats_seen]) || (rxb_block_start !== expected_start[beats_seen]) ||
+              (rxb_block_end !== ((beats_seen % 4) == 3))) begin
+            if (beat_mismatches < 5) begin
+              $display("  beat %0d differs at cycle %0d: got %h expected %h", beats_seen, cycle, rxb_data,
+                       expected_beat[beats_seen]);
+            end
+            beat_mismatches++;
+          end
+          latency = 1000;
+          for (int lane = 0; lane < 4; lane++) begin
+            lane_latency = int'(cycle - 1 - word_sampled[lane][expected_last_word[lane][beats_seen] + 1]);
+            if (lane_latency < latency) begin
+              latency = lane_latency;
+            end
+          end
+          if (expected_start[beats_seen]) begin
+            latency_first_min = (latency < latency_first_min) ? latency : latency_first_min;
+            latency_first_max = (latency > latency_first_max) ? latency : latency_first_max;
+          end else begin
+            latency_other_min = (latency < latency_other_min) ? latency : latency_other_min;
+            latency_other_max = (latency > latency_other_max) ? latency : latency_other_max;
+          end
+        end
+        beats_seen++;
+      end
+      if (rxb_error) begin
+        errors_seen++;
+      end
+      if ($isunknown({rxb_valid, rxb_block_start, rxb_block_end, rxb_sds, rxb_error, rxb_aligned, eb_overflow,
+                      eb_underflow})) begin
+        unknowns_seen++;
+      end
+      if (rxb_sds) begin
+        sds_seen++;
+        if ((sds_seen == 1) && (beats_seen != 0)) begin
+          beat_mismatches++;
+        end
+        if (sds_seen == 2) begin
+          beats_seen = restart_beat;
+        end
+      end
+      overflows_seen += $countones(eb_overflow);
+      underflows_seen += $countones(eb_underflow);
+    end
+  end
+
+  // Track the fill of each buffer once the lanes are deskewed
+  always @(posedge clk) begin
+    int fill [4];
+    int lowest;
+    fill[0] = int'(dut.u_elastic_buffer_lane0.fill);
+    fill[1] = int'(dut.u_elastic_buffer_lane1.fill);
+    fill[2] = int'(dut.u_elastic_buffer_lane2.fill);
+    fill[3] = int'(dut.u_elastic_buffer_lane3.fill);
+    if (rxb_aligned && (cycle > aligned_cycle + 200)) begin
+      lowest = 64;
+      for (int lane = 0; lane < 4; lane++) begin
+        fill_low[lane] = (fill[lane] < fill_low[lane]) ? fill[lane] : fill_low[lane];
+        fill_high[lane] = (fill[lane] > fill_high[lane]) ? fill[lane] : fill_high[lane];
+        lowest = (fill[lane] < lowest) ? fill[lane] : lowest;
+      end
+      group_fill_low = (lowest < group_fill_low) ? lowest : group_fill_low;
+      group_fill_high = (lowest > group_fill_high) ? lowest : group_fill_high;
+    end
+    if (rxb_aligned && (aligned_cycle == 0)) begin
+      aligned_cycle = cycle;
+    end
+    if (dut.u_deskew.add_now) begin
+      skp_adds++;
+    end
+    if (|(dut.u_deskew.read_skip & dut.u_deskew.read_request)) begin
+      skp_drops++;
+    end
+  end
+
+  // Run one scenario from reset
+  // Expected outcome of a scenario
+  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT} outcome_t;
+
+  // A negative offset or phase is drawn at random for each lane
+  task automatic run_scenario(input string name, input real period, input int skew_words,
+                              input int bit_offset, input real phase, input int skp_interval,
+                              input int cycles, input outcome_t outcome);
+    int prefix_bits [4];
+    int expected_beats;
+    bit scenario_failed;
+
+    $display("scenario %s: lane period %0.6f ns, phase %0.2f ns, bit offset %0d, skew up to %0d words, SKP every %0d blocks",
+             name, period, phase, bit_offset, skew_words, skp_interval);
+    test_reset = 1'b1;
+    lane_run = 1'b0;
+    repeat (10) @(posedge clk);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      prefix_bits[lane] = 32 * PREFIX_WORDS + ((bit_offset < 0) ? $urandom_range(0, 31) : bit_offset) +
+                          32 * $urandom_range(0, skew_words);
+      lane_half[lane] = period / 2.0;
+      lane_phase[lane] = (phase < 0.0) ? 0.05 + 0.9 * ($urandom_range(0, 1000) / 1000.0) : phase;
+      word_position[lane] = 0;
+      word_sampled[lane].delete();
+    end
+    build_streams(prefix_bits, skp_interval, (outcome == HEADER_ERROR) ? 300 : -1, 1,
+                  ((outcome == RESTART) || (outcome == SHIFT)) ? 200 : -1, (outcome == SHIFT) ? 5 : 64 * 32);
+
+    beats_seen = 0;
+    beat_mismatches = 0;
+    errors_seen = 0;
+    unknowns_seen = 0;
+    overflows_seen = 0;
+    underflows_seen = 0;
+    sds_seen = 0;
+    latency_first_min = 1000;
+    latency_first_max = -1000;
+    latency_other_min = 1000;
+    latency_other_max = -1000;
+    group_fill_low = 64;
+    group_fill_high = -1;
+    skp_adds = 0;
+    skp_drops = 0;
+    aligned_cycle = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      fill_low[lane] = 64;
+      fill_high[lane] = -1;
+    end
+
+    // Start the lane clocks before the reset ends, or with it
+    if (!clocks_from_reset) begin
+      lane_run = 1'b1;
+      repeat (8) @(posedge clk);
+    end
+    test_reset = 1'b0;
+    lane_run = 1'b1;
+    repeat (cycles) @(posedge clk);
+
+    expected_beats = (cycles - 200) * 3 / 4;
+    scenario_failed = 1'b0;
+    $display("  beats %0d, mismatches %0d, errors %0d (overflow %0d, underflow %0d), SDS %0d, SKP words added %0d, dropped %0d",
+             beats_seen, beat_mismatches, errors_seen, overflows_seen, underflows_seen, sds_seen, skp_adds,
+             skp_drops);
+    $display("  latency F: first word of a block %0d..%0d, other words %0d..%0d cycles", latency_first_min,
+             latency_first_max, latency_other_min, latency_other_max);
+    $display("  fill of the latest lane %0d..%0d, per lane %0d..%0d %0d..%0d %0d..%0d %0d..%0d",
+             group_fill_low, group_fill_high, fill_low[0], fill_high[0], fill_low[1], fill_high[1],
+             fill_low[2], fill_high[2], fill_low[3], fill_high[3]);
+    case (outcome)
+      CLEAN: begin
+        if (errors_seen != 0) begin
+          $display("  FAIL: rxb_error seen");
+          scenario_failed = 1'b1;
+        end
+        if (beats_seen < expected_beats) begin
+          $display("  FAIL: %0d beats, expected at least %0d", beats_seen, expected_beats);
+          scenario_failed = 1'b1;
+        end
+        if ((group_fill_low < int'(EB_ADD_WATERMARK) - 2) || (group_fill_high > int'(EB_DROP_WATERMARK) + 2)) begin
+          $display("  FAIL: fill more than 2 words outside the watermarks");
+          scenario_failed = 1'b1;
+        end
+      end
+      HEADER_ERROR: begin
+        if ((errors_seen == 0) || (beats_seen < 4 * 250)) begin
+          $display("  FAIL: no rxb_error after the flipped sync header, or too few beats before it");
+          scenario_failed = 1'b1;
+        end
+      end
+      OVERFLOW: begin
+        if ((overflows_seen == 0) || (underflows_seen != 0) || (errors_seen == 0)) begin
+          $display("  FAIL: overflow not reported, or underflow reported");
+          scenario_failed = 1'b1;
+        end
+      end
+      UNDERFLOW: begin
+        if ((underflows_seen <= overflows_seen) || (errors_seen == 0)) begin
+          $display("  FAIL: underflow not reported");
+          scenario_failed = 1'b1;
+        end
+      end
+      SHIFT: begin
+        if ((errors_seen == 0) || (beats_seen < expected_beats)) begin
+          $display("  FAIL: the moved block boundary was not reported, or the stream was lost");
+          scenario_failed = 1'b1;
+        end
+      end
+      default: begin
+        if ((errors_seen == 0) || (beats_seen < expected_beats) || (latency_other_max != latency_other_min)) begin
+          $display("  FAIL: the restarted stream was not received with the same latency");
+          scenario_failed = 1'b1;
+        end
+      end
+    endcase
+    if (unknowns_seen != 0) begin
+      $display("  FAIL: unknown value on a control output in %0d cycles", unknowns_seen);
+      scenario_failed = 1'b1;
+    end
+    if (beat_mismatches != 0) begin
+      $display("  FAIL: beats differ from the data blocks sent");
+      scenario_failed = 1'b1;
+    end
+    if (sds_seen != (((outcome == RESTART) || (outcome == SHIFT)) ? 2 : 1)) begin
+      $display("  FAIL: %0d SDS pulses", sds_seen);
+      scenario_failed = 1'b1;
+    end
+    if (scenario_failed) begin
+      failures++;
+    end
+  endtask
+
+  real sweep_phase [5] = '{0.05, 0.25, 0.5, 0.75, 0.95};
+  int  sweep_offset [5] = '{31, 2, 7, 17, 1};
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    run_scenario("nominal", 1.0, 0, 0, 0.25, SKP_INTERVAL_BLOCKS, 6000, CLEAN);
+    clocks_from_reset = 1'b1;
+    run_scenario("stopped", 1.0, 0, 0, 0.25, SKP_INTERVAL_BLOCKS, 1500, CLEAN);
+    clocks_from_reset = 1'b0;
+    if ($test$plusargs("sweep")) begin
+      foreach (sweep_phase[index]) begin
+        run_scenario("phase", 1.0, 0, 0, sweep_phase[index], SKP_INTERVAL_BLOCKS, 1500, CLEAN);
+      end
+      foreach (sweep_offset[index]) begin
+        run_scenario("offset", 1.0, 0, sweep_offset[index], 0.25, SKP_INTERVAL_BLOCKS, 1500, CLEAN);
+      end
+    end
+    run_scenario("fast", 1.0 / 1.0056, MAX_LANE_SKEW, -1, -1.0, SKP_MAX_BLOCKS, 20000, CLEAN);
+    run_scenario("slow", 1.0 / 0.9944, MAX_LANE_SKEW, -1, -1.0, SKP_MAX_BLOCKS, 20000, CLEAN);
+    run_scenario("header", 1.0, 4, -1, -1.0, SKP_INTERVAL_BLOCKS, 2000, HEADER_ERROR);
+    run_scenario("restart", 1.0, 4, 0, 0.25, SKP_INTERVAL_BLOCKS, 4000, RESTART);
+    run_scenario("shift", 1.0, 4, -1, -1.0, SKP_INTERVAL_BLOCKS, 4000, SHIFT);
+    run_scenario("overflow", 0.95, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, OVERFLOW);
+    run_scenario("underflow", 1.05, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, UNDERFLOW);
+    if (failures == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  end
+
+endmodule
