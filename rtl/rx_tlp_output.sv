@@ -243,14 +243,6 @@ module rx_tlp_output
   assign cut_link_new = drop_new && first_position != 2'd0;
   assign rx_tlp_cut = cut_link_open;
 
-  // Output register load
-  logic       resolve_error;
-  logic       resolve_head;
-  logic       head_ready;
-  logic       output_full;
-  logic       transfer;
-  logic       pop;
-
   // Select the head entry
   logic [127:0] head_data;
   logic         head_sop;
@@ -280,6 +272,14 @@ module rx_tlp_output
       end
     end
   end
+
+  // Output register load
+  logic resolve_error;
+  logic resolve_head;
+  logic head_ready;
+  logic output_full;
+  logic transfer;
+  logic pop;
 
   assign resolve_error = !rx_tlp_check_valid || rx_tlp_check_error;
   assign resolve_head = resolve && (resolve_index == read_index);
@@ -364,7 +364,6 @@ module rx_tlp_output
       end
     end
   end
-
 
   // Output registers
   always_ff @(posedge clk) begin
