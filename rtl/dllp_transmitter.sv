@@ -31,13 +31,14 @@ module dllp_transmitter
 
   import link_crc_pkg::*;
 
-  // Source order is also the priority order
+  // Request sources
   localparam int SOURCES = 5;
   localparam int SOURCE_ACKNAK = 0;
   localparam int SOURCE_INITFC = 1;
   localparam int SOURCE_FC = 2;
 
   localparam int INITFC_TIMER_BITS = $clog2(INITFC_PERIOD);
+  localparam int FC_OVERDUE_CYCLES = 24;
 
   logic [SOURCES-1:0] held_source;
   logic [SOURCES-1:0] taken_source;
@@ -55,6 +56,8 @@ module dllp_transmitter
   logic taken_nak;
   logic [SOURCES-1:0] still_current;
   logic [SOURCES-1:0] confirmed;
+  logic [4:0] fc_age [3];
+  logic [2:0] fc_overdue;
 
   logic [1:0] initfc_index;
   logic [INITFC_TIMER_BITS-1:0] initfc_timer;
@@ -150,21 +153,41 @@ module dllp_transmitter
   assign available_hold = requests & ~confirmed;
   assign available_advance = available_hold & ~held_source;
 
-  // Pick the highest priority request for both outcomes of this cycle
-  always_comb begin
-    pick_hold = '0;
-    pick_advance = '0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (available_hold[source]) begin
-        pick_hold = '0;
-        pick_hold[source] = 1'b1;
-      end
-      if (available_advance[source]) begin
-        pick_advance = '0;
-        pick_advance[source] = 1'b1;
+  // Age UpdateFC requests; an overdue one goes ahead of an ACK
+  always_ff @(posedge clk) begin
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      if (reset || !fc_request[class_index] || confirmed[SOURCE_FC + class_index]) begin
+        fc_age[class_index] <= '0;
+      end else if (!fc_overdue[class_index]) begin
+        fc_age[class_index] <= fc_age[class_index] + 1'b1;
       end
     end
   end
+
+  always_comb begin
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      fc_overdue[class_index] = (fc_age[class_index] >= 5'(FC_OVERDUE_CYCLES));
+    end
+  end
+
+  // Pick in order: NAK, overdue UpdateFC, ACK, InitFC, UpdateFC
+  function automatic logic [SOURCES-1:0] pick(input logic [SOURCES-1:0] available, input logic nak, input logic [2:0] overdue);
+    logic [SOURCES-1:0] choice;
+    choice = '0;
+    for (int class_index = 2; class_index >= 0; class_index--) begin
+      if (available[SOURCE_FC + class_index]) choice = SOURCES'(1) << (SOURCE_FC + class_index);
+    end
+    if (available[SOURCE_INITFC]) choice = SOURCES'(1) << SOURCE_INITFC;
+    if (available[SOURCE_ACKNAK]) choice = SOURCES'(1) << SOURCE_ACKNAK;
+    for (int class_index = 2; class_index >= 0; class_index--) begin
+      if (available[SOURCE_FC + class_index] && overdue[class_index]) choice = SOURCES'(1) << (SOURCE_FC + class_index);
+    end
+    if (available[SOURCE_ACKNAK] && nak) choice = SOURCES'(1) << SOURCE_ACKNAK;
+    return choice;
+  endfunction
+
+  assign pick_hold = pick(available_hold, nak_request, fc_overdue);
+  assign pick_advance = pick(available_advance, nak_request, fc_overdue);
 
   always_comb begin
     data_hold = '0;

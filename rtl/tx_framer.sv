@@ -49,7 +49,8 @@ module tx_framer
   localparam int STREAM_DWORDS = QUEUE_DWORDS + 4;
   localparam int COUNT_BITS = $clog2(STREAM_DWORDS + 1);
 
-  localparam int PROMOTE_BIT = 7;
+  // Promote a waiting low-priority DLLP after 8 cycles
+  localparam int PROMOTE_BIT = 3;
 
   typedef enum logic [1:0] {
     BLOCK_EIEOS,
@@ -58,7 +59,7 @@ module tx_framer
     BLOCK_SKP
   } block_kind_t;
 
-  // One dword of the TLP stream; last also closes a straddling DLLP
+  // One dword of the stream (last also ends a straddling DLLP)
   typedef struct packed {
     logic [31:0] data;
     logic        start;
@@ -321,9 +322,11 @@ module tx_framer
     end
   end
 
-  // Count how long a low-priority DLLP has waited, to promote it
+  // Count how long low-priority DLLPs have waited, to promote them.
+  // Keep the count while the next one follows at once, so that each class
+  // of a burst of UpdateFCs does not wait the full time again.
   always_ff @(posedge clk) begin
-    if (reset || !dllp_valid || dllp_is_acknak || dllp_place) begin
+    if (reset || !dllp_valid || dllp_is_acknak) begin
       dllp_wait <= '0;
     end else if (!dllp_wait[PROMOTE_BIT]) begin
       dllp_wait <= dllp_wait + 1'b1;
