@@ -57,15 +57,34 @@ module credit_counters
   localparam logic [1:0] FC_KIND_INIT1 = 2'd1;
   localparam logic [1:0] FC_KIND_INIT2 = 2'd2;
 
+  logic                   release_valid;
+  logic [1:0]             release_class;
+  logic [3:0]             release_header;
+  logic [7:0]             release_data;
   logic [TIMER_WIDTH-1:0] update_timer [3];
   logic [2:0]             release_hit;
   logic [2:0]             consume_hit;
   logic [2:0]             timer_due;
 
+  // Register the releases at the tile edge before any logic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= credit_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_class <= credit_release_class;
+    release_header <= credit_release_header;
+    release_data <= credit_release_data;
+  end
+
   // Decode releases and consumption per class
   always_comb begin
     for (int class_index = 0; class_index < 3; class_index++) begin
-      release_hit[class_index] = credit_release_valid && dl_active && (credit_release_class == 2'(class_index));
+      release_hit[class_index] = release_valid && dl_active && (release_class == 2'(class_index));
       consume_hit[class_index] = rx_tlp_result_valid && rx_tlp_result_good && (rx_tlp_result_class == 2'(class_index));
       timer_due[class_index] = dl_active && (update_timer[class_index] == TIMER_WIDTH'(UPDATEFC_REQUEST_COUNT));
     end
@@ -78,8 +97,8 @@ module credit_counters
         fc_header[class_index] <= INIT_HEADER_CREDITS[class_index];
         fc_data[class_index] <= INIT_DATA_CREDITS[class_index];
       end else if (release_hit[class_index]) begin
-        fc_header[class_index] <= fc_header[class_index] + 8'(credit_release_header);
-        fc_data[class_index] <= fc_data[class_index] + 12'(credit_release_data);
+        fc_header[class_index] <= fc_header[class_index] + 8'(release_header);
+        fc_data[class_index] <= fc_data[class_index] + 12'(release_data);
       end
     end
   end

@@ -48,6 +48,7 @@ module link_control
   dl_state_t  state;
   dl_state_t  state_next;
   logic       physical_up;
+  logic       rx_empty_q;
   logic       empty_seen;
   logic [2:0] initfc_seen;
   logic [2:0] initfc_seen_next;
@@ -55,16 +56,18 @@ module link_control
   logic       init2_fc_received;
   logic       retrain_event;
 
-  // Register the link state from the PHY
+  // Register the tile-edge inputs before any logic, then decode the link state
   always_ff @(posedge clk) begin
     if (reset) begin
       link_state_q <= LINK_DETECT;
+      rx_empty_q <= 1'b0;
       physical_up <= 1'b0;
       link_l0 <= 1'b0;
     end else begin
       link_state_q <= link_state;
-      physical_up <= (link_state == LINK_L0) || (link_state == LINK_RECOVERY);
-      link_l0 <= (link_state == LINK_L0);
+      rx_empty_q <= credit_rx_empty;
+      physical_up <= (link_state_q == LINK_L0) || (link_state_q == LINK_RECOVERY);
+      link_l0 <= (link_state_q == LINK_L0);
     end
   end
 
@@ -128,7 +131,7 @@ module link_control
       empty_seen <= 1'b0;
     end else if (state != DL_INACTIVE) begin
       empty_seen <= 1'b0;
-    end else if (credit_rx_empty) begin
+    end else if (rx_empty_q) begin
       empty_seen <= 1'b1;
     end
   end

@@ -6,7 +6,7 @@ package link_pkg;
   parameter int REPLAY_INDEX_DEPTH = 32;
   parameter int LANES = 4;
   parameter int REPLAY_LINES = 512;
-  parameter int TILE_SCAN_CHAINS = 13;
+  parameter int TILE_SCAN_CHAINS = 17;
   parameter int SPINE_SCAN_CHAINS = 8;
   parameter int PORTS = 8;
 

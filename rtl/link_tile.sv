@@ -108,13 +108,29 @@ module link_tile
     .reset(ring_reset)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
-    reset_sync u_reset_sync (
-      .clk(lane_clk[lane]),
-      .reset_n_async(receive_rst_n),
-      .reset(lane_reset[lane])
-    );
-  end
+  reset_sync u_reset_sync_lane0 (
+    .clk(lane0_rx_clk),
+    .reset_n_async(receive_rst_n),
+    .reset(lane_reset[0])
+  );
+
+  reset_sync u_reset_sync_lane1 (
+    .clk(lane1_rx_clk),
+    .reset_n_async(receive_rst_n),
+    .reset(lane_reset[1])
+  );
+
+  reset_sync u_reset_sync_lane2 (
+    .clk(lane2_rx_clk),
+    .reset_n_async(receive_rst_n),
+    .reset(lane_reset[2])
+  );
+
+  reset_sync u_reset_sync_lane3 (
+    .clk(lane3_rx_clk),
+    .reset_n_async(receive_rst_n),
+    .reset(lane_reset[3])
+  );
 
   // Link control
 
@@ -401,7 +417,6 @@ module link_tile
 
   localparam int ENTRY_COUNT_WIDTH = $clog2(REPLAY_INDEX_DEPTH + 1);
 
-  logic                         input_ready;
   logic [9:0]                   lines_free;
   logic [ENTRY_COUNT_WIDTH-1:0] entries_free;
   logic                         replay_pending;
@@ -437,16 +452,13 @@ module link_tile
   logic [1:0]   tlp_line_last_dwords;
   logic         tlp_line_replay;
 
-  // Close the transmit bus from the first cycle of a core reset
-  assign tx_tlp_ready = input_ready && !core_reset;
-
   tx_tlp_input u_tx_tlp_input (
     .clk(core_clk),
     .reset(core_reset),
     .dl_reset(dl_reset),
     .dl_active(dl_active),
     .tx_tlp_valid(tx_tlp_valid),
-    .tx_tlp_ready(input_ready),
+    .tx_tlp_ready(tx_tlp_ready),
     .tx_tlp_data(tx_tlp_data),
     .tx_tlp_sop(tx_tlp_sop),
     .tx_tlp_eop(tx_tlp_eop),
@@ -552,8 +564,6 @@ module link_tile
   logic                   pipe_eieos;
   logic [LANES-1:0][31:0] pipe_data;
 
-  logic [LANES-1:0][31:0] lane_tx_data;
-
   dllp_transmitter u_dllp_transmitter (
     .clk(core_clk),
     .reset(core_reset),
@@ -615,45 +625,120 @@ module link_tile
     .pipe_data(pipe_data)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_tx_lane
-    logic        scr_active;
-    logic        scr_valid;
-    logic        scr_block_start;
-    logic        scr_os;
-    logic [31:0] scr_data;
+  logic [LANES-1:0]       scr_active;
+  logic [LANES-1:0]       scr_valid;
+  logic [LANES-1:0]       scr_block_start;
+  logic [LANES-1:0]       scr_os;
+  logic [LANES-1:0][31:0] scr_data;
 
-    tx_scrambler #(.LANE(lane)) u_tx_scrambler (
-      .clk(core_clk),
-      .reset(core_reset),
-      .pipe_active(pipe_active),
-      .pipe_valid(pipe_valid),
-      .pipe_block_start(pipe_block_start),
-      .pipe_os(pipe_os),
-      .pipe_eieos(pipe_eieos),
-      .pipe_data(pipe_data[lane]),
-      .scr_active(scr_active),
-      .scr_valid(scr_valid),
-      .scr_block_start(scr_block_start),
-      .scr_os(scr_os),
-      .scr_data(scr_data)
-    );
+  tx_scrambler #(.LANE(0)) u_tx_scrambler_lane0 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .pipe_active(pipe_active),
+    .pipe_valid(pipe_valid),
+    .pipe_block_start(pipe_block_start),
+    .pipe_os(pipe_os),
+    .pipe_eieos(pipe_eieos),
+    .pipe_data(pipe_data[0]),
+    .scr_active(scr_active[0]),
+    .scr_valid(scr_valid[0]),
+    .scr_block_start(scr_block_start[0]),
+    .scr_os(scr_os[0]),
+    .scr_data(scr_data[0])
+  );
 
-    tx_gearbox u_tx_gearbox (
-      .clk(core_clk),
-      .reset(core_reset),
-      .scr_active(scr_active),
-      .scr_valid(scr_valid),
-      .scr_block_start(scr_block_start),
-      .scr_os(scr_os),
-      .scr_data(scr_data),
-      .lane_tx_data(lane_tx_data[lane])
-    );
-  end
+  tx_gearbox u_tx_gearbox_lane0 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scr_active(scr_active[0]),
+    .scr_valid(scr_valid[0]),
+    .scr_block_start(scr_block_start[0]),
+    .scr_os(scr_os[0]),
+    .scr_data(scr_data[0]),
+    .lane_tx_data(lane0_tx_data)
+  );
 
-  assign lane0_tx_data = lane_tx_data[0];
-  assign lane1_tx_data = lane_tx_data[1];
-  assign lane2_tx_data = lane_tx_data[2];
-  assign lane3_tx_data = lane_tx_data[3];
+  tx_scrambler #(.LANE(1)) u_tx_scrambler_lane1 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .pipe_active(pipe_active),
+    .pipe_valid(pipe_valid),
+    .pipe_block_start(pipe_block_start),
+    .pipe_os(pipe_os),
+    .pipe_eieos(pipe_eieos),
+    .pipe_data(pipe_data[1]),
+    .scr_active(scr_active[1]),
+    .scr_valid(scr_valid[1]),
+    .scr_block_start(scr_block_start[1]),
+    .scr_os(scr_os[1]),
+    .scr_data(scr_data[1])
+  );
+
+  tx_gearbox u_tx_gearbox_lane1 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scr_active(scr_active[1]),
+    .scr_valid(scr_valid[1]),
+    .scr_block_start(scr_block_start[1]),
+    .scr_os(scr_os[1]),
+    .scr_data(scr_data[1]),
+    .lane_tx_data(lane1_tx_data)
+  );
+
+  tx_scrambler #(.LANE(2)) u_tx_scrambler_lane2 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .pipe_active(pipe_active),
+    .pipe_valid(pipe_valid),
+    .pipe_block_start(pipe_block_start),
+    .pipe_os(pipe_os),
+    .pipe_eieos(pipe_eieos),
+    .pipe_data(pipe_data[2]),
+    .scr_active(scr_active[2]),
+    .scr_valid(scr_valid[2]),
+    .scr_block_start(scr_block_start[2]),
+    .scr_os(scr_os[2]),
+    .scr_data(scr_data[2])
+  );
+
+  tx_gearbox u_tx_gearbox_lane2 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scr_active(scr_active[2]),
+    .scr_valid(scr_valid[2]),
+    .scr_block_start(scr_block_start[2]),
+    .scr_os(scr_os[2]),
+    .scr_data(scr_data[2]),
+    .lane_tx_data(lane2_tx_data)
+  );
+
+  tx_scrambler #(.LANE(3)) u_tx_scrambler_lane3 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .pipe_active(pipe_active),
+    .pipe_valid(pipe_valid),
+    .pipe_block_start(pipe_block_start),
+    .pipe_os(pipe_os),
+    .pipe_eieos(pipe_eieos),
+    .pipe_data(pipe_data[3]),
+    .scr_active(scr_active[3]),
+    .scr_valid(scr_valid[3]),
+    .scr_block_start(scr_block_start[3]),
+    .scr_os(scr_os[3]),
+    .scr_data(scr_data[3])
+  );
+
+  tx_gearbox u_tx_gearbox_lane3 (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scr_active(scr_active[3]),
+    .scr_valid(scr_valid[3]),
+    .scr_block_start(scr_block_start[3]),
+    .scr_os(scr_os[3]),
+    .scr_data(scr_data[3]),
+    .lane_tx_data(lane3_tx_data)
+  );
+
 
   // Register ring node and register map
 

@@ -80,7 +80,10 @@ module ring_node
   );
 
   // Accept a request only when idle and the core side is out of reset
-  assign consume = in_for_node && !ring_reset && !core_in_reset && !waiting && !response_pending;
+  // The toggle comparison also covers an access that a ring reset abandoned
+  // while the core side was still running it.
+  assign consume = in_for_node && !ring_reset && !core_in_reset && !waiting && !response_pending
+                   && (acknowledge_sync == request_toggle);
   assign complete = waiting && !core_in_reset && (acknowledge_sync == request_toggle);
   assign abandon = waiting && core_in_reset;
 

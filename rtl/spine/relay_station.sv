@@ -18,53 +18,70 @@ module relay_station #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             accept;
-  logic             advance;
+  logic [WIDTH-1:0] entry [2];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic             push;
+  logic             pop;
 
-  assign accept = in_valid && in_ready;
-  assign advance = out_ready || !out_valid;
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
 
   // Track occupancy
-  // in_ready is a flop of its own that equals !skid_valid outside reset, so
-  // no combinational path runs from out_ready to the upstream side.
+  // in_valid and out_ready arrive late from far ends of the spine, so they
+  // steer only these few flops. in_ready and out_valid are flops of their own.
   always_ff @(posedge clk) begin
     if (reset) begin
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      in_ready <= 1'b0;
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready <= 1'b0;
-    end else if (advance) begin
-      out_valid <= skid_valid || accept;
-      skid_valid <= 1'b0;
-      in_ready <= 1'b1;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
-      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      in_ready <= (count_next != 2'd2);
+      out_valid <= (count_next != 2'd0);
     end
   end
 
-  // Move the control bits, cleared in reset
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_data[CONTROL_WIDTH-1:0] <= '0;
-    end else if (advance) begin
-      out_data[CONTROL_WIDTH-1:0] <= skid_valid ? skid_data[CONTROL_WIDTH-1:0] : in_data[CONTROL_WIDTH-1:0];
+  // Write the free entry in every cycle with room, whether or not a beat comes
+  // The load enables then come from flops only. The entry counts as filled
+  // only when the beat is pushed.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic load;
+
+    assign load = in_ready && (write_pointer == 1'(index));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry[index][CONTROL_WIDTH-1:0] <= '0;
+      end else if (load) begin
+        entry[index][CONTROL_WIDTH-1:0] <= in_data[CONTROL_WIDTH-1:0];
+      end
+    end
+
+    // Keep the payload bits free of reset logic to keep the stations small
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry[index][WIDTH-1:CONTROL_WIDTH] <= in_data[WIDTH-1:CONTROL_WIDTH];
+      end
     end
   end
 
-  // Move the payload bits, which have no reset to keep the stations small
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data[WIDTH-1:CONTROL_WIDTH] <= skid_valid ? skid_data[WIDTH-1:CONTROL_WIDTH] : in_data[WIDTH-1:CONTROL_WIDTH];
-    end
-  end
-
-  // Park a beat while the downstream side stalls
-  always_ff @(posedge clk) begin
-    if (!advance && accept) begin
-      skid_data <= in_data;
-    end
-  end
+  // Select the oldest entry
+  assign out_data = read_pointer ? entry[1] : entry[0];
 
 endmodule
