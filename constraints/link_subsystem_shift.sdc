@@ -61,16 +61,16 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_request_valid ring_request_w
 set_output_delay {*}$outside -max 3000 [get_ports {ring_request_ready ring_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_request_ready ring_response_*}]
 
-# Scan ports, each against the clock of its chain: thirteen a tile, then the spine's
-for {set chain 0} {$chain < 112} {incr chain} {
-    set port [expr {$chain / 13}]
-    set local [expr {$chain % 13}]
-    if {$chain >= 104} {
-        set clock [expr {$chain == 111 ? "ring_clk" : "core_clk"}]
-    } elseif {$local < 8} {
-        set clock core_clk
+# Scan ports, each against the clock of its chain: seventeen a tile, then the spine's
+for {set chain 0} {$chain < 144} {incr chain} {
+    set port [expr {$chain / 17}]
+    set local [expr {$chain % 17}]
+    if {$chain >= 136} {
+        set clock [expr {$chain == 143 ? "ring_clk" : "core_clk"}]
     } elseif {$local < 12} {
-        set clock port${port}_lane[expr {$local - 8}]_rx_clk
+        set clock core_clk
+    } elseif {$local < 16} {
+        set clock port${port}_lane[expr {$local - 12}]_rx_clk
     } else {
         set clock ring_clk
     }

@@ -56,8 +56,8 @@ set_output_delay {*}$outside -max 3000 [get_ports {ring_out_valid ring_out_data*
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan chains, each against the clock of its chain
-set chain_clocks [concat [lrepeat 8 core_clk] $lane_clocks ring_clk]
-for {set chain 0} {$chain < 13} {incr chain} {
+set chain_clocks [concat [lrepeat 12 core_clk] $lane_clocks ring_clk]
+for {set chain 0} {$chain < 17} {incr chain} {
     set outside [at_mean_arrival [lindex $chain_clocks $chain]]
     set_input_delay {*}$outside -max 3000 [get_ports scan_in[$chain]]
     set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]

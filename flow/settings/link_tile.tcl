@@ -86,8 +86,8 @@ set settings(tap_distance) 25
 set settings(tap_master) TAPCELL_ASAP7_75t_R
 
 # Scan
-set settings(scan_chains) 13
-set settings(scan_core_chains) 8
+set settings(scan_chains) 17
+set settings(scan_core_chains) 12
 set settings(scan_max_length) 800
 set settings(scan_buffer) BUFx2_ASAP7_75t_R
 set settings(scan_enable_port) scan_enable
@@ -97,6 +97,7 @@ set settings(sync_first_stage) {*sync*.meta*}
 # Clock port of each chain, in chain order
 set settings(scan_chain_clocks) {
     core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+    core_clk core_clk core_clk core_clk
     lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk ring_clk
 }
 
