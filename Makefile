@@ -111,3 +111,4 @@ test-placed: check-placed check-placed-broken floorplan-check floorplan-check-br
 test: test-bench test-placed equiv equiv-broken early
 
 include model/model.mk
+include tests/tests.mk

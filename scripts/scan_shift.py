@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of a stitched netlist"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+RAM_MODELS = ("rtl/models/fakeram_256x128.sv", "rtl/models/fakeregfile_32x46.sv")
+
+
+def fail(message):
+    print(f"scan_shift: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def read_chains(path):
+    """Return {chain: (clock, [flop names])} from a chain list."""
+    if not os.path.isfile(path):
+        fail(f"no chain list {path}")
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            header = re.match(r"chain\s+(\d+)\s+clock\s+(\S+)\s+length\s+(\d+)", line)
+            if header:
+                current = int(header.group(1))
+                chains[current] = (header.group(2), [], int(header.group(3)))
+            elif line.strip() and current is not None:
+                chains[current][1].append(line.strip())
+    result = {}
+    for chain, (clock, flops, length) in chains.items():
+        if len(flops) != length:
+            fail(f"{path}: chain {chain} lists {len(flops)} flops but says length {length}")
+        result[chain] = (clock, flops)
+    if not result:
+        fail(f"{path} lists no chains")
+    return result
+
+
+def module_ports(netlist, module):
+    """Return [(direction, width, name)] of a module in a netlist."""
+    with open(netlist) as handle:
+        text = handle.read()
+    start = re.search(rf"^\s*module\s+{re.escape(module)}\b", text, re.M)
+    if not start:
+        fail(f"{netlist} has no module {module}")
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s*)?([\w\\$\[\]]+)\s*;", body, re.M):
+        width = abs(int(match.group(3)) - int(match.group(4))) + 1 if match.group(2) else 1
+        ports.append((match.group(1), width, match.group(5)))
+    if not ports:
+        fail(f"no ports found for {module} in {netlist}")
+    return ports
+
+
+def write_netlist_copy_with_swap(netlist, out_path, flops, position):
+    """Copy a netlist with the scan inputs of two neighbouring flops exchanged.
+
+    The first flop then loops on itself and the chain is one flop shorter
+    with its polarity flipped.
+    """
+    first = flops[position].replace("\\", "")
+    second = flops[position + 1].replace("\\", "")
+    with open(netlist) as handle:
+        text = handle.read()
+    nets = []
+    spans = []
+    for name in (first, second):
+        start = text.find("\\" + name + " ")
+        if start < 0:
+            fail(f"flop {name} not found in {netlist}")
+        end = text.find(";", start)
+        si = re.compile(r"\.SI\(([^()]*)\)").search(text, start, end)
+        if not si:
+            fail(f"flop {name} has no SI connection")
+        nets.append(si.group(1))
+        spans.append(si.span(1))
+    # Replace the later span first so that the earlier offsets stay valid
+    order = sorted(range(2), key=lambda index: spans[index][0], reverse=True)
+    for index in order:
+        begin, finish = spans[index]
+        text = text[:begin] + nets[1 - index] + text[finish:]
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    print(f"scan_shift: broken copy {out_path}: SI of {first} ({nets[0]}) and {second} ({nets[1]}) exchanged", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=("link_tile", "link_subsystem"))
+    parser.add_argument("--netlist", action="append", required=True,
+                        help="netlist of the level, then of any block it holds")
+    parser.add_argument("--chains", required=True, help="chain list of the level")
+    parser.add_argument("--block-chains", help="chain list of the tile, for the top level")
+    parser.add_argument("--blocks", type=int, default=8, help="tile instances at the top level")
+    parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--swap-link", type=int, metavar="CHAIN",
+                        help="exchange the scan inputs of two flops of CHAIN in a copy of the netlist")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    out = os.path.abspath(args.out)
+    for netlist in args.netlist:
+        if not os.path.isfile(netlist):
+            fail(f"no netlist {netlist}")
+
+    # Chain lists: the level's own, and at the top the tile's repeated for each tile
+    own = read_chains(args.chains)
+    chains = {}
+    if args.block_chains:
+        block = read_chains(args.block_chains)
+        per_block = max(block) + 1
+        for index in range(args.blocks):
+            for chain, (clock, flops) in block.items():
+                chains[per_block * index + chain] = (clock, [f"tile{index}/{name}" for name in flops])
+    chains.update(own)
+
+    # A netlist older than its chain list belongs to an earlier layout
+    if os.path.getmtime(args.netlist[0]) < os.path.getmtime(args.chains):
+        fail(f"{args.netlist[0]} is older than {args.chains}; write the netlist again from the stitched layout")
+
+    # Ports of the level: every scan input needs a chain
+    ports = module_ports(args.netlist[0], args.level)
+    widths = {name: width for _, width, name in ports}
+    if "scan_in" not in widths or widths.get("scan_out") != widths["scan_in"]:
+        fail(f"{args.level} has no matching scan_in and scan_out buses")
+    count = widths["scan_in"]
+    missing = [chain for chain in range(count) if chain not in chains]
+    if missing:
+        fail(f"scan_in has {count} bits but no chain list covers chains {missing}")
+    extra = [chain for chain in chains if chain >= count]
+    if extra:
+        fail(f"chains {extra} have no scan port")
+    lengths = [len(chains[chain][1]) for chain in range(count)]
+    for chain in range(count):
+        print(f"scan_shift: chain {chain} clock {chains[chain][0]} length {lengths[chain]}", flush=True)
+
+    # Broken copy of the netlist for the negative test
+    netlists = [os.path.abspath(path) for path in args.netlist]
+    if args.swap_link is not None:
+        if args.block_chains and args.swap_link not in own:
+            fail("--swap-link at the top level takes a chain of the top's own list")
+        flops = chains[args.swap_link][1]
+        if len(flops) < 4:
+            fail(f"chain {args.swap_link} is too short to break")
+        broken = os.path.join(out, "broken_netlist.v")
+        write_netlist_copy_with_swap(args.netlist[0], broken, flops, len(flops) // 2)
+        netlists[0] = broken
+
+    # Include with the chain lengths, and the netlist instance with every clock on the
+    # shift clock, resets released and the other inputs at 0
+    with open(os.path.join(out, "scan_chains.svh"), "w") as handle:
+        handle.write(f"localparam int CHAINS = {count};\n")
+        handle.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
+        handle.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
+    connections = []
+    for direction, width, name in ports:
+        if direction == "output":
+            if name == "scan_out":
+                connections.append(".scan_out(scan_out)")
+            continue
+        if name == "scan_in":
+            connections.append(".scan_in(scan_in)")
+        elif name == "scan_enable":
+            connections.append(".scan_enable(1'b1)")
+        elif name.endswith("_clk"):
+            connections.append(f".{name}(shift_clock)")
+        elif name.endswith("_rst_n"):
+            connections.append(f".{name}(1'b1)")
+        else:
+            connections.append(f".{name}({width}'d0)")
+    with open(os.path.join(out, "scan_dut.svh"), "w") as handle:
+        handle.write(f"{args.level} u_dut (\n    " + ",\n    ".join(connections) + "\n  );\n")
+
+    # Cell models, RAM models, netlists and bench
+    cells = os.path.join(out, "cells.v")
+    subprocess.run([sys.executable, os.path.join(ROOT, "scripts/kit_cell_models.py"), KIT_MODELS, cells], check=True)
+    file_list = os.path.join(out, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write(f"+incdir+{out}\n{cells}\n")
+        for model in RAM_MODELS:
+            handle.write(os.path.join(ROOT, model) + "\n")
+        for netlist in netlists:
+            handle.write(netlist + "\n")
+        handle.write(os.path.join(ROOT, "tests/scan/scan_shift_tb.sv") + "\n")
+
+    # Run the bench
+    log = os.path.join(out, "scan_shift.log")
+    print(f"scan_shift: simulating {args.level}, transcript in {log}", flush=True)
+    environment = dict(os.environ, SIM_NETLIST="1")
+    status = subprocess.run([os.path.join(ROOT, "tools/sim.sh"), file_list, "scan_shift_tb", str(args.seed), log,
+                             f"+seed={args.seed}"], env=environment).returncode
+    transcript = ""
+    if os.path.isfile(log):
+        with open(log) as handle:
+            transcript = handle.read()
+    results = [line for line in transcript.splitlines() if re.match(r"scan_shift: chain \d+ length", line)]
+    for line in results:
+        print(line, flush=True)
+    passed = [line for line in results if " PASS " in line]
+    if status != 0 or "scan_shift: PASS" not in transcript or len(passed) != count:
+        if not results:
+            print("\n".join(transcript.splitlines()[-20:]))
+        fail(f"{count - len(passed)} of {count} chains did not pass (simulator exit {status})")
+    print(f"scan_shift: PASS, all {count} chains of {args.level} shift", flush=True)
+
+
+if __name__ == "__main__":
+    main()
