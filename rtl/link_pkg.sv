@@ -3,7 +3,7 @@
 package link_pkg;
 
   // Sizing
-  parameter int REPLAY_INDEX_DEPTH = 32;
+  parameter int REPLAY_INDEX_DEPTH = 24;
   parameter int LANES = 4;
   parameter int REPLAY_LINES = 512;
   parameter int TILE_SCAN_CHAINS = 17;

@@ -165,6 +165,8 @@ module replay_buffer
   logic [9:0]       head_first;
   logic [4:0]       purged_lines;
   logic             purged_entry;
+  logic [9:0]       head_line;
+  logic [9:0]       head_line_next;
 
   // Find the outstanding entry named by the DLLP
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
@@ -201,12 +203,24 @@ module replay_buffer
       purged_lines <= 5'd0;
       purged_entry <= 1'b0;
     end else begin
-      purged_lines <= purge_now ? index_lines[head] : 5'd0;
+      purged_lines <= index_lines[head];
       purged_entry <= purge_now;
       if (purge_now) begin
         head <= next_index(head);
         head_seq <= head_seq + 12'd1;
       end
+    end
+  end
+
+  // Keep the head's first line in registers for a replay start, settled two cycles after the last
+  // purge, when purge_active is low. With the index empty it equals the tail line.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      head_line <= 10'd0;
+      head_line_next <= 10'd1;
+    end else if (purged_entry) begin
+      head_line <= head_line + {5'd0, purged_lines};
+      head_line_next <= head_line + {5'd0, purged_lines} + 10'd1;
     end
   end
 
@@ -216,7 +230,7 @@ module replay_buffer
       lines_free <= 10'(REPLAY_LINES);
       entries_free <= COUNT_WIDTH'(DEPTH);
     end else begin
-      lines_free <= lines_free - (alloc_valid ? {5'd0, alloc_lines} : 10'd0) + {5'd0, purged_lines};
+      lines_free <= lines_free - (alloc_valid ? {5'd0, alloc_lines} : 10'd0) + (purged_entry ? {5'd0, purged_lines} : 10'd0);
       entries_free <= entries_free - COUNT_WIDTH'(alloc_valid) + COUNT_WIDTH'(purged_entry);
     end
   end
@@ -231,37 +245,67 @@ module replay_buffer
   logic [15:0] replay_timer;
   logic        timer_run;
   logic        timer_expired;
+  logic        progress_last;
   logic        nak_try;
   logic        nak_start;
   logic [9:0]  nak_first;
+  logic [9:0]  nak_first_next;
+  logic [9:0]  first_flip [DEPTH];
   index_t      nak_entry;
   logic        nak_target_sent;
   logic        deferred_try;
   logic        deferred_start;
   logic        start;
   logic [9:0]  start_first;
+  logic [9:0]  start_first_next;
   index_t      start_entry;
   logic        take;
   logic        out_valid;
   line_tag_t   out_tag;
   logic [2:0]  inflight;
 
-  // Replay target after a NAK: the entry after the acknowledged one, or the head
-  always_comb begin
-    nak_first = '0;
-    nak_entry = '0;
-    nak_target_sent = 1'b0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      nak_first = nak_first | ({10{match_next[entry]}} & index_first[entry]);
-      nak_entry = nak_entry | ({INDEX_WIDTH{match_next[entry]}} & index_t'(entry));
-      nak_target_sent = nak_target_sent | (match_next[entry] & index_valid[entry] & index_sent[entry]);
-    end
-    if (!any_match) begin
-      nak_first = head_first;
-      nak_entry = head;
-      nak_target_sent = head_valid & head_sent;
+  // Find the bits that flip when each entry's first line is incremented, so that no adder follows the match
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_flip
+    assign first_flip[entry][0] = 1'b1;
+    for (genvar position = 1; position < 10; position++) begin : g_bit
+      assign first_flip[entry][position] = first_flip[entry][position-1] & index_first[entry][position-1];
     end
   end
+
+  // Replay target after a NAK: the entry after the acknowledged one, or the head. Each bit is an OR
+  // reduction over the entries, so that it becomes a balanced tree.
+  logic [DEPTH-1:0] first_column [10];
+  logic [DEPTH-1:0] flip_column [10];
+  logic [DEPTH-1:0] entry_column [INDEX_WIDTH];
+  logic [9:0]       match_first;
+  logic [9:0]       match_flip;
+  index_t           match_entry;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_column
+    localparam index_t ENTRY = index_t'(entry);
+
+    for (genvar position = 0; position < 10; position++) begin : g_line_bit
+      assign first_column[position][entry] = index_first[entry][position];
+      assign flip_column[position][entry] = first_flip[entry][position];
+    end
+    for (genvar position = 0; position < INDEX_WIDTH; position++) begin : g_entry_bit
+      assign entry_column[position][entry] = ENTRY[position];
+    end
+  end
+
+  for (genvar position = 0; position < 10; position++) begin : g_target_line
+    assign match_first[position] = |(match_next & first_column[position]);
+    assign match_flip[position] = |(match_next & flip_column[position]);
+  end
+
+  for (genvar position = 0; position < INDEX_WIDTH; position++) begin : g_target_entry
+    assign match_entry[position] = |(match_next & entry_column[position]);
+  end
+
+  assign nak_first = any_match ? match_first : head_line;
+  assign nak_first_next = any_match ? (match_first ^ match_flip) : head_line_next;
+  assign nak_entry = any_match ? match_entry : head;
+  assign nak_target_sent = any_match ? |(match_next & index_valid & index_sent) : (head_valid & head_sent);
 
   // Start a NAK replay in its own cycle when no TLP is open at the framer
   assign nak_try = dllp_nak_valid & !open_tlp & (any_match | !purge_active);
@@ -272,13 +316,15 @@ module replay_buffer
   assign deferred_start = deferred_try & head_valid & head_sent;
 
   assign start = nak_start | deferred_start;
-  assign start_first = nak_start ? nak_first : head_first;
-  assign start_entry = nak_start ? nak_entry : head;
+  // Select by nak_try, which needs no match, because a start with a NAK present is always a NAK start
+  assign start_first = nak_try ? nak_first : head_line;
+  assign start_first_next = nak_try ? nak_first_next : head_line_next;
+  assign start_entry = nak_try ? nak_entry : head;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       replay_request <= 1'b0;
-    end else if (start | deferred_try | nak_try) begin
+    end else if (deferred_try | nak_try) begin
       replay_request <= 1'b0;
     end else if (dllp_nak_valid | (timer_expired & !replay_running & !first_wait)) begin
       replay_request <= 1'b1;
@@ -286,10 +332,20 @@ module replay_buffer
   end
 
   // Replay timer and REPLAY_NUM
+  // The timer and REPLAY_NUM follow the start and the progress a cycle late, which keeps the wide
+  // timer reset off the ACK and NAK match.
   assign timer_run = outstanding & !replay_request & !replay_running & !first_wait;
 
   always_ff @(posedge clk) begin
-    if (clear | progress | start | !outstanding) begin
+    if (clear) begin
+      progress_last <= 1'b0;
+    end else begin
+      progress_last <= progress;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear | progress_last | replay_started | !outstanding) begin
       replay_timer <= 16'd0;
     end else if (timer_run & (replay_timer != 16'hFFFF)) begin
       replay_timer <= replay_timer + 16'd1;
@@ -305,11 +361,11 @@ module replay_buffer
       link_retrain_request <= 1'b0;
     end else begin
       outstanding <= |(index_valid & index_sent);
-      timer_expired <= timer_run & (replay_timer >= replay_timer_limit) & !progress;
+      timer_expired <= timer_run & (replay_timer >= replay_timer_limit) & !progress & !progress_last;
       replay_started <= start;
-      link_retrain_request <= start & !progress & (replay_num == 2'd3);
-      if (start) begin
-        replay_num <= progress ? 2'd1 : replay_num + 2'd1;
+      link_retrain_request <= replay_started & !progress_last & (replay_num == 2'd3);
+      if (replay_started & !progress) begin
+        replay_num <= progress_last ? 2'd1 : replay_num + 2'd1;
       end else if (progress) begin
         replay_num <= 2'd0;
       end
@@ -329,6 +385,23 @@ module replay_buffer
 
   assign replay_pending = replay_request | first_wait | (dllp_nak_valid & outstanding);
   assign replay_active = replay_running;
+
+  // Line reader state
+  index_t     read_entry;
+  logic [9:0] read_next_line;
+  logic [4:0] read_position;
+  logic       read_at_boundary;
+  logic       read_at_tail;
+  logic       current_valid;
+  logic       current_sent;
+  logic [4:0] current_lines;
+  logic [1:0] current_last_dwords;
+  logic       current_stale;
+  logic       current_last;
+  logic       normal_want;
+  logic       normal_issue;
+  logic       start_issue;
+  line_tag_t  issue_tag;
 
   // RAM write with a one-line skid
 
@@ -362,28 +435,15 @@ module replay_buffer
     end
   end
 
+  // Load an empty skid on every cycle, and a full one when the next line arrives. A full skid meeting
+  // a new line is always written, so the load needs no write decision.
   always_ff @(posedge clk) begin
-    if (write_now ? write_urgent : (write_pending & !skid_valid)) begin
+    if (!skid_valid | crc_line_valid) begin
       skid_data <= crc_line_data;
     end
   end
 
   // Line reader
-
-  index_t     read_entry;
-  logic [9:0] read_next_line;
-  logic [4:0] read_position;
-  logic       read_at_boundary;
-  logic       current_valid;
-  logic       current_sent;
-  logic [4:0] current_lines;
-  logic [1:0] current_last_dwords;
-  logic       current_stale;
-  logic       current_last;
-  logic       normal_want;
-  logic       normal_issue;
-  logic       start_issue;
-  line_tag_t  issue_tag;
 
   assign current_valid = index_valid[read_entry];
   assign current_sent = index_sent[read_entry];
@@ -402,10 +462,11 @@ module replay_buffer
                      & !deferred_try;
 
   assign normal_issue = normal_want & !(write_urgent & (read_next_line[0] == write_line[0]));
-  assign start_issue = start & !(write_pending & (start_first[0] == write_line[0]));
+  assign start_issue = start & !write_pending;
 
   assign read_issue = normal_issue | start_issue;
-  assign read_line = start ? start_first[8:0] : read_next_line[8:0];
+  // Address the replay target whenever a start is tried, since no sequential read is issued then
+  assign read_line = (nak_try | deferred_try) ? start_first[8:0] : read_next_line[8:0];
 
   always_comb begin
     if (start) begin
@@ -430,7 +491,7 @@ module replay_buffer
       read_position <= 5'd0;
     end else if (start) begin
       read_entry <= start_entry;
-      read_next_line <= start_first + {9'd0, start_issue};
+      read_next_line <= start_issue ? start_first_next : start_first;
       read_position <= {4'd0, start_issue};
     end else if (normal_issue) begin
       read_next_line <= read_next_line + 10'd1;
@@ -446,13 +507,16 @@ module replay_buffer
     end
   end
 
-  // A replay runs until the reader reaches an entry not yet sent
+  // A replay runs until the reader reaches an entry not yet sent or the tail. With the index full the
+  // tail is the head again, so the end is found from the line pointer.
+  assign read_at_tail = (read_next_line == tail_line);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       replay_running <= 1'b0;
     end else if (start) begin
       replay_running <= 1'b1;
-    end else if (read_at_boundary & !current_stale & !(current_valid & current_sent)) begin
+    end else if (read_at_boundary & !current_stale & (!(current_valid & current_sent) | read_at_tail)) begin
       replay_running <= 1'b0;
     end
   end
@@ -478,17 +542,17 @@ module replay_buffer
     end
   end
 
+  // Load the read address into every bank that is not written. A bank without an access ignores it,
+  // and the NAK match stays off the load enable.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (write_now & (write_line[0] == bank[0])) begin
         ram_addr[bank] <= write_line[8:1];
-      end else if (read_issue & (read_line[0] == bank[0])) begin
+      end else begin
         ram_addr[bank] <= read_line[8:1];
       end
     end
-    if (write_now) begin
-      ram_wdata <= write_data;
-    end
+    ram_wdata <= write_data;
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -650,6 +714,25 @@ module replay_buffer
     @(posedge clk) disable iff (clear) (inflight <= 3'(OUTPUT_LINES)) & (buffer_count <= 3'(BUFFER_LINES));
   endproperty
   assert property (buffer_never_overflows);
+
+  property head_line_settled;
+    @(posedge clk) disable iff (clear)
+      (!purge_active & !purged_entry) |-> ((head_line == (head_valid ? head_first : tail_line))
+                                           & (!head_valid | (head_line_next == head_line + 10'd1)));
+  endproperty
+  assert property (head_line_settled);
+
+  // Check that the input stage never admits a TLP without room
+  property entry_written_when_free;
+    @(posedge clk) disable iff (clear) write_entry |-> !index_valid[tail];
+  endproperty
+  assert property (entry_written_when_free);
+
+  property lines_written_when_free;
+    @(posedge clk) disable iff (clear)
+      write_entry |-> ({1'b0, head_valid ? tail_line - head_first : 10'd0} + {6'd0, entry_lines} <= 11'(REPLAY_LINES));
+  endproperty
+  assert property (lines_written_when_free);
 
   property line_taken_only_when_valid;
     @(posedge clk) disable iff (clear) take |-> out_valid;

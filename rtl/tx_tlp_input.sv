@@ -54,7 +54,7 @@ module tx_tlp_input
   logic [10:0]  data_dwords;
   logic [10:0]  tlp_dwords;
   logic [4:0]   tlp_lines;
-  logic [8:0]   tlp_beats;
+  logic [8:0]   tlp_beats_less_one;
   logic         more_beats;
   logic         extra_line;
   logic         extra_line_held;
@@ -104,7 +104,7 @@ module tx_tlp_input
   assign data_dwords = format[1] ? ((length == 10'd0) ? 11'd1024 : {1'b0, length}) : 11'd0;
   assign tlp_dwords = data_dwords + (format[0] ? 11'd4 : 11'd3) + {10'd0, digest};
   assign tlp_lines = 5'((data_dwords + (format[0] ? 11'd9 : 11'd8) + {10'd0, digest}) >> 2);
-  assign tlp_beats = 9'((tlp_dwords + 11'd3) >> 2);
+  assign tlp_beats_less_one = 9'((data_dwords + (format[0] ? 11'd3 : 11'd2) + {10'd0, digest}) >> 2);
   assign extra_line = (tlp_dwords[1:0] == 2'd0) | (tlp_dwords[1:0] == 2'd3);
 
   // Find a TLP longer than one beat from the fields, because the length adder is too slow for ready
@@ -132,7 +132,7 @@ module tx_tlp_input
     end else begin
       in_tlp <= in_tlp_next;
       if (sop_beat) begin
-        beats_left <= tlp_beats - 9'd1;
+        beats_left <= tlp_beats_less_one;
         discard <= drop_now;
         extra_line_held <= extra_line;
         last_dword_held <= 2'(tlp_dwords - 11'd1);

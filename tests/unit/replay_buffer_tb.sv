@@ -413,10 +413,22 @@ module replay_buffer_tb;
 
   int replays_seen = 0;
   int retrains_seen = 0;
+  int retrain_replay = 0;
+  int replay_start_cycle = 0;
+  int replay_interval_min = 0;
 
   always @(posedge clk) begin
-    if (replay_started) replays_seen++;
-    if (link_retrain_request) retrains_seen++;
+    if (replay_started) begin
+      if (replays_seen > 0 && (replay_interval_min == 0 || cycle - replay_start_cycle < replay_interval_min)) begin
+        replay_interval_min = cycle - replay_start_cycle;
+      end
+      replays_seen++;
+      replay_start_cycle = cycle;
+    end
+    if (link_retrain_request) begin
+      retrains_seen++;
+      retrain_replay = replays_seen;
+    end
   end
 
   task automatic wait_cycles(input int count);
@@ -666,10 +678,10 @@ module replay_buffer_tb;
     for (int index = 0; index < 3; index++) offered.push_back(make_tlp(8, 1'b0, 1'b0));
     start_cycle = cycle;
     while (replays_seen < 4 && cycle - start_cycle < 3000) @(posedge clk);
-    $display("  4 replays after %0d cycles, REPLAY_NUM %0d, retrain pulses %0d", cycle - start_cycle, replay_num, retrains_seen);
-    if (replays_seen != 4) fail("replay timer did not fire 4 times");
     if (cycle - start_cycle < 4 * 200) fail("replay timer fired early");
     wait_cycles(2);
+    $display("  4 replays after %0d cycles, REPLAY_NUM %0d, retrain pulses %0d", cycle - start_cycle, replay_num, retrains_seen);
+    if (replays_seen != 4) fail("replay timer did not fire 4 times");
     if (retrains_seen != 1) fail("no retrain request on the 4th replay");
     if (replay_num != 2'd0) fail("REPLAY_NUM did not roll over");
     wait_quiet(2000);
@@ -750,6 +762,67 @@ module replay_buffer_tb;
     check_empty("after random traffic");
     ready_percent = 100;
     replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+
+
+    // Replay timer with the index full and ACKs withheld
+    $display("step 13: replay timer with the index full");
+    partner_on = 1'b0;
+    gap_max = 0;
+    ready_percent = 100;
+    replay_timer_limit = 16'd150;
+    replays_seen = 0;
+    retrains_seen = 0;
+    retrain_replay = 0;
+    replay_interval_min = 0;
+    received_first = 0;
+    received_replay = 0;
+    for (int index = 0; index < DEPTH + 8; index++) offered.push_back(make_tlp(5, 1'b0, 1'b0));
+    start_cycle = cycle;
+    while (replays_seen < 5 && cycle - start_cycle < 3000) @(posedge clk);
+    wait_cycles(2);
+    $display("  %0d replays after %0d cycles, at least %0d cycles apart, %0d first transmissions, %0d replayed TLPs",
+             replays_seen, cycle - start_cycle, replay_interval_min, received_first, received_replay);
+    $display("  retrain pulses %0d, on replay %0d, REPLAY_NUM %0d, entries_free %0d", retrains_seen, retrain_replay, replay_num, entries_free);
+    if (replays_seen != 5) fail("replay timer did not fire 5 times with the index full");
+    if (retrains_seen != 1 || retrain_replay != 4) fail("no single retrain request on the 4th replay");
+    if (replay_num != 2'd1) fail($sformatf("REPLAY_NUM %0d after 5 replays", replay_num));
+    if (replay_interval_min < 150 + 2 * DEPTH) fail("replays closer than the timer limit after the replay read-out");
+    if (received_first != DEPTH) fail($sformatf("%0d first transmissions with the index full", received_first));
+    if (received_replay < 4 * DEPTH) fail($sformatf("%0d replayed TLPs in 4 full replays", received_replay));
+    if (int'(entries_free) != 0) fail("index not full");
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+    while (offers_left() != 0 || sop_check) begin
+      wait_cycles(40);
+      send_dllp(1'b0, next_first_seq - 1);
+    end
+    wait_quiet(3000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    if (received_first != DEPTH + 8) fail($sformatf("received %0d of %0d TLPs", received_first, DEPTH + 8));
+    check_empty("after timer with the index full");
+
+    // Fill the index to its last entry with a sop offered in every cycle, one ACK at a time
+    $display("step 14: index filled with a sop in every cycle");
+    received_first = 0;
+    start_cycle = accepted;
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < DEPTH + 4; index++) begin
+        int data;
+        data = (round % 3 == 0) ? 5 : (round % 3 == 1) ? $urandom_range(1) : $urandom_range(12);
+        offered.push_back(make_tlp(data, 1'($urandom()), 1'($urandom_range(3) == 0)));
+      end
+      expected_count = received_first + offers_left();
+      while (offers_left() != 0 || sop_check) begin
+        wait_cycles(round < 6 ? 60 : $urandom_range(40, 1));
+        if (int'(entries_free) == 0 || round >= 6) send_dllp(1'b0, next_first_seq - 1 - $urandom_range(round % 4));
+      end
+      wait_quiet(3000);
+      send_dllp(1'b0, accepted - 1);
+      wait_cycles(DEPTH + 4);
+      if (received_first != expected_count) fail($sformatf("round %0d: received %0d of %0d TLPs", round, received_first, expected_count));
+      check_empty($sformatf("after filling round %0d", round));
+    end
+    $display("  %0d TLPs accepted, %0d received", accepted - start_cycle, received_first);
 
     finished = 1'b1;
     if (errors == 0) $display("PASS");
