@@ -92,9 +92,6 @@ set_false_path -hold -from $reset_ports
 # Gray pointers of the elastic buffers cross from each lane clock through two-flop synchronizers.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
-# Read pointers return to the lane clocks through two-flop synchronizers.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
 # Ring node toggles cross through synchronizers; the flit fields they qualify are held stable.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

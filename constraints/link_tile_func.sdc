@@ -79,9 +79,6 @@ set_false_path -hold -from $reset_ports
 # the bound keeps each pointer's bits within one period of the lane clock.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
-# Read pointers return to the lane clocks through two-flop synchronizers.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
 # The ring node's request and acknowledge toggles cross through synchronizers,
 # and the flit fields they qualify are held stable while a toggle is in flight.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
