@@ -49,8 +49,9 @@ module credit_counters
 );
 
   // The request comes early enough that an UpdateFC queued behind a full
-  // TLP, an ACK and a SKP ordered set still leaves within UPDATEFC_PERIOD.
-  localparam int UPDATEFC_MARGIN = 64;
+  // TLP, an ACK and a SKP ordered set still reaches the far end's receiver
+  // within UPDATEFC_PERIOD.
+  localparam int UPDATEFC_MARGIN = 128;
   localparam int UPDATEFC_REQUEST_COUNT = UPDATEFC_PERIOD - UPDATEFC_MARGIN;
   localparam int TIMER_WIDTH = $clog2(UPDATEFC_PERIOD);
 
