@@ -248,9 +248,9 @@ begin
     delivered := delivered + 1;
     next_rcv_seq := seq_add(next_rcv_seq, 1);
     nak_scheduled := false;
-    if request = NO_REQUEST then
-      request := ACK_OWED;
-    end;
+
+    -- a NAK not yet sent is withdrawn, and the ACK covers the good TLP
+    request := ACK_OWED;
   elsif behind >= 1 & behind <= SEQ_MOD / 2 then
     -- duplicate: dropped, but acknowledged again
     if request = NO_REQUEST then

@@ -21,8 +21,10 @@ MODEL_MUTANTS_acknak_link := \
 MODEL_MUTANTS_replay_pipeline := \
   's/^  READ_WAITS_FOR_WRITE: true;/  READ_WAITS_FOR_WRITE: false;/' \
   's/^  SKIP_PURGED_ENTRIES: true;/  SKIP_PURGED_ENTRIES: false;/' \
-  's/^  HOLD_LINES_UNDER_READ: true;/  HOLD_LINES_UNDER_READ: false;/' \
-  's/^  REPLAY_AT_TLP_BOUNDARY: true;/  REPLAY_AT_TLP_BOUNDARY: false;/'
+  's/^  REPLAY_AT_TLP_BOUNDARY: true;/  REPLAY_AT_TLP_BOUNDARY: false;/' \
+  's/^  DROP_LINES_AT_REPLAY_START: true;/  DROP_LINES_AT_REPLAY_START: false;/' \
+  's/^  NO_SOP_DURING_REPLAY: true;/  NO_SOP_DURING_REPLAY: false;/' \
+  's/^  STALE_AT_TAIL_BY_LINE: true;/  STALE_AT_TAIL_BY_LINE: false;/'
 
 .PHONY: model model-mutants
 
@@ -74,7 +76,7 @@ model-mutants:
 	    if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
 	      echo "model: $$name mutant $$number ($$edit) was not caught"; failed=1; \
 	    else \
-	      echo "model: $$name mutant $$number caught: $$(grep -m 1 -E 'failed|deadlock|liveness' $$mutant.log | sed 's/^[[:space:]]*//')"; \
+	      echo "model: $$name mutant $$number caught: $$(grep -m 1 -E 'failed|deadlock|liveness|out-of-range|undefined' $$mutant.log | sed 's/^[[:space:]]*//')"; \
 	    fi; \
 	  done; \
 	done; \

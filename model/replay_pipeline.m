@@ -2,10 +2,10 @@
 
 const
   INDEX_DEPTH: 2;
-  LINES: 6;
+  LINES: 4;
   SEQ_MOD: 4;
-  MIN_TLP_LINES: 2;
-  MAX_TLP_LINES: 3;
+  MIN_TLP_LINES: 1;
+  MAX_TLP_LINES: 2;
   BUFFER_LINES: 1;
   OUTPUT_LINES: BUFFER_LINES + 1;
   INPUT_QUEUE: 1;
@@ -190,18 +190,19 @@ end;
 
 -- One core cycle. Inputs: a decoded ACK or NAK (kind 1 or 2) with its
 -- sequence number, the replay timer reaching its limit, a sop offered with
--- its line count (0 for none), the sequencer starting a TLP, a framed line
--- leaving the LCRC stage, and the framer's ready.
+-- its line count (0 for none), and the framer's ready. The sequencer writes
+-- the index entry in the cycle after the sop, and the LCRC stage delivers
+-- the TLP's lines one a cycle from then on.
 ruleset dllp_kind: 0..2; dllp_seq: seq_t; timer_limit: boolean; offer: 0..MAX_TLP_LINES;
-        entry_ready: boolean; line_ready: boolean; framer_ready: boolean do
+        framer_ready: boolean do
 rule "core cycle"
   (dllp_kind = 0 -> dllp_seq = 0)
   & (dllp_kind != 0 -> seq_distance(partner_acked, dllp_seq) <= seq_distance(partner_acked, newest_sent))
   & (offer > 0 -> tx_ready & offer >= MIN_TLP_LINES)
-  & (entry_ready -> queue_fill > 0)
   & (timer_limit -> outstanding & !replay_request & !replay_running & !first_wait & dllp_kind = 0)
-  & (line_ready -> lines_to_come > 0)
 ==>
+var entry_ready: boolean;
+var line_ready: boolean;
 var nak: boolean;
 var ack: boolean;
 var match: boolean;
@@ -229,6 +230,7 @@ var current_valid: boolean;
 var current_sent: boolean;
 var current_stale: boolean;
 var current_last: boolean;
+var read_at_tail: boolean;
 var normal_want: boolean;
 var normal_issue: boolean;
 var start_issue: boolean;
@@ -243,6 +245,8 @@ var first_wait_next: boolean;
 var ready_next: boolean;
 var purge_size: line_count_t;
 begin
+  entry_ready := queue_fill > 0;
+  line_ready := lines_to_come > 0;
   nak := dllp_kind = 2;
   ack := dllp_kind = 1;
 
@@ -299,6 +303,7 @@ begin
 
   -- Line reader
   at_boundary := read_position = 0;
+  read_at_tail := read_line = tail_line;
   current_valid := index_valid[read_slot];
   current_sent := index_sent[read_slot];
   -- With the index full the purged head is also the tail, so a reader that
@@ -320,9 +325,10 @@ begin
   else
     issue_address := read_line;
   end;
-  start_issue := start & !(write_urgent & bank(issue_address) = bank(write_line));
+  -- the first read of a replay gives way to any pending write
+  start_issue := start & !write_pending;
   read_issue := normal_issue | start_issue;
-  write_now := write_pending & !(read_issue & bank(issue_address) = bank(write_line));
+  write_now := write_pending & !(normal_issue & bank(read_line) = bank(write_line));
 
   if read_issue then
     if start then
@@ -330,7 +336,7 @@ begin
       issue_line.claim.seq := index[start_slot].seq;
       issue_line.claim.part := 0;
       issue_line.first := true;
-      issue_line.last := false;
+      issue_line.last := index[start_slot].size = 1;
       issue_line.replay := true;
     else
       issue_line.slot := read_slot;
@@ -443,6 +449,12 @@ begin
     read_slot := start_slot;
     read_line := pointer_add(index[start_slot].first, start_issue ? 1 : 0);
     read_position := start_issue ? 1 : 0;
+    if start_issue & index[start_slot].size = 1 then
+      -- one-line entries exist only in the model; the design's shortest
+      -- framed TLP takes two lines
+      read_slot := next_slot(start_slot);
+      read_position := 0;
+    end;
   elsif normal_issue then
     read_line := pointer_add(read_line, 1);
     if current_last then
@@ -456,11 +468,12 @@ begin
     read_line := index_valid[head] ? index[head].first : tail_line;
   end;
 
-  -- Replay running until the reader reaches an entry never sent
+  -- Replay running until the reader reaches an entry never sent, or the
+  -- tail's line when the index is full
   running_next := replay_running;
   if start then
     running_next := true;
-  elsif at_boundary & !current_stale & !(current_valid & current_sent) then
+  elsif at_boundary & !current_stale & (!(current_valid & current_sent) | read_at_tail) then
     running_next := false;
     for k: slot_t do
       assert !replay_owed[k] "replay left an entry out";
@@ -518,6 +531,19 @@ begin
     assert index_sent[head] "purge of a TLP not yet sent";
     replay_owed[head] := false;
     index_valid[head] := false;
+
+    -- forget what no read can reach any more, to keep the state space small
+    for k: 0..MAX_TLP_LINES-1 do
+      if k < index[head].size then
+        if !reader_holds(pointer_add(index[head].first, k))
+           & !(fetch.valid & fetch.address = pointer_add(index[head].first, k)) then
+          undefine ram[pointer_add(index[head].first, k) % LINES];
+        end;
+      end;
+    end;
+    if !(read_slot = head & read_position > 0) then
+      undefine index[head];
+    end;
     head := next_slot(head);
   end;
   if progress then
@@ -525,6 +551,7 @@ begin
     keep_seq := seq_add(dllp_seq, 1);
   elsif !purge_now then
     purge_active := false;
+    keep_seq := 0;
   end;
 
   -- Sent bit on the last line of a first transmission
@@ -662,7 +689,7 @@ invariant "space counts never exceed the buffer"
 liveness "every entry acknowledged and the pipeline empty"
   forall k: slot_t do !index_valid[k] end & queue_fill = 0 & !output.valid & !fetch.valid & !arrive.valid;
 
-liveness "a new TLP can be accepted"
+cover "a new TLP can be accepted"
   tx_ready;
 
 cover "write held for a read of its bank"

@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+Before design work began, the architecture was reviewed by people who had no
+part in it, working concrete cases through it. Each fault below was shown with
+a failing case, and the specification carries the fix. No requirement was
+eased. Cases DR-1 to DR-9 were found in that review, and R2-1 to R2-5 when the
+units and their interfaces were defined.
+
+Bench runs are named by their ``+test`` value, unit testbenches by their file
+in ``tests/unit``, and make targets by name. A cell marked *pending* names a
+check or a run record in ``runs/`` that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The elastic buffer's write half was reset only by ``rx_rst_n`` and its
+       read half only by ``core_rst_n``. With ``rx_rst_n`` alone at write
+       pointer 37 and read pointer 34, the write pointer returns to 0, five
+       Gray bits change together, and the read side can see a fill of 30
+       (old words read again) or 62 (a false overflow).
+     - serious
+     - ``rx_rst_n`` is also synchronized into the core clock and holds the
+       read halves, deskew and framer, and ``core_rst_n`` joins each lane's
+       reset, so both halves are always reset together.
+     - ``resets``; ``make xprop`` (four-state reset check, lane clocks stopped
+       until ``rx_rst_n`` releases)
+   * - DR-2
+     - A 17-beat TLP has sent 14 beats when the switch core holds ready low
+       past what the skid buffer and station absorb. Its ``eop`` is dropped,
+       the next TLP merges with it, and since it had already passed its checks
+       it is acknowledged, lost, and its credits never come back.
+     - serious
+     - One skid entry is kept for a closing beat. Every cut TLP ends with
+       ``eop`` and ``error``. An overflowed TLP does not advance NEXT_RCV_SEQ,
+       gets a NAK and is not counted for credits, so the partner replays it
+       and none is lost. Ready may stay low for up to 4 cycles without an
+       overflow.
+     - ``credits`` (ready sweeps, overflow on port 6), ``errors`` (sync header
+       in mid-TLP); ``rx_framer_tb``
+   * - DR-3
+     - A SKP falls due about 43 times in 6,500 cycles and needs EDS in a data
+       block's last dword, so the block is padded with IDL. Counting that IDL
+       and the SKP as idle caps the throughput figure at 121 to 125.8, below
+       the target of 126.0, whatever the framer does.
+     - serious
+     - The figure counts what the lanes move. Only an avoidable IDL, sent
+       while a packet was ready and the framing rules let it go, is lost.
+       Receive counts the words read from the elastic buffers before SKP
+       handling.
+     - ``workload``
+   * - DR-4
+     - "Transmitter idle" held only at one instant. A 256-byte TLP offered in
+       the cycle a received TLP ends reaches the framer before the ACK and
+       delays it to about cycle 26.
+     - serious
+     - Idle holds over the whole interval, from the received packet's last
+       dword until the ACK or replay has started. A TLP offered inside it goes
+       first, and the ACK follows within the AckNak latency timer.
+     - ``latency``, with a TLP offered 0 to 8 cycles after the received TLP
+   * - DR-5
+     - SKP deferral covered only a waiting ACK or NAK DLLP. When a SKP falls
+       due as a NAK's replay reaches the framer, the framer commits EDS, and
+       the replayed TLP waits for the EDS beat, the SKP block and a
+       sync-header stall: 17 cycles.
+     - serious
+     - A due SKP waits from the cycle an ACK or NAK is scheduled, or a NAK or
+       replay timeout is decoded, until the first dword of that DLLP or
+       replayed TLP has gone. EDS is committed only in a block's last beat,
+       and the nominal interval of 32 blocks keeps SKP within 37.
+     - ``latency`` (gearbox phase and SKP coverage printed); ``tx_framer_tb``
+   * - DR-6
+     - With two relay stations on every bus, 271 bits a port, two entries
+       each, eight ports, the spine needs about 8,700 flops and as many
+       select cells, about 17,300 cells against an estimate of 12,000.
+     - serious
+     - One two-entry station per bus in the north band. Tiles drive the spine
+       from output registers and take its inputs into registers, and the
+       tile's inner budgets are derived for the farthest tiles.
+     - spine cell count at the first top-level synthesis; flat timing from
+       tile 3 to its station (run records pending)
+   * - DR-7
+     - Sign-off adds the stated RAM power to the power that the RAM Liberty
+       already gives. The register file's Liberty charges 1.345 pJ on each edge
+       of both clocks, so each elastic-buffer RAM counts about 7 mW instead of
+       1.5 mW, and a tile's RAMs about 39 mW instead of 14 mW.
+     - serious
+     - The build writes a copy of each RAM Liberty without its power groups
+       (timing unchanged, not committed), and the configurations name it.
+     - power report with 14 mW of RAM power a tile, then the drop checks of
+       both levels (pending)
+   * - DR-8
+     - With constant watermarks, synthesis reduces each comparator to a few
+       gates and no watermark net survives, so the later change would have to
+       rebuild eight comparators inside flattened logic.
+     - minor
+     - The watermarks come from ``eb_watermark_source``, whose output nets
+       are kept (kept hierarchy and dont_touch).
+     - check after synthesis that the nets exist; a trial of the change on
+       the frozen database and an equivalence check (pending)
+   * - DR-9
+     - R270 maps a pin at height y to x = y, so the south replay RAM would
+       have its read data at the spine end, 84 um from the north RAM's, on a
+       NAK loop with no cycle to spare.
+     - minor
+     - The south RAM is the north one mirrored about the tile's long axis,
+       with pins facing north and read data at the east end.
+     - ``make floorplan-check`` (orientation from the placed pin boxes) and its
+       broken twin; replay read slack at the first placement (run record
+       pending)
+   * - R2-1
+     - No unit sent the EIEOS and SDS that a receiver needs before a data
+       stream, so the partner never started parsing after L0 entry.
+     - serious
+     - On every entry to L0 the transmitter sends one EIEOS and one SDS
+       through its own scrambler and gearbox, then the data stream. Outside
+       L0 the lane outputs are 0 and the PHY owns the lanes.
+     - link bring-up in every bench run, again after each retrain in
+       ``errors`` and ``ring``; ``tx_framer_tb``
+   * - R2-2
+     - A non-posted TLP without credit held the shared transmit bus, so
+       posted TLPs and completions behind it could not pass, and the fabric
+       could deadlock.
+     - serious
+     - The tile reports every transmit credit limit on
+       ``credit_tx_limit_*``. The switch core counts consumption and offers
+       only TLPs whose credits it has reserved, so the tile never waits for
+       credit.
+     - ``credits``, port 7 (non-posted credits held while posted TLPs pass)
+   * - R2-3
+     - A framing error did not request retraining, and the receiver went on
+       parsing from a wrong position, so TLP payload could be taken for a
+       valid ACK.
+     - serious
+     - On a framing error the receiver discards every TLP and DLLP until the
+       next SDS and pulses ``link_retrain``.
+     - ``errors``, port 2 (corrupted STP with a valid ACK in the payload);
+       ``rx_framer_tb``
+   * - R2-4
+     - A gap in ``tx_tlp_valid`` inside a TLP left the framer without data in
+       the middle of a packet on the link.
+     - serious
+     - ``tx_tlp_valid`` stays high from sop to eop, and the testbench asserts
+       it. A sop is accepted only when the replay buffer has room for the
+       whole TLP, so the tile takes the rest at one beat a cycle.
+     - assertion in every bench run; ``replay_buffer_tb``
+   * - R2-5
+     - After a link drop or a core reset with TLPs still held in the switch
+       core, the tile advertised its full initial credits again, more than
+       the switch core had free.
+     - serious
+     - DL_Init starts only after ``credit_rx_empty`` has shown the switch
+       core's receive buffers empty. Releases before then are ignored.
+     - ``credits``, link down and core reset with TLPs held in the switch core

@@ -1,0 +1,360 @@
+=====================================
+Ballater-PLT link subsystem interface
+=====================================
+
+This document gives what you see at the ports and registers of ``link_tile``
+and ``link_subsystem``, with the outcome wherever two requests can meet on one
+register or resource. Formats of the lanes, tokens, DLLPs and bus beats are in
+the *Ballater-PLT link subsystem* specification, sections *Lane format* and
+*Receive bus and transmit bus*.
+
+Every signal is active high unless its name ends in ``_n``, and is sampled on
+the rising edge of its clock. A transfer on a valid and ready pair happens in a
+cycle with both high.
+
+Tile ports
+==========
+
+========================================  ====  =====  ===============  ==========================================
+Port                                      Dir   Width  Clock            Function
+========================================  ====  =====  ===============  ==========================================
+``core_clk``                              in    1                       core clock, 1.000 ns
+``core_rst_n``                            in    1      async            core reset
+``lane0_rx_clk`` .. ``lane3_rx_clk``      in    1                       recovered lane clocks
+``lane0_rx_data`` .. ``lane3_rx_data``    in    32     lane L           received lane words, bit 0 first
+``lane0_tx_data`` .. ``lane3_tx_data``    out   32     core             transmitted lane words, from registers
+``rx_rst_n``                              in    1      async            receive reset from the PHY
+``rx_tlp_valid``                          out   1      core             receive beat valid
+``rx_tlp_ready``                          in    1      core             switch core takes the beat
+``rx_tlp_data``                           out   128    core             four dwords
+``rx_tlp_sop``, ``rx_tlp_eop``            out   1      core             TLP starts, ends in this beat
+``rx_tlp_sop_dword``                      out   2      core             first dword of the TLP
+``rx_tlp_eop_dword``                      out   2      core             last dword of the TLP
+``rx_tlp_error``                          out   1      core             with ``eop``: drop this TLP
+``tx_tlp_valid``                          in    1      core             transmit beat valid
+``tx_tlp_ready``                          out   1      core             tile takes the beat, from a register
+``tx_tlp_data``                           in    128    core             four dwords
+``tx_tlp_sop``, ``tx_tlp_eop``            in    1      core             TLP starts, ends in this beat
+``tx_tlp_sop_dword``                      in    2      core             always 0
+``tx_tlp_eop_dword``                      in    2      core             last dword of the TLP
+``credit_release_valid``                  in    1      core             receive credits freed
+``credit_release_class``                  in    2      core             0 P, 1 NP, 2 Cpl
+``credit_release_header``                 in    4      core             header credits freed
+``credit_release_data``                   in    8      core             data credits freed
+``credit_rx_empty``                       in    1      core             switch core's receive buffers empty
+``credit_tx_limit_valid``                 out   1      core             a flow-control DLLP was received
+``credit_tx_limit_class``                 out   2      core             its class
+``credit_tx_limit_header``                out   8      core             its header value
+``credit_tx_limit_data``                  out   12     core             its data value
+``credit_tx_limit_infinite_header``       out   1      core             header credits infinite
+``credit_tx_limit_infinite_data``         out   1      core             data credits infinite
+``link_state``                            in    4      core             PHY state
+``link_dl_up``                            out   1      core             DL_Active
+``link_retrain``                          out   1      core             one-cycle retrain request
+``ring_clk``                              in    1                       ring clock, 4.000 ns
+``ring_rst_n``                            in    1      async            ring reset
+``ring_in_valid``, ``ring_in_data``       in    1, 36  ring             flit from the previous node
+``ring_out_valid``, ``ring_out_data``     out   1, 36  ring             flit to the next node
+``scan_enable``                           in    1                       scan shift; also every clock gate's test
+                                                                        enable
+``scan_in``                               in    17     chain clock      chains 0-11 core, 12-15 lanes 0-3, 16 ring
+``scan_out``                              out   17     chain clock      as ``scan_in``
+========================================  ====  =====  ===============  ==========================================
+
+Subsystem ports
+===============
+
+Every tile port appears at the top as ``port<P>_<name>`` for port P from 0 to
+7, except the shared ``core_clk``, ``core_rst_n``, ``ring_clk``,
+``ring_rst_n`` and ``scan_enable``. The ring ports of the tiles are internal.
+
+The receive and transmit buses of each port pass one relay station in the
+north band. A station has two entries, a registered ``ready`` toward its
+source and one cycle of latency, and it moves one beat a cycle. Seen from the
+switch core, ``port<P>_tx_tlp_ready`` is therefore the station's own ready,
+and a beat reaches the tile one cycle after it is taken. The other port
+signals pass straight through.
+
+=============================  ====  =====  ======  ==================================================
+Port                           Dir   Width  Clock   Function
+=============================  ====  =====  ======  ==================================================
+``ring_request_valid``         in    1      ring    host request
+``ring_request_ready``         out   1      ring    root takes the request, from a register
+``ring_request_write``         in    1      ring    1 write, 0 read
+``ring_request_port``          in    3      ring    tile
+``ring_request_address``       in    6      ring    register address
+``ring_request_data``          in    16     ring    write data
+``ring_response_valid``        out   1      ring    one-cycle response pulse
+``ring_response_error``        out   1      ring    with the response: access failed
+``ring_response_data``         out   16     ring    read data, or the write data
+``scan_in``, ``scan_out``      in,   144    chain   tile P chain C is chain 17P + C; chains 136-142
+                               out          clock   are the spine's core-clock chains, 143 its ring
+                                                    chain
+=============================  ====  =====  ======  ==================================================
+
+Lanes
+=====
+
+Each lane input carries one 32-bit word a lane clock, bit 0 first on the wire,
+in 128b/130b blocks. The tile finds block alignment from an EIEOS at any bit
+offset and takes up to 8 words of skew between lanes. Outside L0 the tile
+ignores the lane inputs, drives the lane outputs with 0, and the PHY owns the
+lanes.
+
+On every entry to L0 the lane outputs carry one EIEOS block, then one SDS
+block, then the data stream, starting with IDL when nothing is pending. All
+four lanes start every block in the same cycle. One cycle in 65 carries the
+last 32 bits of the gearbox frame without new payload.
+
+Transmit bus
+============
+
+The switch core offers a TLP on ``tx_tlp_*``. Every TLP starts at dword 0, so
+``tx_tlp_sop_dword`` is always 0 and a beat never ends one TLP and starts
+another. ``tx_tlp_valid`` stays high from the sop beat to the eop beat; a gap
+is a protocol error, which the testbench asserts. The largest payload is 256
+bytes.
+
+``tx_tlp_ready`` comes straight from a register, and the tile takes every
+transmit input into a register before any logic, so it sees a sop beat's
+header one cycle after the transfer. Between TLPs, ready is high only when all
+of these hold:
+
+- the port is in DL_Active;
+- no replay is requested or running;
+- the replay buffer has room for a TLP of the largest size (71 framed dwords,
+  18 lines) and an index entry is free, or for two while a sop is not yet
+  counted.
+
+Ready between TLPs therefore says nothing about the size of the next TLP.
+Ready is low in every cycle after a cycle in which it was high with no TLP
+under way. After a sop beat is taken, ready is low for exactly one cycle and
+then high until the TLP's last beat, and on an idle bus it is high every
+second cycle. The switch core keeps ``tx_tlp_valid`` and the beat while ready
+is low, as for any valid and ready pair. Back to back, a one-beat TLP takes 2
+cycles, a TLP of 5 to 8 dwords 3 cycles, and a 256-byte TLP with a 4-dword
+header 18 cycles.
+
+The tile finds the end of a TLP from the header length. ``tx_tlp_eop``,
+``tx_tlp_sop_dword`` and ``tx_tlp_eop_dword`` are checked by assertions only,
+and an eop that disagrees with the length is a protocol error of the switch
+core. If the link layer goes down inside a TLP, the tile takes the rest of
+that TLP and drops it. The tile does not check transmit credits. The switch
+core must offer only TLPs whose credits it has already reserved against the
+limits reported on ``credit_tx_limit_*``.
+
+At the top, ``port<P>_tx_tlp_ready`` is the relay station's ready, high while
+the station has a free entry, and the tile's ready pattern above applies
+between the station and the tile.
+
+Receive bus
+===========
+
+The tile presents received TLPs on ``rx_tlp_*`` at the link rate, cut through,
+from registers. Dwords keep their link positions without the STP and LCRC
+dwords, so one beat can end a TLP in dword ``eop_dword`` and start the next
+in a later dword ``sop_dword``. Dwords of a sop beat below ``sop_dword``
+belong to the previous TLP only if the beat also has ``eop`` with
+``eop_dword`` below ``sop_dword``. Every ``sop`` is followed by exactly one
+``eop``, and ``rx_tlp_error`` is valid with ``eop``.
+
+``rx_tlp_error`` is 1 for a TLP with a bad LCRC, a bad or duplicate sequence
+number, a nullified TLP (inverted LCRC), a TLP cut by a skid overflow, a
+framing error, a reset or a change of ``link_state``. The switch core must
+drop such a TLP. It is 0 only for a good TLP, whose credits the tile has
+counted as consumed.
+
+The switch core may hold ``rx_tlp_ready`` low for up to 4 consecutive cycles
+without loss. The tile cannot stall the link, so a longer hold can fill its
+eight-entry skid buffer, which drains only in the link's idle cycles, so that
+holds closer together than about 90 cycles add up. A beat that continues a TLP
+and finds no room is an overflow: the TLP is cut and ends with ``eop`` and
+``error`` in an entry kept free for that purpose, and its later beats are
+dropped. A TLP whose first beat finds no room is dropped whole and never
+appears on the bus. Either way NEXT_RCV_SEQ does not advance, a NAK is
+scheduled so that the partner replays the TLP, its credits are not counted,
+and RX_OVERFLOW counts it. The TLP therefore arrives again later without
+error, and none is lost.
+
+``rx_tlp_ready`` goes into a register, so the tile offers the next beat as if
+the current one had been taken and, when it was not, drops ``rx_tlp_valid``
+for one cycle and then offers the same beat again. Unlike the transmit bus, a
+beat on the receive bus may thus be withdrawn for a cycle without a transfer,
+and it always comes back unchanged. A hold of ready for an odd number of
+cycles costs one cycle more at the tile, so a hold of 3 cycles acts as 4 and
+one of 5 as 6.
+
+``rx_tlp_valid`` is 0 during the core reset and from the second cycle of the
+receive reset. Beats already in the skid buffer when the receive reset starts
+leave after it.
+
+Credits
+=======
+
+``credit_release_*`` returns receive credits to the tile as the switch core
+frees its buffers. Each beat with ``credit_release_valid`` adds
+``credit_release_header`` and ``credit_release_data`` to the allocated
+credits of the class (header modulo 256, data modulo 4096), and the tile then
+requests an UpdateFC for that class two cycles later. Releases while the port
+is not in DL_Active are ignored. The initial credits advertised are P 32 header and 256 data, NP
+16 and 16, Cpl 32 and 256, a data credit being 16 bytes.
+
+``credit_rx_empty`` must be high whenever the switch core holds no received
+TLP of this port. After the link goes down, the port stays in DL_Inactive
+until it has seen ``credit_rx_empty`` high, so that the initial credits
+advertised on the next DL_Init are all free.
+
+``credit_tx_limit_valid`` pulses for one cycle for each InitFC1, InitFC2 or
+UpdateFC received, with the class and the header and data values exactly as
+received. The infinite flags are set when an InitFC1 or InitFC2 of the class
+carried 0, and an UpdateFC keeps the flags of its class. The switch core keeps
+its own consumed count for each class and compares it with these limits.
+
+Link state and retrain
+======================
+
+``link_state`` is 0 DETECT, 1 POLLING, 2 CONFIG, 3 L0, 4 RECOVERY, 5 DISABLED,
+and any other value counts as DETECT. The physical link is up in L0 and
+RECOVERY. Leaving L0 closes an open receive TLP with ``eop`` and ``error`` and
+abandons a partial transmission, which the replay sends again later. When the
+physical link goes down the port returns to DL_Inactive and resets its
+sequence numbers, replay buffer and credits.
+
+``link_dl_up`` is high in DL_Active, from a register, and follows a change of
+``link_state`` by 3 cycles. ``link_retrain`` pulses for one cycle on the
+fourth replay in a row without an ACK or NAK that purged an entry, on a
+framing error, and on a write of 1 to CONTROL bit 0.
+
+Ring host
+=========
+
+The host sends one request at a time: ``ring_request_ready`` is high while the
+root is idle and falls in the cycle after a request is taken. The root turns
+the request into a flit with the hop count of the tile's place on the ring
+(tiles 0, 1, 2, 3, 7, 6, 5, 4 from the root) and raises
+``ring_response_valid`` for one cycle when the response returns. The host must
+take the response in that cycle.
+
+``ring_response_error`` is 1 for an unknown register address, and 1 with data 0
+for a tile whose core domain is in reset (the request comes back unconsumed),
+for a tile whose core reset came after it took the request, and after 256 ring
+cycles without a response. A write answers with the data written. A read takes
+about 15 ring cycles from the request to the response at every port.
+
+Registers
+=========
+
+Each tile has sixteen-bit registers in its core clock. Bits not listed read 0
+and ignore writes.
+
+=======  ===================  ======  ============  ==============================================
+Address  Register             Access  Reset         Bits
+=======  ===================  ======  ============  ==============================================
+00h      STATUS               RO      0             [0] DL up, [2:1] DL state (0 DL_Inactive,
+                                                    1 FC_INIT1, 2 FC_INIT2, 3 DL_Active), [6:3]
+                                                    registered ``link_state``, [8:7] REPLAY_NUM
+01h      CONTROL              RW      0             [0] force retrain: a write of 1 pulses
+                                                    ``link_retrain`` once, and the bit reads 0
+02h      RX_BAD_TLP           RC      0             TLPs with a bad LCRC or sequence number, not
+                                                    nullified or cut ones
+03h      RX_BAD_DLLP          RC      0             DLLPs with a bad CRC or an unknown type
+04h      REPLAY_COUNT         RC      0             replays started, by NAK or timer
+05h      RX_OVERFLOW          RC      0             TLPs cut or dropped by a skid overflow
+06h      FRAMING_ERROR        RC      0             framing errors
+07h      REPLAY_TIMER_LIMIT   RW      1024          replay timer limit in core cycles
+08h      ACK_LATENCY_LIMIT    RW      256           AckNak latency limit in core cycles
+10h-13h  EB_WATERMARK 0-3     (none)  0             reserved, read 0, writes ignored
+14h      EB_ERROR_STATUS      (none)  0             reserved, read 0, writes ignored
+=======  ===================  ======  ============  ==============================================
+
+RC registers are counters that saturate at FFFFh, and any write clears them
+whatever its data. A write to a read-only register is ignored without an
+error. Any address not listed
+answers with an error. Every register is reset by ``core_rst_n``, not by
+``ring_rst_n``.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one register or
+resource in the same cycle, or the statement that their order is free.
+
+===============================================  =====================================================
+Requests                                         Outcome
+===============================================  =====================================================
+ring write to a counter and a counted event in   The counter restarts at 1: the write clears it and
+the same core cycle                              the event is kept.
+counter at FFFFh and an event                    The counter stays at FFFFh.
+ring read of a counter and an event              The read returns the value before the event.
+write of CONTROL bit 0, REPLAY_NUM rollover and  One ``link_retrain`` pulse. A cause in the cycle
+a framing error in one cycle                     after a pulse gives no second pulse, so the output
+                                                 is never high two cycles in a row.
+write to REPLAY_TIMER_LIMIT while the timer      The new limit applies from the next cycle to the
+runs                                             running count.
+credit release and an UpdateFC of the same       The UpdateFC carries the credits before the
+class taken in the same cycle                    release, and a further UpdateFC is requested with
+                                                 the new total.
+credit release and a good TLP of the same class  Both count: allocated and consumed credits are
+in the same cycle                                separate counters.
+credit release outside DL_Active, or in the      Ignored.
+cycle the link goes down
+ACK and NAK in one received beat                 The NAK wins, with its own sequence number. The
+                                                 ACK's progress is taken from the next ACK.
+two flow-control DLLPs in one beat               Both are reported on ``credit_tx_limit_*``, in link
+                                                 order, in consecutive cycles.
+ACK that purges entries while a replay runs      Entries the replay has not started are skipped. A
+                                                 purged entry whose replay has started is sent
+                                                 whole. Lines are freed after the RAM has read
+                                                 them.
+NAK while a replay runs                          The purge applies at once, and the replay restarts
+                                                 from the head at the next TLP boundary.
+NAK or timer expiry while a first transmission   The TLP under way is finished, then the replay
+is under way                                     starts.
+ACK or NAK that purges and a replay timer        The purge wins: the timer restarts and no replay
+expiry in the same cycle                         starts unless the DLLP is a NAK.
+NAK in the cycle a sop beat is taken             The TLP takes an entry, waits during the replay,
+                                                 and is sent after it.
+ACK or NAK for a sequence number not             No purge. A NAK still starts a replay of all
+outstanding                                      entries.
+``tx_tlp_ready`` and a replay request            ``tx_tlp_ready`` falls for the next sop; a TLP
+                                                 already started is taken to its eop.
+ACK owed and a NAK owed                          The NAK goes first and covers the ACK.
+good TLP while a NAK is owed but not yet sent    The NAK is withdrawn and an ACK goes instead.
+ACK owed and a TLP ready at a TLP boundary       The ACK goes first.
+SKP due and an ACK, NAK or replay pending        The SKP waits until the first dword of that DLLP or
+                                                 replayed TLP has gone, within 37 blocks.
+ring access to a tile and its core reset         Before the node takes the request: it passes on
+                                                 with hops 7 and the root answers with an error.
+                                                 After: the node answers with an error. A write
+                                                 already made in the core domain stands.
+ring reset during an access                      No response reaches the host. A core-side access
+                                                 already started completes once and stands.
+``rx_rst_n`` during a received TLP               The TLP ends with ``eop`` and ``error``.
+``link_state`` leaves L0 during a transmitted    The partial TLP is abandoned and replayed after
+TLP                                              the link returns.
+===============================================  =====================================================
+
+Order between the receive bus and ``credit_tx_limit_*``, between the two
+directions of a port, and between ports is free.
+
+Resets at the ports
+===================
+
+Each reset is active low and asserts asynchronously. The minimum asserted
+length is 24 ns for ``core_rst_n``, ``rx_rst_n`` and ``ring_rst_n``. While the
+logic behind a port is in reset:
+
+- ``tx_tlp_ready`` and ``rx_tlp_valid`` are 0, ``tx_tlp_ready`` from the first
+  core edge after ``core_rst_n`` falls;
+- the lane outputs are 0 and the lane inputs are ignored;
+- ring flits pass through the node unchanged, and the root answers a request
+  for the tile with an error.
+
+``rx_rst_n`` alone clears the receive path of its port and keeps the
+link-layer state, so TLPs in flight are recovered by a NAK or the replay
+timer. ``core_rst_n`` alone resets everything but the ring side of the ring
+nodes, and the port returns to DL_Inactive. ``ring_rst_n`` alone resets the
+ring side of the nodes and the root, and abandons a pending ring access
+without a response. After the release, the port accepts a
+transfer on every interface in the first cycle in which its ``ready`` is
+high, and the first ring access after ``ring_rst_n`` is served normally.

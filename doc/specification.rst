@@ -1,0 +1,976 @@
+==================================
+Ballater-PLT link subsystem
+==================================
+
+The link subsystem is the data link layer of eight PCIe 5.0 x4 ports of a
+storage fabric switch, built in ASAP7 for a 1.0 GHz core clock. Each port is a
+hardened tile, ``link_tile``, placed between four SerDes lanes and the switch
+core. The top level, ``link_subsystem``, holds the eight tiles, the spine that
+carries every port's buses to the switch core at the north edge, and the root
+of the register ring. Link training is outside the subsystem, and its state
+arrives on ``link_state``. Transaction ordering and receive buffering are in
+the switch core, and the receive credits describe that buffering.
+
+Each direction of a port moves 128 bits per core cycle, less one cycle in 65
+for the 128b/130b sync headers. The first synthesis gives about 40,000 cells a
+tile with the default index depth of 24, and the subsystem holds 48 SRAM
+macros.
+
+Levels and clocks
+=================
+
+====================  ================================================  ==========================
+Level and module      Contents                                          Instances
+====================  ================================================  ==========================
+``link_tile``         one x4 port, 4 elastic-buffer RAMs, 2 replay      ``u_tile0`` to ``u_tile7``
+                      RAMs
+``link_subsystem``    relay stations, ring root, the eight tiles        top
+====================  ================================================  ==========================
+
+Port P is tile P. Tiles 0 to 3 form the east column, north to south, placed
+R0. Tiles 4 to 7 form the west column, north to south, placed MY.
+
+=========================  ==========  ==========================================================
+Clock                      Period      Drives
+=========================  ==========  ==========================================================
+``core_clk``               1.000 ns    all link logic, lane outputs, relay stations
+``lane<L>_rx_clk``         0.9944 ns   one lane's receive path up to its elastic-buffer write port
+``ring_clk``               4.000 ns    ring side of each ring node, ring root
+=========================  ==========  ==========================================================
+
+The lane clocks are the recovered receive clocks, 1 GHz with up to 5,600 ppm
+of offset, and are timed at the fast end. All clocks are mutually
+asynchronous. Every clock has 30 ps of setup and 8 ps of hold uncertainty. The
+functional mode is timed at SS 0.63 V 100 C and FF 0.77 V 0 C with 5% on-chip
+variation, and 10% on the RAMs, whose Liberty is typical only. In the scan
+shift mode every clock runs at 10 ns and ``scan_enable`` is held at 1. There
+are no generated clocks apart from clock-gate outputs.
+
+Tile units
+==========
+
+The receive path runs from the lane inputs to the receive bus, the transmit
+path from the transmit bus to the lane outputs, and a few shared units close
+the loops between them.
+
+=======================  ===========  ================================================================
+Unit                     Clock        Function
+=======================  ===========  ================================================================
+``rx_gearbox``           lane L       block alignment by EIEOS at any bit offset, sync-header check,
+                                      one 32-bit payload word in 64 of 65 cycles
+``rx_descrambler``       lane L       23-bit LFSR with the lane seed, ordered sets unscrambled
+``elastic_buffer``       both         write half in the lane clock, read half in the core clock, Gray
+                                      pointer synchronizer, SKP add and drop, overflow and underflow
+``lane_deskew``          core         aligns the lanes at the end of a SKP or SDS, unstripes to beats
+``rx_framer``            core         STP, SDP, IDL, EDB and EDS tokens, framing errors
+``rx_lcrc``              core         LCRC check in two stages, sequence check, NEXT_RCV_SEQ
+``dllp_receiver``        core         CRC-16, ACK, NAK, InitFC and UpdateFC decode
+``rx_tlp_output``        core         receive bus with skid buffer, ``error`` at the end of a bad TLP
+``tx_tlp_input``         core         transmit bus, space and entry check
+``tx_sequencer``         core         NEXT_TRANSMIT_SEQ, STP token, line alignment
+``tx_lcrc``              core         LCRC in two stages
+``replay_buffer``        core         two replay RAMs, replay index, ACK purge, replay, timer
+``dllp_transmitter``     core         ACK, NAK, InitFC and UpdateFC with CRC-16
+``tx_framer``            core         packs TLPs and DLLPs, IDL, EDS, SKP schedule, L0 entry
+``tx_scrambler``         core         per lane, data blocks only
+``tx_gearbox``           core         sync headers, 65 lane words per 64 payload words
+``ack_nak_scheduler``    core         ACK and NAK requests, NAK_SCHEDULED, AckNak latency timer
+``credit_counters``      core         receive credits advertised and consumed, transmit limits
+``link_control``         core         DL_Inactive, DL_Init, DL_Active, ``link_retrain``
+``ring_node``            ring, core   ring flits, register access by handshake
+``tile_registers``       core         register map
+=======================  ===========  ================================================================
+
+Loop budgets
+------------
+
+Both loops start and end at the lane edge and are counted in core cycles, from
+the cycle in which the last dword of the received packet is in the elastic
+buffers' read data (cycle 0) to the cycle in which the first dword of the
+answer is in the lane output registers. The limit is 16 cycles for each, with
+the transmitter idle: no TLP is offered or being sent, and no other DLLP is
+pending, from the received packet's last dword until the ACK or the replay has
+started. A TLP offered inside that interval is sent first, and the ACK then
+follows within the AckNak latency timer.
+
+=====================================================  ========  ========  =====================
+Step                                                   ACK       NAK       Result ready in cycle
+=====================================================  ========  ========  =====================
+EB read, SKP removal, deskew (``rxb_*`` register)      1         1         1
+framing parse (framer output register)                 2         2         3
+LCRC and sequence check, or DLLP CRC-16 and decode     2         1         5 (ACK), 4 (NAK)
+ACK schedule, or replay start and index read           1         1         6 (ACK), 5 (NAK)
+DLLP build with CRC-16, or replay RAM read and         1         2         7
+register
+framer merge, scrambler, gearbox, output register      3         3         10
+wire pipeline along the strip                          1         1         11
+worst wait: one sync-header cycle and a SKP already    5         5         16
+under way
+total, against a limit of 16                           16        16
+=====================================================  ========  ========  =====================
+
+The receive front end adds a fixed latency F before cycle 0. F is 19 core
+cycles from the cycle a lane word is sampled at ``lane<L>_rx_data`` to the
+cycle in which the payload word that ends in it is in the elastic buffers'
+read data, taking the latest lane of the beat. It holds when every lane clock
+has the core period, at any phase, block offset and skew up to 8 words, and it
+does not vary over the gearbox frame. Each SKP add or drop, which happens only
+when the lane clocks are off the core frequency, changes F by one cycle. To
+measure a loop at the ports, subtract F from the cycles between the lane input
+and the lane output.
+
+In the NAK loop the decoded NAK is valid in cycle 4. In that cycle the replay
+buffer purges the acknowledged entries, reads the index entry at the new head
+and loads the RAM address register, the RAM is read in cycle 5, its output is
+available in cycle 6, and the first replayed line, with its STP in dword 0, is
+in the line register to the framer in cycle 7. From the framer's input, four
+register stages (framer merge, wire pipeline, scrambler, gearbox output) put
+the first dword at the lane outputs in cycle 11 when the framer is idle. The
+framer's own testbench measures 4 cycles from its input to the lane outputs
+when idle, and at most 8 for an ACK (the last three beats of a SKP block and
+the stall cycle) and 5 for a replayed TLP over every gearbox and SKP phase,
+inside the 9 cycles (4 plus the 5-cycle wait) that the table allows.
+
+Elastic buffer
+==============
+
+Each lane has one ``fakeregfile_32x46`` register file behind the ``eb_ram``
+wrapper, written in the lane clock and read in the core clock. The write half
+writes every payload word that the gearbox delivers, 64 in 65 lane cycles, and
+publishes its pointer in Gray code. The read half brings the pointer into the
+core clock through a ``sync_cell`` and reads the four buffers in step, one word
+a lane each cycle, except for one idle slot after each gearbox pause of lane 0.
+The read rate thus follows lane 0's write rate, so at equal frequencies the
+fill never changes, and a frequency offset appears as a slow drift that the
+SKP handling corrects. The fill seen by the read half is about four words below
+the true fill because of the synchronizer.
+
+Add and drop are decided for the four lanes together, because deskew couples
+them. At the end of every SKP block, one ``AAAAAAAAh`` word is added (the
+release waits a cycle) when any lane's fill is below ``EB_ADD_WATERMARK`` (6
+words), and the third word of the block is dropped when every lane's fill is
+above ``EB_DROP_WATERMARK`` (14 words). A SKP block thus leaves the buffer as 3,
+4 or 5 words, none of which reaches the beats. With a SKP every 37 blocks and
+the lanes at 5,600 ppm either way, the fill stays within 2 words of the
+watermarks.
+
+===================================  =====================================================
+Event                                Rule
+===================================  =====================================================
+underflow (``eb_underflow``)         a read is due and the fill is below 2 words
+overflow (``eb_overflow``)           fill of 28 words or more
+resynchronization                    after an overflow, underflow or deskew fault, every
+                                     lane restarts its reads 10 words behind the
+                                     synchronized write pointer
+start after reset or a stopped       9 cycles after the first word is visible; the read
+stream                               half ignores the write pointer for 7 cycles after its
+                                     reset
+===================================  =====================================================
+
+Overflow and underflow are detected as their own signals apart from the
+resynchronization that follows, and each also pulses ``rxb_error``. The
+watermarks come from one unit, ``eb_watermark_source`` (instance
+``u_rx_front_end/u_watermarks``), whose hierarchy and output nets are kept
+through synthesis, so that a later change can drive them from registers.
+
+A lane that reads the last word of a SKP or SDS block reads the first word of
+the next block, holds it and stops. When every lane holds such a word, all
+lanes release together, which absorbs up to 8 words of skew. At an SDS the
+release comes a cycle later, with ``rxb_sds`` in that cycle. Lanes that hold at
+different ordered sets, a hold longer than 20 cycles, or lanes that lose step
+while aligned are a deskew fault.
+
+Each buffer word holds the lane word and the flags that the read side needs.
+Ordered sets are classified from the first word of the block alone.
+
+=========  ======  =========================================================
+Bits       Name    Content
+=========  ======  =========================================================
+[31:0]     data    lane word, descrambled when it belongs to a data block
+[33:32]    header  sync header of the block (h0 in bit 32, h1 in bit 33)
+[35:34]    index   word position in the block, 0 to 3
+[36]       data    the block is a data block
+[37]       skp     the block is a SKP ordered set
+[38]       sds     the block is an SDS ordered set
+[39]       eieos   the block is an EIEOS
+[40]       end     last word of a SKP or SDS block (deskew point)
+[41]       pause   the gearbox pauses after the next word
+[42]       error   sync-header error, on word 0 of the block
+[43]       lost    block alignment lost or moved by a new EIEOS
+[45:44]    (none)  written as 0
+=========  ======  =========================================================
+
+Lane format
+===========
+
+Each lane carries 32 bits a clock, bit 0 first on the wire. A block is a 2-bit
+sync header followed by 128 payload bits (16 bytes a lane). A data block has
+h0 = 0 and h1 = 1, an ordered-set block h0 = 1 and h1 = 0, and any other value
+is a sync-header error. The receive gearbox searches all 32 bit offsets for an
+EIEOS in every cycle and aligns to the first one it finds. Four sync-header
+errors in a row drop the alignment, and the lane then writes nothing until the
+next EIEOS. Sixteen blocks take 65 lane words, so the transmit
+gearbox takes 64 words in 65 cycles and stalls the framer one cycle in 65, and
+the receive gearbox delivers no payload one cycle in 65.
+
+Byte k of a 16-byte beat goes on lane k mod 4 at byte position k / 4 of the
+lane word, so dword d of a beat is lane 3, 2, 1 and 0's byte d, from high to
+low. A data block spans four consecutive beats. Every block starts on all four
+lanes together on transmit, and the receiver accepts up to 8 lane words of
+skew between lanes.
+
+Scrambling
+----------
+
+Data-block payload is scrambled with a 23-bit LFSR per lane. For each payload
+bit in wire order the key is s[22], the bit is XORed with the key, and the
+LFSR shifts in s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]. The seeds are
+1DBFBCh, 0607BBh, 1EC760h and 18C0DBh for lanes 0 to 3. The LFSR is reseeded
+at the end of every EIEOS block. Ordered sets and sync headers are never
+scrambled and do not advance the LFSR.
+
+Ordered sets
+------------
+
+Ordered sets are identical on all four lanes.
+
+=======  ============================================  ==============================================
+Set      Bytes per lane                                Lane words
+=======  ============================================  ==============================================
+EIEOS    00h, FFh alternating, byte 0 = 00h            FF00FF00h four times
+SKP      AAh twelve times, E1h, three bytes 00h        AAAAAAAAh three times, 000000E1h
+SDS      E1h, then 55h fifteen times                   555555E1h, then 55555555h three times
+=======  ============================================  ==============================================
+
+The receiver ignores the three bytes after the SKP end byte E1h.
+
+Tokens
+------
+
+The data stream is made of tokens that start on any dword.
+
+=======  ========  ============================================================================
+Token    Dwords    Content
+=======  ========  ============================================================================
+STP      1         byte 0 = {len[3:0], Fh}, byte 1 = {P, len[10:4]}, byte 2 = {seq[11:8],
+                   fcrc[3:0]}, byte 3 = seq[7:0]; followed by the TLP and its LCRC
+SDP      2         F0h, ACh, DLLP bytes 0 to 3, CRC-16 bytes 0 and 1
+IDL      1         00000000h
+EDB      1         C0C0C0C0h, right after the inverted LCRC of a nullified TLP
+EDS      1         bytes 1Fh, 80h, 90h, 00h (0090801Fh), only as the last dword of a data
+                   block, followed by an ordered-set block
+=======  ========  ============================================================================
+
+The STP length counts the dwords of the STP, the TLP and the LCRC. Its frame
+CRC and parity are:
+
+- fcrc[0] = L10 ^ L7 ^ L6 ^ L4 ^ L2 ^ L1 ^ L0
+- fcrc[1] = L10 ^ L9 ^ L7 ^ L5 ^ L4 ^ L3 ^ L2
+- fcrc[2] = L9 ^ L8 ^ L6 ^ L4 ^ L3 ^ L2 ^ L1
+- fcrc[3] = L8 ^ L7 ^ L5 ^ L3 ^ L2 ^ L1 ^ L0
+- P = XOR of the eleven length bits and the four fcrc bits
+
+The LCRC is the zlib CRC-32 (reflected polynomial EDB88320h, initial value
+FFFFFFFFh, final XOR FFFFFFFFh) over the bytes of the STP dword and all TLP
+dwords in link order, with byte 0 of the LCRC dword holding crc[7:0]. Unlike
+the base specification, the STP dword is covered whole, so the CRC stays on
+dword boundaries. The DLLP CRC-16 is the reflected CRC with polynomial 100Bh
+(reflected D008h), initial value FFFFh and final XOR FFFFh over DLLP bytes 0
+to 3, with CRC byte 0 holding crc[7:0].
+
+=========  ======================  ==========================================================
+DLLP       Byte 0 (P, NP, Cpl)     Bytes 1 to 3
+=========  ======================  ==========================================================
+ACK        00h                     00h, {4'b0, seq[11:8]}, seq[7:0]
+NAK        10h                     as ACK
+InitFC1    40h, 50h, 60h           {2'b00, hdr[7:2]}, {hdr[1:0], 2'b00, data[11:8]}, data[7:0]
+InitFC2    C0h, D0h, E0h           as InitFC1
+UpdateFC   80h, 90h, A0h           as InitFC1
+=========  ======================  ==========================================================
+
+A DLLP with a bad CRC or an unknown type is dropped and counted.
+
+A framing error is any of these while a data stream runs:
+
+- a dword in token position that is none of the tokens above, including an STP
+  with a bad frame CRC or parity, or a length below 5 or above 71 dwords (4
+  header, 64 data, 1 digest, STP and LCRC);
+- an EDS anywhere but in dword 3 of a block's last beat, or an EDB anywhere
+  but right after an LCRC dword;
+- a lane error (``rxb_error``) or loss of deskew (``rxb_aligned`` low);
+- a first beat after SDS that does not start a block, or an SDS while a TLP or
+  DLLP is open.
+
+Tokens ahead of the faulty dword in the same beat are used. From that dword on,
+the receiver discards every TLP and DLLP until the next SDS, closes any open
+TLP with ``eop`` and ``error``, counts the error and pulses ``link_retrain``.
+Payload after a corrupted STP is therefore never decoded as a DLLP. Leaving L0
+closes the open TLP and stops the stream in the same way without counting a
+framing error.
+
+A nullified TLP carries the inverted LCRC. The check recognizes it from its
+residue in cycle 5 without waiting for the EDB, so it is dropped silently
+(``error`` on the bus, no NAK) even if no EDB follows. An EDB after a normal
+LCRC is ignored.
+
+Receive bus and transmit bus
+============================
+
+A beat is 128 bits, four dwords, with dword d in bits [32d+31:32d] and byte 0
+of a dword in bits [7:0], first on the link. TLP dwords appear in link order.
+A beat transfers when ``valid`` and ``ready`` are both high. A beat holds at
+most one TLP start and one TLP end, because a framed TLP is at least five
+dwords long. ``sop_dword`` is the index of the TLP's first dword and
+``eop_dword`` the index of its last.
+
+On the receive bus the dwords keep their link positions without the STP and
+LCRC dwords, so one beat can end a TLP and start the next (``eop_dword`` below
+``sop_dword``). ``error`` is valid with ``eop`` and tells the switch core to
+drop the TLP. Every ``sop`` is followed by exactly one ``eop``.
+
+The tile cannot stall the link, so ``rx_tlp_output`` keeps a skid buffer of
+``RX_READY_LOW_MAX`` + 4 = 8 entries behind its output register: 4 for a
+hold of ready, 2 for an eop beat that waits for its LCRC result with the beat
+behind it, one kept for a closing beat, and one because room is judged before
+the read of the same cycle. A TLP that meets a full buffer is cut or dropped
+and handled like a bad one, so the partner replays it. The
+*Ballater-PLT link subsystem interface*, section *Receive bus*, gives the
+rules that the switch core sees.
+
+On the transmit bus every TLP starts at dword 0, and ``tx_tlp_valid`` stays
+high from the sop beat to the eop beat. The tile's ready follows the rules in
+the section *Replay buffer*.
+
+The TLP header gives the length that the tile needs: fmt = dw0[7:5], type =
+dw0[4:0], TD = dw0[23] and length = {dw0[17:16], dw0[31:24]}. A TLP has 4
+header dwords if fmt[0] is set, otherwise 3, plus length data dwords if fmt[1]
+is set (1024 for length 0), plus one digest dword if TD is set. The largest
+payload that the tile carries is 256 bytes. A TLP is Cpl if type[4:1] is
+0101b, P if it is a memory write (fmt[1] set and type 00000b) or a message
+(type[4:3] = 10b), and NP otherwise. It takes one header credit and one data
+credit for every four data dwords or part of them.
+
+Transmit framing
+================
+
+Four register stages lead from the framer input to the lane pins: the framer
+merge register, the wire pipeline register along the strip
+(``tx_lane_pipeline``), the scrambler register and the gearbox output
+register. ``dllp_transmitter`` builds a DLLP with its CRC-16 in one cycle, and
+reloads its presentation register every cycle with the most urgent request, so
+a waiting ACK always carries the newest sequence number. Its order is NAK,
+ACK, InitFC, then UpdateFC for P, NP and Cpl. During DL_Init it sends InitFC
+for P, NP and Cpl and starts the next set 64 cycles after the last one
+started.
+
+``tx_framer`` sends a four-beat block every four beats and pauses in the
+gearbox's stall cycle, one in 65. TLP lines come from the replay buffer, each
+framed TLP starting at dword 0 of a line, and the framer packs TLPs back to
+back at any dword position through a 16-dword queue. It takes a line whenever
+the queue holds 12 dwords or fewer, also in the stall cycle and during ordered
+sets, which builds the lead that covers the unused dwords of each TLP's last
+line. Because the replay buffer delivers one line a cycle, short TLPs cannot
+fill the link: a 5-dword TLP takes two lines. The line source
+must present the lines of a TLP on consecutive cycles and whole TLPs only,
+because the tile never sends EDB.
+
+DLLPs go only at a TLP boundary, and may straddle two beats. At a boundary the
+order is an ACK or NAK, then a TLP, then an UpdateFC or InitFC. A
+low-priority DLLP goes where the TLP stream ends or into the padding before
+EDS, and one that has waited 128 cycles is promoted to the rank of an ACK, so
+that UpdateFC cannot starve under saturated traffic. IDL fills every dword
+that nothing else may take.
+
+The SKP interval is counted in blocks from one SKP ordered set to the next,
+the SKP block included, and its data beats are counted from 0.
+
+==================  ===========  ========================================================
+Event               Data beat    Effect
+==================  ===========  ========================================================
+SKP due             120          no new TLP starts, padding toward EDS
+nominal EDS         123          EDS in the last dword of data block 31: an interval of
+                                 32 blocks
+latest EDS          143          EDS forced in data block 36 whatever the deferral: an
+                                 interval of at most 37 blocks
+==================  ===========  ========================================================
+
+EDS is committed only in a block's last beat, in a last dword that no TLP or
+DLLP holds, and a TLP that has started is always finished first. While a SKP
+is due, EDS waits as long as an ACK or NAK is owed or waiting in the DLLP
+register, a replay is pending, or the first line of the awaited replayed TLP
+is still queued. The awaited replayed TLP may start while the SKP is due if
+its STP length lets it end by dword 575 of the interval, which leaves room for
+EDS in beat 143. In the idle NAK case this holds for every TLP length and
+every phase.
+
+On every rise of ``link_l0`` the framer starts a gearbox frame at phase 0 and
+sends one EIEOS block and one SDS block through its own scrambler and gearbox,
+then data blocks, starting with IDL when nothing is pending. The scrambler
+reseeds on the EIEOS, so the first data block starts from the lane seed. When
+``link_l0`` falls, the framer drains the TLP whose lines it had started to
+take, stops taking lines, and drives the lane outputs with 0 from four cycles
+later until the next EIEOS. The TLPs left unsent stay in the replay buffer and
+come back by replay. The tile's own receiver likewise waits for EIEOS (block
+alignment and LFSR reseed) and SDS before it parses data again.
+
+Replay buffer
+=============
+
+The replay buffer holds every transmitted TLP until it is acknowledged. It is
+512 lines of 128 bits in two ``fakeram_256x128`` RAMs behind ``replay_ram``
+wrappers, interleaved by the low bit of the line number (bank = line[0], RAM
+address = line[8:1]). Each TLP is written framed, from a line boundary: line 0
+holds the STP and header dwords 0 to 2, the following lines continue, and the
+LCRC dword follows the last TLP dword. A replay therefore needs no CRC. A
+256-byte TLP with a 4-dword header takes 70 framed dwords, 18 lines.
+
+Every framed TLP is written to the RAMs, and the line stream to the framer is
+read back from them for first transmissions and replays alike, so the RAMs are
+the transmit queue. An output buffer of four lines behind the RAM read lets
+the framer stall at any line, and a read is issued only when the buffer has
+room for it. Lines are allocated in ring order, and the write pointer,
+the read pointer and each entry's first line carry a wrap bit above the 9-bit
+line number, so that a full buffer and an empty one differ. A TLP accepted on
+the bus reaches the framer 9 cycles later (one-beat TLPs) or 10 cycles later
+(longer ones) when the path is empty. A write and a read of the same bank in one cycle conflict. The read goes first and the
+write waits in a one-line register. When that register is full and another
+line arrives, the held line is written and the read waits a cycle. The reader
+reads a line only after it has been written, so a TLP can leave while its last
+lines are still being written.
+
+The replay index holds ``REPLAY_INDEX_DEPTH`` entries in clock-gated flops.
+The depth is a package parameter, from 24 to 48, and is the main area lever:
+the first synthesis gives 40,330 tile cells at 24, 42,050 at 32 and 43,963 at
+48, so the default is 24. Small-TLP throughput scales with it, because each
+entry covers one outstanding TLP.
+
+===========  ====  ===================================================================
+Field        Bits  Content
+===========  ====  ===================================================================
+seq          12    sequence number
+first line   10    first line, with the wrap bit
+line count   5     lines of the framed TLP, 2 to 18
+last dwords  2     dwords used in the last line, less one
+valid        1     allocated and not purged
+sent         1     first transmission taken whole by the framer
+===========  ====  ===================================================================
+
+An entry is outstanding while it is valid and sent. Every inner-edge input of
+the tile goes straight into a register, so the tile sees a sop beat's header
+only one cycle after the transfer. ``tx_tlp_ready`` between TLPs therefore
+needs room for a TLP of the largest size (71 framed dwords, 18 lines, and an
+index entry), and since ready for the next cycle is set before the tile knows
+whether a sop was taken, ready is low in the cycle after every cycle in which
+it was high with no TLP under way. The *Ballater-PLT link subsystem
+interface*, section *Transmit bus*, gives the resulting bus behaviour. A
+256-byte TLP with a 4-dword header (68 dwords, 17 beats, 18 lines) takes 18
+cycles back to back, which matches the one line a cycle of the line stream.
+
+An ACK or NAK with sequence number A is compared with every outstanding
+entry. If none matches, it is ignored. A match is progress: the replay timer
+and REPLAY_NUM are reset, and entries are purged from the head, one a cycle,
+up to the matching one. Each purge frees the entry and its lines, which count
+as free one cycle later.
+
+A NAK also requests a replay. In the NAK's own cycle the match names the
+replay's first entry, the one after the matching entry, or the head when
+nothing matched. If that entry is not outstanding, no replay starts. With the
+index full the entry after the newest is the head, which the NAK has just
+acknowledged, so a NAK that matches the newest entry starts no replay. The
+replay starts at once only when no TLP is open at the framer. Otherwise it
+waits, no further first line is offered, and it starts from the head in the
+cycle after the open TLP's last line is taken, because the tile never sends
+EDB. At the start, lines read but not yet taken are dropped, the reader jumps
+to the first line of the replay's first entry, and reads on from there. Lines
+of entries already sent carry ``tlp_line_replay``. The replay ends when the
+reader reaches an entry never sent, and the reader goes on with first
+transmissions. A NAK during a replay starts a new one.
+
+An ACK during a replay purges as usual. When the reader reaches a purged entry
+at an entry boundary, it jumps to the head, so purged entries are skipped, and
+an entry already partly read is sent whole. With the index full the purged
+head is also the tail, so the reader tells a purged entry from the empty tail
+by its line pointer as well as by the slot. Freed lines cannot be overwritten
+while the reader still reads them, because no sop is accepted from the
+replay's request until its reads are done.
+
+The replay timer (``REPLAY_TIMER_LIMIT``, 1024 cycles by default) counts while
+an entry is outstanding and no replay is requested or running, and is cleared
+by progress, by a replay start and while nothing is outstanding. When it
+reaches the limit a replay of every outstanding entry is requested, so the
+timer runs again from 0 once the replay has been read out. REPLAY_NUM counts
+replay starts and is cleared by progress, and a NAK that both acknowledges and
+starts a replay leaves it at 1. The start that takes it from 3 to 0 pulses
+``link_retrain`` and still replays. A link-layer reset clears the sequence
+number, the index and both pointers.
+
+Receive checks and ACK scheduling
+=================================
+
+A received TLP with a good LCRC and the sequence number NEXT_RCV_SEQ is good:
+NEXT_RCV_SEQ advances, an ACK is owed and its credits are consumed. A bad
+LCRC, or a TLP cut by a skid overflow, schedules a NAK unless NAK_SCHEDULED is
+already set. A good TLP with an older sequence number (NEXT_RCV_SEQ minus the
+sequence number, modulo 4096, from 1 to 2048) is a duplicate: it is dropped
+and an ACK is owed. A good TLP with a newer sequence number schedules a NAK.
+Every TLP except a good one ends on the receive bus with ``error``. A good TLP
+clears NAK_SCHEDULED.
+
+An ACK is requested one cycle after the check result (cycle 6), and while it
+waits to be sent its sequence number follows NEXT_RCV_SEQ - 1. A NAK takes
+priority and carries NEXT_RCV_SEQ - 1 as well, and while a NAK is owed no
+separate ACK is requested. A good TLP that arrives while a NAK is owed but not
+yet sent withdraws the NAK, and an ACK goes instead. A nullified TLP changes
+nothing. Because an owed ACK or NAK goes first at every TLP boundary, it never
+waits longer than one TLP and one SKP ordered set, well under the AckNak
+latency limit (``ACK_LATENCY_LIMIT``, 256 cycles by default). The scheduler
+still counts the time an ACK is owed against that limit, but the flag it raises
+has no user. Sequence numbers are 12 bits and both NEXT_TRANSMIT_SEQ and
+NEXT_RCV_SEQ start at 0.
+
+Credits
+=======
+
+The tile advertises its receive credits and reports its partner's; the switch
+core does all counting of transmit credits.
+
+==========  =============  ===========
+Class       Header         Data
+==========  =============  ===========
+P           32             256
+NP          16             16
+Cpl         32             256
+==========  =============  ===========
+
+A data credit is 16 bytes. ``credit_counters`` keeps CREDITS_ALLOCATED per
+class, 8 bits for headers and 12 bits for data, modulo. Each release on
+``credit_release_*`` adds to it and requests an UpdateFC for that class. In
+DL_Active each class also requests an UpdateFC 384 cycles after its last one
+was sent, so that one leaves at least every 512 cycles even without releases
+and with the request queued behind a TLP, an ACK and a SKP ordered set.
+Releases outside DL_Active are ignored.
+
+Every InitFC1, InitFC2 or UpdateFC received is reported on
+``credit_tx_limit_*`` with its class and its header and data values. An InitFC
+value of 0 means infinite credits and sets the matching infinite flag. The
+switch core counts the credits that it uses against these limits and offers a
+TLP only after reserving its credits, so a TLP without credit never blocks the
+transmit bus.
+
+Link control
+============
+
+``link_state`` encodes the PHY's state: 0 DETECT, 1 POLLING, 2 CONFIG, 3 L0,
+4 RECOVERY, 5 DISABLED, and any other value is taken as DETECT. The physical
+link is up in L0 and RECOVERY.
+
+The data link layer is in DL_Inactive while the physical link is down, and
+after that until ``credit_rx_empty`` has been seen high. The switch core
+drives ``credit_rx_empty`` high when its receive buffers for the port are
+empty, so the initial credits advertised afterwards are all free. DL_Init then
+sends InitFC1 for P, NP and Cpl, repeated every 64 cycles (FC_INIT1). After
+InitFC1 or InitFC2 of all three classes has been received it sends InitFC2
+(FC_INIT2), and on the first InitFC2 or UpdateFC received it enters DL_Active.
+The state is coded 0 DL_Inactive, 1 FC_INIT1, 2 FC_INIT2 and 3 DL_Active.
+``link_dl_up`` is high in DL_Active, from a register, and because
+``link_state`` and ``credit_rx_empty`` are registered at the pins it follows a
+change of ``link_state`` by 3 cycles. When the physical link goes down the tile
+returns to DL_Inactive and resets all link-layer state: sequence numbers,
+replay buffer and credits.
+
+``link_retrain`` is a one-cycle pulse on the fourth replay without progress,
+on a framing error, and on a write of 1 to CONTROL bit 0. Causes in adjacent
+cycles give one pulse, so it is never high two cycles in a row.
+
+Register ring
+=============
+
+The ring carries 36-bit flits in the ring clock, one cycle a node.
+
+=========  =========================================================
+Bits       Field
+=========  =========================================================
+[35:34]    kind: 0 none, 1 write, 2 read, 3 response
+[33:31]    hops
+[30:25]    register address
+[24]       error (responses)
+[23:16]    0
+[15:0]     data
+=========  =========================================================
+
+From the root the ring visits tiles 0, 1, 2, 3, 7, 6, 5 and 4 and returns to
+the root. A node that sees a request with hops equal to 0 consumes it, makes
+the access in the core clock through a request and acknowledge handshake
+(toggles through two-flop synchronizers both ways), and sends the response
+(same address, the read data or the write data, and error for an unknown
+address) in the first following ring cycle with no incoming flit. A request
+with hops above 0 passes on with hops decreased by one, and every other flit
+passes unchanged. A request with hops equal to 0 that the node cannot take,
+because its core domain is in reset or its own access is still open, leaves
+with hops 7 (hops count down modulo 8), so that no later node can take it. It
+returns to the root unconsumed and the root answers the host with an error. If
+the core reset comes after the node took the request, the node answers with
+an error itself. The root allows one outstanding request and answers with an
+error after 256 ring cycles. A read takes about 15 ring cycles from request to
+response.
+
+Register map
+------------
+
+Each tile has sixteen-bit registers in the core clock.
+
+=========  ======================  ====================  ======================================
+Address    Name                    Access                Content
+=========  ======================  ====================  ======================================
+00h        STATUS                  read only             [0] DL up, [2:1] DL state, [6:3]
+                                                         ``link_state``, [8:7] REPLAY_NUM
+01h        CONTROL                 read, write           [0] force retrain, clears itself
+02h        RX_BAD_TLP              read, write clears    TLPs with bad LCRC or sequence
+03h        RX_BAD_DLLP             read, write clears    DLLPs with bad CRC or type
+04h        REPLAY_COUNT            read, write clears    replays started
+05h        RX_OVERFLOW             read, write clears    TLPs dropped by skid overflow
+06h        FRAMING_ERROR           read, write clears    framing errors
+07h        REPLAY_TIMER_LIMIT      read, write           reset value 1024
+08h        ACK_LATENCY_LIMIT       read, write           reset value 256
+10h-13h    EB_WATERMARK lane 0-3   reserved              read 0, writes ignored
+14h        EB_ERROR_STATUS         reserved              read 0, writes ignored
+=========  ======================  ====================  ======================================
+
+The counters saturate at FFFFh. Addresses 10h to 14h are reserved for a later
+change of the elastic-buffer control, which will make the watermarks
+programmable per lane and keep a sticky overflow and underflow status. Because
+ring writes already land in core-clock registers through the node's
+handshake, those registers need no new crossing. Any other address answers
+with an error.
+
+Resets
+======
+
+Every reset is active low, asserts asynchronously and is released through a
+``reset_sync`` (two flops) in each clock domain that it reaches. Every other
+register has a synchronous reset or none, so that it maps to a scan flop.
+
+=======================  ==================================  ====================  ==============
+Synchronized reset       Source                              Clock                 Holds
+=======================  ==================================  ====================  ==============
+lane L reset             ``rx_rst_n`` and ``core_rst_n``     ``lane<L>_rx_clk``    gearbox,
+                                                                                   descrambler, EB
+                                                                                   write half
+``rx_core_reset``        ``rx_rst_n`` and ``core_rst_n``     ``core_clk``          EB read halves,
+                                                                                   deskew, framer,
+                                                                                   LCRC check,
+                                                                                   DLLP receiver
+``core_reset``           ``core_rst_n``                      ``core_clk``          all other core
+                                                                                   logic
+ring reset               ``ring_rst_n``                      ``ring_clk``          ring side of the
+                                                                                   node, ring root
+=======================  ==================================  ====================  ==============
+
+Both halves of an elastic buffer are therefore always reset together.
+
+===============  ==============  ===============================================================
+Reset            Minimum length  Reason
+===============  ==============  ===============================================================
+``core_rst_n``   24 ns           the ring side must see the core reset through its synchronizer
+                                 (up to 3 ring cycles, 12 ns), clear its request toggle (one
+                                 ring edge, 4 ns), and the cleared toggle must reach the core
+                                 side (3 core cycles) before that side leaves reset: 19 ns
+``rx_rst_n``     24 ns           two core cycles for ``rx_core_reset`` and two lane cycles for
+                                 each lane reset, with margin for a lane clock that has just
+                                 started
+``ring_rst_n``   24 ns           two ring cycles for the synchronizer and at least one ring edge
+                                 with the reset applied to every ring register
+===============  ==============  ===============================================================
+
+A reset of one domain alone has this effect:
+
+- ``rx_rst_n`` alone clears the receive path of the port: both elastic-buffer
+  halves, deskew, framer and LCRC check. Link-layer state (sequence numbers,
+  replay buffer, credits and DL state) is kept. An open receive TLP is closed
+  with ``eop`` and ``error``, and TLPs in flight are lost and recovered by a
+  NAK or the replay timer.
+- ``core_rst_n`` alone resets the whole port except the ring side of the ring
+  node, and through the joined resets also the receive logic of the lanes. The
+  DL state returns to DL_Inactive. A ring request to the port is answered with
+  an error.
+- ``ring_rst_n`` alone resets the ring side of each node and the root. A
+  pending ring access is abandoned and the host gets no response for it. A
+  core-side register access that had already started completes and stands,
+  and is never repeated.
+
+While the logic behind a port is in reset, ``tx_tlp_ready`` and
+``rx_tlp_valid`` are low (``tx_tlp_ready`` from the first core edge after
+``core_rst_n`` falls), ring flits pass through unchanged, lane words are
+ignored and the lane outputs are 0.
+
+Floorplan and clocking
+======================
+
+A tile is a 4:1 strip whose core gives 52% utilization (standard cells,
+counted at their scan size, and macros) at the first placement. The first
+netlist has 7,716 um\ :sup:`2` of cells and 3,218 um\ :sup:`2` of macros, which
+gives a die of 290.196 x 72.900 um. In the tile's own R0 frame the lane edge is
+east and the spine edge is west. Each zone's width follows the area of the
+cells placed in it.
+
+==========  ========  ===================================================================
+Zone        Width     Contents
+==========  ========  ===================================================================
+lane        57.6 um   gearboxes, descramblers, scramblers, lane output registers, the
+                      four EB RAMs (R0, two flush with the north edge and two with the
+                      south edge, pins facing west)
+link        45.0 um   deskew, receive framer and LCRC, DLLP receiver and transmitter,
+                      ACK/NAK scheduler, transmit framer
+replay      106.2 um  two replay RAMs turned to 84 x 16.72 um, one flush with the north
+                      edge (R90, pins facing south) and one flush with the south edge,
+                      mirrored from the first about the long axis (MYR90, pins facing
+                      north); sequencer, transmit LCRC and replay index between them
+inner       79.8 um   transmit input, receive output with its skid buffer, credit
+                      counters, link control, ring node, inner-edge pins
+==========  ========  ===================================================================
+
+Both replay RAMs then have their read data at the east end, toward the link
+zone, which keeps the NAK loop short. The orientation is chosen from the placed
+pin boxes. Turned, the RAM's pins can be reached only by a via on the pin, so
+the layout uses a build-time copy of its abstract in which the M4 blockage and
+supply straps start 0.1 um from the pin edge, as in the register file's own
+abstract. Size, pins and layers are unchanged. Lane pins are on M4 and M6 along
+the east edge, each lane in its own quarter (lane 0 north). Inner-edge pins are
+on M4 and M6, grouped by bus from north to south: transmit bus, receive bus,
+credits, link, core, scan and ring. Placement regions keep each unit in its
+zone during global placement, so that the CRC trees do not spread along the
+strip.
+
+A north band about 30 um tall holds the relay stations, the ring root and the
+switch-core pins, spread over about 300 um of the north edge. Below it are the
+west column, the spine (about 100 um wide) and the east column, with channels
+of at most 10 um between tiles. With the first tile outline the die is about
+680 um wide and 325 to 355 um tall. Lanes reach the die's east and west edges,
+against the abutting PHY.
+
+Each port's receive and transmit buses pass one relay station in the north
+band, a two-entry FIFO with registered ready and one cycle of latency. The ring
+runs from the root down the east column, across the spine's south end, and up
+the west column.
+
+Every clock has its own tree in each tile and at the top. The replay index,
+credit limits, ring registers and the replay RAM clocks are gated with
+``clock_gate`` cells, whose test enable is ``scan_enable``. Scan is mux-D,
+stitched by location after the first global placement, none crossing a clock
+domain, with at most 800 flops a chain. The tile holds about 7,350 core-clock
+flops, so it has 17 chains: 0 to 11 in the core clock, 12 to 15 in the lane
+clocks and 16 in the ring clock. Tile P's chain C is top-level chain 17P + C,
+and the spine's chains are 136 to 142 (core clock) and 143 (ring clock).
+
+Port budgets
+============
+
+The top-level budgets are locked: lane data 350 ps, ring host 1.6 ns, every
+other port 500 ps, each counted from the mean clock arrival, with a
+``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The tile's own budgets below are
+set so that one constraint set holds in all eight positions and both
+orientations. The MY placement of the west column mirrors the tile about its
+vertical axis, so the lane edge still faces the die edge, the inner edge still
+faces the spine, and every pin keeps its height. The wire from a pin to the
+north band therefore depends only on the tile's row, and tiles 3 and 7, the
+southern row, are the farthest. The first estimate put them about 270 um from
+the band.
+With the first tile outline (72.9 um tall, channels of up to 10 um) a pin of
+tile 3 or 7 is 250 to 320 um below the band, and the budgets below are worked
+for 320 um.
+
+A cycle of 1,000 ps less 30 ps of setup uncertainty leaves 970 ps for a
+register-to-register path.
+
+============================  ==========  ==========  =================================================
+Tile port group               Outside     Inside      Path outside the tile
+============================  ==========  ==========  =================================================
+lane inputs                   350 ps      614 ps      PHY abuts the tile; the die edge is the tile edge
+lane outputs                  350 ps      620 ps      as above
+inner inputs (bus, credits,   600 ps      370 ps      station register, 320 um to the band, skew
+link state)
+inner outputs                 650 ps      320 ps      320 um to the band, station input select, setup
+ring                          2,000 ps    1,970 ps    neighbor node, up to 200 um across the spine
+scan (functional mode)        500 ps      470 ps      as the top
+============================  ==========  ==========  =================================================
+
+The lane ports are at the die edge in both columns, so the tile takes the
+top-level lane budget unchanged: 994.4 - 350 - 30 = 614 ps for a lane input
+and 1,000 - 350 - 30 = 620 ps for a lane output, each to or from a register
+next to the pins.
+
+The inner-edge ports are registered on both sides: the tile drives the spine
+from output registers and takes the spine's signals into registers, and the
+stations sit in the north band. A repeated wire on M4 to M7 costs about 75 ps
+per 100 um at the slow corner, so 320 um down the spine and up to 50 um along
+the band cost about 280 ps. For a tile output, the outside share of 650 ps
+covers that wire, the station's input select (about 60 ps), its setup (about
+30 ps) and up to 50 ps of skew between the tile's and the spine's clock trees,
+about 420 ps in all, which leaves 230 ps of margin for detours around the
+tiles. The tile keeps 320 ps from its output register's clock to the pin,
+enough for a clock-to-output of about 65 ps, the wire across the inner zone and
+an output buffer. For a tile input, the station register's clock to output,
+the same wire and the skew take about 395 ps of the 600 ps outside, and the
+tile keeps 370 ps from the pin to its first register, which must be the first
+thing each inner input meets. The outside
+shares are therefore larger than the 500 ps of the top-level bus ports
+themselves, whose stations sit next to the pins.
+
+The ring runs at 4 ns and each node registers its ring input and output, so
+half the cycle is given to the wire between neighbors, the longest being the
+hop across the spine's south end from tile 3 to tile 7. Flat timing over both
+levels, with extracted parasitics at both corners and in both modes, confirms
+these budgets.
+
+Power and Vt
+============
+
+The 3% static drop allowed on each rail is shared as 0.8% within the tile and
+2.2% at the top, because the drops of the two levels add. The tile grid is
+M1 and M2 rails with M5 vertical and M6 horizontal straps, and its supply pins
+are its M6 straps. The elastic-buffer RAMs join the M5 straps over their M4
+pins, and the turned replay RAMs join from M6. The top grid has M7 straps in
+the spine and band, and an M8 and M9 mesh over the die fed by VDD and VSS
+bumps on a 40 um pitch.
+
+The drop analysis counts 4 mW for each replay RAM and 1.5 mW for each
+elastic-buffer RAM, 14 mW a tile. The kit's RAM Liberty carries a clock energy
+that would almost triple these figures, so the build writes a copy of each RAM
+Liberty without its power groups (timing unchanged) for the power analysis.
+Power and drop figures rest on these assumed RAM figures and are estimates.
+
+Synthesis maps to the RVT, LVT and SLVT libraries, with SLVT at most 32% of
+cells at each level. RVT is the default, and LVT and SLVT cells are used on
+paths that need them. The share of each Vt is counted from the netlist after
+synthesis and after routing.
+
+Protocol models
+===============
+
+Two Murphi models check the ACK/NAK and replay protocol at the smallest size at
+which requests collide. Both run with ``make model`` (Rumur), outside CI, and
+a model that runs more than five minutes fails. ``make model-mutants`` breaks
+each rule that the models depend on, one at a time, and checks that the model
+then fails.
+
+==================  ======================================  ===========  ==========  ======
+Model               Size                                    States       Time        Result
+==================  ======================================  ===========  ==========  ======
+ACK/NAK link        5 TLPs, sequence numbers modulo 4,      128,789      1 s         pass
+                    2 replay entries, links of 2 messages
+replay pipeline     2 index entries, 4 lines in 2 banks,    1,286,605    163 s       pass
+                    sequence numbers modulo 4, TLPs of
+                    1 or 2 lines, output buffer of 1 line
+==================  ======================================  ===========  ==========  ======
+
+The ACK/NAK link model has a transmitter (NEXT_TRANSMIT_SEQ, replay buffer,
+REPLAY_NUM, replay timer), a receiver (NEXT_RCV_SEQ, NAK_SCHEDULED, ACK
+coalescing) and a link each way that can lose any message and corrupt any TLP.
+A message that a state does not expect is an error. It checks that every TLP
+is delivered exactly once, in order and with its data, that no TLP is purged
+before the receiver has it, that a replay never sends a purged entry, that no
+state is stuck, and that from every state all TLPs can still be delivered and
+acknowledged. A larger run, with 3 entries, sequence numbers modulo 6, links
+of 3 and 7 TLPs, found no error in 20 million states but takes five minutes,
+so it is not part of ``make model``.
+
+The replay pipeline model follows the replay buffer's control cycle by cycle:
+the index with its valid and sent bits, the match and the purge of one entry a
+cycle, the NAK target, the start of a replay at a TLP boundary, the line
+reader with its skip of purged entries, the write register for bank conflicts,
+the RAM read pipeline and output buffer with the drop of lines at a replay
+start, the sent bit, the replay timer and REPLAY_NUM. Its inputs are free in
+every cycle: an ACK or NAK with any sequence number the partner could send, a
+timer expiry, a sop, and the framer's ready. It checks that every line to the
+framer is the line that the index names, that TLPs arrive whole, that new TLPs
+leave in sequence order, that every entry outstanding at a replay start is
+replayed or purged before the replay ends, that no write lands on a line that
+is still to be read, that REPLAY_NUM rolls over exactly on the fourth replay
+without progress, and that from every state the index and the pipeline can
+empty.
+
+The models fixed these decisions:
+
+- The transmitter expects an ACK or NAK sequence number from one before the
+  oldest outstanding TLP to the newest sent. A NAK that arrives before any TLP
+  was received (sequence number 4095 at first) purges nothing and replays
+  everything.
+- The replay timer does not run while a replay is requested or running.
+- A NAK during a replay starts a new replay. A NAK that is owed but not yet
+  sent when a good TLP arrives is withdrawn, and an ACK goes instead, which
+  avoids a needless replay.
+- A replay starts only at a TLP boundary of the line stream, lines read before
+  the start are dropped, and no sop is accepted while a replay is pending or
+  running.
+- With the index full the tail slot is also the head. The reader therefore
+  tells a purged entry from the empty tail by its line pointer, and a NAK that
+  acknowledges the newest entry starts no replay. Without the first rule the
+  model delivers an old TLP's lines as a new TLP's, and without the second it
+  resends acknowledged TLPs.
+- The duplicate check is sound only while no more than half the sequence space
+  is outstanding, which the index depth of at most 48 keeps by far.
+
+The models leave out real timer values (an expiry may come at any time), DLLP
+contents and CRCs, credits, the framer's packing and SKP schedule, line data
+beyond the sequence number and line number, the input stage's room
+arithmetic, and sizes beyond those above. The shortest TLP in the design takes
+two lines. The model also uses one-line TLPs, to reach both bank alignments
+with four lines.
+
+Verification
+============
+
+A SystemVerilog reference model and a self-checking testbench of
+``link_subsystem`` are written from this specification, not from the RTL. The
+reference model provides the lane encoder and decoder and a link partner with
+its own sequence numbers, ACK/NAK, replay and credits for each port. The
+testbench runs in Verilator, each run under a watchdog, all runs together in
+under 40 seconds.
+
+==============  ==============================================================================
+Run             Checks
+==============  ==============================================================================
+workload        all eight ports saturated both ways with 4-dword-header 256-byte TLPs, lanes at
+                the core frequency; prints ``tx_lane_bits_per_cycle``,
+                ``rx_lane_bits_per_cycle``, TLP goodput and avoidable IDL dwords
+latency         ACK and NAK probes at random delays and block positions with the transmitter
+                idle; then a 256-byte TLP offered 0 to 8 cycles after a received TLP, whose
+                ACK must follow within 256 + 16 cycles
+small_tlp       throughput with 3-dword-header TLPs without data
+errors          bad LCRC, sync-header flip, bad STP with a valid ACK hidden in the payload,
+                lost TLP, ACK with a bad CRC, NAK, replay timeout, REPLAY_NUM rollover with the
+                timer limit set through the ring; counters read back
+clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew
+resets          each reset alone in mid-traffic at 24 ns, ``rx_rst_n`` with the lane clocks
+                stopped, all together, and an access in the first cycle after each release
+ring            every register of every tile, unknown addresses, force retrain, tiles in
+                core reset
+credits         receive ready held low 1 to 20 cycles at every beat of 2-beat and 17-beat
+                TLPs, an overflow, link down and core reset with TLPs held in the switch core,
+                non-posted credits held while posted TLPs pass
+==============  ==============================================================================
+
+Every run checks that each TLP arrives once, in order and bit-exact in both
+directions, that every sop has one eop, that ``tx_tlp_valid`` has no gap inside
+a TLP, that the tile's lane stream is legal (EIEOS and SDS on every L0 entry,
+tokens, CRCs, SKP within 37 blocks), and that no credit drifts.
+
+The transmit figure counts, at the lane outputs, every dword except an
+avoidable IDL, one sent while a TLP or DLLP was ready and the framing rules let
+it go. SKP, EDS and the IDL that the framing rules force count as moved. The
+receive figure counts the words read from the four elastic buffers before SKP
+handling. Both are averaged over the eight ports over 6,500 cycles (100
+gearbox frames), against a ceiling of 128 x 64/65 = 126.03 and a target of
+126.0. The latency figures are measured at the ports, from the lane input
+cycle of the received packet's last word less F (19 cycles), to the first
+dword of the answer at the lane outputs.
+
+Unit testbenches in Verilator cover the receive front end, receive framer,
+replay buffer, transmit framer, ACK/NAK scheduler, credit counters, link
+control, ring node with the ring root, relay station and the reference model.
+The project's own scripts run a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset (with
+the lane clocks running, stopped, or started at the release), flat timing over
+both levels in both modes at both corners, the Vt count, and the floorplan
+check in CI (utilization, keep-outs, pin sides, macro orientation, scan chains
+and routing layers). Each check has a broken twin that must fail.
