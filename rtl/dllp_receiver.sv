@@ -2,12 +2,11 @@
 
 module dllp_receiver
   import link_pkg::*;
-  import link_crc_pkg::*;
 (
   input  logic             clk,
   input  logic             reset,
 
-  // DLLPs from the framer, slot 0 first on the link
+  // DLLPs from the framer, slot 0 first on the link, CRC field zero when good
   input  logic [1:0]       rxf_dllp_valid,
   input  logic [1:0][47:0] rxf_dllp,
 
@@ -52,7 +51,8 @@ module dllp_receiver
       logic       crc_good;
       logic       flow_type;
       type_byte = rxf_dllp[slot][7:0];
-      crc_good = (dllp_crc16(rxf_dllp[slot][31:0]) == rxf_dllp[slot][47:32]);
+      // The framer checks the CRC-16 and leaves zero in the CRC field of a good DLLP
+      crc_good = (rxf_dllp[slot][47:32] == 16'h0);
       flow_type = (type_byte == DLLP_INITFC1_P) || (type_byte == DLLP_INITFC1_NP) || (type_byte == DLLP_INITFC1_CPL)
                   || (type_byte == DLLP_INITFC2_P) || (type_byte == DLLP_INITFC2_NP) || (type_byte == DLLP_INITFC2_CPL)
                   || (type_byte == DLLP_UPDATEFC_P) || (type_byte == DLLP_UPDATEFC_NP) || (type_byte == DLLP_UPDATEFC_CPL);

@@ -228,6 +228,8 @@ module rx_lcrc
   logic        tlp_open;
   logic [31:0] crc_ahead;
   logic [11:0] tlp_seq;
+  logic [11:0] tlp_distance;
+  logic        tlp_advanced;
   logic [1:0]  tlp_class;
   logic [7:0]  tlp_credits;
 
@@ -245,21 +247,23 @@ module rx_lcrc
   // Check of the TLP ending in this beat
   logic        crc_good;
   logic        crc_nullified;
-  logic [11:0] seq_distance;
   logic        seq_match;
   logic        seq_duplicate;
   logic        end_now;
   logic        abort_now;
   logic        result_good;
+  logic        advance;
   logic        result_duplicate;
   logic        result_nullified;
   logic        result_bad;
 
   assign crc_good = (residue == 32'h0);
   assign crc_nullified = (residue == a_nullified_residue);
-  assign seq_distance = next_rcv_seq - tlp_seq;
-  assign seq_match = (seq_distance == 12'd0);
-  assign seq_duplicate = !seq_match && (!seq_distance[11] || seq_distance == 12'h800);
+  // The distance of the open TLP is one more when NEXT_RCV_SEQ advanced in the
+  // cycle of its STP
+  assign seq_match = tlp_advanced ? (tlp_distance == 12'hFFF) : (tlp_distance == 12'd0);
+  assign seq_duplicate = tlp_advanced ? !tlp_distance[11]
+                         : (tlp_distance != 12'd0) && (!tlp_distance[11] || tlp_distance == 12'h800);
 
   assign end_now = a_valid && a_end && tlp_open;
   assign abort_now = a_abort && tlp_open;
@@ -267,6 +271,10 @@ module rx_lcrc
   assign result_duplicate = end_now && crc_good && seq_duplicate;
   assign result_nullified = end_now && !crc_good && crc_nullified;
   assign result_bad = abort_now || (end_now && !result_good && !result_duplicate && !result_nullified);
+
+  // A receive reset in this cycle discards the result, so NEXT_RCV_SEQ must
+  // not count it either
+  assign advance = result_good && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -288,6 +296,24 @@ module rx_lcrc
     if (a_valid && a_header) begin
       tlp_class <= a_class;
       tlp_credits <= a_credits;
+    end
+  end
+
+  // Distance from the open TLP's sequence number to NEXT_RCV_SEQ, taken at
+  // its STP, so that the check at the LCRC needs no subtraction. NEXT_RCV_SEQ
+  // can only move in the STP's own cycle, by the TLP ending in the same beat,
+  // and that step is kept apart in tlp_advanced to keep it off the adder.
+  logic start_reset;
+
+  assign start_reset = core_reset || dl_reset;
+
+  always_ff @(posedge clk) begin
+    if (a_valid && a_start) begin
+      tlp_distance <= (start_reset ? 12'd0 : next_rcv_seq) - a_seq;
+      tlp_advanced <= advance && !start_reset;
+    end else if (start_reset) begin
+      tlp_distance <= 12'd0 - tlp_seq;
+      tlp_advanced <= 1'b0;
     end
   end
 
@@ -327,7 +353,7 @@ module rx_lcrc
   always_ff @(posedge clk) begin
     if (core_reset || dl_reset) begin
       next_rcv_seq <= '0;
-    end else if (result_good) begin
+    end else if (advance) begin
       next_rcv_seq <= next_rcv_seq + 12'd1;
     end
   end

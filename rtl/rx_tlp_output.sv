@@ -241,7 +241,12 @@ module rx_tlp_output
 
   assign cut_link_open = link_cut || cut_old || (drop_new && first_position == 2'd0);
   assign cut_link_new = drop_new && first_position != 2'd0;
-  assign rx_tlp_cut = cut_link_open;
+
+  // The check reads the cut only for a TLP whose LCRC is in this beat. Its
+  // last dword is then here or already written, so it cannot be cut by this
+  // beat, only dropped with its first dword in dword 0. The short form keeps
+  // the room decision off the NEXT_RCV_SEQ path.
+  assign rx_tlp_cut = link_cut || (d_valid && d_first[0] && !room_normal);
 
   // Select the head entry
   logic [127:0] head_data;
@@ -273,19 +278,59 @@ module rx_tlp_output
     end
   end
 
-  // Output register load
+  // Bus handshake. Ready goes into a flop first, so the output register
+  // cannot wait for it: a beat offered in one cycle is replaced in the next as
+  // if taken, and is kept in the backup register until ready_q shows whether
+  // it was. A beat that was not taken goes back to the output register one
+  // cycle later, ahead of the beat that replaced it.
+  logic         ready_q;
+  logic         backup_full;
+  logic         backup_offered;
+  logic [127:0] backup_data;
+  logic         backup_sop;
+  logic         backup_eop;
+  logic [1:0]   backup_sop_dword;
+  logic [1:0]   backup_eop_dword;
+  logic         backup_error;
+  logic         output_full;
+
   logic resolve_error;
   logic resolve_head;
   logic head_ready;
-  logic output_full;
-  logic transfer;
+  logic returned;
+  logic backup_next;
+  logic from_backup;
   logic pop;
+  logic output_full_next;
+  logic backup_full_next;
 
   assign resolve_error = !rx_tlp_check_valid || rx_tlp_check_error;
   assign resolve_head = resolve && (resolve_index == read_index);
   assign head_ready = (count != '0) && (!head_pending || resolve_head);
-  assign transfer = rx_tlp_valid && rx_tlp_ready;
-  assign pop = head_ready && (!output_full || transfer);
+  assign returned = backup_offered && !ready_q;
+  assign backup_next = backup_full && !backup_offered;
+
+  always_comb begin
+    from_backup = 1'b0;
+    pop = 1'b0;
+    output_full_next = output_full;
+    backup_full_next = backup_next;
+    if (rx_tlp_valid) begin
+      // Offered beat moves to the backup register
+      from_backup = backup_next;
+      pop = !backup_next && head_ready;
+      output_full_next = backup_next || head_ready;
+      backup_full_next = 1'b1;
+    end else if (returned) begin
+      // Beat not taken returns ahead of its successor
+      from_backup = 1'b1;
+      output_full_next = 1'b1;
+      backup_full_next = output_full;
+    end else if (!output_full) begin
+      pop = head_ready;
+      output_full_next = head_ready;
+    end
+  end
 
   // Write, resolve and close entries
   always_ff @(posedge clk) begin
@@ -365,19 +410,44 @@ module rx_tlp_output
     end
   end
 
-  // Output registers
+  // Output and backup registers
   always_ff @(posedge clk) begin
     if (reset) begin
+      ready_q <= 1'b0;
       output_full <= 1'b0;
+      backup_full <= 1'b0;
+      backup_offered <= 1'b0;
       rx_tlp_valid <= 1'b0;
     end else begin
-      output_full <= pop || (output_full && !transfer);
-      rx_tlp_valid <= (pop || (output_full && !transfer)) && !rx_core_reset;
+      ready_q <= rx_tlp_ready;
+      output_full <= output_full_next;
+      backup_full <= backup_full_next;
+      backup_offered <= rx_tlp_valid;
+      // Offer the next beat only when the one offered now is taken
+      rx_tlp_valid <= output_full_next && (rx_tlp_ready || !rx_tlp_valid) && !rx_core_reset;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (rx_tlp_valid || returned) begin
+      backup_data <= rx_tlp_data;
+      backup_sop <= rx_tlp_sop;
+      backup_eop <= rx_tlp_eop;
+      backup_sop_dword <= rx_tlp_sop_dword;
+      backup_eop_dword <= rx_tlp_eop_dword;
+      backup_error <= rx_tlp_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_backup) begin
+      rx_tlp_data <= backup_data;
+      rx_tlp_sop <= backup_sop;
+      rx_tlp_eop <= backup_eop;
+      rx_tlp_sop_dword <= backup_sop_dword;
+      rx_tlp_eop_dword <= backup_eop_dword;
+      rx_tlp_error <= backup_error;
+    end else if (pop) begin
       rx_tlp_data <= head_data;
       rx_tlp_sop <= head_sop;
       rx_tlp_eop <= head_eop;

@@ -151,6 +151,7 @@ module rx_framer_tb;
   bit          tlp_crc_bad [MAX_TLPS];
   bit          tlp_nullified [MAX_TLPS];
   bit          tlp_aborted [MAX_TLPS];
+  bit          tlp_result_optional [MAX_TLPS];
   int          tlp_class [MAX_TLPS];
   int          tlp_credits [MAX_TLPS];
   int          tlp_lcrc_cycle [MAX_TLPS];
@@ -208,6 +209,9 @@ module rx_framer_tb;
   int          bus_error_count = 0;
   int          bus_good_count = 0;
   int          bus_missing_allowed = 0;
+  logic [11:0] delivered_seq [$];
+  int          watch_id = -1;
+  int          watch_eop_cycle = -1;
 
   // Stream building
   function automatic void push_word(input logic [31:0] word, input int lcrc_id, input int dllp_id);
@@ -276,6 +280,7 @@ module rx_framer_tb;
     tlp_crc_bad[id] = crc_bad;
     tlp_nullified[id] = nullify;
     tlp_aborted[id] = 1'b0;
+    tlp_result_optional[id] = 1'b0;
     tlp_class[id] = expected_class(tlp_body[id][0]);
     tlp_credits[id] = (data_dwords + 3) / 4;
     tlp_lcrc_cycle[id] = -1;
@@ -489,6 +494,11 @@ module rx_framer_tb;
         fail("result without a TLP");
       end else begin
         id = result_order.pop_front();
+        if (tlp_result_optional[id] && cut_cause != CUT_RESET && rx_tlp_result_bad) begin
+          // closed on the link, perhaps before its first dword reached the bus
+          tlp_aborted[id] = 1'b1;
+          bus_missing_allowed++;
+        end
         if (tlp_aborted[id]) expected = RESULT_BAD;
         else if (tlp_nullified[id]) expected = RESULT_NULLIFIED;
         else if (tlp_crc_bad[id]) expected = RESULT_BAD;
@@ -538,6 +548,8 @@ module rx_framer_tb;
       end else begin
         int id;
         id = good_ids.pop_front();
+        delivered_seq.push_back(tlp_seq[id]);
+        if (id == watch_id) watch_eop_cycle = now();
         if (bus_tlp.size() != tlp_length[id]) begin
           fail($sformatf("TLP %0d length %0d on the bus, sent %0d", id, bus_tlp.size(), tlp_length[id]));
         end else begin
@@ -577,6 +589,14 @@ module rx_framer_tb;
         end
       end
     end
+  end
+
+  // The bus stays quiet from the second cycle of a receive reset
+  bit reset_previous = 1'b0;
+
+  always @(posedge clk) begin
+    if (rx_core_reset && reset_previous && rx_tlp_valid && !core_reset) fail("rx_tlp_valid during receive reset");
+    reset_previous = rx_core_reset;
   end
 
   // Check DLLP decode
@@ -754,6 +774,145 @@ module rx_framer_tb;
     end
   endfunction
 
+  // One cut in the passage of a TLP and the TLP behind it, then the sender's
+  // replay of both. Each sequence number must reach the bus whole exactly
+  // once, and NEXT_RCV_SEQ must follow the good results.
+  localparam int CUT_RESET = 0;
+  localparam int CUT_LANE_ERROR = 1;
+  localparam int CUT_LINK_CHANGE = 2;
+  localparam int CUT_OVERFLOW = 3;
+
+  int cut_cause = CUT_RESET;
+
+  task automatic cut_trial(input int framed, input int alignment, input bit hold, input int cut_cycles,
+                           input int offset, output bit first_counted, output bit after_eop);
+    logic [11:0] first_seq;
+    int          first_id;
+    int          second_id;
+    int          stp_beat;
+    int          position;
+    int          data_dwords;
+    int          copies [2];
+    int          cut_cycle;
+    action_t     action;
+
+    first_seq = model_next;
+    delivered_seq.delete();
+    start_stream();
+    add_idle(alignment);
+    stp_beat = stream_word.size() / 4;
+    data_dwords = framed - 5;
+    first_id = add_tlp(first_seq, data_dwords, 1'b0, data_dwords == 0 ? 3 : 0, 1'b0, 1'b0, 1'b0);
+    second_id = add_tlp(first_seq + 12'd1, 3, 1'b0, 0, 1'b0, 1'b0, 1'b0);
+    tlp_result_optional[first_id] = 1'b1;
+    tlp_result_optional[second_id] = 1'b1;
+    watch_id = first_id;
+    watch_eop_cycle = -1;
+    cut_cycle = -1;
+    add_idle(8);
+    pack(1'b1);
+
+    // Cut offset cycles after the STP beat, behind the SDS actions
+    position = 3 + stp_beat + offset;
+    while (actions.size() < position) add_action(ACTION_GAP, 1);
+    action = '{kind: ACTION_GAP, length: 1, data: '0, block_start: 0, block_end: 0,
+               lcrc_id: -1, dllp_id: '{-1, -1}};
+    case (cut_cause)
+      CUT_RESET: begin
+        action.kind = ACTION_RX_RESET;
+        action.length = cut_cycles;
+        actions.insert(position, action);
+      end
+      CUT_LANE_ERROR: begin
+        action.kind = ACTION_ERROR;
+        actions.insert(position, action);
+        expect_framing++;
+      end
+      CUT_LINK_CHANGE: begin
+        action.kind = ACTION_L0_HIGH;
+        actions.insert(position, action);
+        action.kind = ACTION_L0_LOW;
+        action.length = cut_cycles;
+        actions.insert(position, action);
+      end
+      default: begin
+      end
+    endcase
+
+    fork
+      run_actions();
+      begin
+        if (cut_cause == CUT_OVERFLOW) begin
+          repeat (position + 1) @(posedge clk);
+          ready_low_left = cut_cycles;
+        end else begin
+          wait (rx_core_reset || rxb_error || !link_l0);
+        end
+        cut_cycle = now();
+      end
+      if (hold) begin
+        // hold ready low while the first TLP's eop waits in the skid buffer
+        repeat (4 + stp_beat + framed / 4 + 2) @(posedge clk);
+        ready_low_left = RX_READY_LOW_MAX;
+      end
+    join
+    repeat (40) @(posedge clk);
+
+    // A TLP cut ahead of its check gets no result
+    while (result_order.size() != 0 && tlp_result_optional[result_order[0]]) begin
+      void'(result_order.pop_front());
+      nongood_count++;
+      bus_missing_allowed++;
+    end
+    first_counted = (model_next != first_seq);
+    after_eop = (watch_eop_cycle >= 0) && (cut_cycle > watch_eop_cycle);
+    if (good_ids.size() != 0) fail($sformatf("cut at offset %0d: %0d good TLPs not delivered", offset, good_ids.size()));
+    if (next_rcv_seq != model_next) fail($sformatf("cut at offset %0d: NEXT_RCV_SEQ %0d, expected %0d", offset, next_rcv_seq, model_next));
+    if (bus_open) fail($sformatf("cut at offset %0d: TLP left open on the bus", offset));
+
+    // Replay both from the sender's side
+    start_stream();
+    void'(add_tlp(first_seq, data_dwords, 1'b0, data_dwords == 0 ? 3 : 0, 1'b0, 1'b0, 1'b0));
+    void'(add_tlp(first_seq + 12'd1, 3, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+    add_idle(4);
+    pack(1'b1);
+    run_actions();
+    repeat (20) @(posedge clk);
+    copies = '{0, 0};
+    foreach (delivered_seq[index]) begin
+      if (delivered_seq[index] == first_seq) copies[0]++;
+      else if (delivered_seq[index] == first_seq + 12'd1) copies[1]++;
+      else fail($sformatf("cut at offset %0d: seq %0d delivered", offset, delivered_seq[index]));
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (copies[index] != 1) begin
+        fail($sformatf("cut %0d at offset %0d (framed %0d, alignment %0d, hold %0d): seq %0d delivered %0d times",
+                       cut_cause, offset, framed, alignment, hold, first_seq + 12'(index), copies[index]));
+      end
+    end
+    next_send_seq = model_next;
+  endtask
+
+  // Run the cut at every offset from before the STP to past the eop on the bus
+  task automatic cut_sweep(input int framed, input int alignment, input bit hold, input int cut_cycles);
+    int reached_eop;
+    int first_counted_offset;
+    int last_offset;
+    reached_eop = 0;
+    first_counted_offset = -99;
+    last_offset = (alignment + framed + 3) / 4 + 12 + (hold ? RX_READY_LOW_MAX + 1 : 0);
+    for (int offset = -1; offset <= last_offset; offset++) begin
+      bit first_counted;
+      bit after_eop;
+      cut_trial(framed, alignment, hold, cut_cycles, offset, first_counted, after_eop);
+      if (offset == -1 && first_counted && cut_cause != CUT_OVERFLOW) fail("TLP counted with the cut ahead of its STP");
+      if (first_counted && first_counted_offset == -99) first_counted_offset = offset;
+      if (after_eop) reached_eop++;
+    end
+    if (reached_eop == 0) fail($sformatf("framed %0d: no cut after the eop on the bus", framed));
+    $display("  %0d framed dwords at dword %0d, hold %0d, cut %0d cycles: offsets -1 to %0d, counted from %0d, %0d after the eop",
+             framed, alignment, hold, cut_cycles, last_offset, first_counted_offset, reached_eop);
+  endtask
 
   // Test sequence
   initial begin
@@ -1035,6 +1194,40 @@ module rx_framer_tb;
     run_actions();
     finish_phase("phase 12");
 
+    $display("phase 13: receive reset in every cycle from a TLP's STP to its eop on the bus");
+    ready_mode = 2;
+    gap_percent = 0;
+    cut_cause = CUT_RESET;
+    cut_sweep(5, 3, 1'b0, 4);
+    cut_sweep(20, 1, 1'b0, 24);
+    cut_sweep(71, 0, 1'b0, 4);
+    cut_sweep(21, 2, 1'b1, 4);
+    cut_sweep(71, 3, 1'b1, 24);
+    cut_sweep(8, 0, 1'b1, 4);
+    cut_sweep(9, 0, 1'b1, 4);
+    finish_phase("phase 13");
+
+    $display("phase 14: lane error and link change in every cycle of a TLP's passage");
+    cut_cause = CUT_LANE_ERROR;
+    cut_sweep(5, 3, 1'b0, 1);
+    cut_sweep(20, 1, 1'b1, 1);
+    cut_sweep(71, 2, 1'b0, 1);
+    cut_cause = CUT_LINK_CHANGE;
+    cut_sweep(9, 0, 1'b0, 5);
+    cut_sweep(20, 1, 1'b1, 5);
+    cut_sweep(71, 3, 1'b0, 5);
+    finish_phase("phase 14");
+
+    $display("phase 15: skid overflow in every cycle of a TLP's passage");
+    overflow_allowed = 1;
+    cut_cause = CUT_OVERFLOW;
+    cut_sweep(71, 0, 1'b0, 14);
+    cut_sweep(40, 3, 1'b0, 12);
+    cut_sweep(40, 1, 1'b1, 12);
+    finish_phase("phase 15");
+    overflow_allowed = 0;
+    ready_mode = 0;
+
     running = 1'b0;
     if (errors == 0) $display("PASS");
     else $display("FAIL (%0d errors)", errors);
@@ -1042,7 +1235,7 @@ module rx_framer_tb;
 
   // Watchdog
   initial begin
-    #200000;
+    #1000000;
     if (running) begin
       $display("FAIL (watchdog)");
       $finish(0);
