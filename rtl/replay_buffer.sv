@@ -305,7 +305,16 @@ module replay_buffer
   assign nak_first = any_match ? match_first : head_line;
   assign nak_first_next = any_match ? (match_first ^ match_flip) : head_line_next;
   assign nak_entry = any_match ? match_entry : head;
-  assign nak_target_sent = any_match ? |(match_next & index_valid & index_sent) : (head_valid & head_sent);
+
+  // Never replay from the head after a match. With the index full the entry after the newest is the
+  // head, which the NAK acknowledges too. The mask comes from registers, so the match path stays short.
+  logic [DEPTH-1:0] target_allowed;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_target_allowed
+    assign target_allowed[entry] = index_valid[entry] & index_sent[entry] & (head != index_t'(entry));
+  end
+
+  assign nak_target_sent = any_match ? |(match_next & target_allowed) : (head_valid & head_sent);
 
   // Start a NAK replay in its own cycle when no TLP is open at the framer
   assign nak_try = dllp_nak_valid & !open_tlp & (any_match | !purge_active);
@@ -451,8 +460,11 @@ module replay_buffer
   assign current_last_dwords = index_last_dwords[read_entry];
 
   assign read_at_boundary = (read_position == 5'd0);
-  assign current_stale = read_at_boundary & !current_valid & (read_entry != tail);
+  // With the index full the tail is also the head, and a replay start that waits for a write leaves the
+  // reader there. If that entry is then purged, the line pointer tells the reader from an idle one.
+  assign current_stale = read_at_boundary & !current_valid & ((read_entry != tail) | !read_at_tail);
   assign current_last = (read_position == current_lines - 5'd1);
+  assign read_at_tail = (read_next_line == tail_line);
 
   // Sequential reads stop for a waiting replay and for a NAK being decoded
   assign normal_want = (!read_at_boundary | (current_valid & !replay_request))
@@ -509,8 +521,6 @@ module replay_buffer
 
   // A replay runs until the reader reaches an entry not yet sent or the tail. With the index full the
   // tail is the head again, so the end is found from the line pointer.
-  assign read_at_tail = (read_next_line == tail_line);
-
   always_ff @(posedge clk) begin
     if (clear) begin
       replay_running <= 1'b0;

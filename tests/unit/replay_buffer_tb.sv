@@ -431,6 +431,14 @@ module replay_buffer_tb;
     end
   end
 
+  // Count cycles with the reader at a purged tail entry away from the tail's line
+  int stale_at_tail = 0;
+
+  always @(negedge clk) begin
+    if (u_buffer.read_at_boundary && !u_buffer.current_valid && u_buffer.read_entry == u_buffer.tail
+        && !u_buffer.read_at_tail) stale_at_tail++;
+  end
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -499,6 +507,7 @@ module replay_buffer_tb;
     int random_count;
     int sops;
     int sop_cycle;
+    int waited;
     int data_sizes [7] = '{0, 0, 2, 5, 64, 64, 64};
     bit header_sizes [7] = '{0, 1, 1, 1, 0, 1, 1};
     bit digests [7] = '{0, 0, 0, 0, 0, 0, 1};
@@ -823,6 +832,72 @@ module replay_buffer_tb;
       check_empty($sformatf("after filling round %0d", round));
     end
     $display("  %0d TLPs accepted, %0d received", accepted - start_cycle, received_first);
+
+    // Replay from a full index while the newest TLP is written, cut by an ACK and a NAK of the newest sent
+    $display("step 15: replay start waiting for a write with the index full, then ACK and NAK");
+    received_first = 0;
+    received_replay = 0;
+    replays_seen = 0;
+    stale_at_tail = 0;
+    replay_timer_limit = 16'hFFFF;
+    for (int index = 0; index < DEPTH - 1; index++) offered.push_back(make_tlp(0, 1'b0, 1'b0));
+    wait_quiet(3000);
+    if (received_first != DEPTH - 1) fail($sformatf("%0d of %0d TLPs sent before the last entry", received_first, DEPTH - 1));
+    ready_percent = 0;
+    wait_cycles(2);
+    offered.push_back(make_tlp(64, 1'b1, 1'b0));
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!u_buffer.write_entry && waited < 200);
+    replay_timer_limit = 16'd0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!u_buffer.deferred_start && waited < 20);
+    replay_timer_limit = 16'hFFFF;
+    if (!u_buffer.deferred_start || !u_buffer.write_pending || u_buffer.index_valid != '1) begin
+      fail("timer replay did not start with the index full and a line write pending");
+    end
+    dllp_ack_valid = 1'b1;
+    dllp_ack_seq = 12'(accepted - 2);
+    @(negedge clk);
+    dllp_ack_valid = 1'b0;
+    dllp_nak_valid = 1'b1;
+    @(negedge clk);
+    dllp_nak_valid = 1'b0;
+    ready_percent = 100;
+    wait_quiet(2000);
+    offered.push_back(make_tlp(8, 1'b1, 1'b0));
+    offered.push_back(make_tlp(0, 1'b0, 1'b0));
+    wait_quiet(2000);
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    $display("  %0d first transmissions, %0d replayed TLPs, %0d replays, %0d cycles at a purged tail",
+             received_first, received_replay, replays_seen, stale_at_tail);
+    if (stale_at_tail == 0) fail("reader never waited at a purged tail entry");
+    if (received_first != DEPTH + 2) fail($sformatf("received %0d of %0d TLPs", received_first, DEPTH + 2));
+    if (received_replay != 0 || replays_seen != 1) fail("replay of acknowledged TLPs");
+    check_empty("after the replay cut at the tail");
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+
+    // NAK of the newest TLP acknowledges the whole full index
+    $display("step 16: NAK of the newest TLP with the index full");
+    received_first = 0;
+    received_replay = 0;
+    replays_seen = 0;
+    for (int index = 0; index < DEPTH; index++) offered.push_back(make_tlp(0, 1'b1, 1'b0));
+    wait_quiet(3000);
+    if (received_first != DEPTH || int'(entries_free) != 0) fail("index not full of sent TLPs");
+    send_dllp(1'b1, accepted - 1);
+    wait_quiet(2000);
+    wait_cycles(DEPTH + 4);
+    $display("  %0d replayed TLPs, %0d replays, REPLAY_NUM %0d", received_replay, replays_seen, replay_num);
+    if (received_replay != 0 || replays_seen != 0) fail("NAK of the newest TLP replayed acknowledged TLPs");
+    if (replay_num != 2'd0) fail($sformatf("REPLAY_NUM %0d after a NAK without replay", replay_num));
+    check_empty("after NAK of the newest TLP");
 
     finished = 1'b1;
     if (errors == 0) $display("PASS");
