@@ -442,13 +442,26 @@ module rx_tlp_output
   always_ff @(posedge clk) begin
     if (from_backup) begin
       rx_tlp_data <= backup_data;
+    end else if (pop) begin
+      rx_tlp_data <= head_data;
+    end
+  end
+
+  // Reset the markers so that every control output is known after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_tlp_sop <= 1'b0;
+      rx_tlp_eop <= 1'b0;
+      rx_tlp_sop_dword <= 2'd0;
+      rx_tlp_eop_dword <= 2'd0;
+      rx_tlp_error <= 1'b0;
+    end else if (from_backup) begin
       rx_tlp_sop <= backup_sop;
       rx_tlp_eop <= backup_eop;
       rx_tlp_sop_dword <= backup_sop_dword;
       rx_tlp_eop_dword <= backup_eop_dword;
       rx_tlp_error <= backup_error;
     end else if (pop) begin
-      rx_tlp_data <= head_data;
       rx_tlp_sop <= head_sop;
       rx_tlp_eop <= head_eop;
       rx_tlp_sop_dword <= head_sop_dword;

@@ -484,9 +484,13 @@ module rx_framer_tb;
     end
   end
 
+  // Flops hold their start values until the first reset edge, so the
+  // monitors wait for the end of the first reset
+  bit monitors_on = 1'b0;
+
   // Check each TLP result against the receiver model
   always @(posedge clk) begin
-    if (rx_tlp_result_valid) begin
+    if (monitors_on && rx_tlp_result_valid) begin
       int id;
       int expected;
       int seen;
@@ -566,7 +570,7 @@ module rx_framer_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rx_tlp_valid && rx_tlp_ready) begin
+    if (monitors_on && rx_tlp_valid && rx_tlp_ready) begin
       int first;
       int last;
       if (!rx_tlp_sop && !bus_open) fail("bus beat outside a TLP");
@@ -601,7 +605,9 @@ module rx_framer_tb;
 
   // Check DLLP decode
   always @(posedge clk) begin
-    if (dllp_ack_valid || dllp_nak_valid) begin
+    if (!monitors_on) begin
+      // start values before the first reset edge
+    end else if (dllp_ack_valid || dllp_nak_valid) begin
       if (expect_acknak.size() == 0) begin
         fail("unexpected ACK or NAK");
       end else begin
@@ -613,7 +619,7 @@ module rx_framer_tb;
         if (entry.cycle + 1 != now()) fail($sformatf("ACK/NAK at cycle %0d, expected %0d", now() - 1, entry.cycle));
       end
     end
-    if (dllp_fc_valid) begin
+    if (monitors_on && dllp_fc_valid) begin
       if (expect_fc.size() == 0) begin
         fail("unexpected flow control DLLP");
       end else begin
@@ -624,10 +630,12 @@ module rx_framer_tb;
         end
       end
     end
-    if (dllp_bad) seen_bad_dllp++;
-    if (rx_framing_error) seen_framing++;
-    if (rx_overflow) seen_overflow++;
-    if (rx_bad_tlp) seen_bad_tlp++;
+    if (monitors_on) begin
+      if (dllp_bad) seen_bad_dllp++;
+      if (rx_framing_error) seen_framing++;
+      if (rx_overflow) seen_overflow++;
+      if (rx_bad_tlp) seen_bad_tlp++;
+    end
   end
 
   // Receive bus ready: random, held low, or behind a two-entry station
@@ -932,8 +940,15 @@ module rx_framer_tb;
     core_reset = 1;
     rx_tlp_ready = 1;
     repeat (4) @(posedge clk);
+
+    // Check that reset clears the bus markers, which matters with random start values
+    if ({rx_tlp_valid, rx_tlp_sop, rx_tlp_eop, rx_tlp_sop_dword, rx_tlp_eop_dword, rx_tlp_error} !== 8'h00) begin
+      fail($sformatf("bus outputs after reset: valid %b sop %b eop %b sop_dword %b eop_dword %b error %b",
+                     rx_tlp_valid, rx_tlp_sop, rx_tlp_eop, rx_tlp_sop_dword, rx_tlp_eop_dword, rx_tlp_error));
+    end
     rx_core_reset = 0;
     core_reset = 0;
+    monitors_on = 1'b1;
 
     // Check the CRC package against zlib
     crc = lcrc_final(lcrc_dword(lcrc_dword(LCRC_INIT, 32'h34333231), 32'h38373635));
