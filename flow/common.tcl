@@ -168,9 +168,11 @@ proc microns {units} {
 }
 
 # Zone of every standard cell
-# Registers and cells that keep a unit name are seeded from the zone patterns,
-# macros by master, ports by name (lane side or inner side); every other cell then takes the zone most
-# common among its labelled neighbours, wave by wave from the seeds.
+# Registers and cells that keep a unit name are seeded from the zone patterns, macros
+# by master, cells on a port's net by its side (lane side or inner side). Logic then
+# takes the zone of the cells it drives, wave by wave back from the seeds, so that it
+# lands beside the registers that capture it. What drives no labelled cell takes the
+# zone most common among its labelled neighbours, wave by wave.
 proc label_zones {} {
     global settings
     set block [ord::get_db_block]
@@ -191,14 +193,31 @@ proc label_zones {} {
         }
     }
 
-    # Neighbours through nets of small fanout
+    # Loads, drivers and neighbours through signal nets
+    # Neighbours are counted through nets of small fanout only.
+    set loads [dict create]
+    set drivers [dict create]
     set neighbours [dict create]
     set port_zone [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL}} continue
         set iterms [$net getITerms]
-        if {[llength $iterms] > 24} continue
-        set insts [lsort -unique [lmap iterm $iterms { $iterm getInst }]]
+        set sources {}
+        set sinks {}
+        foreach iterm $iterms {
+            if {[$iterm isOutputSignal]} {
+                lappend sources [$iterm getInst]
+            } else {
+                lappend sinks [$iterm getInst]
+            }
+        }
+        foreach source $sources {
+            dict lappend loads $source {*}$sinks
+        }
+        foreach sink $sinks {
+            dict lappend drivers $sink {*}$sources
+        }
+        set insts [lsort -unique [concat $sources $sinks]]
         foreach bterm [$net getBTerms] {
             set side inner
             foreach pattern $settings(lane_edge_ports) {
@@ -210,6 +229,7 @@ proc label_zones {} {
                 dict set port_zone $inst $side
             }
         }
+        if {[llength $iterms] > 24} continue
         foreach inst $insts {
             foreach other $insts {
                 if {$other ne $inst} {
@@ -218,13 +238,55 @@ proc label_zones {} {
             }
         }
     }
+
+    # Cells on a port's net stand at its side
     dict for {inst zone} $port_zone {
         if {![dict exists $label $inst]} {
             dict set label $inst $zone
         }
     }
 
-    # Spread labels wave by wave
+    # Spread labels back from the loads, wave by wave
+    # Ties go to the zone named first in the settings.
+    set zone_order [dict keys $settings(zones)]
+    set wave [dict keys $label]
+    while {[llength $wave]} {
+        set candidates [dict create]
+        foreach inst $wave {
+            if {![dict exists $drivers $inst]} continue
+            foreach driver [dict get $drivers $inst] {
+                if {![dict exists $label $driver]} {
+                    dict set candidates $driver 1
+                }
+            }
+        }
+        set new {}
+        dict for {inst unused} $candidates {
+            set votes [dict create]
+            foreach load [dict get $loads $inst] {
+                if {[dict exists $label $load] && [dict get $label $load] ne ""} {
+                    dict incr votes [dict get $label $load]
+                }
+            }
+            set best ""
+            set most 0
+            foreach zone $zone_order {
+                if {[dict exists $votes $zone] && [dict get $votes $zone] > $most} {
+                    set best $zone
+                    set most [dict get $votes $zone]
+                }
+            }
+            if {$best ne ""} {
+                lappend new $inst $best
+            }
+        }
+        foreach {inst zone} $new {
+            dict set label $inst $zone
+        }
+        set wave [dict keys [dict create {*}$new]]
+    }
+
+    # Spread labels to the rest through neighbours, wave by wave
     set wave [dict keys $label]
     while {[llength $wave]} {
         set candidates [dict create]
