@@ -79,6 +79,21 @@ foreach {iterm net} $ram_clocks {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best eq $net ? 0 : [microns $best_distance]}]]
 }
 
+# Give each RAM clock pin a buffer of its own
+# A RAM clock pin loads 25 fF, as much as a leaf's twenty registers. Hung on a leaf,
+# it took that leaf's register clock slew over 60 ps at TT. A replay RAM sits alone
+# behind its own clock gate, whose output has no tree, and the ICGx1 drove it at
+# 385 ps at SS against the 320 ps limit.
+foreach {iterm net} $ram_clocks {
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $settings(ram_clock_buffer) -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name clkbuf_ram -net_name clknet_ram]
+    puts "cts: [plain_name $inst]/[[$iterm getMTerm] getName] gets [get_full_name $buffer]"
+}
+detailed_placement
+
 # Time port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -110,6 +110,8 @@ set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
 set settings(cts_max_skew) 30
 set settings(ram_clock_pins) {clk rclk wclk}
+# Buffer of its own for each RAM clock pin
+set settings(ram_clock_buffer) BUFx12_ASAP7_75t_R
 set settings(setup_margin) 10
 set settings(hold_margin) 15
 # Delay cells are barred from mapping but serve hold repair
