@@ -467,6 +467,86 @@ module link_subsystem
     .out_data(tile0_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile0_credit_release_valid;
+  logic [1:0]  tile0_credit_release_class;
+  logic [3:0]  tile0_credit_release_header;
+  logic [7:0]  tile0_credit_release_data;
+  logic        tile0_credit_rx_empty;
+  logic [3:0]  tile0_link_state;
+  logic        tile0_credit_tx_limit_valid;
+  logic [1:0]  tile0_credit_tx_limit_class;
+  logic [7:0]  tile0_credit_tx_limit_header;
+  logic [11:0] tile0_credit_tx_limit_data;
+  logic        tile0_credit_tx_limit_infinite_header;
+  logic        tile0_credit_tx_limit_infinite_data;
+  logic        tile0_link_dl_up;
+  logic        tile0_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port0
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port0_credit_release_valid;
+        credit_rx_empty <= port0_credit_rx_empty;
+        link_state <= port0_link_state;
+        credit_tx_limit_valid <= tile0_credit_tx_limit_valid;
+        link_dl_up <= tile0_link_dl_up;
+        link_retrain <= tile0_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port0_credit_release_class;
+      credit_release_header <= port0_credit_release_header;
+      credit_release_data <= port0_credit_release_data;
+      credit_tx_limit_class <= tile0_credit_tx_limit_class;
+      credit_tx_limit_header <= tile0_credit_tx_limit_header;
+      credit_tx_limit_data <= tile0_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile0_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile0_credit_tx_limit_infinite_data;
+    end
+
+    assign tile0_credit_release_valid = credit_release_valid;
+    assign tile0_credit_release_class = credit_release_class;
+    assign tile0_credit_release_header = credit_release_header;
+    assign tile0_credit_release_data = credit_release_data;
+    assign tile0_credit_rx_empty = credit_rx_empty;
+    assign tile0_link_state = link_state;
+    assign port0_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port0_credit_tx_limit_class = credit_tx_limit_class;
+    assign port0_credit_tx_limit_header = credit_tx_limit_header;
+    assign port0_credit_tx_limit_data = credit_tx_limit_data;
+    assign port0_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port0_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port0_link_dl_up = link_dl_up;
+    assign port0_link_retrain = link_retrain;
+  end
+
   link_tile u_tile0 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -498,20 +578,20 @@ module link_subsystem
     .tx_tlp_eop(tile0_tx_beat[1]),
     .tx_tlp_sop_dword(tile0_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile0_tx_beat[5:4]),
-    .credit_release_valid(port0_credit_release_valid),
-    .credit_release_class(port0_credit_release_class),
-    .credit_release_header(port0_credit_release_header),
-    .credit_release_data(port0_credit_release_data),
-    .credit_rx_empty(port0_credit_rx_empty),
-    .link_state(port0_link_state),
-    .credit_tx_limit_valid(port0_credit_tx_limit_valid),
-    .credit_tx_limit_class(port0_credit_tx_limit_class),
-    .credit_tx_limit_header(port0_credit_tx_limit_header),
-    .credit_tx_limit_data(port0_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port0_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port0_credit_tx_limit_infinite_data),
-    .link_dl_up(port0_link_dl_up),
-    .link_retrain(port0_link_retrain),
+    .credit_release_valid(tile0_credit_release_valid),
+    .credit_release_class(tile0_credit_release_class),
+    .credit_release_header(tile0_credit_release_header),
+    .credit_release_data(tile0_credit_release_data),
+    .credit_rx_empty(tile0_credit_rx_empty),
+    .link_state(tile0_link_state),
+    .credit_tx_limit_valid(tile0_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile0_credit_tx_limit_class),
+    .credit_tx_limit_header(tile0_credit_tx_limit_header),
+    .credit_tx_limit_data(tile0_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile0_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile0_credit_tx_limit_infinite_data),
+    .link_dl_up(tile0_link_dl_up),
+    .link_retrain(tile0_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[0]),
@@ -564,6 +644,86 @@ module link_subsystem
     .out_data(tile1_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile1_credit_release_valid;
+  logic [1:0]  tile1_credit_release_class;
+  logic [3:0]  tile1_credit_release_header;
+  logic [7:0]  tile1_credit_release_data;
+  logic        tile1_credit_rx_empty;
+  logic [3:0]  tile1_link_state;
+  logic        tile1_credit_tx_limit_valid;
+  logic [1:0]  tile1_credit_tx_limit_class;
+  logic [7:0]  tile1_credit_tx_limit_header;
+  logic [11:0] tile1_credit_tx_limit_data;
+  logic        tile1_credit_tx_limit_infinite_header;
+  logic        tile1_credit_tx_limit_infinite_data;
+  logic        tile1_link_dl_up;
+  logic        tile1_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port1
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port1_credit_release_valid;
+        credit_rx_empty <= port1_credit_rx_empty;
+        link_state <= port1_link_state;
+        credit_tx_limit_valid <= tile1_credit_tx_limit_valid;
+        link_dl_up <= tile1_link_dl_up;
+        link_retrain <= tile1_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port1_credit_release_class;
+      credit_release_header <= port1_credit_release_header;
+      credit_release_data <= port1_credit_release_data;
+      credit_tx_limit_class <= tile1_credit_tx_limit_class;
+      credit_tx_limit_header <= tile1_credit_tx_limit_header;
+      credit_tx_limit_data <= tile1_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile1_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile1_credit_tx_limit_infinite_data;
+    end
+
+    assign tile1_credit_release_valid = credit_release_valid;
+    assign tile1_credit_release_class = credit_release_class;
+    assign tile1_credit_release_header = credit_release_header;
+    assign tile1_credit_release_data = credit_release_data;
+    assign tile1_credit_rx_empty = credit_rx_empty;
+    assign tile1_link_state = link_state;
+    assign port1_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port1_credit_tx_limit_class = credit_tx_limit_class;
+    assign port1_credit_tx_limit_header = credit_tx_limit_header;
+    assign port1_credit_tx_limit_data = credit_tx_limit_data;
+    assign port1_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port1_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port1_link_dl_up = link_dl_up;
+    assign port1_link_retrain = link_retrain;
+  end
+
   link_tile u_tile1 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -595,20 +755,20 @@ module link_subsystem
     .tx_tlp_eop(tile1_tx_beat[1]),
     .tx_tlp_sop_dword(tile1_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile1_tx_beat[5:4]),
-    .credit_release_valid(port1_credit_release_valid),
-    .credit_release_class(port1_credit_release_class),
-    .credit_release_header(port1_credit_release_header),
-    .credit_release_data(port1_credit_release_data),
-    .credit_rx_empty(port1_credit_rx_empty),
-    .link_state(port1_link_state),
-    .credit_tx_limit_valid(port1_credit_tx_limit_valid),
-    .credit_tx_limit_class(port1_credit_tx_limit_class),
-    .credit_tx_limit_header(port1_credit_tx_limit_header),
-    .credit_tx_limit_data(port1_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port1_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port1_credit_tx_limit_infinite_data),
-    .link_dl_up(port1_link_dl_up),
-    .link_retrain(port1_link_retrain),
+    .credit_release_valid(tile1_credit_release_valid),
+    .credit_release_class(tile1_credit_release_class),
+    .credit_release_header(tile1_credit_release_header),
+    .credit_release_data(tile1_credit_release_data),
+    .credit_rx_empty(tile1_credit_rx_empty),
+    .link_state(tile1_link_state),
+    .credit_tx_limit_valid(tile1_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile1_credit_tx_limit_class),
+    .credit_tx_limit_header(tile1_credit_tx_limit_header),
+    .credit_tx_limit_data(tile1_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile1_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile1_credit_tx_limit_infinite_data),
+    .link_dl_up(tile1_link_dl_up),
+    .link_retrain(tile1_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[1]),
@@ -661,6 +821,86 @@ module link_subsystem
     .out_data(tile2_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile2_credit_release_valid;
+  logic [1:0]  tile2_credit_release_class;
+  logic [3:0]  tile2_credit_release_header;
+  logic [7:0]  tile2_credit_release_data;
+  logic        tile2_credit_rx_empty;
+  logic [3:0]  tile2_link_state;
+  logic        tile2_credit_tx_limit_valid;
+  logic [1:0]  tile2_credit_tx_limit_class;
+  logic [7:0]  tile2_credit_tx_limit_header;
+  logic [11:0] tile2_credit_tx_limit_data;
+  logic        tile2_credit_tx_limit_infinite_header;
+  logic        tile2_credit_tx_limit_infinite_data;
+  logic        tile2_link_dl_up;
+  logic        tile2_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port2
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port2_credit_release_valid;
+        credit_rx_empty <= port2_credit_rx_empty;
+        link_state <= port2_link_state;
+        credit_tx_limit_valid <= tile2_credit_tx_limit_valid;
+        link_dl_up <= tile2_link_dl_up;
+        link_retrain <= tile2_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port2_credit_release_class;
+      credit_release_header <= port2_credit_release_header;
+      credit_release_data <= port2_credit_release_data;
+      credit_tx_limit_class <= tile2_credit_tx_limit_class;
+      credit_tx_limit_header <= tile2_credit_tx_limit_header;
+      credit_tx_limit_data <= tile2_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile2_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile2_credit_tx_limit_infinite_data;
+    end
+
+    assign tile2_credit_release_valid = credit_release_valid;
+    assign tile2_credit_release_class = credit_release_class;
+    assign tile2_credit_release_header = credit_release_header;
+    assign tile2_credit_release_data = credit_release_data;
+    assign tile2_credit_rx_empty = credit_rx_empty;
+    assign tile2_link_state = link_state;
+    assign port2_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port2_credit_tx_limit_class = credit_tx_limit_class;
+    assign port2_credit_tx_limit_header = credit_tx_limit_header;
+    assign port2_credit_tx_limit_data = credit_tx_limit_data;
+    assign port2_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port2_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port2_link_dl_up = link_dl_up;
+    assign port2_link_retrain = link_retrain;
+  end
+
   link_tile u_tile2 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -692,20 +932,20 @@ module link_subsystem
     .tx_tlp_eop(tile2_tx_beat[1]),
     .tx_tlp_sop_dword(tile2_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile2_tx_beat[5:4]),
-    .credit_release_valid(port2_credit_release_valid),
-    .credit_release_class(port2_credit_release_class),
-    .credit_release_header(port2_credit_release_header),
-    .credit_release_data(port2_credit_release_data),
-    .credit_rx_empty(port2_credit_rx_empty),
-    .link_state(port2_link_state),
-    .credit_tx_limit_valid(port2_credit_tx_limit_valid),
-    .credit_tx_limit_class(port2_credit_tx_limit_class),
-    .credit_tx_limit_header(port2_credit_tx_limit_header),
-    .credit_tx_limit_data(port2_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port2_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port2_credit_tx_limit_infinite_data),
-    .link_dl_up(port2_link_dl_up),
-    .link_retrain(port2_link_retrain),
+    .credit_release_valid(tile2_credit_release_valid),
+    .credit_release_class(tile2_credit_release_class),
+    .credit_release_header(tile2_credit_release_header),
+    .credit_release_data(tile2_credit_release_data),
+    .credit_rx_empty(tile2_credit_rx_empty),
+    .link_state(tile2_link_state),
+    .credit_tx_limit_valid(tile2_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile2_credit_tx_limit_class),
+    .credit_tx_limit_header(tile2_credit_tx_limit_header),
+    .credit_tx_limit_data(tile2_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile2_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile2_credit_tx_limit_infinite_data),
+    .link_dl_up(tile2_link_dl_up),
+    .link_retrain(tile2_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[2]),
@@ -758,6 +998,86 @@ module link_subsystem
     .out_data(tile3_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile3_credit_release_valid;
+  logic [1:0]  tile3_credit_release_class;
+  logic [3:0]  tile3_credit_release_header;
+  logic [7:0]  tile3_credit_release_data;
+  logic        tile3_credit_rx_empty;
+  logic [3:0]  tile3_link_state;
+  logic        tile3_credit_tx_limit_valid;
+  logic [1:0]  tile3_credit_tx_limit_class;
+  logic [7:0]  tile3_credit_tx_limit_header;
+  logic [11:0] tile3_credit_tx_limit_data;
+  logic        tile3_credit_tx_limit_infinite_header;
+  logic        tile3_credit_tx_limit_infinite_data;
+  logic        tile3_link_dl_up;
+  logic        tile3_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port3
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port3_credit_release_valid;
+        credit_rx_empty <= port3_credit_rx_empty;
+        link_state <= port3_link_state;
+        credit_tx_limit_valid <= tile3_credit_tx_limit_valid;
+        link_dl_up <= tile3_link_dl_up;
+        link_retrain <= tile3_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port3_credit_release_class;
+      credit_release_header <= port3_credit_release_header;
+      credit_release_data <= port3_credit_release_data;
+      credit_tx_limit_class <= tile3_credit_tx_limit_class;
+      credit_tx_limit_header <= tile3_credit_tx_limit_header;
+      credit_tx_limit_data <= tile3_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile3_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile3_credit_tx_limit_infinite_data;
+    end
+
+    assign tile3_credit_release_valid = credit_release_valid;
+    assign tile3_credit_release_class = credit_release_class;
+    assign tile3_credit_release_header = credit_release_header;
+    assign tile3_credit_release_data = credit_release_data;
+    assign tile3_credit_rx_empty = credit_rx_empty;
+    assign tile3_link_state = link_state;
+    assign port3_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port3_credit_tx_limit_class = credit_tx_limit_class;
+    assign port3_credit_tx_limit_header = credit_tx_limit_header;
+    assign port3_credit_tx_limit_data = credit_tx_limit_data;
+    assign port3_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port3_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port3_link_dl_up = link_dl_up;
+    assign port3_link_retrain = link_retrain;
+  end
+
   link_tile u_tile3 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -789,20 +1109,20 @@ module link_subsystem
     .tx_tlp_eop(tile3_tx_beat[1]),
     .tx_tlp_sop_dword(tile3_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile3_tx_beat[5:4]),
-    .credit_release_valid(port3_credit_release_valid),
-    .credit_release_class(port3_credit_release_class),
-    .credit_release_header(port3_credit_release_header),
-    .credit_release_data(port3_credit_release_data),
-    .credit_rx_empty(port3_credit_rx_empty),
-    .link_state(port3_link_state),
-    .credit_tx_limit_valid(port3_credit_tx_limit_valid),
-    .credit_tx_limit_class(port3_credit_tx_limit_class),
-    .credit_tx_limit_header(port3_credit_tx_limit_header),
-    .credit_tx_limit_data(port3_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port3_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port3_credit_tx_limit_infinite_data),
-    .link_dl_up(port3_link_dl_up),
-    .link_retrain(port3_link_retrain),
+    .credit_release_valid(tile3_credit_release_valid),
+    .credit_release_class(tile3_credit_release_class),
+    .credit_release_header(tile3_credit_release_header),
+    .credit_release_data(tile3_credit_release_data),
+    .credit_rx_empty(tile3_credit_rx_empty),
+    .link_state(tile3_link_state),
+    .credit_tx_limit_valid(tile3_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile3_credit_tx_limit_class),
+    .credit_tx_limit_header(tile3_credit_tx_limit_header),
+    .credit_tx_limit_data(tile3_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile3_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile3_credit_tx_limit_infinite_data),
+    .link_dl_up(tile3_link_dl_up),
+    .link_retrain(tile3_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[3]),
@@ -855,6 +1175,86 @@ module link_subsystem
     .out_data(tile4_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile4_credit_release_valid;
+  logic [1:0]  tile4_credit_release_class;
+  logic [3:0]  tile4_credit_release_header;
+  logic [7:0]  tile4_credit_release_data;
+  logic        tile4_credit_rx_empty;
+  logic [3:0]  tile4_link_state;
+  logic        tile4_credit_tx_limit_valid;
+  logic [1:0]  tile4_credit_tx_limit_class;
+  logic [7:0]  tile4_credit_tx_limit_header;
+  logic [11:0] tile4_credit_tx_limit_data;
+  logic        tile4_credit_tx_limit_infinite_header;
+  logic        tile4_credit_tx_limit_infinite_data;
+  logic        tile4_link_dl_up;
+  logic        tile4_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port4
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port4_credit_release_valid;
+        credit_rx_empty <= port4_credit_rx_empty;
+        link_state <= port4_link_state;
+        credit_tx_limit_valid <= tile4_credit_tx_limit_valid;
+        link_dl_up <= tile4_link_dl_up;
+        link_retrain <= tile4_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port4_credit_release_class;
+      credit_release_header <= port4_credit_release_header;
+      credit_release_data <= port4_credit_release_data;
+      credit_tx_limit_class <= tile4_credit_tx_limit_class;
+      credit_tx_limit_header <= tile4_credit_tx_limit_header;
+      credit_tx_limit_data <= tile4_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile4_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile4_credit_tx_limit_infinite_data;
+    end
+
+    assign tile4_credit_release_valid = credit_release_valid;
+    assign tile4_credit_release_class = credit_release_class;
+    assign tile4_credit_release_header = credit_release_header;
+    assign tile4_credit_release_data = credit_release_data;
+    assign tile4_credit_rx_empty = credit_rx_empty;
+    assign tile4_link_state = link_state;
+    assign port4_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port4_credit_tx_limit_class = credit_tx_limit_class;
+    assign port4_credit_tx_limit_header = credit_tx_limit_header;
+    assign port4_credit_tx_limit_data = credit_tx_limit_data;
+    assign port4_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port4_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port4_link_dl_up = link_dl_up;
+    assign port4_link_retrain = link_retrain;
+  end
+
   link_tile u_tile4 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -886,20 +1286,20 @@ module link_subsystem
     .tx_tlp_eop(tile4_tx_beat[1]),
     .tx_tlp_sop_dword(tile4_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile4_tx_beat[5:4]),
-    .credit_release_valid(port4_credit_release_valid),
-    .credit_release_class(port4_credit_release_class),
-    .credit_release_header(port4_credit_release_header),
-    .credit_release_data(port4_credit_release_data),
-    .credit_rx_empty(port4_credit_rx_empty),
-    .link_state(port4_link_state),
-    .credit_tx_limit_valid(port4_credit_tx_limit_valid),
-    .credit_tx_limit_class(port4_credit_tx_limit_class),
-    .credit_tx_limit_header(port4_credit_tx_limit_header),
-    .credit_tx_limit_data(port4_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port4_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port4_credit_tx_limit_infinite_data),
-    .link_dl_up(port4_link_dl_up),
-    .link_retrain(port4_link_retrain),
+    .credit_release_valid(tile4_credit_release_valid),
+    .credit_release_class(tile4_credit_release_class),
+    .credit_release_header(tile4_credit_release_header),
+    .credit_release_data(tile4_credit_release_data),
+    .credit_rx_empty(tile4_credit_rx_empty),
+    .link_state(tile4_link_state),
+    .credit_tx_limit_valid(tile4_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile4_credit_tx_limit_class),
+    .credit_tx_limit_header(tile4_credit_tx_limit_header),
+    .credit_tx_limit_data(tile4_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile4_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile4_credit_tx_limit_infinite_data),
+    .link_dl_up(tile4_link_dl_up),
+    .link_retrain(tile4_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[7]),
@@ -952,6 +1352,86 @@ module link_subsystem
     .out_data(tile5_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile5_credit_release_valid;
+  logic [1:0]  tile5_credit_release_class;
+  logic [3:0]  tile5_credit_release_header;
+  logic [7:0]  tile5_credit_release_data;
+  logic        tile5_credit_rx_empty;
+  logic [3:0]  tile5_link_state;
+  logic        tile5_credit_tx_limit_valid;
+  logic [1:0]  tile5_credit_tx_limit_class;
+  logic [7:0]  tile5_credit_tx_limit_header;
+  logic [11:0] tile5_credit_tx_limit_data;
+  logic        tile5_credit_tx_limit_infinite_header;
+  logic        tile5_credit_tx_limit_infinite_data;
+  logic        tile5_link_dl_up;
+  logic        tile5_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port5
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port5_credit_release_valid;
+        credit_rx_empty <= port5_credit_rx_empty;
+        link_state <= port5_link_state;
+        credit_tx_limit_valid <= tile5_credit_tx_limit_valid;
+        link_dl_up <= tile5_link_dl_up;
+        link_retrain <= tile5_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port5_credit_release_class;
+      credit_release_header <= port5_credit_release_header;
+      credit_release_data <= port5_credit_release_data;
+      credit_tx_limit_class <= tile5_credit_tx_limit_class;
+      credit_tx_limit_header <= tile5_credit_tx_limit_header;
+      credit_tx_limit_data <= tile5_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile5_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile5_credit_tx_limit_infinite_data;
+    end
+
+    assign tile5_credit_release_valid = credit_release_valid;
+    assign tile5_credit_release_class = credit_release_class;
+    assign tile5_credit_release_header = credit_release_header;
+    assign tile5_credit_release_data = credit_release_data;
+    assign tile5_credit_rx_empty = credit_rx_empty;
+    assign tile5_link_state = link_state;
+    assign port5_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port5_credit_tx_limit_class = credit_tx_limit_class;
+    assign port5_credit_tx_limit_header = credit_tx_limit_header;
+    assign port5_credit_tx_limit_data = credit_tx_limit_data;
+    assign port5_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port5_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port5_link_dl_up = link_dl_up;
+    assign port5_link_retrain = link_retrain;
+  end
+
   link_tile u_tile5 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -983,20 +1463,20 @@ module link_subsystem
     .tx_tlp_eop(tile5_tx_beat[1]),
     .tx_tlp_sop_dword(tile5_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile5_tx_beat[5:4]),
-    .credit_release_valid(port5_credit_release_valid),
-    .credit_release_class(port5_credit_release_class),
-    .credit_release_header(port5_credit_release_header),
-    .credit_release_data(port5_credit_release_data),
-    .credit_rx_empty(port5_credit_rx_empty),
-    .link_state(port5_link_state),
-    .credit_tx_limit_valid(port5_credit_tx_limit_valid),
-    .credit_tx_limit_class(port5_credit_tx_limit_class),
-    .credit_tx_limit_header(port5_credit_tx_limit_header),
-    .credit_tx_limit_data(port5_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port5_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port5_credit_tx_limit_infinite_data),
-    .link_dl_up(port5_link_dl_up),
-    .link_retrain(port5_link_retrain),
+    .credit_release_valid(tile5_credit_release_valid),
+    .credit_release_class(tile5_credit_release_class),
+    .credit_release_header(tile5_credit_release_header),
+    .credit_release_data(tile5_credit_release_data),
+    .credit_rx_empty(tile5_credit_rx_empty),
+    .link_state(tile5_link_state),
+    .credit_tx_limit_valid(tile5_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile5_credit_tx_limit_class),
+    .credit_tx_limit_header(tile5_credit_tx_limit_header),
+    .credit_tx_limit_data(tile5_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile5_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile5_credit_tx_limit_infinite_data),
+    .link_dl_up(tile5_link_dl_up),
+    .link_retrain(tile5_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[6]),
@@ -1049,6 +1529,86 @@ module link_subsystem
     .out_data(tile6_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile6_credit_release_valid;
+  logic [1:0]  tile6_credit_release_class;
+  logic [3:0]  tile6_credit_release_header;
+  logic [7:0]  tile6_credit_release_data;
+  logic        tile6_credit_rx_empty;
+  logic [3:0]  tile6_link_state;
+  logic        tile6_credit_tx_limit_valid;
+  logic [1:0]  tile6_credit_tx_limit_class;
+  logic [7:0]  tile6_credit_tx_limit_header;
+  logic [11:0] tile6_credit_tx_limit_data;
+  logic        tile6_credit_tx_limit_infinite_header;
+  logic        tile6_credit_tx_limit_infinite_data;
+  logic        tile6_link_dl_up;
+  logic        tile6_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port6
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port6_credit_release_valid;
+        credit_rx_empty <= port6_credit_rx_empty;
+        link_state <= port6_link_state;
+        credit_tx_limit_valid <= tile6_credit_tx_limit_valid;
+        link_dl_up <= tile6_link_dl_up;
+        link_retrain <= tile6_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port6_credit_release_class;
+      credit_release_header <= port6_credit_release_header;
+      credit_release_data <= port6_credit_release_data;
+      credit_tx_limit_class <= tile6_credit_tx_limit_class;
+      credit_tx_limit_header <= tile6_credit_tx_limit_header;
+      credit_tx_limit_data <= tile6_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile6_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile6_credit_tx_limit_infinite_data;
+    end
+
+    assign tile6_credit_release_valid = credit_release_valid;
+    assign tile6_credit_release_class = credit_release_class;
+    assign tile6_credit_release_header = credit_release_header;
+    assign tile6_credit_release_data = credit_release_data;
+    assign tile6_credit_rx_empty = credit_rx_empty;
+    assign tile6_link_state = link_state;
+    assign port6_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port6_credit_tx_limit_class = credit_tx_limit_class;
+    assign port6_credit_tx_limit_header = credit_tx_limit_header;
+    assign port6_credit_tx_limit_data = credit_tx_limit_data;
+    assign port6_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port6_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port6_link_dl_up = link_dl_up;
+    assign port6_link_retrain = link_retrain;
+  end
+
   link_tile u_tile6 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -1080,20 +1640,20 @@ module link_subsystem
     .tx_tlp_eop(tile6_tx_beat[1]),
     .tx_tlp_sop_dword(tile6_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile6_tx_beat[5:4]),
-    .credit_release_valid(port6_credit_release_valid),
-    .credit_release_class(port6_credit_release_class),
-    .credit_release_header(port6_credit_release_header),
-    .credit_release_data(port6_credit_release_data),
-    .credit_rx_empty(port6_credit_rx_empty),
-    .link_state(port6_link_state),
-    .credit_tx_limit_valid(port6_credit_tx_limit_valid),
-    .credit_tx_limit_class(port6_credit_tx_limit_class),
-    .credit_tx_limit_header(port6_credit_tx_limit_header),
-    .credit_tx_limit_data(port6_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port6_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port6_credit_tx_limit_infinite_data),
-    .link_dl_up(port6_link_dl_up),
-    .link_retrain(port6_link_retrain),
+    .credit_release_valid(tile6_credit_release_valid),
+    .credit_release_class(tile6_credit_release_class),
+    .credit_release_header(tile6_credit_release_header),
+    .credit_release_data(tile6_credit_release_data),
+    .credit_rx_empty(tile6_credit_rx_empty),
+    .link_state(tile6_link_state),
+    .credit_tx_limit_valid(tile6_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile6_credit_tx_limit_class),
+    .credit_tx_limit_header(tile6_credit_tx_limit_header),
+    .credit_tx_limit_data(tile6_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile6_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile6_credit_tx_limit_infinite_data),
+    .link_dl_up(tile6_link_dl_up),
+    .link_retrain(tile6_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[5]),
@@ -1146,6 +1706,86 @@ module link_subsystem
     .out_data(tile7_tx_beat)
   );
 
+  // Register the credit and link signals in the band
+  logic        tile7_credit_release_valid;
+  logic [1:0]  tile7_credit_release_class;
+  logic [3:0]  tile7_credit_release_header;
+  logic [7:0]  tile7_credit_release_data;
+  logic        tile7_credit_rx_empty;
+  logic [3:0]  tile7_link_state;
+  logic        tile7_credit_tx_limit_valid;
+  logic [1:0]  tile7_credit_tx_limit_class;
+  logic [7:0]  tile7_credit_tx_limit_header;
+  logic [11:0] tile7_credit_tx_limit_data;
+  logic        tile7_credit_tx_limit_infinite_header;
+  logic        tile7_credit_tx_limit_infinite_data;
+  logic        tile7_link_dl_up;
+  logic        tile7_link_retrain;
+
+  // Name the block so that the floorplan can hold its flops in the band
+  if (1) begin : u_band_port7
+    logic        credit_release_valid;
+    logic [1:0]  credit_release_class;
+    logic [3:0]  credit_release_header;
+    logic [7:0]  credit_release_data;
+    logic        credit_rx_empty;
+    logic [3:0]  link_state;
+    logic        credit_tx_limit_valid;
+    logic [1:0]  credit_tx_limit_class;
+    logic [7:0]  credit_tx_limit_header;
+    logic [11:0] credit_tx_limit_data;
+    logic        credit_tx_limit_infinite_header;
+    logic        credit_tx_limit_infinite_data;
+    logic        link_dl_up;
+    logic        link_retrain;
+
+    // Reset the strobes and levels the switch core and tile act on
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        credit_release_valid <= 1'b0;
+        credit_rx_empty <= 1'b0;
+        link_state <= LINK_DETECT;
+        credit_tx_limit_valid <= 1'b0;
+        link_dl_up <= 1'b0;
+        link_retrain <= 1'b0;
+      end else begin
+        credit_release_valid <= port7_credit_release_valid;
+        credit_rx_empty <= port7_credit_rx_empty;
+        link_state <= port7_link_state;
+        credit_tx_limit_valid <= tile7_credit_tx_limit_valid;
+        link_dl_up <= tile7_link_dl_up;
+        link_retrain <= tile7_link_retrain;
+      end
+    end
+
+    // Pass the fields that count only with their valid
+    always_ff @(posedge core_clk) begin
+      credit_release_class <= port7_credit_release_class;
+      credit_release_header <= port7_credit_release_header;
+      credit_release_data <= port7_credit_release_data;
+      credit_tx_limit_class <= tile7_credit_tx_limit_class;
+      credit_tx_limit_header <= tile7_credit_tx_limit_header;
+      credit_tx_limit_data <= tile7_credit_tx_limit_data;
+      credit_tx_limit_infinite_header <= tile7_credit_tx_limit_infinite_header;
+      credit_tx_limit_infinite_data <= tile7_credit_tx_limit_infinite_data;
+    end
+
+    assign tile7_credit_release_valid = credit_release_valid;
+    assign tile7_credit_release_class = credit_release_class;
+    assign tile7_credit_release_header = credit_release_header;
+    assign tile7_credit_release_data = credit_release_data;
+    assign tile7_credit_rx_empty = credit_rx_empty;
+    assign tile7_link_state = link_state;
+    assign port7_credit_tx_limit_valid = credit_tx_limit_valid;
+    assign port7_credit_tx_limit_class = credit_tx_limit_class;
+    assign port7_credit_tx_limit_header = credit_tx_limit_header;
+    assign port7_credit_tx_limit_data = credit_tx_limit_data;
+    assign port7_credit_tx_limit_infinite_header = credit_tx_limit_infinite_header;
+    assign port7_credit_tx_limit_infinite_data = credit_tx_limit_infinite_data;
+    assign port7_link_dl_up = link_dl_up;
+    assign port7_link_retrain = link_retrain;
+  end
+
   link_tile u_tile7 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -1177,20 +1817,20 @@ module link_subsystem
     .tx_tlp_eop(tile7_tx_beat[1]),
     .tx_tlp_sop_dword(tile7_tx_beat[3:2]),
     .tx_tlp_eop_dword(tile7_tx_beat[5:4]),
-    .credit_release_valid(port7_credit_release_valid),
-    .credit_release_class(port7_credit_release_class),
-    .credit_release_header(port7_credit_release_header),
-    .credit_release_data(port7_credit_release_data),
-    .credit_rx_empty(port7_credit_rx_empty),
-    .link_state(port7_link_state),
-    .credit_tx_limit_valid(port7_credit_tx_limit_valid),
-    .credit_tx_limit_class(port7_credit_tx_limit_class),
-    .credit_tx_limit_header(port7_credit_tx_limit_header),
-    .credit_tx_limit_data(port7_credit_tx_limit_data),
-    .credit_tx_limit_infinite_header(port7_credit_tx_limit_infinite_header),
-    .credit_tx_limit_infinite_data(port7_credit_tx_limit_infinite_data),
-    .link_dl_up(port7_link_dl_up),
-    .link_retrain(port7_link_retrain),
+    .credit_release_valid(tile7_credit_release_valid),
+    .credit_release_class(tile7_credit_release_class),
+    .credit_release_header(tile7_credit_release_header),
+    .credit_release_data(tile7_credit_release_data),
+    .credit_rx_empty(tile7_credit_rx_empty),
+    .link_state(tile7_link_state),
+    .credit_tx_limit_valid(tile7_credit_tx_limit_valid),
+    .credit_tx_limit_class(tile7_credit_tx_limit_class),
+    .credit_tx_limit_header(tile7_credit_tx_limit_header),
+    .credit_tx_limit_data(tile7_credit_tx_limit_data),
+    .credit_tx_limit_infinite_header(tile7_credit_tx_limit_infinite_header),
+    .credit_tx_limit_infinite_data(tile7_credit_tx_limit_infinite_data),
+    .link_dl_up(tile7_link_dl_up),
+    .link_retrain(tile7_link_retrain),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_valid[4]),
