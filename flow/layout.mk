@@ -96,3 +96,94 @@ floorplan-check-broken: $(TILE_LAYOUT)/6_scan_stitch.odb scripts/check_floorplan
 layout-picture: $(TILE_LAYOUT)/9_finish.odb
 	$(PYTHON) scripts/layout_picture.py $(TILE_LAYOUT)/9_finish.def $(TILE_LAYOUT)/link_tile.png \
 		--replay-ram-lef $(REPLAY_RAM_LEF)
+
+# Subsystem stages, in order
+# The tile enters as its abstract and timing views; TILE_VIEWS may name a folder
+# that holds a frozen copy of link_tile.lef, link_tile_slow.lib, link_tile_fast.lib and link_tile.gds.
+.PHONY: layout-top layout-top-placed layout-top-global-route top-early floorplan-check-top floorplan-check-top-broken
+
+SUBSYSTEM_NETLIST ?= $(BUILD)/link_subsystem/synth/link_subsystem.v
+SUBSYSTEM_LAYOUT ?= $(BUILD)/link_subsystem/layout
+SUBSYSTEM_SDC ?= constraints/link_subsystem_func.sdc
+SUBSYSTEM_SHIFT_SDC ?= constraints/link_subsystem_shift.sdc
+TILE_VIEWS ?= $(TILE_LAYOUT)
+TILE_VIEW_FILES := $(TILE_VIEWS)/link_tile.lef $(TILE_VIEWS)/link_tile_slow.lib $(TILE_VIEWS)/link_tile_fast.lib
+# Optional Tcl file of the router's own tuning, sourced by the top's stages after the constraints
+LAYOUT_HOOK ?=
+top_env = $(layout_env) LEVEL=link_subsystem LAYOUT_DIR=$(abspath $(SUBSYSTEM_LAYOUT)) \
+	LAYOUT_HOOK=$(if $(LAYOUT_HOOK),$(abspath $(LAYOUT_HOOK))) \
+	NETLIST=$(abspath $(SUBSYSTEM_NETLIST)) SDC_FILE=$(abspath $(SUBSYSTEM_SDC)) \
+	SHIFT_SDC_FILE=$(abspath $(SUBSYSTEM_SHIFT_SDC)) \
+	BLOCK_LEFS=$(abspath $(TILE_VIEWS)/link_tile.lef) \
+	BLOCK_LIBS_SLOW=$(abspath $(TILE_VIEWS)/link_tile_slow.lib) \
+	BLOCK_LIBS_FAST=$(abspath $(TILE_VIEWS)/link_tile_fast.lib) \
+	TILE_SCAN_CHAINS=$(abspath $(TILE_VIEWS)/scan_chains.txt)
+top_settings := flow/settings/link_subsystem.tcl $(LAYOUT_SCRIPTS) $(SUBSYSTEM_SDC) $(LAYOUT_HOOK)
+
+$(SUBSYSTEM_LAYOUT)/1_floorplan.odb: $(SUBSYSTEM_NETLIST) $(TILE_VIEW_FILES) flow/link_subsystem/floorplan.tcl $(top_settings) $(REPLAY_RAM_LEF) | kit
+	rm -f $(SUBSYSTEM_LAYOUT)/summary.txt
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,1_floorplan,floorplan)
+
+$(SUBSYSTEM_LAYOUT)/2_pins.odb: $(SUBSYSTEM_LAYOUT)/1_floorplan.odb flow/link_subsystem/pins.tcl $(top_settings)
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,2_pins,pins)
+
+$(SUBSYSTEM_LAYOUT)/3_pdn.odb: $(SUBSYSTEM_LAYOUT)/2_pins.odb flow/link_subsystem/pdn.tcl $(top_settings)
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,3_pdn,pdn)
+
+# The tile's chain list comes with its scan stitch
+$(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/6_scan_stitch.odb
+	@test -f $@ || (echo "FAIL: no tile chain list $@"; exit 1)
+
+# Placement swaps the spine's flops for scan flops first and stitches them after global placement
+$(SUBSYSTEM_LAYOUT)/4_place.odb: $(SUBSYSTEM_LAYOUT)/3_pdn.odb flow/link_subsystem/place.tcl flow/link_subsystem/scan_swap.tcl \
+		flow/link_subsystem/scan_stitch.tcl $(TILE_VIEWS)/scan_chains.txt $(top_settings)
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,4_place,place)
+
+$(SUBSYSTEM_LAYOUT)/5_cts.odb: $(SUBSYSTEM_LAYOUT)/4_place.odb flow/link_subsystem/cts.tcl $(top_settings)
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,5_cts,cts)
+
+# Global routing is judged before detailed routing: ROUTE_STAGES=global stops there
+$(SUBSYSTEM_LAYOUT)/6_global_route.odb: $(SUBSYSTEM_LAYOUT)/5_cts.odb flow/link_subsystem/route.tcl $(top_settings)
+	$(call run_stage,$(top_env) ROUTE_STAGES=global,$(SUBSYSTEM_LAYOUT),link_subsystem,6_global_route,route)
+
+$(SUBSYSTEM_LAYOUT)/6_route.odb: $(SUBSYSTEM_LAYOUT)/6_global_route.odb flow/link_subsystem/route.tcl $(top_settings)
+	$(call run_stage,$(top_env) ROUTE_STAGES=detail,$(SUBSYSTEM_LAYOUT),link_subsystem,6_route,route)
+
+$(SUBSYSTEM_LAYOUT)/7_finish.odb: $(SUBSYSTEM_LAYOUT)/6_route.odb flow/link_subsystem/finish.tcl flow/merge_gds.py $(top_settings)
+	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,7_finish,finish)
+	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) BLOCK_LEFS=$(abspath $(TILE_VIEWS)/link_tile.lef) \
+		$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(SUBSYSTEM_LAYOUT)/7_finish.def \
+		-rd out=$(SUBSYSTEM_LAYOUT)/link_subsystem.gds -rd platform=$(PLATFORM_DIR) \
+		-rd blocks="$(abspath $(TILE_VIEWS)/link_tile.gds)" \
+		> $(SUBSYSTEM_LAYOUT)/7_gds.log 2>&1 || (tail -20 $(SUBSYSTEM_LAYOUT)/7_gds.log; exit 1)
+	@grep -q "^merge_gds: wrote" $(SUBSYSTEM_LAYOUT)/7_gds.log || (tail -5 $(SUBSYSTEM_LAYOUT)/7_gds.log; \
+		echo "FAIL: no GDS written"; rm -f $@; exit 1)
+
+layout-top-placed: $(SUBSYSTEM_LAYOUT)/4_place.odb
+layout-top-global-route: $(SUBSYSTEM_LAYOUT)/6_global_route.odb
+layout-top: $(SUBSYSTEM_LAYOUT)/7_finish.odb
+
+# Floorplan check of the placed top, and the same check seen to fail on a copy
+# whose first tile is mirrored, with its lanes facing the spine
+floorplan-check-top: $(SUBSYSTEM_LAYOUT)/4_place.odb scripts/check_floorplan.tcl
+	$(top_env) STAGE_DB=$(abspath $(SUBSYSTEM_LAYOUT)/4_place.def) $(PNR) scripts/check_floorplan.tcl
+
+floorplan-check-top-broken: $(SUBSYSTEM_LAYOUT)/4_place.odb scripts/check_floorplan.tcl
+	sed -E -e 's/^( *- u_tile0 link_tile \+ FIXED \([^)]*\)) N ;/\1 FN ;/' \
+		$(SUBSYSTEM_LAYOUT)/4_place.def > $(SUBSYSTEM_LAYOUT)/broken_floorplan.def
+	@if ! grep -q "u_tile0 link_tile + FIXED .* FN ;" $(SUBSYSTEM_LAYOUT)/broken_floorplan.def; then \
+		echo "FAIL: the broken copy was not made"; exit 1; \
+	fi
+	@if $(top_env) STAGE_DB=$(abspath $(SUBSYSTEM_LAYOUT)/broken_floorplan.def) $(PNR) scripts/check_floorplan.tcl; then \
+		echo "FAIL: the floorplan check passed a broken floorplan"; exit 1; \
+	else \
+		echo "PASS: the floorplan check failed the broken floorplan"; \
+	fi
+
+# Placed top as DEF for the sign-off early check
+top-early: $(SUBSYSTEM_LAYOUT)/placed.def
+
+$(SUBSYSTEM_LAYOUT)/placed.def: $(SUBSYSTEM_LAYOUT)/4_place.odb
+	@test -s $(SUBSYSTEM_LAYOUT)/4_place.def || (echo "top-early: no placed DEF"; exit 1)
+	cp $(SUBSYSTEM_LAYOUT)/4_place.def $@
+	@echo "top-early: wrote $@"

@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed tile
+# Floorplan and scan check of a placed tile, or floorplan check of the subsystem
 # Run by the router on STAGE_DB (.odb or .def), with the flow's environment.
 # Exits 1 on any failure, and also when it cannot run.
 
@@ -47,6 +47,452 @@ foreach inst [$block getInsts] {
 if {$placed == 0} {
     puts "check_floorplan: FAIL: cannot run: nothing is placed in $stage"
     exit 1
+}
+
+# Side a pin box faces within an outline
+proc facing {box outline} {
+    set gaps [list west [expr {[$box xMin] - [$outline xMin]}] east [expr {[$outline xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$outline yMin]}] north [expr {[$outline yMax] - [$box yMax]}]]
+    set best ""
+    set least 1e18
+    foreach {side gap} $gaps {
+        if {$gap < $least} {
+            set least $gap
+            set best $side
+        }
+    }
+    return [list $best $least]
+}
+
+# Clock port behind a clock net
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                set next [[$driver findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan inputs and output ports that a net reaches through buffers alone
+# Repair may put delay cells, buffers or inverter pairs between a flop and the
+# next scan input.
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach port [$current getBTerms] {
+            if {[$port getIoType] eq "OUTPUT"} {
+                lappend ports [$port getName]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
+# Subsystem checks
+# The top has its own rules: tiles in two columns facing the die edges, the band
+# above them, pins by edge, keep-outs, routing layers and the bumps. The tile's
+# checks below are skipped.
+if {$level eq "link_subsystem"} {
+    set tech [ord::get_db_tech]
+    set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $settings(tile_master)} {
+            lappend tiles $inst
+        }
+    }
+    verdict "tile count" [expr {[llength $tiles] == 8}] "[llength $tiles] instances of $settings(tile_master)"
+
+    # Check each tile's column, orientation by pin boxes, and lane gap
+    set columns [dict create east {} west {}]
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        set column [expr {([$box xMin] + [$box xMax]) / 2.0 > $die_mid_x ? "east" : "west"}]
+        dict lappend columns $column $inst
+        set lane_sum 0.0
+        set lane_count 0
+        set inner_sum 0.0
+        set inner_count 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+            if {[string match lane* [[$iterm getMTerm] getName]]} {
+                set lane_sum [expr {$lane_sum + $x}]
+                incr lane_count
+            } else {
+                set inner_sum [expr {$inner_sum + $x}]
+                incr inner_count
+            }
+        }
+        set lane_side [expr {$lane_sum / max($lane_count, 1) > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+        set inner_side [expr {$inner_sum / max($inner_count, 1) > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+        set gap [expr {$column eq "east" ? [$die xMax] - [$box xMax] : [$box xMin] - [$die xMin]}]
+        set ok [expr {$lane_side eq $column && $inner_side ne $column && $gap <= [dbu [expr {$settings(lane_gap) + 0.1}]]}]
+        verdict "tile [$inst getName]" $ok [format "%s column, %s, lane pins %s, inner pins %s, %.3f um from the die edge" \
+            $column [$inst getOrient] $lane_side $inner_side [microns $gap]]
+    }
+
+    # Check the channels in each column, and the band above the tiles
+    set band_y0 [$die yMin]
+    dict for {column insts} $columns {
+        set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts]
+        set channels {}
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            lappend channels [expr {[[[lindex $sorted $i] getBBox] yMin] - [[[lindex $sorted [expr {$i - 1}]] getBBox] yMax]}]
+        }
+        set widest [tcl::mathfunc::max -1 {*}$channels]
+        set narrowest [tcl::mathfunc::min 1e9 {*}$channels]
+        verdict "channels $column" [expr {[llength $sorted] == 4 && $narrowest >= 0 && $widest <= [dbu 10.0]}] \
+            [format "%d tiles, channels %.3f to %.3f um" [llength $sorted] [microns $narrowest] [microns $widest]]
+        foreach inst $insts {
+            set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+        }
+    }
+    set band_height [microns [expr {[$die yMax] - $band_y0}]]
+    verdict "band" [expr {$band_height >= 0.9 * $settings(band_height)}] [format "%.3f um above the tiles" $band_height]
+    set spine_x0 [$die xMin]
+    set spine_x1 [$die xMax]
+    foreach inst [dict get $columns west] {
+        set spine_x0 [expr {max($spine_x0, [[$inst getBBox] xMax])}]
+    }
+    foreach inst [dict get $columns east] {
+        set spine_x1 [expr {min($spine_x1, [[$inst getBBox] xMin])}]
+    }
+    set spine_width [microns [expr {$spine_x1 - $spine_x0}]]
+    verdict "spine" [expr {abs($spine_width - $settings(spine_width)) <= 0.1 * $settings(spine_width)}] \
+        [format "%.3f um wide" $spine_width]
+
+    # Check keep-outs: no standard cell within the halo of a tile
+    set halo [dbu [expr {$settings(macro_halo) - 0.01}]]
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        foreach tile $tiles {
+            set keep [$tile getBBox]
+            if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+                && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+                incr intruders
+                break
+            }
+        }
+    }
+    verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $settings(macro_halo) um of a tile"
+
+    # Check the stations and band registers lie in the band
+    set outside 0
+    set stations 0
+    foreach inst [$block getInsts] {
+        if {![string match u_?x_station* [$inst getName]] && ![string match u_band_port* [$inst getName]]} continue
+        incr stations
+        if {[[$inst getBBox] yMin] < $band_y0} {
+            incr outside
+        }
+    }
+    verdict "stations in band" [expr {$stations > 0 && $outside == 0}] "$outside of $stations station cells below the band"
+
+    # Tile pin that a port's net reaches, through port, repair and hold buffers
+    proc tile_pin_behind {net master} {
+        set queue [list $net]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {$current eq "NULL" || [dict exists $seen $current]} continue
+            dict set seen $current 1
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq $master} {
+                    return $iterm
+                }
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+        return ""
+    }
+
+    # Check pin sides: lane pins beside their tile pin, the switch core and ring host north, the rest south
+    set wrong {}
+    set scan_ports {}
+    set north_x [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set pins [$bterm getBPins]
+        if {![llength $pins]} {
+            lappend wrong "$name unplaced"
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        lassign [facing $box $die] side gap
+        set lane 0
+        foreach pattern $settings(lane_edge_patterns) {
+            if {[string match $pattern $name]} {
+                set lane 1
+            }
+        }
+        set north [expr {[regexp {^port([0-7])_(rx_tlp|tx_tlp|credit|link)_} $name -> port]}]
+        if {[string match ring_request_* $name] || [string match ring_response_* $name]} {
+            set north 1
+            set port ring
+        }
+        if {$lane} {
+            set tile_pin [tile_pin_behind [$bterm getNet] $settings(tile_master)]
+            if {$tile_pin eq ""} {
+                lappend wrong "$name reaches no tile"
+                continue
+            }
+            set target [$tile_pin getBBox]
+            set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$target yMin] + [$target yMax]) / 2)}]
+            set expected [expr {([$target xMin] + [$target xMax]) / 2.0 > $die_mid_x ? "east" : "west"}]
+            if {$side ne $expected || $gap > $tolerance || $dy > [dbu 1.0]} {
+                lappend wrong "$name $side [format %.3f [microns $dy]]"
+            }
+        } elseif {$north} {
+            if {$side ne "north" || $gap > $tolerance} {
+                lappend wrong "$name $side"
+            }
+            dict lappend north_x $port [expr {([$box xMin] + [$box xMax]) / 2}]
+        } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+            if {$side ni {north south} || $gap > $tolerance} {
+                lappend wrong "$name $side"
+            }
+            lappend scan_ports $name $chain $box
+        } elseif {$side ne "south" || $gap > $tolerance || [$box xMin] < $spine_x0 || [$box xMax] > $spine_x1} {
+            lappend wrong "$name $side"
+        }
+    }
+    verdict "pin sides" [expr {![llength $wrong]}] "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
+
+    # Check each port's north pins form one stretch, the stretches apart, all within the span
+    set ranges {}
+    dict for {port xs} $north_x {
+        lappend ranges [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $port]
+    }
+    set ranges [lsort -index 0 -integer $ranges]
+    set overlaps 0
+    for {set i 1} {$i < [llength $ranges]} {incr i} {
+        if {[lindex $ranges $i 0] <= [lindex $ranges [expr {$i - 1}] 1]} {
+            incr overlaps
+        }
+    }
+    set span [microns [expr {[lindex $ranges end 1] - [lindex $ranges 0 0]}]]
+    verdict "north groups" [expr {$overlaps == 0 && $span <= 1.05 * $settings(north_pin_span)}] \
+        [format "%d groups over %.1f um, %d interleaved, west to east %s" [llength $ranges] $span $overlaps \
+            [lmap range $ranges { lindex $range 2 }]]
+
+    # Check each scan port: a tile's reaches its own tile pin within the reach, a
+    # spine chain's lies beyond the north groups
+    set north_x0 [lindex $ranges 0 0]
+    set north_x1 [lindex $ranges end 1]
+    set far {}
+    set farthest 0.0
+    foreach {name chain box} $scan_ports {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$chain >= $settings(scan_first_chain)} {
+            if {$x >= $north_x0 && $x <= $north_x1 && [lindex [facing $box $die] 0] eq "north"} {
+                lappend far "$name among the north groups"
+            }
+            continue
+        }
+        set port [expr {$chain / $settings(tile_scan_chains)}]
+        set local [expr {$chain % $settings(tile_scan_chains)}]
+        set tile_pin [tile_pin_behind [[$block findBTerm $name] getNet] $settings(tile_master)]
+        set expected "[format $settings(tile_instance) $port]/[regsub {\[[0-9]+\]} $name "\[$local\]"]"
+        if {$tile_pin eq "" || "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName]" ne $expected} {
+            lappend far "$name does not reach $expected"
+            continue
+        }
+        set target [$tile_pin getBBox]
+        set distance [microns [expr {abs($x - ([$target xMin] + [$target xMax]) / 2) + abs($y - ([$target yMin] + [$target yMax]) / 2)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $settings(scan_pin_reach)} {
+            lappend far [format "%s %.1f um from %s" $name $distance $expected]
+        }
+    }
+    verdict "scan ports" [expr {[llength $scan_ports] > 0 && ![llength $far]}] \
+        [format "%d ports, a tile's at most %.1f um from its pin (reach %.0f) %s" [expr {[llength $scan_ports] / 3}] \
+            $farthest $settings(scan_pin_reach) [lrange $far 0 3]]
+
+    # Trace each spine chain from its scan input
+    set on_chain [dict create]
+    set chain $settings(scan_first_chain)
+    foreach expected_clock $settings(scan_chain_clocks) {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        set length 0
+        set clocks [dict create]
+        set last ""
+        set problem ""
+        set reached 0
+        while {$net ne "NULL" && $problem eq ""} {
+            lassign [scan_loads $net] flops ports
+            if {[llength $flops] > 1} {
+                set problem "net [$net getName] feeds [llength $flops] scan inputs"
+            } elseif {[llength $flops] == 1} {
+                set inst [lindex $flops 0]
+                if {[dict exists $on_chain $inst]} {
+                    set problem "[$inst getName] is on two chains or a loop"
+                    break
+                }
+                dict set on_chain $inst $chain
+                incr length
+                dict incr clocks [clock_root [[$inst findITerm CLK] getNet]]
+                set last $inst
+                set net [[$inst findITerm QN] getNet]
+            } else {
+                set reached [expr {"scan_out\[$chain\]" in $ports}]
+                break
+            }
+        }
+        if {$problem eq "" && !$reached} {
+            set problem "does not reach scan_out\[$chain\]"
+        }
+        if {$problem eq "" && $length > $settings(scan_max_length)} {
+            set problem "$length flops, over $settings(scan_max_length)"
+        }
+        if {$problem eq "" && $length == 0} {
+            set problem "holds no flop"
+        }
+        if {$problem eq "" && ([dict size $clocks] != 1 || [lindex [dict keys $clocks] 0] ne $expected_clock)} {
+            set problem "clocks [dict keys $clocks], expected $expected_clock"
+        }
+        if {$problem eq "" && $last ne ""} {
+            foreach pattern $settings(sync_first_stage) {
+                if {[string match $pattern [plain_name $last]]} {
+                    set problem "ends on synchronizer first stage [$last getName]"
+                }
+            }
+        }
+        verdict "scan chain $chain" [expr {$problem eq ""}] \
+            [expr {$problem eq "" ? "$length flops on $expected_clock" : $problem}]
+        incr chain
+    }
+
+    # Check that every scan flop of the spine is on a chain
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
+            incr missing
+        }
+    }
+    verdict "scan coverage" [expr {$missing == 0 && [dict size $on_chain] > 0}] \
+        "$missing scan flops on no chain, [dict size $on_chain] on chains"
+
+    # Check routing layers: nothing above M7, and only M7 over the tiles
+    set top_level [[$tech findLayer $settings(max_layer)] getRoutingLevel]
+    set inset [dbu $settings(tile_blockage_inset)]
+    set high 0
+    set over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        set is_high 0
+        set is_over 0
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set level_number [[$shape getTechLayer] getRoutingLevel]
+            if {$level_number > $top_level} {
+                set is_high 1
+            }
+            if {$level_number < $top_level} {
+                foreach tile $tiles {
+                    set keep [$tile getBBox]
+                    if {[$shape xMax] > [$keep xMin] + $inset && [$shape xMin] < [$keep xMax] - $inset
+                        && [$shape yMax] > [$keep yMin] + $inset && [$shape yMin] < [$keep yMax] - $inset} {
+                        set is_over 1
+                    }
+                }
+            }
+        }
+        incr high $is_high
+        incr over $is_over
+    }
+    verdict "routing layers" [expr {$settings(max_layer) eq "M7" && $high == 0 && $over == 0}] \
+        "signals up to $settings(max_layer), $high nets above, $over nets under M7 over a tile"
+
+    # Check the bumps lie on their net's M9 straps
+    set bump_file [file join $layout_dir bumps.txt]
+    set missed 0
+    set bumps [dict create]
+    if {[file exists $bump_file]} {
+        set handle [open $bump_file]
+        foreach line [split [read $handle] \n] {
+            if {[llength $line] != 4} continue
+            lassign $line net_name layer_name x y
+            dict incr bumps $net_name
+            set net [$block findNet $net_name]
+            set hit 0
+            if {$net ne "NULL"} {
+                foreach swire [$net getSWires] {
+                    foreach box [$swire getWires] {
+                        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                        if {[dbu $x] >= [$box xMin] && [dbu $x] <= [$box xMax] && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
+                            set hit 1
+                        }
+                    }
+                }
+            }
+            if {!$hit} {
+                incr missed
+            }
+        }
+        close $handle
+    }
+    verdict "bumps" [expr {[dict size $bumps] == 2 && $missed == 0}] \
+        "[dict get [dict merge {VDD 0 VSS 0} $bumps] VDD] VDD and [dict get [dict merge {VDD 0 VSS 0} $bumps] VSS] VSS in $bump_file, $missed off their straps"
+
+    puts "check_floorplan: $checks checks, $failures failed"
+    if {$failures} {
+        puts "check_floorplan: FAIL"
+        exit 1
+    }
+    puts "check_floorplan: PASS"
+    exit 0
 }
 
 # Check utilization: standard cells, taps and macros over the core
@@ -99,21 +545,6 @@ foreach inst [$block getInsts] {
     }
 }
 verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $settings(macro_halo) um of a macro $example"
-
-# Side a pin box faces within an outline
-proc facing {box outline} {
-    set gaps [list west [expr {[$box xMin] - [$outline xMin]}] east [expr {[$outline xMax] - [$box xMax]}] \
-        south [expr {[$box yMin] - [$outline yMin]}] north [expr {[$outline yMax] - [$box yMax]}]]
-    set best ""
-    set least 1e18
-    foreach {side gap} $gaps {
-        if {$gap < $least} {
-            set least $gap
-            set best $side
-        }
-    }
-    return [list $best $least]
-}
 
 # Check pin sides, lane quarters and pin layers
 set wrong_side {}
@@ -196,64 +627,6 @@ foreach macro $macros {
         verdict "macro [plain_name $macro]" [expr {$turned && $inward && $read_east}] \
             "$orient, pins facing $pin_side, flush $flush, read data [expr {$read_east ? "east" : "west"}]"
     }
-}
-
-# Clock port behind a clock net
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            set master [[$driver getMaster] getName]
-            if {[string match ICG* $master]} {
-                set next [[$driver findITerm CLK] getNet]
-            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-                set next [[$driver findITerm A] getNet]
-            }
-        }
-        set net $next
-    }
-    return ""
-}
-
-# Scan inputs and output ports that a net reaches through buffers alone
-# Repair may put delay cells, buffers or inverter pairs between a flop and the
-# next scan input.
-proc scan_loads {net} {
-    set flops {}
-    set ports {}
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        if {[dict exists $seen $current]} continue
-        dict set seen $current 1
-        foreach port [$current getBTerms] {
-            if {[$port getIoType] eq "OUTPUT"} {
-                lappend ports [$port getName]
-            }
-        }
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend flops $inst
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            }
-        }
-    }
-    return [list $flops $ports]
 }
 
 # Trace each chain from its scan input

@@ -1,0 +1,127 @@
+# Subsystem clock trees
+
+source $::env(FLOW_DIR)/common.tcl
+open_stage 4_place
+apply_repair_settings
+set block [ord::get_db_block]
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+estimate_parasitics -placement
+
+# Net of a port, which must exist
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        error "cts: port $name has no net"
+    }
+    return $net
+}
+
+# Take the tiles' core clock pins off the port's net
+# The tiles get a branch of their own, so that their clock can lead the
+# stations' by a set amount (see below).
+set core_net [port_net core_clk]
+set tile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $settings(tile_master)} continue
+    set iterm [$inst findITerm $settings(tile_core_clock_pin)]
+    if {[$iterm getNet] ne $core_net} {
+        error "cts: [$inst getName]/$settings(tile_core_clock_pin) is not on core_clk"
+    }
+    $iterm disconnect
+    lappend tile_pins $iterm
+}
+puts "cts: [llength $tile_pins] tile core clock pins taken off for their own branch"
+
+# Build the trees of the stations and of the ring clock
+# The ring tree reaches the ring root and the tiles' ring clock pins, whose
+# insertion delay from their timing view it balances. Lane clocks keep their
+# straight wire from the die edge to the tile.
+set ring_net [port_net ring_clk]
+clock_tree_synthesis -clk_nets [list [$core_net getName] [$ring_net getName]] \
+    -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) -max_skew $settings(cts_max_skew)
+
+# Build the tiles' branch from a buffer beside the clock port
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + [dbu 2.0]}]
+set tile_net [odb::dbNet_create $block core_clk_tiles]
+set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster $settings(cts_root_buffer)] core_clk_tiles_root]
+[$tile_root findITerm A] connect $core_net
+[$tile_root findITerm Y] connect $tile_net
+$tile_root setLocation $port_x $port_y
+$tile_root setPlacementStatus PLACED
+foreach iterm $tile_pins {
+    $iterm connect $tile_net
+}
+clock_tree_synthesis -clk_nets [list [$tile_net getName]] \
+    -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) -max_skew $settings(cts_max_skew)
+
+# Time port budgets against the built trees
+set ::clock_tree_built 1
+read_constraints
+apply_repair_settings
+estimate_parasitics -placement
+
+# Clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "cts: no arrival of $clock at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean clock arrival at the tiles' pins and at the station registers
+proc tile_lead {tile_pins} {
+    set station [mean_clock_arrival core_clk slow]
+    set sum 0.0
+    foreach iterm $tile_pins {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set sum [expr {$sum + [clock_arrival $pin core_clk slow]}]
+    }
+    set tiles [expr {$sum / [llength $tile_pins]}]
+    return [list [expr {$station - $tiles}] $station $tiles]
+}
+
+# Set the tiles' lead over the stations
+# Fully balanced, the tiles' pins would lead by their whole insertion delay,
+# which leaves the switch-core inputs that run straight into the far tiles no
+# time; a lead of tile_clock_lead shares the time between those inputs and the
+# tiles' outputs to the switch core. Delay buffers go at the root of whichever
+# branch is early.
+foreach iterm [$core_net getITerms] {
+    if {[$iterm getInst] ne $tile_root} {
+        set station_root $iterm
+    }
+}
+for {set added 0} {$added < $settings(clock_delay_limit)} {incr added} {
+    lassign [tile_lead $tile_pins] lead station tiles
+    set miss [expr {$lead - $settings(tile_clock_lead)}]
+    puts [format "cts: stations at %.1f ps, tiles at %.1f ps, lead %.1f ps" $station $tiles $lead]
+    if {abs($miss) < $settings(clock_delay_step) / 2.0} break
+    set load [expr {$miss > 0 ? [$tile_root findITerm A] : $station_root}]
+    set name [expr {$miss > 0 ? "core_clk_tiles_delay" : "core_clk_stations_delay"}]
+    set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+    insert_buffer -buffer_cell $settings(clock_delay_buffer) -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name ${name}_net -location [list [microns $port_x] [microns $port_y]]
+}
+puts [format "cts: %d delay buffers at the branch roots, tiles lead the stations by %.1f ps" $added $lead]
+
+repair_clock_nets
+report_clock_skew
+estimate_parasitics -placement
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $settings(setup_margin)
+unset_dont_use $settings(hold_cells)
+repair_timing -hold -hold_margin $settings(hold_margin)
+set_dont_use $settings(dont_use)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 5_cts
+report_stage 5_cts

@@ -1,0 +1,175 @@
+# Subsystem placement
+
+source $::env(FLOW_DIR)/common.tcl
+open_stage 3_pdn
+apply_repair_settings
+source $layout_dir/floorplan_boxes.tcl
+source $layout_dir/pin_ranges.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+foreach {layers adjustment} $settings(layer_adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Swap the spine's flops for scan flops
+source $flow_dir/link_subsystem/scan_swap.tcl
+
+# Buffer the ports
+# Lane ports get their buffers in the lane gap beside the tile. scan_enable is
+# held by case analysis, which buffer_ports skips, so it gets its buffer by hand.
+buffer_ports -buffer_cell $settings(port_buffer)
+set scan_enable_net [[$block findBTerm $settings(scan_enable_port)] getNet]
+insert_buffer -buffer_cell $settings(port_buffer) -net [$scan_enable_net getName] \
+    -buffer_name scan_enable_port_buffer -net_name scan_enable_buffered
+
+# Label the band's cells by station
+# Registers keep their station's name; every other cell takes the label most
+# common among its labelled neighbours on nets of small fanout, wave by wave.
+set label [dict create]
+foreach port [concat $settings(east_column) $settings(west_column)] {
+    set patterns [lmap pattern $settings(station_patterns) { format $pattern $port }]
+    foreach inst [insts_matching $patterns] {
+        dict set label $inst $port
+    }
+}
+foreach inst [insts_matching $settings(ring_root_patterns)] {
+    dict set label $inst ring
+}
+set seeds [dict size $label]
+set neighbours [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $settings(label_fanout)} continue
+    set insts {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            lappend insts $inst
+        }
+    }
+    set insts [lsort -unique $insts]
+    foreach inst $insts {
+        foreach other $insts {
+            if {$other ne $inst} {
+                dict lappend neighbours $inst $other
+            }
+        }
+    }
+}
+set wave [dict keys $label]
+while {[llength $wave]} {
+    set candidates [dict create]
+    foreach inst $wave {
+        if {![dict exists $neighbours $inst]} continue
+        foreach other [dict get $neighbours $inst] {
+            if {![dict exists $label $other]} {
+                dict set candidates $other 1
+            }
+        }
+    }
+    set new {}
+    foreach inst [dict keys $candidates] {
+        set votes [dict create]
+        foreach other [dict get $neighbours $inst] {
+            if {[dict exists $label $other]} {
+                dict incr votes [dict get $label $other]
+            }
+        }
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        lappend new $inst $best
+    }
+    foreach {inst group} $new {
+        dict set label $inst $group
+    }
+    set wave [dict keys [dict create {*}$new]]
+}
+puts "place: [dict size $label] cells labelled by station or ring root, from $seeds registers"
+
+# Hold each station's cells in the band under its port's pins, and the ring root in the middle
+# The ring root's stretch is widened into its neighbours', which lose as much.
+lassign $band_box band_x0 band_y0 band_x1 band_y1
+set region_y0 [expr {$band_y0 + $settings(macro_halo) + $settings(band_region_margin)}]
+set widen $settings(ring_region_widen)
+lassign $north_range(ring) ring_x0 ring_x1
+set ring_x0 [expr {$ring_x0 - $widen}]
+set ring_x1 [expr {$ring_x1 + $widen}]
+set groups [dict create]
+foreach group [array names north_range] {
+    lassign $north_range($group) x0 x1
+    if {$group eq "ring"} {
+        lassign [list $ring_x0 $ring_x1] x0 x1
+    } elseif {$x1 > $ring_x0 && $x0 < $ring_x0} {
+        set x1 $ring_x0
+    } elseif {$x0 < $ring_x1 && $x1 > $ring_x1} {
+        set x0 $ring_x1
+    }
+    set region [odb::dbRegion_create $block station_$group]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $region_y0] [dbu $x1] [dbu $band_y1]
+    dict set groups $group [odb::dbGroup_create $region stations_$group]
+    puts [format "place: region %-4s x %.1f to %.1f, y %.1f to %.1f um" $group $x0 $x1 $region_y0 $band_y1]
+}
+set counts [dict create]
+dict for {inst group} $label {
+    if {[$inst isFixed]} continue
+    [dict get $groups $group] addInst $inst
+    dict incr counts $group
+}
+dict for {group count} $counts {
+    puts "place: region $group holds $count cells"
+}
+
+# Place, timing driven
+global_placement -timing_driven -density $settings(place_density)
+
+# Drop the regions
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# Move each port's buffer onto its pin
+# Along a two-pin net the placer may leave a buffer anywhere; at the pin it
+# takes the long wire off the port.
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || ![llength [$bterm getBPins]]} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "place: $moved port buffers moved onto their pins"
+
+# Stitch the spine's chains by place
+source $flow_dir/link_subsystem/scan_stitch.tcl
+
+# Repair slew, capacitance, fanout and long wires, then setup against ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin)
+
+# Buffer scan_enable as a tree
+# Functional mode holds scan_enable at 0, under which repair leaves its net
+# alone, so the case is lifted for this repair.
+unset_case_analysis [get_ports $settings(scan_enable_port)]
+repair_design
+read_constraints
+apply_repair_settings
+
+# Legalize
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 4_place
+report_stage 4_place

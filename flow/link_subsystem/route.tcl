@@ -1,0 +1,71 @@
+# Subsystem routing
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+
+# Pick the half of the stage
+# ROUTE_STAGES=global routes globally and repairs, and is judged there; detail goes
+# on from its database to detailed routing.
+set route_stage [env_or ROUTE_STAGES global]
+set congestion $layout_dir/6_congestion.rpt
+
+if {$route_stage eq "global"} {
+    open_stage 5_cts
+} else {
+    open_stage 6_global_route
+}
+apply_repair_settings
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+foreach {layers adjustment} $settings(layer_adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+if {$route_stage eq "global"} {
+    # Route globally and repair against the global routes
+    # A report is written only where tracks overflow, so an old one goes first.
+    file delete -force $congestion
+    global_route -congestion_report_file $congestion -allow_congestion
+    estimate_parasitics -global_routing
+    report_stage 6_first_route [congestion_count $congestion]
+    repair_design
+    repair_timing -setup -setup_margin $settings(setup_margin)
+    unset_dont_use $settings(hold_cells)
+    repair_timing -hold -hold_margin $settings(hold_margin)
+    set_dont_use $settings(dont_use)
+    detailed_placement
+    check_placement
+
+    # Route again from the repaired placement and count the overflow
+    file delete -force $congestion
+    global_route -congestion_report_file $congestion -allow_congestion
+    set overflow [congestion_count $congestion]
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -group_path_count 20 -format end > $layout_dir/6_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -format end > $layout_dir/6_hold.rpt
+    save_stage 6_global_route
+    report_stage 6_global_route $overflow
+} else {
+    # Route in detail only from a clean global route
+    set overflow [congestion_count $congestion]
+    if {$overflow > $settings(overflow_limit)} {
+        error "route: global route overflows by $overflow tracks; see $congestion"
+    }
+    global_route -congestion_report_file $layout_dir/6_detail_congestion.rpt -allow_congestion
+    detailed_route -output_drc $layout_dir/6_route_drc.rpt
+
+    # Repair on extracted wires
+    # The step is the router's own and comes with the tool setup's hook.
+    if {[info commands repair_extracted_timing] eq ""} {
+        error "route: no repair_extracted_timing; LAYOUT_HOOK must name the tool setup's hook"
+    }
+    unset_dont_use $settings(hold_cells)
+    repair_extracted_timing $settings(setup_margin) $settings(hold_margin) \
+        $platform_dir/rcx_patterns.rules $layout_dir/6_route_drc.rpt
+    set_dont_use $settings(dont_use)
+    set antennas [check_antennas -report_file $layout_dir/6_antenna.rpt]
+    puts "route: $antennas antenna violations"
+
+    save_stage 6_route
+    report_stage 6_route $overflow [drc_count $layout_dir/6_route_drc.rpt]
+}

@@ -1,0 +1,159 @@
+# Layout settings of link_subsystem
+
+set settings(threads) 4
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+set settings(clock_wire_layer) M5
+set settings(site) asap7sc7p5t
+
+# Floorplan
+# The die follows from the tile's LEF: two columns of four tiles beside a spine,
+# under a band for the relay stations and the switch-core pins.
+set settings(tile_master) link_tile
+set settings(tile_instance) u_tile%d
+set settings(east_column) {0 1 2 3}
+set settings(west_column) {4 5 6 7}
+set settings(band_height) 30.0
+set settings(spine_width) 100.0
+set settings(tile_channel) 2.0
+# Space between each tile's lane edge and the die edge; its rows hold the lane
+# pins' buffers
+set settings(lane_gap) 4.0
+# Space between core and die, which keeps the straps off the edge pins
+set settings(core_margin_x) 0.324
+set settings(core_margin_y) 0.54
+# Tiles sit on a multiple of this in y, so that their M4 and M6 pins lie on the top's tracks
+set settings(tile_y_grid) 0.192
+set settings(macro_halo) 1.0
+# Routing blockages over the tiles on these layers stop short of the tile edge by the inset
+set settings(tile_blocked_layers) {M1 M2 M3 M4 M5 M6}
+set settings(tile_blockage_inset) 0.5
+
+# Pins
+# North edge, west to east: the west column's ports, the ring host, the east
+# column's ports; the ports of the lowest tiles lie nearest the middle, so that
+# their buses go straight down the spine without crossing the others.
+set settings(north_pin_span) 300.0
+set settings(north_pin_order) {4 5 6 7 ring 3 2 1 0}
+set settings(north_pin_patterns) {rx_tlp_* tx_tlp_* credit_* link_*}
+set settings(ring_host_ports) {ring_request_* ring_response_*}
+set settings(lane_edge_patterns) {port*_lane* port*_rx_rst_n}
+# South edge of the spine, in a stretch about its middle: shared clocks, resets and scan enable
+set settings(south_ports) {core_clk core_rst_n ring_clk ring_rst_n scan_enable}
+set settings(south_port_span) 20.0
+# Scan ports go to the free stretch of the north or south edge nearest the pins
+# they reach: a tile's beside its scan pins, the spine's beside its chains in the
+# band. The north edge is free only beyond the switch-core pins by the gap.
+set settings(scan_port_patterns) {scan_in* scan_out*}
+set settings(scan_pin_pitch) 0.288
+set settings(scan_pin_gap) 2.0
+# The floorplan check allows a tile's scan port this far from its tile pin (Manhattan)
+set settings(scan_pin_reach) 220.0
+set settings(edge_pin_layers) {M3 M5}
+set settings(pin_min_distance) 2
+set settings(lane_pin_length) 0.2
+set settings(north_pin_length) 0.2
+
+# Power grid
+# Rails and M5 and M6 straps feed the band's and spine's cells; M7 straps run in the
+# band and spine and over the tiles, whose M6 straps are their supply pins; M8
+# and M9 form the mesh under the bumps.
+set settings(rail_width) 0.018
+set settings(rail_pitch) 0.54
+set settings(m5_width) 0.12
+set settings(m5_spacing) 0.072
+set settings(m5_pitch) 10.8
+set settings(m5_offset) 0.3
+set settings(m6_width) 0.288
+set settings(m6_spacing) 0.096
+set settings(m6_pitch) 21.6
+set settings(m6_offset) 0.513
+set settings(m7_width) 0.544
+set settings(m7_spacing) 0.352
+set settings(m7_pitch) 21.6
+# Over the tiles, which draw nearly all the current, the M7 straps are twice as dense
+set settings(tile_m7_pitch) 10.8
+set settings(m7_offset) 2.0
+# One more pair of M5 and M7 straps runs down the middle of each lane gap
+set settings(gap_straps) {M5 M7}
+set settings(mesh_width) 1.6
+set settings(mesh_spacing) 8.4
+set settings(mesh_pitch) 20.0
+set settings(mesh_offset) 10.0
+# Cut pitches that keep pdngen's via arrays within the deck's spacing
+set settings(v6_cut_pitch) 0.078
+set settings(v8_cut_pitch) 0.114
+set settings(bump_pitch) 40.0
+set settings(tap_distance) 25
+set settings(tap_master) TAPCELL_ASAP7_75t_R
+
+# Scan
+# Tile P chain C is top chain 17 P + C; the spine's own chains follow, seven on
+# the core clock and one on the ring clock.
+set settings(tile_scan_chains) 17
+set settings(scan_first_chain) 136
+set settings(scan_chain_clocks) {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
+set settings(scan_max_length) 800
+set settings(scan_buffer) BUFx2_ASAP7_75t_R
+set settings(scan_enable_fanout) 24
+# First stages of the two-flop synchronizers, by name
+set settings(sync_first_stage) {*sync*.meta*}
+
+# Placement
+# The relay stations, the band registers and the ring root stay in the band,
+# each port's cells in the stretch under its pins.
+set settings(station_patterns) {u_rx_station%d.* u_tx_station%d.* u_band_port%d.* u_band_port%d_*}
+set settings(ring_root_patterns) {u_ring_root.*}
+set settings(label_fanout) 24
+set settings(band_region_margin) 1.0
+set settings(ring_region_widen) 5.0
+set settings(place_density) 0.6
+set settings(port_buffer) BUFx2_ASAP7_75t_R
+set settings(setup_margin) 10
+set settings(hold_margin) 15
+set settings(scan_enable_port) scan_enable
+
+# Repair
+# In the functional mode the scan outputs carry only the chains' last flops,
+# which nothing reads; their budgets there are beyond reach through the tiles'
+# clock-to-output, and repair, which works on the worst end first, would stall
+# on them. The layout's repairs leave them to the shift mode.
+set settings(repair_exceptions) {set_false_path -to [get_ports scan_out*]}
+
+# Apply the exceptions above, and the router's own tuning from LAYOUT_HOOK if given
+# Called after the constraints are read; the hook holds commands that are the
+# router's alone and lives with the tool setup.
+proc apply_repair_settings {} {
+    eval $::settings(repair_exceptions)
+    if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+        source $::env(LAYOUT_HOOK)
+    }
+}
+
+# Clock tree
+# Only the core and ring clocks get trees; each lane clock runs straight from
+# its pin to the tile beside it.
+set settings(tile_core_clock_pin) core_clk
+# The tiles' core clock pins lead the station registers by this much at the slow
+# corner, set by delay buffers at the root of the early branch
+set settings(tile_clock_lead) 250
+set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
+set settings(clock_delay_step) 32
+set settings(clock_delay_limit) 24
+set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
+set settings(cts_max_skew) 30
+set settings(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+# Signals stay on M7 and below; M8 and M9 carry power only.
+set settings(min_layer) M2
+set settings(max_layer) M7
+set settings(clock_min_layer) M4
+# Global-route capacity held back by layer: M2 serves the cells' pins, the
+# upper layers carry the buses down the spine
+set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
+# Detailed routing starts only from a global route within this overflow, in
+# tracks over the adjusted capacity; the router's report says whether the
+# gcells still have free tracks.
+set settings(overflow_limit) 2
+set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
