@@ -8,6 +8,9 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 PNR = laypnr -no_splash -exit -threads $(THREADS)
 PNR_LOGGED = laypnr -no_splash -exit -threads $(THREADS) -log
 SIM = poppy
+
+# Router tuning and router-only steps, sourced by the subsystem's layout stages
+LAYOUT_HOOK := tools/layout_hook.tcl
 EQUIV = eqcheck
 
 # synthesize TOP,OUT_DIR,FILE_LIST,SDC,BLACKBOXES

@@ -1,0 +1,12 @@
+# Router tuning for the layout stages
+# The subsystem's stages source this file after each read of the constraints.
+
+# Price area against the period, so that repair spends cells on the worst paths
+set_opt_config -area_per_period 20
+
+# Repair setup and hold on extracted wires of a detailed route
+proc repair_extracted_timing {setup_margin hold_margin extraction_rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $extraction_rules] \
+        -route_args [list -output_drc $drc_report]
+}
