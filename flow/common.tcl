@@ -64,6 +64,31 @@ proc read_constraints {} {
     }
 }
 
+# Buffer the scan_enable tree against slew and capacitance limits
+# Functional mode holds scan_enable at 0, under which repair leaves its net
+# alone, so the case is lifted for this repair and set again after it. Sign-off
+# checks the tree's slew in both modes.
+proc repair_scan_enable {} {
+    global settings
+    set port [get_ports $settings(scan_enable_port)]
+    unset_case_analysis $port
+    set_max_fanout $settings(scan_enable_fanout) [current_design]
+    repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    set_case_analysis 0 $port
+}
+
+# Source the router's own steps from the tool setup's hook
+proc source_layout_hook {} {
+    set hook [env_or LAYOUT_HOOK ""]
+    if {$hook eq ""} {
+        error "no LAYOUT_HOOK: the tool setup's hook names the router's own steps"
+    }
+    uplevel #0 [list source $hook]
+    if {[info commands repair_extracted_timing] eq ""} {
+        error "the hook $hook has no repair_extracted_timing"
+    }
+}
+
 # Open the database of an earlier stage
 proc open_stage {name} {
     global layout_dir

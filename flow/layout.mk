@@ -16,6 +16,7 @@ REPLAY_RAM_LEF := $(KIT_BUILD)/fakeram_256x128.lef
 layout_env = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) KIT_BUILD=$(abspath $(KIT_BUILD)) THREADS=$(THREADS) \
 	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF))
 tile_env = $(layout_env) LEVEL=link_tile LAYOUT_DIR=$(abspath $(TILE_LAYOUT)) \
+	LAYOUT_HOOK=$(if $(LAYOUT_HOOK),$(abspath $(LAYOUT_HOOK))) \
 	NETLIST=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath constraints/link_tile_func.sdc) \
 	SHIFT_SDC_FILE=$(abspath constraints/link_tile_shift.sdc)
 
@@ -32,7 +33,7 @@ $(REPLAY_RAM_LEF): flow/replay_ram_abstract.py
 	$(PYTHON) flow/replay_ram_abstract.py $(PLATFORM_DIR)/lef/fakeram_256x128.lef $@
 
 # Tile stages, in order
-tile_settings := flow/settings/link_tile.tcl $(LAYOUT_SCRIPTS) constraints/link_tile_func.sdc
+tile_settings := flow/settings/link_tile.tcl $(LAYOUT_SCRIPTS) constraints/link_tile_func.sdc $(LAYOUT_HOOK)
 
 $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) flow/link_tile/floorplan.tcl $(tile_settings) $(REPLAY_RAM_LEF) | kit
 	rm -f $(TILE_LAYOUT)/summary.txt

@@ -101,6 +101,9 @@ estimate_parasitics -placement
 repair_clock_nets
 report_clock_skew
 
+# Buffer scan_enable again where placement moved its loads
+repair_scan_enable
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)

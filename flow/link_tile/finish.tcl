@@ -24,4 +24,9 @@ report_checks -path_delay max > $layout_dir/9_worst_path.rpt
 report_clock_skew > $layout_dir/9_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/9_electrical.rpt
 
+# Check the scan_enable tree with its case lifted, as shift mode sees it
+unset_case_analysis [get_ports $settings(scan_enable_port)]
+report_check_types -max_slew -max_capacitance -violators >> $layout_dir/9_electrical.rpt
+set_case_analysis 0 [get_ports $settings(scan_enable_port)]
+
 report_stage 9_finish [congestion_count $layout_dir/8_congestion.rpt] [drc_count $layout_dir/8_route_drc.rpt]

@@ -10,7 +10,8 @@ set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $s
 # Route globally and repair against the global routes
 global_route -congestion_report_file $layout_dir/8_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+repair_scan_enable
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
 repair_timing -hold -hold_margin $settings(hold_margin)
@@ -27,11 +28,12 @@ report_stage 8_global_route $overflow
 # Route in detail, then repair on extracted wires
 # Hold read from placement estimates was 40 ps too kind on the scan inputs, so
 # the last repair works on extracted parasitics and routes its changes.
+# The step is the router's own and comes with the tool setup's hook.
 detailed_route -output_drc $layout_dir/8_route_drc.rpt
+source_layout_hook
 unset_dont_use $settings(hold_cells)
-repair_routed_timing -setup_margin $settings(setup_margin) -hold_margin $settings(hold_margin) \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc $layout_dir/8_route_drc.rpt]
+repair_extracted_timing $settings(setup_margin) $settings(hold_margin) \
+    $platform_dir/rcx_patterns.rules $layout_dir/8_route_drc.rpt
 set_dont_use $settings(dont_use)
 set antennas [check_antennas -report_file $layout_dir/8_antenna.rpt]
 puts "route: $antennas antenna violations"

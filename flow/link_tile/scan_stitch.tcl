@@ -310,13 +310,9 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer scan_enable as a tree
-# Functional mode holds scan_enable at 0, under which repair leaves its net alone,
-# so the case is lifted for this repair.
 global_connect
 estimate_parasitics -placement
-unset_case_analysis [get_ports $settings(scan_enable_port)]
-set_max_fanout $settings(scan_enable_fanout) [current_design]
-repair_design
+repair_scan_enable
 
 # Restore the functional constraints and recover what the new buffers cost
 read_constraints

@@ -92,6 +92,9 @@ set settings(scan_max_length) 800
 set settings(scan_buffer) BUFx2_ASAP7_75t_R
 set settings(scan_enable_port) scan_enable
 set settings(scan_enable_fanout) 24
+# Repair margins against sign-off's extraction, in percent of each limit
+set settings(slew_margin) 20
+set settings(cap_margin) 20
 # First stages of the two-flop synchronizers, by name
 set settings(sync_first_stage) {*sync*.meta*}
 # Clock port of each chain, in chain order
