@@ -1,5 +1,6 @@
 # Router tuning for the layout stages
-# The subsystem's stages source this file after each read of the constraints.
+# The subsystem's stages source this file after each read of the constraints, the
+# tile's route stage before its repair on extracted wires.
 
 # Price area against the period, so that repair spends cells on the worst paths
 set_opt_config -area_per_period 20
