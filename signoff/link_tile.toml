@@ -78,9 +78,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after the first global placement"
 
+# Transmit bus markers that the tile does not read
+[[allow]]
+what = "unread_input"
+names = ["tx_tlp_eop", "tx_tlp_sop_dword", "tx_tlp_eop_dword"]
+reason = "the tile finds a TLP's end from its header length and every transmit TLP starts at dword 0; these markers are checked by the testbench's assertions only, as the interface document states under Transmit bus"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.acknowledge_toggle", "u_rx_front_end.u_elastic_buffer_lane*.write_pointer_gray"]
+reason = "the ring node's request and acknowledge toggles and each elastic buffer's Gray write pointer cross through two-flop synchronizers (sync_cell)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.reset"]
+reason = "the core reset, synchronized in the core clock, joins the ring node's own reset synchronizer, so that a core reset also clears the node's core-side handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_address", "u_ring_node.held_data", "u_ring_node.held_write"]
+reason = "a ring request is held stable in the ring clock from the request toggle until the acknowledge returns, and the core side reads it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_response_data", "u_ring_node.core_response_error"]
+reason = "the core-side response is held stable from the acknowledge toggle until the next request, and the ring side reads it only after the synchronized acknowledge changes"
