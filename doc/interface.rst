@@ -72,8 +72,11 @@ The receive and transmit buses of each port pass one relay station in the
 north band. A station has two entries, a registered ``ready`` toward its
 source and one cycle of latency, and it moves one beat a cycle. Seen from the
 switch core, ``port<P>_tx_tlp_ready`` is therefore the station's own ready,
-and a beat reaches the tile one cycle after it is taken. The other port
-signals pass straight through.
+and a beat reaches the tile one cycle after it is taken. The credit and link
+signals (``credit_release_*``, ``credit_rx_empty``, ``link_state``,
+``credit_tx_limit_*``, ``link_dl_up`` and ``link_retrain``) pass one register
+in the band, so each is one cycle later at the subsystem's port than at the
+tile's pin, in both directions. The lane ports pass straight through.
 
 =============================  ====  =====  ======  ==================================================
 Port                           Dir   Width  Clock   Function

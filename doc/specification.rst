@@ -749,9 +749,14 @@ of at most 10 um between tiles. With the first tile outline the die is about
 against the abutting PHY.
 
 Each port's receive and transmit buses pass one relay station in the north
-band, a two-entry FIFO with registered ready and one cycle of latency. The ring
-runs from the root down the east column, across the spine's south end, and up
-the west column.
+band, a two-entry FIFO with registered ready and one cycle of latency. The
+credit and link signals of each port (``credit_release_*``,
+``credit_rx_empty`` and ``link_state`` toward the tile, ``credit_tx_limit_*``,
+``link_dl_up`` and ``link_retrain`` toward the switch core) pass one register
+in the band in each direction. At the subsystem's ports each of them is
+therefore one core cycle later than at the tile's pins, and the strobes among
+them are cleared by the core reset. The ring runs from the root down the east
+column, across the spine's south end, and up the west column.
 
 Every clock has its own tree in each tile and at the top. The replay index,
 credit limits, ring registers and the replay RAM clocks are gated with
