@@ -168,9 +168,14 @@ drop such a TLP. It is 0 only for a good TLP, whose credits the tile has
 counted as consumed.
 
 The switch core may hold ``rx_tlp_ready`` low for up to 4 consecutive cycles
-without loss. The tile cannot stall the link, so a longer hold can fill its
-eight-entry skid buffer, which drains only in the link's idle cycles, so that
-holds closer together than about 90 cycles add up. A beat that continues a TLP
+without loss, once the skid buffer has drained from any earlier hold. The tile
+cannot stall the link, so each hold leaves up to five beats in its eight-entry
+skid buffer, and the buffer gives back one entry only in a cycle in which the
+link delivers no bus beat (idle, DLLP or SKP cycles). The buffer has drained
+when ``rx_tlp_valid`` is low in a cycle that follows a cycle with
+``rx_tlp_ready`` high. On a saturated link two holds of 4 cycles therefore
+add up however far apart they are, and a longer hold, or a second hold before
+the buffer has drained, can overflow it. A beat that continues a TLP
 and finds no room is an overflow: the TLP is cut and ends with ``eop`` and
 ``error`` in an entry kept free for that purpose, and its later beats are
 dropped. A TLP whose first beat finds no room is dropped whole and never

@@ -645,19 +645,34 @@ module rx_framer_tb;
   int  station_count = 0;
   int  station_low_left = 0;
   int  station_gap = 0;
+  int  ready_holds = 0;
   bit  core_ready;
+
+  // The skid buffer drains only in idle link cycles, so holds add up until the
+  // tile has caught up. It has once it offers no beat in a cycle that follows one
+  // with ready high.
+  bit ready_previous = 1'b1;
+  bit tile_caught_up = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rx_tlp_ready) tile_caught_up <= 1'b0;
+    else if (ready_previous && !rx_tlp_valid) tile_caught_up <= 1'b1;
+    ready_previous <= rx_tlp_ready;
+  end
 
   always @(posedge clk) begin
     case (ready_mode)
       0: rx_tlp_ready <= 1'b1;
       1: begin
-        // bursts of up to RX_READY_LOW_MAX low cycles, then at least 40 high
+        // bursts of up to RX_READY_LOW_MAX low cycles, at least 40 high cycles apart and
+        // each after the tile has caught up with the last
         if (ready_low_left > 0) begin
           ready_low_left <= ready_low_left - 1;
           rx_tlp_ready <= 1'b0;
-        end else if (ready_high_count >= 40 && $urandom_range(99, 0) < 3) begin
+        end else if (ready_high_count >= 40 && tile_caught_up && $urandom_range(99, 0) < 3) begin
           ready_low_left <= $urandom_range(RX_READY_LOW_MAX, 1) - 1;
           ready_high_count <= 0;
+          ready_holds <= ready_holds + 1;
           rx_tlp_ready <= 1'b0;
         end else begin
           ready_high_count <= ready_high_count + 1;
@@ -984,7 +999,64 @@ module rx_framer_tb;
     for (int item = 0; item < 1500; item++) add_random_item(6);
     pack(1'b1);
     run_actions();
+    $display("phase 2: %0d ready holds of 1 to %0d cycles", ready_holds, RX_READY_LOW_MAX);
+    if (ready_holds < 20) fail($sformatf("phase 2: only %0d ready holds", ready_holds));
     finish_phase("phase 2");
+
+    $display("phase 2b: a second ready hold before the tile has caught up with the first");
+    overflow_allowed = 1;
+    ready_mode = 2;
+    gap_percent = 0;
+
+    // Send back-to-back TLPs with no idle dword, so that nothing drains between the holds
+    for (int item = 0; item < 16; item++) begin
+      void'(add_tlp(next_send_seq, 16, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+      next_send_seq++;
+    end
+    pack(1'b1);
+
+    // Hold for the limit, and 40 cycles later for one cycle, which costs two
+    fork
+      run_actions();
+      begin
+        repeat (30) @(posedge clk);
+        ready_low_left = RX_READY_LOW_MAX;
+        repeat (RX_READY_LOW_MAX + 40) @(posedge clk);
+        if (tile_caught_up) fail("phase 2b: tile caught up on a saturated link");
+        ready_low_left = 1;
+      end
+    join
+    repeat (40) @(posedge clk);
+    if (seen_overflow == 0) fail("phase 2b: no overflow after two holds without a drain, so the cut went unchecked");
+    finish_phase("phase 2b, holds added up");
+    overflow_allowed = 0;
+
+    // Replay from NEXT_RCV_SEQ with idle beats between the runs of TLPs
+    next_send_seq = model_next;
+    for (int item = 0; item < 8; item++) begin
+      void'(add_tlp(next_send_seq, 16, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+      next_send_seq++;
+    end
+    add_idle(40);
+    for (int item = 0; item < 10; item++) begin
+      void'(add_tlp(next_send_seq, 16, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+      next_send_seq++;
+    end
+    pack(1'b1);
+
+    // Hold for the limit twice, the second time after the tile has caught up
+    fork
+      run_actions();
+      begin
+        repeat (25) @(posedge clk);
+        ready_low_left = RX_READY_LOW_MAX;
+        repeat (RX_READY_LOW_MAX + 40) @(posedge clk);
+        while (!tile_caught_up || !(rx_tlp_valid && rx_tlp_ready)) @(posedge clk);
+        ready_low_left = RX_READY_LOW_MAX;
+      end
+    join
+    finish_phase("phase 2b, drained between holds");
+    ready_mode = 0;
 
     $display("phase 3: back to back TLPs and DLLPs, two DLLPs in a beat");
     ready_mode = 0;
