@@ -557,6 +557,15 @@ switch core counts the credits that it uses against these limits and offers a
 TLP only after reserving its credits, so a TLP without credit never blocks the
 transmit bus.
 
+The decoded flow-control DLLPs wait for ``credit_tx_limit_*`` in a queue of
+three. A link beat can carry two DLLPs, so a partner that sends eight or more
+flow-control DLLPs back to back can overflow the queue, and the newest is then
+dropped without a count. A lost UpdateFC is made good by the partner's next
+periodic UpdateFC for that class, and a lost InitFC by its repetition during
+DL_Init, so no credit is lost for good, but the limit reported to the switch
+core can lag by one update. Such bursts are outside normal operation and no
+test sends one.
+
 Link control
 ============
 
