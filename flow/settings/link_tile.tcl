@@ -76,7 +76,10 @@ set settings(rail_width) 0.018
 set settings(rail_pitch) 0.54
 set settings(m5_width) 0.12
 set settings(m5_spacing) 0.072
-set settings(m5_pitch) 5.4
+# M5 straps every 2.7 um. At 5.4 um the rows beside an elastic-buffer RAM ended
+# up to 5 um from a strap, because a strap inside the RAM's halo meets no rail,
+# and the rail drop there reached 1.2% against the tile's 0.8%.
+set settings(m5_pitch) 2.7
 set settings(m5_offset) 0.3
 set settings(m6_width) 0.288
 set settings(m6_spacing) 0.096
