@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is the worst over the
+slow (SS 0.63 V 100 C) and fast (FF 0.77 V 0 C) corners in the functional
+mode, from the stage's own estimate unless the row says sign-off. Area is
+standard-cell area without the macros (3,217.5 um2 a tile). Figures that rest
+on the RAMs' typical-only Liberty are estimates.
+
+=====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
+Run                    Level         Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC    Area (um2)  Source
+=====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
+synth-1                link_tile     synthesis        -246       -29,058    n/a        n/a         n/a    6,798       first RTL (working tree of bd72e26)
+synth-1                top (spine)   synthesis        -123       -123,743   n/a        n/a         n/a    2,271       first RTL (working tree of bd72e26)
+tile-1                 link_tile     9_finish         -52.1      -326       17.6       3,209       0      8,651       synth-1 netlist
+tile-2                 link_tile     6_scan_stitch    -6.1       -6.1       0.0        n/a         n/a    7,285       81fd7af
+tile-3                 link_tile     9_finish         32.0       0          18.1       2,342       0      7,684       35288db with receive and replay edits
+signoff-tile-3         link_tile     sign-off (part)  38.2       0          17.8       n/a         0      7,615       tile-3; timing, layout and decks only
+tile-4                 link_tile     9_finish         35.2       0          15.3       9           0      7,468       3d9b968, flow of 2a1e9c8
+signoff-tile-4         link_tile     sign-off (whole) 45.3       0          12.5       n/a         0      7,399       tile-4; bench, structure, crossings, electrical, ir failed
+tile-5                 link_tile     9_finish         41.9       0          18.1       11          0      7,477       flow of 5907a0c
+tile-6                 link_tile     9_finish         31.3       0          17.9       17          0      7,487       M5 straps at 2.7 um
+=====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
+
+Records
+-------
+
+.. toctree::
+
+   synthesis-first
+   tile-layout-first
+   tile-signoff-first
+   tile-layout-zones
+   tile-signoff-whole-first
