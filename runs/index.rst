@@ -20,6 +20,7 @@ tile-4                 link_tile     9_finish         35.2       0          15.3
 signoff-tile-4         link_tile     sign-off (whole) 45.3       0          12.5       n/a         0      7,399       tile-4; bench, structure, crossings, electrical, ir failed
 tile-5                 link_tile     9_finish         41.9       0          18.1       11          0      7,477       flow of 5907a0c
 tile-6                 link_tile     9_finish         31.3       0          17.9       17          0      7,487       M5 straps at 2.7 um
+signoff-tile-6         link_tile     sign-off (part)  39.4       0          17.6       n/a         n/a    7,487       tile-6; electrical, slack, power, ir pass; drop 0.63%
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 Records

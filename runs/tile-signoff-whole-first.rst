@@ -53,3 +53,7 @@ Failed:
   the worst point was 4.8 mV (0.69%), at the RAMs themselves. The M5 straps
   now stand every 2.7 um (run tile-6).
 - record: ``runs/signoff.csv`` did not exist yet.
+
+On run tile-6, ``--only electrical,slack`` and then ``--only power,ir`` with
+the committed testbench passed: setup +39.4 ps, hold +17.6 ps, 40.7 mW, and a
+worst static drop of 0.63% (4.44 mV), against 0.8%.
