@@ -41,6 +41,33 @@ def read_chains(path):
     return result
 
 
+def scan_flops(netlist):
+    """Return the names of the instances in a netlist that have a scan input."""
+    with open(netlist) as handle:
+        text = handle.read()
+    names = set()
+    for match in re.finditer(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(([^;]*);", text, re.M):
+        if ".SI(" in match.group(2):
+            names.add(match.group(1).lstrip("\\"))
+    return names
+
+
+def plain(flops):
+    """Flop names without the escapes of a chain list."""
+    return [name.replace("\\", "") for name in flops]
+
+
+def check_listed_flops(netlist, chain_list, chains):
+    """Fail unless every flop of a chain list is a scan flop of the netlist."""
+    present = scan_flops(netlist)
+    listed = [name for _, flops in chains.values() for name in plain(flops)]
+    absent = [name for name in listed if name not in present]
+    if absent:
+        fail(f"{len(absent)} of {len(listed)} flops of {chain_list} are not scan flops in {netlist}, "
+             f"first {absent[0]}; the chain list belongs to another layout")
+    print(f"scan_shift: {len(listed)} flops of {chain_list} found in {netlist}", flush=True)
+
+
 def module_ports(netlist, module):
     """Return [(direction, width, name)] of a module in a netlist."""
     with open(netlist) as handle:
@@ -99,10 +126,12 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the level")
     parser.add_argument("--block-chains", help="chain list of the tile, for the top level")
     parser.add_argument("--blocks", type=int, default=8, help="tile instances at the top level")
+    parser.add_argument("--block-instance", default="u_tile%d", help="name of tile instance N, as a format")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--swap-link", type=int, metavar="CHAIN",
-                        help="exchange the scan inputs of two flops of CHAIN in a copy of the netlist")
+    parser.add_argument("--swap-link", type=int, metavar="CHAIN", action="append", default=[],
+                        help="exchange the scan inputs of two flops of CHAIN in a copy of its netlist; "
+                             "at the top, a chain below the tile's count names a tile chain")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -111,20 +140,31 @@ def main():
         if not os.path.isfile(netlist):
             fail(f"no netlist {netlist}")
 
-    # Chain lists: the level's own, and at the top the tile's repeated for each tile
+    # Chain lists: the level's own, and at the top the tile's repeated under each tile instance
     own = read_chains(args.chains)
     chains = {}
     if args.block_chains:
+        if len(args.netlist) < 2:
+            fail("--block-chains needs the block's netlist as a second --netlist")
         block = read_chains(args.block_chains)
         per_block = max(block) + 1
         for index in range(args.blocks):
             for chain, (clock, flops) in block.items():
-                chains[per_block * index + chain] = (clock, [f"tile{index}/{name}" for name in flops])
+                chains[per_block * index + chain] = (clock, [f"{args.block_instance % index}/{name}" for name in flops])
+
+        # Check that the top's list repeats each tile chain exactly as the tile's list has it
+        for chain, (clock, flops) in own.items():
+            if chain in chains and plain(flops) != plain(chains[chain][1]):
+                fail(f"{args.chains} chain {chain} differs from chain {chain % per_block} of {args.block_chains} "
+                     f"under {args.block_instance % (chain // per_block)}")
+    level_chains = {chain: value for chain, value in own.items() if chain not in chains}
     chains.update(own)
 
-    # A netlist older than its chain list belongs to an earlier layout
-    if os.path.getmtime(args.netlist[0]) < os.path.getmtime(args.chains):
-        fail(f"{args.netlist[0]} is older than {args.chains}; write the netlist again from the stitched layout")
+    # Check that every listed flop is a scan flop of its netlist
+    # A chain list from another layout than the netlist names flops that are gone or renamed.
+    check_listed_flops(args.netlist[0], args.chains, level_chains)
+    if args.block_chains:
+        check_listed_flops(args.netlist[1], args.block_chains, block)
 
     # Ports of the level: every scan input needs a chain
     ports = module_ports(args.netlist[0], args.level)
@@ -142,17 +182,21 @@ def main():
     for chain in range(count):
         print(f"scan_shift: chain {chain} clock {chains[chain][0]} length {lengths[chain]}", flush=True)
 
-    # Broken copy of the netlist for the negative test
+    # Broken copies of the netlists for the negative test
+    # A swap in a chain of the block breaks that chain in every block instance.
     netlists = [os.path.abspath(path) for path in args.netlist]
-    if args.swap_link is not None:
-        if args.block_chains and args.swap_link not in own:
-            fail("--swap-link at the top level takes a chain of the top's own list")
-        flops = chains[args.swap_link][1]
+    for chain in args.swap_link:
+        if chain in level_chains:
+            index, flops = 0, chains[chain][1]
+        elif args.block_chains and chain in block:
+            index, flops = 1, block[chain][1]
+        else:
+            fail(f"--swap-link {chain} names no chain of {args.chains} or {args.block_chains}")
         if len(flops) < 4:
-            fail(f"chain {args.swap_link} is too short to break")
-        broken = os.path.join(out, "broken_netlist.v")
-        write_netlist_copy_with_swap(args.netlist[0], broken, flops, len(flops) // 2)
-        netlists[0] = broken
+            fail(f"chain {chain} is too short to break")
+        broken = os.path.join(out, f"broken_{os.path.basename(args.netlist[index])}")
+        write_netlist_copy_with_swap(netlists[index], broken, flops, len(flops) // 2)
+        netlists[index] = broken
 
     # Include with the chain lengths, and the netlist instance with every clock on the
     # shift clock, resets released and the other inputs at 0

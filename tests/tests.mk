@@ -1,23 +1,27 @@
 # Scan shift and four-state reset checks
 # Each check has a broken twin that plants one fault and must see the check fail.
 
-.PHONY: scan-shift scan-shift-broken scan-shift-top xprop xprop-rtl xprop-netlist xprop-broken test-verif
+.PHONY: scan-shift scan-shift-broken scan-shift-top scan-shift-top-broken xprop xprop-rtl xprop-netlist xprop-broken test-verif
 
 SCAN_BUILD := $(BUILD)/scan
 XPROP_BUILD := $(BUILD)/xprop
 
-# Stitched placed tile netlist and its chain list
-SCAN_TILE_NETLIST ?= $(TILE_EQUIV)/placed.v
-SCAN_TILE_CHAINS ?= $(TILE_LAYOUT)/scan_chains.txt
+# Finished tile, by default the one whose views the top was built with
+TILE_FINAL ?= $(TILE_VIEWS)
+
+# Routed tile netlist and its chain list
+SCAN_TILE_NETLIST ?= $(TILE_FINAL)/link_tile.v
+SCAN_TILE_CHAINS ?= $(TILE_FINAL)/scan_chains.txt
 
 # Chain of the broken copy whose middle link is swapped
 SCAN_BROKEN_CHAIN ?= 5
 
-scan-shift: $(SCAN_TILE_NETLIST)
+scan-shift:
 	python3 scripts/scan_shift.py link_tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
 		--out $(SCAN_BUILD)/link_tile
 
-scan-shift-broken: $(SCAN_TILE_NETLIST)
+# The same check on a netlist with a swapped link, and on a chain list that names a flop the netlist lacks
+scan-shift-broken:
 	@mkdir -p $(SCAN_BUILD)
 	@if python3 scripts/scan_shift.py link_tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
 		--out $(SCAN_BUILD)/link_tile_broken --swap-link $(SCAN_BROKEN_CHAIN) > $(SCAN_BUILD)/link_tile_broken.log 2>&1; then \
@@ -32,50 +36,85 @@ scan-shift-broken: $(SCAN_TILE_NETLIST)
 		echo "FAIL: chains without a fault failed as well"; exit 1; \
 	fi
 	@echo "PASS: the scan shift check failed chain $(SCAN_BROKEN_CHAIN) of the broken netlist, and only that chain"
+	@# Rename the last flop of the list, as a list from another layout would name it
+	awk '{ line[NR] = $$0 } /^ / { last = NR } END { for (n = 1; n <= NR; n++) print (n == last ? "    no_such_flop" : line[n]) }' \
+		$(SCAN_TILE_CHAINS) > $(SCAN_BUILD)/stale_chains.txt
+	@if python3 scripts/scan_shift.py link_tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_BUILD)/stale_chains.txt \
+		--out $(SCAN_BUILD)/link_tile_stale > $(SCAN_BUILD)/link_tile_stale.log 2>&1; then \
+		echo "FAIL: the scan shift check passed a chain list with a flop the netlist lacks"; exit 1; \
+	fi
+	@grep -q "scan_shift: FAIL: 1 of [0-9]* flops .* are not scan flops" $(SCAN_BUILD)/link_tile_stale.log \
+		|| { tail -3 $(SCAN_BUILD)/link_tile_stale.log; echo "FAIL: the stale chain list failed for another reason"; exit 1; }
+	@echo "PASS: the scan shift check refused a chain list that names a flop the netlist lacks"
 
-# Top level, once its layout exists: the netlist of a top stage, written afresh on
-# every run, with the finished tile's netlist for each tile. Tile P chain C is top
-# chain (tile chain count) * P + C; the top's own list gives the spine's chains.
-SCAN_TOP_STAGE ?= $(SUBSYSTEM_LAYOUT)/4_place
+# Top level, once its layout exists: the final netlist with the finished tile's
+# netlist for each tile. Tile P chain C is top chain 17 P + C, and the top's list
+# must repeat the tile's chains as the tile's own list has them.
+SCAN_TOP_NETLIST ?= $(SUBSYSTEM_LAYOUT)/link_subsystem.v
 SCAN_TOP_CHAINS ?= $(SUBSYSTEM_LAYOUT)/scan_chains.txt
-SCAN_TOP_TILE_NETLIST ?= $(TILE_VIEWS)/link_tile.v
-SCAN_TOP_TILE_CHAINS ?= $(TILE_VIEWS)/scan_chains.txt
+SCAN_TOP_TILE_NETLIST ?= $(TILE_FINAL)/link_tile.v
+SCAN_TOP_TILE_CHAINS ?= $(TILE_FINAL)/scan_chains.txt
+scan_top = python3 scripts/scan_shift.py link_subsystem --netlist $(SCAN_TOP_NETLIST) \
+	--netlist $(SCAN_TOP_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --block-chains $(SCAN_TOP_TILE_CHAINS)
 
 scan-shift-top:
-	@test -f $(SCAN_TOP_STAGE).odb || { echo "FAIL: no top layout $(SCAN_TOP_STAGE).odb"; exit 1; }
-	mkdir -p $(SCAN_BUILD)/link_subsystem
-	$(top_env) STAGE_DB=$(abspath $(SCAN_TOP_STAGE).odb) NETLIST_OUT=$(abspath $(SCAN_BUILD)/link_subsystem/top.v) \
-		$(PNR) scripts/write_netlist.tcl > $(SCAN_BUILD)/link_subsystem/write_netlist.log 2>&1 \
-		|| { tail -20 $(SCAN_BUILD)/link_subsystem/write_netlist.log; exit 1; }
-	python3 scripts/scan_shift.py link_subsystem --netlist $(SCAN_BUILD)/link_subsystem/top.v \
-		--netlist $(SCAN_TOP_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --block-chains $(SCAN_TOP_TILE_CHAINS) \
-		--out $(SCAN_BUILD)/link_subsystem
+	$(scan_top) --out $(SCAN_BUILD)/link_subsystem
 
-# Four-state reset check on the RTL and on the synthesized tile
-XPROP_NETLIST ?= $(TILE_SYNTH)/link_tile.v
+# The same check with a link swapped in one spine chain and in one chain of the
+# tile's netlist, which breaks that chain in all eight tiles and nothing else
+SCAN_TOP_BROKEN_SPINE_CHAIN ?= 140
+SCAN_TOP_BROKEN_TILE_CHAIN ?= 5
+scan_top_broken_chains = $(SCAN_TOP_BROKEN_SPINE_CHAIN) \
+	$(foreach port,0 1 2 3 4 5 6 7,$(shell echo $$((17 * $(port) + $(SCAN_TOP_BROKEN_TILE_CHAIN)))))
+
+scan-shift-top-broken:
+	@mkdir -p $(SCAN_BUILD)
+	@if $(scan_top) --out $(SCAN_BUILD)/link_subsystem_broken --swap-link $(SCAN_TOP_BROKEN_SPINE_CHAIN) \
+		--swap-link $(SCAN_TOP_BROKEN_TILE_CHAIN) > $(SCAN_BUILD)/link_subsystem_broken.log 2>&1; then \
+		echo "FAIL: the top scan shift check passed netlists with swapped links"; exit 1; \
+	fi
+	@test "$$(grep -c "broken copy" $(SCAN_BUILD)/link_subsystem_broken.log)" = 2 \
+		|| { tail -5 $(SCAN_BUILD)/link_subsystem_broken.log; echo "FAIL: the broken netlists were not made"; exit 1; }
+	@failed="$$(sed -n 's/^scan_shift: chain \([0-9]*\) length [0-9]* FAIL.*/\1/p' $(SCAN_BUILD)/link_subsystem_broken.log | tr '\n' ' ')"; \
+	echo "scan-shift-top-broken: failed chains $$failed"; \
+	if [ "$$(echo $$failed | tr ' ' '\n' | sort -n | tr '\n' ' ')" != "$$(echo $(scan_top_broken_chains) | tr ' ' '\n' | sort -n | tr '\n' ' ')" ]; then \
+		echo "FAIL: expected chains $(strip $(scan_top_broken_chains)) to fail, and only those"; exit 1; \
+	fi
+	@echo "PASS: the top scan shift check failed spine chain $(SCAN_TOP_BROKEN_SPINE_CHAIN) and tile chain $(SCAN_TOP_BROKEN_TILE_CHAIN) in every tile, and nothing else"
+
+# Four-state reset check on the RTL and on the routed tile
+XPROP_NETLIST ?= $(TILE_FINAL)/link_tile.v
 
 xprop-rtl:
 	python3 scripts/xprop.py --rtl . --out $(XPROP_BUILD)/rtl
 
-xprop-netlist: $(XPROP_NETLIST)
+xprop-netlist:
 	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --out $(XPROP_BUILD)/netlist
 
 xprop: xprop-rtl xprop-netlist
 
-# The same check on a copy of the RTL in which the receive bus's output-full flag has no reset
-xprop-broken:
-	rm -rf $(XPROP_BUILD)/broken_sources
-	mkdir -p $(XPROP_BUILD)/broken_sources
-	cp -r rtl $(XPROP_BUILD)/broken_sources/
-	patch -p1 -b -d $(XPROP_BUILD)/broken_sources < tests/xprop/remove_reset.patch \
-		|| { echo "FAIL: the reset patch no longer applies to rtl/rx_tlp_output.sv"; exit 1; }
-	@# Check that the patch, which may have applied with an offset, removed that one reset and nothing else
-	@broken=$(XPROP_BUILD)/broken_sources/rtl/rx_tlp_output.sv; \
-	if [ "$$(diff $$broken.orig $$broken | grep -c '^[<>]')" != 1 ] \
-		|| ! diff $$broken.orig $$broken | grep -q "^<  *output_full <= 1'b0;$$"; then \
-		echo "FAIL: the reset patch changed more than the reset of output_full"; exit 1; \
+# broken_rtl NAME,PATCH,FILE,REMOVED_LINE: copy the RTL and apply one patch that must change that line alone
+comma := ,
+define broken_rtl
+	rm -rf $(XPROP_BUILD)/$(1)_sources
+	mkdir -p $(XPROP_BUILD)/$(1)_sources
+	cp -r rtl $(XPROP_BUILD)/$(1)_sources/
+	patch -p1 -b -d $(XPROP_BUILD)/$(1)_sources < $(2) \
+		|| { echo "FAIL: $(2) no longer applies to $(3)"; exit 1; }
+	@broken=$(XPROP_BUILD)/$(1)_sources/$(3); \
+	if [ "$$(diff $$broken.orig $$broken | grep -c '^<')" != 1 ] || [ "$$(diff $$broken.orig $$broken | grep -c '^>')" -gt 1 ] \
+		|| ! diff $$broken.orig $$broken | grep -q "^<  *$(4)$$"; then \
+		echo "FAIL: $(2) changed more than one line of $(3)"; exit 1; \
 	fi
-	rm $(XPROP_BUILD)/broken_sources/rtl/rx_tlp_output.sv.orig
+	rm $(XPROP_BUILD)/$(1)_sources/$(3).orig
+endef
+
+# The same check on two broken copies of the RTL. In the first, the receive
+# bus's output-full flag has no reset, which every start mode must find. In the
+# second, the read halves of the elastic buffers leave reset with the core
+# reset alone, a fault that only the starts with the lane clocks stopped show.
+xprop-broken:
+	$(call broken_rtl,broken,tests/xprop/remove_reset.patch,rtl/rx_tlp_output.sv,output_full <= 1'b0;)
 	@if python3 scripts/xprop.py --rtl $(XPROP_BUILD)/broken_sources --out $(XPROP_BUILD)/broken \
 		> $(XPROP_BUILD)/broken.log 2>&1; then \
 		echo "FAIL: the four-state check passed RTL with a reset removed"; exit 1; \
@@ -85,5 +124,18 @@ xprop-broken:
 			|| { echo "FAIL: the four-state check missed the unknown rx_tlp_valid ($$mode)"; exit 1; }; \
 	done
 	@echo "PASS: the four-state check found rx_tlp_valid unknown in every start mode of the broken RTL"
+	$(call broken_rtl,split_reset,tests/xprop/split_receive_reset.patch,rtl/link_tile.sv,.reset_n_async(receive_rst_n)$(comma))
+	@if python3 scripts/xprop.py --rtl $(XPROP_BUILD)/split_reset_sources --out $(XPROP_BUILD)/split_reset \
+		> $(XPROP_BUILD)/split_reset.log 2>&1; then \
+		echo "FAIL: the four-state check passed RTL whose elastic buffers leave reset with the core"; exit 1; \
+	fi
+	@grep -q "^xprop: running: PASS" $(XPROP_BUILD)/split_reset.log \
+		|| { echo "FAIL: the running start failed the split reset, which it cannot see"; exit 1; }
+	@for mode in lanes_stopped lanes_with_release; do \
+		grep -q "^xprop: $$mode: FAIL" $(XPROP_BUILD)/split_reset.log \
+			|| { echo "FAIL: the four-state check missed the split reset ($$mode)"; exit 1; }; \
+	done
+	@grep "^xprop: lanes_stopped: " $(XPROP_BUILD)/split_reset.log | grep -v "tx_tlp_ready not high" | head -4
+	@echo "PASS: both starts with the lane clocks stopped failed the split reset, and the running start did not"
 
 test-verif: scan-shift scan-shift-broken xprop xprop-broken
