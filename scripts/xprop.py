@@ -80,8 +80,12 @@ def main():
             with open(log) as handle:
                 transcript = handle.read().splitlines()
         for line in transcript:
-            if re.match(r"xprop: (FAIL |\d+ core)", line) or re.search(r"first unknown|traffic done|link up|link_dl_up", line):
-                print(f"xprop: {mode}: {line[len('xprop: '):]}", flush=True)
+            message = re.search(r"xprop: (.*)", line)
+            if not message:
+                continue
+            if line.startswith("ERROR") or re.match(r"FAIL |\d+ core|watchdog", message.group(1)) \
+                    or re.search(r"first unknown|traffic done|link up", message.group(1)):
+                print(f"xprop: {mode}: {message.group(1)}", flush=True)
         passed = any(line.startswith(f"xprop: PASS ({mode})") for line in transcript)
         if status != 0 or not passed:
             if not any(line.startswith("xprop:") for line in transcript):

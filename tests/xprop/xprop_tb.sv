@@ -8,6 +8,14 @@ module xprop_tb;
   localparam int RESET_CYCLES = 40;
   localparam int CHECK_FROM_CYCLE = 8;
   localparam int LINK_UP_LIMIT = 3000;
+  localparam int READY_LIMIT = 200;
+  localparam int TLP_COUNT = 24;
+  localparam realtime WATCHDOG = 50us;
+
+  // Keep the lane clocks stopped this long after the core reset, as while the
+  // PHY locks, so that the core side runs for well over its settle count before
+  // any lane register is clocked
+  localparam int LANE_LOCK_CYCLES = 200;
 
   localparam logic [3:0] LINK_DETECT = 4'd0;
   localparam logic [3:0] LINK_POLLING = 4'd1;
@@ -213,6 +221,7 @@ module xprop_tb;
   int eops_received = 0;
   int ring_responses = 0;
   int credit_limits = 0;
+  bit sending_stalled = 1'b0;
 
   always @(posedge core_clk) begin
     if (rx_tlp_valid === 1'b1 && rx_tlp_ready) begin
@@ -255,6 +264,7 @@ module xprop_tb;
     logic [31:0] header;
     int total;
     int beats;
+    int waited;
     header = '0;
     header[31:24] = 8'(data_dwords);
     header[17:16] = 2'(data_dwords >> 8);
@@ -278,7 +288,17 @@ module xprop_tb;
         tx_tlp_data[32*position +: 32] = (4 * beat + position < total) ? dwords[4 * beat + position] : 32'd0;
       end
       // Hold the beat until the tile takes it
-      do @(posedge core_clk); while (tx_tlp_ready !== 1'b1);
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (tx_tlp_ready !== 1'b1 && waited < READY_LIMIT);
+      if (tx_tlp_ready !== 1'b1) begin
+        $error("xprop: tx_tlp_ready not high %0d cycles into TLP %0d; no more TLPs sent", READY_LIMIT, tlps_sent);
+        tx_tlp_valid = 1'b0;
+        sending_stalled = 1'b1;
+        return;
+      end
       #0.1ns;
     end
     tx_tlp_valid = 1'b0;
@@ -319,13 +339,13 @@ module xprop_tb;
         core_cycles(5);
       end
       "lanes_stopped": begin
-        core_cycles(10);
+        core_cycles(LANE_LOCK_CYCLES);
         lane_clock_run = 1'b1;
         $display("xprop: %0t: lane clocks started", $realtime);
         core_cycles(10);
       end
       "lanes_with_release": begin
-        core_cycles(10);
+        core_cycles(LANE_LOCK_CYCLES);
         lane_clock_run = 1'b1;
         $display("xprop: %0t: lane clocks started", $realtime);
       end
@@ -348,6 +368,12 @@ module xprop_tb;
     rx_rst_n = 1'b1;
     $display("xprop: %0t: rx_rst_n pulsed with the lane clocks stopped", $realtime);
   endtask
+
+  // Stop a run that hangs
+  initial begin
+    #(WATCHDOG);
+    $fatal(1, "xprop: watchdog: the run did not end within %0t", WATCHDOG);
+  end
 
   initial begin
     int failed;
@@ -396,7 +422,7 @@ module xprop_tb;
     // Traffic: TLPs, credit releases and register accesses
     fork
       begin
-        for (int index = 0; index < 24; index++) begin
+        for (int index = 0; index < TLP_COUNT && !sending_stalled; index++) begin
           send_tlp((index * 5) % 17, index[0]);
           if (index % 4 == 3) release_credit(2'(index % 3), 4'd1, 8'd2);
         end
@@ -410,6 +436,11 @@ module xprop_tb;
     core_cycles(400);
     $display("xprop: %0t: traffic done: %0d TLPs sent, %0d received in %0d beats, %0d credit limits, %0d ring responses",
              $realtime, tlps_sent, eops_received, beats_received, credit_limits, ring_responses);
+
+    // Fail a run in which the traffic did not come back, since its outputs were never exercised
+    if (tlps_sent != TLP_COUNT || eops_received != tlps_sent || ring_responses == 0) begin
+      $error("xprop: the loopback traffic did not complete");
+    end
 
     // Link down, then a receive reset alone with the lane clocks stopped
     loopback = 1'b0;
