@@ -113,3 +113,4 @@ test: test-bench test-placed equiv equiv-broken early
 include model/model.mk
 include tests/tests.mk
 include tests/unit/unit.mk
+include reports/reports.mk

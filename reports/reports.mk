@@ -1,0 +1,152 @@
+# Reports over both levels
+# Each runs on the final netlists, wires and databases of the tile and the top,
+# and fails when one of them is missing.
+
+.PHONY: flat-timing flat-timing-broken vt-mix vt-mix-tile vt-mix-top vt-mix-broken \
+	clock-report clock-report-tile clock-report-top clock-report-broken
+
+REPORTS := $(BUILD)/reports
+REPORT_THREADS ?= 2
+
+# Finished tile, by default the one whose views the top was built with
+TILE_FINAL ?= $(TILE_VIEWS)
+TILE_FINAL_NETLIST ?= $(TILE_FINAL)/link_tile.v
+TILE_FINAL_SPEF ?= $(TILE_FINAL)/link_tile.spef
+TILE_FINAL_DB ?= $(TILE_FINAL)/9_finish.def
+TILE_PLACED_DB ?= $(TILE_FINAL)/6_scan_stitch.def
+
+# Finished top
+TOP_FINAL_NETLIST ?= $(SUBSYSTEM_LAYOUT)/link_subsystem.v
+TOP_FINAL_SPEF ?= $(SUBSYSTEM_LAYOUT)/link_subsystem.spef
+TOP_FINAL_DB ?= $(SUBSYSTEM_LAYOUT)/7_finish.def
+TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+
+# verdicts NAME,DIR,SESSIONS: print each session's verdict and fail unless all passed
+define verdicts
+	@failed=0; for session in $(3); do \
+		grep -h "^$(subst -,_,$(1)): \(PASS\|FAIL\)" $(2)/$$session.log \
+			|| echo "$(subst -,_,$(1)): FAIL $$session: no verdict in $(2)/$$session.log"; \
+		grep -q "^$(subst -,_,$(1)): PASS" $(2)/$$session.log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(1): PASS $(words $(3)) sessions, reports in $(2)"; \
+	else echo "$(1): FAIL $$failed of $(words $(3)) sessions, reports in $(2)"; exit 1; fi
+endef
+
+# Flat timing, one session for each mode and corner, all four at once
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) KIT_BUILD=$(abspath $(KIT_BUILD)) FLAT_TOP=link_subsystem \
+	TOP_NETLIST=$(abspath $(TOP_FINAL_NETLIST)) TOP_SPEF=$(abspath $(TOP_FINAL_SPEF)) TOP_DEF=$(abspath $(TOP_FINAL_DB)) \
+	TILE_NETLIST=$(abspath $(TILE_FINAL_NETLIST)) TILE_SPEF=$(abspath $(TILE_FINAL_SPEF)) TILE_INSTANCES="$(TILE_INSTANCES)"
+
+# flat_sessions DIR,SESSIONS,EXTRA_ENV: start every session, wait for all, print the table
+define flat_sessions
+	@mkdir -p $(1)
+	@rm -f $(1)/*.rpt $(1)/*.log
+	@for session in $(2); do \
+		mode=$${session%_*}; corner=$${session#*_}; \
+		echo "flat-timing: $$mode at $$corner, log $(1)/$$session.log"; \
+		$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+			FLAT_SDC=$$([ $$mode = func ] && echo $(abspath $(SUBSYSTEM_SDC)) || echo $(abspath $(SUBSYSTEM_SHIFT_SDC))) \
+			FLAT_REPORT=$(abspath $(1))/$$session.rpt $(3) \
+			$(PNR) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1 & \
+	done; wait
+	@printf "%-8s %-6s %10s %12s %10s %12s\n" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"
+	@for session in $(2); do grep -h -E "^(func|shift) +(slow|fast) " $(1)/$$session.rpt 2>/dev/null || true; done
+endef
+
+flat-timing: private THREADS = $(REPORT_THREADS)
+flat-timing: kit
+	$(call flat_sessions,$(REPORTS)/flat,$(FLAT_SESSIONS),)
+	@grep -h "and its stations" $(foreach session,$(FLAT_SESSIONS),$(REPORTS)/flat/$(session).log) || true
+	$(call verdicts,flat-timing,$(REPORTS)/flat,$(FLAT_SESSIONS))
+
+# The same run, seen to fail: every tile wire thirty times its capacitance at
+# the slow corner, a top SPEF without nets at the fast corner, and no top SPEF
+FLAT_BROKEN := $(REPORTS)/flat_broken
+flat-timing-broken: private THREADS = $(REPORT_THREADS)
+flat-timing-broken: kit
+	@mkdir -p $(FLAT_BROKEN)
+	awk '/^\*CAP/ {in_cap = 1; print; next} /^\*(RES|END|CONN|D_NET)/ {in_cap = 0} in_cap && NF >= 3 {$$NF = $$NF * 30} {print}' \
+		$(TILE_FINAL_SPEF) > $(FLAT_BROKEN)/link_tile_heavy.spef
+	awk '/^\*(NAME_MAP|PORTS|D_NET)/ {exit} {print}' $(TOP_FINAL_SPEF) > $(FLAT_BROKEN)/link_subsystem_header.spef
+	printf '*PORTS\ncore_rst_n I\n\n*D_NET core_rst_n 0.0001\n*CONN\n*P core_rst_n I\n*CAP\n1 core_rst_n 0.0001\n*END\n' \
+		>> $(FLAT_BROKEN)/link_subsystem_header.spef
+	$(call flat_sessions,$(FLAT_BROKEN)/heavy,func_slow,TILE_SPEF=$(abspath $(FLAT_BROKEN)/link_tile_heavy.spef))
+	$(call flat_sessions,$(FLAT_BROKEN)/bare,func_fast,TOP_SPEF=$(abspath $(FLAT_BROKEN)/link_subsystem_header.spef))
+	$(call flat_sessions,$(FLAT_BROKEN)/missing,shift_fast,TOP_SPEF=$(abspath $(FLAT_BROKEN)/no_such.spef))
+	@grep -q "^flat_timing: FAIL func slow: setup WNS -" $(FLAT_BROKEN)/heavy/func_slow.log \
+		|| { echo "flat-timing-broken: FAIL heavy tile wires did not fail setup"; exit 1; }
+	@grep -q "^flat_timing: FAIL func fast: .*[1-9][0-9]* loaded drivers without wires" $(FLAT_BROKEN)/bare/func_fast.log \
+		|| { echo "flat-timing-broken: FAIL a top SPEF without nets was not failed"; exit 1; }
+	@grep -q "^flat_timing: FAIL shift fast: cannot run" $(FLAT_BROKEN)/missing/shift_fast.log \
+		|| { echo "flat-timing-broken: FAIL a missing top SPEF did not stop the run"; exit 1; }
+	@echo "flat-timing-broken: PASS flat timing failed heavy tile wires, a top without wires and a missing top SPEF"
+
+# Vt mix of each level's final netlist; the top also as the flat total with its tiles
+vt-mix: vt-mix-tile vt-mix-top
+
+vt-mix-tile:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/vt_mix.py $(TILE_FINAL_NETLIST) --top link_tile > $(REPORTS)/vt_mix_tile.txt; \
+	status=$$?; cat $(REPORTS)/vt_mix_tile.txt; exit $$status
+
+vt-mix-top:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/vt_mix.py $(TOP_FINAL_NETLIST) --top link_subsystem \
+		--block-netlist $(TILE_FINAL_NETLIST) --block link_tile > $(REPORTS)/vt_mix_top.txt; \
+	status=$$?; cat $(REPORTS)/vt_mix_top.txt; exit $$status
+
+# The same count, seen to fail: a tile whose every cell is SLVT, and a netlist without the module
+vt-mix-broken:
+	@mkdir -p $(REPORTS)/vt_broken
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(TILE_FINAL_NETLIST) > $(REPORTS)/vt_broken/link_tile_slvt.v
+	echo "// no module" > $(REPORTS)/vt_broken/empty.v
+	@if $(PYTHON) scripts/vt_mix.py $(REPORTS)/vt_broken/link_tile_slvt.v --top link_tile > $(REPORTS)/vt_broken/slvt.txt; then \
+		cat $(REPORTS)/vt_broken/slvt.txt; echo "vt-mix-broken: FAIL an all-SLVT tile passed"; exit 1; fi
+	@grep "^vt_mix: FAIL" $(REPORTS)/vt_broken/slvt.txt
+	@if $(PYTHON) scripts/vt_mix.py $(REPORTS)/vt_broken/empty.v --top link_tile > $(REPORTS)/vt_broken/empty.txt; then \
+		cat $(REPORTS)/vt_broken/empty.txt; echo "vt-mix-broken: FAIL a netlist without the module passed"; exit 1; fi
+	@grep "^vt_mix: FAIL" $(REPORTS)/vt_broken/empty.txt
+	@echo "vt-mix-broken: PASS the Vt count failed an all-SLVT tile and a netlist without the module"
+
+# Clock trees of each routed level at both corners, the two corners side by side
+CLOCK_REPORTS := $(REPORTS)/clock
+clock_env_link_tile = $(tile_env) STAGE_DB=$(abspath $(TILE_FINAL_DB)) STAGE_SPEF=$(abspath $(TILE_FINAL_SPEF))
+clock_env_link_subsystem = $(top_env) STAGE_DB=$(abspath $(TOP_FINAL_DB)) STAGE_SPEF=$(abspath $(TOP_FINAL_SPEF))
+
+# clock_sessions LEVEL: run both corners of one level and print its table
+define clock_sessions
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/$(1)_*.txt $(CLOCK_REPORTS)/$(1)_*.log
+	@for corner in slow fast; do \
+		echo "clock-report: $(1) at $$corner, log $(CLOCK_REPORTS)/$(1)_$$corner.log"; \
+		$(clock_env_$(1)) CLOCK_CORNER=$$corner CLOCK_TABLE=$(abspath $(CLOCK_REPORTS))/$(1)_$$corner.txt \
+			$(PNR) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$(1)_$$corner.log 2>&1 & \
+	done; wait
+	@echo "clock-report: latency in ps from the clock port to each register's clock pin"
+	@printf "%-15s %-20s %-6s %9s %8s %8s %8s %8s\n" Level Clock Corner Registers Min Mean Max Skew
+	@cat $(CLOCK_REPORTS)/$(1)_slow.txt $(CLOCK_REPORTS)/$(1)_fast.txt 2>/dev/null || true
+	$(call verdicts,clock-report,$(CLOCK_REPORTS),$(1)_slow $(1)_fast)
+endef
+
+clock-report: clock-report-tile clock-report-top
+
+clock-report-tile: private THREADS = $(REPORT_THREADS)
+clock-report-tile: kit
+	$(call clock_sessions,link_tile)
+
+clock-report-top: private THREADS = $(REPORT_THREADS)
+clock-report-top: kit
+	$(call clock_sessions,link_subsystem)
+
+# The same report, seen to fail: the tile's placed database, before its tree
+clock-report-broken: private THREADS = $(REPORT_THREADS)
+clock-report-broken: kit
+	@mkdir -p $(REPORTS)/clock_broken
+	@if $(tile_env) STAGE_DB=$(abspath $(TILE_PLACED_DB)) STAGE_SPEF=$(abspath $(TILE_FINAL_SPEF)) \
+		CLOCK_CORNER=slow CLOCK_TABLE=$(abspath $(REPORTS)/clock_broken)/link_tile_slow.txt \
+		$(PNR) scripts/clock_report.tcl > $(REPORTS)/clock_broken/link_tile_slow.log 2>&1; then \
+		echo "clock-report-broken: FAIL the clock report passed a tile without a tree"; exit 1; fi
+	@grep "^clock_report: FAIL link_tile slow: [1-9][0-9]* clocks without a tree" $(REPORTS)/clock_broken/link_tile_slow.log \
+		|| { echo "clock-report-broken: FAIL the clock report failed for another reason"; tail -3 $(REPORTS)/clock_broken/link_tile_slow.log; exit 1; }
+	@echo "clock-report-broken: PASS the clock report failed the placed tile, which has no tree"
