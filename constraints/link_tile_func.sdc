@@ -31,10 +31,16 @@ if {![info exists ::views_without_drivers]} {
 set_load 5 [all_outputs]
 
 # Lane inputs, against the abutting PHY
+# The top times lane inputs from its lane clock ports, since those clocks reach
+# none of its own registers, while the tile's lane clock tree takes up to about
+# 125 ps at SS. The tile therefore meets hold for lane data that arrives as early
+# as the clock edge at its clock pin, 130 ps ahead of its mean register arrival,
+# so that the top needs no delay between the die edge and the tile.
+set lane_input_min -130
 foreach lane {0 1 2 3} {
     set outside [at_mean_arrival lane${lane}_rx_clk]
     set_input_delay {*}$outside -max 350 [get_ports lane${lane}_rx_data*]
-    set_input_delay {*}$outside -min 0 [get_ports lane${lane}_rx_data*]
+    set_input_delay {*}$outside -min $lane_input_min [get_ports lane${lane}_rx_data*]
 }
 
 # Lane outputs
@@ -70,8 +76,11 @@ for {set chain 0} {$chain < 17} {incr chain} {
 # Asynchronous resets
 # Each reset is released through two-flop synchronizers in every domain it reaches,
 # so only a bound on its spread is needed and hold is meaningless.
+# The top bounds each reset's spread to 900 ps from its own ports and takes up
+# to 300 ps of it to reach a tile pin, which leaves the tile 600 ps.
+set reset_spread 600
 set reset_ports [get_ports {core_rst_n rx_rst_n ring_rst_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+set_max_delay $reset_spread -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock-domain crossings

@@ -811,7 +811,16 @@ scan (functional mode)        500 ps      470 ps      as the top
 The lane ports are at the die edge in both columns, so the tile takes the
 top-level lane budget unchanged: 994.4 - 350 - 30 = 614 ps for a lane input
 and 1,000 - 350 - 30 = 620 ps for a lane output, each to or from a register
-next to the pins.
+next to the pins. The top's lane clocks reach none of its own registers, so
+the top times lane inputs from its clock ports, while the tile's lane clock
+tree takes up to about 125 ps at SS. The tile therefore takes lane inputs with
+a minimum delay of -130 ps from its mean register arrival, which is the edge at
+its clock pin, and meets hold there itself, so that the top needs no delay
+cells between the die edge and the tile.
+
+Each reset's spread is bounded to 900 ps from the subsystem's ports. The top
+takes up to 300 ps of it to bring a reset from the spine's south edge to a
+tile pin, so the tile bounds the spread from its own pins to 600 ps.
 
 The inner-edge ports are registered on both sides: the tile drives the spine
 from output registers and takes the spine's signals into registers, and the
