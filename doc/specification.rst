@@ -359,7 +359,11 @@ merge register, the wire pipeline register along the strip
 register. ``dllp_transmitter`` builds a DLLP with its CRC-16 in one cycle, and
 reloads its presentation register every cycle with the most urgent request, so
 a waiting ACK always carries the newest sequence number. Its order is NAK,
-ACK, InitFC, then UpdateFC for P, NP and Cpl. During DL_Init it sends InitFC
+ACK, InitFC, then UpdateFC, with the UpdateFC classes taken in turn from the
+one after the class sent last. An UpdateFC that has waited 24 cycles goes ahead
+of an owed ACK and at the first TLP boundary, but only once before that ACK is
+sent, so that UpdateFCs cannot starve under saturated traffic in both
+directions and an ACK waits for at most one of them. During DL_Init it sends InitFC
 for P, NP and Cpl and starts the next set 64 cycles after the last one
 started.
 
@@ -377,8 +381,8 @@ because the tile never sends EDB.
 DLLPs go only at a TLP boundary, and may straddle two beats. At a boundary the
 order is an ACK or NAK, then a TLP, then an UpdateFC or InitFC. A
 low-priority DLLP goes where the TLP stream ends or into the padding before
-EDS, and one that has waited 128 cycles is promoted to the rank of an ACK, so
-that UpdateFC cannot starve under saturated traffic. IDL fills every dword
+EDS, and one that has waited 8 cycles, or an overdue UpdateFC at once, is
+promoted to the rank of an ACK. IDL fills every dword
 that nothing else may take.
 
 The SKP interval is counted in blocks from one SKP ordered set to the next,
@@ -521,8 +525,9 @@ waits to be sent its sequence number follows NEXT_RCV_SEQ - 1. A NAK takes
 priority and carries NEXT_RCV_SEQ - 1 as well, and while a NAK is owed no
 separate ACK is requested. A good TLP that arrives while a NAK is owed but not
 yet sent withdraws the NAK, and an ACK goes instead. A nullified TLP changes
-nothing. Because an owed ACK or NAK goes first at every TLP boundary, it never
-waits longer than one TLP and one SKP ordered set, well under the AckNak
+nothing. Because an owed ACK or NAK goes first at every TLP boundary but the one that
+an overdue UpdateFC may take, it never waits longer than two TLPs and one SKP
+ordered set (at most 59 cycles from its last dword leaving the elastic buffers), well under the AckNak
 latency limit (``ACK_LATENCY_LIMIT``, 256 cycles by default). The scheduler
 still counts the time an ACK is owed against that limit, but the flag it raises
 has no user. Sequence numbers are 12 bits and both NEXT_TRANSMIT_SEQ and
@@ -551,7 +556,9 @@ and with the request queued behind a TLP, an ACK and a SKP ordered set.
 Releases outside DL_Active are ignored.
 
 Every InitFC1, InitFC2 or UpdateFC received is reported on
-``credit_tx_limit_*`` with its class and its header and data values. An InitFC
+``credit_tx_limit_*`` with its class and its header and data values, in link
+order and one a cycle, 5 to 7 cycles after its last dword leaves the elastic
+buffers (6 to 8 at the subsystem's ports). An InitFC
 value of 0 means infinite credits and sets the matching infinite flag. The
 switch core counts the credits that it uses against these limits and offers a
 TLP only after reserving its credits, so a TLP without credit never blocks the

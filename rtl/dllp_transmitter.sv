@@ -26,6 +26,7 @@ module dllp_transmitter
   output logic             dllp_valid,
   output logic [63:0]      dllp_data,
   output logic             dllp_is_acknak,
+  output logic             dllp_urgent,
   input  logic             dllp_ready
 );
 
@@ -58,6 +59,11 @@ module dllp_transmitter
   logic [SOURCES-1:0] confirmed;
   logic [4:0] fc_age [3];
   logic [2:0] fc_overdue;
+  logic fc_jumped;
+  logic [2:0] fc_first;
+  logic fc_jump_now;
+  logic [2:0] overdue_hold;
+  logic [2:0] overdue_advance;
 
   logic [1:0] initfc_index;
   logic [INITFC_TIMER_BITS-1:0] initfc_timer;
@@ -170,24 +176,56 @@ module dllp_transmitter
     end
   end
 
+  // Let an overdue UpdateFC pass an owed ACK once
+  // An UpdateFC that has waited 24 cycles goes ahead of an owed ACK, but the ACK
+  // then goes next, so that a burst of UpdateFCs delays it by one DLLP only.
+  assign fc_jump_now = taken_now && |(held_source[SOURCE_FC +: 3] & fc_overdue) && ack_request && !nak_request;
+
+  always_ff @(posedge clk) begin
+    if (reset || !ack_request || (taken_now && held_source[SOURCE_ACKNAK])) begin
+      fc_jumped <= 1'b0;
+    end else if (fc_jump_now) begin
+      fc_jumped <= 1'b1;
+    end
+  end
+
+  assign overdue_hold = fc_jumped ? 3'b000 : fc_overdue;
+  assign overdue_advance = (fc_jumped || fc_jump_now) ? 3'b000 : fc_overdue;
+
+  // Rotate the UpdateFC classes from the one after the class taken last
+  // With one UpdateFC passing each ACK, a fixed order let P and NP updates starve Cpl.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fc_first <= 3'b001;
+    end else if (taken_now && |held_source[SOURCE_FC +: 3]) begin
+      fc_first <= {held_source[SOURCE_FC + 1], held_source[SOURCE_FC], held_source[SOURCE_FC + 2]};
+    end
+  end
+
   // Pick in order: NAK, overdue UpdateFC, ACK, InitFC, UpdateFC
-  function automatic logic [SOURCES-1:0] pick(input logic [SOURCES-1:0] available, input logic nak, input logic [2:0] overdue);
+  function automatic logic [SOURCES-1:0] pick(input logic [SOURCES-1:0] available, input logic nak, input logic [2:0] overdue,
+                                               input logic [2:0] first);
     logic [SOURCES-1:0] choice;
+    int class_index;
     choice = '0;
-    for (int class_index = 2; class_index >= 0; class_index--) begin
+    for (int offset = 2; offset >= 0; offset--) begin
+      class_index = (first[1] ? 1 : first[2] ? 2 : 0) + offset;
+      if (class_index > 2) class_index = class_index - 3;
       if (available[SOURCE_FC + class_index]) choice = SOURCES'(1) << (SOURCE_FC + class_index);
     end
     if (available[SOURCE_INITFC]) choice = SOURCES'(1) << SOURCE_INITFC;
     if (available[SOURCE_ACKNAK]) choice = SOURCES'(1) << SOURCE_ACKNAK;
-    for (int class_index = 2; class_index >= 0; class_index--) begin
+    for (int offset = 2; offset >= 0; offset--) begin
+      class_index = (first[1] ? 1 : first[2] ? 2 : 0) + offset;
+      if (class_index > 2) class_index = class_index - 3;
       if (available[SOURCE_FC + class_index] && overdue[class_index]) choice = SOURCES'(1) << (SOURCE_FC + class_index);
     end
     if (available[SOURCE_ACKNAK] && nak) choice = SOURCES'(1) << SOURCE_ACKNAK;
     return choice;
   endfunction
 
-  assign pick_hold = pick(available_hold, nak_request, fc_overdue);
-  assign pick_advance = pick(available_advance, nak_request, fc_overdue);
+  assign pick_hold = pick(available_hold, nak_request, overdue_hold, fc_first);
+  assign pick_advance = pick(available_advance, nak_request, overdue_advance, fc_first);
 
   always_comb begin
     data_hold = '0;
@@ -203,11 +241,13 @@ module dllp_transmitter
     if (reset) begin
       dllp_valid <= 1'b0;
       dllp_is_acknak <= 1'b0;
+      dllp_urgent <= 1'b0;
       held_source <= '0;
       taken_last <= '0;
     end else begin
       dllp_valid <= taken_now ? |available_advance : |available_hold;
       dllp_is_acknak <= taken_now ? pick_advance[SOURCE_ACKNAK] : pick_hold[SOURCE_ACKNAK];
+      dllp_urgent <= taken_now ? |(pick_advance[SOURCE_FC +: 3] & fc_overdue) : |(pick_hold[SOURCE_FC +: 3] & fc_overdue);
       held_source <= taken_now ? pick_advance : pick_hold;
       taken_last <= taken_source;
     end

@@ -548,6 +548,7 @@ module link_tile
   logic        dllp_valid;
   logic [63:0] dllp_data;
   logic        dllp_is_acknak;
+  logic        dllp_urgent;
   logic        dllp_ready;
 
   logic                   txw_active;
@@ -580,6 +581,7 @@ module link_tile
     .dllp_valid(dllp_valid),
     .dllp_data(dllp_data),
     .dllp_is_acknak(dllp_is_acknak),
+    .dllp_urgent(dllp_urgent),
     .dllp_ready(dllp_ready)
   );
 
@@ -597,6 +599,7 @@ module link_tile
     .dllp_valid(dllp_valid),
     .dllp_data(dllp_data),
     .dllp_is_acknak(dllp_is_acknak),
+    .dllp_urgent(dllp_urgent),
     .dllp_ready(dllp_ready),
     .skp_defer_request(skp_defer_request),
     .replay_pending(replay_pending),

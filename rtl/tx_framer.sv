@@ -22,6 +22,7 @@ module tx_framer
   input  logic                   dllp_valid,
   input  logic [63:0]            dllp_data,
   input  logic                   dllp_is_acknak,
+  input  logic                   dllp_urgent,
   output logic                   dllp_ready,
 
   // SKP deferral
@@ -182,7 +183,7 @@ module tx_framer
 
   assign due = (data_beats >= 8'(DUE_BEAT));
   assign forced = (data_beats >= 8'(FORCE_BEAT));
-  assign dllp_high = dllp_valid && (dllp_is_acknak || dllp_wait[PROMOTE_BIT]);
+  assign dllp_high = dllp_valid && (dllp_is_acknak || dllp_urgent || dllp_wait[PROMOTE_BIT]);
   assign ack_going = dllp_valid && dllp_is_acknak && first_boundary_found;
 
   // Once SKP is due, start only the deferred replayed TLP, and only if it ends before the last EDS

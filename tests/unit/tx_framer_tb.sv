@@ -39,6 +39,7 @@ module tx_framer_tb;
   logic dllp_valid;
   logic [63:0] dllp_data;
   logic dllp_is_acknak;
+  logic dllp_urgent;
   logic dllp_ready;
   logic txw_active, txw_valid, txw_block_start, txw_os, txw_eieos;
   logic [LANES-1:0][31:0] txw_data;
