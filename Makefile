@@ -97,9 +97,11 @@ equiv-broken: $(TILE_EQUIV)/placed.v
 	@echo "PASS: the equivalence check failed the broken netlist"
 
 # Sign-off's own checks of sources and bench, and of constraints before routing
+# Mutants are drawn at the top, over every module of both levels; the tile's own
+# draw runs with its whole sign-off.
 test-bench: kit
 	signoff run signoff/link_tile.toml --only lock,design,bench --out $(BUILD)/ci/link_tile.bench -j $(THREADS)
-	signoff run signoff/link_subsystem.toml --only lock,design,bench --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
+	signoff run signoff/link_subsystem.toml --only lock,design,bench,mutants --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
 
 early: $(PLACED_TILE).odb $(TOP_SYNTH)/link_subsystem.v
 	signoff run signoff/link_tile.toml --early $(PLACED_TILE).def --out $(BUILD)/ci/link_tile.early -j $(THREADS)
