@@ -1,6 +1,7 @@
 # Layout settings of link_subsystem
 
-set settings(threads) 4
+# Threads come from make's THREADS, so that parallel runs stay within their share
+set settings(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 set settings(clock_wire_layer) M5
 set settings(site) asap7sc7p5t
@@ -13,17 +14,21 @@ set settings(tile_instance) u_tile%d
 set settings(east_column) {0 1 2 3}
 set settings(west_column) {4 5 6 7}
 set settings(band_height) 30.0
-set settings(spine_width) 100.0
 set settings(tile_channel) 2.0
-# Space between each tile's lane edge and the die edge; its rows hold the lane
-# pins' buffers
-set settings(lane_gap) 4.0
+# Space between each tile's lane edge and the die edge, whose rows hold the lane
+# pins' buffers, and the spine's width. Both put the spine's edges on the global
+# router's 0.57 um grid, so that no routing cell at the spine's corners is cut
+# by a tile.
+set settings(lane_gap) 3.834
+set settings(spine_width) 102.6
 # Space between core and die, which keeps the straps off the edge pins
 set settings(core_margin_x) 0.324
 set settings(core_margin_y) 0.54
 # Tiles sit on a multiple of this in y, so that their M4 and M6 pins lie on the top's tracks
 set settings(tile_y_grid) 0.192
 set settings(macro_halo) 1.0
+# Half the side of the square kept free of cells at each top corner of the spine
+set settings(spine_mouth) 8.0
 # Routing blockages over the tiles on these layers stop short of the tile edge by the inset
 set settings(tile_blocked_layers) {M1 M2 M3 M4 M5 M6}
 set settings(tile_blockage_inset) 0.5
@@ -31,18 +36,24 @@ set settings(tile_blockage_inset) 0.5
 # Pins
 # North edge, west to east: the west column's ports, the ring host, the east
 # column's ports; the ports of the lowest tiles lie nearest the middle, so that
-# their buses go straight down the spine without crossing the others.
-set settings(north_pin_span) 300.0
+# their buses go straight down the spine without crossing the others. The span
+# is kept short, because every bus whose station lies beyond the spine turns
+# down at one of the spine's top corners.
+set settings(north_pin_span) 170.0
 set settings(north_pin_order) {4 5 6 7 ring 3 2 1 0}
 set settings(north_pin_patterns) {rx_tlp_* tx_tlp_* credit_* link_*}
 set settings(ring_host_ports) {ring_request_* ring_response_*}
 set settings(lane_edge_patterns) {port*_lane* port*_rx_rst_n}
 # South edge of the spine, in a stretch about its middle: shared clocks, resets and scan enable
 set settings(south_ports) {core_clk core_rst_n ring_clk ring_rst_n scan_enable}
-set settings(south_port_span) 20.0
-# Scan ports go to the free stretch of the north or south edge nearest the pins
-# they reach: a tile's beside its scan pins, the spine's beside its chains in the
-# band. The north edge is free only beyond the switch-core pins by the gap.
+set settings(south_port_span) 8.0
+# A tile's scan ports go to the free stretch of the north or south edge nearest
+# its scan pins, the farthest tile first. The top tiles' scan pins lie nearer the
+# middle of the north edge than any free stretch, so their ports stand among the
+# switch-core pins, between the two groups nearest them. The spine's own chains
+# have their ports on the spine's south edge. The north edge is free only beyond
+# the switch-core pins by the gap.
+set settings(north_scan_tiles) {0 4}
 set settings(scan_port_patterns) {scan_in* scan_out*}
 set settings(scan_pin_pitch) 0.288
 set settings(scan_pin_gap) 2.0
@@ -62,7 +73,6 @@ set settings(rail_pitch) 0.54
 set settings(m5_width) 0.12
 set settings(m5_spacing) 0.072
 set settings(m5_pitch) 10.8
-set settings(m5_offset) 0.3
 set settings(m6_width) 0.288
 set settings(m6_spacing) 0.096
 set settings(m6_pitch) 21.6
@@ -72,6 +82,7 @@ set settings(m7_spacing) 0.352
 set settings(m7_pitch) 21.6
 # Over the tiles, which draw nearly all the current, the M7 straps are twice as dense
 set settings(tile_m7_pitch) 10.8
+# Offset of the M7 straps over the tiles; the spine's M5 and M7 straps are centred in it
 set settings(m7_offset) 2.0
 # One more pair of M5 and M7 straps runs down the middle of each lane gap
 set settings(gap_straps) {M5 M7}
@@ -95,6 +106,9 @@ set settings(scan_chain_clocks) {core_clk core_clk core_clk core_clk core_clk co
 set settings(scan_max_length) 800
 set settings(scan_buffer) BUFx2_ASAP7_75t_R
 set settings(scan_enable_fanout) 24
+# Repair margins against sign-off's extraction, in percent of each limit
+set settings(slew_margin) 20
+set settings(cap_margin) 20
 # First stages of the two-flop synchronizers, by name
 set settings(sync_first_stage) {*sync*.meta*}
 
@@ -113,17 +127,10 @@ set settings(hold_margin) 15
 set settings(scan_enable_port) scan_enable
 
 # Repair
-# In the functional mode the scan outputs carry only the chains' last flops,
-# which nothing reads; their budgets there are beyond reach through the tiles'
-# clock-to-output, and repair, which works on the worst end first, would stall
-# on them. The layout's repairs leave them to the shift mode.
-set settings(repair_exceptions) {set_false_path -to [get_ports scan_out*]}
-
-# Apply the exceptions above, and the router's own tuning from LAYOUT_HOOK if given
+# Apply the router's own tuning from LAYOUT_HOOK if given
 # Called after the constraints are read; the hook holds commands that are the
 # router's alone and lives with the tool setup.
 proc apply_repair_settings {} {
-    eval $::settings(repair_exceptions)
     if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
         source $::env(LAYOUT_HOOK)
     }
@@ -133,9 +140,8 @@ proc apply_repair_settings {} {
 # Only the core and ring clocks get trees; each lane clock runs straight from
 # its pin to the tile beside it.
 set settings(tile_core_clock_pin) core_clk
-# The tiles' core clock pins lead the station registers by this much at the slow
-# corner, set by delay buffers at the root of the early branch
-set settings(tile_clock_lead) 250
+# The tiles' core clock pins lead the station registers by the tile's clock
+# latency from its slow view, set by delay buffers at the root of the early branch
 set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
 set settings(clock_delay_step) 32
 set settings(clock_delay_limit) 24
@@ -153,7 +159,7 @@ set settings(clock_min_layer) M4
 # upper layers carry the buses down the spine
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity; the router's report says whether the
-# gcells still have free tracks.
-set settings(overflow_limit) 2
+# tracks over the adjusted capacity. Runs with 2 to 6 such tracks routed with
+# no violation, since the adjustment keeps tracks in reserve.
+set settings(overflow_limit) 10
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
