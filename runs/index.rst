@@ -21,6 +21,10 @@ signoff-tile-4         link_tile     sign-off (whole) 45.3       0          12.5
 tile-5                 link_tile     9_finish         41.9       0          18.1       11          0      7,477       flow of 5907a0c
 tile-6                 link_tile     9_finish         31.3       0          17.9       17          0      7,487       M5 straps at 2.7 um
 signoff-tile-6         link_tile     sign-off (part)  39.4       0          17.6       n/a         n/a    7,487       tile-6; electrical, slack, power, ir pass; drop 0.63%
+top-1                  top (spine)   7_finish         20.7       0          16.2       2           0      4,620       tile-views-1, flow in progress
+flat-1                 both levels   flat timing      -9.6       -9.6       15.3       n/a         n/a    n/a         top-1 with tile-views-1
+tile-7                 link_tile     9_finish         35.9       0          15.3       16          0      7,514       lane hold at the tile, 600 ps reset share
+tile-8                 link_tile     9_finish         29.6       0          15.3       26          0      7,565       RTL with the DLLP priority fix
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 Records
@@ -33,3 +37,4 @@ Records
    tile-signoff-first
    tile-layout-zones
    tile-signoff-whole-first
+   flat-timing-first
