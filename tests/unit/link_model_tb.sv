@@ -55,6 +55,12 @@ module link_model_tb;
     far.gaps_allowed = 1;
     near.naks_allowed = 100;
     far.naks_allowed = 100;
+    near.timeouts_allowed = 1;
+    far.timeouts_allowed = 1;
+    near.ack_check = 0;
+    far.ack_check = 0;
+    near.tile_checks = 0;
+    far.tile_checks = 0;
     for (int lane = 0; lane < 4; lane++) shifter[lane] = '0;
     for (int i = 0; i < 1500; i++) near.new_tlps.push_back(make_tlp(i % 3, 1'(i % 2), (i * 7) % 65, i));
     for (int i = 0; i < 600; i++) far.new_tlps.push_back(make_tlp(0, 1, 64, 100000 + i));
@@ -96,6 +102,12 @@ module link_model_tb;
       failures++;
     end
 
+    // The receive model that near keeps of its far end must agree with the far end itself
+    if (!near.model_exact || near.model_bad != far.bad_tlps_received || near.model_duplicates != far.duplicates_received || near.model_naks != far.naks_sent || near.model_good != far.tlps_received) begin
+      $display("link_model_tb: receive model %0d good, %0d bad, %0d duplicates, %0d NAKs; far end %0d, %0d, %0d, %0d", near.model_good, near.model_bad, near.model_duplicates, near.model_naks, far.tlps_received, far.bad_tlps_received, far.duplicates_received, far.naks_sent);
+      failures++;
+    end
+
     // The decoder must flag a corrupted sync header
     $display("link_model_tb: a flipped sync header must be reported");
     bench_log::max_printed = 0;
@@ -108,7 +120,10 @@ module link_model_tb;
     end
 
     if (failures == 0) $display("PASS");
-    else $display("FAIL");
+    else begin
+      $display("FAIL");
+      $error("%0d link model checks failed", failures);
+    end
     $finish;
   end
 endmodule
