@@ -89,11 +89,5 @@ set_max_delay 900 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock-domain crossings
-# Gray pointers of the elastic buffers cross from each lane clock through two-flop synchronizers.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
-# Ring node toggles cross through synchronizers; the flit fields they qualify are held stable.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Every crossing between the lane, core and ring clocks lies inside a tile, whose
+# own constraints bound it; no path at this level runs from one clock to another.

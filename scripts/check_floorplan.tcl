@@ -321,17 +321,18 @@ if {$level eq "link_subsystem"} {
             [lmap range $ranges { lindex $range 2 }]]
 
     # Check each scan port: a tile's reaches its own tile pin within the reach, a
-    # spine chain's lies beyond the north groups
-    set north_x0 [lindex $ranges 0 0]
-    set north_x1 [lindex $ranges end 1]
+    # spine chain's lies on the spine's south edge
     set far {}
     set farthest 0.0
+    set spine_ports 0
+    set spine_off {}
     foreach {name chain box} $scan_ports {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$chain >= $settings(scan_first_chain)} {
-            if {$x >= $north_x0 && $x <= $north_x1 && [lindex [facing $box $die] 0] eq "north"} {
-                lappend far "$name among the north groups"
+            incr spine_ports
+            if {[lindex [facing $box $die] 0] ne "south" || [$box xMin] < $spine_x0 || [$box xMax] > $spine_x1} {
+                lappend spine_off $name
             }
             continue
         }
@@ -353,6 +354,9 @@ if {$level eq "link_subsystem"} {
     verdict "scan ports" [expr {[llength $scan_ports] > 0 && ![llength $far]}] \
         [format "%d ports, a tile's at most %.1f um from its pin (reach %.0f) %s" [expr {[llength $scan_ports] / 3}] \
             $farthest $settings(scan_pin_reach) [lrange $far 0 3]]
+    verdict "spine scan ports" [expr {$spine_ports > 0 && ![llength $spine_off]}] \
+        [format "%d on the spine's south edge, %d off it %s" [expr {$spine_ports - [llength $spine_off]}] \
+            [llength $spine_off] [lrange $spine_off 0 3]]
 
     # Trace each spine chain from its scan input
     set on_chain [dict create]

@@ -18,8 +18,8 @@ proc port_net {name} {
 }
 
 # Take the tiles' core clock pins off the port's net
-# The tiles get a branch of their own, so that their clock can lead the
-# stations' by a set amount (see below).
+# The tiles get a branch of their own, so that their pins can lead the
+# stations by the tile's own clock latency (see below).
 set core_net [port_net core_clk]
 set tile_pins {}
 foreach inst [$block getInsts] {
@@ -86,12 +86,50 @@ proc tile_lead {tile_pins} {
     return [list [expr {$station - $tiles}] $station $tiles]
 }
 
-# Set the tiles' lead over the stations
-# Fully balanced, the tiles' pins would lead by their whole insertion delay,
-# which leaves the switch-core inputs that run straight into the far tiles no
-# time; a lead of tile_clock_lead shares the time between those inputs and the
-# tiles' outputs to the switch core. Delay buffers go at the root of whichever
-# branch is early.
+# Clock latency of a block from its timing view: midway between the rise tables
+# of its min and max clock tree paths at a clock pin, read at the pin's slew
+proc view_clock_latency {liberty pin slew} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "cts: $liberty has no pin $pin"
+    }
+    set total 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type;" $text $start]
+        set next_pin [string first "pin(" $text [expr {$start + 1}]]
+        if {$at < 0 || ($next_pin >= 0 && $next_pin < $at)
+            || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+            error "cts: $liberty gives $pin no $type"
+        }
+        set pattern [string cat {lu_table_template\(} $template {\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)}]
+        if {![regexp $pattern $text -> index]} {
+            error "cts: $liberty has no slew template $template"
+        }
+        set slews [split $index ,]
+        set delays [split $values ,]
+        set segment 0
+        while {$segment < [llength $slews] - 2 && $slew > [lindex $slews [expr {$segment + 1}]]} {
+            incr segment
+        }
+        lassign [lrange $slews $segment [expr {$segment + 1}]] slew0 slew1
+        lassign [lrange $delays $segment [expr {$segment + 1}]] delay0 delay1
+        set total [expr {$total + $delay0 + ($delay1 - $delay0) * ($slew - $slew0) / ($slew1 - $slew0)}]
+    }
+    return [expr {$total / 2.0}]
+}
+
+# Set the tiles' lead over the stations to the tile's own clock latency
+# The tile's inner-edge budgets count from the mean clock arrival at its
+# registers, so those registers must see the clock when the stations do. The
+# latency comes from the tile's slow timing view at the slew on its clock pin.
+# Delay buffers go at the root of whichever branch is early.
+set first_pin [[[lindex $tile_pins 0] getInst] getName]/$settings(tile_core_clock_pin)
+set tile_slew [get_property [get_pins $first_pin] actual_rise_transition_max]
+set tile_latency [view_clock_latency [lindex $::env(BLOCK_LIBS_SLOW) 0] $settings(tile_core_clock_pin) $tile_slew]
+puts [format "cts: the tile's view gives %.1f ps of clock latency at %.1f ps of slew" $tile_latency $tile_slew]
 foreach iterm [$core_net getITerms] {
     if {[$iterm getInst] ne $tile_root} {
         set station_root $iterm
@@ -99,7 +137,7 @@ foreach iterm [$core_net getITerms] {
 }
 for {set added 0} {$added < $settings(clock_delay_limit)} {incr added} {
     lassign [tile_lead $tile_pins] lead station tiles
-    set miss [expr {$lead - $settings(tile_clock_lead)}]
+    set miss [expr {$lead - $tile_latency}]
     puts [format "cts: stations at %.1f ps, tiles at %.1f ps, lead %.1f ps" $station $tiles $lead]
     if {abs($miss) < $settings(clock_delay_step) / 2.0} break
     set load [expr {$miss > 0 ? [$tile_root findITerm A] : $station_root}]
@@ -113,6 +151,9 @@ puts [format "cts: %d delay buffers at the branch roots, tiles lead the stations
 repair_clock_nets
 report_clock_skew
 estimate_parasitics -placement
+
+# Buffer scan_enable again where the tree and legalizing moved its loads
+repair_scan_enable
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $settings(setup_margin)

@@ -16,8 +16,7 @@ write_verilog $layout_dir/link_subsystem.v
 write_verilog -include_pwr_gnd $layout_dir/link_subsystem_power.v
 
 # Time the extracted layout at both corners
-# The functional scan outputs are reported on their own, then left out of the
-# summary as in the repairs.
+# The scan outputs are reported on their own as well.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/link_subsystem.spef
 report_checks -path_delay max -to [get_ports scan_out*] -group_path_count 5 -format end > $layout_dir/7_scan_out.rpt
@@ -27,5 +26,10 @@ report_checks -path_delay min -group_path_count 5 -format end > $layout_dir/7_ho
 report_checks -path_delay max > $layout_dir/7_worst_path.rpt
 report_clock_skew > $layout_dir/7_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/7_electrical.rpt
+
+# Check the scan_enable tree with its case lifted, as shift mode sees it
+unset_case_analysis [get_ports $settings(scan_enable_port)]
+report_check_types -max_slew -max_capacitance -violators >> $layout_dir/7_electrical.rpt
+set_case_analysis 0 [get_ports $settings(scan_enable_port)]
 
 report_stage 7_finish [congestion_count $layout_dir/6_congestion.rpt] [drc_count $layout_dir/6_route_drc.rpt]

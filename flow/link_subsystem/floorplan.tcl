@@ -130,6 +130,18 @@ if {$off_track} {
 cut_rows -endcap_master $settings(tap_master) \
     -halo_width_x $settings(macro_halo) -halo_width_y $settings(macro_halo)
 
+# Keep placement out of the spine's mouths
+# The band's buses turn down into the spine at its two top corners, beside the
+# top tiles' inner pins; cells there take the tracks that global routing lacks.
+# The blockages are soft, since the row ends there hold fixed end caps.
+set mouth [dbu $settings(spine_mouth)]
+set band_bottom [dbu [expr {[lindex $tile_y 0] + $tile_height}]]
+foreach x [list $spine_x0 $spine_x1] {
+    set blockage [odb::dbBlockage_create $block [expr {[dbu $x] - $mouth}] [expr {$band_bottom - $mouth}] \
+        [expr {[dbu $x] + $mouth}] [expr {$band_bottom + $mouth}]]
+    $blockage setSoft
+}
+
 # Block the layers under M7 over each tile
 # The abstract blocks them as well; the blockages stop short of the edges, so the
 # pins stay reachable.

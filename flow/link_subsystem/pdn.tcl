@@ -16,16 +16,43 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Offset that centres a layer's strap pairs in the spine
+# The pairs then stand as far from both tile edges as the pitch allows, clear of
+# the buses that run down beside the tiles.
+source $layout_dir/floorplan_boxes.tcl
+lassign $spine_box spine_x0 spine_y0 spine_x1
+lassign $band_box band_x0 band_y0 band_x1 band_y1
+set core_x0 [microns [[$block getCoreArea] xMin]]
+proc spine_centred_offset {layer} {
+    global settings spine_x0 spine_x1 core_x0
+    set name [string tolower $layer]
+    set pitch $settings(${name}_pitch)
+    set pair [expr {2 * $settings(${name}_width) + $settings(${name}_spacing)}]
+    set margin [expr {(fmod($spine_x1 - $spine_x0, $pitch) + $pitch) / 2.0}]
+    return [expr {fmod($spine_x0 + $margin - $pair / 2.0 - $core_x0, $pitch)}]
+}
+set m5_pitch $settings(m5_pitch)
+
+# Keep M5 straps out of the band over the tiles within a pitch of the spine
+# Every bus from the band's outer stretches crosses there into the spine, and
+# strap via stacks would halve the horizontal tracks in its way. The blockages
+# go again once the grid is built.
+set strap_blockages {}
+foreach {x0 x1} [list [expr {$spine_x0 - $m5_pitch}] $spine_x0 $spine_x1 [expr {$spine_x1 + $m5_pitch}]] {
+    lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
+        [dbu $x0] [dbu $band_y0] [dbu $x1] [dbu $band_y1]]
+}
+
 # Build the grid of the band and spine, and the mesh over the whole die
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $settings(rail_width) -pitch $settings(rail_pitch) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $settings(rail_width) -pitch $settings(rail_pitch) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $settings(m5_width) -spacing $settings(m5_spacing) \
-    -pitch $settings(m5_pitch) -offset $settings(m5_offset)
+    -pitch $m5_pitch -offset [spine_centred_offset M5]
 add_pdn_stripe -grid core -layer M6 -width $settings(m6_width) -spacing $settings(m6_spacing) \
     -pitch $settings(m6_pitch) -offset $settings(m6_offset)
 add_pdn_stripe -grid core -layer M7 -width $settings(m7_width) -spacing $settings(m7_spacing) \
-    -pitch $settings(m7_pitch) -offset $settings(m7_offset)
+    -pitch $settings(m7_pitch) -offset [spine_centred_offset M7]
 add_pdn_stripe -grid core -layer M8 -width $settings(mesh_width) -spacing $settings(mesh_spacing) \
     -pitch $settings(mesh_pitch) -offset $settings(mesh_offset)
 add_pdn_stripe -grid core -layer M9 -width $settings(mesh_width) -spacing $settings(mesh_spacing) \
@@ -33,7 +60,6 @@ add_pdn_stripe -grid core -layer M9 -width $settings(mesh_width) -spacing $setti
 
 # Add a strap pair down the middle of each lane gap
 # The gap's rows meet no other strap below M8, since the tiles block M5 to M7 beside them.
-source $layout_dir/floorplan_boxes.tcl
 lassign $lane_gaps core_x0 west_gap_x1 east_gap_x0 core_x1
 set west_middle [expr {($core_x0 + $west_gap_x1 - $settings(macro_halo)) / 2.0}]
 set east_middle [expr {($east_gap_x0 + $settings(macro_halo) + $core_x1) / 2.0}]
@@ -61,6 +87,9 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $settings(v6_cut_pitch)
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
+foreach blockage $strap_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # Check both nets
 # The grid has no supply pins, since the bumps feed it, so there are no terminals.

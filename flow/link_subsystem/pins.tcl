@@ -73,6 +73,34 @@ foreach group $settings(north_pin_order) {
     incr total [llength $names]
 }
 
+# Gather the scan ports of the tiles whose scan pins lie nearest the north pins
+set north_scan [dict create]
+foreach port $settings(north_scan_tiles) {
+    set names {}
+    foreach name [ports_matching $settings(scan_port_patterns)] {
+        if {[regexp {\[([0-9]+)\]$} $name -> chain] && $chain < $settings(scan_first_chain)
+            && $chain / $settings(tile_scan_chains) == $port} {
+            lappend names $name
+        }
+    }
+    set tile [$block findInst [format $settings(tile_instance) $port]]
+    set sum 0.0
+    set count 0
+    foreach iterm [$tile getITerms] {
+        if {[string match scan_* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            incr count
+        }
+    }
+    if {![llength $names] || !$count} {
+        error "pins: tile $port has no scan ports for the north edge"
+    }
+    dict set north_scan $port [list [expr {$sum / $count}] $names]
+    set placed [concat $placed $names]
+    incr total [llength $names]
+}
+
 # Spread each group evenly over its stretch, alternating the layers
 # Pins go in name order, so each bus stays together; each is moved to the
 # nearest free track of its layer.
@@ -81,6 +109,23 @@ set die_height [microns [$die dy]]
 set middle [expr {([lindex $spine_box 0] + [lindex $spine_box 2]) / 2.0}]
 set west [expr {$middle - $settings(north_pin_span) / 2.0}]
 set pitch [expr {$settings(north_pin_span) / double($total)}]
+
+# Put each of those tiles' scan ports between the two groups nearest its scan pins
+dict for {port entry} $north_scan {
+    lassign $entry scan_x names
+    set best 2
+    set least 1e9
+    set before 0
+    for {set slot 2} {$slot < [llength $groups]} {incr slot 2} {
+        incr before [llength [lindex $groups [expr {$slot - 1}]]]
+        set distance [expr {abs($west + $before * $pitch - $scan_x)}]
+        if {$distance < $least} {
+            set least $distance
+            set best $slot
+        }
+    }
+    set groups [linsert $groups $best scan$port $names]
+}
 set layers $settings(edge_pin_layers)
 set taken [dict create]
 set north_ranges [dict create]
@@ -105,8 +150,10 @@ foreach {group names} $groups {
         incr index
     }
     set end [expr {$west + $index * $pitch}]
-    dict set north_ranges $group [list $start $end]
-    puts [format "pins: north group %-4s %4d pins, x %.1f to %.1f um" $group [llength $names] $start $end]
+    if {![string match scan* $group]} {
+        dict set north_ranges $group [list $start $end]
+    }
+    puts [format "pins: north group %-6s %4d pins, x %.1f to %.1f um" $group [llength $names] $start $end]
 }
 
 # Put the shared clocks, resets and scan enable in the middle of the spine's south edge
@@ -119,13 +166,14 @@ puts [format "pins: south edge %d shared pins, x %.1f to %.1f um" [llength $name
 
 # Gather the scan ports by the pins they reach
 # A tile's scan port reaches its tile pin straight. A spine chain's port reaches no
-# flop before stitching, so it stands at the middle of its share of the band: the
+# flop before stitching, so it is aimed at the middle of its share of the band: the
 # core chains split the stations' stretch west to east, and the ring chain lies
 # by the ring root.
 lassign $band_box band_x0 band_y0 band_x1 band_y1
 set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
 set scan_groups [dict create]
 foreach name [ports_matching $settings(scan_port_patterns)] {
+    if {$name in $placed} continue
     if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
         error "pins: scan port $name has no chain index"
     }
@@ -198,22 +246,33 @@ proc nearest_stretch {free edge_y width x y} {
     return $best
 }
 
-# Give each group its stretch, nearest group first
-# Within a stretch the port nearest the edge takes the slot nearest its pins, so
-# that the wires turn toward the edge without crossing. Slots alternate between
-# the edge layers and each sits on a free track of its layer.
+# Stretches open to a group: the spine's chains take the spine's south edge only
+proc group_stretches {free group} {
+    if {[string match "spine chain *" $group]} {
+        return [dict create south [dict get $free south]]
+    }
+    return $free
+}
+
+# Give each group its stretch, the farthest tile first and the spine's chains last
+# The spine's chains reach the band from any stretch, so the tiles take the slots
+# nearest their pins. Within a stretch the port nearest the edge takes the slot
+# nearest its pins, so that the wires turn toward the edge without crossing.
+# Slots alternate between the edge layers and each sits on a free track of its
+# layer.
 set scan_pitch $settings(scan_pin_pitch)
 set order {}
 dict for {group ports} $scan_groups {
     set x [expr {[::tcl::mathop::+ {*}[lmap port $ports { lindex $port 1 }]] / [llength $ports]}]
     set y [expr {[::tcl::mathop::+ {*}[lmap port $ports { lindex $port 2 }]] / [llength $ports]}]
     set width [expr {[llength $ports] * $scan_pitch}]
-    lappend order [list $group $x $y $width [lindex [nearest_stretch $free $edge_y $width $x $y] 3]]
+    set distance [lindex [nearest_stretch [group_stretches $free $group] $edge_y $width $x $y] 3]
+    lappend order [list $group $x $y $width $distance [string match "spine chain *" $group]]
 }
 set scan_report {}
-foreach item [lsort -real -index 4 $order] {
+foreach item [lsort -integer -index 5 [lsort -real -decreasing -index 4 $order]] {
     lassign $item group x y width
-    lassign [nearest_stretch $free $edge_y $width $x $y] edge index centre distance
+    lassign [nearest_stretch [group_stretches $free $group] $edge_y $width $x $y] edge index centre distance
     set intervals [dict get $free $edge]
     lassign [lindex $intervals $index] x0 x1
     set start [expr {$centre - $width / 2.0}]

@@ -122,8 +122,8 @@ dict for {group count} $counts {
     puts "place: region $group holds $count cells"
 }
 
-# Place, timing driven
-global_placement -timing_driven -density $settings(place_density)
+# Place, timing and routing driven
+global_placement -timing_driven -routability_driven -density $settings(place_density)
 
 # Drop the regions
 foreach region [$block getRegions] {
@@ -155,16 +155,11 @@ source $flow_dir/link_subsystem/scan_stitch.tcl
 
 # Repair slew, capacitance, fanout and long wires, then setup against ideal clocks
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 repair_timing -setup -setup_margin $settings(setup_margin)
 
 # Buffer scan_enable as a tree
-# Functional mode holds scan_enable at 0, under which repair leaves its net
-# alone, so the case is lifted for this repair.
-unset_case_analysis [get_ports $settings(scan_enable_port)]
-repair_design
-read_constraints
-apply_repair_settings
+repair_scan_enable
 
 # Legalize
 detailed_placement

@@ -28,7 +28,8 @@ if {$route_stage eq "global"} {
     global_route -congestion_report_file $congestion -allow_congestion
     estimate_parasitics -global_routing
     report_stage 6_first_route [congestion_count $congestion]
-    repair_design
+    repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    repair_scan_enable
     repair_timing -setup -setup_margin $settings(setup_margin)
     unset_dont_use $settings(hold_cells)
     repair_timing -hold -hold_margin $settings(hold_margin)
