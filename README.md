@@ -16,6 +16,11 @@ RAMs a tile).
 *link_tile, 278 x 70 um, lane edge east (right), spine edge west, replay RAMs
 turned with their read data toward the link zone (run tile-8).*
 
+![link_subsystem layout](doc/images/link_subsystem.png)
+
+*link_subsystem: tiles 0 to 3 east (R0), 4 to 7 west (mirrored), the spine
+and the north band with the switch-core pins (run top-2).*
+
 **Status: not signed off.** Neither level has yet given SIGNOFF PASS. The
 open items stand in `signoff/pending`, and the table below names the run
 behind each figure. Figures that rest on the RAMs' typical-only Liberty
@@ -27,6 +32,7 @@ behind each figure. Figures that rest on the RAMs' typical-only Liberty
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +45.3 ps, hold +12.5 ps (sign-off, extracted, all corners) | signoff-tile-4 |
 | Tile layout of the current RTL | | 9_finish setup +29.6 ps, hold +15.3 ps, DRC 0 (flow estimate) | tile-8 |
+| Subsystem layout on that tile | | 7_finish setup +28.7 ps, hold +16.1 ps, global overflow 5, DRC 0 (flow estimate) | top-2 |
 | Scan shift | 10 ns | tile setup +165.9 ps (sign-off) | signoff-tile-4 |
 | Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
