@@ -42,13 +42,16 @@ behind each figure. Figures that rest on the RAMs' typical-only Liberty
 | SLVT share | <= 32% of cells | 2.4% tile, 2.6% spine, 2.4% flat | vt-mix on tile-views-1 and the routed top |
 | Static IR drop, tile share | <= 0.8% | 0.63% | signoff-tile-6 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-8 |
-| Line and branch coverage | >= 90% | 99.6% and 98.4% (top), with the ACK bound widened | bench development copy |
-| Mutants | 85% of 30, 70% of 20 in control | top 26/30 and 14/20, tile 28/30 and 17/20, with the ACK bound widened | bench development copy |
+| Line and branch coverage | >= 90% | passed at the top on every module (uncovered points listed by sign-off) | top-2 sign-off run without drc |
+| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 75.0% | CI run on the RTL of b0b514a |
 | Flat timing across both levels | every clock, both modes, both corners | setup -9.6 ps at SS on one reset path; budgets re-derived since, not rerun | flat timing on the top of 09:16 |
 
-The testbench passes every run on the RTL at commit `0ad2ac7`. Coverage and
-mutants were last measured on a copy of the bench whose ACK bound was wider
-than the one now committed, so they are listed as measured there only.
+The subsystem's first sign-off run (top-2, drc left out) found the tile's
+typical timing view missing, no bump sources named, and nets reported open
+where the tiles' lane pins meet the die edge. These stand in
+`signoff/pending`. The testbench passes every run on the RTL of `b0b514a`.
+The tile's whole sign-off of that RTL was still running when these figures
+were taken.
 
 ## Building and testing
 
