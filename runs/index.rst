@@ -25,6 +25,7 @@ top-1                  top (spine)   7_finish         20.7       0          16.2
 flat-1                 both levels   flat timing      -9.6       -9.6       15.3       n/a         n/a    n/a         top-1 with tile-views-1
 tile-7                 link_tile     9_finish         35.9       0          15.3       16          0      7,514       lane hold at the tile, 600 ps reset share
 tile-8                 link_tile     9_finish         29.6       0          15.3       26          0      7,565       RTL with the DLLP priority fix
+signoff-tile-8         link_tile     SIGNOFF PASS     32.4       0          11.1       n/a         0      7,497       tile-8, whole run with --record, drop 0.44%
 top-2                  top (spine)   7_finish         28.7       0          16.1       5           0      4,475       tile-8 views; GDS merged
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 

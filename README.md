@@ -21,7 +21,8 @@ turned with their read data toward the link zone (run tile-8).*
 *link_subsystem: tiles 0 to 3 east (R0), 4 to 7 west (mirrored), the spine
 and the north band with the switch-core pins (run top-2).*
 
-**Status: not signed off.** Neither level has yet given SIGNOFF PASS. The
+**Status: not signed off.** The tile gives SIGNOFF PASS (run tile-8, RTL of
+`b0b514a`); the subsystem does not yet. The
 open items stand in `signoff/pending`, and the table below names the run
 behind each figure. Figures that rest on the RAMs' typical-only Liberty
 (paths into or out of a RAM, power and drop) are estimates.
@@ -30,7 +31,7 @@ behind each figure. Figures that rest on the RAMs' typical-only Liberty
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +45.3 ps, hold +12.5 ps (sign-off, extracted, all corners) | signoff-tile-4 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +32.4 ps, hold +11.1 ps (sign-off, extracted, all corners) | signoff-tile-8 |
 | Tile layout of the current RTL | | 9_finish setup +29.6 ps, hold +15.3 ps, DRC 0 (flow estimate) | tile-8 |
 | Subsystem layout on that tile | | 7_finish setup +28.7 ps, hold +16.1 ps, global overflow 5, DRC 0 (flow estimate) | top-2 |
 | Scan shift | 10 ns | tile setup +165.9 ps (sign-off) | signoff-tile-4 |
@@ -40,7 +41,7 @@ behind each figure. Figures that rest on the RAMs' typical-only Liberty
 | NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
 | SLVT share | <= 32% of cells | 2.4% tile, 2.6% spine, 2.4% flat | vt-mix on tile-views-1 and the routed top |
-| Static IR drop, tile share | <= 0.8% | 0.63% | signoff-tile-6 |
+| Static IR drop, tile share | <= 0.8% | 0.44% | signoff-tile-8 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-8 |
 | Line and branch coverage | >= 90% | passed at the top on every module (uncovered points listed by sign-off) | top-2 sign-off run without drc |
 | Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 75.0% | CI run on the RTL of b0b514a |
@@ -50,8 +51,9 @@ The subsystem's first sign-off run (top-2, drc left out) found the tile's
 typical timing view missing, no bump sources named, and nets reported open
 where the tiles' lane pins meet the die edge. These stand in
 `signoff/pending`. The testbench passes every run on the RTL of `b0b514a`.
-The tile's whole sign-off of that RTL was still running when these figures
-were taken.
+The tile's whole sign-off of that RTL passed, with tile mutants at 93.3% and
+90.0% and 40.7 mW on the workload. In CI the equivalence proof of the placed
+tile ended undecided at this commit (see `signoff/pending`).
 
 ## Building and testing
 
