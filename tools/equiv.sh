@@ -39,6 +39,17 @@ python3 scripts/remove_output_port.py "$netlist" "$top" scan_out "$out/in/net.v"
 rm -rf "$out/in/hints"
 cp -r "$(realpath "$hints")" "$out/in/hints"
 
+# Let an x of the reference take any value
+# The reference writes x for reads past the end of an array whose depth is no
+# power of two (the replay index) and for loop indices that the reader cannot
+# bound; the RTL never makes such a read. Each one is listed in the log.
+golden_x=free
+if grep -q '^x ' "$out/findings.txt"; then
+    golden_x=dont_care
+    echo "equiv: x in the reference, compared as don't-care:"
+    grep '^x \|can pass the end' "$out/findings.txt" | sed 's/^/equiv:   /'
+fi
+
 clocks=$(python3 scripts/clock_ports.py "designs/$top.json")
 quoted_libs=$(printf "'%s', " "${libraries[@]}")
 cat > "$out/job.yaml" <<JOB
@@ -49,7 +60,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted_libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 control_rule: off
 constants: {scan_enable: 0}
