@@ -15,7 +15,7 @@ proc env_or {name default} {
     return $default
 }
 
-# Read technology, cells and both timing corners
+# Read technology, cells and the timing corners given (slow and fast unless named)
 # Setup is judged at SS 0.63 V 100 C and hold at FF 0.77 V 0 C. The RAMs have
 # typical Liberty only, so their copies serve both corners under the SDC's derate.
 proc read_kit {{corners {slow fast}}} {
@@ -33,7 +33,7 @@ proc read_kit {{corners {slow fast}}} {
 
     define_corners {*}$corners
     foreach corner $corners {
-        set code [dict get {slow SS fast FF} $corner]
+        set code [dict get {slow SS fast FF typical TT} $corner]
         foreach vt {RVT LVT SLVT} {
             read_liberty -corner $corner $lib/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
             read_liberty -corner $corner $lib/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz

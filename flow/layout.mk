@@ -74,7 +74,8 @@ $(TILE_LAYOUT)/link_tile.lef: $(TILE_LAYOUT)/link_tile_slow.lib
 
 layout-tile-placed: $(TILE_LAYOUT)/6_scan_stitch.odb
 layout-tile: $(TILE_LAYOUT)/9_finish.odb
-views-tile: $(TILE_LAYOUT)/link_tile_slow.lib $(TILE_LAYOUT)/link_tile_fast.lib $(TILE_LAYOUT)/link_tile.lef
+views-tile: $(TILE_LAYOUT)/link_tile_slow.lib $(TILE_LAYOUT)/link_tile_fast.lib $(TILE_LAYOUT)/link_tile_typical.lib \
+	$(TILE_LAYOUT)/link_tile.lef
 
 # Floorplan check of the placed tile, and the same check seen to fail on a copy
 # whose replay RAMs stand upright
@@ -128,8 +129,17 @@ $(SUBSYSTEM_LAYOUT)/1_floorplan.odb: $(SUBSYSTEM_NETLIST) $(TILE_VIEW_FILES) flo
 $(SUBSYSTEM_LAYOUT)/2_pins.odb: $(SUBSYSTEM_LAYOUT)/1_floorplan.odb flow/link_subsystem/pins.tcl $(top_settings)
 	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,2_pins,pins)
 
-$(SUBSYSTEM_LAYOUT)/3_pdn.odb: $(SUBSYSTEM_LAYOUT)/2_pins.odb flow/link_subsystem/pdn.tcl $(top_settings)
+$(SUBSYSTEM_LAYOUT)/3_pdn.odb: $(SUBSYSTEM_LAYOUT)/2_pins.odb flow/link_subsystem/pdn.tcl $(top_settings) scripts/power_sources.py
 	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,3_pdn,pdn)
+	$(PYTHON) scripts/power_sources.py $(SUBSYSTEM_LAYOUT)/bumps.txt $(SUBSYSTEM_LAYOUT)/power_sources.toml
+	@cmp -s $(SUBSYSTEM_LAYOUT)/power_sources.toml $(POWER_SOURCES) || \
+		(echo "FAIL: the grid's bumps differ from $(POWER_SOURCES); run make power-sources and commit it"; exit 1)
+
+# Sign-off's feed points, rewritten from the grid stage's bumps
+POWER_SOURCES := signoff/link_subsystem.power.toml
+.PHONY: power-sources
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(SUBSYSTEM_LAYOUT)/bumps.txt $(POWER_SOURCES)
 
 # The tile's chain list comes with its scan stitch
 $(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/6_scan_stitch.odb

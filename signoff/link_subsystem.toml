@@ -1,5 +1,6 @@
 # link_subsystem sign-off configuration
-include = "signoff/link_subsystem.limits.toml"
+# Bump feed points from the grid stage
+include = ["signoff/link_subsystem.limits.toml", "signoff/link_subsystem.power.toml"]
 design = "designs/link_subsystem.json"
 patience = 4
 
@@ -21,7 +22,7 @@ sdc = ["constraints/link_subsystem_shift.sdc"]
 name = "link_tile"
 lef = "build/link_tile/layout/link_tile.lef"
 gds = "build/link_tile/layout/link_tile.gds"
-lib = { slow = "build/link_tile/layout/link_tile_slow.lib", fast = "build/link_tile/layout/link_tile_fast.lib" }
+lib = { slow = "build/link_tile/layout/link_tile_slow.lib", typical = "build/link_tile/layout/link_tile_typical.lib", fast = "build/link_tile/layout/link_tile_fast.lib" }
 report = "build/signoff/link_tile/report.json"
 
 # RAMs inside the tile: typical Liberty only, copied at build time without power groups
@@ -42,6 +43,14 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after the first global placement"
+
+# Tile reset pins first, so that the spine's entry below judges only its own synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "port*_rx_rst_n"]
+to = ["u_tile*.core_rst_n", "u_tile*.ring_rst_n", "u_tile*.rx_rst_n"]
+modes = ["func"]
+reason = "each tile releases these resets through its own two-flop reset synchronizers, which the tile's sign-off judges under its reset entry"
 
 [[crossing]]
 scheme = "reset"
