@@ -87,6 +87,9 @@ if missing:
 partial = out_file + ".partial"
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+
+# Leave out the time stamps, so that an unchanged layout gives the same file
+save_options.gds2_write_timestamps = False
 layout.write(partial, save_options)
 os.replace(partial, out_file)
 print(f"merge_gds: wrote {out_file}, {len(hierarchy) + 1} cells", flush=True)
