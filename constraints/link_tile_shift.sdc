@@ -33,10 +33,10 @@ set_load 5 [all_outputs]
 # Lanes
 # The top times lane inputs from its lane clock ports, since those clocks reach
 # none of its own registers, while the tile's lane clock tree takes up to about
-# 125 ps at SS. The tile therefore meets hold for lane data that arrives as early
-# as the clock edge at its clock pin, 130 ps ahead of its mean register arrival,
+# 150 ps at SS. The tile therefore meets hold for lane data that arrives as early
+# as the clock edge at its clock pin, 155 ps ahead of its mean register arrival,
 # so that the top needs no delay between the die edge and the tile.
-set lane_input_min -130
+set lane_input_min -155
 foreach lane {0 1 2 3} {
     set outside [at_mean_arrival lane${lane}_rx_clk]
     set_input_delay {*}$outside -max 3000 [get_ports lane${lane}_rx_data*]

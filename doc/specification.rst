@@ -820,10 +820,12 @@ top-level lane budget unchanged: 994.4 - 350 - 30 = 614 ps for a lane input
 and 1,000 - 350 - 30 = 620 ps for a lane output, each to or from a register
 next to the pins. The top's lane clocks reach none of its own registers, so
 the top times lane inputs from its clock ports, while the tile's lane clock
-tree takes up to about 125 ps at SS. The tile therefore takes lane inputs with
-a minimum delay of -130 ps from its mean register arrival, which is the edge at
+tree takes up to about 150 ps at SS (134.6 to 149.0 ps in the routed tile of
+run tile-8, by the clock report). The tile therefore takes lane inputs with a
+minimum delay of -155 ps from its mean register arrival, which is the edge at
 its clock pin, and meets hold there itself, so that the top needs no delay
-cells between the die edge and the tile.
+cells between the die edge and the tile. An earlier estimate of 125 ps and a
+budget of -130 ps were 2.4 ps short in flat timing at SS.
 
 Each reset's spread is bounded to 900 ps from the subsystem's ports. The top
 takes up to 300 ps of it to bring a reset from the spine's south edge to a

@@ -58,10 +58,28 @@ flat-timing: private THREADS = $(REPORT_THREADS)
 flat-timing: kit
 	$(call flat_sessions,$(REPORTS)/flat,$(FLAT_SESSIONS),)
 	@grep -h "and its stations" $(foreach session,$(FLAT_SESSIONS),$(REPORTS)/flat/$(session).log) || true
+	@{ echo "Flat timing of link_subsystem with $(words $(TILE_INSTANCES)) tiles (ps)"; \
+		echo "Tile: $(TILE_FINAL_NETLIST)"; \
+		echo "Top: $(TOP_FINAL_NETLIST)"; \
+		printf "%-8s %-6s %10s %12s %10s %12s %8s %7s\n" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Budgets" "Resets"; \
+		for session in $(FLAT_SESSIONS); do \
+			row=$$(grep -h -E "^(func|shift) +(slow|fast) " $(REPORTS)/flat/$$session.rpt 2>/dev/null | head -1); \
+			budgets=$$(sed -n 's/^flat_timing: port budgets: \([0-9]*\) .*/\1/p' $(REPORTS)/flat/$$session.log); \
+			resets=$$(sed -n 's/^flat_timing: reset spread: \([0-9]*\) .*/\1/p' $(REPORTS)/flat/$$session.log); \
+			if [ -n "$$row" ]; then printf "%s %8s %7s\n" "$$row" "$${budgets:--}" "$${resets:--}"; \
+			else echo "$$session: no result"; fi; \
+		done; \
+		echo "Budgets and Resets count the tile groups and reset pins outside their share."; \
+		grep -h "func slow: u_tile[37] and its stations" $(REPORTS)/flat/func_slow.log | sed 's/^flat_timing: //; s/ ([0-9]* s)$$//'; \
+		grep -h "^flat_timing: \(PASS\|FAIL\)" $(foreach session,$(FLAT_SESSIONS),$(REPORTS)/flat/$(session).log) \
+			| sed 's/ (\/.*)$$//; s/^flat_timing: //'; \
+	} > $(REPORTS)/flat_timing.txt
+	@echo "flat-timing: excerpt in $(REPORTS)/flat_timing.txt"
 	$(call verdicts,flat-timing,$(REPORTS)/flat,$(FLAT_SESSIONS))
 
 # The same run, seen to fail: every tile wire thirty times its capacitance at
-# the slow corner, a top SPEF without nets at the fast corner, and no top SPEF
+# the slow corner, which must fail setup and the reset spread, a top SPEF
+# without nets at the fast corner, and no top SPEF
 FLAT_BROKEN := $(REPORTS)/flat_broken
 flat-timing-broken: private THREADS = $(REPORT_THREADS)
 flat-timing-broken: kit
@@ -76,14 +94,18 @@ flat-timing-broken: kit
 	$(call flat_sessions,$(FLAT_BROKEN)/missing,shift_fast,TOP_SPEF=$(abspath $(FLAT_BROKEN)/no_such.spef))
 	@grep -q "^flat_timing: FAIL func slow: setup WNS -" $(FLAT_BROKEN)/heavy/func_slow.log \
 		|| { echo "flat-timing-broken: FAIL heavy tile wires did not fail setup"; exit 1; }
+	@grep -q "^flat_timing: reset spread: [1-9][0-9]* resets over" $(FLAT_BROKEN)/heavy/func_slow.log \
+		|| { echo "flat-timing-broken: FAIL heavy tile wires kept every reset within its share"; exit 1; }
 	@grep -q "^flat_timing: FAIL func fast: .*[1-9][0-9]* loaded drivers without wires" $(FLAT_BROKEN)/bare/func_fast.log \
 		|| { echo "flat-timing-broken: FAIL a top SPEF without nets was not failed"; exit 1; }
 	@grep -q "^flat_timing: FAIL shift fast: cannot run" $(FLAT_BROKEN)/missing/shift_fast.log \
 		|| { echo "flat-timing-broken: FAIL a missing top SPEF did not stop the run"; exit 1; }
-	@echo "flat-timing-broken: PASS flat timing failed heavy tile wires, a top without wires and a missing top SPEF"
+	@echo "flat-timing-broken: PASS flat timing failed heavy tile wires (setup and reset spread), a top without wires and a missing top SPEF"
 
 # Vt mix of each level's final netlist; the top also as the flat total with its tiles
 vt-mix: vt-mix-tile vt-mix-top
+	@cat $(REPORTS)/vt_mix_tile.txt $(REPORTS)/vt_mix_top.txt > $(REPORTS)/vt_mix.txt
+	@echo "vt-mix: excerpt in $(REPORTS)/vt_mix.txt"
 
 vt-mix-tile:
 	@mkdir -p $(REPORTS)
@@ -123,9 +145,11 @@ define clock_sessions
 		$(clock_env_$(1)) CLOCK_CORNER=$$corner CLOCK_TABLE=$(abspath $(CLOCK_REPORTS))/$(1)_$$corner.txt \
 			$(PNR) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$(1)_$$corner.log 2>&1 & \
 	done; wait
-	@echo "clock-report: latency in ps from the clock port to each register's clock pin"
-	@printf "%-15s %-20s %-6s %9s %8s %8s %8s %8s\n" Level Clock Corner Registers Min Mean Max Skew
-	@cat $(CLOCK_REPORTS)/$(1)_slow.txt $(CLOCK_REPORTS)/$(1)_fast.txt 2>/dev/null || true
+	@{ echo "clock-report: latency in ps from the clock port to each register's clock pin"; \
+		printf "%-15s %-20s %-6s %9s %8s %8s %8s %8s\n" Level Clock Corner Registers Min Mean Max Skew; \
+		cat $(CLOCK_REPORTS)/$(1)_slow.txt $(CLOCK_REPORTS)/$(1)_fast.txt 2>/dev/null; \
+		grep -h "^clock_report: \(PASS\|FAIL\) " $(CLOCK_REPORTS)/$(1)_slow.log $(CLOCK_REPORTS)/$(1)_fast.log; \
+	} > $(REPORTS)/clock_report_$(1).txt; cat $(REPORTS)/clock_report_$(1).txt
 	$(call verdicts,clock-report,$(CLOCK_REPORTS),$(1)_slow $(1)_fast)
 endef
 

@@ -246,6 +246,31 @@ rename ::source {}
 rename ::flat::plain_source ::source
 note "read $::env(FLAT_SDC)"
 
+# Bound the crossings inside each tile as the tile's own constraints do
+# The top's constraints time the tiles as macros and so hold none of the
+# tiles' crossing exceptions. Without them the flat run times the Gray pointers
+# and ring toggles as single-clock paths and fails their hold by some 350 ps. Each
+# of these crossings passes a two-flop synchronizer, so its setup is bounded to
+# 900 ps and its hold is not checked, in both modes.
+set crossing_bound 900
+if {[llength $tile_instances]} {
+    set lane_clocks {}
+    foreach instance $tile_instances {
+        regexp {([0-9]+)$} $instance -> port
+        lappend lane_clocks {*}[get_clocks -quiet port${port}_lane*_rx_clk]
+    }
+    if {[llength $lane_clocks] != 4 * [llength $tile_instances]} {
+        cannot_run "found [llength $lane_clocks] lane clocks for [llength $tile_instances] tiles"
+    }
+    set core_clock [get_clocks core_clk]
+    set ring_clock [get_clocks ring_clk]
+    foreach {from to} [list $lane_clocks $core_clock $ring_clock $core_clock $core_clock $ring_clock] {
+        set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+        set_false_path -hold -from $from -to $to
+    }
+    note "crossings inside the tiles bounded to $crossing_bound ps: [llength $lane_clocks] lane clocks to core_clk, ring_clk and core_clk both ways"
+}
+
 # Derate the RAMs
 # The top's constraints leave the RAMs to the tiles' timing views, which carry
 # their derate. Flat, the RAMs are cells of the design, and their Liberty is
@@ -389,17 +414,21 @@ if {[llength $tile_instances]} {
 if {[llength $tile_instances]} {
     table_line "Mean clock latency at the registers (ps)"
     table_line [format "%-20s %9s %s" Clock Top [join [lmap instance $tile_instances {format %9s $instance}] ""]]
-    foreach clock {core_clk ring_clk} {
+    foreach label {core_clk ring_clk lane0_rx_clk lane1_rx_clk lane2_rx_clk lane3_rx_clk} {
         set top_mean 0.0
         set count 0
-        dict for {pin latency} [::flat::latencies $clock] {
+        dict for {pin latency} [::flat::latencies $label] {
             if {[::flat::own $pin]} {
                 set top_mean [expr {$top_mean + $latency}]
                 incr count
             }
         }
-        set line [format "%-20s %9s" $clock [expr {$count ? [format %.1f [expr {$top_mean / $count}]] : "-"}]]
+        set line [format "%-20s %9s" $label [expr {$count ? [format %.1f [expr {$top_mean / $count}]] : "-"}]]
+
+        # Name each tile's lane clock after its port
         foreach instance $tile_instances {
+            regexp {([0-9]+)$} $instance -> port
+            set clock [expr {[string match lane* $label] ? "port${port}_$label" : $label}]
             set mean [mean_latency $clock $instance]
             append line [format %9s [expr {$mean eq "" ? "-" : [format %.1f $mean]}]]
         }
@@ -443,14 +472,17 @@ set inner_inputs {tx_tlp_valid tx_tlp_data* tx_tlp_sop* tx_tlp_eop* rx_tlp_ready
 set inner_outputs {rx_tlp_valid rx_tlp_data* rx_tlp_sop* rx_tlp_eop* rx_tlp_error tx_tlp_ready}
 set side_inputs {credit_release_* credit_rx_empty link_state*}
 set side_outputs {credit_tx_limit_* link_dl_up link_retrain}
-# The last field is the earliest an input may arrive, as the tile's minimum input
-# delay: lane data may come as early as the edge at the tile's clock pin.
+# Budgets in ps as the specification derives them (Port budgets): the outside
+# share of each input group and the inside share of each output group. The last
+# field is the earliest an input may arrive, the tile's minimum input delay, which
+# is -155 ps for lane data because it may come as early as the edge at the tile's
+# clock pin.
 set groups {
     {station in} inner_inputs in 600 0
     {station out} inner_outputs out 320 0
     {band in} side_inputs in 600 0
     {band out} side_outputs out 320 0
-    {lane in} {lane*_rx_data*} in 350 -130
+    {lane in} {lane*_rx_data*} in 350 -155
     {lane out} {lane*_tx_data*} out 620 0
     {ring in} {ring_in_*} in 2000 0
     {ring out} {ring_out_*} out 1970 0
@@ -547,6 +579,85 @@ if {[llength $tile_instances]} {
     note "port budgets: $budget_failures groups over budget, early or untimed in [llength $tile_instances] tiles"
 }
 
+# Reset spread of each tile in place
+# The specification bounds each reset's spread to 900 ps from the subsystem's
+# ports and gives 300 ps of it to the top and 600 ps to the tile (Port budgets).
+# The worst path through each reset pin of a tile is split where it enters the
+# tile, at the first cell pin inside it, so the tile's own port wire counts in
+# the top's share. The tile's share keeps the endpoint's recovery or setup margin,
+# as the tile's own bound does.
+set reset_spread 900
+set reset_top_share 300
+set reset_tile_share 600
+set reset_failures 0
+set reset_paths {}
+if {[llength $tile_instances]} {
+    table_line "Reset spread in place (ps; top share to the first cell inside the tile, tile share from there to the register)"
+    table_line [format "%-9s %-6s %-11s %9s %9s %9s %9s  %-7s %-50s" Tile Orient Reset "Top" "Slack" "Tile" "Slack" Verdict "Endpoint"]
+    foreach instance $tile_instances {
+        foreach reset {core_rst_n rx_rst_n ring_rst_n} {
+            set pin [get_pins -quiet $instance/$reset]
+            set text ""
+            if {[llength $pin]} {
+                with_output_to_variable text {
+                    report_checks -through $pin -path_delay max -fields {input_pins} -digits 3
+                }
+            }
+
+            # Read the entry into the tile, the endpoint and its times from the report
+            # The timer's path objects lose their pins on the flat design, so the text is read.
+            set entry ""
+            set arrival ""
+            set required ""
+            set endpoint ""
+            foreach line [split $text "\n"] {
+                if {$endpoint eq "" && [regexp {^Endpoint: (\S+)} $line -> endpoint]} continue
+                if {$entry eq "" && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)} $line -> time name]
+                    && [string match $instance/* $name]} {
+                    set entry $time
+                }
+                if {$arrival eq ""} {
+                    regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> arrival
+                }
+                if {$required eq ""} {
+                    regexp {^\s*(-?[0-9.]+)\s+data required time} $line -> required
+                }
+            }
+            if {$arrival eq "" || $required eq ""} {
+                table_line [format "%-9s %-6s %-11s  no constrained path" $instance [orientation_of $instance] $reset]
+                incr reset_failures
+                continue
+            }
+            if {$entry eq ""} {
+                table_line [format "%-9s %-6s %-11s  worst path does not enter the tile" $instance [orientation_of $instance] $reset]
+                incr reset_failures
+                continue
+            }
+            set margin [expr {$required - $reset_spread}]
+            set tile_share [expr {$arrival - $entry}]
+            set top_slack [expr {$reset_top_share - $entry}]
+            set tile_slack [expr {$reset_tile_share + $margin - $tile_share}]
+            set verdict within
+            if {$top_slack < 0 || $tile_slack < 0} {
+                set verdict over
+                incr reset_failures
+                lappend reset_paths $instance $reset $pin
+            }
+            table_line [format "%-9s %-6s %-11s %9.1f %9.1f %9.1f %9.1f  %-7s %-50s" $instance [orientation_of $instance] $reset \
+                $entry $top_slack $tile_share $tile_slack $verdict $endpoint]
+        }
+    }
+    table_line ""
+    note "reset spread: $reset_failures resets over their share or untimed in [llength $tile_instances] tiles"
+}
+foreach {instance reset pin} $reset_paths {
+    with_output_to_variable text {
+        report_checks -through $pin -path_delay max -format full_clock_expanded -fields {fanout cap slew input_pins}
+    }
+    table_line "Worst path through $instance/$reset"
+    table_line $text
+}
+
 # Path of each group outside its budget, at its worst side
 foreach {instance group pins ends side} $budget_paths {
     with_output_to_variable text {
@@ -573,6 +684,9 @@ close $report
 set faults {}
 if {$budget_failures} {
     lappend faults "$budget_failures budget groups over budget, early or untimed"
+}
+if {$reset_failures} {
+    lappend faults "$reset_failures resets over their share or untimed"
 }
 if {$missing} {
     lappend faults "$missing loaded drivers without wires"
