@@ -12,8 +12,20 @@ KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platfo
 RAM_MODELS = ("rtl/models/fakeram_256x128.sv", "rtl/models/fakeregfile_32x46.sv")
 
 
+SUMMARY = {"path": None, "lines": []}
+
+
+def write_summary(verdict):
+    """Write the kept lines and the verdict as a short excerpt, when one was asked for."""
+    if SUMMARY["path"]:
+        os.makedirs(os.path.dirname(os.path.abspath(SUMMARY["path"])), exist_ok=True)
+        with open(SUMMARY["path"], "w") as handle:
+            handle.write("\n".join(SUMMARY["lines"] + [verdict]) + "\n")
+
+
 def fail(message):
     print(f"scan_shift: FAIL: {message}", flush=True)
+    write_summary(f"scan_shift: FAIL: {message}")
     sys.exit(1)
 
 
@@ -129,6 +141,7 @@ def main():
     parser.add_argument("--block-instance", default="u_tile%d", help="name of tile instance N, as a format")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--summary", help="file for a short excerpt of the run")
     parser.add_argument("--swap-link", type=int, metavar="CHAIN", action="append", default=[],
                         help="exchange the scan inputs of two flops of CHAIN in a copy of its netlist; "
                              "at the top, a chain below the tile's count names a tile chain")
@@ -136,6 +149,8 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     out = os.path.abspath(args.out)
+    SUMMARY["path"] = args.summary
+    SUMMARY["lines"] = [f"Scan shift of {args.level}", "Netlists: " + ", ".join(args.netlist)]
     for netlist in args.netlist:
         if not os.path.isfile(netlist):
             fail(f"no netlist {netlist}")
@@ -181,6 +196,19 @@ def main():
     lengths = [len(chains[chain][1]) for chain in range(count)]
     for chain in range(count):
         print(f"scan_shift: chain {chain} clock {chains[chain][0]} length {lengths[chain]}", flush=True)
+    SUMMARY["lines"].append(f"{count} chains, {sum(lengths):,} flops, {min(lengths)} to {max(lengths)} flops a chain")
+    clocks = {}
+    for chain in range(count):
+        clocks.setdefault(chains[chain][0], []).append(chain)
+    lane_chains = sum(len(members) for clock, members in clocks.items() if "lane" in clock)
+    other = ", ".join(f"{clock} {len(members)}" for clock, members in clocks.items() if "lane" not in clock)
+    SUMMARY["lines"].append(f"Chains by clock: {other}, lane clocks {lane_chains}")
+
+    # Hold scan_enable high for the whole run
+    # Each scan output may be gated with scan_enable at the port, so a run with the
+    # enable low would read constant zeros however the chains are stitched.
+    if "scan_enable" not in widths:
+        fail(f"{args.level} has no scan_enable port, so its flops cannot be put in shift")
 
     # Broken copies of the netlists for the negative test
     # A swap in a chain of the block breaks that chain in every block instance.
@@ -249,11 +277,16 @@ def main():
     for line in results:
         print(line, flush=True)
     passed = [line for line in results if " PASS " in line]
+    header = [line for line in transcript.splitlines() if re.match(r"scan_shift: \d+ chains, longest", line)]
+    SUMMARY["lines"] += header[:1] + ["scan_enable held high, every clock on the shift clock, resets released"]
+    SUMMARY["lines"].append(f"{len(passed)} of {count} chains pass, each checked bit by bit over its whole stream")
+    SUMMARY["lines"] += [line for line in results if " FAIL" in line][:4]
     if status != 0 or "scan_shift: PASS" not in transcript or len(passed) != count:
         if not results:
             print("\n".join(transcript.splitlines()[-20:]))
         fail(f"{count - len(passed)} of {count} chains did not pass (simulator exit {status})")
     print(f"scan_shift: PASS, all {count} chains of {args.level} shift", flush=True)
+    write_summary(f"scan_shift: PASS, all {count} chains of {args.level} shift")
 
 
 if __name__ == "__main__":

@@ -13,8 +13,20 @@ RAM_MODELS = ("rtl/models/fakeram_256x128.sv", "rtl/models/fakeregfile_32x46.sv"
 START_MODES = ("running", "lanes_stopped", "lanes_with_release")
 
 
+SUMMARY = {"path": None, "lines": []}
+
+
+def write_summary(verdict):
+    """Write the kept lines and the verdict as a short excerpt, when one was asked for."""
+    if SUMMARY["path"]:
+        os.makedirs(os.path.dirname(os.path.abspath(SUMMARY["path"])), exist_ok=True)
+        with open(SUMMARY["path"], "w") as handle:
+            handle.write("\n".join(SUMMARY["lines"] + [verdict]) + "\n")
+
+
 def fail(message):
     print(f"xprop: FAIL: {message}", flush=True)
+    write_summary(f"xprop: FAIL: {message}")
     sys.exit(1)
 
 
@@ -42,10 +54,14 @@ def main():
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--modes", default=",".join(START_MODES), help="start modes, comma separated")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--summary", help="file for a short excerpt of the run")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     out = os.path.abspath(args.out)
+    SUMMARY["path"] = args.summary
+    SUMMARY["lines"] = [f"Four-state reset check of link_tile, {'RTL in ' + args.rtl if args.rtl else 'netlist ' + args.netlist}",
+                        f"Four-state run from unknown register contents, seed {args.seed}"]
 
     # Sources: the RTL with its models, or the netlist with the cell and RAM models
     if args.rtl:
@@ -92,12 +108,17 @@ def main():
                 print("\n".join(transcript[-20:]))
             failed.append(mode)
             print(f"xprop: {mode}: FAIL (simulator exit {status})", flush=True)
+            unknown = [line for line in transcript if re.search(r"xprop: FAIL .*unknown|first unknown", line)]
+            SUMMARY["lines"].append(f"{mode}: FAIL" + (f", {unknown[0].split('xprop: ', 1)[1]}" if unknown else ""))
         else:
             print(f"xprop: {mode}: PASS", flush=True)
+            samples = [line.split("xprop: ", 1)[1] for line in transcript if re.search(r"xprop: \d+ core .*samples checked", line)]
+            SUMMARY["lines"].append(f"{mode}: PASS, no control output unknown" + (f", {samples[0]}" if samples else ""))
 
     if failed:
         fail(f"{len(failed)} of {len(modes)} start modes: {' '.join(failed)}")
     print(f"xprop: PASS, {len(modes)} start modes", flush=True)
+    write_summary(f"xprop: PASS, {len(modes)} start modes")
 
 
 if __name__ == "__main__":

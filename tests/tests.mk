@@ -6,6 +6,9 @@
 SCAN_BUILD := $(BUILD)/scan
 XPROP_BUILD := $(BUILD)/xprop
 
+# Short excerpts of each passing or failing run, for the text summaries of reports/
+SUMMARIES := $(BUILD)/reports
+
 # Finished tile, by default the one whose views the top was built with
 TILE_FINAL ?= $(TILE_VIEWS)
 
@@ -18,7 +21,8 @@ SCAN_BROKEN_CHAIN ?= 5
 
 scan-shift:
 	python3 scripts/scan_shift.py link_tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
-		--out $(SCAN_BUILD)/link_tile
+		--out $(SCAN_BUILD)/link_tile --summary $(SUMMARIES)/scan_shift_tile.txt; \
+	status=$$?; cat $(SUMMARIES)/scan_shift_tile.txt 2>/dev/null; exit $$status
 
 # The same check on a netlist with a swapped link, and on a chain list that names a flop the netlist lacks
 scan-shift-broken:
@@ -58,7 +62,8 @@ scan_top = python3 scripts/scan_shift.py link_subsystem --netlist $(SCAN_TOP_NET
 	--netlist $(SCAN_TOP_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --block-chains $(SCAN_TOP_TILE_CHAINS)
 
 scan-shift-top:
-	$(scan_top) --out $(SCAN_BUILD)/link_subsystem
+	$(scan_top) --out $(SCAN_BUILD)/link_subsystem --summary $(SUMMARIES)/scan_shift_top.txt; \
+	status=$$?; cat $(SUMMARIES)/scan_shift_top.txt 2>/dev/null; exit $$status
 
 # The same check with a link swapped in one spine chain and in one chain of the
 # tile's netlist, which breaks that chain in all eight tiles and nothing else
@@ -86,10 +91,12 @@ scan-shift-top-broken:
 XPROP_NETLIST ?= $(TILE_FINAL)/link_tile.v
 
 xprop-rtl:
-	python3 scripts/xprop.py --rtl . --out $(XPROP_BUILD)/rtl
+	python3 scripts/xprop.py --rtl . --out $(XPROP_BUILD)/rtl --summary $(SUMMARIES)/xprop_rtl.txt; \
+	status=$$?; cat $(SUMMARIES)/xprop_rtl.txt 2>/dev/null; exit $$status
 
 xprop-netlist:
-	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --out $(XPROP_BUILD)/netlist
+	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --out $(XPROP_BUILD)/netlist --summary $(SUMMARIES)/xprop_netlist.txt; \
+	status=$$?; cat $(SUMMARIES)/xprop_netlist.txt 2>/dev/null; exit $$status
 
 xprop: xprop-rtl xprop-netlist
 
