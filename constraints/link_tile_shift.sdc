@@ -74,8 +74,8 @@ for {set chain 0} {$chain < 17} {incr chain} {
 # Asynchronous resets
 # Released through two-flop synchronizers in every domain they reach.
 # The top bounds each reset's spread to 900 ps from its own ports and takes up
-# to 300 ps of it to reach a tile pin, which leaves the tile 600 ps.
-set reset_spread 600
+# up to 450 ps of it to reach a tile pin, which leaves the tile 450 ps.
+set reset_spread 450
 set reset_ports [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 set_max_delay $reset_spread -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

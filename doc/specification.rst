@@ -828,8 +828,11 @@ cells between the die edge and the tile. An earlier estimate of 125 ps and a
 budget of -130 ps were 2.4 ps short in flat timing at SS.
 
 Each reset's spread is bounded to 900 ps from the subsystem's ports. The top
-takes up to 300 ps of it to bring a reset from the spine's south edge to a
-tile pin, so the tile bounds the spread from its own pins to 600 ps.
+takes up to 450 ps of it to bring a reset from the spine's south edge to a
+tile pin, so the tile bounds the spread from its own pins to 450 ps. The first
+split gave the top 300 ps, but flat timing of the routed subsystem found 412.5
+ps from core_rst_n to the northern tiles (0 and 4), about 300 um from the
+port, while the tile used about 386 ps of its share.
 
 The inner-edge ports are registered on both sides: the tile drives the spine
 from output registers and takes the spine's signals into registers, and the

@@ -581,14 +581,14 @@ if {[llength $tile_instances]} {
 
 # Reset spread of each tile in place
 # The specification bounds each reset's spread to 900 ps from the subsystem's
-# ports and gives 300 ps of it to the top and 600 ps to the tile (Port budgets).
+# ports and gives 450 ps of it to the top and 450 ps to the tile (Port budgets).
 # The worst path through each reset pin of a tile is split where it enters the
 # tile, at the first cell pin inside it, so the tile's own port wire counts in
 # the top's share. The tile's share keeps the endpoint's recovery or setup margin,
 # as the tile's own bound does.
 set reset_spread 900
-set reset_top_share 300
-set reset_tile_share 600
+set reset_top_share 450
+set reset_tile_share 450
 set reset_failures 0
 set reset_paths {}
 if {[llength $tile_instances]} {
