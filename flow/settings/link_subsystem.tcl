@@ -72,10 +72,13 @@ set settings(rail_width) 0.018
 set settings(rail_pitch) 0.54
 set settings(m5_width) 0.12
 set settings(m5_spacing) 0.072
-set settings(m5_pitch) 10.8
+# M5 and M6 straps at the tile's pitches, since the band's output buffers and
+# station registers draw the densest current of the top; at 10.8 and 21.6 um the
+# band dropped 5.1% against the top's 2.2%, and 1.5% at these pitches.
+set settings(m5_pitch) 2.7
 set settings(m6_width) 0.288
 set settings(m6_spacing) 0.096
-set settings(m6_pitch) 21.6
+set settings(m6_pitch) 5.4
 set settings(m6_offset) 0.513
 set settings(m7_width) 0.544
 set settings(m7_spacing) 0.352
@@ -105,6 +108,8 @@ set settings(scan_first_chain) 136
 set settings(scan_chain_clocks) {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
 set settings(scan_max_length) 800
 set settings(scan_buffer) BUFx2_ASAP7_75t_R
+# Every scan output passes an AND with scan_enable, so it stays low in functional mode
+set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 set settings(scan_enable_fanout) 24
 # Repair margins against sign-off's extraction, in percent of each limit
 set settings(slew_margin) 20
