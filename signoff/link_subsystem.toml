@@ -54,6 +54,6 @@ reason = "each tile releases these resets through its own two-flop reset synchro
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "port*_rx_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
+reason = "outside resets, asserted asynchronously and released through the spine's two-flop reset synchronizers"
