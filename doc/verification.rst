@@ -1,0 +1,79 @@
+Verification status
+===================
+
+The subsystem testbench (``tb/link_subsystem_tb.sv``) runs eight tests
+through sign-off: workload, latency, small_tlp, errors, clocking, resets, ring
+and credits. The tile is tested where it stands, in the same bench. Sign-off
+draws mutants from the RTL of both levels and counts a mutant as caught when
+any test fails on it. This page lists the mutants that survived the draws on
+the RTL of ``b0b514a``, and what became of each.
+
+Mutants of the top draw
+-----------------------
+
+The top draw counted 86.7% of all mutants and 75.0% of control mutants caught
+(bars 85% and 70%), on the bench as it stood before the two checks below.
+
+====  ==========================================  ==================================================
+No.   Mutant                                      Status
+====  ==========================================  ==================================================
+0     ``rx_descrambler.sv:104``, ``held_header``  Not observable. The field feeds only bits 33:32 of
+      bit 0 stuck at 1                            the elastic-buffer word, which deskew never reads.
+6     ``elastic_buffer.sv:152``, ``start_count``  Open. It differs only when a lane's fresh word
+      bit 1 stuck at 1                            meets a held fault, and the lane then restarts up
+                                                  to 16 cycles later. No directed case exists yet.
+20    ``link_control.sv:165``, ``link_retrain``   Open. It needs two retrain causes on one port in
+      stuck at 0                                  adjacent cycles (a CONTROL write and a framing
+                                                  error); the bench's pulse check would then fail.
+28    ``link_tile.sv:90``, ``receive_rst_n``      Caught by the resets test: at most three receive
+      stuck at 1                                  beats may reach a port while ``rx_rst_n`` is low.
+91    ``tx_framer.sv:185``, ``forced`` stuck at   Open. It needs a NAK during a due SKP with a long
+      0                                           TLP first in the replay, where only the forced EDS
+                                                  keeps the SKP interval.
+93    ``tx_framer.sv:322``, ``running`` stuck at  Not observable in specified behaviour; see the
+      0                                           weakness below.
+96    ``elastic_buffer.sv:160``, read threshold   Caught by the clocking test, which now moves every
+      inverted                                    port to both lane-frequency extremes.
+97    ``replay_buffer.sv:339``, ``replay_request``  Caught by the errors test (REPLAY_COUNT and the
+      stuck at 0                                  lost TLP).
+108   ``lane_deskew.sv:248``, align-end condition  Open. It differs only when the align-end word is
+      inverted                                    the first word a lane reads after a restart.
+====  ==========================================  ==================================================
+
+Mutants 28, 96 and 97 were applied by hand to a copy of the RTL and seen to
+fail the named test; the sign-off draw has not been rerun on the new bench.
+
+Mutants of the tile draw
+------------------------
+
+The tile draw counted 93.3% and 90.0% (run signoff-tile-8).
+
+====  ==========================================  ==================================================
+No.   Mutant                                      Status
+====  ==========================================  ==================================================
+9     ``rx_framer.sv:113``, constant bit          Not observable. It sets one position bit only in a
+      inverted in the walk start                  beat where a token error already skipped that
+                                                  position and no TLP is open, where the bit can
+                                                  only clear an inactive drop flag.
+11    ``tx_tlp_input.sv:150``, ``lines_free``     Not observable. With 24 index entries of at most
+      bit 5 inverted                              18 lines, ``lines_free`` never falls below 80,
+                                                  and the comparison with 18 keeps its result.
+90    ``credit_counters.sv:150``, core reset      Not observable in specified behaviour. The limit
+      stuck at 0 in the limit enable             registers are reset by ``dl_reset`` one cycle
+                                                  later, while ``credit_tx_limit_valid`` is low.
+109   ``tx_tlp_input.sv:122``, final-beat         Open. It needs the replay index to fill during a
+      compare stuck at 1                          long TLP on one port. A bound on ``tx_tlp_ready``
+                                                  low inside a TLP was tried and does not hold on the
+                                                  design, since a sop can wait in the relay station.
+====  ==========================================  ==================================================
+
+Known weakness
+--------------
+
+A NAK that starts no replay (its sequence number names no outstanding TLP)
+leaves the transmit framer's replay mark set until the next replay. Until then
+every SKP is held to the forced EDS at block 35 or 36 instead of being sent at
+block 32. The interval stays within the 37 blocks that the SKP schedule allows
+(Specification, Transmit framing), and the bench does not check it, which is
+why mutant 93 survives. It was found by reasoning from that mutant, and no test
+shows it.

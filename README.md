@@ -85,6 +85,6 @@ Keep `build/` as a link to a folder outside the checkout (for example under
 | `reports/` | flat timing, Vt mix and clock reports over both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `model/` | Murphi models and their make rules |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, verification status |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the installed tools |
