@@ -62,6 +62,8 @@ set_output_delay {*}$outside -max 1600 [get_ports {ring_request_ready ring_respo
 set_output_delay {*}$outside -min 0 [get_ports {ring_request_ready ring_response_*}]
 
 # Scan ports, each against the clock of its chain: seventeen a tile, then the spine's
+# Every scan output passes an AND with scan_enable, so in this mode it is held
+# low and no path reaches it.
 for {set chain 0} {$chain < 144} {incr chain} {
     set port [expr {$chain / 17}]
     set local [expr {$chain % 17}]
@@ -80,20 +82,6 @@ for {set chain 0} {$chain < 144} {incr chain} {
     set_output_delay {*}$outside -max 500 [get_ports scan_out[$chain]]
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
 }
-
-# Lane-chain scan outputs
-# Each carries the last flop of a lane's chain, which is read only in shift mode.
-# Its path starts with the tile's own clock-to-output, which leaves too little of
-# the 500 ps budget for the wire from the tile to the die edge, so setup to these
-# ports is checked in shift mode alone. Their hold check stays.
-set lane_scan_outputs {}
-for {set port 0} {$port < 8} {incr port} {
-    for {set lane 0} {$lane < 4} {incr lane} {
-        set chain [expr {17 * $port + 12 + $lane}]
-        lappend lane_scan_outputs "scan_out\[$chain\]"
-    }
-}
-set_false_path -setup -to [get_ports $lane_scan_outputs]
 
 # Asynchronous resets
 # Each reset is released through two-flop synchronizers in every domain it reaches,

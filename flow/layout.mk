@@ -175,28 +175,33 @@ layout-top-global-route: $(SUBSYSTEM_LAYOUT)/6_global_route.odb
 layout-top: $(SUBSYSTEM_LAYOUT)/7_finish.odb
 
 # Floorplan check of the placed top, and the same check seen to fail on a copy
-# whose first tile is mirrored, with its lanes facing the spine, and whose first
-# spine scan input is moved along the south edge beyond the spine
+# whose first tile is mirrored, with its lanes facing the spine, whose first
+# spine scan input is moved along the south edge beyond the spine, and whose
+# first spine scan output gate has lost its enable input
 floorplan-check-top: $(SUBSYSTEM_LAYOUT)/4_place.odb scripts/check_floorplan.tcl
 	$(top_env) STAGE_DB=$(abspath $(SUBSYSTEM_LAYOUT)/4_place.def) $(PNR) scripts/check_floorplan.tcl
 
 floorplan-check-top-broken: $(SUBSYSTEM_LAYOUT)/4_place.odb scripts/check_floorplan.tcl
 	sed -E -e 's/^( *- u_tile0 link_tile \+ FIXED \([^)]*\)) N ;/\1 FN ;/' \
 		-e '/^ *- scan_in\[136\] \+ NET/,/FIXED/s/FIXED \( [0-9]+ ([0-9]+) \) N ;/FIXED ( 10000 \1 ) N ;/' \
+		-e 's/ \( scan_out_136_gate B \)//' \
 		$(SUBSYSTEM_LAYOUT)/4_place.def > $(SUBSYSTEM_LAYOUT)/broken_floorplan.def
 	@if ! grep -q "u_tile0 link_tile + FIXED .* FN ;" $(SUBSYSTEM_LAYOUT)/broken_floorplan.def \
-		|| ! grep -q "FIXED ( 10000 [0-9]* ) N ;" $(SUBSYSTEM_LAYOUT)/broken_floorplan.def; then \
+		|| ! grep -q "FIXED ( 10000 [0-9]* ) N ;" $(SUBSYSTEM_LAYOUT)/broken_floorplan.def \
+		|| ! grep -q "( scan_out_136_gate B )" $(SUBSYSTEM_LAYOUT)/4_place.def \
+		|| grep -q "( scan_out_136_gate B )" $(SUBSYSTEM_LAYOUT)/broken_floorplan.def; then \
 		echo "FAIL: the broken copy was not made"; exit 1; \
 	fi
 	@if $(top_env) STAGE_DB=$(abspath $(SUBSYSTEM_LAYOUT)/broken_floorplan.def) $(PNR) scripts/check_floorplan.tcl \
 		> $(SUBSYSTEM_LAYOUT)/floorplan_check_broken.log 2>&1; then \
 		echo "FAIL: the floorplan check passed a broken floorplan"; exit 1; \
 	fi
-	@for expected in "FAIL  tile u_tile0: east column, MY" "FAIL  spine scan ports: .* {scan_in\[136\]}"; do \
+	@for expected in "FAIL  tile u_tile0: east column, MY" "FAIL  spine scan ports: .* {scan_in\[136\]}" \
+			"FAIL  scan output gates: .* {scan_out\[136\]}"; do \
 		grep -q "check_floorplan: $$expected" $(SUBSYSTEM_LAYOUT)/floorplan_check_broken.log \
 			|| { echo "FAIL: the floorplan check missed: $$expected"; exit 1; }; \
 	done
-	@echo "PASS: the floorplan check failed the broken floorplan on both counts"
+	@echo "PASS: the floorplan check failed the broken floorplan on all three counts"
 
 # Placed top as DEF for the sign-off early check
 top-early: $(SUBSYSTEM_LAYOUT)/placed.def

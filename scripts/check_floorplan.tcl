@@ -226,7 +226,20 @@ if {$level eq "link_subsystem"} {
     }
     verdict "stations in band" [expr {$stations > 0 && $outside == 0}] "$outside of $stations station cells below the band"
 
+    # Scan output gate on a net, entered at its data input or output, or NULL
+    # The gate's enable input leads to the scan_enable tree, which is never followed.
+    proc scan_gate_at {iterm} {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::settings(scan_out_gate)
+            || ![string match scan_out_*_gate [$inst getName]]
+            || [[$iterm getMTerm] getName] ni {A Y}} {
+            return NULL
+        }
+        return $inst
+    }
+
     # Tile pin that a port's net reaches, through port, repair and hold buffers
+    # and the scan output gates
     proc tile_pin_behind {net master} {
         set queue [list $net]
         set seen [dict create]
@@ -239,6 +252,10 @@ if {$level eq "link_subsystem"} {
                 if {[[$inst getMaster] getName] eq $master} {
                     return $iterm
                 }
+                if {[scan_gate_at $iterm] ne "NULL"} {
+                    lappend queue [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+                    continue
+                }
                 if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
                 foreach other [$inst getITerms] {
                     if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
@@ -248,6 +265,31 @@ if {$level eq "link_subsystem"} {
             }
         }
         return ""
+    }
+
+    # Scan inputs and output ports that a chain's net reaches, through buffers and
+    # from a gate's data input to its output
+    proc chain_loads {net} {
+        lassign [scan_loads $net] flops ports
+        set queue [list $net]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {$current eq "NULL" || [dict exists $seen $current]} continue
+            dict set seen $current 1
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[scan_gate_at $iterm] ne "NULL"} {
+                    lassign [scan_loads [[$inst findITerm Y] getNet]] gated_flops gated_ports
+                    lappend flops {*}$gated_flops
+                    lappend ports {*}$gated_ports
+                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        return [list $flops $ports]
     }
 
     # Check pin sides: lane pins beside their tile pin, the switch core and ring host north, the rest south
@@ -370,7 +412,7 @@ if {$level eq "link_subsystem"} {
         set problem ""
         set reached 0
         while {$net ne "NULL" && $problem eq ""} {
-            lassign [scan_loads $net] flops ports
+            lassign [chain_loads $net] flops ports
             if {[llength $flops] > 1} {
                 set problem "net [$net getName] feeds [llength $flops] scan inputs"
             } elseif {[llength $flops] == 1} {
@@ -412,6 +454,51 @@ if {$level eq "link_subsystem"} {
             [expr {$problem eq "" ? "$length flops on $expected_clock" : $problem}]
         incr chain
     }
+
+    # Check that every scan output is driven through its gate, whose enable input
+    # comes from the scan_enable port through buffers alone
+    set ungated {}
+    set outputs 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        incr outputs
+        set net [$bterm getNet]
+        set gate NULL
+        for {set depth 0} {$depth < 8 && $net ne "NULL" && $gate eq "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} break
+            set gate [scan_gate_at $driver]
+            set inst [$driver getInst]
+            set net [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? [[$inst findITerm A] getNet] : "NULL"}]
+        }
+        set enable_port ""
+        if {$gate ne "NULL"} {
+            set net [[$gate findITerm B] getNet]
+            for {set depth 0} {$depth < 32 && $net ne "NULL" && $enable_port eq ""} {incr depth} {
+                foreach port [$net getBTerms] {
+                    set enable_port [$port getName]
+                }
+                set next "NULL"
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                        set next [[$inst findITerm A] getNet]
+                    }
+                }
+                set net $next
+            }
+        }
+        if {$gate eq "NULL" || $enable_port ne $settings(scan_enable_port)} {
+            lappend ungated [$bterm getName]
+        }
+    }
+    verdict "scan output gates" [expr {$outputs > 0 && ![llength $ungated]}] \
+        "[expr {$outputs - [llength $ungated]}] of $outputs scan outputs gated by $settings(scan_enable_port) [lrange $ungated 0 3]"
 
     # Check that every scan flop of the spine is on a chain
     set missing 0

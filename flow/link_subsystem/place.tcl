@@ -153,13 +153,18 @@ puts "place: $moved port buffers moved onto their pins"
 # Stitch the spine's chains by place
 source $flow_dir/link_subsystem/scan_stitch.tcl
 
-# Repair slew, capacitance, fanout and long wires, then setup against ideal clocks
+# Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
-repair_timing -setup -setup_margin $settings(setup_margin)
 
-# Buffer scan_enable as a tree
+# Buffer scan_enable as a tree, ahead of setup repair
+# Its repair sets the fanout limit on every net, so it also buffers the stations'
+# wide read selects. Run after setup repair, those buffers stayed unrepaired and
+# took the worst rx_tlp output from +29 to -80 ps.
 repair_scan_enable
+
+# Repair setup against ideal clocks
+repair_timing -setup -setup_margin $settings(setup_margin)
 
 # Legalize
 detailed_placement

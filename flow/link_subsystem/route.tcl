@@ -15,16 +15,28 @@ if {$route_stage eq "global"} {
     open_stage 6_global_route
 }
 apply_repair_settings
+set block [ord::get_db_block]
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)
 foreach {layers adjustment} $settings(layer_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Drop the congestion markers of an earlier global route
+# The database keeps them, and a route that overflows nowhere writes them into
+# its own report, so they would be counted again.
+proc clear_congestion_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 if {$route_stage eq "global"} {
     # Route globally and repair against the global routes
     # A report is written only where tracks overflow, so an old one goes first.
     file delete -force $congestion
+    clear_congestion_markers
     global_route -congestion_report_file $congestion -allow_congestion
     estimate_parasitics -global_routing
     report_stage 6_first_route [congestion_count $congestion]
@@ -39,6 +51,7 @@ if {$route_stage eq "global"} {
 
     # Route again from the repaired placement and count the overflow
     file delete -force $congestion
+    clear_congestion_markers
     global_route -congestion_report_file $congestion -allow_congestion
     set overflow [congestion_count $congestion]
     estimate_parasitics -global_routing
@@ -48,11 +61,22 @@ if {$route_stage eq "global"} {
     report_stage 6_global_route $overflow
 } else {
     # Route in detail only from a clean global route
+    # The guides saved with the global route are used as they are, because a
+    # fresh global route here finds a new solution with an overflow of its own.
     set overflow [congestion_count $congestion]
     if {$overflow > $settings(overflow_limit)} {
         error "route: global route overflows by $overflow tracks; see $congestion"
     }
-    global_route -congestion_report_file $layout_dir/6_detail_congestion.rpt -allow_congestion
+    set guided 0
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]]} {
+            incr guided
+        }
+    }
+    if {!$guided} {
+        error "route: 6_global_route holds no routing guides"
+    }
+    puts "route: $guided nets with guides from the global route"
     detailed_route -output_drc $layout_dir/6_route_drc.rpt
 
     # Repair on extracted wires

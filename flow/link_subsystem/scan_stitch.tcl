@@ -306,6 +306,43 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     lappend report_chains $chain $clock $flops
 }
 
+# Gate every scan output, the tiles' too, with scan_enable
+# Functional mode holds scan_enable at 0, so the port stays low and needs no
+# timing exception there. The gate goes in front of the port's buffer, and its
+# enable input hangs on the buffered scan_enable net, whose tree is built later.
+set enable_loads [[[$block findBTerm $settings(scan_enable_port)] getNet] getITerms]
+if {[llength $enable_loads] != 1 || ![string match BUF* [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
+    error "scan_stitch: $settings(scan_enable_port) does not reach its loads through one port buffer"
+}
+set enable_tree [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
+set gate_master [[ord::get_db] findMaster $settings(scan_out_gate)]
+set gated 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]
+        || [[$buffer findITerm A] getNet] eq "NULL"} {
+        error "scan_stitch: [$bterm getName] is not driven by a port buffer"
+    }
+    set data [[$buffer findITerm A] getNet]
+    set gated_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_${chain}_gate"]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $enable_tree
+    [$gate findITerm Y] connect $gated_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gated_net
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
+    incr gated
+}
+puts "scan_stitch: $gated scan outputs gated by $settings(scan_enable_port) on [$enable_tree getName]"
+
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue

@@ -16,9 +16,8 @@ set settings(west_column) {4 5 6 7}
 set settings(band_height) 30.0
 set settings(tile_channel) 2.0
 # Space between each tile's lane edge and the die edge, whose rows hold the lane
-# pins' buffers, and the spine's width. Both put the spine's edges on the global
-# router's 0.57 um grid, so that no routing cell at the spine's corners is cut
-# by a tile.
+# pins' buffers, and the spine's width, a whole number of the global router's
+# 0.57 um cells
 set settings(lane_gap) 3.834
 set settings(spine_width) 102.6
 # Space between core and die, which keeps the straps off the edge pins
@@ -164,7 +163,9 @@ set settings(clock_min_layer) M4
 # upper layers carry the buses down the spine
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity. Runs with 2 to 6 such tracks routed with
-# no violation, since the adjustment keeps tracks in reserve.
-set settings(overflow_limit) 10
+# tracks over the adjusted capacity. Two tracks remain at the spine's top
+# corners, where the buses of tiles 0 and 4 turn toward stations beyond the
+# spine's width; they route with no violation, and no overflow beyond them is
+# accepted.
+set settings(overflow_limit) 2
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
