@@ -22,14 +22,14 @@ No.   Mutant                                      Status
 6     ``elastic_buffer.sv:152``, ``start_count``  Open. It differs only when a lane's fresh word
       bit 1 stuck at 1                            meets a held fault, and the lane then restarts up
                                                   to 16 cycles later. No directed case exists yet.
-20    ``link_control.sv:165``, ``link_retrain``   Open. It needs two retrain causes on one port in
-      stuck at 0                                  adjacent cycles (a CONTROL write and a framing
-                                                  error); the bench's pulse check would then fail.
+20    ``link_control.sv:165``, ``link_retrain``   Caught by the ring test, where a CONTROL write and
+      stuck at 0                                  a bad STP land one cycle apart on port 2 and must
+                                                  give one pulse.
 28    ``link_tile.sv:90``, ``receive_rst_n``      Caught by the resets test: at most three receive
       stuck at 1                                  beats may reach a port while ``rx_rst_n`` is low.
-91    ``tx_framer.sv:185``, ``forced`` stuck at   Open. It needs a NAK during a due SKP with a long
-      0                                           TLP first in the replay, where only the forced EDS
-                                                  keeps the SKP interval.
+91    ``tx_framer.sv:185``, ``forced`` stuck at   Caught by the errors test, which NAKs a long TLP
+      0                                           ever later in the SKP window until only the forced
+                                                  EDS keeps the interval at 37 blocks.
 93    ``tx_framer.sv:322``, ``running`` stuck at  Not observable in specified behaviour; see the
       0                                           weakness below.
 96    ``elastic_buffer.sv:160``, read threshold   Caught by the clocking test, which now moves every
@@ -40,13 +40,16 @@ No.   Mutant                                      Status
       inverted                                    the first word a lane reads after a restart.
 ====  ==========================================  ==================================================
 
-Mutants 28, 96 and 97 were applied by hand to a copy of the RTL and seen to
-fail the named test; the sign-off draw has not been rerun on the new bench.
+Mutants 20, 28, 91, 96 and 97 were applied by hand to a copy of the RTL and
+seen to fail the named test; the sign-off draw has not been rerun on the new
+bench. Mutants 6 and 108 need a fault placed to the word against a SKP block
+or a restart, which the far-end model cannot yet make.
 
 Mutants of the tile draw
 ------------------------
 
-The tile draw counted 93.3% and 90.0% (run signoff-tile-8).
+The tile draw counted 93.3% and 90.0% (runs signoff-tile-8 and signoff-tile-9).
+Mutant 109 was applied by hand and seen to fail.
 
 ====  ==========================================  ==================================================
 No.   Mutant                                      Status
@@ -61,10 +64,9 @@ No.   Mutant                                      Status
 90    ``credit_counters.sv:150``, core reset      Not observable in specified behaviour. The limit
       stuck at 0 in the limit enable             registers are reset by ``dl_reset`` one cycle
                                                   later, while ``credit_tx_limit_valid`` is low.
-109   ``tx_tlp_input.sv:122``, final-beat         Open. It needs the replay index to fill during a
-      compare stuck at 1                          long TLP on one port. A bound on ``tx_tlp_ready``
-                                                  low inside a TLP was tried and does not hold on the
-                                                  design, since a sop can wait in the relay station.
+109   ``tx_tlp_input.sv:122``, final-beat         Caught by the workload and errors tests: once a
+      compare stuck at 1                          port has taken four beats of a TLP,
+                                                  ``tx_tlp_ready`` must stay high to eop.
 ====  ==========================================  ==================================================
 
 Known weakness
