@@ -27,6 +27,14 @@ tile-7                 link_tile     9_finish         35.9       0          15.3
 tile-8                 link_tile     9_finish         29.6       0          15.3       26          0      7,565       RTL with the DLLP priority fix
 signoff-tile-8         link_tile     SIGNOFF PASS     32.4       0          11.1       n/a         0      7,497       tile-8, whole run with --record, drop 0.44%
 top-2                  top (spine)   7_finish         28.7       0          16.1       5           0      4,475       tile-8 views; GDS merged
+tile-9                 link_tile     9_finish         8.3        0          14.5       15          0      7,616       lane inputs from -155 ps, 450 ps reset share
+signoff-tile-9         link_tile     SIGNOFF PASS     10.6       0          10.4       n/a         0      7,548       tile-9, whole run with --record, drop 0.48%
+flat-2                 both levels   flat timing      -107.4     -1,092     30.2       n/a         n/a    n/a         top-2 with tile-8; three budget faults
+top-3                  top (spine)   7_finish         10.7       0          15.6       1           0      4,553       grid trial, M5 and M6 at 2.7 and 5.4 um; drop 1.50%
+top-4                  top (spine)   7_finish         33.5       0          15.7       2           0      4,276       6c96df5 on tile-9 views
+signoff-top-1          top (spine)   sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         top-4; stopped after ir; stale pending rows
+top-5                  top (spine)   7_finish         65.5       0          16.6       2           0      4,327       1cf2a23 (scan outputs gated) on tile-9 views
+flat-3                 both levels   flat timing      64.9       0          15.2       n/a         n/a    n/a         top-5 with tile-9; every budget met
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 Records
@@ -40,3 +48,7 @@ Records
    tile-layout-zones
    tile-signoff-whole-first
    flat-timing-first
+   flat-timing-second
+   top-grid-trial
+   tile-signoff-budgets
+   flat-timing-final
