@@ -86,7 +86,8 @@ check or a run record in ``runs/`` that does not exist yet.
        from output registers and take its inputs into registers, and the
        tile's inner budgets are derived for the farthest tiles.
      - spine cell count at the first top-level synthesis; flat timing from
-       tile 3 to its station (run records pending)
+       tiles 3 and 7 to their stations (run flat-3: 191.0 and 170.7 ps of
+       setup slack inward at SS)
    * - DR-7
      - Sign-off adds the stated RAM power to the power that the RAM Liberty
        already gives. The register file's Liberty charges 1.345 pJ on each edge
@@ -95,8 +96,9 @@ check or a run record in ``runs/`` that does not exist yet.
      - serious
      - The build writes a copy of each RAM Liberty without its power groups
        (timing unchanged, not committed), and the configurations name it.
-     - power report with 14 mW of RAM power a tile, then the drop checks of
-       both levels (pending)
+     - power report with 14.1 mW of RAM power a tile and the tile's drop
+       check (run signoff-tile-9, 0.48%); the top's drop check is open, since
+       sign-off draws each tile's power at one point
    * - DR-8
      - With constant watermarks, synthesis reduces each comparator to a few
        gates and no watermark net survives, so the later change would have to
