@@ -14,46 +14,50 @@ RAMs a tile).
 ![link_tile layout](doc/images/link_tile.png)
 
 *link_tile, 278 x 70 um, lane edge east (right), spine edge west, replay RAMs
-turned with their read data toward the link zone (run tile-8).*
+turned with their read data toward the link zone (run tile-9).*
 
 ![link_subsystem layout](doc/images/link_subsystem.png)
 
 *link_subsystem: tiles 0 to 3 east (R0), 4 to 7 west (mirrored), the spine
-and the north band with the switch-core pins (run top-2).*
+and the north band with the switch-core pins (run top-5).*
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (run tile-8, RTL of
-`b0b514a`); the subsystem does not yet. The
-open items stand in `signoff/pending`, and the table below names the run
-behind each figure. Figures that rest on the RAMs' typical-only Liberty
-(paths into or out of a RAM, power and drop) are estimates.
+**Status: the tile is signed off; the subsystem is not yet.** The tile gives
+SIGNOFF PASS (run signoff-tile-9, RTL of `b0b514a`, tile flow of `69ad906`).
+The subsystem's whole sign-off on the layout of run top-5 (flow of `1cf2a23`)
+is recorded in `runs/`, and its open items stand in `signoff/pending`. One of
+them is a tool item: sign-off's drop analysis draws each hardened tile's whole
+power at one point at the tile's centre, which no project check yet replaces.
+Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
+RAM, power and drop) are estimates. The RTL proposed for freeze is that of
+`b0b514a`, unchanged since; every later change was to constraints, layout,
+testbench or documents.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +32.4 ps, hold +11.1 ps (sign-off, extracted, all corners) | signoff-tile-8 |
-| Tile layout of the current RTL | | 9_finish setup +29.6 ps, hold +15.3 ps, DRC 0 (flow estimate) | tile-8 |
-| Subsystem layout on that tile | | 7_finish setup +28.7 ps, hold +16.1 ps, global overflow 5, DRC 0 (flow estimate) | top-2 |
-| Scan shift | 10 ns | tile setup +165.9 ps (sign-off) | signoff-tile-4 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.6 ps, hold +10.4 ps (sign-off, extracted, all corners) | signoff-tile-9 |
+| Tile placed timing | WNS >= -50 ps | +59.5 ps at placement | tile-9 |
+| Subsystem placed timing | WNS >= -50 ps | +6.8 ps at placement | top-5 |
+| Subsystem layout | | 7_finish setup +65.5 ps, hold +16.6 ps, DRC 0 (flow estimate) | top-5 |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +64.9 ps, hold +15.2 ps; every tile budget met in all eight positions | flat-3 |
+| Scan shift | 10 ns | tile setup +227.5 ps (sign-off); 144 chains shift in the routed top | signoff-tile-9, flat-3 record |
 | Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
-| SLVT share | <= 32% of cells | 2.4% tile, 2.6% spine, 2.4% flat | vt-mix on tile-views-1 and the routed top |
-| Static IR drop, tile share | <= 0.8% | 0.44% | signoff-tile-8 |
-| Tile utilization at first placement | 52% | 52.4% after scan swap | tile-8 |
-| Line and branch coverage | >= 90% | passed at the top on every module (uncovered points listed by sign-off) | top-2 sign-off run without drc |
-| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 75.0% | CI run on the RTL of b0b514a |
-| Flat timing across both levels | every clock, both modes, both corners | setup -9.6 ps at SS on one reset path; budgets re-derived since, not rerun | flat timing on the top of 09:16 |
+| SLVT share | <= 32% of cells | 10.0% tile, 3.6% spine, 9.5% flat | vt-mix on tile-9 and top-5 |
+| Static IR drop, tile share | <= 0.8% | 0.48% | signoff-tile-9 |
+| Static IR drop, top share | <= 2.2% | open: 6.69% with each tile drawn at one point; 1.50% for the top's own cells | signoff-top-2, top-3 |
+| Tile utilization at first placement | 52% | 52.4% after scan swap | tile-9 |
+| Line and branch coverage | >= 90% | tile 99.7% lines, 98.7% branches | signoff-tile-9 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90.0%; top 86.7% and 75.0% | signoff-tile-9, CI |
 
-The subsystem's first sign-off run (top-2, drc left out) found the tile's
-typical timing view missing, no bump sources named, and nets reported open
-where the tiles' lane pins meet the die edge. These stand in
-`signoff/pending`. The testbench passes every run on the RTL of `b0b514a`.
-The tile's whole sign-off of that RTL passed, with tile mutants at 93.3% and
-90.0% and 40.7 mW on the workload. In CI the equivalence proof of the placed
-tile ended undecided at this commit (see `signoff/pending`).
+The surviving mutants and what became of each are listed in
+[doc/verification.rst](doc/verification.rst). The CI equivalence proof of the
+placed tile passes; it compares the reference's x (reads past the end of the
+24-entry replay index) as don't-care.
 
 ## Building and testing
 
