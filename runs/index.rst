@@ -35,6 +35,7 @@ top-4                  top (spine)   7_finish         33.5       0          15.7
 signoff-top-1          top (spine)   sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         top-4; stopped after ir; stale pending rows
 top-5                  top (spine)   7_finish         65.5       0          16.6       2           0      4,327       1cf2a23 (scan outputs gated) on tile-9 views
 flat-3                 both levels   flat timing      64.9       0          15.2       n/a         n/a    n/a         top-5 with tile-9; every budget met
+signoff-top-2          top (spine)   SIGNOFF FAIL     67.2       0          16.2       n/a         3,440  4,031       top-5, whole run with --record; drc and ir open
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 Records
@@ -52,3 +53,4 @@ Records
    top-grid-trial
    tile-signoff-budgets
    flat-timing-final
+   top-signoff-first

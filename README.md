@@ -21,27 +21,30 @@ turned with their read data toward the link zone (run tile-9).*
 *link_subsystem: tiles 0 to 3 east (R0), 4 to 7 west (mirrored), the spine
 and the north band with the switch-core pins (run top-5).*
 
-**Status: the tile is signed off; the subsystem is not yet.** The tile gives
+**Status: the tile is signed off; the subsystem is not.** The tile gives
 SIGNOFF PASS (run signoff-tile-9, RTL of `b0b514a`, tile flow of `69ad906`).
-The subsystem's whole sign-off on the layout of run top-5 (flow of `1cf2a23`)
-is recorded in `runs/`, and its open items stand in `signoff/pending`. One of
-them is a tool item: sign-off's drop analysis draws each hardened tile's whole
-power at one point at the tile's centre, which no project check yet replaces.
-Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
-RAM, power and drop) are estimates. The RTL proposed for freeze is that of
-`b0b514a`, unchanged since; every later change was to constraints, layout,
-testbench or documents.
+The subsystem's first whole sign-off (run signoff-top-2, on the layout of run
+top-5, flow of `1cf2a23`) gives SIGNOFF FAIL with 27 checks passed. Its drc
+check finds 3,440 markers of rule M4.W.3 inside every tile, at the via arrays
+onto the turned replay RAMs' supply pins; the tile carries the same fault,
+which its own sign-off, sampling 40 of 196 windows, did not see. Its drop
+check is a tool item: sign-off draws each hardened tile's whole power at one
+point at the tile's centre, and no project check yet replaces it. Both stand
+in `signoff/pending`. Figures that rest on the RAMs' typical-only Liberty
+(paths into or out of a RAM, power and drop) are estimates. The RTL proposed
+for freeze is that of `b0b514a`, unchanged since; every later change was to
+constraints, layout, testbench or documents.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.6 ps, hold +10.4 ps (sign-off, extracted, all corners) | signoff-tile-9 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.6 ps, hold +10.4 ps; top setup +67.2 ps, hold +16.2 ps (sign-off, extracted, all corners) | signoff-tile-9, signoff-top-2 |
 | Tile placed timing | WNS >= -50 ps | +59.5 ps at placement | tile-9 |
 | Subsystem placed timing | WNS >= -50 ps | +6.8 ps at placement | top-5 |
 | Subsystem layout | | 7_finish setup +65.5 ps, hold +16.6 ps, DRC 0 (flow estimate) | top-5 |
 | Flat timing across both levels | every clock, both modes, both corners | func setup +64.9 ps, hold +15.2 ps; every tile budget met in all eight positions | flat-3 |
-| Scan shift | 10 ns | tile setup +227.5 ps (sign-off); 144 chains shift in the routed top | signoff-tile-9, flat-3 record |
+| Scan shift | 10 ns | setup +227.5 ps tile, +531.9 ps top (sign-off); 144 chains shift in the routed top | signoff-tile-9, signoff-top-2, flat-3 |
 | Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
@@ -49,10 +52,11 @@ testbench or documents.
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
 | SLVT share | <= 32% of cells | 10.0% tile, 3.6% spine, 9.5% flat | vt-mix on tile-9 and top-5 |
 | Static IR drop, tile share | <= 0.8% | 0.48% | signoff-tile-9 |
-| Static IR drop, top share | <= 2.2% | open: 6.69% with each tile drawn at one point; 1.50% for the top's own cells | signoff-top-2, top-3 |
+| Static IR drop, top share | <= 2.2% | open: 6.69% with each tile drawn at one point; 1.50% for the top's own cells alone | signoff-top-2, top-3 |
+| Design rules | no marker | tile: none in 40 sampled windows; top: 3,440 of M4.W.3 inside the tiles | signoff-tile-9, signoff-top-2 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-9 |
-| Line and branch coverage | >= 90% | tile 99.7% lines, 98.7% branches | signoff-tile-9 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90.0%; top 86.7% and 75.0% | signoff-tile-9, CI |
+| Line and branch coverage | >= 90% | 99.7% lines and 98.7% branches (tile), 99.7% and 98.8% (top) | signoff-tile-9, signoff-top-2 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90.0%; top 93.3% and 85.0% | signoff-tile-9, signoff-top-2 |
 
 The surviving mutants and what became of each are listed in
 [doc/verification.rst](doc/verification.rst). The CI equivalence proof of the
