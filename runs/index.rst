@@ -38,6 +38,13 @@ flat-3                 both levels   flat timing      64.9       0          15.2
 signoff-top-2          top (spine)   SIGNOFF FAIL     67.2       0          16.2       n/a         3,440  4,031       top-5, whole run with --record; drc and ir open
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
+RTL freeze
+----------
+
+The RTL proposed for freeze is that of ``b0b514a``. Every run from tile-8 on
+was built from it, and no file under ``rtl/`` has changed since. After it, an
+RTL change needs a reason from a report, a review or a failing test.
+
 Records
 -------
 
