@@ -116,8 +116,8 @@ check or a run record in ``runs/`` that does not exist yet.
      - The south RAM is the north one mirrored about the tile's long axis,
        with pins facing north and read data at the east end.
      - ``make floorplan-check`` (orientation from the placed pin boxes) and its
-       broken twin; replay read slack at the first placement (run record
-       pending)
+       broken twin; replay read slack at placement, +366.4 ps at SS from
+       replay RAM bank 0 to ``out_data[123]`` (run tile-9, 5_place)
    * - R2-1
      - No unit sent the EIEOS and SDS that a receiver needs before a data
        stream, so the partner never started parsing after L0 entry.
