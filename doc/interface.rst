@@ -95,6 +95,10 @@ Port                           Dir   Width  Clock   Function
                                                     chain
 =============================  ====  =====  ======  ==================================================
 
+Each subsystem scan output passes an AND with ``scan_enable``, so it reads 0
+whenever ``scan_enable`` is low and carries its chain's last bit while it is
+high. The tile's own scan outputs are not gated.
+
 Lanes
 =====
 
