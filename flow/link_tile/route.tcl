@@ -24,6 +24,9 @@ global_route -congestion_report_file $layout_dir/8_congestion.rpt
 set overflow [congestion_count $layout_dir/8_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 8_global_route $overflow
+if {$overflow > $settings(overflow_limit)} {
+    error "route: global route overflows by $overflow tracks; see $layout_dir/8_congestion.rpt"
+}
 
 # Route in detail, then repair on extracted wires
 # Hold read from placement estimates was 40 ps too kind on the scan inputs, so

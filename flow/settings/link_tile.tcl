@@ -81,7 +81,10 @@ set settings(m5_spacing) 0.072
 # and the rail drop there reached 1.2% against the tile's 0.8%.
 set settings(m5_pitch) 2.7
 set settings(m5_offset) 0.3
-set settings(m6_width) 0.288
+# M6 straps 0.16 um wide. At 0.288 um, the via stacks onto the turned replay
+# RAMs' M4 pins left M4 enclosures 0.288 um tall, an even multiple of the M4
+# width that rule M4.W.3 forbids; 0.16 is the only narrower width the M6 table allows.
+set settings(m6_width) 0.16
 set settings(m6_spacing) 0.096
 set settings(m6_pitch) 5.4
 set settings(m6_offset) 0.513
@@ -108,7 +111,10 @@ set settings(scan_chain_clocks) {
 }
 
 # Placement
-set settings(place_density) 0.62
+# Target density near the zones' own utilization (44 to 48%), so that no unit
+# packs to well above it; at 0.62 the CRC trees did, and overflowed
+set settings(place_density) 0.55
+set settings(padded_masters) {FAx1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 
 # Clock tree
@@ -128,5 +134,10 @@ set settings(min_layer) M2
 set settings(max_layer) M6
 set settings(clock_min_layer) M4
 set settings(layer_adjustment) 0.25
+# Detailed routing starts only from a global route within this overflow, in
+# tracks over the adjusted capacity. Two edges, one track each, stay over in the
+# receive and transmit LCRC trees; every edge there keeps free tracks, and
+# detailed routing ends with no violation.
+set settings(overflow_limit) 2
 # Fillers of every Vt, since rows of each implant need their own
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
