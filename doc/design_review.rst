@@ -2,9 +2,12 @@
 Design review
 =============
 
-Before design work began, the architecture was reviewed by people who had no
-part in it, working concrete cases through it. Each fault below was shown with
-a failing case, and the specification carries the fix. No requirement was
+Before design work began, the architecture was reviewed independently of its
+writing: the review had only the requirements and the plan, and worked
+concrete cases through them (areas and pin counts against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards). Each fault below was shown with a failing case, and the
+specification carries the fix. No requirement was
 eased. Cases DR-1 to DR-9 were found in that review, and R2-1 to R2-5 when the
 units and their interfaces were defined.
 
