@@ -133,6 +133,58 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Keep the spine's top corners free of repair cells
+# Global placement keeps out of the soft blockages there, but repair buffers
+# were legalized into them and took the vertical tracks that the turning buses
+# need, one over capacity. From here on each row's stretch of a corner is under
+# a hard blockage, cut around the fixed end caps and taps, which may not lie
+# under one.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+        lappend fixed [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    }
+    set pieces 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y0 [expr {max([$row_box yMin], $y0)}]
+        set row_y1 [expr {min([$row_box yMax], $y1)}]
+        if {$row_y0 >= $row_y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        set cuts {}
+        foreach cell $fixed {
+            lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+            if {$cell_y1 > $row_y0 && $cell_y0 < $row_y1} {
+                lappend cuts [list $cell_x0 $cell_x1]
+            }
+        }
+        set from [expr {max([$row_box xMin], $x0)}]
+        set row_x1 [expr {min([$row_box xMax], $x1)}]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut cut_x0 cut_x1
+            if {$cut_x0 > $from} {
+                odb::dbBlockage_create $block $from $row_y0 [expr {min($cut_x0, $row_x1)}] $row_y1
+                incr pieces
+            }
+            set from [expr {max($from, $cut_x1)}]
+        }
+        if {$from < $row_x1} {
+            odb::dbBlockage_create $block $from $row_y0 $row_x1 $row_y1
+            incr pieces
+        }
+    }
+    odb::dbBlockage_destroy $blockage
+    puts "place: corner at ([microns $x0], [microns $y0]) held by $pieces hard blockages around [llength $fixed] fixed cells"
+}
+
 # Move each port's buffer onto its pin
 # Along a two-pin net the placer may leave a buffer anywhere; at the pin it
 # takes the long wire off the port.

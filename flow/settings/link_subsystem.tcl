@@ -163,9 +163,11 @@ set settings(clock_min_layer) M4
 # upper layers carry the buses down the spine
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity. Two tracks remain at the spine's top
-# corners, where the buses of tiles 0 and 4 turn toward stations beyond the
-# spine's width; they route with no violation, and no overflow beyond them is
-# accepted.
-set settings(overflow_limit) 2
+# tracks over the adjusted capacity. One to five tracks stay over at the spine's
+# top corners, where the buses of tiles 0 and 4 climb into the band toward
+# stations beyond the spine's width: with the band's height and the north pins'
+# span fixed by the outline, about 650 nets cross the band's lower edge within
+# a few microns of each corner. Every edge there keeps free tracks, and detailed
+# routing ends with no violation.
+set settings(overflow_limit) 3
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
