@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit lint synth synth-tile synth-top test test-bench test-placed check-placed check-placed-broken equiv equiv-broken early
+.PHONY: all kit lint synth synth-tile synth-top test test-bench test-bench-tile test-bench-top test-placed check-placed check-placed-broken equiv equiv-broken early
 
 BUILD := build
 KIT_BUILD := $(BUILD)/kit
@@ -99,15 +99,26 @@ equiv-broken: $(TILE_EQUIV)/placed.v
 # Sign-off's own checks of sources and bench, and of constraints before routing
 # Mutants are drawn at the top, over every module of both levels; the tile's own
 # draw runs with its whole sign-off.
-test-bench: kit
-	signoff run signoff/link_tile.toml --only lock,design,bench --out $(BUILD)/ci/link_tile.bench -j $(THREADS)
-	signoff run signoff/link_subsystem.toml --only lock,design,bench,mutants --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
+test-bench: test-bench-tile test-bench-top
+
+test-bench-tile: kit
+	signoff run signoff/link_tile.toml --only lock,design,bench,coverage --out $(BUILD)/ci/link_tile.bench -j $(THREADS)
+
+test-bench-top: kit
+	signoff run signoff/link_subsystem.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
 
 early: $(PLACED_TILE).odb $(TOP_SYNTH)/link_subsystem.v
 	signoff run signoff/link_tile.toml --early $(PLACED_TILE).def --out $(BUILD)/ci/link_tile.early -j $(THREADS)
 	signoff run signoff/link_subsystem.toml --early $(TOP_SYNTH)/link_subsystem.v --out $(BUILD)/ci/link_subsystem.early -j $(THREADS)
 
 test-placed: check-placed check-placed-broken floorplan-check floorplan-check-broken
+
+# Sign-off of every level from a clean build
+# The thread count is fixed, so that a rerun repeats every layout and figure.
+SIGNOFF_THREADS := 8
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh $(SIGNOFF_THREADS) $(BUILD)/signoff_all
 
 # Continuous integration
 test: test-bench test-placed equiv equiv-broken early
