@@ -17,11 +17,12 @@ FIGURES = (
     ("utilisation_pct", "utilization", 1.0, "%"),
     ("power_mw", "power", 1.0, "mW"),
     ("ir_drop_pct", "static drop", 1.0, "%"),
-    ("line_coverage_pct", "line coverage", 1.0, "%"),
-    ("branch_coverage_pct", "branch coverage", 1.0, "%"),
-    ("mutants_caught_pct", "mutants caught", 1.0, "%"),
-    ("control_mutants_caught_pct", "control mutants caught", 1.0, "%"),
+    ("lines_percent", "line coverage", 1.0, "%"),
+    ("branches_percent", "branch coverage", 1.0, "%"),
+    ("mutants_percent", "mutants caught", 1.0, "%"),
+    ("control_mutants_percent", "control mutants caught", 1.0, "%"),
     ("router_violations", "router violations", 1.0, ""),
+    ("drc_violations", "design-rule markers", 1.0, ""),
 )
 
 # Own checks and the report excerpt that each writes, if any
@@ -83,11 +84,18 @@ for level in LEVELS:
     for key, label, scale, unit in FIGURES:
         if key in figures and isinstance(figures[key], (int, float)):
             value = figures[key] * scale
-            text = f"{value:,.1f}" if isinstance(figures[key], float) else f"{value:,.0f}"
+            if unit == "%":
+                text = f"{value:.2f}"
+            elif isinstance(figures[key], float):
+                text = f"{value:,.1f}"
+            else:
+                text = f"{value:,.0f}"
             say(f"    {label:24s} {text} {unit}".rstrip())
     passed = [name for name, check in checks.items() if check.get("status") == "pass"]
     others = [(name, check) for name, check in checks.items() if check.get("status") not in ("pass", "n/a")]
-    say(f"    checks passed            {len(passed)} of {len(checks)}")
+    not_applicable = [name for name, check in checks.items() if check.get("status") == "n/a"]
+    say(f"    checks                   {len(passed)} passed, {len(not_applicable)} not applicable, "
+        f"{len(checks) - len(passed) - len(not_applicable)} other")
     for name, check in others:
         failing = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
         first = failing[0].get("text", "") if failing else ""
