@@ -36,6 +36,9 @@ signoff-top-1          top (spine)   sign-off (part)  n/a        n/a        n/a 
 top-5                  top (spine)   7_finish         65.5       0          16.6       2           0      4,327       1cf2a23 (scan outputs gated) on tile-9 views
 flat-3                 both levels   flat timing      64.9       0          15.2       n/a         n/a    n/a         top-5 with tile-9; every budget met
 signoff-top-2          top (spine)   SIGNOFF FAIL     67.2       0          16.2       n/a         3,440  4,031       top-5, whole run with --record; drc and ir open
+tile-10                link_tile     9_finish         6.3        0          13.6       2           0      7,585       ae0a58d: M6 straps 0.16 um, density 0.55, CRC cells padded
+signoff-tile-10        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       tile-10, whole run with --record, drop 0.52%
+top-6                  top (spine)   7_finish         28.1       0          16.3       3           0      4,471       8a9fd20 (hard corners) on tile-10 views
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -61,3 +64,4 @@ Records
    tile-signoff-budgets
    flat-timing-final
    top-signoff-first
+   tile-grid-congestion

@@ -26,16 +26,16 @@ link_tile,bench_rx_lane_bits_per_cycle,126.03
 link_tile,bench_small_tlp_bits_per_cycle,103.81
 link_tile,bench_tlp_goodput_bits_per_cycle,113.82
 link_tile,bench_tx_lane_bits_per_cycle,126.03
-link_tile,cell_area_um2,7547.56
+link_tile,cell_area_um2,7516.54
 link_tile,core_area_um2,19312.3
 link_tile,die_area_um2,19432.6
 link_tile,excepted_endpoints,752
 link_tile,exceptions,18
-link_tile,hold_slack_ns,0.010438
+link_tile,hold_slack_ns,0.011086
 link_tile,max_delays_ns,1.35
 link_tile,period_ns,1
-link_tile,power_mw,40.9787
-link_tile,setup_slack_ns,0.010587
+link_tile,power_mw,40.9645
+link_tile,setup_slack_ns,0.010162
 link_tile,synth_cells,41753
 link_tile,timed_endpoints,37682
-link_tile,wire_length_um,315257
+link_tile,wire_length_um,330984
