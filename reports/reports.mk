@@ -3,7 +3,7 @@
 # and fails when one of them is missing.
 
 .PHONY: flat-timing flat-timing-broken vt-mix vt-mix-tile vt-mix-top vt-mix-broken \
-	clock-report clock-report-tile clock-report-top clock-report-broken
+	clock-report clock-report-tile clock-report-top clock-report-broken top-drop top-drop-broken top-drop-test
 
 REPORTS := $(BUILD)/reports
 REPORT_THREADS ?= 2
@@ -174,3 +174,41 @@ clock-report-broken: kit
 	@grep "^clock_report: FAIL link_tile slow: [1-9][0-9]* clocks without a tree" $(REPORTS)/clock_broken/link_tile_slow.log \
 		|| { echo "clock-report-broken: FAIL the clock report failed for another reason"; tail -3 $(REPORTS)/clock_broken/link_tile_slow.log; exit 1; }
 	@echo "clock-report-broken: PASS the clock report failed the placed tile, which has no tree"
+
+# Static drop of the top grid, each tile's current drawn where its own drop run
+# saw it enter the tile's supply pins
+TOP_DROP_DEF ?= $(TOP_FINAL_DB)
+TOP_DROP_TILE_LEF ?= $(TILE_FINAL)/link_tile.lef
+TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/link_tile
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/link_subsystem
+TOP_DROP := $(REPORTS)/top_drop
+top_drop = OMP_NUM_THREADS=$(REPORT_THREADS) OPENBLAS_NUM_THREADS=$(REPORT_THREADS) $(PYTHON) scripts/top_drop.py \
+	--def $(TOP_DROP_DEF) --tile-lef $(TOP_DROP_TILE_LEF) --tile-run $(TILE_SIGNOFF_RUN) --top-run $(TOP_SIGNOFF_RUN) \
+	--power signoff/link_subsystem.power.toml --platform $(PLATFORM_DIR)
+
+top-drop:
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; $(top_drop) | tee $(REPORTS)/top_drop.txt
+
+# The same estimate, seen to fail: every load four times its current, the grid
+# without M8, and a tile run without its current files
+top-drop-broken:
+	@mkdir -p $(TOP_DROP)/no_currents
+	cp $(TILE_SIGNOFF_RUN)/report.json $(TOP_DROP)/no_currents/
+	@if $(top_drop) --scale-current 4 > $(TOP_DROP)/heavy.txt; then \
+		cat $(TOP_DROP)/heavy.txt; echo "top-drop-broken: FAIL four times the current passed"; exit 1; fi
+	@grep "^top_drop: V[DS]*: miss: top grid" $(TOP_DROP)/heavy.txt \
+		|| { tail -3 $(TOP_DROP)/heavy.txt; echo "top-drop-broken: FAIL four times the current failed for another reason"; exit 1; }
+	@if $(top_drop) --drop-layer M8 > $(TOP_DROP)/no_m8.txt; then \
+		cat $(TOP_DROP)/no_m8.txt; echo "top-drop-broken: FAIL the grid without M8 passed"; exit 1; fi
+	@grep "^top_drop: FAIL cannot run: .* no source reaches" $(TOP_DROP)/no_m8.txt \
+		|| { tail -3 $(TOP_DROP)/no_m8.txt; echo "top-drop-broken: FAIL the grid without M8 failed for another reason"; exit 1; }
+	@if $(top_drop) --tile-run $(TOP_DROP)/no_currents > $(TOP_DROP)/no_currents.txt; then \
+		cat $(TOP_DROP)/no_currents.txt; echo "top-drop-broken: FAIL a tile run without current files passed"; exit 1; fi
+	@grep "^top_drop: FAIL cannot run: tile current file .* is missing" $(TOP_DROP)/no_currents.txt \
+		|| { tail -3 $(TOP_DROP)/no_currents.txt; echo "top-drop-broken: FAIL a tile run without current files failed for another reason"; exit 1; }
+	@echo "top-drop-broken: PASS the estimate failed four times the current, the grid without M8 and a tile run without current files"
+
+# Hand-worked cases of the solver
+top-drop-test:
+	@$(PYTHON) tests/drop/top_drop_test.py
