@@ -121,7 +121,7 @@ signoff:
 	scripts/signoff_all.sh $(SIGNOFF_THREADS) $(BUILD)/signoff_all
 
 # Continuous integration
-test: test-bench test-placed equiv equiv-broken early
+test: test-bench test-placed equiv equiv-broken early top-drop-test
 
 include model/model.mk
 include tests/tests.mk
