@@ -90,6 +90,13 @@ set reset_ports [get_ports {core_rst_n ring_rst_n port*_rx_rst_n}]
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Bring each reset to the tile pins within the top's 450 ps share
+# Each tile bounds the spread from its own pins to the other 450 ps. Bounded by
+# the whole 900 ps through the tiles' timing models alone, the top took 521.5
+# ps to tile 4 in flat timing.
+set tile_reset_pins [get_pins {u_tile*/core_rst_n u_tile*/ring_rst_n u_tile*/rx_rst_n}]
+set_max_delay 450 -ignore_clock_latency -from $reset_ports -to $tile_reset_pins
+
 # Clock-domain crossings
 # Every crossing between the lane, core and ring clocks lies inside a tile, whose
 # own constraints bound it; no path at this level runs from one clock to another.
