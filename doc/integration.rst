@@ -329,19 +329,19 @@ at a 0.078 um cut pitch. In the band and spine, M5 and M6 straps at the tile's
 pitches feed the top's cells, and M7 pairs repeat every 21.6 um. One more M5
 and M7 pair runs down the middle of each lane gap, whose rows meet no other
 strap below M8. The M8 and M9 mesh covers the die with straps 1.6 um wide, a
-VDD and a VSS strap every 20 um, 10 um apart, joined through V8 arrays at a
+VDD and a VSS strap every 10 um, 5 um apart, joined through V8 arrays at a
 0.114 um cut pitch.
 
 The bumps stand on M9, where an M9 strap of their net crosses an M8 strap of
-the same net. Each net takes every other strap of its own, so each has one
-bump in every 40 um square, and the VSS bumps sit 10 um from the VDD bumps in
+the same net. Each net takes every fourth strap of its own, so each has one
+bump in every 40 um square, and the VSS bumps sit 5 um from the VDD bumps in
 each direction. Coordinates are from the lower left corner of the die.
 
 ====  =====  =====  ==================  ==================  ======================
 Net   Layer  Bumps  First bump (um)     Last bump (um)      Grid
 ====  =====  =====  ==================  ==================  ======================
-VDD   M9     136    (20.324, 20.540)    (660.324, 300.540)  17 x 8 at 40 um pitch
-VSS   M9     128    (30.324, 30.540)    (630.324, 310.540)  16 x 8 at 40 um pitch
+VDD   M9     136    (10.324, 10.540)    (650.324, 290.540)  17 x 8 at 40 um pitch
+VSS   M9     136    (15.324, 15.540)    (655.324, 295.540)  17 x 8 at 40 um pitch
 ====  =====  =====  ==================  ==================  ======================
 
 The grid stage writes the bump list, and ``make power-sources`` copies it into

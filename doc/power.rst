@@ -2,7 +2,7 @@ Supply drop of the subsystem
 ============================
 
 The subsystem is fed from VDD and VSS bumps on a 40 um pitch. Under the bumps
-lies a mesh of 1.6 um M8 and M9 straps, one of each net every 20 um. M7 straps
+lies a mesh of 1.6 um M8 and M9 straps, one of each net every 10 um. M7 straps
 run down the spine, the band and the lane gaps at 21.6 um and over each tile
 at 10.8 um, and V6 arrays join them to the tile's M6 straps, which are the
 tile's supply pins. Inside the tile, M5 straps and the M1 and M2 rails carry

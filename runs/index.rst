@@ -39,6 +39,10 @@ signoff-top-2          top (spine)   SIGNOFF FAIL     67.2       0          16.2
 tile-10                link_tile     9_finish         6.3        0          13.6       2           0      7,585       ae0a58d: M6 straps 0.16 um, density 0.55, CRC cells padded
 signoff-tile-10        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       tile-10, whole run with --record, drop 0.52%
 top-6                  top (spine)   7_finish         28.1       0          16.3       3           0      4,471       8a9fd20 (hard corners) on tile-10 views
+signoff-top-3          top (spine)   sign-off (whole) 19.8       0          16.0       n/a         0      4,176       top-6, --record; drc clean, stale drc row; ir open
+flat-4                 both levels   flat timing      -3.2       -6.3       15.2       n/a         n/a    n/a         top-6 with tile-10; top's reset share to tile 4 521.5 ps
+top-8                  top (spine)   7_finish         13.7       0          15.1       3           0      4,524       0f60dc6 reset share bound, M8 and M9 mesh at 10 um
+flat-5                 both levels   flat timing      12.4       0          15.1       n/a         n/a    n/a         top-8 with tile-10; every budget and reset share met
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -65,3 +69,4 @@ Records
    flat-timing-final
    top-signoff-first
    tile-grid-congestion
+   top-signoff-second

@@ -115,9 +115,9 @@ proc strap_centres {net_name layer_name} {
 }
 
 # Place the bumps where a net's M9 and M8 straps cross, on a square grid of the bump pitch
-# Each net takes every other strap of its own, so VSS bumps sit a quarter of the
-# bump pitch (10 um) from VDD's in each direction, and each net has one bump for
-# every pitch squared.
+# Each net takes one strap of its own in every bump pitch, VSS starting one strap
+# later, so VSS bumps sit half a mesh pitch (5 um) from VDD's in each direction,
+# and each net has one bump for every pitch squared.
 set out [open $layout_dir/bumps.txt w]
 set step [expr {int(round($settings(bump_pitch) / $settings(mesh_pitch)))}]
 set bumps [dict create]

@@ -88,10 +88,13 @@ set settings(tile_m7_pitch) 10.8
 set settings(m7_offset) 2.0
 # One more pair of M5 and M7 straps runs down the middle of each lane gap
 set settings(gap_straps) {M5 M7}
+# M8 and M9 straps every 10 um a net. At 20 um the own drop estimate gave 2.65%
+# (VDD) and 3.30% (VSS) at the tiles' pins against the top's 2.2%, most of it
+# along M7 between the M8 crossings and along the mesh.
 set settings(mesh_width) 1.6
-set settings(mesh_spacing) 8.4
-set settings(mesh_pitch) 20.0
-set settings(mesh_offset) 10.0
+set settings(mesh_spacing) 3.4
+set settings(mesh_pitch) 10.0
+set settings(mesh_offset) 5.0
 # Cut pitches that keep pdngen's via arrays within the deck's spacing
 set settings(v6_cut_pitch) 0.078
 set settings(v8_cut_pitch) 0.114
