@@ -11,6 +11,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/views.mk
 
 all: synth
 

@@ -75,11 +75,48 @@ the project's sign-off.
     make unit        # the unit testbenches
     make layout-tile views-tile     # the tile to GDS and its hand-off views
     make layout-top  # the subsystem with the tile as a hard macro
+    make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
+
+## Hand-off views
+
+The switch places three subsystems, so both levels are handed off as views.
+`make views` builds them from the finished layouts into `build/views/` (set
+`VIEWS_DIR` for another folder), which takes about three minutes at four
+threads once the layouts exist. Each file is a copy of the one in the layout
+folder or in `constraints/`, so the tile's GDS, LEF and Liberty are the files
+that the subsystem's sign-off reads. The generated `build/views/README` lists
+every file with its source and SHA-256, and its writer fails when a copy
+differs from its source or when the folder holds a file of another build.
+
+| Folder | Contents |
+|---|---|
+| `link_tile/` | GDS, LEF abstract, Liberty at slow, typical and fast, routed netlist, SPEF at each corner, SDC of the functional and shift modes |
+| `link_subsystem/` | the same set for the subsystem, whose GDS holds the tiles merged |
+| `link_tile_eco/` | the tile after the ECO, once its stage has written `build/link_tile/eco/9_finish.odb` |
+
+The Liberty views are timing models of the functional mode, each written in
+a session with one corner loaded and from the constraints without driving
+cells on the ports. A model's area is the sum of its cells, not the die.
+
+The kit's extraction rules hold a single corner, so every corner's SPEF is
+extracted with the same rules. Each file still comes from its own extraction,
+in a session with only that corner's cells (and the tile's view of that
+corner) loaded, because the router's networks for a few nets depend on the
+cells loaded. Total capacitance is equal at every corner.
+
+`make views-eco` collects the ECO set alone. It fails with a list of the
+files that the ECO stage has not written yet, and `make views` fails the same
+way once an ECO database exists without the rest of its set.
+
+Note that the SDC files source the sign-off installation's SDC helper, which
+sets port delays from the mean clock arrival at the registers. The
+subsystem's grid names no pin layer, so its abstract carries every shape of
+VDD and VSS as pin geometry (about 20 MB).
 
 ## Where things are
 
