@@ -52,6 +52,13 @@ else
     [ $tile_built = 1 ] || skip_step layout-top "the tile did not build"
 fi
 
+# Collect the hand-off views of both levels
+if [ $top_built = 1 ]; then
+    run_step views make THREADS="$threads" views
+else
+    skip_step views "the top did not build"
+fi
+
 # Sign off the tile, then the top, which reads the tile's run
 if [ $tile_built = 1 ]; then
     run_step signoff-tile signoff run signoff/link_tile.toml --record -j "$threads"
