@@ -43,6 +43,8 @@ signoff-top-3          top (spine)   sign-off (whole) 19.8       0          16.0
 flat-4                 both levels   flat timing      -3.2       -6.3       15.2       n/a         n/a    n/a         top-6 with tile-10; top's reset share to tile 4 521.5 ps
 top-8                  top (spine)   7_finish         13.7       0          15.1       3           0      4,524       0f60dc6 reset share bound, M8 and M9 mesh at 10 um
 flat-5                 both levels   flat timing      12.4       0          15.1       n/a         n/a    n/a         top-8 with tile-10; every budget and reset share met
+signoff-tile-11        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       make signoff of cb34f39 (tile-10 rebuilt), drop 0.52%
+signoff-top-4          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       make signoff of cb34f39 (top-8 rebuilt); ir open (tool), own drop 1.41%
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -70,3 +72,4 @@ Records
    top-signoff-first
    tile-grid-congestion
    top-signoff-second
+   signoff-all-first

@@ -6,19 +6,19 @@ link_subsystem,bench_rx_lane_bits_per_cycle,126.03
 link_subsystem,bench_small_tlp_bits_per_cycle,103.81
 link_subsystem,bench_tlp_goodput_bits_per_cycle,113.82
 link_subsystem,bench_tx_lane_bits_per_cycle,126.03
-link_subsystem,cell_area_um2,4175.78
+link_subsystem,cell_area_um2,4228.33
 link_subsystem,core_area_um2,210518
 link_subsystem,die_area_um2,211444
-link_subsystem,excepted_endpoints,136
-link_subsystem,exceptions,6
-link_subsystem,hold_slack_ns,0.015965
-link_subsystem,max_delays_ns,0.9
+link_subsystem,excepted_endpoints,160
+link_subsystem,exceptions,8
+link_subsystem,hold_slack_ns,0.01459
+link_subsystem,max_delays_ns,1.35
 link_subsystem,period_ns,1
-link_subsystem,power_mw,349.074
-link_subsystem,setup_slack_ns,0.019835
+link_subsystem,power_mw,349.15
+link_subsystem,setup_slack_ns,0.014781
 link_subsystem,synth_cells,16681
 link_subsystem,timed_endpoints,29616
-link_subsystem,wire_length_um,647905
+link_subsystem,wire_length_um,649603
 link_tile,bench_ack_turnaround_cycles,14
 link_tile,bench_avoidable_idl_dwords,0
 link_tile,bench_nak_replay_cycles,12

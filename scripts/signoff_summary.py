@@ -129,7 +129,10 @@ else:
             excerpt = EXCERPTS.get(name)
             if excerpt and os.path.exists(os.path.join(arguments.reports, excerpt)):
                 with open(os.path.join(arguments.reports, excerpt)) as handle_excerpt:
-                    for excerpt_line in handle_excerpt.read().splitlines()[:12]:
+                    excerpt_lines = handle_excerpt.read().splitlines()
+                    # The drop estimate ends with its verdict table
+                    shown = excerpt_lines[-6:] if name == "top-drop" else excerpt_lines[:12]
+                    for excerpt_line in shown:
                         say(f"         {excerpt_line}")
 say()
 if problems:
