@@ -13,50 +13,65 @@ RAMs a tile).
 
 ![link_tile layout](doc/images/link_tile.png)
 
-*link_tile, 278 x 70 um, lane edge east (right), spine edge west, replay RAMs
-turned with their read data toward the link zone (run tile-9).*
+*link_tile, 278.964 x 69.660 um, lane edge east (right), spine edge west,
+replay RAMs turned with their read data toward the link zone (run tile-10,
+drawn by `scripts/layout_picture.py`).*
 
 ![link_subsystem layout](doc/images/link_subsystem.png)
 
-*link_subsystem: tiles 0 to 3 east (R0), 4 to 7 west (mirrored), the spine
-and the north band with the switch-core pins (run top-5).*
+*link_subsystem, 668.196 x 316.440 um: tiles 0 to 3 east (R0), 4 to 7 west
+(mirrored), the spine and the north band with the switch-core pins (run
+top-8, drawn by `scripts/layout_picture.py`).*
 
-**Status: the tile is signed off; the subsystem is not.** The tile gives
-SIGNOFF PASS (run signoff-tile-9, RTL of `b0b514a`, tile flow of `69ad906`).
-The subsystem's first whole sign-off (run signoff-top-2, on the layout of run
-top-5, flow of `1cf2a23`) gives SIGNOFF FAIL with 27 checks passed. Its drc
-check finds 3,440 markers of rule M4.W.3 inside every tile, at the via arrays
-onto the turned replay RAMs' supply pins; the tile carries the same fault,
-which its own sign-off, sampling 40 of 196 windows, did not see. Its drop
-check is a tool item: sign-off draws each hardened tile's whole power at one
-point at the tile's centre, and no project check yet replaces it. Both stand
-in `signoff/pending`. Figures that rest on the RAMs' typical-only Liberty
-(paths into or out of a RAM, power and drop) are estimates. The RTL proposed
-for freeze is that of `b0b514a`, unchanged since; every later change was to
-constraints, layout, testbench or documents.
+**Status: link_tile is signed off; link_subsystem stands SIGNOFF OPEN on one
+tool item.** One `make signoff` on a clean checkout of `cb34f39` (run
+signoff-all-1, RTL of `b0b514a`, frozen) gave SIGNOFF PASS for link_tile
+(signoff-tile-11) and SIGNOFF OPEN for link_subsystem (signoff-top-4), whose
+only open check is the drop: the command draws each hardened tile's whole
+power at one point at its centre (6.66%). The project's own estimate, which
+draws each tile's current where it enters the tile's pins, stands in for it
+and passes (1.39% VDD, 1.41% VSS on the top grid, plus the tile's 0.52%).
+Every own check of that run passed. Still open, each in `signoff/pending`:
+the drop tool item, and a global route that starts detailed routing 2 tracks
+(tile) and 3 tracks (top) over the derated capacity. The elastic-buffer ECO
+and release 1.0 are not done. Figures that rest on the RAMs' typical-only
+Liberty (paths into or out of a RAM, power and drop) are estimates.
 
 ## Targets and results
 
+Every figure below comes from the run of `make signoff` on `cb34f39`
+(signoff-all-1) unless the row names another run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.6 ps, hold +10.4 ps; top setup +67.2 ps, hold +16.2 ps (sign-off, extracted, all corners) | signoff-tile-9, signoff-top-2 |
-| Tile placed timing | WNS >= -50 ps | +59.5 ps at placement | tile-9 |
-| Subsystem placed timing | WNS >= -50 ps | +6.8 ps at placement | top-5 |
-| Subsystem layout | | 7_finish setup +65.5 ps, hold +16.6 ps, DRC 0 (flow estimate) | top-5 |
-| Flat timing across both levels | every clock, both modes, both corners | func setup +64.9 ps, hold +15.2 ps; every tile budget met in all eight positions | flat-3 |
-| Scan shift | 10 ns | setup +227.5 ps tile, +531.9 ps top (sign-off); 144 chains shift in the routed top | signoff-tile-9, signoff-top-2, flat-3 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.2 ps, hold +11.1 ps; top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner) | signoff-tile-11, signoff-top-4 |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +12.4 ps, hold +15.1 ps; shift +281.8 ps and +15.1 ps; every tile budget and reset share met in all eight positions | signoff-all-1 |
+| Scan shift at 100 MHz | 10 ns | setup +62.4 ps tile, +164.1 ps top (sign-off); 17 tile and 144 top chains shift bit by bit | signoff-tile-11, signoff-top-4, signoff-all-1 |
+| Tile placed timing | WNS >= -50 ps | -17.7 ps at placement | tile-10 |
+| Subsystem placed timing | WNS >= -50 ps | +5.5 ps at placement | top-8 |
+| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um) | signoff-tile-11 |
+| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-4 |
+| Tile utilization at first placement | 52% | 52.4% after scan swap | tile-10 |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps) | signoff-tile-11 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-4 |
+| Cells, subsystem as placed | plan about 220,000 | 437,852 (8 x 50,328 + 35,228); 349,719 logic cells over both levels | signoff-all-1, signoff-top-4 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-11, signoff-top-4 |
 | Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
-| SLVT share | <= 32% of cells | 10.0% tile, 3.6% spine, 9.5% flat | vt-mix on tile-9 and top-5 |
-| Static IR drop, tile share | <= 0.8% | 0.48% | signoff-tile-9 |
-| Static IR drop, top share | <= 2.2% | open: 6.69% with each tile drawn at one point; 1.50% for the top's own cells alone | signoff-top-2, top-3 |
-| Design rules | no judged marker | tile: none in the 40 windows sampled; top: 3,440 of M4.W.3, all inside the tiles | signoff-tile-9, signoff-top-2 |
-| Tile utilization at first placement | 52% | 52.4% after scan swap | tile-9 |
-| Line and branch coverage | >= 90% | 99.7% lines and 98.7% branches (tile), 99.7% and 98.8% (top) | signoff-tile-9, signoff-top-2 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90.0%; top 93.3% and 85.0% | signoff-tile-9, signoff-top-2 |
+| SLVT share | <= 32% of cells | 5.3% tile, 2.8% spine, 5.1% flat | signoff-all-1 |
+| Static IR drop, tile share | <= 0.8% | 0.52% | signoff-tile-11 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.41% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure 6.66% stays a tool item | signoff-all-1, signoff-top-4 |
+| Design rules | no judged marker | none at either level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | signoff-tile-11, signoff-top-4 |
+| Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top; detailed routing ends clean | tile-10, top-8 |
+| Line and branch coverage | >= 90% | 99.7% lines and 98.7% branches (tile), 99.7% and 98.8% (top) | signoff-tile-11, signoff-top-4 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 93.3% and 85.0% | signoff-tile-11, signoff-top-4 |
+
+The plan's cell estimates were made before the first synthesis; the
+specification gives the synthesized size (about 40,000 cells a tile). Placed
+counts include scan, clock-tree, repair and hold buffers.
 
 The surviving mutants and what became of each are listed in
 [doc/verification.rst](doc/verification.rst). The CI equivalence proof of the
@@ -70,14 +85,23 @@ gives their versions and which tool runs each step, the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and the machine's `signoff` command, which is
 the project's sign-off.
 
-    make test        # the CI run: bench and top-level mutants through sign-off,
-                     # placed tile checks, floorplan check, equivalence, early sign-off
+    make test        # the CI run (.ci/run runs it in three groups side by side):
+                     # bench, coverage and top-level mutants through sign-off,
+                     # placed tile checks, floorplan check, equivalence, early
+                     # sign-off, the drop estimate's own test
+    make signoff     # every level from a clean build to GDS and views, sign-off
+                     # of link_tile then link_subsystem, every own check; one summary
     make unit        # the unit testbenches
-    make layout-tile views-tile     # the tile to GDS and its hand-off views
+    make layout-tile views-tile     # the tile to GDS and its timing views
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
-    make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report
+    make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
+
+The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
+installs them. `make signoff` takes about 85 minutes at its fixed eight
+threads and writes its summary to `build/signoff_all/summary.txt`; CI took 18
+minutes on `cb34f39`.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
@@ -130,6 +154,6 @@ VDD and VSS as pin geometry (about 20 MB).
 | `reports/` | flat timing, Vt mix and clock reports over both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `model/` | Murphi models and their make rules |
-| `doc/` | specification, interface, design review, verification status |
+| `doc/` | specification, interface, integration notes, supply drop, design review, verification status |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the installed tools |
