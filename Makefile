@@ -128,3 +128,4 @@ include model/model.mk
 include tests/tests.mk
 include tests/unit/unit.mk
 include reports/reports.mk
+include eco/eco.mk

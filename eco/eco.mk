@@ -1,0 +1,44 @@
+# Elastic-buffer ECO
+# The frozen rtl/, tb/ and tests/ stay as they are. The ECO's sources are a copy
+# with the patches of eco/ applied, under build/eco/src.
+
+.PHONY: eco-src eco-edit eco-patches test-eco
+
+ECO_SRC := $(BUILD)/eco/src
+ECO_EDIT := $(BUILD)/eco/edit
+ECO_PATCHES := eco/rtl.patch
+ECO_FROZEN := $(shell find rtl tb tests -type f 2>/dev/null)
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN) eco/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+			|| { echo "eco: FAIL: $$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+		echo "eco: FAIL: rejected hunks in $(ECO_SRC)"; exit 1; \
+	fi
+	touch $@
+
+# A frozen copy (a) and a patched copy (b) to edit; eco-patches writes the patches back
+eco-edit: eco-src
+	rm -rf $(ECO_EDIT)
+	mkdir -p $(ECO_EDIT)/a $(ECO_EDIT)/b
+	cp -r rtl tb tests $(ECO_EDIT)/a/
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_EDIT)/b/
+
+eco-patches:
+	@test -d $(ECO_EDIT)/b || { echo "eco: FAIL: no $(ECO_EDIT); run make eco-edit first"; exit 1; }
+	for tree in rtl; do \
+		(cd $(ECO_EDIT) && diff -ruN a/$$tree b/$$tree) | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*/\1/' > eco/$$tree.patch; \
+		test $${PIPESTATUS[0]} -le 1 || exit 1; \
+	done
+
+# Sign-off's checks of the patched sources and bench, with mutants drawn at the top
+test-eco: kit eco-src
+	signoff run signoff/link_subsystem_eco.toml --only lock,design,bench,mutants --out $(BUILD)/ci/eco.bench -j $(THREADS)
