@@ -6,7 +6,7 @@
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_EDIT := $(BUILD)/eco/edit
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_FROZEN := $(shell find rtl tb tests -type f 2>/dev/null)
 
 eco-src: $(ECO_SRC)/applied
@@ -34,7 +34,7 @@ eco-edit: eco-src
 
 eco-patches:
 	@test -d $(ECO_EDIT)/b || { echo "eco: FAIL: no $(ECO_EDIT); run make eco-edit first"; exit 1; }
-	for tree in rtl; do \
+	for tree in rtl tb; do \
 		(cd $(ECO_EDIT) && diff -ruN a/$$tree b/$$tree) | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*/\1/' > eco/$$tree.patch; \
 		test $${PIPESTATUS[0]} -le 1 || exit 1; \
 	done

@@ -1,0 +1,480 @@
+diff -ruN a/tb/link_model_pkg.sv b/tb/link_model_pkg.sv
+--- a/tb/link_model_pkg.sv
++++ b/tb/link_model_pkg.sv
+@@ -738,6 +738,8 @@
+     int fc_report_max;
+     int fc_latency_min;
+     int fc_latency_max;
++    int fc_window_count;
++    int fc_window_sum;
+     int ack_delay_max;
+     int ack_delay_cycle;
+ 
+@@ -849,6 +851,8 @@
+       fc_report_max = 1000;
+       fc_latency_min = 1000;
+       fc_latency_max = -1000;
++      fc_window_count = 0;
++      fc_window_sum = 0;
+       ack_delay_max = 0;
+       ack_delay_cycle = 0;
+       bad_ack_for_lost = 0;
+@@ -1483,10 +1487,21 @@
+       if (latency < fc_report_min || latency > fc_report_max) bench_log::fail($sformatf("%s: credit_tx_limit reports %s %0d cycles after it left the elastic buffers, not %0d to %0d", name, fc_describe(fc_sent[found]), latency, fc_report_min, fc_report_max));
+       if (latency < fc_latency_min) fc_latency_min = latency;
+       if (latency > fc_latency_max) fc_latency_max = latency;
++      fc_window_count++;
++      fc_window_sum += latency;
+       if (header_infinite != fc_sent[found].infinite_header || data_infinite != fc_sent[found].infinite_data) bench_log::fail($sformatf("%s: credit_tx_limit infinite flags %b%b for %s, expected %b%b", name, header_infinite, data_infinite, fc_describe(fc_sent[found]), fc_sent[found].infinite_header, fc_sent[found].infinite_data));
+       for (int i = 0; i <= found; i++) void'(fc_sent.pop_front());
+     endfunction
+ 
++    // Mean report latency since the last call, for front-end latency trends
++    function real fc_window_mean();
++      real mean;
++      mean = fc_window_count == 0 ? -1000.0 : real'(fc_window_sum) / real'(fc_window_count);
++      fc_window_count = 0;
++      fc_window_sum = 0;
++      return mean;
++    endfunction
++
+     // Replay timer and periodic checks, once a core cycle
+     function void tick(int cycle);
+       if (replay_tlps.size() > 0 && cycle - last_progress_cycle > replay_timeout && dl_state == 3) begin
+diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
+--- a/tb/link_subsystem_tb.sv
++++ b/tb/link_subsystem_tb.sv
+@@ -465,6 +465,7 @@
+   real core_period = 1.0;
+   real ring_period = 4.0;
+   real lane_period [PORTS];
++  real lane_scale [PORTS][4];
+   real lane_phase [PORTS][4];
+   bit lane_run [PORTS];
+   bit checks_on = 0;
+@@ -643,7 +644,7 @@
+     int latency;
+     int slack;
+     best = -1000;
+-    slack = test_name == "clocking" ? 12 : 0;
++    slack = test_name == "clocking" || test_name == "watermarks" || test_name == "buffer_errors" ? 12 : 0;
+     foreach (partners[p].dl_cause_cycles[i]) begin
+       latency = cycle - partners[p].dl_cause_cycles[i] - FRONT_END_LATENCY;
+       if (latency >= DL_UP_MIN - slack && latency <= DL_UP_MAX + slack) best = latency;
+@@ -835,7 +836,7 @@
+           wait (lane_run[p]);
+           next_edge = $realtime + lane_phase[p][l];
+           while (lane_run[p]) begin
+-            next_edge = next_edge + lane_period[p] / 2.0;
++            next_edge = next_edge + lane_period[p] * lane_scale[p][l] / 2.0;
+             #(next_edge - $realtime);
+             lane_clk[p][l] = ~lane_clk[p][l];
+           end
+@@ -1225,6 +1226,13 @@
+     end
+   endtask
+ 
++  // Runs that force no buffer error leave EB_ERROR_STATUS at 0
++  task automatic check_no_buffer_error(int p);
++    bit [15:0] value;
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h, but no buffer error was forced", p, value));
++  endtask
++
+   // Clear a counter through the ring; the model counts restart from here
+   task automatic clear_counter(int p, int address);
+     bit [15:0] value;
+@@ -1918,11 +1926,7 @@
+       ring_read(p, 6'(address), value);
+       if (value != 0) bench_log::fail($sformatf("ring: counter %02h of port %0d reads %0d on a clean link", address, p, value));
+     end
+-    for (int address = 16; address <= 20; address++) begin
+-      ring_write(p, 6'(address), 16'hFFFF);
+-      ring_read(p, 6'(address), value);
+-      if (value != 0) bench_log::fail($sformatf("ring: reserved register %02h of port %0d reads %04h", address, p, value));
+-    end
++    buffer_register_checks(p);
+     unknown = '{6'h09, 6'h0F, 6'h15, 6'h3F};
+     foreach (unknown[i]) begin
+       ring_access(1'(i % 2), p, unknown[i], 16'h1234, error, value, completed);
+@@ -1930,6 +1934,271 @@
+     end
+   endtask
+ 
++  // Elastic-buffer registers: reset values, a legal pair on every lane with the unused bits
++  // set, one out-of-range write on one lane, and a status write with every bit set
++  function automatic bit [15:0] watermark_value(int add, int drop);
++    return {3'd0, 5'(drop), 3'd0, 5'(add)};
++  endfunction
++
++  task automatic buffer_register_checks(int p);
++    bit [15:0] value;
++    bit [15:0] expected [4];
++    bit [15:0] refused;
++    bit error;
++    bit completed;
++    int lane;
++    for (int l = 0; l < 4; l++) begin
++      ring_read(p, 6'h10 + 6'(l), value);
++      if (value != watermark_value(6, 14)) bench_log::fail($sformatf("ring: EB_WATERMARK %0d of port %0d reads %04h, not its reset value %04h", l, p, value, watermark_value(6, 14)));
++    end
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("ring: EB_ERROR_STATUS of port %0d reads %04h on a clean link", p, value));
++
++    // Legal pairs, different for each lane and port, reach both ends of both ranges
++    for (int l = 0; l < 4; l++) begin
++      expected[l] = watermark_value(5 + (p + l) % 6, 12 + (p + 2 * l) % 5);
++      ring_write(p, 6'h10 + 6'(l), expected[l] | 16'hE0E0);
++    end
++    for (int l = 0; l < 4; l++) begin
++      ring_read(p, 6'h10 + 6'(l), value);
++      if (value != expected[l]) bench_log::fail($sformatf("ring: EB_WATERMARK %0d of port %0d reads %04h after writing %04h", l, p, value, expected[l] | 16'hE0E0));
++    end
++
++    // Out of range: the add field on ports 0 to 3, the drop field on ports 4 to 7
++    lane = p % 4;
++    case (p)
++      0: refused = watermark_value(4, 14);
++      1: refused = watermark_value(11, 14);
++      2: refused = watermark_value(0, 12);
++      3: refused = watermark_value(31, 16);
++      4: refused = watermark_value(6, 11);
++      5: refused = watermark_value(6, 17);
++      6: refused = watermark_value(10, 0);
++      default: refused = watermark_value(5, 31);
++    endcase
++    ring_access(1, p, 6'h10 + 6'(lane), refused, error, value, completed);
++    if (completed && !error) bench_log::fail($sformatf("ring: out-of-range write %04h to EB_WATERMARK %0d of port %0d answered without error", refused, lane, p));
++    ring_read(p, 6'h10 + 6'(lane), value);
++    if (value != expected[lane]) bench_log::fail($sformatf("ring: EB_WATERMARK %0d of port %0d reads %04h after the refused write %04h, expected %04h", lane, p, value, refused, expected[lane]));
++
++    // Clearing bits that are all 0 changes nothing, and the unused bits stay 0
++    ring_write(p, 6'h14, 16'hFFFF);
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("ring: EB_ERROR_STATUS of port %0d reads %04h after a clearing write", p, value));
++  endtask
++
++  // Watermarks, run on every port at once. The far end delays lane p % 4 by three words, so
++  // that lane holds the lowest fill, and the flow-control report latency follows its fill.
++  localparam int WATERMARK_SKEW = 3;
++
++  task automatic latency_window(int p, int cycles, output real mean);
++    void'(partners[p].fc_window_mean());
++    wait_cycles(cycles);
++    mean = partners[p].fc_window_mean();
++    if (mean < -999.0) bench_log::fail($sformatf("port %0d: no flow-control report in %0d cycles", p, cycles));
++  endtask
++
++  task automatic watermark_write(int p, int lane, int add, int drop);
++    bit [15:0] value;
++    ring_write(p, 6'h10 + 6'(lane), watermark_value(add, drop));
++    ring_read(p, 6'h10 + 6'(lane), value);
++    if (value != watermark_value(add, drop)) bench_log::fail($sformatf("port %0d: EB_WATERMARK %0d reads %04h after writing %04h", p, lane, value, watermark_value(add, drop)));
++  endtask
++
++  task automatic watermark_check(int p, string what, real measured, real low, real high);
++    note($sformatf("port %0d: %s %0.2f cycles (allowed %0.1f to %0.1f)", p, what, measured, low, high));
++    if (measured < low || measured > high) bench_log::fail($sformatf("port %0d: %s %0.2f cycles, outside %0.1f to %0.1f", p, what, measured, low, high));
++  endtask
++
++  task automatic watermarks_port(int p);
++    int lane;
++    bit [15:0] value;
++    real drop_low;
++    real drop_high;
++    real add_high;
++    real add_low;
++    lane = p % 4;
++    traffic_kind[p] = 2;
++    wait_port_up(p, 3000);
++    traffic_on[p] = 1;
++    watermark_write(p, lane, 6, 12);
++
++    // Fast lanes: the fill climbs until every lane is above its drop watermark, and the late
++    // lane's is the highest
++    lane_period[p] = 0.9944;
++    note($sformatf("port %0d: lane period now %0.4f ns", p, lane_period[p]));
++    wait_cycles(1000);
++    latency_window(p, 500, drop_low);
++    watermark_write(p, lane, 6, 16);
++    wait_cycles(1100);
++    latency_window(p, 500, drop_high);
++    watermark_check(p, "latency rise with the drop watermark from 12 to 16", drop_high - drop_low, 2.5, 5.5);
++
++    // Slow lanes: the fill falls until the late lane is below its add watermark
++    lane_period[p] = 1.0056;
++    note($sformatf("port %0d: lane period now %0.4f ns", p, lane_period[p]));
++    watermark_write(p, lane, 10, 16);
++    wait_cycles(2000);
++    latency_window(p, 500, add_high);
++    watermark_write(p, lane, 6, 14);
++    wait_cycles(1000);
++    latency_window(p, 500, add_low);
++    watermark_check(p, "latency fall with the add watermark from 10 to 6", add_high - add_low, 2.5, 5.5);
++
++    // Each watermark holds the fill within 2 words on its side, and the report positions in
++    // the beats add half a cycle either way to the means
++    watermark_check(p, "latency between drop watermark 12 and add watermark 6", drop_low - add_low, 5.5, 10.5);
++    note($sformatf("port %0d: mean report latency %0.2f, %0.2f, %0.2f and %0.2f cycles", p, drop_low, drop_high, add_high, add_low));
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after the watermark changes", p, value));
++    traffic_on[p] = 0;
++    drain(p, 3000);
++  endtask
++
++  // Buffer errors: the lanes of a port run 25% fast or slow until a buffer fails, and the far
++  // end skews them by two words so that lane p % 4 fails first. Ports 0 to 3 overflow lanes
++  // 0 to 3, ports 4 to 7 underflow them.
++  localparam int ERROR_LEAD = 2;
++  function automatic bit [15:0] error_bit(int lane, bit overflow);
++    return 16'(1) << (overflow ? lane : lane + 4);
++  endfunction
++
++  task automatic force_buffer_error(int p, bit overflow, real scale, output int retrain_cycle);
++    int pulses;
++    int waited;
++    pulses = retrains_seen[p];
++    for (int l = 0; l < 4; l++) lane_scale[p][l] = scale;
++    waited = 0;
++    while (retrains_seen[p] == pulses && waited < 300) begin
++      wait_cycles(1);
++      waited++;
++    end
++    for (int l = 0; l < 4; l++) lane_scale[p][l] = 1.0;
++    retrain_cycle = last_retrain_cycle[p];
++    if (retrains_seen[p] == pulses) bench_log::fail($sformatf("port %0d: no link_retrain with the lanes %s", p, overflow ? string'("fast") : string'("slow")));
++  endtask
++
++  task automatic buffer_errors_port(int p);
++    int lane;
++    bit overflow;
++    bit [15:0] value;
++    bit [15:0] flag;
++    int retrain_cycle;
++    lane = p % 4;
++    overflow = p < 4;
++    flag = error_bit(lane, overflow);
++    traffic_kind[p] = 2;
++    wait_port_up(p, 3000);
++    traffic_on[p] = 1;
++    wait_cycles(300 + 20 * p);
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h before any error", p, value));
++    force_buffer_error(p, overflow, overflow ? 0.8 : 1.25, retrain_cycle);
++    note($sformatf("port %0d: lane %0d %s, link_retrain in cycle %0d", p, lane, overflow ? string'("overflowed") : string'("underflowed"), retrain_cycle));
++    wait_port_up(p, 3000);
++    wait_cycles(200);
++
++    // The error stays through the retrain and clears only where 1 is written
++    ring_read(p, 6'h14, value);
++    if (value != flag) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after lane %0d %s, expected %04h", p, value, lane, overflow ? string'("overflowed") : string'("underflowed"), flag));
++    ring_write(p, 6'h14, ~flag);
++    ring_read(p, 6'h14, value);
++    if (value != flag) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after writing %04h, expected %04h", p, value, ~flag, flag));
++    ring_write(p, 6'h14, flag);
++    ring_read(p, 6'h14, value);
++    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after clearing %04h", p, value, flag));
++    wait_cycles(300);
++    traffic_on[p] = 0;
++    drain(p, 3000);
++  endtask
++
++  // A clear of EB_ERROR_STATUS and the error it clears in the same core cycle. A CONTROL write
++  // gives the write's link_retrain cycle, and the error's own pulse comes one cycle later when
++  // both meet. The lanes run at twice or half the rate, so the error comes sooner or later by
++  // one or two cycles for each word of fill, which the flow-control report latency shows before
++  // each attempt. Each attempt aims the error at one offset from the clear, corrected by what
++  // the last attempt missed, until the error fell one cycle before, in and one cycle after the
++  // clear's cycle.
++  bit collision_clear_done;
++
++  task automatic buffer_error_collision(int p, bit overflow);
++    bit [15:0] flag;
++    bit [15:0] value;
++    bit [15:0] expected;
++    int write_latency;
++    int error_latency;
++    int start;
++    int aim;
++    int target;
++    int offset;
++    int retrain_cycle;
++    int pulses;
++    int hits [3];
++    real scale;
++    real latency;
++    real latency_reference;
++    int predicted;
++    flag = error_bit(p % 4, overflow);
++    scale = overflow ? 0.5 : 2.0;
++    traffic_on[p] = 1;
++    wait_port_up(p, 3000);
++    wait_cycles(200);
++
++    // Latency of a write alone, then of an error alone
++    @(negedge ring_clk);
++    start = cycle_now();
++    pulses = retrains_seen[p];
++    ring_write(p, 6'h01, 16'h0001);
++    while (retrains_seen[p] == pulses) wait_cycles(1);
++    write_latency = last_retrain_cycle[p] - start;
++    wait_port_up(p, 3000);
++    wait_cycles(50);
++    latency_window(p, 200, latency_reference);
++    @(negedge core_clk);
++    start = cycle_now();
++    force_buffer_error(p, overflow, scale, retrain_cycle);
++    error_latency = retrain_cycle - start;
++    note($sformatf("port %0d: link_retrain %0d cycles after a CONTROL write, %0d cycles after the lanes changed rate", p, write_latency, error_latency));
++    wait_port_up(p, 3000);
++    wait_cycles(200);
++    ring_write(p, 6'h14, flag);
++
++    hits = '{0, 0, 0};
++    for (int attempt = 0; attempt < 10 && (hits[0] == 0 || hits[1] == 0 || hits[2] == 0); attempt++) begin
++      target = hits[1] == 0 ? 0 : hits[0] == 0 ? -1 : 1;
++      latency_window(p, 200, latency);
++      predicted = error_latency + int'((overflow ? -1.0 : 2.0) * (latency - latency_reference));
++      // Issue the clear a fixed number of ring cycles ahead, so that the error may start first
++      @(negedge ring_clk);
++      start = cycle_now() + 40;
++      aim = start + write_latency + 1 + target;
++      collision_clear_done = 0;
++      fork
++        begin
++          while (cycle_now() < start) @(negedge ring_clk);
++          ring_write(p, 6'h14, flag);
++          collision_clear_done = 1;
++        end
++      join_none
++      while (cycle_now() < aim - predicted) @(negedge core_clk);
++      force_buffer_error(p, overflow, scale, retrain_cycle);
++      wait (collision_clear_done);
++      offset = retrain_cycle - (start + write_latency + 1);
++      error_latency += retrain_cycle - aim;
++      wait_port_up(p, 3000);
++      wait_cycles(50);
++      ring_read(p, 6'h14, value);
++      expected = offset >= 0 ? flag : 16'h0000;
++      note($sformatf("port %0d: error %0d cycles after the clear's cycle, EB_ERROR_STATUS %04h", p, offset, value));
++      if (value != expected) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h with the error %0d cycles after a clearing write's cycle, expected %04h", p, value, offset, expected));
++      if (offset >= -1 && offset <= 1) hits[offset + 1]++;
++      if (value != 0) ring_write(p, 6'h14, flag);
++    end
++    if (hits[0] == 0 || hits[1] == 0 || hits[2] == 0) bench_log::fail($sformatf("port %0d: the error never fell one cycle before, in and after the clear's cycle (%0d, %0d and %0d times)", p, hits[0], hits[1], hits[2]));
++    traffic_on[p] = 0;
++    drain(p, 3000);
++  endtask
++
+   // STATUS follows link_state and the data link state
+   task automatic expect_status(int p, bit [15:0] expected, string when);
+     bit [15:0] value;
+@@ -2318,6 +2587,8 @@
+       "clocking": clocking_port(p);
+       "resets": resets_port_rx(p);
+       "credits": credits_port(p);
++      "watermarks": watermarks_port(p);
++      "buffer_errors": buffer_errors_port(p);
+       default: ;
+     endcase
+   endtask
+@@ -2403,7 +2674,10 @@
+       credit_release_header[p] = '0;
+       credit_release_data[p] = '0;
+       credit_rx_empty[p] = 1;
+-      for (int l = 0; l < 4; l++) lane_phase[p][l] = 0.25;
++      for (int l = 0; l < 4; l++) begin
++        lane_phase[p][l] = 0.25;
++        lane_scale[p][l] = 1.0;
++      end
+       partners[p] = new($sformatf("port %0d partner", p), 101 + p);
+       partners[p].front_end_latency = FRONT_END_LATENCY;
+       partners[p].fc_report_min = FC_REPORT_MIN;
+@@ -2442,6 +2716,32 @@
+       end
+     end
+ 
++    // Watermarks: lane p % 4 of every port comes last
++    if (test_name == "watermarks") begin
++      for (int p = 0; p < PORTS; p++) begin
++        partners[p].lane_skew[p % 4] = WATERMARK_SKEW;
++        partners[p].last_lane = p % 4;
++        partners[p].fc_report_min = FC_REPORT_MIN - 12;
++        partners[p].fc_report_max = FC_REPORT_MAX + 12;
++      end
++    end
++
++    // Buffer errors: each port loses its stream once and recovers by retrain and replay
++    if (test_name == "buffer_errors") begin
++      for (int p = 0; p < PORTS; p++) begin
++        retrain_allowed[p] = 1;
++        framing_injected[p] = 1;
++        partners[p].naks_allowed = 1000;
++        partners[p].gaps_allowed = 1;
++        partners[p].timeouts_allowed = 1;
++        partners[p].ack_check = 0;
++        cores[p].bad_allowed = 1;
++        partners[p].fc_report_min = FC_REPORT_MIN - 12;
++        partners[p].fc_report_max = FC_REPORT_MAX + 12;
++        for (int l = 0; l < 4; l++) partners[p].lane_skew[l] = (l == p % 4) == (p >= 4) ? ERROR_LEAD : 0;
++      end
++    end
++
+     // Errors: ports 1, 2 and 7 lose TLPs on the link and recover by timeout; the others are
+     // judged against the receive model of the tile
+     if (test_name == "errors") begin
+@@ -2463,7 +2763,7 @@
+       "ring": run_ring();
+       "resets": run_resets();
+       "credits": run_credits();
+-      "latency", "errors", "clocking": begin
++      "latency", "errors", "clocking", "watermarks", "buffer_errors": begin
+         power_up();
+         scenario_go = 1;
+         wait_all_ports();
+@@ -2482,6 +2782,11 @@
+           wait_all_ports();
+           scenario_go = 0;
+         end
++        if (test_name == "buffer_errors") begin
++          note("collisions of a clear and an error, overflow on port 3 and underflow on port 4");
++          buffer_error_collision(3, 1);
++          buffer_error_collision(4, 0);
++        end
+         if (test_name == "latency") begin
+           $display("latency: %0d ACK samples (%0d excluded, shortest raw %0d), %0d NAK samples (%0d excluded, shortest raw %0d), F = %0d", ack_samples, ack_excluded, ack_raw_min, nak_samples, nak_excluded, nak_raw_min, FRONT_END_LATENCY);
+           $display("latency: ACK samples cover %0d of 65 gearbox phases, %0d with a SKP block in the loop; NAK samples cover %0d phases, %0d with a SKP block", phases_seen(ack_phase_seen), ack_skp_samples, phases_seen(nak_phase_seen), nak_skp_samples);
+@@ -2497,8 +2802,13 @@
+     // Quiet link checks, with the error counters of three ports read meanwhile
+     fork
+       wait_cycles(1000);
+-      if (test_name != "resets") begin
+-        for (int i = 0; i < 3; i++) check_counters((run_index() + 3 * i) % PORTS);
++      begin
++        if (test_name != "resets") begin
++          for (int i = 0; i < 3; i++) check_counters((run_index() + 3 * i) % PORTS);
++        end
++        if (test_name != "buffer_errors") begin
++          for (int i = 0; i < 3; i++) check_no_buffer_error((run_index() + 3 * i) % PORTS);
++        end
+       end
+     join
+     for (int p = 0; p < PORTS; p++) final_port_checks(p);
+@@ -2514,6 +2824,8 @@
+       "clocking": return 4;
+       "ring": return 6;
+       "credits": return 7;
++      "watermarks": return 1;
++      "buffer_errors": return 2;
+       default: return 5;
+     endcase
+   endfunction
+@@ -2590,6 +2902,8 @@
+       "resets": limit_ns = 12000;
+       "ring": limit_ns = 50000;
+       "credits": limit_ns = 45000;
++      "watermarks": limit_ns = 20000;
++      "buffer_errors": limit_ns = 20000;
+       default: limit_ns = 10000;
+     endcase
+     period = 1.0;
