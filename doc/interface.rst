@@ -247,7 +247,8 @@ the request into a flit with the hop count of the tile's place on the ring
 ``ring_response_valid`` for one cycle when the response returns. The host must
 take the response in that cycle.
 
-``ring_response_error`` is 1 for an unknown register address, and 1 with data 0
+``ring_response_error`` is 1 for an unknown register address and for a refused
+EB_WATERMARK write, and 1 with data 0
 for a tile whose core domain is in reset (the request comes back unconsumed),
 for a tile whose core reset came after it took the request, and after 256 ring
 cycles without a response. A write answers with the data written. A read takes
@@ -275,8 +276,10 @@ Address  Register             Access  Reset         Bits
 06h      FRAMING_ERROR        RC      0             framing errors
 07h      REPLAY_TIMER_LIMIT   RW      1024          replay timer limit in core cycles
 08h      ACK_LATENCY_LIMIT    RW      256           AckNak latency limit in core cycles
-10h-13h  EB_WATERMARK 0-3     (none)  0             reserved, read 0, writes ignored
-14h      EB_ERROR_STATUS      (none)  0             reserved, read 0, writes ignored
+10h-13h  EB_WATERMARK 0-3     RW      0E06h         elastic-buffer watermarks of lanes 0 to 3,
+                                                    see *Elastic-buffer registers*
+14h      EB_ERROR_STATUS      RW1C    0             sticky elastic-buffer errors, see
+                                                    *Elastic-buffer registers*
 =======  ===================  ======  ============  ==============================================
 
 RC registers are counters that saturate at FFFFh, and any write clears them
@@ -284,6 +287,76 @@ whatever its data. A write to a read-only register is ignored without an
 error. Any address not listed
 answers with an error. Every register is reset by ``core_rst_n``, not by
 ``ring_rst_n``.
+
+Before the elastic-buffer ECO, addresses 10h to 14h read 0 and ignore writes.
+The rest of this document describes the tile with the ECO.
+
+Elastic-buffer registers
+------------------------
+
+Each lane has its own pair of watermarks. The reset values are the constant
+watermarks of the frozen tile, so a tile that you never program behaves as
+before.
+
+=============  ======  =====  =====  ======  =========================================
+Register       Bits    Field  Reset  Legal   Function
+=============  ======  =====  =====  ======  =========================================
+EB_WATERMARK   [4:0]   ADD    6      5-10    a word is added at the end of a SKP block
+L (10h + L)                                  when the lane's fill is below ADD
+\              [12:8]  DROP   14     12-16   a word is dropped from a SKP block when
+                                             every lane's fill is above its own DROP
+EB_ERROR       [3:0]   OVF    0              bit L is set when lane L overflows (a
+STATUS (14h)                                 fill of 28 or more)
+\              [7:4]   UNF    0              bit 4 + L is set when lane L underflows
+                                             (a read is due with a fill below 2)
+=============  ======  =====  =====  ======  =========================================
+
+Other bits read 0 and ignore writes. The fill is counted in words as the read
+half sees it.
+
+A write to EB_WATERMARK is taken only when both fields are legal. If either
+field is outside its range, the register keeps both old values and the access
+answers with ``ring_response_error`` high and the written data, so you can see
+the refusal. Such values are reserved.
+
+A new pair takes effect when the lanes next start a data block, or at once
+while the lanes are not deskewed. Both decisions of one SKP ordered set (the
+drop at its third word and the add at its end) therefore use the same pair, the
+one in force when the data block before it started. The tile copies the pair
+at the start of the block, and the comparison that uses it registers the
+result one cycle later. In a data stream the pair applies within about 6 core
+cycles of the write, and after the ordered set when a SKP ordered set is in
+progress.
+
+The add decision follows the lane with the highest ADD relative to its fill,
+and the drop decision the lane with the highest DROP, because one lane below
+its ADD is enough for an add while every lane must be above its DROP for a
+drop. The ranges do not overlap, so no SKP block both adds and drops.
+
+EB_ERROR_STATUS bits are set by the hardware and stay set until you write 1 to
+them. A write of 0 to a bit leaves it as it is. An underflow is recorded only
+while the lane still delivers words, that is when its write pointer moved
+within the last three core cycles as the read half sees it. A lane whose stream
+stops (the link leaves L0, or the lane loses block alignment) underflows with
+no record. Only the errors of the cycle that starts a resynchronization are
+recorded, because the lanes report none while they resynchronize.
+
+On an overflow or underflow the data path recovers as before the ECO. All four
+lanes stop, drop what they hold and restart together 10 words behind the
+synchronized write pointer once every lane is live again. The receive framer
+takes the error as a framing error. It discards every TLP and DLLP up to the
+next SDS, closes an open TLP with ``eop`` and ``error``, counts FRAMING_ERROR
+and pulses ``link_retrain``. TLPs lost meanwhile come back by NAK or the
+replay timer. The status bit is set in addition, so that you can tell a buffer
+error from other framing errors.
+
+A buffer error sets its status bit in one core cycle, and the framing error
+that it causes pulses ``link_retrain`` at the tile three cycles later. A
+clearing write acts in one core cycle, and a write of 1 to CONTROL bit 0 in
+that cycle pulses ``link_retrain`` two cycles later. A clear and a set of the
+same bit thus meet in one cycle when the error's ``link_retrain`` pulse comes
+one cycle after the pulse that a CONTROL write, made in place of the clear,
+would give.
 
 Requests that meet
 ==================
@@ -298,6 +371,14 @@ ring write to a counter and a counted event in   The counter restarts at 1: the 
 the same core cycle                              the event is kept.
 counter at FFFFh and an event                    The counter stays at FFFFh.
 ring read of a counter and an event              The read returns the value before the event.
+clearing write to EB_ERROR_STATUS and a buffer   The bit stays set, so no error is lost. A set
+error of that bit in the same core cycle         in the cycle before is cleared.
+ring read of EB_ERROR_STATUS and a buffer error  The read returns the value before the error.
+write to EB_WATERMARK during a SKP ordered set   The ordered set is judged with the old pair,
+                                                 and the new pair applies from the next data
+                                                 block.
+refused EB_WATERMARK write                       No field changes, and the access answers with
+                                                 an error.
 write of CONTROL bit 0, REPLAY_NUM rollover and  One ``link_retrain`` pulse. A cause in the cycle
 a framing error in one cycle                     after a pulse gives no second pulse, so the output
                                                  is never high two cycles in a row.
