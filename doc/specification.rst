@@ -200,6 +200,170 @@ Bits       Name    Content
 [45:44]    (none)  written as 0
 =========  ======  =========================================================
 
+Elastic-buffer ECO
+==================
+
+After the RTL freeze the elastic-buffer control changes in two ways, and the
+change lands as an ECO on the frozen tile. The add and drop watermarks become
+programmable per lane through the ring (EB_WATERMARK 0 to 3 at 10h to 13h),
+and an overflow or underflow sets a sticky bit in EB_ERROR_STATUS (14h)
+besides resynchronizing the lanes. The tile's outline, pins and macro
+placement stay as frozen, and all eight instances take the changed tile. The
+*Ballater-PLT link subsystem interface*, section *Elastic-buffer registers*,
+gives the fields and rules that you see at the ring.
+
+The frozen RTL and testbench stay as they are, so that the build still makes
+the frozen tile. The ECO is kept as patches against them, and ``make
+eco-src`` writes the patched sources to ``build/eco/src``. The patches change
+five RTL files.
+
+============================  ==================================================================
+File                          Change
+============================  ==================================================================
+``tile_registers.sv``         EB_WATERMARK 0 to 3 and EB_ERROR_STATUS, the range check, the error
+                              response to a refused write
+``eb_watermark_source.sv``    a copy of each lane's pair next to the buffers, reset to 6 and 14
+``rx_front_end.sv``           the copy's load select, capture registers for overflow and underflow
+``link_tile.sv``              wiring between the front end and the registers
+``link_pkg.sv``               the legal ranges
+============================  ==================================================================
+
+``elastic_buffer`` and ``lane_deskew`` do not change. Each buffer already
+compares its fill with its watermark inputs, which now come from registers
+instead of constants.
+
+Legal ranges
+------------
+
+At 5,600 ppm the fill drifts by at most 0.84 words between two SKP decisions
+(5,600 ppm of about 150 words in 37 blocks). A drop leaves the latest lane,
+which holds the lowest fill, at its DROP, so between drops that lane stays
+below DROP + 2. An earlier lane holds up to 8 words more because of skew, so
+the highest fill reaches DROP + 10. Keeping it 2 words below the overflow level
+of 28 limits DROP to 16. On the add side the lowest fill falls to ADD - 2
+before the next add. It must stay one word above the read minimum of 2, because
+the fill dips by a word around each gearbox pause, which sets ADD to at least 5.
+
+A resynchronization restarts the latest lane at 10 words. ADD of at most 10 and
+DROP of at least 12 keep that start between the watermarks of every legal
+pair, so that neither decision acts right after a restart. They also keep each
+lane's ADD at least 2 words below its DROP, so no SKP block both adds and
+drops.
+
+Taking effect
+-------------
+
+The copy next to the buffers loads in the cycle after the lanes take the first
+word of a data block (``rxb_block_start``), and in every cycle while the lanes
+are not deskewed (``rxb_aligned`` low). A SKP ordered set lies between two data
+blocks, so its drop decision at the third word and its add decision at the end
+use the same pair. A write therefore takes effect with the next data block,
+after any SKP ordered set in progress, and the add and drop requests register
+the new comparison one cycle after the copy loads.
+
+Errors and recovery
+-------------------
+
+The recovery from an overflow or underflow does not change. All four lanes
+restart 10 words behind the synchronized write pointer, and the receive framer
+takes the fault as a framing error, discards up to the next SDS and pulses
+``link_retrain``. The ECO adds the record. Each buffer's overflow and
+underflow pass a capture register in the front end and set their bit in the
+status register, where a set wins over a clear in the same cycle. An underflow
+counts only if the lane's write pointer moved within the last three core
+cycles, because a stream that stops, as when the link leaves L0, always ends
+in an underflow that is no buffer error. The lanes report nothing while they
+resynchronize, so the status shows the errors that started the
+resynchronization.
+
+Clock domains
+-------------
+
+Every new register is in the core clock, and no logic in a lane clock changes.
+The watermarks are used only by the read halves, which compare the fill in the
+core clock, so no watermark reaches a lane clock.
+
+=============================  =========================  ===========================================
+Path                           Clocks                     Crossing
+=============================  =========================  ===========================================
+ring write to EB_WATERMARK     ring to core               the node's held address and data, qualified
+or EB_ERROR_STATUS                                        by the synchronized request toggle, as for
+                                                          every register
+pair to the copies and the     core                       none
+comparisons
+overflow and underflow to the  core                       none
+capture and status registers
+read data to the ring          core to ring               the node's held response, qualified by the
+                                                          synchronized acknowledge toggle
+=============================  =========================  ===========================================
+
+Timing
+------
+
+None of the new logic lies on a lane-input path, which runs from
+``lane<L>_rx_data`` to the first lane-clock register, and the lane zone's thin
+setup slack (about +10 ps at SS) is not spent. Each new path is one register
+stage in the core clock:
+
+- the pairs from ``tile_registers`` in the inner zone to the copies in the lane
+  zone, about 200 um, with the whole cycle;
+- the copy's load select from the deskew's ``rxb_block_start`` and
+  ``rxb_aligned`` registers;
+- the copy to the add and drop request registers beside it, a 5-bit compare
+  where the frozen tile compared with a constant;
+- each buffer's overflow and underflow nets to the new capture registers (one
+  added load on each), and the capture registers to the status register.
+
+Registers for the physical ECO
+------------------------------
+
+The ECO adds 100 registers and changes the input cones of 25 existing ones.
+Names are given as in the tile's netlist.
+
+==============================================================  ====  ===================================
+Register                                                        Bits  Status
+==============================================================  ====  ===================================
+``u_rx_front_end/u_watermarks/add_watermark[0:3][4:0]``         20    added, on the kept output nets
+``u_rx_front_end/u_watermarks/drop_watermark[0:3][4:0]``        20    added, on the kept output nets
+``u_rx_front_end/eb_overflow[3:0]``                             4     added
+``u_rx_front_end/eb_underflow[3:0]``                            4     added
+``u_rx_front_end/live_before[3:0]``                             4     added
+``u_tile_registers/eb_add_watermark[0:3][4:0]``                 20    added
+``u_tile_registers/eb_drop_watermark[0:3][4:0]``                20    added
+``u_tile_registers/overflow_status[3:0]``                       4     added
+``u_tile_registers/underflow_status[3:0]``                      4     added
+``u_rx_front_end/u_elastic_buffer_lane<L>/add_request``         4     cone changed, fill against the copy
+``u_rx_front_end/u_elastic_buffer_lane<L>/drop_request``        4     cone changed, fill against the copy
+``u_tile_registers/response_data[15:0]``                        16    cone changed, read select
+``u_tile_registers/response_error``                             1     cone changed, refused writes
+==============================================================  ====  ===================================
+
+Verification of the ECO
+-----------------------
+
+The patched testbench runs every earlier test unchanged except the ring test,
+whose check of the reserved addresses becomes a check of the five registers,
+and adds two tests. A change of the governing watermark by k words moves the
+governing lane's fill, and with it the front-end latency, by k cycles. The
+testbench follows that latency through the flow-control reports of the far
+end.
+
+===============  ===================================================================================
+Run              Checks
+===============  ===================================================================================
+ring             reset values of the five registers on every tile, a legal pair on each lane with the
+                 unused bits set, each range end, one refused write a tile, a status write of FFFFh
+watermarks       on every port, lane p mod 4 three words late: its DROP from 12 to 16 with lanes at
+                 +5,600 ppm, then its ADD from 10 to 6 at -5,600 ppm, each moving the latency by 4
+                 cycles; the other lanes keep their reset values
+buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 0 to 3 (ports 4 to 7),
+                 with the lanes 25% fast or slow, the sticky bit through the retrain, writes of 0 and
+                 of the other bits, the clear; then a clear and an error one cycle before, in and
+                 after the same cycle, for an overflow on port 3 and an underflow on port 4
+===============  ===================================================================================
+
+Every other run reads EB_ERROR_STATUS of three ports at its end and expects 0.
+
 Lane format
 ===========
 
@@ -648,16 +812,13 @@ Address    Name                    Access                Content
 06h        FRAMING_ERROR           read, write clears    framing errors
 07h        REPLAY_TIMER_LIMIT      read, write           reset value 1024
 08h        ACK_LATENCY_LIMIT       read, write           reset value 256
-10h-13h    EB_WATERMARK lane 0-3   reserved              read 0, writes ignored
-14h        EB_ERROR_STATUS         reserved              read 0, writes ignored
+10h-13h    EB_WATERMARK lane 0-3   read, write           add and drop watermarks (ECO)
+14h        EB_ERROR_STATUS         read, write 1 clears  overflow and underflow (ECO)
 =========  ======================  ====================  ======================================
 
-The counters saturate at FFFFh. Addresses 10h to 14h are reserved for a later
-change of the elastic-buffer control, which will make the watermarks
-programmable per lane and keep a sticky overflow and underflow status. Because
-ring writes already land in core-clock registers through the node's
-handshake, those registers need no new crossing. Any other address answers
-with an error.
+The counters saturate at FFFFh. Addresses 10h to 14h read 0 and ignore writes
+in the frozen tile, and the section *Elastic-buffer ECO* defines them. Any
+other address answers with an error.
 
 Resets
 ======
