@@ -358,8 +358,9 @@ watermarks       on every port, lane p mod 4 three words late: its DROP from 12 
                  cycles; the other lanes keep their reset values
 buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 0 to 3 (ports 4 to 7),
                  with the lanes 25% fast or slow, the sticky bit through the retrain, writes of 0 and
-                 of the other bits, the clear; then a clear and an error one cycle before, in and
-                 after the same cycle, for an overflow on port 3 and an underflow on port 4
+                 of the other bits, the clear; then the other kind on lane p + 2 mod 4, so that
+                 every tile meets both; then a clear and an error one cycle before, in and after the
+                 same cycle, for an overflow on port 3 and an underflow on port 4
 ===============  ===================================================================================
 
 Every other run reads EB_ERROR_STATUS of three ports at its end and expects 0.

@@ -97,7 +97,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      unknown = '{6'h09, 6'h0F, 6'h15, 6'h3F};
      foreach (unknown[i]) begin
        ring_access(1'(i % 2), p, unknown[i], 16'h1234, error, value, completed);
-@@ -1930,6 +1934,271 @@
+@@ -1930,6 +1934,293 @@
      end
    endtask
  
@@ -245,6 +245,11 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    if (retrains_seen[p] == pulses) bench_log::fail($sformatf("port %0d: no link_retrain with the lanes %s", p, overflow ? string'("fast") : string'("slow")));
 +  endtask
 +
++  // Lead of the failing lane for an overflow, or its lag for an underflow
++  function automatic void set_error_skew(int p, int lane, bit overflow);
++    for (int l = 0; l < 4; l++) partners[p].lane_skew[l] = (l == lane) == !overflow ? ERROR_LEAD : 0;
++  endfunction
++
 +  task automatic buffer_errors_port(int p);
 +    int lane;
 +    bit overflow;
@@ -262,6 +267,9 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h before any error", p, value));
 +    force_buffer_error(p, overflow, overflow ? 0.8 : 1.25, retrain_cycle);
 +    note($sformatf("port %0d: lane %0d %s, link_retrain in cycle %0d", p, lane, overflow ? string'("overflowed") : string'("underflowed"), retrain_cycle));
++
++    // The far end skews the lanes for the second error as the link returns to L0
++    set_error_skew(p, (p + 2) % 4, !overflow);
 +    wait_port_up(p, 3000);
 +    wait_cycles(200);
 +
@@ -271,6 +279,18 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    ring_write(p, 6'h14, ~flag);
 +    ring_read(p, 6'h14, value);
 +    if (value != flag) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after writing %04h, expected %04h", p, value, ~flag, flag));
++    ring_write(p, 6'h14, flag);
++
++    // The other kind of error on lane p + 2, so that every tile meets both
++    lane = (p + 2) % 4;
++    overflow = !overflow;
++    flag = error_bit(lane, overflow);
++    wait_cycles(100);
++    force_buffer_error(p, overflow, overflow ? 0.8 : 1.25, retrain_cycle);
++    wait_port_up(p, 3000);
++    wait_cycles(100);
++    ring_read(p, 6'h14, value);
++    if (value != flag) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after lane %0d %s, expected %04h", p, value, lane, overflow ? string'("overflowed") : string'("underflowed"), flag));
 +    ring_write(p, 6'h14, flag);
 +    ring_read(p, 6'h14, value);
 +    if (value != 0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after clearing %04h", p, value, flag));
@@ -311,7 +331,9 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    wait_port_up(p, 3000);
 +    wait_cycles(200);
 +
-+    // Latency of a write alone, then of an error alone
++    // Latency of a write alone, whose retrain also brings the skew for this error, then of an
++    // error alone
++    set_error_skew(p, p % 4, overflow);
 +    @(negedge ring_clk);
 +    start = cycle_now();
 +    pulses = retrains_seen[p];
@@ -369,7 +391,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    // STATUS follows link_state and the data link state
    task automatic expect_status(int p, bit [15:0] expected, string when);
      bit [15:0] value;
-@@ -2318,6 +2587,8 @@
+@@ -2318,6 +2609,8 @@
        "clocking": clocking_port(p);
        "resets": resets_port_rx(p);
        "credits": credits_port(p);
@@ -378,7 +400,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: ;
      endcase
    endtask
-@@ -2403,7 +2674,10 @@
+@@ -2403,7 +2696,10 @@
        credit_release_header[p] = '0;
        credit_release_data[p] = '0;
        credit_rx_empty[p] = 1;
@@ -390,7 +412,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        partners[p] = new($sformatf("port %0d partner", p), 101 + p);
        partners[p].front_end_latency = FRONT_END_LATENCY;
        partners[p].fc_report_min = FC_REPORT_MIN;
-@@ -2442,6 +2716,32 @@
+@@ -2442,6 +2738,32 @@
        end
      end
  
@@ -416,14 +438,14 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +        cores[p].bad_allowed = 1;
 +        partners[p].fc_report_min = FC_REPORT_MIN - 12;
 +        partners[p].fc_report_max = FC_REPORT_MAX + 12;
-+        for (int l = 0; l < 4; l++) partners[p].lane_skew[l] = (l == p % 4) == (p >= 4) ? ERROR_LEAD : 0;
++        set_error_skew(p, p % 4, p < 4);
 +      end
 +    end
 +
      // Errors: ports 1, 2 and 7 lose TLPs on the link and recover by timeout; the others are
      // judged against the receive model of the tile
      if (test_name == "errors") begin
-@@ -2463,7 +2763,7 @@
+@@ -2463,7 +2785,7 @@
        "ring": run_ring();
        "resets": run_resets();
        "credits": run_credits();
@@ -432,7 +454,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          power_up();
          scenario_go = 1;
          wait_all_ports();
-@@ -2482,6 +2782,11 @@
+@@ -2482,6 +2804,11 @@
            wait_all_ports();
            scenario_go = 0;
          end
@@ -444,7 +466,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          if (test_name == "latency") begin
            $display("latency: %0d ACK samples (%0d excluded, shortest raw %0d), %0d NAK samples (%0d excluded, shortest raw %0d), F = %0d", ack_samples, ack_excluded, ack_raw_min, nak_samples, nak_excluded, nak_raw_min, FRONT_END_LATENCY);
            $display("latency: ACK samples cover %0d of 65 gearbox phases, %0d with a SKP block in the loop; NAK samples cover %0d phases, %0d with a SKP block", phases_seen(ack_phase_seen), ack_skp_samples, phases_seen(nak_phase_seen), nak_skp_samples);
-@@ -2497,8 +2802,13 @@
+@@ -2497,8 +2824,13 @@
      // Quiet link checks, with the error counters of three ports read meanwhile
      fork
        wait_cycles(1000);
@@ -460,7 +482,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        end
      join
      for (int p = 0; p < PORTS; p++) final_port_checks(p);
-@@ -2514,6 +2824,8 @@
+@@ -2514,6 +2846,8 @@
        "clocking": return 4;
        "ring": return 6;
        "credits": return 7;
@@ -469,7 +491,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: return 5;
      endcase
    endfunction
-@@ -2590,6 +2902,8 @@
+@@ -2590,6 +2924,8 @@
        "resets": limit_ns = 12000;
        "ring": limit_ns = 50000;
        "credits": limit_ns = 45000;
