@@ -24,7 +24,8 @@ the file. The rule runs again whenever a patch or a frozen file changes.
 
 ``make test-eco`` runs sign-off's source, bench and mutant checks on the
 patched sources, through the ECO's own configurations, which name the patched
-files under ``build/eco/src``.
+files under ``build/eco/src``. ``make eco-synth`` synthesizes the patched tile
+into ``build/eco/synth`` with the frozen tile's script and constraints.
 
 Changing the patches
 --------------------

@@ -2,7 +2,7 @@
 # The frozen rtl/, tb/ and tests/ stay as they are. The ECO's sources are a copy
 # with the patches of eco/ applied, under build/eco/src.
 
-.PHONY: eco-src eco-edit eco-patches test-eco
+.PHONY: eco-src eco-edit eco-patches eco-synth test-eco
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_EDIT := $(BUILD)/eco/edit
@@ -24,6 +24,15 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN) eco/eco.mk
 		echo "eco: FAIL: rejected hunks in $(ECO_SRC)"; exit 1; \
 	fi
 	touch $@
+
+# Synthesis of the patched tile, for its size and slack against the frozen netlist
+ECO_SYNTH := $(BUILD)/eco/synth
+
+$(ECO_SRC)/link_tile.f: $(ECO_SRC)/applied
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/link_tile.f > $@
+
+eco-synth: $(ECO_SRC)/link_tile.f | kit
+	$(call synthesize,link_tile,$(ECO_SYNTH),$(ECO_SRC)/link_tile.f,constraints/link_tile_func.sdc,)
 
 # A frozen copy (a) and a patched copy (b) to edit; eco-patches writes the patches back
 eco-edit: eco-src
