@@ -3,7 +3,8 @@ Verification status
 
 The subsystem testbench (``tb/link_subsystem_tb.sv``) runs eight tests
 through sign-off: workload, latency, small_tlp, errors, clocking, resets, ring
-and credits. The tile is tested where it stands, in the same bench. Sign-off
+and credits. With the elastic-buffer ECO it runs ten, with watermarks and
+buffer_errors. The tile is tested where it stands, in the same bench. Sign-off
 draws mutants from the RTL of both levels and counts a mutant as caught when
 any test fails on it. This page lists the mutants that survived the draws on
 the RTL of ``b0b514a``, and what became of each.
@@ -34,10 +35,10 @@ No.   Mutant                                      Status
       0                                           weakness below.
 96    ``elastic_buffer.sv:160``, read threshold   Caught by the clocking test, which now moves every
       inverted                                    port to both lane-frequency extremes.
-97    ``replay_buffer.sv:339``, ``replay_request``  Caught by the errors test (REPLAY_COUNT and the
-      stuck at 0                                  lost TLP).
-108   ``lane_deskew.sv:248``, align-end condition  Open. It differs only when the align-end word is
-      inverted                                    the first word a lane reads after a restart.
+97    ``replay_buffer.sv:339``,                   Caught by the errors test (REPLAY_COUNT and the
+      ``replay_request`` stuck at 0               lost TLP).
+108   ``lane_deskew.sv:248``, align-end           Open. It differs only when the align-end word is
+      condition inverted                          the first word a lane reads after a restart.
 ====  ==========================================  ==================================================
 
 Mutants 20, 28, 91, 96 and 97 were applied by hand to a copy of the RTL and
@@ -62,12 +63,49 @@ No.   Mutant                                      Status
       bit 5 inverted                              18 lines, ``lines_free`` never falls below 80,
                                                   and the comparison with 18 keeps its result.
 90    ``credit_counters.sv:150``, core reset      Not observable in specified behaviour. The limit
-      stuck at 0 in the limit enable             registers are reset by ``dl_reset`` one cycle
+      stuck at 0 in the limit enable              registers are reset by ``dl_reset`` one cycle
                                                   later, while ``credit_tx_limit_valid`` is low.
 109   ``tx_tlp_input.sv:122``, final-beat         Caught by the workload and errors tests: once a
       compare stuck at 1                          port has taken four beats of a TLP,
                                                   ``tx_tlp_ready`` must stay high to eop.
 ====  ==========================================  ==================================================
+
+Mutants of the ECO draw
+-----------------------
+
+The elastic-buffer ECO's configuration draws mutants at the top from the
+patched RTL, with the patched testbench and its ten tests (run eco-bench-1).
+It counted 86.7% of all mutants and 85.0% of control mutants caught. The draw
+repeats the top draw's places where the RTL did not change, so survivors 0, 6,
+93 and 108 are those above. Three more survived.
+
+====  ==========================================  ==================================================
+No.   Mutant                                      Status
+====  ==========================================  ==================================================
+20    ``rx_front_end.sv:325``, reset of           Open. It keeps ``live_before`` at 0, so that an
+      ``live_before`` stuck at 1 (tile 2)         underflow counts only if the lane's write pointer
+                                                  moved in the last two cycles instead of three. No
+                                                  forced underflow met a pointer that had stood
+                                                  still for exactly two cycles. Twelve underflows
+                                                  with the lanes at 80% and at a third of the rate
+                                                  all came one or two cycles after a write.
+22    ``eb_watermark_source.sv:23``, lane 2's     Open. It changes the copy of a lane that never
+      drop bit 1 inverted (tile 0)                binds. The drop needs every lane above its own
+                                                  watermark and the add one lane below its own, so
+                                                  a lane's pair shows only where it decides, and on
+                                                  port P the bench makes only lane P mod 4 decide.
+                                                  The ring test reads back every lane's register,
+                                                  not its copy.
+97    ``replay_buffer.sv:339``,                   Open in this draw, which places it on tile 4
+      ``replay_request`` stuck at 0 (tile 4)      alone. Every run passes with it, the errors run
+                                                  also by hand, so no test of port 4 needs the
+                                                  deferred replay request. The replay timer cases
+                                                  of ports 6 and 7 are the ones that need it.
+====  ==========================================  ==================================================
+
+The first ECO draw also left the underflow capture of tiles 0 to 3 without a
+test, because only ports 4 to 7 forced an underflow. Every port now forces an
+overflow and an underflow on two lanes.
 
 Known weakness
 --------------

@@ -45,6 +45,7 @@ top-8                  top (spine)   7_finish         13.7       0          15.1
 flat-5                 both levels   flat timing      12.4       0          15.1       n/a         n/a    n/a         top-8 with tile-10; every budget and reset share met
 signoff-tile-11        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       make signoff of cb34f39 (tile-10 rebuilt), drop 0.52%
 signoff-top-4          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       make signoff of cb34f39 (top-8 rebuilt); ir open (tool), own drop 1.41%
+eco-bench-1            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of ab85cc1; lock, design, bench, mutants pass
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -73,3 +74,4 @@ Records
    tile-grid-congestion
    top-signoff-second
    signoff-all-first
+   eco-bench-first
