@@ -37,6 +37,11 @@ the drop tool item, and a global route that starts detailed routing 2 tracks
 and release 1.0 are not done. Figures that rest on the RAMs' typical-only
 Liberty (paths into or out of a RAM, power and drop) are estimates.
 
+The elastic-buffer ECO (per-lane watermarks and a sticky error status at
+registers 10h to 14h) is kept in `eco/` as patches against the frozen RTL and
+testbench. The patched sources pass the bench and the mutant draw (run
+eco-bench-1, 86.7% and 85.0%). The physical ECO of the tile has not been done.
+
 ## Targets and results
 
 Every figure below comes from the run of `make signoff` on `cb34f39`
