@@ -324,9 +324,9 @@ while the lanes are not deskewed. Both decisions of one SKP ordered set (the
 drop at its third word and the add at its end) therefore use the same pair, the
 one in force when the data block before it started. The tile copies the pair
 at the start of the block, and the comparison that uses it registers the
-result one cycle later. In a data stream the pair applies within about 6 core
-cycles of the write, and after the ordered set when a SKP ordered set is in
-progress.
+result one cycle later. In a stream of data blocks the new pair reaches the
+decisions within 8 core cycles of the write, and after the ordered set when a
+SKP ordered set is in progress.
 
 The add decision follows the lane with the highest ADD relative to its fill,
 and the drop decision the lane with the highest DROP, because one lane below
