@@ -16,7 +16,9 @@ Excerpts of the report::
     86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
     85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-The throughput and loop figures are those of the frozen tile.
+``signoff/link_tile_eco.toml`` passed lock, design and bench on the same
+sources (18 of 18 bench items). The throughput and loop figures are those of
+the frozen tile.
 
 ==============================  ==========  ======  ======
 Figure                          Target      Frozen  ECO
