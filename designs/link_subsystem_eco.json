@@ -281,7 +281,8 @@
    "+test=ring",
    "+test=credits",
    "+test=watermarks",
-   "+test=buffer_errors"
+   "+test=buffer_errors",
+   "+test=margins"
   ],
   "timescale": "1ns/1ps"
  },

@@ -33,6 +33,26 @@ diff -ruN a/rtl/eb_watermark_source.sv b/rtl/eb_watermark_source.sv
      end
    end
  
+diff -ruN a/rtl/link_control.sv b/rtl/link_control.sv
+--- a/rtl/link_control.sv
++++ b/rtl/link_control.sv
+@@ -19,6 +19,7 @@
+   input  logic       link_retrain_request,
+   input  logic       rx_framing_error,
+   input  logic       force_retrain,
++  input  logic       buffer_retrain,
+ 
+   // Link layer state to the other units
+   output logic       dl_active,
+@@ -156,7 +157,7 @@
+   end
+ 
+   // Pulse retrain once per burst of causes
+-  assign retrain_event = link_retrain_request || rx_framing_error || force_retrain;
++  assign retrain_event = link_retrain_request || rx_framing_error || force_retrain || (buffer_retrain && link_l0);
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
 diff -ruN a/rtl/link_pkg.sv b/rtl/link_pkg.sv
 --- a/rtl/link_pkg.sv
 +++ b/rtl/link_pkg.sv
@@ -44,7 +64,7 @@ diff -ruN a/rtl/link_pkg.sv b/rtl/link_pkg.sv
 +  parameter logic [4:0] EB_ADD_WATERMARK_MIN = 5'd5;
 +  parameter logic [4:0] EB_ADD_WATERMARK_MAX = 5'd10;
 +  parameter logic [4:0] EB_DROP_WATERMARK_MIN = 5'd12;
-+  parameter logic [4:0] EB_DROP_WATERMARK_MAX = 5'd16;
++  parameter logic [4:0] EB_DROP_WATERMARK_MAX = 5'd14;
 +
    // Ring flit kinds
    parameter logic [1:0] FLIT_NONE = 2'd0;
@@ -52,22 +72,40 @@ diff -ruN a/rtl/link_pkg.sv b/rtl/link_pkg.sv
 diff -ruN a/rtl/link_tile.sv b/rtl/link_tile.sv
 --- a/rtl/link_tile.sv
 +++ b/rtl/link_tile.sv
-@@ -188,11 +188,11 @@
+@@ -144,6 +144,7 @@
+   logic       force_retrain;
+   logic       link_retrain_request;
+   logic       rx_framing_error;
++  logic       buffer_retrain;
+ 
+   logic        dllp_ack_valid;
+   logic        dllp_nak_valid;
+@@ -166,6 +167,7 @@
+     .link_retrain_request(link_retrain_request),
+     .rx_framing_error(rx_framing_error),
+     .force_retrain(force_retrain),
++    .buffer_retrain(buffer_retrain),
+     .dl_active(dl_active),
+     .dl_reset(dl_reset),
+     .link_l0(link_l0),
+@@ -188,11 +190,11 @@
    logic             rxb_aligned;
    logic [LANES-1:0][31:0] lane_rx_data;
  
 -  // Elastic buffer error nets stay named for the sticky status register of the ECO
 -  /* verilator lint_off UNUSEDSIGNAL */
-+  // Elastic buffer errors and watermark settings, between the front end and the registers
-   logic [LANES-1:0] eb_overflow;
-   logic [LANES-1:0] eb_underflow;
+-  logic [LANES-1:0] eb_overflow;
+-  logic [LANES-1:0] eb_underflow;
 -  /* verilator lint_on UNUSEDSIGNAL */
++  // Elastic buffer errors and watermark settings, between the front end and the registers
++  logic [LANES-1:0] overflow_record;
++  logic [LANES-1:0] underflow_record;
 +  logic [LANES-1:0][4:0] eb_add_watermark;
 +  logic [LANES-1:0][4:0] eb_drop_watermark;
  
    assign lane_rx_data = {lane3_rx_data, lane2_rx_data, lane1_rx_data, lane0_rx_data};
  
-@@ -202,6 +202,8 @@
+@@ -202,6 +204,8 @@
      .lane_clk(lane_clk),
      .lane_reset(lane_reset),
      .lane_data(lane_rx_data),
@@ -76,12 +114,24 @@ diff -ruN a/rtl/link_tile.sv b/rtl/link_tile.sv
      .rxb_valid(rxb_valid),
      .rxb_data(rxb_data),
      .rxb_block_start(rxb_block_start),
-@@ -791,9 +793,13 @@
+@@ -209,8 +213,9 @@
+     .rxb_sds(rxb_sds),
+     .rxb_error(rxb_error),
+     .rxb_aligned(rxb_aligned),
+-    .eb_overflow(eb_overflow),
+-    .eb_underflow(eb_underflow)
++    .overflow_record(overflow_record),
++    .underflow_record(underflow_record),
++    .buffer_retrain(buffer_retrain)
+   );
+ 
+   // Receive link layer
+@@ -791,9 +796,13 @@
      .replay_started(replay_started),
      .rx_overflow(rx_overflow),
      .rx_framing_error(rx_framing_error),
-+    .eb_overflow(eb_overflow),
-+    .eb_underflow(eb_underflow),
++    .overflow_record(overflow_record),
++    .underflow_record(underflow_record),
      .force_retrain(force_retrain),
      .replay_timer_limit(replay_timer_limit),
 -    .ack_latency_limit(ack_latency_limit)
@@ -91,6 +141,18 @@ diff -ruN a/rtl/link_tile.sv b/rtl/link_tile.sv
    );
  
  endmodule
+diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -148,7 +148,7 @@
+       ring_response_data <= held_data;
+       ring_response_error <= 1'b1;
+     end else begin
+-      ring_response_data <= held_write ? held_data : core_response_data;
++      ring_response_data <= core_response_data;
+       ring_response_error <= core_response_error;
+     end
+   end
 diff -ruN a/rtl/rx_front_end.sv b/rtl/rx_front_end.sv
 --- a/rtl/rx_front_end.sv
 +++ b/rtl/rx_front_end.sv
@@ -103,12 +165,24 @@ diff -ruN a/rtl/rx_front_end.sv b/rtl/rx_front_end.sv
    output logic                   rxb_valid,
    output logic [127:0]           rxb_data,
    output logic                   rxb_block_start,
-@@ -46,12 +48,22 @@
+@@ -15,8 +17,9 @@
+   output logic                   rxb_sds,
+   output logic                   rxb_error,
+   output logic                   rxb_aligned,
+-  output logic [LANES-1:0]       eb_overflow,
+-  output logic [LANES-1:0]       eb_underflow
++  output logic [LANES-1:0]       overflow_record,
++  output logic [LANES-1:0]       underflow_record,
++  output logic                   buffer_retrain
+ );
+ 
+   // Gearbox to descrambler
+@@ -46,12 +49,22 @@
    logic [LANES-1:0]        read_request;
    logic [LANES-1:0]        read_skip;
    logic [LANES-1:0]        resync;
-+  logic [LANES-1:0]        overflow_now;
-+  logic [LANES-1:0]        underflow_now;
++  logic [LANES-1:0]        eb_overflow;
++  logic [LANES-1:0]        eb_underflow;
  
 -  // Watermarks, kept as a separate instance for later rewiring
 +  // Watermarks
@@ -127,82 +201,62 @@ diff -ruN a/rtl/rx_front_end.sv b/rtl/rx_front_end.sv
      .add_watermark(add_watermark),
      .drop_watermark(drop_watermark)
    );
-@@ -107,8 +119,8 @@
-     .fresh_ready(fresh_ready[0]),
-     .add_request(add_request[0]),
-     .drop_request(drop_request[0]),
--    .eb_overflow(eb_overflow[0]),
--    .eb_underflow(eb_underflow[0])
-+    .eb_overflow(overflow_now[0]),
-+    .eb_underflow(underflow_now[0])
-   );
- 
-   // Lane 1
-@@ -162,8 +174,8 @@
-     .fresh_ready(fresh_ready[1]),
-     .add_request(add_request[1]),
-     .drop_request(drop_request[1]),
--    .eb_overflow(eb_overflow[1]),
--    .eb_underflow(eb_underflow[1])
-+    .eb_overflow(overflow_now[1]),
-+    .eb_underflow(underflow_now[1])
-   );
- 
-   // Lane 2
-@@ -217,8 +229,8 @@
-     .fresh_ready(fresh_ready[2]),
-     .add_request(add_request[2]),
-     .drop_request(drop_request[2]),
--    .eb_overflow(eb_overflow[2]),
--    .eb_underflow(eb_underflow[2])
-+    .eb_overflow(overflow_now[2]),
-+    .eb_underflow(underflow_now[2])
-   );
- 
-   // Lane 3
-@@ -272,8 +284,8 @@
-     .fresh_ready(fresh_ready[3]),
-     .add_request(add_request[3]),
-     .drop_request(drop_request[3]),
--    .eb_overflow(eb_overflow[3]),
--    .eb_underflow(eb_underflow[3])
-+    .eb_overflow(overflow_now[3]),
-+    .eb_underflow(underflow_now[3])
-   );
- 
-   // Deskew and unstripe
-@@ -287,8 +299,8 @@
-     .fresh_ready(fresh_ready),
-     .add_request(add_request),
-     .drop_request(drop_request),
--    .eb_overflow(eb_overflow),
--    .eb_underflow(eb_underflow),
-+    .eb_overflow(overflow_now),
-+    .eb_underflow(underflow_now),
-     .read_request(read_request),
-     .read_skip(read_skip),
-     .resync(resync),
-@@ -303,4 +315,22 @@
+@@ -303,4 +316,57 @@
      .rxb_aligned(rxb_aligned)
    );
  
-+  // Register the buffer errors for the status register
-+  // An underflow counts only while its lane still delivers words, one within the last
-+  // three cycles, because a stream that stops, as when the link leaves L0, always ends
-+  // in one.
++  // Record the buffer errors
++  // A stream that stops, as when the link leaves L0, always ends in an underflow. An
++  // underflow therefore counts only if the lane's write pointer moved in the four cycles
++  // before it and moves again in its cycle or the four after, so that a pause of nine
++  // cycles or more is never recorded. live is high for the two cycles after a move.
++  localparam logic [2:0] UNDERFLOW_WAIT = 3'd5;
++
 +  logic [LANES-1:0] live_before;
++  logic [LANES-1:0] live_earlier;
++  logic [LANES-1:0] underflow_held;
++  logic [LANES-1:0] underflow_moved;
++  logic [2:0]       underflow_age;
++  logic             error_unaligned;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
++      overflow_record <= '0;
++      underflow_record <= '0;
 +      live_before <= '0;
-+      eb_overflow <= '0;
-+      eb_underflow <= '0;
++      live_earlier <= '0;
++      underflow_held <= '0;
++      underflow_moved <= '0;
++      underflow_age <= '0;
++      error_unaligned <= 1'b0;
 +    end else begin
++      overflow_record <= eb_overflow;
++      underflow_record <= '0;
 +      live_before <= live;
-+      eb_overflow <= overflow_now;
-+      eb_underflow <= underflow_now & (live | live_before);
++      live_earlier <= live_before;
++      if (|eb_underflow) begin
++        underflow_held <= eb_underflow & (live | live_before | live_earlier);
++        underflow_moved <= '0;
++        underflow_age <= 3'd1;
++      end else if (underflow_age != 3'd0) begin
++        if (underflow_age >= 3'd2) begin
++          underflow_moved <= underflow_moved | live;
++        end
++        if (underflow_age == UNDERFLOW_WAIT) begin
++          underflow_record <= underflow_held & (underflow_moved | live);
++          underflow_age <= 3'd0;
++        end else begin
++          underflow_age <= underflow_age + 3'd1;
++        end
++      end
++      if ((|eb_overflow) || (|eb_underflow)) begin
++        error_unaligned <= !rxb_aligned;
++      end
 +    end
 +  end
++
++  // Ask for a retrain on an error outside a deskewed stream, which the framer does not see
++  assign buffer_retrain = ((|overflow_record) || (|underflow_record)) && error_unaligned;
 +
  endmodule
 diff -ruN a/rtl/tile_registers.sv b/rtl/tile_registers.sv
@@ -212,8 +266,8 @@ diff -ruN a/rtl/tile_registers.sv b/rtl/tile_registers.sv
    input  logic        replay_started,
    input  logic        rx_overflow,
    input  logic        rx_framing_error,
-+  input  logic [LANES-1:0] eb_overflow,
-+  input  logic [LANES-1:0] eb_underflow,
++  input  logic [LANES-1:0] overflow_record,
++  input  logic [LANES-1:0] underflow_record,
  
    // Control outputs
    output logic        force_retrain,
@@ -271,15 +325,15 @@ diff -ruN a/rtl/tile_registers.sv b/rtl/tile_registers.sv
 +      overflow_status <= '0;
 +      underflow_status <= '0;
 +    end else begin
-+      overflow_status <= (overflow_status & ~(status_clear ? access_data[3:0] : 4'd0)) | eb_overflow;
-+      underflow_status <= (underflow_status & ~(status_clear ? access_data[7:4] : 4'd0)) | eb_underflow;
++      overflow_status <= (overflow_status & ~(status_clear ? access_data[3:0] : 4'd0)) | overflow_record;
++      underflow_status <= (underflow_status & ~(status_clear ? access_data[7:4] : 4'd0)) | underflow_record;
 +    end
 +  end
 +
    // Decode reads
    always_comb begin
      read_data = '0;
-@@ -108,8 +152,9 @@
+@@ -108,13 +152,16 @@
        REG_FRAMING_ERROR: read_data = counter[COUNT_FRAMING];
        REG_REPLAY_TIMER_LIMIT: read_data = replay_timer_limit;
        REG_ACK_LATENCY_LIMIT: read_data = ack_latency_limit;
@@ -291,11 +345,20 @@ diff -ruN a/rtl/tile_registers.sv b/rtl/tile_registers.sv
        default: read_error = 1'b1;
      endcase
    end
-@@ -124,7 +169,7 @@
+ 
+   // Register the response
++  // A write answers with its own data, and a refused watermark write with the value that the
++  // register keeps, which is never 0, so that you can tell it from a tile in reset.
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       response_valid <= 1'b0;
+@@ -123,8 +170,8 @@
+     end else begin
        response_valid <= access_valid;
        if (access_valid) begin
-         response_data <= read_data;
+-        response_data <= read_data;
 -        response_error <= read_error;
++        response_data <= (access_write && !watermark_refused) ? access_data : read_data;
 +        response_error <= read_error || watermark_refused;
        end
      end
