@@ -215,16 +215,18 @@ gives the fields and rules that you see at the ring.
 The frozen RTL and testbench stay as they are, so that the build still makes
 the frozen tile. The ECO is kept as patches against them, and ``make
 eco-src`` writes the patched sources to ``build/eco/src``. The patches change
-five RTL files.
+seven RTL files.
 
 ============================  ==================================================================
 File                          Change
 ============================  ==================================================================
-``tile_registers.sv``         EB_WATERMARK 0 to 3 and EB_ERROR_STATUS, the range check, the error
-                              response to a refused write
+``tile_registers.sv``         EB_WATERMARK 0 to 3 and EB_ERROR_STATUS, the range check, the
+                              answer to a refused write
 ``eb_watermark_source.sv``    a copy of each lane's pair next to the buffers, reset to 6 and 14
-``rx_front_end.sv``           the copy's load select, capture registers for overflow and underflow
-``link_tile.sv``              wiring between the front end and the registers
+``rx_front_end.sv``           the copy's load select, the error records, the retrain request
+``link_control.sv``           the retrain request as a further cause of ``link_retrain``
+``ring_node.sv``              a write answers with the data that the registers return
+``link_tile.sv``              wiring between the front end, the registers and link control
 ``link_pkg.sv``               the legal ranges
 ============================  ==================================================================
 
@@ -232,49 +234,155 @@ File                          Change
 compares its fill with its watermark inputs, which now come from registers
 instead of constants.
 
+Decisions across lanes
+----------------------
+
+The lanes are read in step, so a lane that receives its words earlier than
+the latest lane holds more of them. That excess is the lane's lead, in words,
+and the latest lane has a lead of 0. A SKP block adds a word when any lane's
+fill is below its own ADD and drops one when every lane's fill is above its
+own DROP. Both decisions therefore act on the fill of the latest lane:
+
+- a word is added when that fill is below the largest ADD minus lead of the
+  four lanes;
+- a word is dropped when that fill is above the largest DROP minus lead of
+  the four lanes.
+
+A lane with a small lead and a high watermark can thus decide for all four,
+and the latest lane decides only where its own watermark is the largest term.
+The lead of a lane can fall by one word for part of each gearbox frame, when
+its pause falls on another stream word than lane 0's, whose pause sets the
+common idle read slot. A term that ties with another can then decide at some
+SKP blocks and not at others.
+
 Legal ranges
 ------------
 
-At 5,600 ppm the fill drifts by at most 0.84 words between two SKP decisions
-(5,600 ppm of about 150 words in 37 blocks). A drop leaves the latest lane,
-which holds the lowest fill, at its DROP, so between drops that lane stays
-below DROP + 2. An earlier lane holds up to 8 words more because of skew, so
-the highest fill reaches DROP + 10. Keeping it 2 words below the overflow level
-of 28 limits DROP to 16. On the add side the lowest fill falls to ADD - 2
-before the next add. It must stay one word above the read minimum of 2, because
-the fill dips by a word around each gearbox pause, which sets ADD to at least 5.
+On the drop side, the highest fill of any lane just before a SKP block is
+the sum of these terms:
 
-A resynchronization restarts the latest lane at 10 words. ADD of at most 10 and
-DROP of at least 12 keep that start between the watermarks of every legal
-pair, so that neither decision acts right after a restart. They also keep each
-lane's ADD at least 2 words below its DROP, so no SKP block both adds and
-drops.
+- the latest lane's DROP, its level after a drop;
+- 2 words on the latest lane: 5,600 ppm of drift between two decisions (0.84
+  word over at most 37 blocks of about 150 words), and a drop missed because
+  the third word was sampled in a gearbox dip, which lets a second interval of
+  drift follow;
+- 8 words of lead for the earliest lane, the largest skew;
+- 1 word because the earliest lane's pause can fall on a later stream word
+  than lane 0's;
+- 1 word for the phase of the four lanes' gearbox pauses against the SKP
+  block, which the margins run showed by reaching the overflow level of 28 on
+  one port when it still accepted a DROP of 16.
+
+The peak is therefore DROP + 12, and keeping it 2 words below the overflow
+level of 28 limits DROP to 14. The legal range is 12 to 14, so the frozen
+value is also the highest.
+
+On the add side the lowest fill falls to ADD - 2 before the next add (the
+same two terms as above), and a gearbox dip takes one more word. It must stay
+at the read minimum of 2 or above, which sets ADD to at least 5. ADD of at
+most 10 and DROP of at least 12 keep each lane's ADD 2 words below its DROP,
+so no SKP block both adds and drops.
+
+A start after reset or after a stopped stream begins reading 9 cycles after
+the first word is visible, and the latest lane then holds 10 or 11 words. A
+restart after an overflow, underflow or deskew fault steps every lane from
+the lowest fill of three cycles before, while the lanes keep filling at a
+word a cycle, so the latest lane starts at 14 or 15 words and not at the 10
+words that the step aims for. The first SKP blocks after either may
+therefore add or drop, as any SKP block can, until the fill lies between the
+watermarks. A start at 10 words can meet an ADD of 10 in a gearbox dip, and
+every restart meets a DROP of 12 or 13. The earliest lane then holds at most
+15 + 8 + 1 = 24 words, so neither costs margin.
 
 Taking effect
 -------------
 
-The copy next to the buffers loads in the cycle after the lanes take the first
-word of a data block (``rxb_block_start``), and in every cycle while the lanes
-are not deskewed (``rxb_aligned`` low). A SKP ordered set lies between two data
-blocks, so its drop decision at the third word and its add decision at the end
-use the same pair. A write therefore takes effect with the next data block,
-after any SKP ordered set in progress, and the add and drop requests register
-the new comparison one cycle after the copy loads.
+A write reaches EB_WATERMARK at the end of its access cycle. The copy next to
+the buffers takes the register's value at the end of every cycle in which
+``rxb_block_start`` is high, and of every cycle in which ``rxb_aligned`` is
+low. A write whose access cycle is the cycle of ``rxb_block_start`` misses
+that block and waits for the next one. The add and drop requests compare the
+fill with the copy one cycle after it loads, so a write reaches them two
+cycles after the first ``rxb_block_start`` that follows its access cycle, or
+two cycles after its access cycle while the lanes are not deskewed.
+
+A SKP ordered set lies between two data blocks, so its drop decision at the
+third word and its add decision at the end use the same pair, the one that
+the copy took when the data block carrying EDS started. A write that comes
+after that block started takes effect with the first data block after the
+ordered set.
 
 Errors and recovery
 -------------------
 
 The recovery from an overflow or underflow does not change. All four lanes
-restart 10 words behind the synchronized write pointer, and the receive framer
-takes the fault as a framing error, discards up to the next SDS and pulses
+restart together, and when the lanes were deskewed the receive framer takes
+the fault as a framing error, discards up to the next SDS and pulses
 ``link_retrain``. The ECO adds the record. Each buffer's overflow and
-underflow pass a capture register in the front end and set their bit in the
-status register, where a set wins over a clear in the same cycle. An underflow
-counts only if the lane's write pointer moved within the last three core
-cycles, because a stream that stops, as when the link leaves L0, always ends
-in an underflow that is no buffer error. The lanes report nothing while they
-resynchronize, so the status shows the errors that started the
-resynchronization.
+underflow nets (``eb_overflow`` and ``eb_underflow`` of the front end) pass
+record registers (``overflow_record`` and ``underflow_record``) and set their
+bit in the status register, where a set wins over a clear in the same cycle.
+Only the errors of the cycle that starts a resynchronization are recorded,
+because the lanes report none while they resynchronize.
+
+An overflow is recorded in the cycle after it. A stream that stops, as when
+the link leaves L0 or a lane loses block alignment, always ends in an
+underflow, which is no buffer error. An underflow is therefore held for five
+cycles and recorded only if the lane's synchronized write pointer moved in
+the four cycles before it and moves again in its own cycle or the four after
+it. A pause of nine cycles or more in a lane's writes thus never leaves a
+record, whatever the fill was when the stream stopped. A running lane within
+5,600 ppm moves its pointer at least every third cycle, and one at half the
+core rate (as the testbench forces) at least every fourth, so the underflows
+of a running lane are all recorded.
+
+Before the SDS that follows L0 entry, and after a fault until the next SDS,
+the lanes are not deskewed and the framer takes no framing error from them.
+A buffer error that starts while ``rxb_aligned`` is low therefore asks for
+the retrain itself: its record raises a request to ``link_control``, which
+pulses ``link_retrain`` when the link is in L0. Without it an error in that
+window would leave the lanes running past the SDS, and DL_Init would never
+complete.
+
+The table counts cycles from the cycle X in which a buffer raises its error.
+
+==================================  ============  ============
+Event                               Overflow      Underflow
+==================================  ============  ============
+record register high                X + 1         X + 6
+status bit reads set                X + 2         X + 7
+``link_retrain``, lanes deskewed    X + 4         X + 4
+``link_retrain``, lanes not         X + 2         X + 7
+deskewed
+==================================  ============  ============
+
+A clearing write acts at the end of its access cycle W, and a write of 1 to
+CONTROL bit 0 in that cycle pulses ``link_retrain`` in cycle W + 2. A clear
+and a set of the same bit thus meet when the record register is high in
+cycle W, which for an error in a deskewed stream is when the error's own
+pulse comes one cycle after the pulse that the CONTROL write would give
+(overflow), or four cycles before it (underflow).
+
+Resets
+------
+
+===================================  ==========================  ===============================
+State                                ``core_rst_n``              ``rx_rst_n`` alone
+===================================  ==========================  ===============================
+EB_WATERMARK 0 to 3                  0E06h                       kept
+EB_ERROR_STATUS                      0                           kept
+copy next to the buffers             6 and 14                    6 and 14, then loaded from the
+                                                                 registers in every cycle until
+                                                                 the lanes are deskewed
+record registers and held            cleared                     cleared
+underflows
+===================================  ==========================  ===============================
+
+The copy equals the registers again before the first data block after a
+receive reset, so no SKP decision uses the reset values. A buffer error in
+the cycle in which a receive reset takes effect, or an underflow still held,
+is lost, because the receive reset clears the record registers. The receive
+reset discards the stream anyway.
 
 Clock domains
 -------------
@@ -291,19 +399,24 @@ or EB_ERROR_STATUS                                        by the synchronized re
                                                           every register
 pair to the copies and the     core                       none
 comparisons
-overflow and underflow to the  core                       none
-capture and status registers
-read data to the ring          core to ring               the node's held response, qualified by the
-                                                          synchronized acknowledge toggle
+error nets to the record       core                       none
+registers, records to the
+status register and to
+``link_control``
+answer to the ring, read or    core to ring               the node's held response, qualified by the
+write                                                     synchronized acknowledge toggle
 =============================  =========================  ===========================================
+
+The ring node now answers a write with the data that the registers return,
+which for every write but a refused watermark write is the data written, so
+the ring side's answer register takes its data from the held response alone.
 
 Timing
 ------
 
 None of the new logic lies on a lane-input path, which runs from
-``lane<L>_rx_data`` to the first lane-clock register, and the lane zone's thin
-setup slack (about +10 ps at SS) is not spent. Each new path is one register
-stage in the core clock:
+``lane<L>_rx_data`` to the first lane-clock register. Each new path is one
+register stage in the core clock:
 
 - the pairs from ``tile_registers`` in the inner zone to the copies in the lane
   zone, about 200 um, with the whole cycle;
@@ -311,56 +424,70 @@ stage in the core clock:
   ``rxb_aligned`` registers;
 - the copy to the add and drop request registers beside it, a 5-bit compare
   where the frozen tile compared with a constant;
-- each buffer's overflow and underflow nets to the new capture registers (one
-  added load on each), and the capture registers to the status register.
+- each buffer's overflow and underflow nets to the record registers (one
+  added load on each), the records to the status register, and the retrain
+  request to ``link_retrain`` in ``link_control``.
 
-Registers for the physical ECO
-------------------------------
+Physical ECO
+------------
 
-The ECO adds 100 registers and changes the input cones of 25 existing ones.
-Names are given as in the tile's netlist.
+The lane zone's setup slack on the lane inputs is thin (about +10 ps at SS,
+which a cell moved by about 14 um or a longer wire can spend), and the logic
+alone does not protect it. The physical ECO must keep to these rules:
 
-==============================================================  ====  ===================================
-Register                                                        Bits  Status
-==============================================================  ====  ===================================
-``u_rx_front_end/u_watermarks/add_watermark[0:3][4:0]``         20    added, on the kept output nets
-``u_rx_front_end/u_watermarks/drop_watermark[0:3][4:0]``        20    added, on the kept output nets
-``u_rx_front_end/eb_overflow[3:0]``                             4     added
-``u_rx_front_end/eb_underflow[3:0]``                            4     added
-``u_rx_front_end/live_before[3:0]``                             4     added
-``u_tile_registers/eb_add_watermark[0:3][4:0]``                 20    added
-``u_tile_registers/eb_drop_watermark[0:3][4:0]``                20    added
-``u_tile_registers/overflow_status[3:0]``                       4     added
-``u_tile_registers/underflow_status[3:0]``                      4     added
-``u_rx_front_end/u_elastic_buffer_lane<L>/add_request``         4     cone changed, fill against the copy
-``u_rx_front_end/u_elastic_buffer_lane<L>/drop_request``        4     cone changed, fill against the copy
-``u_tile_registers/response_data[15:0]``                        16    cone changed, read select
-``u_tile_registers/response_error``                             1     cone changed, refused writes
-==============================================================  ====  ===================================
+- every new cell goes into free sites, outside the rows of the gearbox input
+  registers and at least 10 um from any of them;
+- no cell or net of a lane-input cone (from ``lane<L>_rx_data`` to the first
+  lane-clock register) is moved, resized, rerouted or given a new load;
+- the new nets into the lane zone are routed around those cones, and unchanged
+  cells keep their places;
+- after the ECO the tile is timed again at SS with parasitics extracted from
+  the changed layout, and every lane input must have setup slack of 0 or
+  more, besides the tile's usual sign-off.
+
+The ECO adds 116 flops, all in the core clock, and the scan pins and the
+chain count stay as frozen. Each new flop is swapped for its scan twin and
+joins the core-clock chain of its nearest flop by location, after it, and
+the unchanged flops keep their chain order. The frozen core chains hold 624
+flops each, so no chain can exceed 624 + 116 = 740 of the 800 allowed, and the
+physical ECO's run record lists each chain's new length. The registers added
+and changed, by their netlist names, are listed with the patches in the
+*Elastic-buffer ECO* notes, section *Registers*.
 
 Verification of the ECO
 -----------------------
 
-The patched testbench runs every earlier test unchanged except the ring test,
-whose check of the reserved addresses becomes a check of the five registers,
-and adds two tests. A change of the governing watermark by k words moves the
-governing lane's fill, and with it the front-end latency, by k cycles. The
-testbench follows that latency through the flow-control reports of the far
-end.
+The patched testbench runs every earlier test, with the ring and resets tests
+extended, and adds three. A change of the governing watermark by k words
+moves the latest lane's fill, and with it the front-end latency, by k cycles.
+The testbench follows that latency through the flow-control reports of the
+far end, and compares means over windows of 600 or 1,200 cycles.
 
 ===============  ===================================================================================
 Run              Checks
 ===============  ===================================================================================
 ring             reset values of the five registers on every tile, a legal pair on each lane with the
-                 unused bits set, each range end, one refused write a tile, a status write of FFFFh
-watermarks       on every port, lane p mod 4 three words late: its DROP from 12 to 16 with lanes at
-                 +5,600 ppm, then its ADD from 10 to 6 at -5,600 ppm, each moving the latency by 4
-                 cycles; the other lanes keep their reset values
+                 unused bits set, each range end, refused writes (one a tile, and drops of 15 and 16
+                 on every tile) that must answer with the kept value, a status write of FFFFh, writes
+                 to unknown addresses that answer with the data written
+resets           two lanes' pairs on every port kept through the receive resets and returned to
+                 0E06h by the core reset
+watermarks       on every port with the lanes in step: each lane's DROP of 14 in turn, the others at
+                 12, at +5,600 ppm, then each lane's ADD of 10 in turn, the others at 8, at -5,600
+                 ppm, each a rise of 2 cycles from a link restart; then with lane p mod 4 three words
+                 late, a leading lane's DROP of 14 (no change) and the late lane's (a rise of 2)
 buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 0 to 3 (ports 4 to 7),
-                 with the lanes 25% fast or slow, the sticky bit through the retrain, writes of 0 and
-                 of the other bits, the clear; then the other kind on lane p + 2 mod 4, so that
-                 every tile meets both; then a clear and an error one cycle before, in and after the
-                 same cycle, for an overflow on port 3 and an underflow on port 4
+                 with the lanes 25% fast or slow, one ``link_retrain`` for each, the sticky bit through
+                 the retrain and a receive reset, writes of 0 and of the other bits, the clear; then
+                 the other kind on lane p + 2 mod 4; then on every port an overflow before SDS (lanes
+                 0 to 2 at twice the rate, lane 3 eight words late), which must give a retrain, and
+                 lanes at a third of the rate from L0 entry, whose underflow must be recorded; then a
+                 clear and an error one cycle before, in and after the meeting cycle, for an overflow
+                 on port 3 and an underflow on port 4
+margins          on every port the highest DROP that the register takes, which must be 14, on all lanes
+                 at +5,600 ppm for 4,000 cycles with lane 3 eight words late and each lane delayed by
+                 its own number of bits (no error allowed); then ADD 5 at -5,600 ppm and three
+                 stops of the stream at frame words 14, 22 and 30, which must leave no record
 ===============  ===================================================================================
 
 Every other run reads EB_ERROR_STATUS of three ports at its end and expects 0.
