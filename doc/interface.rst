@@ -235,7 +235,8 @@ sequence numbers, replay buffer and credits.
 ``link_dl_up`` is high in DL_Active, from a register, and follows a change of
 ``link_state`` by 3 cycles. ``link_retrain`` pulses for one cycle on the
 fourth replay in a row without an ACK or NAK that purged an entry, on a
-framing error, and on a write of 1 to CONTROL bit 0.
+framing error, on an elastic-buffer error while the lanes are not deskewed
+(see *Elastic-buffer registers*), and on a write of 1 to CONTROL bit 0.
 
 Ring host
 =========
@@ -247,12 +248,22 @@ the request into a flit with the hop count of the tile's place on the ring
 ``ring_response_valid`` for one cycle when the response returns. The host must
 take the response in that cycle.
 
-``ring_response_error`` is 1 for an unknown register address and for a refused
-EB_WATERMARK write, and 1 with data 0
-for a tile whose core domain is in reset (the request comes back unconsumed),
-for a tile whose core reset came after it took the request, and after 256 ring
-cycles without a response. A write answers with the data written. A read takes
-about 15 ring cycles from the request to the response at every port.
+A read takes about 15 ring cycles from the request to the response at every
+port. The answer is one of these.
+
+============================================  =====  ==========================================
+Case                                          Error  Data
+============================================  =====  ==========================================
+read                                          0      the register's value
+write taken (also to a read-only register)    0      the data written
+unknown register address                      1      0 for a read, the data written for a write
+refused EB_WATERMARK write                    1      the value that the register keeps
+tile whose core domain is in reset (the       1      0
+request comes back unconsumed), or no
+response after 256 ring cycles
+tile whose core reset came after it took the  1      the request's own data field
+request
+============================================  =====  ==========================================
 
 Registers
 =========
@@ -302,61 +313,65 @@ before.
 Register       Bits    Field  Reset  Legal   Function
 =============  ======  =====  =====  ======  =========================================
 EB_WATERMARK   [4:0]   ADD    6      5-10    a word is added at the end of a SKP block
-L (10h + L)                                  when the lane's fill is below ADD
-\              [12:8]  DROP   14     12-16   a word is dropped from a SKP block when
+L (10h + L)                                  when any lane's fill is below its own ADD
+\              [12:8]  DROP   14     12-14   a word is dropped from a SKP block when
                                              every lane's fill is above its own DROP
 EB_ERROR       [3:0]   OVF    0              bit L is set when lane L overflows (a
 STATUS (14h)                                 fill of 28 or more)
 \              [7:4]   UNF    0              bit 4 + L is set when lane L underflows
-                                             (a read is due with a fill below 2)
+                                             (a read is due with a fill below 2) while
+                                             its stream runs
 =============  ======  =====  =====  ======  =========================================
 
 Other bits read 0 and ignore writes. The fill is counted in words as the read
-half sees it.
+half sees it. A DROP above 14 is not legal, because at 5,600 ppm with the
+largest skew the earliest lane can then reach the overflow level in normal
+operation.
 
 A write to EB_WATERMARK is taken only when both fields are legal. If either
-field is outside its range, the register keeps both old values and the access
-answers with ``ring_response_error`` high and the written data, so you can see
-the refusal. Such values are reserved.
+field is outside its range, the register keeps both old values, and the
+access answers with ``ring_response_error`` high and the value that the
+register keeps. That value is never 0 and never equal to the refused data, so
+you can tell a refusal from a tile in reset. Out-of-range values are reserved.
 
-A new pair takes effect when the lanes next start a data block, or at once
-while the lanes are not deskewed. Both decisions of one SKP ordered set (the
-drop at its third word and the add at its end) therefore use the same pair, the
-one in force when the data block before it started. The tile copies the pair
-at the start of the block, and the comparison that uses it registers the
-result one cycle later. In a stream of data blocks the new pair reaches the
-decisions within 8 core cycles of the write, and after the ordered set when a
-SKP ordered set is in progress.
+A new pair takes effect with the next data block that the lanes start after
+the write, or at once while the lanes are not deskewed (before the SDS that
+follows L0 entry). A SKP ordered set is judged with the pair that was in
+force when the data block that carries its EDS started, so both of its
+decisions (the drop at its third word and the add at its end) use the same
+pair. The *Ballater-PLT link subsystem* specification, section
+*Elastic-buffer ECO*, gives the rule to the cycle.
 
-The add decision follows the lane with the highest ADD relative to its fill,
-and the drop decision the lane with the highest DROP, because one lane below
-its ADD is enough for an add while every lane must be above its DROP for a
-drop. The ranges do not overlap, so no SKP block both adds and drops.
+Because the lanes are read in step, a lane that receives its words earlier
+than the latest lane holds more of them, by its lead in words. A word is
+added when the latest lane's fill is below the largest ADD minus lead of the
+four lanes, and dropped when it is above the largest DROP minus lead. Set the
+watermarks of a lane that leads by k words k higher than those of the
+latest lane if you want them to decide for it.
 
 EB_ERROR_STATUS bits are set by the hardware and stay set until you write 1 to
-them. A write of 0 to a bit leaves it as it is. An underflow is recorded only
-while the lane still delivers words, that is when its write pointer moved
-within the last three core cycles as the read half sees it. A lane whose stream
-stops (the link leaves L0, or the lane loses block alignment) underflows with
-no record. Only the errors of the cycle that starts a resynchronization are
-recorded, because the lanes report none while they resynchronize.
+them. A write of 0 to a bit leaves it as it is. A stream that stops (the link
+leaves L0, or a lane loses block alignment) always ends in an underflow,
+which is not recorded: an underflow counts only while the lane's write
+pointer keeps moving, within four cycles before it and five cycles from it.
+Only the errors of the cycle that starts a resynchronization are recorded,
+because the lanes report none while they resynchronize.
 
 On an overflow or underflow the data path recovers as before the ECO. All four
-lanes stop, drop what they hold and restart together 10 words behind the
-synchronized write pointer once every lane is live again. The receive framer
-takes the error as a framing error. It discards every TLP and DLLP up to the
-next SDS, closes an open TLP with ``eop`` and ``error``, counts FRAMING_ERROR
-and pulses ``link_retrain``. TLPs lost meanwhile come back by NAK or the
-replay timer. The status bit is set in addition, so that you can tell a buffer
-error from other framing errors.
+lanes stop, drop what they hold and restart together behind the synchronized
+write pointer once every lane is live again. When the lanes were deskewed,
+the receive framer takes the error as a framing error. It discards every TLP
+and DLLP up to the next SDS, closes an open TLP with ``eop`` and ``error``,
+counts FRAMING_ERROR and pulses ``link_retrain``. When they were not, as
+between L0 entry and the SDS, the recorded error pulses ``link_retrain``
+itself while the link is in L0, and FRAMING_ERROR does not count. TLPs lost
+meanwhile come back by NAK or the replay timer. The status bit is set in
+either case, so that you can tell a buffer error from other framing errors.
 
-A buffer error sets its status bit in one core cycle, and the framing error
-that it causes pulses ``link_retrain`` at the tile three cycles later. A
-clearing write acts in one core cycle, and a write of 1 to CONTROL bit 0 in
-that cycle pulses ``link_retrain`` two cycles later. A clear and a set of the
-same bit thus meet in one cycle when the error's ``link_retrain`` pulse comes
-one cycle after the pulse that a CONTROL write, made in place of the clear,
-would give.
+``core_rst_n`` returns EB_WATERMARK to 0E06h and EB_ERROR_STATUS to 0.
+``rx_rst_n`` alone keeps both. A buffer error in the cycle in which a receive
+reset takes effect, and an underflow that still waits for its record, are not
+recorded.
 
 Requests that meet
 ==================
@@ -372,13 +387,17 @@ the same core cycle                              the event is kept.
 counter at FFFFh and an event                    The counter stays at FFFFh.
 ring read of a counter and an event              The read returns the value before the event.
 clearing write to EB_ERROR_STATUS and a buffer   The bit stays set, so no error is lost. A set
-error of that bit in the same core cycle         in the cycle before is cleared.
+error of that bit in the same core cycle         in the cycle before is cleared. The cycle is
+                                                 that of the error's record, one cycle after an
+                                                 overflow and six after an underflow.
 ring read of EB_ERROR_STATUS and a buffer error  The read returns the value before the error.
 write to EB_WATERMARK during a SKP ordered set   The ordered set is judged with the old pair,
                                                  and the new pair applies from the next data
                                                  block.
 refused EB_WATERMARK write                       No field changes, and the access answers with
-                                                 an error.
+                                                 an error and the value kept.
+``rx_rst_n`` and a buffer error in the cycle     The error is not recorded, and an underflow
+the receive reset takes effect                   still waiting for its record is lost.
 write of CONTROL bit 0, REPLAY_NUM rollover and  One ``link_retrain`` pulse. A cause in the cycle
 a framing error in one cycle                     after a pulse gives no second pulse, so the output
                                                  is never high two cycles in a row.
@@ -419,7 +438,9 @@ SKP due and an ACK, NAK or replay pending        The SKP waits until the first d
 ring access to a tile and its core reset         Before the node takes the request: it passes on
                                                  with hops 7 and the root answers with an error.
                                                  After: the node answers with an error. A write
-                                                 already made in the core domain stands.
+                                                 already made in the core domain is undone, as
+                                                 the reset returns every register to its reset
+                                                 value.
 ring reset during an access                      No response reaches the host. A core-side access
                                                  already started completes once and stands.
 ``rx_rst_n`` during a received TLP               The TLP ends with ``eop`` and ``error``.
