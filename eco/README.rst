@@ -14,6 +14,46 @@ File            Content
 ``eco.mk``      make rules that apply and regenerate the patches
 ==============  ==============================================================
 
+Registers
+---------
+
+The ECO adds 116 registers, all in the core clock, and changes the input cones
+of 42 registers of the frozen tile. Names are given as in the tile's netlist,
+with ``<L>`` for lanes 0 to 3.
+
+==============================================================  ====  ===========================================
+Register                                                        Bits  Status
+==============================================================  ====  ===========================================
+``u_rx_front_end/u_watermarks/add_watermark[0:3][4:0]``         20    added, on the kept output nets
+``u_rx_front_end/u_watermarks/drop_watermark[0:3][4:0]``        20    added, on the kept output nets
+``u_rx_front_end/overflow_record[3:0]``                         4     added
+``u_rx_front_end/underflow_record[3:0]``                        4     added
+``u_rx_front_end/live_before[3:0]``                             4     added
+``u_rx_front_end/live_earlier[3:0]``                            4     added
+``u_rx_front_end/underflow_held[3:0]``                          4     added
+``u_rx_front_end/underflow_moved[3:0]``                         4     added
+``u_rx_front_end/underflow_age[2:0]``                           3     added
+``u_rx_front_end/error_unaligned``                              1     added
+``u_tile_registers/eb_add_watermark[0:3][4:0]``                 20    added
+``u_tile_registers/eb_drop_watermark[0:3][4:0]``                20    added
+``u_tile_registers/overflow_status[3:0]``                       4     added
+``u_tile_registers/underflow_status[3:0]``                      4     added
+``u_rx_front_end/u_elastic_buffer_lane<L>/add_request``         4     cone changed, fill against the copy
+``u_rx_front_end/u_elastic_buffer_lane<L>/drop_request``        4     cone changed, fill against the copy
+``u_tile_registers/response_data[15:0]``                        16    cone changed, read select and write data
+``u_tile_registers/response_error``                             1     cone changed, refused writes
+``u_link_control/link_retrain``                                 1     cone changed, retrain request
+``u_ring_node/ring_response_data[15:0]``                        16    cone changed, ring clock, held response
+                                                                      alone
+==============================================================  ====  ===========================================
+
+The record registers take their inputs from the buffers' error nets, which
+keep their names from the frozen RTL (``u_rx_front_end/eb_overflow[3:0]`` and
+``u_rx_front_end/eb_underflow[3:0]``, each also read by the deskew), so a tap
+net and a new register never share a name. The physical ECO's placement,
+routing, timing and scan rules are in the *Ballater-PLT link subsystem*
+specification, section *Elastic-buffer ECO*.
+
 Applying the patches
 --------------------
 
