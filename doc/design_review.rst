@@ -9,7 +9,11 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards). Each fault below was shown with a failing case, and the
 specification carries the fix. No requirement was
 eased. Cases DR-1 to DR-9 were found in that review, and R2-1 to R2-5 when the
-units and their interfaces were defined.
+units and their interfaces were defined. The elastic-buffer ECO changes the
+architecture after the freeze, so it was reviewed the same way, independently
+of its writing, from the requirements and the ECO's text, working concrete
+cases. Its faults are ECO-1 to ECO-10, and the patches and the specification,
+section *Elastic-buffer ECO*, carry the fixes.
 
 Bench runs are named by their ``+test`` value, unit testbenches by their file
 in ``tests/unit``, and make targets by name. A cell marked *pending* names a
@@ -165,3 +169,134 @@ check or a run record in ``runs/`` that does not exist yet.
      - DL_Init starts only after ``credit_rx_empty`` has shown the switch
        core's receive buffers empty. Releases before then are ignored.
      - ``credits``, link down and core reset with TLPs held in the switch core
+   * - ECO-1
+     - A DROP of 16 was legal. With DROP 16 on every lane, the lanes at
+       +5,600 ppm, lane 3 latest and lane 1 eight words early, lane 3's third
+       word is sampled in a gearbox dip (16 against a level of 17), so no
+       drop. Lane 3 drifts on to DROP + 2, and lane 1, whose pause falls on a
+       later stream word than lane 0's, sits one word higher still. Lane 1
+       reaches 28 before the next SKP: an overflow, a framing error and a
+       retrain with a legal setting.
+     - serious
+     - The peak is derived with every term as DROP + 12, and DROP is limited
+       to 12 to 14, which keeps it 2 words below the overflow level. The
+       frozen value 14 is the highest.
+     - ``margins`` (the highest DROP accepted must be 14, then 4,000 cycles
+       at it with lane 3 eight words late and every lane at its own pause
+       phase, at +5,600 ppm); ``ring`` (DROP 15 and 16 refused). Run on the
+       earlier patches, ``margins`` overflowed on port 7 at DROP 16 (run
+       eco-bench-2).
+   * - ECO-2
+     - A stream that stops can leave an underflow record. With ADD 5 and the
+       lanes at -5,600 ppm, the latest lane runs at 2 to 4 words. When the
+       link leaves L0, its write pointer last moves in cycle c0 with a fill
+       of 3, the read due in c0 + 3 sees 1 and underflows, and the rule of
+       a move within the last three cycles records it. A run that expects
+       EB_ERROR_STATUS to read 0 then fails.
+     - moderate
+     - An underflow is held five cycles and recorded only if the lane's
+       write pointer moved in the four cycles before it and moves again in
+       its own cycle or the four after. A pause of nine cycles or more is
+       never recorded.
+     - ``margins`` (three stream stops a port at ADD 5 and -5,600 ppm, at
+       chosen gearbox frame words; on the earlier patches one was recorded,
+       on port 1);
+       ``buffer_errors`` (every underflow of a running lane recorded, also at
+       a third of the rate)
+   * - ECO-3
+     - A buffer error does not always give a framing error or a retrain,
+       because the framer takes errors only in an active stream, which
+       starts at SDS. An error between L0 entry and the SDS sets its status
+       bit, the lanes restart past the SDS, FRAMING_ERROR does not count, no
+       ``link_retrain`` comes, and DL_Init never completes.
+     - moderate
+     - A buffer error that starts while the lanes are not deskewed asks
+       ``link_control`` for a retrain, which pulses ``link_retrain`` while
+       the link is in L0. An error in a deskewed stream still retrains
+       through its framing error, with one pulse.
+     - ``buffer_errors`` (an overflow before SDS on every port, lanes 0 to 2
+       at twice the rate and lane 3 eight words late, must retrain within
+       300 cycles, which the earlier patches did not; one pulse for each
+       error in a stream)
+   * - ECO-4
+     - The claim that the lane zone's thin setup slack is not spent rested on
+       the logic alone. The new flops and comparators are placed in the lane
+       zone and 48 nets are routed into it, and the +10 ps of slack is about
+       14 um of cell movement. No placement, routing or re-timing rule bound
+       the physical ECO.
+     - moderate
+     - New cells go only into free sites at least 10 um from the gearbox
+       input registers, the cells and nets of the lane-input cones stay as
+       they are, and the lane inputs are timed again at SS with extracted
+       parasitics, with setup slack of 0 or more.
+     - the physical ECO's tile sign-off (*pending*)
+   * - ECO-5
+     - The register list for the physical ECO left out scan: 100 new flops
+       with no chain, the scan pins frozen and chains limited to 800. The
+       capture registers were named ``u_rx_front_end/eb_overflow[3:0]``,
+       the name of the frozen nets that the ECO taps.
+     - moderate
+     - The 116 new flops join the core-clock chain of their nearest flop by
+       location, which keeps every chain at 740 flops or fewer against 624
+       frozen. The records are ``overflow_record`` and
+       ``underflow_record``, and the tapped nets keep their frozen names.
+     - register list in the *Elastic-buffer ECO* notes; chain lengths in the
+       physical ECO's run record (*pending*)
+   * - ECO-6
+     - The text said that the drop decision follows the lane with the
+       highest DROP. With lane 0 late and lane 1 two words ahead, DROP 14 on
+       lane 1 and 12 on lane 0 drop at a latest-lane fill of 12, not 14.
+     - minor
+     - Both rules are stated by lead: an add follows the largest ADD minus
+       lead, a drop the largest DROP minus lead. A pause can take a word off
+       a lead, so a tie decides only at some SKP blocks.
+     - ``watermarks`` (with lane p mod 4 three words late, a leading lane's
+       DROP of 14 leaves the latency as it was, and the late lane's raises
+       it by 2 cycles)
+   * - ECO-7
+     - The text said that neither decision acts right after a restart. A
+       start at 10 words dips to 9 below an ADD of 10, and a restart, whose
+       step is taken from a registered fill, meets a DROP of 12 at the first
+       SKP even at 0 ppm.
+     - minor
+     - The start fill (10 or 11 words) and the restart fill (14 or 15) are
+       stated, and that the first SKP blocks after either may add or drop
+       as any can. The earliest lane stays at 24 words or fewer, so no margin
+       is lost.
+     - no directed test; the fills were read in simulation with internal
+       probes, and ``margins`` restarts every port three times at the range
+       ends with no error
+   * - ECO-8
+     - Reset behaviour of the new state was not stated. A receive reset in
+       the cycle of lane 2's overflow loses the error, the copy is reset by
+       the receive reset and not the core reset, and the interface said that
+       a write already made stands, while a core reset returns EB_WATERMARK
+       to 0E06h and the status to 0.
+     - minor
+     - A reset table (what each reset clears, the copy reloading while the
+       lanes are not deskewed), a row for a receive reset meeting an error,
+       and the corrected row for a core reset after a taken access.
+     - ``resets`` (pairs kept through receive resets, 0E06h after the core
+       reset); ``buffer_errors`` (status kept through a receive reset)
+   * - ECO-9
+     - "A new pair applies within about 6 core cycles of the write" could
+       not be checked, and is wrong for a write just after the start of the
+       data block that carries EDS, which applies 10 to 25 cycles later. A
+       write in the cycle of ``rxb_block_start`` misses that block.
+     - minor
+     - The exact rule against ``rxb_block_start``: the copy loads at the end
+       of that cycle with the register's value, a write in the same cycle
+       waits for the next block, and the requests follow two cycles after
+       the load.
+     - no directed test: the testbench cannot place a write against
+       ``rxb_block_start``; the rule follows from the copy's load enable
+   * - ECO-10
+     - A refused write of 0000h could not be told apart from a tile in core
+       reset, since both answered with the error bit and data 0.
+     - minor
+     - A refused write answers with the value that the register keeps, which
+       is legal and so never 0 and never the refused data. The ring node
+       takes a write's answer from the registers, which return the data
+       written for every other write.
+     - ``ring`` (every refused write must answer with the kept value, and
+       writes to unknown addresses still answer with the data written)
