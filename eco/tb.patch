@@ -644,7 +644,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    endtask
  
    // STATUS follows link_state and the data link state
-@@ -2318,6 +2826,9 @@
+@@ -2318,10 +2826,81 @@
        "clocking": clocking_port(p);
        "resets": resets_port_rx(p);
        "credits": credits_port(p);
@@ -654,23 +654,24 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: ;
      endcase
    endtask
-@@ -2403,7 +2914,11 @@
-       credit_release_header[p] = '0;
-       credit_release_data[p] = '0;
-       credit_rx_empty[p] = 1;
--      for (int l = 0; l < 4; l++) lane_phase[p][l] = 0.25;
-+      for (int l = 0; l < 4; l++) begin
-+        lane_phase[p][l] = 0.25;
-+        lane_scale[p][l] = 1.0;
-+        lane_bit_delay[p][l] = 0;
-+      end
-       partners[p] = new($sformatf("port %0d partner", p), 101 + p);
-       partners[p].front_end_latency = FRONT_END_LATENCY;
-       partners[p].fc_report_min = FC_REPORT_MIN;
-@@ -2442,6 +2957,56 @@
-       end
-     end
  
++  // Quiet link checks, with the error counters and buffer status of three ports read meanwhile
++  // The reads and the wait run one after the other, without a fork, because a fork in this
++  // long process has been seen to lose its join in the coverage build.
++  task automatic quiet_checks();
++    int start;
++    start = cycle_now();
++    if (test_name != "resets") begin
++      for (int i = 0; i < 3; i++) check_counters((run_index() + 3 * i) % PORTS);
++    end
++    if (test_name != "buffer_errors") begin
++      for (int i = 0; i < 3; i++) check_no_buffer_error((run_index() + 3 * i) % PORTS);
++    end
++    wait_until_cycle(start + 1000);
++  endtask
++
++  // Settings of the elastic-buffer runs, before the ports start
++  function automatic void configure_buffer_runs();
 +    // Watermarks and margins: the lanes start in step, the reports move with the fill, and
 +    // TLPs under way when the link leaves L0 come back by NAK or replay
 +    if (test_name == "watermarks" || test_name == "margins") begin
@@ -720,11 +721,34 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +        set_error_skew(p, p % 4, p < 4);
 +      end
 +    end
++  endfunction
++
+   // Sequence of the run
+   initial begin
+     real period_argument;
+@@ -2403,7 +2982,11 @@
+       credit_release_header[p] = '0;
+       credit_release_data[p] = '0;
+       credit_rx_empty[p] = 1;
+-      for (int l = 0; l < 4; l++) lane_phase[p][l] = 0.25;
++      for (int l = 0; l < 4; l++) begin
++        lane_phase[p][l] = 0.25;
++        lane_scale[p][l] = 1.0;
++        lane_bit_delay[p][l] = 0;
++      end
+       partners[p] = new($sformatf("port %0d partner", p), 101 + p);
+       partners[p].front_end_latency = FRONT_END_LATENCY;
+       partners[p].fc_report_min = FC_REPORT_MIN;
+@@ -2442,6 +3025,8 @@
+       end
+     end
+ 
++    configure_buffer_runs();
 +
      // Errors: ports 1, 2 and 7 lose TLPs on the link and recover by timeout; the others are
      // judged against the receive model of the tile
      if (test_name == "errors") begin
-@@ -2463,7 +3028,7 @@
+@@ -2463,7 +3048,7 @@
        "ring": run_ring();
        "resets": run_resets();
        "credits": run_credits();
@@ -733,7 +757,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          power_up();
          scenario_go = 1;
          wait_all_ports();
-@@ -2482,6 +3047,11 @@
+@@ -2482,6 +3067,11 @@
            wait_all_ports();
            scenario_go = 0;
          end
@@ -745,23 +769,22 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          if (test_name == "latency") begin
            $display("latency: %0d ACK samples (%0d excluded, shortest raw %0d), %0d NAK samples (%0d excluded, shortest raw %0d), F = %0d", ack_samples, ack_excluded, ack_raw_min, nak_samples, nak_excluded, nak_raw_min, FRONT_END_LATENCY);
            $display("latency: ACK samples cover %0d of 65 gearbox phases, %0d with a SKP block in the loop; NAK samples cover %0d phases, %0d with a SKP block", phases_seen(ack_phase_seen), ack_skp_samples, phases_seen(nak_phase_seen), nak_skp_samples);
-@@ -2497,8 +3067,13 @@
-     // Quiet link checks, with the error counters of three ports read meanwhile
-     fork
-       wait_cycles(1000);
+@@ -2494,13 +3084,7 @@
+       default: bench_log::fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+-    // Quiet link checks, with the error counters of three ports read meanwhile
+-    fork
+-      wait_cycles(1000);
 -      if (test_name != "resets") begin
 -        for (int i = 0; i < 3; i++) check_counters((run_index() + 3 * i) % PORTS);
-+      begin
-+        if (test_name != "resets") begin
-+          for (int i = 0; i < 3; i++) check_counters((run_index() + 3 * i) % PORTS);
-+        end
-+        if (test_name != "buffer_errors") begin
-+          for (int i = 0; i < 3; i++) check_no_buffer_error((run_index() + 3 * i) % PORTS);
-+        end
-       end
-     join
+-      end
+-    join
++    quiet_checks();
      for (int p = 0; p < PORTS; p++) final_port_checks(p);
-@@ -2514,6 +3089,9 @@
+     finish_run();
+   end
+@@ -2514,6 +3098,9 @@
        "clocking": return 4;
        "ring": return 6;
        "credits": return 7;
@@ -771,7 +794,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: return 5;
      endcase
    endfunction
-@@ -2590,6 +3168,9 @@
+@@ -2590,6 +3177,9 @@
        "resets": limit_ns = 12000;
        "ring": limit_ns = 50000;
        "credits": limit_ns = 45000;
