@@ -3,8 +3,8 @@ Verification status
 
 The subsystem testbench (``tb/link_subsystem_tb.sv``) runs eight tests
 through sign-off: workload, latency, small_tlp, errors, clocking, resets, ring
-and credits. With the elastic-buffer ECO it runs ten, with watermarks and
-buffer_errors. The tile is tested where it stands, in the same bench. Sign-off
+and credits. With the elastic-buffer ECO it runs eleven, with watermarks,
+buffer_errors and margins. The tile is tested where it stands, in the same bench. Sign-off
 draws mutants from the RTL of both levels and counts a mutant as caught when
 any test fails on it. This page lists the mutants that survived the draws on
 the RTL of ``b0b514a``, and what became of each.
@@ -74,38 +74,36 @@ Mutants of the ECO draw
 -----------------------
 
 The elastic-buffer ECO's configuration draws mutants at the top from the
-patched RTL, with the patched testbench and its ten tests (run eco-bench-1).
-It counted 86.7% of all mutants and 85.0% of control mutants caught. The draw
-repeats the top draw's places where the RTL did not change, so survivors 0, 6,
-93 and 108 are those above. Three more survived.
+patched RTL, with the patched testbench and its eleven tests. After the
+review of the ECO's text (run eco-bench-2) it counted 93.3% of all mutants
+and 90.0% of control mutants caught, against 86.7% and 85.0% in run
+eco-bench-1. The draw repeats the top draw's places where the RTL did not
+change, so survivors 0, 6 and 93 are those above, and 109 is mutant 108 of
+the top draw under a new number. No survivor of the ECO's own logic is left.
 
 ====  ==========================================  ==================================================
 No.   Mutant                                      Status
 ====  ==========================================  ==================================================
-20    ``rx_front_end.sv:325``, reset of           Open. It keeps ``live_before`` at 0, so that an
-      ``live_before`` stuck at 1 (tile 2)         underflow counts only if the lane's write pointer
-                                                  moved in the last two cycles instead of three. No
-                                                  forced underflow met a pointer that had stood
-                                                  still for exactly two cycles. Twelve underflows
-                                                  with the lanes at 80% and at a third of the rate
-                                                  all came one or two cycles after a write.
-22    ``eb_watermark_source.sv:23``, lane 2's     Open. It changes the copy of a lane that never
-      drop bit 1 inverted (tile 0)                binds. The drop needs every lane above its own
-                                                  watermark and the add one lane below its own, so
-                                                  a lane's pair shows only where it decides, and on
-                                                  port P the bench makes only lane P mod 4 decide.
-                                                  The ring test reads back every lane's register,
-                                                  not its copy.
-97    ``replay_buffer.sv:339``,                   Open in this draw, which places it on tile 4
-      ``replay_request`` stuck at 0 (tile 4)      alone. Every run passes with it, the errors run
-                                                  also by hand, so no test of port 4 needs the
-                                                  deferred replay request. The replay timer cases
-                                                  of ports 6 and 7 are the ones that need it.
+20    ``rx_front_end.sv``, reset of               Caught by buffer_errors. The lanes of every port
+      ``live_before`` stuck at 1 (tile 2),        start at a third of the rate, so the write pointer
+      which holds it at 0                         moves every third cycle, and the underflow as the
+                                                  lanes leave the SDS comes three cycles after the
+                                                  last move. Without ``live_before`` it is not
+                                                  recorded, and the status read fails.
+22    ``eb_watermark_source.sv:23``, lane 2's     Caught by watermarks. With the lanes in step each
+      drop bit 1 inverted (tile 0)                lane's own DROP decides in turn, and lane 2's copy
+                                                  of 12 reads 14, so port 0's base latency is already
+                                                  high and the rise for lane 0 falls to about 0.
+97    ``replay_buffer.sv:339``,                   Caught (now number 98) by buffer_errors, whose
+      ``replay_request`` stuck at 0 (tile 4)      retrains before SDS and with slow lanes leave TLPs
+                                                  of port 4 to the replay.
 ====  ==========================================  ==================================================
 
-The first ECO draw also left the underflow capture of tiles 0 to 3 without a
-test, because only ports 4 to 7 forced an underflow. Every port now forces an
-overflow and an underflow on two lanes.
+Mutants 20 and 22 were also applied by hand before the draw, and each failed
+the named test. The new ``live_earlier`` stage, which widens the window before
+an underflow to four cycles, is needed only at half the core rate, which the
+collision case of port 4 alone reaches. A mutant that holds it at 0 on
+another tile would survive, and the draw has not placed one there.
 
 Known weakness
 --------------
