@@ -46,6 +46,7 @@ flat-5                 both levels   flat timing      12.4       0          15.1
 signoff-tile-11        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       make signoff of cb34f39 (tile-10 rebuilt), drop 0.52%
 signoff-top-4          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       make signoff of cb34f39 (top-8 rebuilt); ir open (tool), own drop 1.41%
 eco-bench-1            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of ab85cc1; lock, design, bench, mutants pass
+eco-bench-2            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of c2a4aba; lock, design, bench, coverage, mutants pass
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -75,3 +76,4 @@ Records
    top-signoff-second
    signoff-all-first
    eco-bench-first
+   eco-bench-review
