@@ -39,8 +39,10 @@ Liberty (paths into or out of a RAM, power and drop) are estimates.
 
 The elastic-buffer ECO (per-lane watermarks and a sticky error status at
 registers 10h to 14h) is kept in `eco/` as patches against the frozen RTL and
-testbench. The patched sources pass the bench and the mutant draw (run
-eco-bench-1, 86.7% and 85.0%). The physical ECO of the tile has not been done.
+testbench. After the independent review of its text, the patched sources pass
+the bench, coverage (99.7% lines, 99.1% branches) and the mutant draw (93.3%
+and 90.0%) at the top, and the bench and coverage as the tile (run
+eco-bench-2). The physical ECO of the tile has not been done.
 
 ## Targets and results
 
