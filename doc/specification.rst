@@ -304,7 +304,7 @@ low. A write whose access cycle is the cycle of ``rxb_block_start`` misses
 that block and waits for the next one. The add and drop requests compare the
 fill with the copy one cycle after it loads, so a write reaches them two
 cycles after the first ``rxb_block_start`` that follows its access cycle, or
-two cycles after its access cycle while the lanes are not deskewed.
+three cycles after its access cycle while the lanes are not deskewed.
 
 A SKP ordered set lies between two data blocks, so its drop decision at the
 third word and its add decision at the end use the same pair, the one that
