@@ -62,8 +62,8 @@ and applies both patches there with ``patch -p1 --fuzz=0``. If a hunk does not
 apply exactly, the rule stops with an error and leaves the rejected hunk beside
 the file. The rule runs again whenever a patch or a frozen file changes.
 
-``make test-eco`` runs sign-off's source, bench and mutant checks on the
-patched sources, through the ECO's own configurations, which name the patched
+``make test-eco`` runs sign-off's source, bench, coverage and mutant checks on
+the patched sources, through the ECO's own configurations, which name the patched
 files under ``build/eco/src``. ``make eco-synth`` synthesizes the patched tile
 into ``build/eco/synth`` with the frozen tile's script and constraints.
 

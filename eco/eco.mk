@@ -48,6 +48,6 @@ eco-patches:
 		test $${PIPESTATUS[0]} -le 1 || exit 1; \
 	done
 
-# Sign-off's checks of the patched sources and bench, with mutants drawn at the top
+# Sign-off's checks of the patched sources and bench, with coverage and mutants drawn at the top
 test-eco: kit eco-src
-	signoff run signoff/link_subsystem_eco.toml --only lock,design,bench,mutants --out $(BUILD)/ci/eco.bench -j $(THREADS)
+	signoff run signoff/link_subsystem_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco.bench -j $(THREADS)
