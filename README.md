@@ -104,11 +104,13 @@ the project's sign-off.
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
+    make eco-src     # the frozen sources with the elastic-buffer ECO applied, in build/eco/src
+    make test-eco    # sign-off's source, bench, coverage and mutant checks of the ECO
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff` takes about 85 minutes at its fixed eight
-threads and writes its summary to `build/signoff_all/summary.txt`; CI took 18
-minutes on `cb34f39`.
+threads and writes its summary to `build/signoff_all/summary.txt`; CI took 15
+to 18 minutes on `cb34f39` and `6a5c17f`.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
