@@ -33,8 +33,11 @@ draws each tile's current where it enters the tile's pins, stands in for it
 and passes (1.39% VDD, 1.41% VSS on the top grid, plus the tile's 0.52%).
 Every own check of that run passed. Still open, each in `signoff/pending`:
 the drop tool item, and a global route that starts detailed routing 2 tracks
-(tile) and 3 tracks (top) over the derated capacity. The elastic-buffer ECO
-and release 1.0 are not done. Figures that rest on the RAMs' typical-only
+(tile) and 3 tracks (top) over the derated capacity. The physical stage of
+the elastic-buffer ECO, its sign-off and release 1.0 are not done. The
+testbench gained a far-end case after that run (an SDS in place of one lane's
+SKP ordered set): the top's mutant draw in CI on `6a5c17f` then caught
+mutant 108 and still left 0, 6, 93 and 97 (93.3% and 90.0%). Figures that rest on the RAMs' typical-only
 Liberty (paths into or out of a RAM, power and drop) are estimates.
 
 The elastic-buffer ECO (per-lane watermarks and a sticky error status at
