@@ -22,7 +22,8 @@ No.   Mutant                                      Status
       bit 0 stuck at 1                            the elastic-buffer word, which deskew never reads.
 6     ``elastic_buffer.sv:152``, ``start_count``  Open. It differs only when a lane's fresh word
       bit 1 stuck at 1                            meets a held fault, and the lane then restarts up
-                                                  to 16 cycles later. No directed case exists yet.
+                                                  to 16 cycles later. The errors test's SDS in place
+                                                  of one lane's SKP does not reach it.
 20    ``link_control.sv:165``, ``link_retrain``   Caught by the ring test, where a CONTROL write and
       stuck at 0                                  a bad STP land one cycle apart on port 2 and must
                                                   give one pulse.
@@ -35,16 +36,22 @@ No.   Mutant                                      Status
       0                                           weakness below.
 96    ``elastic_buffer.sv:160``, read threshold   Caught by the clocking test, which now moves every
       inverted                                    port to both lane-frequency extremes.
-97    ``replay_buffer.sv:339``,                   Caught by the errors test (REPLAY_COUNT and the
-      ``replay_request`` stuck at 0               lost TLP).
-108   ``lane_deskew.sv:248``, align-end           Open. It differs only when the align-end word is
-      condition inverted                          the first word a lane reads after a restart.
+97    ``replay_buffer.sv:339``,                   Caught by the errors test when drawn on tile 2
+      ``replay_request`` stuck at 0               (REPLAY_COUNT and the lost TLP). Drawn on tile 4
+                                                  in CI on ``6a5c17f`` it survived: open.
+108   ``lane_deskew.sv:248``, align-end           Caught in CI on ``6a5c17f`` by the errors test,
+      condition inverted                          whose far end carries an SDS in place of one
+                                                  lane's SKP, so that the tile must realign on the
+                                                  SDS that follows.
 ====  ==========================================  ==================================================
 
 Mutants 20, 28, 91, 96 and 97 were applied by hand to a copy of the RTL and
-seen to fail the named test; the sign-off draw has not been rerun on the new
-bench. Mutants 6 and 108 need a fault placed to the word against a SKP block
-or a restart, which the far-end model cannot yet make.
+seen to fail the named test. The top's draw in CI on ``6a5c17f``, on the
+testbench with the far-end SDS case, caught 93.3% of all mutants and 90.0% of
+control mutants; its survivors are 0, 6, 93 and 97. Mutant 6 still needs a
+fault placed to the word against a held fault at a restart, which the far-end
+model cannot yet make, and the draw on tile 4 of mutant 97 needs the errors
+test's NAK on that port.
 
 Mutants of the tile draw
 ------------------------
