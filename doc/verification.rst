@@ -12,46 +12,98 @@ the RTL of ``b0b514a``, and what became of each.
 Mutants of the top draw
 -----------------------
 
-The top draw counted 86.7% of all mutants and 75.0% of control mutants caught
-(bars 85% and 70%), on the bench as it stood before the two checks below.
+The top bench and mutant draw on the testbench of ``d61fd45`` counted 93.3% of
+all mutants and 95.0% of control mutants caught (bars 85% and 70%), with
+mutants 0, 6 and 93 left. The draw takes the same mutants on every bench, so
+the two runs below compare directly. The bench check of the tile passed on the
+same testbench.
 
-====  ==========================================  ==================================================
-No.   Mutant                                      Status
-====  ==========================================  ==================================================
-0     ``rx_descrambler.sv:104``, ``held_header``  Not observable. The field feeds only bits 33:32 of
-      bit 0 stuck at 1                            the elastic-buffer word, which deskew never reads.
-6     ``elastic_buffer.sv:152``, ``start_count``  Open. It differs only when a lane's fresh word
-      bit 1 stuck at 1                            meets a held fault, and the lane then restarts up
-                                                  to 16 cycles later. The errors test's SDS in place
-                                                  of one lane's SKP does not reach it.
-20    ``link_control.sv:165``, ``link_retrain``   Caught by the ring test, where a CONTROL write and
-      stuck at 0                                  a bad STP land one cycle apart on port 2 and must
-                                                  give one pulse.
-28    ``link_tile.sv:90``, ``receive_rst_n``      Caught by the resets test: at most three receive
-      stuck at 1                                  beats may reach a port while ``rx_rst_n`` is low.
-91    ``tx_framer.sv:185``, ``forced`` stuck at   Caught by the errors test, which NAKs a long TLP
-      0                                           ever later in the SKP window until only the forced
-                                                  EDS keeps the interval at 37 blocks.
-93    ``tx_framer.sv:322``, ``running`` stuck at  Not observable in specified behaviour; see the
-      0                                           weakness below.
-96    ``elastic_buffer.sv:160``, read threshold   Caught by the clocking test, which now moves every
-      inverted                                    port to both lane-frequency extremes.
-97    ``replay_buffer.sv:339``,                   Caught by the errors test when drawn on tile 2
-      ``replay_request`` stuck at 0               (REPLAY_COUNT and the lost TLP). Drawn on tile 4
-                                                  in CI on ``6a5c17f`` it survived: open.
-108   ``lane_deskew.sv:248``, align-end           Caught in CI on ``6a5c17f`` by the errors test,
-      condition inverted                          whose far end carries an SDS in place of one
-                                                  lane's SKP, so that the tile must realign on the
-                                                  SDS that follows.
-====  ==========================================  ==================================================
+================  ===================  ===================  ==================
+Testbench         All mutants          Control mutants      Survivors
+================  ===================  ===================  ==================
+``85cd8e3``       93.3% (28 of 30)     85.0% (17 of 20)     0, 6, 93, 97, 108
+``d61fd45``       93.3% (28 of 30)     95.0% (19 of 20)     0, 6, 93
+================  ===================  ===================  ==================
 
-Mutants 20, 28, 91, 96 and 97 were applied by hand to a copy of the RTL and
-seen to fail the named test. The top's draw in CI on ``6a5c17f``, on the
-testbench with the far-end SDS case, caught 93.3% of all mutants and 90.0% of
-control mutants; its survivors are 0, 6, 93 and 97. Mutant 6 still needs a
-fault placed to the word against a held fault at a restart, which the far-end
-model cannot yet make, and the draw on tile 4 of mutant 97 needs the errors
-test's NAK on that port.
+The figures of the runs did not change: ``tx_lane_bits_per_cycle`` and
+``rx_lane_bits_per_cycle`` 126.03, TLP goodput 113.82, no avoidable IDL
+dword, small-TLP throughput 103.81, ACK turnaround 14 cycles and NAK replay 12
+cycles.
+
+====  ==============================================  ==================================================
+No.   Mutant                                          Status
+====  ==============================================  ==================================================
+0     ``rx_descrambler.sv:104``, ``held_header``      Not observable. The field feeds only bits 33:32 of
+      bit 0 stuck at 1                                the elastic-buffer word, which deskew never reads.
+6     ``elastic_buffer.sv:152``, ``start_count``      Open. The lane misses its start only when a deskew
+      bit 1 stuck at 1                                fault is held in the cycle in which the start is
+                                                      due, and a fault then needs another lane that is
+                                                      already reading. At an L0 entry the earlier lanes
+                                                      can fault so soon only through their hold limit,
+                                                      when the late lane starts more than 16 words after
+                                                      them. A stream that stops on one lane leaves the
+                                                      other lanes idle until that lane starts. No case
+                                                      within the skew limit of 8 words reaches it.
+20    ``link_control.sv:165``, ``link_retrain``       Caught by the ring test, where a CONTROL write and
+      stuck at 0                                      a bad STP land one cycle apart on port 2 and must
+                                                      give one pulse.
+28    ``link_tile.sv:90``, ``receive_rst_n``          Caught by the resets test: at most three receive
+      stuck at 1                                      beats may reach a port while ``rx_rst_n`` is low.
+91    ``tx_framer.sv:185``, ``forced`` stuck at       Caught by the errors test, which NAKs a long TLP
+      0                                               ever later in the SKP window until only the forced
+                                                      EDS keeps the interval at 37 blocks.
+93    ``tx_framer.sv:322``, ``running`` stuck at      Not observable in specified behaviour; see the
+      0                                               weaknesses below.
+96    ``elastic_buffer.sv:160``, read threshold       Caught by the clocking test, which now moves every
+      inverted                                        port to both lane-frequency extremes.
+97    ``replay_buffer.sv:339``, ``replay_request``    Caught by the errors test. The request is held for
+      stuck at 0                                      one cycle only, so a NAK that comes while a TLP is
+                                                      open loses its replay, and the TLP comes back only
+                                                      with the replay timer. Every NAK of the SKP window
+                                                      case must now bring its TLP back within 200 cycles.
+108   ``lane_deskew.sv:248``, align-end condition     Caught by the errors test. The far end carries one
+      inverted                                        lane's SKP as an SDS and sends two SDS blocks right
+                                                      after it, and the tile must take up the stream at
+                                                      them. In one of the attempts every lane restarts
+                                                      on the last word of the first SDS, and the mutant
+                                                      takes the SDS flag of the SKP word read before.
+====  ==============================================  ==================================================
+
+The drawn mutant 97 only keeps the replay request from being held. The first
+hand check had removed the request altogether, which the REPLAY_COUNT check
+caught, and that is why the draw on ``85cd8e3`` still counted it as a
+survivor.
+
+Mutants 6, 97 and 108 were applied by hand to a copy of the RTL, in the drawn
+instance only. Mutant 108 fails the errors test on port 3, which stops
+receiving after the third faulty SKP. Applied to every lane of every tile, it
+fails on all eight ports. Mutant 97 fails the errors test on port 4. Mutant 6
+passes the errors test, and the draw found no test that fails on it. Without
+a mutant every test passes in Verilator and in the simulator.
+
+SKP faults in the errors test
+-----------------------------
+
+The last phase of the errors test sends, on every port, eight SKP ordered sets
+in which one lane carries an SDS instead, each followed by two SDS blocks on
+every lane. The far end stays in L0 when the tile pulses ``link_retrain``.
+Lanes that carry different ordered sets are a deskew fault, so the tile must
+discard up to the next SDS and take up the stream there (Specification,
+Tokens). The case checks these results for each port:
+
+=====================================  ========================================
+Check                                  Expected
+=====================================  ========================================
+TLP sent behind the SDS blocks         on the receive bus within 400 cycles
+FRAMING_ERROR                          one more for each faulty SKP
+``link_retrain``                       one pulse for each faulty SKP
+=====================================  ========================================
+
+The lane that carries the SDS moves on by one at every attempt, and the
+interval before the faulty SKP steps from 32 to 35 blocks. This moves the
+fault over the gearbox frame, and with it the point at which the lanes
+restart their reads. At the end the port is retrained, so that the rest of
+the run sees the front-end latency of a fresh start.
 
 Mutants of the tile draw
 ------------------------
@@ -59,23 +111,23 @@ Mutants of the tile draw
 The tile draw counted 93.3% and 90.0% (runs signoff-tile-8 and signoff-tile-9).
 Mutant 109 was applied by hand and seen to fail.
 
-====  ==========================================  ==================================================
-No.   Mutant                                      Status
-====  ==========================================  ==================================================
-9     ``rx_framer.sv:113``, constant bit          Not observable. It sets one position bit only in a
-      inverted in the walk start                  beat where a token error already skipped that
-                                                  position and no TLP is open, where the bit can
-                                                  only clear an inactive drop flag.
-11    ``tx_tlp_input.sv:150``, ``lines_free``     Not observable. With 24 index entries of at most
-      bit 5 inverted                              18 lines, ``lines_free`` never falls below 80,
-                                                  and the comparison with 18 keeps its result.
-90    ``credit_counters.sv:150``, core reset      Not observable in specified behaviour. The limit
-      stuck at 0 in the limit enable              registers are reset by ``dl_reset`` one cycle
-                                                  later, while ``credit_tx_limit_valid`` is low.
-109   ``tx_tlp_input.sv:122``, final-beat         Caught by the workload and errors tests: once a
-      compare stuck at 1                          port has taken four beats of a TLP,
-                                                  ``tx_tlp_ready`` must stay high to eop.
-====  ==========================================  ==================================================
+====  ==============================================  ==================================================
+No.   Mutant                                          Status
+====  ==============================================  ==================================================
+9     ``rx_framer.sv:113``, constant bit              Not observable. It sets one position bit only in a
+      inverted in the walk start                      beat where a token error already skipped that
+                                                      position and no TLP is open, where the bit can
+                                                      only clear an inactive drop flag.
+11    ``tx_tlp_input.sv:150``, ``lines_free``         Not observable. With 24 index entries of at most
+      bit 5 inverted                                  18 lines, ``lines_free`` never falls below 80,
+                                                      and the comparison with 18 keeps its result.
+90    ``credit_counters.sv:150``, core reset          Not observable in specified behaviour. The limit
+      stuck at 0 in the limit enable                  registers are reset by ``dl_reset`` one cycle
+                                                      later, while ``credit_tx_limit_valid`` is low.
+109   ``tx_tlp_input.sv:122``, final-beat             Caught by the workload and errors tests: once a
+      compare stuck at 1                              port has taken four beats of a TLP,
+                                                      ``tx_tlp_ready`` must stay high to eop.
+====  ==============================================  ==================================================
 
 Mutants of the ECO draw
 -----------------------
@@ -112,8 +164,8 @@ an underflow to four cycles, is needed only at half the core rate, which the
 collision case of port 4 alone reaches. A mutant that holds it at 0 on
 another tile would survive, and the draw has not placed one there.
 
-Known weakness
---------------
+Known weaknesses
+----------------
 
 A NAK that starts no replay (its sequence number names no outstanding TLP)
 leaves the transmit framer's replay mark set until the next replay. Until then
@@ -122,3 +174,27 @@ block 32. The interval stays within the 37 blocks that the SKP schedule allows
 (Specification, Transmit framing), and the bench does not check it, which is
 why mutant 93 survives. It was found by reasoning from that mutant, and no test
 shows it.
+
+The SKP fault case reaches the corner of mutant 108 only through the restart
+timing of this RTL. The specification gives the restart point as 10 words
+behind the synchronized write pointer, with a synchronizer of about four
+words, so the case cannot derive where the lanes restart. A trace of the
+current RTL shows every lane of every port restarting on the last word of an
+SDS in at least one attempt. If the receive pipeline changes, the attempts can
+miss that word while the case still passes, because it checks only the
+specified recovery.
+
+In a trial on port 2 the deskew took up to 16 words of skew on one lane at an
+L0 entry, where the specification promises 8. With 17 to 30 words the port
+received nothing after the entry, with and without mutant 6. The corner of
+mutant 6 was reached with 25 words, and there every line that the errors test
+printed was the same for both designs. The trial was not kept in the bench.
+
+When DL_Init lasts longer than one InitFC period after an L0 entry, the second
+InitFC set of the tile reaches the lanes 57 cycles after the first, where the
+next set must start 64 cycles after the last one started (Specification,
+Transmit framing). The first set waits behind the EIEOS and SDS while the
+tile's period count already runs. The far end flags it, but no test keeps
+DL_Init going that long after an L0 entry, so the runs do not show it. It was
+seen in a trial of the SKP fault case at an entry with the data link down,
+which was not kept.
