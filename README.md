@@ -35,9 +35,11 @@ Every own check of that run passed. Still open, each in `signoff/pending`:
 the drop tool item, and a global route that starts detailed routing 2 tracks
 (tile) and 3 tracks (top) over the derated capacity. The physical stage of
 the elastic-buffer ECO, its sign-off and release 1.0 are not done. The
-testbench gained a far-end case after that run (an SDS in place of one lane's
-SKP ordered set): the top's mutant draw in CI on `6a5c17f` then caught
-mutant 108 and still left 0, 6, 93 and 97 (93.3% and 90.0%). Figures that rest on the RAMs' typical-only
+testbench gained two cases after that run (the far end carries an SDS in
+place of one lane's SKP ordered set, and a NAK in the SKP window must bring
+its replay within 200 cycles): the top's mutant draw on the testbench of
+`d61fd45` caught mutants 97 and 108 and left 0, 6 and 93 (93.3% and 95.0%).
+Figures that rest on the RAMs' typical-only
 Liberty (paths into or out of a RAM, power and drop) are estimates.
 
 The elastic-buffer ECO (per-lane watermarks and a sticky error status at
