@@ -19,3 +19,7 @@ define synthesize
 	THREADS=$(THREADS) KIT_BUILD=$(abspath $(KIT_BUILD)) EXTRA_LIBS="$(6)" gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; exit 1)
 	grep -E "^(wns|tns)" $(2)/wns.rpt || true
 endef
+
+# Compare points that differ between two netlists, register by register
+ECO_POINTS_SCRIPT := tools/eco_points.sh
+ECO_POINTS = FLOW_HOME=$(FLOW_HOME) KIT_BUILD=$(abspath $(KIT_BUILD)) THREADS=$(THREADS) $(ECO_POINTS_SCRIPT)
