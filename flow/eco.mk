@@ -1,0 +1,85 @@
+# Functional ECO of the tile on its frozen routed layout
+# The patched RTL comes from the ECO's own make include as build/eco/src, and
+# the frozen layout is read from TILE_LAYOUT without being rebuilt.
+
+.PHONY: layout-tile-eco views-tile-eco eco-equiv eco-equiv-broken eco-lef-check eco-lef-check-broken
+
+ECO_SOURCES ?= $(BUILD)/eco/src
+ECO_LAYOUT ?= $(BUILD)/link_tile/eco
+ECO_TILE_SYNTH := $(ECO_LAYOUT)/synth
+FROZEN_FILES := 9_finish.odb link_tile.v link_tile.lef scan_chains.txt
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) $(KIT_BUILD)/fakeram_256x128.lib $(KIT_BUILD)/fakeregfile_32x46.lib
+eco_cones = $(PYTHON) scripts/eco_cones.py --top link_tile --liberty $(ECO_LIBERTY)
+eco_env = $(tile_env) LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) FROZEN_LAYOUT=$(abspath $(TILE_LAYOUT)) \
+	ECO_EDITS=$(abspath $(ECO_LAYOUT)/edits.tcl)
+
+# Stamp the frozen layout by content, with no rule that could rebuild it
+$(ECO_LAYOUT)/frozen.sha: FORCE
+	@scripts/stamp.sh $@ $(addprefix $(TILE_LAYOUT)/,$(FROZEN_FILES)) \
+		|| { echo "eco: FAIL: the frozen layout in $(TILE_LAYOUT) is incomplete; run make layout-tile views-tile"; exit 1; }
+
+# Synthesize the patched tile with the frozen tile's script and constraints
+$(ECO_TILE_SYNTH)/link_tile.v: $(ECO_SOURCES)/link_tile.f tools/synth.tcl constraints/link_tile_func.sdc | kit
+	$(call synthesize,link_tile,$(ECO_TILE_SYNTH),$(ECO_SOURCES)/link_tile.f,constraints/link_tile_func.sdc,)
+
+# Find the changed cones: structure first, then the points that differ in function
+$(ECO_LAYOUT)/points/points.txt: $(ECO_TILE_SYNTH)/link_tile.v $(ECO_LAYOUT)/frozen.sha scripts/eco_cones.py $(ECO_POINTS_SCRIPT)
+	$(eco_cones) --frozen $(TILE_LAYOUT)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
+		--placeholders $(ECO_LAYOUT)/points_frozen.v $(ECO_LAYOUT)/points_patched.v
+	$(ECO_POINTS) link_tile $(ECO_LAYOUT)/points_frozen.v $(ECO_LAYOUT)/points_patched.v $(ECO_LAYOUT)/points
+
+$(ECO_LAYOUT)/edits.tcl: $(ECO_LAYOUT)/points/points.txt
+	$(eco_cones) --frozen $(TILE_LAYOUT)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
+		--points $< --edits $@ --report $(ECO_LAYOUT)/cones.txt > $(ECO_LAYOUT)/cones.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT)/cones.log; rm -f $@; exit 1; }
+	@grep "^eco_cones:" $(ECO_LAYOUT)/cones.log
+
+# Edit, place, route and time the frozen layout, then merge its GDS
+$(ECO_LAYOUT)/9_finish.odb: $(ECO_LAYOUT)/edits.tcl flow/link_tile/eco.tcl flow/merge_gds.py $(tile_settings)
+	$(call run_stage,$(eco_env),$(ECO_LAYOUT),link_tile,eco,eco)
+	@grep "^eco: cells added" $(ECO_LAYOUT)/eco.log
+	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(ECO_LAYOUT)/9_finish.def \
+		-rd out=$(ECO_LAYOUT)/link_tile.gds -rd platform=$(PLATFORM_DIR) \
+		> $(ECO_LAYOUT)/9_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/9_gds.log; exit 1)
+	@grep -q "^merge_gds: wrote" $(ECO_LAYOUT)/9_gds.log || (tail -5 $(ECO_LAYOUT)/9_gds.log; \
+		echo "FAIL: no GDS written"; rm -f $@; exit 1)
+
+# Prove the edited netlist equal to the patched netlist, register by register
+$(ECO_LAYOUT)/equiv/points.txt: $(ECO_LAYOUT)/9_finish.odb
+	$(eco_cones) --frozen $(ECO_LAYOUT)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
+		--placeholders $(ECO_LAYOUT)/equiv_layout.v $(ECO_LAYOUT)/equiv_patched.v
+	$(ECO_POINTS) link_tile $(ECO_LAYOUT)/equiv_layout.v $(ECO_LAYOUT)/equiv_patched.v $(ECO_LAYOUT)/equiv
+	@if [ -s $@ ]; then echo "eco: FAIL: the edited layout differs from the patched netlist:"; head $@; exit 1; fi
+	@echo "eco: PASS the edited layout equals the patched netlist"
+
+eco-equiv: $(ECO_LAYOUT)/equiv/points.txt
+
+# The same proof on the frozen layout, which lacks the change
+eco-equiv-broken: $(ECO_LAYOUT)/points/points.txt
+	@if [ ! -s $< ]; then echo "FAIL: the frozen layout was found equal to the patched netlist"; exit 1; fi
+	@echo "PASS: the proof found $$(wc -l < $<) points of the frozen layout different from the patched netlist"
+
+layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt
+
+# Hand-off views, one session for each corner
+$(ECO_LAYOUT)/link_tile_%.lib: $(ECO_LAYOUT)/9_finish.odb flow/link_tile/views.tcl $(tile_settings)
+	$(call run_stage,$(eco_env) VIEW_CORNER=$*,$(ECO_LAYOUT),link_tile,views_$*,views)
+
+$(ECO_LAYOUT)/link_tile.lef: $(ECO_LAYOUT)/link_tile_slow.lib
+
+# The abstract must equal the frozen one, so that the top takes the tile unchanged
+eco-lef-check: $(ECO_LAYOUT)/link_tile.lef
+	cmp $(TILE_LAYOUT)/link_tile.lef $(ECO_LAYOUT)/link_tile.lef
+	@echo "eco: PASS the abstract equals the frozen one"
+
+eco-lef-check-broken: $(ECO_LAYOUT)/link_tile.lef
+	sed -e '0,/^ *PIN /s/^\( *PIN \).*/\1no_such_pin/' $(ECO_LAYOUT)/link_tile.lef > $(ECO_LAYOUT)/broken.lef
+	@if cmp -s $(TILE_LAYOUT)/link_tile.lef $(ECO_LAYOUT)/broken.lef; then \
+		echo "FAIL: the abstract comparison passed a changed abstract"; exit 1; \
+	fi
+	@echo "PASS: the abstract comparison failed a changed abstract"
+
+views-tile-eco: $(ECO_LAYOUT)/link_tile_slow.lib $(ECO_LAYOUT)/link_tile_fast.lib $(ECO_LAYOUT)/link_tile_typical.lib \
+	$(ECO_LAYOUT)/link_tile.lef eco-lef-check
