@@ -776,7 +776,6 @@ class EditList:
         self.connections = []
         self.rewires = []
         self.ports = []
-        self.created = {}
         self.available = {}
         self.new_by_literal = defaultdict(list)
         self.created_cell_of = {}
