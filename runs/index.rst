@@ -47,6 +47,7 @@ signoff-tile-11        link_tile     SIGNOFF PASS     10.2       0          11.1
 signoff-top-4          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       make signoff of cb34f39 (top-8 rebuilt); ir open (tool), own drop 1.41%
 eco-bench-1            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of ab85cc1; lock, design, bench, mutants pass
 eco-bench-2            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of c2a4aba; lock, design, bench, coverage, mutants pass
+tile-eco-1             link_tile     ECO 9_finish     5.0        0          9.8        n/a         0      7,660       elastic-buffer ECO on the frozen tile
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -77,3 +78,4 @@ Records
    signoff-all-first
    eco-bench-first
    eco-bench-review
+   tile-eco-first

@@ -105,6 +105,8 @@ the project's sign-off.
                      # of link_tile then link_subsystem, every own check; one summary
     make unit        # the unit testbenches
     make layout-tile views-tile     # the tile to GDS and its timing views
+    make layout-tile-eco views-tile-eco   # the elastic-buffer ECO on the frozen tile,
+                     # with its equivalence proof and abstract check
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
