@@ -171,16 +171,16 @@ proc chain_successor {chain position} {
 # Take removed registers out of their chains
 foreach name $eco_removed_registers {
     set inst [find_inst $name]
-    set odb_name [$inst getName]
-    if {[dict exists $chain_of $odb_name]} {
-        set chain [dict get $chain_of $odb_name]
+    set flop [$inst getName]
+    if {[dict exists $chain_of $flop]} {
+        set chain [dict get $chain_of $flop]
         set flops [dict get $chains $chain]
-        set position [lsearch -exact $flops $odb_name]
+        set position [lsearch -exact $flops $flop]
         set successor [chain_successor $chain $position]
         connect_pin [$successor getInst] [[$successor getMTerm] getName] [[$inst findITerm SI] getNet]
         dict set chains $chain [lreplace $flops $position $position]
-        dict unset chain_of $odb_name
-        puts "eco: $odb_name leaves chain $chain"
+        dict unset chain_of $flop
+        puts "eco: $flop leaves chain $chain"
     }
 }
 
