@@ -97,7 +97,8 @@ and finds 158 points of the frozen layout different from it
 pin renamed (``make eco-lef-check-broken``).
 
 The whole make run, from synthesis of the patched RTL to the three views,
-takes 3 minutes 32 seconds at four threads. The layout stage itself takes
+took 3 minutes 32 seconds and, from an empty ECO folder again, 2 minutes 56
+seconds at four threads, with the same figures. The layout stage itself takes
 about 35 seconds.
 
 What is not checked
@@ -109,5 +110,8 @@ What is not checked
   name. A new clock gate or macro would stop the edit list.
 * Hold at the new chain links is met by 9.8 ps, with no margin against the
   15 ps that the flow keeps elsewhere.
+* The removal of a register from its chain and the rewiring of an output
+  port through its port buffer are written but were not exercised, since
+  this patch removes no register and changes no output.
 * 21 new cells were legalized more than 12 rows from their start, up to
   7.3 um (DPL-9537), with timing met after the route.
