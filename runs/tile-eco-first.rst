@@ -87,7 +87,7 @@ abstract (LEF)                                 equal to the frozen one
 
 Timing is the stage's own report on extracted wires at SS and FF. The worst
 hold is on a new chain link (``u_rx_framer.s1_walk_after_3[6]/SI``). Hold
-repair could not reach its 15 ps margin there (RSZ-0064), because the frozen
+repair could not reach its 15 ps margin there, because the frozen
 flop's scan input is held.
 
 The equivalence check proves the edited layout's netlist equal to the
@@ -114,4 +114,4 @@ What is not checked
   port through its port buffer are written but were not exercised, since
   this patch removes no register and changes no output.
 * 21 new cells were legalized more than 12 rows from their start, up to
-  7.3 um (DPL-9537), with timing met after the route.
+  7.3 um, with timing met after the route.
