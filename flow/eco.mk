@@ -2,7 +2,7 @@
 # The patched RTL comes from the ECO's own make include as build/eco/src, and
 # the frozen layout is read from TILE_LAYOUT without being rebuilt.
 
-.PHONY: layout-tile-eco views-tile-eco eco-equiv eco-equiv-broken eco-lef-check eco-lef-check-broken
+.PHONY: layout-tile-eco views-tile-eco eco-equiv eco-equiv-rtl eco-equiv-broken eco-lef-check eco-lef-check-broken
 
 ECO_SOURCES ?= $(BUILD)/eco/src
 ECO_LAYOUT ?= $(BUILD)/link_tile/eco
@@ -61,7 +61,12 @@ eco-equiv-broken: $(ECO_LAYOUT)/points/points.txt
 	@if [ ! -s $< ]; then echo "FAIL: the frozen layout was found equal to the patched netlist"; exit 1; fi
 	@echo "PASS: the proof found $$(wc -l < $<) points of the frozen layout different from the patched netlist"
 
-layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt
+# Prove the edited layout equal to the patched RTL, as CI proves the placed tile
+eco-equiv-rtl: $(ECO_LAYOUT)/9_finish.odb
+	KIT_BUILD=$(KIT_BUILD) THREADS=$(THREADS) tools/equiv.sh link_tile $(ECO_SOURCES)/link_tile.f \
+		$(ECO_LAYOUT)/link_tile.v $(ECO_TILE_SYNTH)/stages $(ECO_LAYOUT)/equiv_rtl
+
+layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt eco-equiv-rtl
 
 # Hand-off views, one session for each corner
 $(ECO_LAYOUT)/link_tile_%.lib: $(ECO_LAYOUT)/9_finish.odb flow/link_tile/views.tcl $(tile_settings)

@@ -93,7 +93,9 @@ flop's scan input is held.
 The equivalence check proves the edited layout's netlist equal to the
 patched netlist, register by register (mode strict, ``scan_enable`` at 0),
 and finds 158 points of the frozen layout different from it
-(``make eco-equiv-broken``). The abstract comparison fails on a copy with one
+(``make eco-equiv-broken``). The proof that CI runs on the placed tile also
+passes on the edited layout against the patched RTL (``make eco-equiv-rtl``,
+14 seconds). The abstract comparison fails on a copy with one
 pin renamed (``make eco-lef-check-broken``).
 
 The whole make run, from synthesis of the patched RTL to the three views,
