@@ -48,6 +48,7 @@ signoff-top-4          top (spine)   SIGNOFF OPEN     14.8       0          14.6
 eco-bench-1            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of ab85cc1; lock, design, bench, mutants pass
 eco-bench-2            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of c2a4aba; lock, design, bench, coverage, mutants pass
 tile-eco-1             link_tile     ECO 9_finish     5.0        0          9.8        n/a         0      7,660       elastic-buffer ECO on the frozen tile
+tile-eco-2             link_tile     ECO 9_finish     6.3        0          10.9       n/a         0      7,673       the same ECO on tile-10 (flow of 1ef68b6): 840 added, 0 moved, LEF equal
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

@@ -117,3 +117,17 @@ What is not checked
   this patch removes no register and changes no output.
 * 21 new cells were legalized more than 12 rows from their start, up to
   7.3 um, with timing met after the route.
+
+On tile-10
+----------
+
+Run tile-eco-2 applied the same stage, unchanged, to the frozen tile of run
+tile-10 (M6 straps of 0.16 um, density 0.55, padded CRC cells), from
+``make layout-tile-eco views-tile-eco`` at eight threads::
+
+    cells added 840 (743 from the patch, 97 by repair)  removed 265  moved 0 of 52416 kept  route DRC 0  antennas 0
+    summary: eco  WNS 6.3 ps  TNS 0.0 ps  hold 10.9 ps  DRC 0  cells 53250
+    eco: PASS the abstract equals the frozen one
+
+The edited netlist was proven equal to the patched RTL. Sign-off of the ECO
+tile and of the subsystem with it has not run.

@@ -33,8 +33,9 @@ draws each tile's current where it enters the tile's pins, stands in for it
 and passes (1.39% VDD, 1.41% VSS on the top grid, plus the tile's 0.52%).
 Every own check of that run passed. Still open, each in `signoff/pending`:
 the drop tool item, and a global route that starts detailed routing 2 tracks
-(tile) and 3 tracks (top) over the derated capacity. The physical stage of
-the elastic-buffer ECO, its sign-off and release 1.0 are not done. The
+(tile) and 3 tracks (top) over the derated capacity. The elastic-buffer ECO
+has run on the frozen tile (run tile-eco-2), but neither ECO level has been
+signed off, and release 1.0 is not done. The
 testbench gained two cases after that run (the far end carries an SDS in
 place of one lane's SKP ordered set, and a NAK in the SKP window must bring
 its replay within 200 cycles): the top's mutant draw on the testbench of
@@ -47,7 +48,11 @@ registers 10h to 14h) is kept in `eco/` as patches against the frozen RTL and
 testbench. After the independent review of its text, the patched sources pass
 the bench, coverage (99.7% lines, 99.1% branches) and the mutant draw (93.3%
 and 90.0%) at the top, and the bench and coverage as the tile (run
-eco-bench-2). The physical ECO of the tile has not been done.
+eco-bench-2). The ECO stage (`make layout-tile-eco views-tile-eco`) edits the
+routed tile-10 by query: 840 cells added, 265 removed, none of the 52,416 kept
+cells moved, DRC 0, setup +6.3 ps and hold +10.9 ps in the stage's own
+report, the edited netlist equal to the patched RTL, and the LEF equal to the
+frozen one (run tile-eco-2).
 
 ## Targets and results
 
