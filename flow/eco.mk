@@ -40,6 +40,9 @@ $(ECO_LAYOUT)/edits.tcl: $(ECO_LAYOUT)/points/points.txt
 $(ECO_LAYOUT)/9_finish.odb: $(ECO_LAYOUT)/edits.tcl flow/link_tile/eco.tcl flow/merge_gds.py $(tile_settings)
 	$(call run_stage,$(eco_env),$(ECO_LAYOUT),link_tile,eco,eco)
 	@grep "^eco: cells added" $(ECO_LAYOUT)/eco.log
+	@grep -q "^eco: 0 slew, capacitance or fanout violations" $(ECO_LAYOUT)/eco.log || { \
+		grep "VIOLATED" $(ECO_LAYOUT)/9_electrical.rpt | head -5; \
+		echo "eco: FAIL: electrical violations in $(ECO_LAYOUT)/9_electrical.rpt"; rm -f $@; exit 1; }
 	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) $(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(ECO_LAYOUT)/9_finish.def \
 		-rd out=$(ECO_LAYOUT)/link_tile.gds -rd platform=$(PLATFORM_DIR) \
 		> $(ECO_LAYOUT)/9_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/9_gds.log; exit 1)
@@ -88,3 +91,27 @@ eco-lef-check-broken: $(ECO_LAYOUT)/link_tile.lef
 
 views-tile-eco: $(ECO_LAYOUT)/link_tile_slow.lib $(ECO_LAYOUT)/link_tile_fast.lib $(ECO_LAYOUT)/link_tile_typical.lib \
 	$(ECO_LAYOUT)/link_tile.lef eco-lef-check
+
+# The subsystem with the ECO tile in all eight places
+# The top's layout is the frozen one: its DEF, netlist, wires and chain list are
+# copied unchanged, and only its GDS is merged again with the ECO tile's GDS.
+# The abstract check above keeps the tile's pins and outline as the top saw them.
+.PHONY: layout-top-eco
+TOP_ECO ?= $(BUILD)/link_subsystem/eco
+TOP_ECO_COPIES := 7_finish.def link_subsystem.v link_subsystem.spef scan_chains.txt
+
+$(TOP_ECO)/link_subsystem.gds: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(ECO_LAYOUT)/link_tile.gds $(ECO_LAYOUT)/link_tile.lef \
+		flow/merge_gds.py | eco-lef-check
+	@mkdir -p $(TOP_ECO)
+	cd $(SUBSYSTEM_LAYOUT) && cp $(TOP_ECO_COPIES) $(abspath $(TOP_ECO))/
+	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) BLOCK_LEFS=$(abspath $(ECO_LAYOUT)/link_tile.lef) \
+		$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(SUBSYSTEM_LAYOUT)/7_finish.def \
+		-rd out=$@ -rd platform=$(PLATFORM_DIR) -rd blocks="$(abspath $(ECO_LAYOUT)/link_tile.gds)" \
+		> $(TOP_ECO)/7_gds.log 2>&1 || (tail -20 $(TOP_ECO)/7_gds.log; rm -f $@; exit 1)
+	@grep -q "^merge_gds: wrote" $(TOP_ECO)/7_gds.log || (tail -5 $(TOP_ECO)/7_gds.log; \
+		echo "FAIL: no GDS written"; rm -f $@; exit 1)
+	@cd $(SUBSYSTEM_LAYOUT) && for file in $(TOP_ECO_COPIES); do \
+		cmp -s $$file $(abspath $(TOP_ECO))/$$file || { echo "FAIL: the copy of $$file differs"; exit 1; }; done
+	@echo "layout-top-eco: the frozen top with the ECO tile's GDS in $(TOP_ECO)"
+
+layout-top-eco: $(TOP_ECO)/link_subsystem.gds

@@ -6,10 +6,36 @@ include = ["signoff/link_subsystem.limits.toml", "signoff/link_subsystem.power.t
 design = "designs/link_subsystem_eco.json"
 patience = 4
 
+# The top's layout is the frozen one (make layout-top-eco copies it), and its
+# GDS is merged again with the ECO tile's GDS
 [files]
 synth = "build/link_subsystem/synth/link_subsystem.v"
-def = "build/link_subsystem/layout/7_finish.def"
-gds = "build/link_subsystem/layout/link_subsystem.gds"
+def = "build/link_subsystem/eco/7_finish.def"
+gds = "build/link_subsystem/eco/link_subsystem.gds"
+
+# Everything at the top stays as frozen; only the tiles' contents change
+[frozen]
+start = "build/link_subsystem/layout/7_finish.odb"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the ECO changes the tile's contents only: the tile's abstract equals the frozen one, so the top's cells, nets, clock tree, wires, pins and outline stay as frozen"
+
+# The ECO's own targets at the top: nothing added, removed, moved or rerouted
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 [[mode]]
 name = "func"

@@ -9,11 +9,316 @@ synth = "build/link_tile/eco/link_tile.v"
 def = "build/link_tile/eco/9_finish.def"
 gds = "build/link_tile/eco/link_tile.gds"
 
-# The ECO keeps the frozen tile's outline and pins
+# The ECO keeps the frozen tile's outline, pins and placement
+# Every kept cell stays where it was. The exceptions are the cells of the
+# changed registers' old fan-in cones, which the patched netlist no longer has
+# and the ECO removes, and the registers that the change adds, which join the
+# clock tree as new sinks (watermarks, sticky status, underflow records).
 [frozen]
 start = "build/link_tile/layout/9_finish.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the eight tile instances take the changed tile in place, so its outline, pin shapes and pin order stay as frozen"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the eight tile instances take the changed tile in place, so its outline, pin shapes and pin order stay as frozen, and no kept cell moves; the excepted cells are the old cones' gates that the ECO removes and the registers that it adds to the clock tree"
+# except list: begin (written by scripts/eco_except.py from the ECO edit list)
+except = [
+    "_69655_",
+    "_69657_",
+    "_69659_",
+    "_69662_",
+    "_69665_",
+    "_69668_",
+    "_69671_",
+    "_69674_",
+    "_69677_",
+    "_69680_",
+    "_69683_",
+    "_69686_",
+    "_69689_",
+    "_69692_",
+    "_69695_",
+    "_69698_",
+    "_69701_",
+    "_69704_",
+    "_69732_",
+    "_69733_",
+    "_69739_",
+    "_69740_",
+    "_69742_",
+    "_69745_",
+    "_69748_",
+    "_69750_",
+    "_69751_",
+    "_69752_",
+    "_69753_",
+    "_69754_",
+    "_69755_",
+    "_69756_",
+    "_69757_",
+    "_69758_",
+    "_69759_",
+    "_69760_",
+    "_69761_",
+    "_69762_",
+    "_69763_",
+    "_69764_",
+    "_69765_",
+    "_69766_",
+    "_69767_",
+    "_69768_",
+    "_69769_",
+    "_69770_",
+    "_69771_",
+    "_69772_",
+    "_69773_",
+    "_69774_",
+    "_69775_",
+    "_69776_",
+    "_69777_",
+    "_69778_",
+    "_69779_",
+    "_69780_",
+    "_69781_",
+    "_69782_",
+    "_69783_",
+    "_69784_",
+    "_69785_",
+    "_69786_",
+    "_69787_",
+    "_69788_",
+    "_69789_",
+    "_69790_",
+    "_69791_",
+    "_69792_",
+    "_69793_",
+    "_69794_",
+    "_69795_",
+    "_69796_",
+    "_69797_",
+    "_69798_",
+    "_69799_",
+    "_69800_",
+    "_69801_",
+    "_69802_",
+    "_69803_",
+    "_69804_",
+    "_69805_",
+    "_69806_",
+    "_69807_",
+    "_69808_",
+    "_69809_",
+    "_69810_",
+    "_69811_",
+    "_69812_",
+    "_69813_",
+    "_69814_",
+    "_69815_",
+    "_69816_",
+    "_69817_",
+    "_69818_",
+    "_69819_",
+    "_69820_",
+    "_69821_",
+    "_69822_",
+    "_69823_",
+    "_69824_",
+    "_69825_",
+    "_69826_",
+    "_69840_",
+    "_75124_",
+    "_75124__699",
+    "_75124__700",
+    "_75125_",
+    "_75125__701",
+    "_75125__702",
+    "_75126_",
+    "_75126__703",
+    "_75127_",
+    "_75127__649",
+    "_75127__704",
+    "_75128_",
+    "_75128__650",
+    "_75129_",
+    "_75130_",
+    "_75130__705",
+    "_75130__706",
+    "_75130__707",
+    "_75131_",
+    "_75131__708",
+    "_75131__709",
+    "_75132_",
+    "_75132__651",
+    "_75132__710",
+    "_75133_",
+    "_75133__652",
+    "_75133__653",
+    "_75133__711",
+    "_75134_",
+    "_75134__654",
+    "_75135_",
+    "_75136_",
+    "_75136__712",
+    "_75136__713",
+    "_75136__714",
+    "_75137_",
+    "_75137__715",
+    "_75137__716",
+    "_75138_",
+    "_75138__655",
+    "_75138__717",
+    "_75139_",
+    "_75139__656",
+    "_75139__657",
+    "_75139__718",
+    "_75140_",
+    "_75140__658",
+    "_75141_",
+    "_75142_",
+    "_75142__719",
+    "_75142__720",
+    "_75142__721",
+    "_75143_",
+    "_75143__722",
+    "_75143__723",
+    "_75144_",
+    "_75144__659",
+    "_75144__724",
+    "_75145_",
+    "_75145__660",
+    "_75145__661",
+    "_75145__725",
+    "_75146_",
+    "_75146__662",
+    "_75147_",
+    "_75790_",
+    "_75790__663",
+    "_75790__664",
+    "_75790__726",
+    "_75791_",
+    "_75791__727",
+    "_75791__728",
+    "_75791__729",
+    "_75791__730",
+    "_75792_",
+    "_75792__665",
+    "_75792__666",
+    "_75792__731",
+    "_75793_",
+    "_75793__667",
+    "_75793__668",
+    "_75793__669",
+    "_75793__670",
+    "_75794_",
+    "_75794__671",
+    "_75795_",
+    "_75796_",
+    "_75796__672",
+    "_75796__673",
+    "_75796__732",
+    "_75797_",
+    "_75797__733",
+    "_75797__734",
+    "_75797__735",
+    "_75797__736",
+    "_75798_",
+    "_75798__674",
+    "_75798__675",
+    "_75798__737",
+    "_75799_",
+    "_75799__676",
+    "_75799__677",
+    "_75799__678",
+    "_75799__679",
+    "_75800_",
+    "_75800__680",
+    "_75801_",
+    "_75802_",
+    "_75802__681",
+    "_75802__682",
+    "_75802__738",
+    "_75803_",
+    "_75803__739",
+    "_75803__740",
+    "_75803__741",
+    "_75803__742",
+    "_75804_",
+    "_75804__683",
+    "_75804__684",
+    "_75804__743",
+    "_75805_",
+    "_75805__685",
+    "_75805__686",
+    "_75805__687",
+    "_75805__688",
+    "_75806_",
+    "_75806__689",
+    "_75807_",
+    "_75808_",
+    "_75808__690",
+    "_75808__691",
+    "_75808__744",
+    "_75809_",
+    "_75809__745",
+    "_75809__746",
+    "_75809__747",
+    "_75809__748",
+    "_75810_",
+    "_75810__692",
+    "_75810__693",
+    "_75810__749",
+    "_75811_",
+    "_75811__694",
+    "_75811__695",
+    "_75811__696",
+    "_75811__697",
+    "_75812_",
+    "_75812__698",
+    "_75813_",
+    "_75894_",
+    "_75895_",
+    "_75896_",
+    "_75897_",
+    "_75898_",
+    "_75899_",
+    "_75900_",
+    "_75901_",
+    "_75904_",
+    "_75905_",
+    "_75906_",
+    "u_rx_front_end.u_watermarks/_03_",
+    "u_rx_front_end.u_watermarks/_04_",
+    "u_rx_front_end.error_unaligned*",
+    "u_rx_front_end.live_before*",
+    "u_rx_front_end.live_earlier*",
+    "u_rx_front_end.overflow_record*",
+    "u_rx_front_end.u_watermarks/add_watermark*",
+    "u_rx_front_end.u_watermarks/drop_watermark*",
+    "u_rx_front_end.underflow_age*",
+    "u_rx_front_end.underflow_held*",
+    "u_rx_front_end.underflow_moved*",
+    "u_rx_front_end.underflow_record*",
+    "u_tile_registers.eb_add_watermark*",
+    "u_tile_registers.eb_drop_watermark*",
+    "u_tile_registers.overflow_status*",
+    "u_tile_registers.underflow_status*",
+]
+# except list: end
+
+# The ECO's own targets: no kept cell moves or changes size, and the change
+# stays small against the tile's 53,000 cells and nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2650
 
 [[mode]]
 name = "func"

@@ -409,7 +409,12 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+# The new scan registers load the scan_enable leaves of their chain neighbours.
+# Functional mode holds scan_enable by case analysis, which leaves those nets
+# without a slew, so repair sees them with the case lifted, as shift mode does.
+unset_case_analysis [get_ports $settings(scan_enable_port)]
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+set_case_analysis 0 [get_ports $settings(scan_enable_port)]
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
 repair_timing -hold -hold_margin $settings(hold_margin)
@@ -494,6 +499,10 @@ unset_case_analysis [get_ports $settings(scan_enable_port)]
 report_check_types -max_slew -max_capacitance -violators >> $layout_dir/9_electrical.rpt
 set_case_analysis 0 [get_ports $settings(scan_enable_port)]
 report_stage eco - [drc_count $layout_dir/eco_route_drc.rpt]
+set electrical [open $layout_dir/9_electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
+puts "eco: $violations slew, capacitance or fanout violations, both cases of scan_enable"
 
 # Time shift mode, which alone times the new links of the chains
 read_sdc $::env(SHIFT_SDC_FILE)
