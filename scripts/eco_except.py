@@ -3,7 +3,8 @@
 
 The list is the ECO edit list's dead cells (the frozen cells of the changed
 registers' old fan-in cones, which the ECO removes) followed by the register
-patterns of the cells that the ECO adds to the clock tree. It replaces the
+patterns of the cells that the ECO adds to the clock tree: the new registers
+and the clones of clock leaf drivers that feed them. It replaces the
 lines between the two marker comments of the configuration.
 
 Usage: scripts/eco_except.py EDITS_TCL CONFIG_TOML
@@ -44,6 +45,8 @@ def main():
     lines = ["except = ["]
     lines += [f'    "{name}",' for name in dead]
     lines += [f'    "{pattern}",' for pattern in registers]
+    # The clones of clock leaf drivers that feed the new registers (flow/link_tile/eco.tcl)
+    lines.append('    "eco_clock_*",')
     lines.append("]")
     head, rest = config.split(BEGIN, 1)
     _, tail = rest.split(END, 1)

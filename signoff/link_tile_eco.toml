@@ -299,6 +299,7 @@ except = [
     "u_tile_registers.eb_drop_watermark*",
     "u_tile_registers.overflow_status*",
     "u_tile_registers.underflow_status*",
+    "eco_clock_*",
 ]
 # except list: end
 

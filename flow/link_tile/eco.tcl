@@ -15,6 +15,10 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
 set start_time [clock seconds]
 
+# Most new registers that one clone of a clock leaf drives; the frozen tree's
+# leaves drive 16 to 36 registers
+set settings(eco_clock_fanout) 20
+
 # Instance or net of the frozen layout by name, or an error
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -295,16 +299,79 @@ proc nearest {names x y} {
     return $best
 }
 
-# Hang each new clock pin on the clock leaf of the nearest register of its clock
+# Give each new clock pin a clock leaf of its own
+# A new register belongs to the leaf of its nearest register of the same clock.
+# Hung on that leaf, the new registers overloaded it (up to 146 ps of slew at
+# the typical corner, against 60). Each leaf's driver is cloned instead: the
+# clone takes the driver's master and input nets, and drives at most
+# settings(eco_clock_fanout) new registers, taken in order across the tile, from
+# the centre of those registers. No frozen leaf gains a load, and the new
+# registers see about the leaf's latency, one level below the same parent.
+set leaf_sinks [dict create]
 foreach item $eco_clock_hookups {
     lassign $item name pin peers
     set inst [find_inst $name]
     lassign [$inst getLocation] x y
     set peer [nearest $peers $x $y]
-    set net [[$peer findITerm CLK] getNet]
-    connect_pin $inst $pin $net
-    puts "eco: [$inst getName]/$pin on [$net getName], as [$peer getName]"
+    set leaf [[$peer findITerm CLK] getNet]
+    dict lappend leaf_sinks [$leaf getName] [list $inst $pin $x]
 }
+set clock_clones {}
+dict for {leaf_name sinks} $leaf_sinks {
+    set leaf [find_net $leaf_name]
+    set driver_pin ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_pin $iterm
+        }
+    }
+    if {$driver_pin eq ""} {
+        error "eco: the clock leaf $leaf_name has no driving cell"
+    }
+    set driver [$driver_pin getInst]
+    set sinks [lsort -integer -index 2 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first $settings(eco_clock_fanout)} {
+        set group [lrange $sinks $first [expr {$first + $settings(eco_clock_fanout) - 1}]]
+        set index [llength $clock_clones]
+        set clone [odb::dbInst_create $block [$driver getMaster] "eco_clock_$index"]
+        set net [odb::dbNet_create $block "eco_clock_net_$index"]
+        $net setSigType CLOCK
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL"} {
+                connect_pin $clone [[$iterm getMTerm] getName] $input
+            }
+        }
+        connect_pin $clone [[$driver_pin getMTerm] getName] $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink inst pin
+            connect_pin $inst $pin $net
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            puts "eco: [$inst getName]/$pin on [$net getName], a clone of [$driver getName]"
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        lappend clock_clones $clone
+    }
+}
+
+# Legalize the clones alone, as the new cells above
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $clock_clones $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $clock_clones] clock leaf clones for [llength $eco_clock_hookups] new registers on [dict size $leaf_sinks] leaves"
 
 # Put each new scan register into the chain of its nearest register of the same clock and edge
 set outside {}
