@@ -76,6 +76,7 @@ $(ECO_LAYOUT)/link_tile_%.lib: $(ECO_LAYOUT)/9_finish.odb flow/link_tile/views.t
 	$(call run_stage,$(eco_env) VIEW_CORNER=$*,$(ECO_LAYOUT),link_tile,views_$*,views)
 
 $(ECO_LAYOUT)/link_tile.lef: $(ECO_LAYOUT)/link_tile_slow.lib
+$(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/link_tile.gds: $(ECO_LAYOUT)/9_finish.odb ;
 
 # The abstract must equal the frozen one, so that the top takes the tile unchanged
 eco-lef-check: $(ECO_LAYOUT)/link_tile.lef
@@ -93,17 +94,21 @@ views-tile-eco: $(ECO_LAYOUT)/link_tile_slow.lib $(ECO_LAYOUT)/link_tile_fast.li
 	$(ECO_LAYOUT)/link_tile.lef eco-lef-check
 
 # The subsystem with the ECO tile in all eight places
-# The top's layout is the frozen one: its DEF, netlist, wires and chain list are
-# copied unchanged, and only its GDS is merged again with the ECO tile's GDS.
-# The abstract check above keeps the tile's pins and outline as the top saw them.
+# The top's layout is the frozen one: its DEF, netlist and wires are copied
+# unchanged, and only its GDS is merged again with the ECO tile's GDS. The
+# abstract check above keeps the tile's pins and outline as the top saw them.
+# The chain list takes each tile chain from the ECO tile, whose new registers
+# joined its chains; the top's scan wiring stays as it was.
 .PHONY: layout-top-eco
 TOP_ECO ?= $(BUILD)/link_subsystem/eco
-TOP_ECO_COPIES := 7_finish.def link_subsystem.v link_subsystem.spef scan_chains.txt
+TOP_ECO_COPIES := 7_finish.def link_subsystem.v link_subsystem.spef
 
 $(TOP_ECO)/link_subsystem.gds: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(ECO_LAYOUT)/link_tile.gds $(ECO_LAYOUT)/link_tile.lef \
-		flow/merge_gds.py | eco-lef-check
+		$(ECO_LAYOUT)/scan_chains.txt flow/merge_gds.py scripts/eco_top_chains.py | eco-lef-check
 	@mkdir -p $(TOP_ECO)
 	cd $(SUBSYSTEM_LAYOUT) && cp $(TOP_ECO_COPIES) $(abspath $(TOP_ECO))/
+	$(PYTHON) scripts/eco_top_chains.py $(SUBSYSTEM_LAYOUT)/scan_chains.txt $(TILE_LAYOUT)/scan_chains.txt \
+		$(ECO_LAYOUT)/scan_chains.txt $(TOP_ECO)/scan_chains.txt
 	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) BLOCK_LEFS=$(abspath $(ECO_LAYOUT)/link_tile.lef) \
 		$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(SUBSYSTEM_LAYOUT)/7_finish.def \
 		-rd out=$@ -rd platform=$(PLATFORM_DIR) -rd blocks="$(abspath $(ECO_LAYOUT)/link_tile.gds)" \
@@ -115,3 +120,35 @@ $(TOP_ECO)/link_subsystem.gds: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(ECO_LAYOUT)/li
 	@echo "layout-top-eco: the frozen top with the ECO tile's GDS in $(TOP_ECO)"
 
 layout-top-eco: $(TOP_ECO)/link_subsystem.gds
+
+# Own checks on the ECO'd levels
+# The same checks as on the frozen levels, on the ECO tile's netlist, wires and
+# chains and on the subsystem that holds it, with reports under reports/eco.
+# Each check's broken twin runs on the frozen levels.
+.PHONY: flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco top-drop-eco own-checks-eco
+ECO_REPORTS := $(BUILD)/reports/eco
+eco_checks = $(MAKE) --no-print-directory TILE_FINAL=$(ECO_LAYOUT) SCAN_BUILD=$(BUILD)/scan/eco \
+	XPROP_BUILD=$(BUILD)/xprop/eco SUMMARIES=$(ECO_REPORTS) REPORTS=$(ECO_REPORTS)
+
+flat-timing-eco: $(TOP_ECO)/link_subsystem.gds
+	$(eco_checks) TOP_FINAL_NETLIST=$(TOP_ECO)/link_subsystem.v TOP_FINAL_SPEF=$(TOP_ECO)/link_subsystem.spef \
+		TOP_FINAL_DB=$(TOP_ECO)/7_finish.def flat-timing
+
+scan-shift-eco: $(ECO_LAYOUT)/9_finish.odb
+	$(eco_checks) scan-shift
+
+scan-shift-top-eco: $(TOP_ECO)/link_subsystem.gds
+	$(eco_checks) SCAN_TOP_NETLIST=$(TOP_ECO)/link_subsystem.v SCAN_TOP_CHAINS=$(TOP_ECO)/scan_chains.txt scan-shift-top
+
+# The four-state check on the patched RTL and on the ECO tile's netlist
+xprop-eco: $(ECO_LAYOUT)/9_finish.odb
+	python3 scripts/xprop.py --rtl $(ECO_SOURCES) --out $(BUILD)/xprop/eco/rtl --summary $(ECO_REPORTS)/xprop_rtl.txt; \
+	status=$$?; cat $(ECO_REPORTS)/xprop_rtl.txt 2>/dev/null; exit $$status
+	$(eco_checks) XPROP_NETLIST=$(ECO_LAYOUT)/link_tile.v xprop-netlist
+
+# The own drop estimate of the subsystem with the ECO tile, from both ECO runs
+top-drop-eco: $(TOP_ECO)/link_subsystem.gds
+	$(eco_checks) TOP_DROP_DEF=$(TOP_ECO)/7_finish.def TILE_SIGNOFF_RUN=$(BUILD)/signoff/link_tile_eco \
+		TOP_SIGNOFF_RUN=$(BUILD)/signoff/link_subsystem_eco top-drop
+
+own-checks-eco: flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Summary of a whole sign-off run of both levels"""
+"""Summary of a whole sign-off run of every level"""
 import argparse
 import json
 import os
 import sys
 
-LEVELS = ("link_tile", "link_subsystem")
+LEVELS = ("link_tile", "link_subsystem", "link_tile_eco", "link_subsystem_eco")
 
 # Figures shown for each level, in order, with their units
 FIGURES = (
@@ -34,6 +34,11 @@ EXCERPTS = {
     "scan-shift-top": "scan_shift_top.txt",
     "xprop": "xprop_netlist.txt",
     "top-drop": "top_drop.txt",
+    "flat-timing-eco": "eco/flat_timing.txt",
+    "scan-shift-eco": "eco/scan_shift_tile.txt",
+    "scan-shift-top-eco": "eco/scan_shift_top.txt",
+    "xprop-eco": "eco/xprop_netlist.txt",
+    "top-drop-eco": "eco/top_drop.txt",
 }
 
 parser = argparse.ArgumentParser()
@@ -42,6 +47,7 @@ parser.add_argument("--runs", required=True, help="folder of the sign-off runs, 
 parser.add_argument("--reports", required=True, help="folder of the own checks' excerpts")
 parser.add_argument("--pending", default="signoff/pending", help="open items of the project")
 parser.add_argument("--out", required=True, help="summary file to write")
+parser.add_argument("--release", help="table of the runs with the release bars: level, verdict, exit, minutes")
 arguments = parser.parse_args()
 
 lines = []
@@ -62,7 +68,7 @@ if os.path.exists(arguments.pending):
                 pending[key] = reason.strip()
 
 # Levels
-say("Sign-off of both levels")
+say("Sign-off of every level")
 say()
 for level in LEVELS:
     path = os.path.join(arguments.runs, level, "report.json")
@@ -108,6 +114,29 @@ for level in LEVELS:
         problems.append(f"{level}: SIGNOFF {verdict}")
     say()
 
+# Runs with the release bars, whose verdicts are recorded and judged by nobody here
+if arguments.release:
+    say("Runs with the release bars (signoff run --release)")
+    try:
+        with open(arguments.release) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    except OSError as error:
+        rows = []
+        say(f"    release table unreadable: {error}")
+        problems.append("release table unreadable")
+    for row in rows:
+        if len(row) < 4:
+            say(f"    unreadable release line: {row}")
+            problems.append("unreadable release line")
+            continue
+        level, verdict, status, minutes = row[:4]
+        say(f"    {level:20s} {verdict:16s} exit {status}, {minutes} min, report build/signoff_release/{level}")
+    missing = [level for level in LEVELS if level not in {row[0] for row in rows if row}]
+    for level in missing:
+        say(f"    {level:20s} no release run")
+        problems.append(f"{level}: no release run")
+    say()
+
 # Own checks
 say("Own checks")
 if not os.path.exists(arguments.steps):
@@ -131,14 +160,14 @@ else:
                 with open(os.path.join(arguments.reports, excerpt)) as handle_excerpt:
                     excerpt_lines = handle_excerpt.read().splitlines()
                     # The drop estimate ends with its verdict table
-                    shown = excerpt_lines[-6:] if name == "top-drop" else excerpt_lines[:12]
+                    shown = excerpt_lines[-6:] if name.startswith("top-drop") else excerpt_lines[:12]
                     for excerpt_line in shown:
                         say(f"         {excerpt_line}")
 say()
 if problems:
     say(f"signoff_summary: FAIL: {len(problems)} problems: " + "; ".join(problems))
 else:
-    say("signoff_summary: PASS: both levels PASS or OPEN on tool items only, and every step passed")
+    say("signoff_summary: PASS: every level PASS or OPEN on tool items only, and every step passed")
 
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
