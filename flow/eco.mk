@@ -121,6 +121,16 @@ $(TOP_ECO)/link_subsystem.gds: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(ECO_LAYOUT)/li
 
 layout-top-eco: $(TOP_ECO)/link_subsystem.gds
 
+# The chain list's own check, seen to fail: a frozen tile list that is the ECO tile's
+.PHONY: eco-top-chains-broken
+eco-top-chains-broken: $(TOP_ECO)/link_subsystem.gds
+	@if $(PYTHON) scripts/eco_top_chains.py $(SUBSYSTEM_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt \
+		$(ECO_LAYOUT)/scan_chains.txt $(TOP_ECO)/broken_chains.txt > $(TOP_ECO)/broken_chains.log 2>&1; then \
+		echo "FAIL: the chain list took tile sections that differ from the frozen tile's chains"; exit 1; fi
+	@grep -q "^eco_top_chains: FAIL: top chain [0-9]* is not chain [0-9]* of the frozen tile" $(TOP_ECO)/broken_chains.log \
+		|| { cat $(TOP_ECO)/broken_chains.log; echo "FAIL: the chain list failed for another reason"; exit 1; }
+	@echo "PASS: the chain list refused a top list whose tile sections differ from the named frozen tile's"
+
 # Own checks on the ECO'd levels
 # The same checks as on the frozen levels, on the ECO tile's netlist, wires and
 # chains and on the subsystem that holds it, with reports under reports/eco.
