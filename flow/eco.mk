@@ -71,6 +71,11 @@ eco-equiv-rtl: $(ECO_LAYOUT)/9_finish.odb
 
 layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt eco-equiv-rtl
 
+# Rewrite the except list of the ECO tile's frozen table from the edit list
+.PHONY: eco-except
+eco-except: $(ECO_LAYOUT)/edits.tcl
+	$(PYTHON) scripts/eco_except.py $< signoff/link_tile_eco.toml
+
 # Hand-off views, one session for each corner
 $(ECO_LAYOUT)/link_tile_%.lib: $(ECO_LAYOUT)/9_finish.odb flow/link_tile/views.tcl $(tile_settings)
 	$(call run_stage,$(eco_env) VIEW_CORNER=$*,$(ECO_LAYOUT),link_tile,views_$*,views)
