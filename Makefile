@@ -117,12 +117,14 @@ test-placed: check-placed check-placed-broken floorplan-check floorplan-check-br
 # Sign-off of every level from a clean build: the frozen tile and subsystem,
 # the ECO tile and the subsystem with it, and the own checks on each.
 # The thread count is fixed, so that a rerun repeats every layout and figure.
+# The sign-off runs share SIGNOFF_CORES, whose count changes no figure.
 # SIGNOFF_RELEASE=release adds a run with the release bars for every level.
 SIGNOFF_THREADS := 8
+SIGNOFF_CORES ?= 8
 SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff:
-	scripts/signoff_all.sh $(SIGNOFF_THREADS) $(BUILD)/signoff_all $(SIGNOFF_RELEASE)
+	scripts/signoff_all.sh $(SIGNOFF_THREADS) $(BUILD)/signoff_all $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
 
 # Continuous integration
 test: test-bench test-placed equiv equiv-broken early top-drop-test

@@ -81,3 +81,60 @@ headers. To change them:
    from the two copies, then ``make eco-src``.
 
 Never edit ``rtl/``, ``tb/`` or ``tests/`` for the ECO itself.
+
+Layout ECO
+----------
+
+``make layout-tile-eco views-tile-eco`` applies the change to the routed
+frozen tile in ``build/link_tile/layout``, which it reads and never rebuilds.
+It synthesizes the patched tile with the frozen script and constraints, finds
+the registers whose next state differs by proof, and writes an edit list
+(``build/link_tile/eco/edits.tcl``) with the new cones, the rewired pins and
+the frozen cells that no kept register reaches any more. The stage
+(``flow/link_tile/eco.tcl``) then edits the database by query, places the new
+cells in free sites with every frozen cell locked, repairs only the new logic,
+routes the touched nets again and fills the rows. It fails if a frozen cell
+moved, if an electrical limit is broken in either case of ``scan_enable``, if
+the edited netlist differs from the patched netlist or RTL, or if the abstract
+differs from the frozen one.
+
+Each new register belongs to the clock leaf of its nearest frozen register of
+the same clock. Rather than load that leaf, the stage clones the leaf's driver
+from the same input nets for every 20 new registers, so no frozen leaf gains a
+load. New scan registers join the chain of that register, just ahead of it.
+
+``make layout-top-eco`` makes the subsystem with the ECO tile in all eight
+places under ``build/link_subsystem/eco``. Its DEF, netlist and wires are the
+frozen top's, copied and compared byte for byte, and its GDS is merged again
+with the ECO tile's. Its chain list takes every tile chain from the ECO tile.
+
+Sign-off
+--------
+
+``signoff/link_tile_eco.toml`` and ``signoff/link_subsystem_eco.toml`` include
+the locked limits of their level and add a frozen table and the ECO's own
+targets.
+
+=================  ==========================================  ==========================================
+Table              link_tile_eco                               link_subsystem_eco
+=================  ==========================================  ==========================================
+start              the frozen tile's routed DEF                the frozen top's final netlist
+kept               pins, pin order, outline, placement, clock  ports, netlist, clock tree, logic
+                   tree
+excepted           the removed cells of the old cones, the     nothing
+                   new registers and the clock leaf clones
+own targets        no cell moved or resized, at most 1,000     nothing added, removed, moved or
+                   cells added and 2,650 nets rerouted         rerouted
+=================  ==========================================  ==========================================
+
+The except list is written into the tile's configuration by
+``make eco-except`` (``scripts/eco_except.py``) from the edit list. Sign-off
+refuses a frozen start that equals the final layout, and the subsystem's DEF
+is the frozen one, so its table starts from the frozen netlist. The byte
+comparison in ``make layout-top-eco`` covers the placement, wires, pins and
+outline that the table cannot judge.
+
+``make signoff`` builds and signs off both ECO levels beside the frozen ones,
+and runs flat timing, scan shift, the four-state check and the drop estimate
+on them (``flat-timing-eco``, ``scan-shift-eco``, ``scan-shift-top-eco``,
+``xprop-eco`` and ``top-drop-eco``, with reports in ``build/reports/eco``).

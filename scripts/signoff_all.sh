@@ -1,22 +1,25 @@
 #!/bin/bash
 # Sign-off of every level from the committed sources
-# Usage: scripts/signoff_all.sh THREADS LOG_DIR [release]
+# Usage: scripts/signoff_all.sh THREADS LOG_DIR CORES [release]
 # Levels: the frozen tile and subsystem, and the ECO tile and the subsystem
 # that holds it. Steps that need no result of each other run side by side; each
 # runs even when an earlier one failed, unless it needs that step's results.
 # With 'release', every level also gets a run with the release bars, into
 # build/signoff_release/NAME; its verdict is recorded, and it fails no step.
 # The summary at the end gives every step's status and every verdict.
+# Every layout runs at THREADS, so that it repeats exactly; the sign-off runs
+# share CORES.
 set -uo pipefail
 threads=$1
 logs=$2
-release=${3:-}
+cores=$3
+release=${4:-}
 mkdir -p "$logs"
 status_file=$logs/steps.tsv
 : > "$status_file"
-# Half the threads for each of two runs side by side, a quarter for four
-half=$(( threads > 1 ? threads / 2 : 1 ))
-quarter=$(( threads > 3 ? threads / 4 : 1 ))
+# Half the cores for each of two runs side by side, a quarter for four
+half=$(( cores > 1 ? cores / 2 : 1 ))
+quarter=$(( cores > 3 ? cores / 4 : 1 ))
 
 # run_step NAME COMMAND...: run one step, log it and note its status
 run_step() {
@@ -75,9 +78,9 @@ top_built=0
 eco_built=0
 if run_step layout-tile make THREADS="$threads" kit layout-tile views-tile; then
     tile_built=1
-    run_step layout-top make THREADS="$half" layout-top &
+    run_step layout-top make THREADS="$threads" layout-top &
     top_job=$!
-    run_step layout-tile-eco make THREADS="$half" eco-src layout-tile-eco views-tile-eco &
+    run_step layout-tile-eco make THREADS="$threads" eco-src layout-tile-eco views-tile-eco &
     eco_job=$!
     wait $top_job && top_built=1
     wait $eco_job && eco_built=1
@@ -100,17 +103,17 @@ else
 fi
 
 # Sign off both tiles side by side (with release runs, four at once)
-cores=$half
-[ -n "$release" ] && cores=$quarter
+run_cores=$half
+[ -n "$release" ] && run_cores=$quarter
 if [ $tile_built = 1 ]; then
-    run_step signoff-tile signoff run signoff/link_tile.toml --record -j "$cores" &
-    [ -n "$release" ] && release_step link_tile signoff/link_tile.toml "$cores" &
+    run_step signoff-tile signoff run signoff/link_tile.toml --record -j "$run_cores" &
+    [ -n "$release" ] && release_step link_tile signoff/link_tile.toml "$run_cores" &
 else
     skip_step signoff-tile "the tile did not build"
 fi
 if [ $eco_built = 1 ]; then
-    run_step signoff-tile-eco signoff run signoff/link_tile_eco.toml --record -j "$cores" &
-    [ -n "$release" ] && release_step link_tile_eco signoff/link_tile_eco.toml "$cores" &
+    run_step signoff-tile-eco signoff run signoff/link_tile_eco.toml --record -j "$run_cores" &
+    [ -n "$release" ] && release_step link_tile_eco signoff/link_tile_eco.toml "$run_cores" &
 else
     skip_step signoff-tile-eco "the ECO tile did not build"
 fi
@@ -118,14 +121,14 @@ wait_all
 
 # Then both subsystems, which read their tile's run
 if [ $top_built = 1 ]; then
-    run_step signoff-top signoff run signoff/link_subsystem.toml --record -j "$cores" &
-    [ -n "$release" ] && release_step link_subsystem signoff/link_subsystem.toml "$cores" &
+    run_step signoff-top signoff run signoff/link_subsystem.toml --record -j "$run_cores" &
+    [ -n "$release" ] && release_step link_subsystem signoff/link_subsystem.toml "$run_cores" &
 else
     skip_step signoff-top "the top did not build"
 fi
 if [ $top_eco_built = 1 ]; then
-    run_step signoff-top-eco signoff run signoff/link_subsystem_eco.toml --record -j "$cores" &
-    [ -n "$release" ] && release_step link_subsystem_eco signoff/link_subsystem_eco.toml "$cores" &
+    run_step signoff-top-eco signoff run signoff/link_subsystem_eco.toml --record -j "$run_cores" &
+    [ -n "$release" ] && release_step link_subsystem_eco signoff/link_subsystem_eco.toml "$run_cores" &
 else
     skip_step signoff-top-eco "the subsystem with the ECO tile did not build"
 fi
