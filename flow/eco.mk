@@ -106,7 +106,7 @@ views-tile-eco: $(ECO_LAYOUT)/link_tile_slow.lib $(ECO_LAYOUT)/link_tile_fast.li
 # joined its chains; the top's scan wiring stays as it was.
 .PHONY: layout-top-eco
 TOP_ECO ?= $(BUILD)/link_subsystem/eco
-TOP_ECO_COPIES := 7_finish.def link_subsystem.v link_subsystem.spef
+TOP_ECO_COPIES := 7_finish.odb 7_finish.def link_subsystem.v link_subsystem.spef
 
 $(TOP_ECO)/link_subsystem.gds: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(ECO_LAYOUT)/link_tile.gds $(ECO_LAYOUT)/link_tile.lef \
 		$(ECO_LAYOUT)/scan_chains.txt flow/merge_gds.py scripts/eco_top_chains.py | eco-lef-check

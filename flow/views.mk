@@ -16,6 +16,7 @@ view_pairs = $(foreach name,$(call view_names,$(2)),$(1)/$(name)=$(if $(filter %
 TILE_HANDOFF := $(addprefix $(VIEWS_DIR)/link_tile/,$(call view_names,link_tile))
 SUBSYSTEM_HANDOFF := $(addprefix $(VIEWS_DIR)/link_subsystem/,$(call view_names,link_subsystem))
 ECO_HANDOFF := $(addprefix $(VIEWS_DIR)/link_tile_eco/,$(call view_names,link_tile))
+SUBSYSTEM_ECO_HANDOFF := $(addprefix $(VIEWS_DIR)/link_subsystem_eco/,$(call view_names,link_subsystem))
 HANDOFF_PAIRS := $(call view_pairs,link_tile,link_tile,$(TILE_LAYOUT)) \
 	$(call view_pairs,link_subsystem,link_subsystem,$(SUBSYSTEM_LAYOUT))
 
@@ -26,6 +27,14 @@ ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
 ifeq ($(ECO_MISSING),)
 VIEW_SETS_ECO := $(ECO_HANDOFF)
 HANDOFF_PAIRS += $(call view_pairs,link_tile_eco,link_tile,$(TILE_ECO))
+endif
+
+# The subsystem with the ECO tile joins once make layout-top-eco has merged its GDS
+ifeq ($(ECO_MISSING),)
+ifneq ($(wildcard $(TOP_ECO)/link_subsystem.gds),)
+VIEW_SETS_ECO += $(SUBSYSTEM_ECO_HANDOFF)
+HANDOFF_PAIRS += $(call view_pairs,link_subsystem_eco,link_subsystem,$(TOP_ECO))
+endif
 endif
 ifneq ($(wildcard $(TILE_ECO)/9_finish.odb),)
 views: views-eco
@@ -71,9 +80,31 @@ $(SUBSYSTEM_LAYOUT)/link_subsystem_%.spef: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(TI
 $(TILE_ECO)/link_tile_%.spef: $(TILE_ECO)/9_finish.odb flow/parasitics.tcl $(tile_settings)
 	$(call extract_corner,$(tile_env) LAYOUT_DIR=$(abspath $(TILE_ECO)),$(TILE_ECO),$<,$*,$@)
 
-# Keep the SPEF files beside their databases, where make would delete them as intermediates
+# The subsystem with the ECO tile: the frozen top's database, timed and
+# extracted with the ECO tile's views
+top_eco_views_env = $(top_env) LAYOUT_DIR=$(abspath $(TOP_ECO)) BLOCK_LEFS=$(abspath $(TILE_ECO)/link_tile.lef) \
+	BLOCK_LIBS_SLOW=$(abspath $(TILE_ECO)/link_tile_slow.lib) BLOCK_LIBS_FAST=$(abspath $(TILE_ECO)/link_tile_fast.lib) \
+	BLOCK_LIBS_TYPICAL=$(abspath $(TILE_ECO)/link_tile_typical.lib)
+
+$(TOP_ECO)/link_subsystem_%.lib: $(TOP_ECO)/link_subsystem.gds $(TILE_ECO)/link_tile_%.lib \
+		flow/link_subsystem/views.tcl $(top_settings)
+	$(call run_stage,$(top_eco_views_env) VIEW_CORNER=$*,$(TOP_ECO),link_subsystem,views_$*,views)
+
+$(TOP_ECO)/link_subsystem.lef: $(TOP_ECO)/link_subsystem_slow.lib ;
+
+$(TOP_ECO)/link_subsystem_%.spef: $(TOP_ECO)/link_subsystem.gds $(TILE_ECO)/link_tile_%.lib flow/parasitics.tcl $(top_settings)
+	$(call extract_corner,$(top_eco_views_env),$(TOP_ECO),$(TOP_ECO)/7_finish.odb,$*,$@)
+
+# The subsystem's abstract must not change with the ECO tile
+$(VIEWS_DIR)/link_subsystem_eco/link_subsystem.lef: $(TOP_ECO)/link_subsystem.lef $(SUBSYSTEM_LAYOUT)/link_subsystem.lef
+	cmp $(SUBSYSTEM_LAYOUT)/link_subsystem.lef $<
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Keep the SPEF and Liberty files beside their databases, where make would delete them as intermediates
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TILE_LAYOUT)/link_tile_$(corner).spef \
-	$(SUBSYSTEM_LAYOUT)/link_subsystem_$(corner).spef $(TILE_ECO)/link_tile_$(corner).spef)
+	$(SUBSYSTEM_LAYOUT)/link_subsystem_$(corner).spef $(TILE_ECO)/link_tile_$(corner).spef \
+	$(TOP_ECO)/link_subsystem_$(corner).spef $(TOP_ECO)/link_subsystem_$(corner).lib)
 
 # Copies into the hand-off folder
 $(VIEWS_DIR)/link_tile/%.sdc: constraints/%.sdc
@@ -85,6 +116,10 @@ $(VIEWS_DIR)/link_subsystem/%.sdc: constraints/%.sdc
 	cp $< $@
 
 $(VIEWS_DIR)/link_tile_eco/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/link_subsystem_eco/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -100,11 +135,16 @@ $(VIEWS_DIR)/link_tile_eco/%: $(TILE_ECO)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/link_subsystem_eco/%: $(TOP_ECO)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Manifest of every file, its source and checksum, rewritten also when the list changes
 # A set whose sources are gone is removed.
 $(VIEWS_DIR)/.sources: FORCE
 	@mkdir -p $(@D)
 	$(if $(VIEW_SETS_ECO),,@rm -rf $(VIEWS_DIR)/link_tile_eco)
+	$(if $(filter $(SUBSYSTEM_ECO_HANDOFF),$(VIEW_SETS_ECO)),,@rm -rf $(VIEWS_DIR)/link_subsystem_eco)
 	@printf '%s\n' $(HANDOFF_PAIRS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -114,8 +154,8 @@ $(VIEWS_DIR)/README: $(VIEW_FILES) $(VIEWS_DIR)/.sources scripts/views_readme.py
 
 # The ECO set alone, which fails unless the ECO stage has written its files
 ifeq ($(ECO_MISSING),)
-views-eco: $(ECO_HANDOFF) $(VIEWS_DIR)/README
-	@echo "views-eco: $(words $(ECO_HANDOFF)) files in $(VIEWS_DIR)/link_tile_eco"
+views-eco: $(VIEW_SETS_ECO) $(VIEWS_DIR)/README
+	@echo "views-eco: $(words $(VIEW_SETS_ECO)) files in $(VIEWS_DIR)/link_tile_eco and, once made, link_subsystem_eco"
 else
 views-eco:
 	@echo "views-eco: FAIL, the tile ECO stage has not written:"
