@@ -447,8 +447,10 @@ alone does not protect it. The physical ECO must keep to these rules:
 
 The ECO adds 116 flops, all in the core clock, and the scan pins and the
 chain count stay as frozen. Each new flop is swapped for its scan twin and
-joins the core-clock chain of its nearest flop by location, after it, and
-the unchanged flops keep their chain order. The frozen core chains hold 624
+joins the core-clock chain of its nearest flop by location, just ahead of it,
+and the unchanged flops keep their chain order. No frozen clock leaf takes a
+new load. The driver of the nearest flop's clock leaf is cloned from the same
+inputs for every 20 new flops, and the clone drives them from their centre. The frozen core chains hold 624
 flops each, so no chain can exceed 624 + 116 = 740 of the 800 allowed, and the
 physical ECO's run record lists each chain's new length. The registers added
 and changed, by their netlist names, are listed with the patches in the
