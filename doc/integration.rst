@@ -398,7 +398,11 @@ Subsystem chains       Clock
 143                    ``ring_clk``, spine
 =====================  ======================================================
 
-Each tile holds 9,040 scan flops and the spine 4,848 (run flat-3). The shift
+Each tile holds 9,040 scan flops and the spine 4,848 (run flat-3). The
+elastic-buffer ECO adds 116 scan flops to each tile in core chains 5 to 9,
+which then hold 633, 648, 645, 629 and 681 flops (run tile-eco-3). Chain
+numbers, scan pins and clocks stay as they were, and the chain list of the
+subsystem with the ECO tile names the new flops. The shift
 mode times every clock at 10 ns with ``scan_enable`` held at 1 and 3.0 ns
 budgets on every port, with the uncertainty, variation and reset bound of
 the functional mode.

@@ -19,6 +19,26 @@ link_subsystem,setup_slack_ns,0.014781
 link_subsystem,synth_cells,16681
 link_subsystem,timed_endpoints,29616
 link_subsystem,wire_length_um,649603
+link_subsystem_eco,bench_ack_turnaround_cycles,14
+link_subsystem_eco,bench_avoidable_idl_dwords,0
+link_subsystem_eco,bench_nak_replay_cycles,12
+link_subsystem_eco,bench_rx_lane_bits_per_cycle,126.03
+link_subsystem_eco,bench_small_tlp_bits_per_cycle,103.81
+link_subsystem_eco,bench_tlp_goodput_bits_per_cycle,113.82
+link_subsystem_eco,bench_tx_lane_bits_per_cycle,126.03
+link_subsystem_eco,cell_area_um2,4228.33
+link_subsystem_eco,core_area_um2,210518
+link_subsystem_eco,die_area_um2,211444
+link_subsystem_eco,excepted_endpoints,160
+link_subsystem_eco,exceptions,8
+link_subsystem_eco,hold_slack_ns,0.01459
+link_subsystem_eco,max_delays_ns,1.35
+link_subsystem_eco,period_ns,1
+link_subsystem_eco,power_mw,350.47
+link_subsystem_eco,setup_slack_ns,0.014781
+link_subsystem_eco,synth_cells,16681
+link_subsystem_eco,timed_endpoints,29616
+link_subsystem_eco,wire_length_um,649603
 link_tile,bench_ack_turnaround_cycles,14
 link_tile,bench_avoidable_idl_dwords,0
 link_tile,bench_nak_replay_cycles,12
@@ -39,3 +59,23 @@ link_tile,setup_slack_ns,0.010162
 link_tile,synth_cells,41753
 link_tile,timed_endpoints,37682
 link_tile,wire_length_um,330984
+link_tile_eco,bench_ack_turnaround_cycles,14
+link_tile_eco,bench_avoidable_idl_dwords,0
+link_tile_eco,bench_nak_replay_cycles,12
+link_tile_eco,bench_rx_lane_bits_per_cycle,126.03
+link_tile_eco,bench_small_tlp_bits_per_cycle,103.81
+link_tile_eco,bench_tlp_goodput_bits_per_cycle,113.82
+link_tile_eco,bench_tx_lane_bits_per_cycle,126.03
+link_tile_eco,cell_area_um2,7606.15
+link_tile_eco,core_area_um2,19312.3
+link_tile_eco,die_area_um2,19432.6
+link_tile_eco,excepted_endpoints,944
+link_tile_eco,exceptions,18
+link_tile_eco,hold_slack_ns,0.008686
+link_tile_eco,max_delays_ns,1.35
+link_tile_eco,period_ns,1
+link_tile_eco,power_mw,41.1583
+link_tile_eco,setup_slack_ns,0.010162
+link_tile_eco,synth_cells,50913
+link_tile_eco,timed_endpoints,38146
+link_tile_eco,wire_length_um,356208

@@ -24,7 +24,8 @@ start = "build/link_subsystem/layout/link_subsystem.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the ECO changes the tile's contents only: the tile's abstract equals the frozen one, so the top's ports, cells, connections and clock tree stay as frozen"
 
-# The ECO's own targets at the top: nothing added, removed, moved or rerouted
+# The ECO's own targets at the top: no cell added, removed or resized
+# A netlist start gives no figure of moved cells or rerouted nets.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,11 +35,7 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 [[mode]]
