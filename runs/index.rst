@@ -49,6 +49,10 @@ eco-bench-1            top (RTL)     sign-off (part)  n/a        n/a        n/a 
 eco-bench-2            top (RTL)     sign-off (part)  n/a        n/a        n/a        n/a         n/a    n/a         ECO patches of c2a4aba; lock, design, bench, coverage, mutants pass
 tile-eco-1             link_tile     ECO 9_finish     5.0        0          9.8        n/a         0      7,660       elastic-buffer ECO on the frozen tile
 tile-eco-2             link_tile     ECO 9_finish     6.3        0          10.9       n/a         0      7,673       the same ECO on tile-10 (flow of 1ef68b6): 840 added, 0 moved, LEF equal
+signoff-tile-eco-1     link_tile     SIGNOFF FAIL     10.2       0          10.4       n/a         0      7,604       tile-eco-2; scan-enable and clock-leaf slew of the new registers
+tile-eco-3             link_tile     ECO 9_finish     6.3        0          9.0        n/a         0      7,675       fc0af16: repair with scan_enable free, 9 clock leaf clones
+signoff-tile-eco-2     link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,606       tile-eco-3, whole run with --record, drop 0.52%
+signoff-top-eco-1      top (spine)   SIGNOFF FAIL     14.8       0          14.6       n/a         0      4,228       frozen top with tile-eco-3; goals on unmeasured figures, ir open (tool)
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -80,3 +84,4 @@ Records
    eco-bench-first
    eco-bench-review
    tile-eco-first
+   eco-signoff-first
