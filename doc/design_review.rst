@@ -113,8 +113,8 @@ check or a run record in ``runs/`` that does not exist yet.
      - minor
      - The watermarks come from ``eb_watermark_source``, whose output nets
        are kept (kept hierarchy and dont_touch).
-     - check after synthesis that the nets exist; a trial of the change on
-       the frozen database and an equivalence check (pending)
+     - check after synthesis that the nets exist; the ECO on the frozen
+       database (run tile-eco-3) and its equivalence proofs
    * - DR-9
      - R270 maps a pin at height y to x = y, so the south replay RAM would
        have its read data at the spine end, 84 um from the north RAM's, on a
@@ -229,7 +229,14 @@ check or a run record in ``runs/`` that does not exist yet.
        input registers, the cells and nets of the lane-input cones stay as
        they are, and the lane inputs are timed again at SS with extracted
        parasitics, with setup slack of 0 or more.
-     - the physical ECO's tile sign-off (*pending*)
+     - the ECO stage, which stops if a new cell stands within 10 um of a
+       gearbox input register (nearest 46.6 um) or a net of a lane-input cone
+       is touched (none), and ``eco-lane-check-broken``; the ECO tile's
+       sign-off (run signoff-tile-eco-2, setup slack +10.2 ps at SS). The rule
+       first kept new cells out of the gearbox registers' rows; it now locks
+       every frozen cell during legalization, which is what the row rule
+       guarded, and 93 new cells share a row with a gearbox register at more
+       than 46 um
    * - ECO-5
      - The register list for the physical ECO left out scan: 100 new flops
        with no chain, the scan pins frozen and chains limited to 800. The
@@ -240,8 +247,9 @@ check or a run record in ``runs/`` that does not exist yet.
        location, which keeps every chain at 740 flops or fewer against 624
        frozen. The records are ``overflow_record`` and
        ``underflow_record``, and the tapped nets keep their frozen names.
-     - register list in the *Elastic-buffer ECO* notes; chain lengths in the
-       physical ECO's run record (*pending*)
+     - register list in the *Elastic-buffer ECO* notes; chain lengths (633
+       to 681 in chains 5 to 9) in the run record of the ECO levels' first
+       sign-off; ``scan-shift-eco`` and ``scan-shift-top-eco``
    * - ECO-6
      - The text said that the drop decision follows the lane with the
        highest DROP. With lane 0 late and lane 1 two words ahead, DROP 14 on

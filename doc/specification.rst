@@ -435,8 +435,9 @@ The lane zone's setup slack on the lane inputs is thin (about +10 ps at SS,
 which a cell moved by about 14 um or a longer wire can spend), and the logic
 alone does not protect it. The physical ECO must keep to these rules:
 
-- every new cell goes into free sites, outside the rows of the gearbox input
-  registers and at least 10 um from any of them;
+- every new cell goes into free sites at least 10 um from every gearbox input
+  register, and every frozen cell stays locked while new cells are
+  legalized, so that no cell of the lane zone can be pushed along its row;
 - no cell or net of a lane-input cone (from ``lane<L>_rx_data`` to the first
   lane-clock register) is moved, resized, rerouted or given a new load;
 - the new nets into the lane zone are routed around those cones, and unchanged

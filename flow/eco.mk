@@ -39,7 +39,7 @@ $(ECO_LAYOUT)/edits.tcl: $(ECO_LAYOUT)/points/points.txt
 # Edit, place, route and time the frozen layout, then merge its GDS
 $(ECO_LAYOUT)/9_finish.odb: $(ECO_LAYOUT)/edits.tcl flow/link_tile/eco.tcl flow/merge_gds.py $(tile_settings)
 	$(call run_stage,$(eco_env),$(ECO_LAYOUT),link_tile,eco,eco)
-	@grep "^eco: cells added" $(ECO_LAYOUT)/eco.log
+	@grep "^eco: cells added\|^eco: lane-input cones" $(ECO_LAYOUT)/eco.log
 	@grep -q "^eco: 0 slew, capacitance or fanout violations" $(ECO_LAYOUT)/eco.log || { \
 		grep "VIOLATED" $(ECO_LAYOUT)/9_electrical.rpt | head -5; \
 		echo "eco: FAIL: electrical violations in $(ECO_LAYOUT)/9_electrical.rpt"; rm -f $@; exit 1; }
@@ -48,6 +48,17 @@ $(ECO_LAYOUT)/9_finish.odb: $(ECO_LAYOUT)/edits.tcl flow/link_tile/eco.tcl flow/
 		> $(ECO_LAYOUT)/9_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/9_gds.log; exit 1)
 	@grep -q "^merge_gds: wrote" $(ECO_LAYOUT)/9_gds.log || (tail -5 $(ECO_LAYOUT)/9_gds.log; \
 		echo "FAIL: no GDS written"; rm -f $@; exit 1)
+
+# The lane-input check of the stage, seen to fail: a least distance of 100 um
+.PHONY: eco-lane-check-broken
+eco-lane-check-broken: $(ECO_LAYOUT)/9_finish.odb
+	@mkdir -p $(ECO_LAYOUT)/broken
+	@if $(eco_env) LAYOUT_DIR=$(abspath $(ECO_LAYOUT)/broken) ECO_LANE_DISTANCE=100 $(PNR) flow/link_tile/eco.tcl \
+		> $(ECO_LAYOUT)/broken/eco.log 2>&1; then \
+		echo "FAIL: the ECO stage passed new cells within 100 um of a gearbox input register"; exit 1; fi
+	@grep -q "eco: a new cell stands [0-9.]* um from a gearbox input register" $(ECO_LAYOUT)/broken/eco.log \
+		|| { tail -5 $(ECO_LAYOUT)/broken/eco.log; echo "FAIL: the stage stopped for another reason"; exit 1; }
+	@echo "PASS: the ECO stage refused new cells within 100 um of a gearbox input register"
 
 # Prove the edited netlist equal to the patched netlist, register by register
 $(ECO_LAYOUT)/equiv/points.txt: $(ECO_LAYOUT)/9_finish.odb

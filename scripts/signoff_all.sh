@@ -145,7 +145,7 @@ else
     skip_step own-checks "the layouts did not build"
 fi
 if [ $top_eco_built = 1 ]; then
-    for target in eco-equiv-broken eco-lef-check-broken eco-top-chains-broken flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco; do
+    for target in eco-equiv-broken eco-lef-check-broken eco-lane-check-broken eco-top-chains-broken flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco; do
         run_step "$target" make THREADS=2 "$target"
     done
 else

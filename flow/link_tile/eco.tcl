@@ -19,6 +19,9 @@ set start_time [clock seconds]
 # leaves drive 16 to 36 registers
 set settings(eco_clock_fanout) 20
 
+# Least distance of a new cell from a gearbox input register
+set settings(eco_lane_distance) [expr {[info exists ::env(ECO_LANE_DISTANCE)] ? $::env(ECO_LANE_DISTANCE) : 10.0}]
+
 # Instance or net of the frozen layout by name, or an error
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -577,6 +580,71 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay min -group_path_count 5 -format end > $layout_dir/eco_shift_hold.rpt
 puts [format "eco: shift mode setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Check the lane-input cones
+# The cones run from the lane data ports through any logic to the first
+# register, the gearbox input registers. No net of theirs may be touched or
+# routed again, and no new cell may stand within settings(eco_lane_distance)
+# of one of those registers.
+set cone_nets [dict create]
+set cone_registers [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+    if {[string match {lane*_rx_data*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend frontier [$bterm getNet]
+    }
+}
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $cone_nets [$net getName]]} continue
+    dict set cone_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            dict set cone_registers [$inst getName] [$inst getLocation]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+}
+set cone_touched {}
+foreach name [dict keys [dict merge $touched $repaired]] {
+    if {[dict exists $cone_nets $name]} {
+        lappend cone_touched $name
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set nearest 1e9
+set nearest_pair {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]] || [is_filler $inst]} continue
+    lassign [$inst getLocation] x y
+    dict for {register location} $cone_registers {
+        lassign $location register_x register_y
+        set distance [expr {hypot($x - $register_x, $y - $register_y) / $units}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_pair [list [$inst getName] $register]
+        }
+    }
+}
+puts [format "eco: lane-input cones: %d nets, %d gearbox input registers, %d nets touched, nearest new cell %.1f um (%s)" \
+    [dict size $cone_nets] [dict size $cone_registers] [llength $cone_touched] $nearest [join $nearest_pair " to "]]
+if {![dict size $cone_registers]} {
+    error "eco: no gearbox input register found from the lane data ports"
+}
+if {[llength $cone_touched]} {
+    error "eco: nets of the lane-input cones were touched: [lrange $cone_touched 0 9]"
+}
+if {$nearest < $settings(eco_lane_distance)} {
+    error "eco: a new cell stands [format %.1f $nearest] um from a gearbox input register: $nearest_pair"
+}
 
 if {[llength $moved]} {
     error "eco: [llength $moved] frozen cells moved"
