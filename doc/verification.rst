@@ -164,6 +164,52 @@ an underflow to four cycles, is needed only at half the core rate, which the
 collision case of port 4 alone reaches. A mutant that holds it at 0 on
 another tile would survive, and the draw has not placed one there.
 
+The tile draw of the ECO configuration applies each mutant to the tile RTL,
+and so to all eight instances, and runs the same eleven tests through the top
+bench. Its mutant numbers are its own. Two of its survivors, 22 and 23, were
+in the ECO's logic, and the bench now catches both. The draw now counts 93.3%
+of all mutants (28 of 30, and one more proved equivalent) and 95.0% of
+control mutants (19 of 20), where the two survivors had held the first figure
+at 86.7%. Survivors 10, 12 and 90 are mutants 9, 11 and 90 of the tile draw,
+at the same places in the frozen RTL, and are not observable for the reasons
+given there.
+
+====  ==========================================  ==================================================
+No.   Mutant                                      Status
+====  ==========================================  ==================================================
+22    ``rx_front_end.sv:353``, the age            Caught by buffer_errors. Around every underflow
+      condition of ``underflow_moved``            that the bench expected to be recorded, the write
+      inverted (all tiles), so that ``live`` is   pointer moved at least every third cycle, so one
+      sampled only in the first and fifth         of those two cycles always showed a move. The
+      cycles after an underflow                   bench now also drops the lanes of a running stream
+                                                  to a quarter of the rate, with lane p % 4 two
+                                                  words late. On ports 4 to 6 that lane underflows
+                                                  two or three cycles after a move, and only the
+                                                  next move, one or two cycles after the underflow,
+                                                  qualifies the record. The mutant misses it, and
+                                                  the status read fails (``EB_ERROR_STATUS reads
+                                                  0000 after lane 0 underflowed at a quarter of the
+                                                  rate, expected 0010`` on port 4).
+23    ``eb_watermark_source.sv:18``, bit 0 of     Caught by watermarks. The add watermarks whose
+      lane 1's add watermark copy stuck at 0      effect the test measured were 8 and 10, so bit 0
+      (all tiles)                                 never decided. The add side now gives each lane in
+                                                  turn an ADD of 9 against 8 on the others, on every
+                                                  port, and the latency must rise by 0.5 to 1.5
+                                                  cycles over all lanes at 8. The patched RTL gives
+                                                  0.72 to 1.14. With the mutant, lane 1's 9 acts as
+                                                  8, and the rise falls to -0.23 to 0.31 on all
+                                                  eight ports.
+====  ==========================================  ==================================================
+
+Both mutants were also applied by hand to a copy of the patched RTL, and each
+failed its test in Verilator, built and run as sign-off runs the bench. The
+quarter-rate case catches mutant 22 only where the underflow falls two or
+three cycles after a move. In this RTL that holds on ports 4 to 6. On the
+other ports the mutant still sees a move in one of its two cycles (port 0
+underflows in the cycle after a move). A change of the receive pipeline can
+move that phase while the case still passes, because it checks only the
+specified record.
+
 Known weaknesses
 ----------------
 
@@ -183,6 +229,11 @@ current RTL shows every lane of every port restarting on the last word of an
 SDS in at least one attempt. If the receive pipeline changes, the attempts can
 miss that word while the case still passes, because it checks only the
 specified recovery.
+
+Every drop watermark whose effect the watermarks test measures is 12 or 14,
+so bit 0 of a lane's drop copy is never checked. The add side has the odd
+case above. On the drop side the two-word steps already rise by 1.26 to 2.49
+cycles, which leaves a one-word step little margin.
 
 In a trial on port 2 the deskew took up to 16 words of skew on one lane at an
 L0 entry, where the specification promises 8. With 17 to 30 words the port

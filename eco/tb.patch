@@ -1,7 +1,7 @@
 diff -ruN a/tb/link_model_pkg.sv b/tb/link_model_pkg.sv
 --- a/tb/link_model_pkg.sv
 +++ b/tb/link_model_pkg.sv
-@@ -738,6 +738,8 @@
+@@ -745,6 +745,8 @@
      int fc_report_max;
      int fc_latency_min;
      int fc_latency_max;
@@ -10,7 +10,7 @@ diff -ruN a/tb/link_model_pkg.sv b/tb/link_model_pkg.sv
      int ack_delay_max;
      int ack_delay_cycle;
  
-@@ -849,6 +851,8 @@
+@@ -856,6 +858,8 @@
        fc_report_max = 1000;
        fc_latency_min = 1000;
        fc_latency_max = -1000;
@@ -19,7 +19,7 @@ diff -ruN a/tb/link_model_pkg.sv b/tb/link_model_pkg.sv
        ack_delay_max = 0;
        ack_delay_cycle = 0;
        bad_ack_for_lost = 0;
-@@ -1483,10 +1487,21 @@
+@@ -1509,10 +1513,21 @@
        if (latency < fc_report_min || latency > fc_report_max) bench_log::fail($sformatf("%s: credit_tx_limit reports %s %0d cycles after it left the elastic buffers, not %0d to %0d", name, fc_describe(fc_sent[found]), latency, fc_report_min, fc_report_max));
        if (latency < fc_latency_min) fc_latency_min = latency;
        if (latency > fc_latency_max) fc_latency_max = latency;
@@ -53,7 +53,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    real lane_phase [PORTS][4];
    bit lane_run [PORTS];
    bit checks_on = 0;
-@@ -643,7 +645,7 @@
+@@ -646,7 +648,7 @@
      int latency;
      int slack;
      best = -1000;
@@ -62,7 +62,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      foreach (partners[p].dl_cause_cycles[i]) begin
        latency = cycle - partners[p].dl_cause_cycles[i] - FRONT_END_LATENCY;
        if (latency >= DL_UP_MIN - slack && latency <= DL_UP_MAX + slack) best = latency;
-@@ -835,7 +837,7 @@
+@@ -838,7 +840,7 @@
            wait (lane_run[p]);
            next_edge = $realtime + lane_phase[p][l];
            while (lane_run[p]) begin
@@ -71,7 +71,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
              #(next_edge - $realtime);
              lane_clk[p][l] = ~lane_clk[p][l];
            end
-@@ -843,12 +845,17 @@
+@@ -846,12 +848,17 @@
          end
        end
  
@@ -90,7 +90,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
            if (index >= 0) partners[p].word_entered(l, index, cycle_at($realtime + lane_period[p]));
          end
        end
-@@ -1225,6 +1232,13 @@
+@@ -1228,6 +1235,13 @@
      end
    endtask
  
@@ -104,7 +104,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    // Clear a counter through the ring; the model counts restart from here
    task automatic clear_counter(int p, int address);
      bit [15:0] value;
-@@ -1813,6 +1827,12 @@
+@@ -1914,6 +1928,12 @@
      ring_write(1, 6'h08, 16'd256);
    endtask
  
@@ -117,7 +117,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    task automatic run_resets();
      for (int p = 0; p < PORTS; p++) begin
        traffic_kind[p] = 2;
-@@ -1827,16 +1847,31 @@
+@@ -1928,16 +1948,31 @@
      for (int p = 0; p < PORTS; p++) traffic_on[p] = 1;
      wait_cycles(300);
  
@@ -149,7 +149,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      wait_cycles(400);
  
      // Ring reset alone during an access
-@@ -1918,16 +1953,489 @@
+@@ -2019,16 +2054,534 @@
        ring_read(p, 6'(address), value);
        if (value != 0) bench_log::fail($sformatf("ring: counter %02h of port %0d reads %0d on a clean link", address, p, value));
      end
@@ -308,6 +308,19 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    end
 +  endtask
 +
++  // Each lane in turn carries an odd add watermark one word above the others, so that its bit 0
++  // alone moves the add level by one word
++  task automatic odd_add_watermarks(int p, real base);
++    real raised;
++    for (int l = 0; l < 4; l++) begin
++      for (int other = 0; other < 4; other++) ring_write(p, 6'h10 + 6'(other), watermark_value(other == l ? 9 : 8, 12));
++      link_restart(p);
++      wait_cycles(WATERMARK_SETTLE);
++      latency_window(p, WATERMARK_WINDOW, raised);
++      watermark_check(p, $sformatf("latency rise with lane %0d's add watermark at 9, the others at 8", l), raised - base, 0.5, 1.5);
++    end
++  endtask
++
 +  task automatic watermarks_port(int p);
 +    int lane;
 +    bit [15:0] value;
@@ -330,6 +343,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    lane_period[p] = 1.0056;
 +    note($sformatf("port %0d: lane period now %0.4f ns", p, lane_period[p]));
 +    watermark_lanes(p, 0, base, raised);
++    odd_add_watermarks(p, base);
 +
 +    // The link comes back with lane p % 4 late
 +    partners[p].lane_skew[lane] = WATERMARK_LEAD;
@@ -445,6 +459,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    drain(p, 3000);
 +    early_error(p);
 +    slow_start(p, SLOW_SCALE);
++    quarter_rate_underflow(p);
 +  endtask
 +
 +  // A buffer error before the SDS that follows L0 entry. Lanes 0 to 2 run at twice the rate
@@ -508,8 +523,38 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 +    if (retrains_seen[p] == pulses) bench_log::fail($sformatf("port %0d: no link_retrain within %0d cycles with slow lanes", p, waited));
 +    wait_port_up(p, 3000);
 +    ring_read(p, 6'h14, value);
++    note($sformatf("port %0d: EB_ERROR_STATUS %04h after the slow start", p, value));
 +    if (value[7:4] == 4'h0 || value[3:0] != 4'h0) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after slow lanes underflowed, expected underflow bits alone", p, value));
 +    ring_write(p, 6'h14, value);
++  endtask
++
++  // Lanes that drop to a quarter of the rate in a running stream move the write pointer every
++  // fourth cycle, so the underflow that follows can come two or three cycles after a move. Only
++  // the next move, one or two cycles after the underflow, then qualifies its record. The lanes
++  // slow down at gearbox frame word 14, so that the pause of the frame stays clear of the
++  // underflow.
++  localparam real QUARTER_SCALE = 4.0;
++
++  task automatic quarter_rate_underflow(int p);
++    int lane;
++    bit [15:0] flag;
++    bit [15:0] value;
++    int retrain_cycle;
++    lane = p % 4;
++    flag = error_bit(lane, 0);
++    set_error_skew(p, lane, 0);
++    link_restart(p);
++    wait_cycles(200);
++    while (partners[p].encoder.words_popped % 65 != 14) @(posedge lane_clk[p][0]);
++    force_buffer_error(p, 0, QUARTER_SCALE, retrain_cycle);
++    note($sformatf("port %0d: lanes at a quarter of the rate, lane %0d late, link_retrain in cycle %0d", p, lane, retrain_cycle));
++    wait_port_up(p, 3000);
++    wait_cycles(100);
++    ring_read(p, 6'h14, value);
++    if (value != flag) bench_log::fail($sformatf("port %0d: EB_ERROR_STATUS reads %04h after lane %0d underflowed at a quarter of the rate, expected %04h", p, value, lane, flag));
++    ring_write(p, 6'h14, value);
++    for (int l = 0; l < 4; l++) partners[p].lane_skew[l] = 0;
++    link_restart(p);
 +  endtask
 +
 +  // A clear of EB_ERROR_STATUS and the error it clears in the same core cycle. A CONTROL write
@@ -644,7 +689,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    endtask
  
    // STATUS follows link_state and the data link state
-@@ -2318,10 +2826,81 @@
+@@ -2420,10 +2973,81 @@
        "clocking": clocking_port(p);
        "resets": resets_port_rx(p);
        "credits": credits_port(p);
@@ -726,7 +771,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    // Sequence of the run
    initial begin
      real period_argument;
-@@ -2403,7 +2982,11 @@
+@@ -2506,7 +3130,11 @@
        credit_release_header[p] = '0;
        credit_release_data[p] = '0;
        credit_rx_empty[p] = 1;
@@ -739,7 +784,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        partners[p] = new($sformatf("port %0d partner", p), 101 + p);
        partners[p].front_end_latency = FRONT_END_LATENCY;
        partners[p].fc_report_min = FC_REPORT_MIN;
-@@ -2442,6 +3025,8 @@
+@@ -2545,6 +3173,8 @@
        end
      end
  
@@ -748,7 +793,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      // Errors: ports 1, 2 and 7 lose TLPs on the link and recover by timeout; the others are
      // judged against the receive model of the tile
      if (test_name == "errors") begin
-@@ -2463,7 +3048,7 @@
+@@ -2566,7 +3196,7 @@
        "ring": run_ring();
        "resets": run_resets();
        "credits": run_credits();
@@ -757,7 +802,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          power_up();
          scenario_go = 1;
          wait_all_ports();
-@@ -2482,6 +3067,11 @@
+@@ -2591,6 +3221,11 @@
            wait_all_ports();
            scenario_go = 0;
          end
@@ -769,7 +814,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          if (test_name == "latency") begin
            $display("latency: %0d ACK samples (%0d excluded, shortest raw %0d), %0d NAK samples (%0d excluded, shortest raw %0d), F = %0d", ack_samples, ack_excluded, ack_raw_min, nak_samples, nak_excluded, nak_raw_min, FRONT_END_LATENCY);
            $display("latency: ACK samples cover %0d of 65 gearbox phases, %0d with a SKP block in the loop; NAK samples cover %0d phases, %0d with a SKP block", phases_seen(ack_phase_seen), ack_skp_samples, phases_seen(nak_phase_seen), nak_skp_samples);
-@@ -2494,13 +3084,7 @@
+@@ -2603,13 +3238,7 @@
        default: bench_log::fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -784,7 +829,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      for (int p = 0; p < PORTS; p++) final_port_checks(p);
      finish_run();
    end
-@@ -2514,6 +3098,9 @@
+@@ -2623,6 +3252,9 @@
        "clocking": return 4;
        "ring": return 6;
        "credits": return 7;
@@ -794,12 +839,12 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: return 5;
      endcase
    endfunction
-@@ -2590,6 +3177,9 @@
+@@ -2699,6 +3331,9 @@
        "resets": limit_ns = 12000;
        "ring": limit_ns = 50000;
        "credits": limit_ns = 45000;
 +      "watermarks": limit_ns = 40000;
-+      "buffer_errors": limit_ns = 20000;
++      "buffer_errors": limit_ns = 24000;
 +      "margins": limit_ns = 30000;
        default: limit_ns = 10000;
      endcase
