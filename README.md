@@ -106,12 +106,15 @@ the project's sign-off.
                      # bench, coverage and top-level mutants through sign-off,
                      # placed tile checks, floorplan check, equivalence, early
                      # sign-off, the drop estimate's own test
-    make signoff     # every level from a clean build to GDS and views, sign-off
-                     # of link_tile then link_subsystem, every own check; one summary
+    make signoff     # every level from a clean build to GDS and views: the frozen
+                     # tile and subsystem, the ECO tile and the subsystem with it;
+                     # sign-off of all four, every own check; one summary
+                     # (SIGNOFF_RELEASE=release adds a run with the release bars)
     make unit        # the unit testbenches
     make layout-tile views-tile     # the tile to GDS and its timing views
     make layout-tile-eco views-tile-eco   # the elastic-buffer ECO on the frozen tile,
-                     # with its equivalence proof and abstract check
+                     # with its equivalence proofs, lane-cone and abstract checks
+    make layout-top-eco   # the frozen subsystem with the ECO tile in all eight places
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
@@ -143,6 +146,7 @@ differs from its source or when the folder holds a file of another build.
 | `link_tile/` | GDS, LEF abstract, Liberty at slow, typical and fast, routed netlist, SPEF at each corner, SDC of the functional and shift modes |
 | `link_subsystem/` | the same set for the subsystem, whose GDS holds the tiles merged |
 | `link_tile_eco/` | the tile after the ECO, once its stage has written `build/link_tile/eco/9_finish.odb` |
+| `link_subsystem_eco/` | the subsystem with the ECO tile, once `make layout-top-eco` has run: the frozen top's layout, netlist and abstract, its GDS merged with the ECO tile, Liberty and SPEF written with the ECO tile's views |
 
 The Liberty views are timing models of the functional mode, each written in
 a session with one corner loaded and from the constraints without driving
