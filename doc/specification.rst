@@ -477,7 +477,8 @@ resets           two lanes' pairs on every port kept through the receive resets 
                  0E06h by the core reset
 watermarks       on every port with the lanes in step: each lane's DROP of 14 in turn, the others at
                  12, at +5,600 ppm, then each lane's ADD of 10 in turn, the others at 8, at -5,600
-                 ppm, each a rise of 2 cycles from a link restart; then with lane p mod 4 three words
+                 ppm, each a rise of 2 cycles from a link restart; then each lane's ADD of 9 in turn,
+                 the others at 8, a rise of 0.5 to 1.5 cycles; then with lane p mod 4 three words
                  late, a leading lane's DROP of 14 (no change) and the late lane's (a rise of 2)
 buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 0 to 3 (ports 4 to 7),
                  with the lanes 25% fast or slow, one ``link_retrain`` for each, the sticky bit through
@@ -486,7 +487,9 @@ buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 
                  0 to 2 at twice the rate, lane 3 eight words late), which must give a retrain, and
                  lanes at a third of the rate from L0 entry, whose underflow must be recorded; then a
                  clear and an error one cycle before, in and after the meeting cycle, for an overflow
-                 on port 3 and an underflow on port 4
+                 on port 3 and an underflow on port 4; then lane p mod 4 two words late and the
+                 lanes of a running stream at a quarter of the rate, whose underflow must set that
+                 lane's bit alone
 margins          on every port the highest DROP that the register takes, which must be 14, on all lanes
                  at +5,600 ppm for 4,000 cycles with lane 3 eight words late and each lane delayed by
                  its own number of bits (no error allowed); then ADD 5 at -5,600 ppm and three
@@ -1266,7 +1269,10 @@ latency         ACK and NAK probes at random delays and block positions with the
 small_tlp       throughput with 3-dword-header TLPs without data
 errors          bad LCRC, sync-header flip, bad STP with a valid ACK hidden in the payload,
                 lost TLP, ACK with a bad CRC, NAK, replay timeout, REPLAY_NUM rollover with the
-                timer limit set through the ring; counters read back
+                timer limit set through the ring; counters read back; a NAK in the SKP window,
+                whose replay must start within 200 cycles; then eight SKP faults a port, among
+                them an SDS in place of one lane's SKP, after which the tile must resume at the
+                next SDS
 clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew
 resets          each reset alone in mid-traffic at 24 ns, ``rx_rst_n`` with the lane clocks
                 stopped, all together, and an access in the first cycle after each release
