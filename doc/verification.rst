@@ -167,7 +167,8 @@ another tile would survive, and the draw has not placed one there.
 The tile draw of the ECO configuration applies each mutant to the tile RTL,
 and so to all eight instances, and runs the same eleven tests through the top
 bench. Its mutant numbers are its own. Two of its survivors, 22 and 23, were
-in the ECO's logic, and the bench now catches both. The draw now counts 93.3%
+in the ECO's logic (run signoff-tile-eco-2), and the bench now catches both.
+The draw of run release-1.0 (signoff-tile-eco-3) counts 93.3%
 of all mutants (28 of 30, and one more proved equivalent) and 95.0% of
 control mutants (19 of 20), where the two survivors had held the first figure
 at 86.7%. Survivors 10, 12 and 90 are mutants 9, 11 and 90 of the tile draw,

@@ -17,7 +17,7 @@ tile-2                 link_tile     6_scan_stitch    -6.1       -6.1       0.0 
 tile-3                 link_tile     9_finish         32.0       0          18.1       2,342       0      7,684       35288db with receive and replay edits
 signoff-tile-3         link_tile     sign-off (part)  38.2       0          17.8       n/a         0      7,615       tile-3; timing, layout and decks only
 tile-4                 link_tile     9_finish         35.2       0          15.3       9           0      7,468       3d9b968, flow of 2a1e9c8
-signoff-tile-4         link_tile     sign-off (whole) 45.3       0          12.5       n/a         0      7,399       tile-4; bench, structure, crossings, electrical, ir failed
+signoff-tile-4         link_tile     whole sign-off   45.3       0          12.5       n/a         0      7,399       tile-4; bench, structure, crossings, electrical, ir failed
 tile-5                 link_tile     9_finish         41.9       0          18.1       11          0      7,477       flow of 5907a0c
 tile-6                 link_tile     9_finish         31.3       0          17.9       17          0      7,487       M5 straps at 2.7 um
 signoff-tile-6         link_tile     sign-off (part)  39.4       0          17.6       n/a         n/a    7,487       tile-6; electrical, slack, power, ir pass; drop 0.63%
@@ -39,7 +39,7 @@ signoff-top-2          top (spine)   SIGNOFF FAIL     67.2       0          16.2
 tile-10                link_tile     9_finish         6.3        0          13.6       2           0      7,585       ae0a58d: M6 straps 0.16 um, density 0.55, CRC cells padded
 signoff-tile-10        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       tile-10, whole run with --record, drop 0.52%
 top-6                  top (spine)   7_finish         28.1       0          16.3       3           0      4,471       8a9fd20 (hard corners) on tile-10 views
-signoff-top-3          top (spine)   sign-off (whole) 19.8       0          16.0       n/a         0      4,176       top-6, --record; drc clean, stale drc row; ir open
+signoff-top-3          top (spine)   whole sign-off   19.8       0          16.0       n/a         0      4,176       top-6, --record; drc clean, stale drc row; ir open
 flat-4                 both levels   flat timing      -3.2       -6.3       15.2       n/a         n/a    n/a         top-6 with tile-10; top's reset share to tile 4 521.5 ps
 top-8                  top (spine)   7_finish         13.7       0          15.1       3           0      4,524       0f60dc6 reset share bound, M8 and M9 mesh at 10 um
 flat-5                 both levels   flat timing      12.4       0          15.1       n/a         n/a    n/a         top-8 with tile-10; every budget and reset share met
@@ -53,6 +53,10 @@ signoff-tile-eco-1     link_tile     SIGNOFF FAIL     10.2       0          10.4
 tile-eco-3             link_tile     ECO 9_finish     6.3        0          9.0        n/a         0      7,675       fc0af16: repair with scan_enable free, 9 clock leaf clones
 signoff-tile-eco-2     link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,606       tile-eco-3, whole run with --record, drop 0.52%
 signoff-top-eco-1      top (spine)   SIGNOFF FAIL     14.8       0          14.6       n/a         0      4,228       frozen top with tile-eco-3; goals on unmeasured figures, ir open (tool)
+signoff-tile-12        link_tile     SIGNOFF PASS     10.2       0          11.1       n/a         0      7,517       release-1.0 (make signoff of 6494565), release bars PASS
+signoff-tile-eco-3     link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,606       release-1.0, ECO tile (tile-eco-3 rebuilt), release bars PASS
+signoff-top-5          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.0, run again after an out-of-memory kill; release bars FAIL on ir
+signoff-top-eco-2      top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.0, ECO subsystem; ir open (tool), release bars FAIL on ir
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -85,3 +89,4 @@ Records
    eco-bench-review
    tile-eco-first
    eco-signoff-first
+   release-1.0

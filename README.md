@@ -23,68 +23,84 @@ drawn by `scripts/layout_picture.py`).*
 (mirrored), the spine and the north band with the switch-core pins (run
 top-8, drawn by `scripts/layout_picture.py`).*
 
-**Status: link_tile is signed off; link_subsystem stands SIGNOFF OPEN on one
-tool item.** One `make signoff` on a clean checkout of `cb34f39` (run
-signoff-all-1, RTL of `b0b514a`, frozen) gave SIGNOFF PASS for link_tile
-(signoff-tile-11) and SIGNOFF OPEN for link_subsystem (signoff-top-4), whose
-only open check is the drop: the command draws each hardened tile's whole
-power at one point at its centre (6.66%). The project's own estimate, which
-draws each tile's current where it enters the tile's pins, stands in for it
-and passes (1.39% VDD, 1.41% VSS on the top grid, plus the tile's 0.52%).
-Every own check of that run passed. Still open, each in `signoff/pending`:
-the drop tool item, and a global route that starts detailed routing 2 tracks
-(tile) and 3 tracks (top) over the derated capacity. The elastic-buffer ECO
-has run on the frozen tile (run tile-eco-2), but neither ECO level has been
-signed off, and release 1.0 is not done. The
-testbench gained two cases after that run (the far end carries an SDS in
-place of one lane's SKP ordered set, and a NAK in the SKP window must bring
-its replay within 200 cycles): the top's mutant draw on the testbench of
-`d61fd45` caught mutants 97 and 108 and left 0, 6 and 93 (93.3% and 95.0%).
-Figures that rest on the RAMs' typical-only
-Liberty (paths into or out of a RAM, power and drop) are estimates.
+**Status: Release 1.0, commit `6494565` (tag `v1.0`).** One
+`make signoff SIGNOFF_RELEASE=release` on a clean checkout of `6494565` (run
+release-1.0) built all four levels from the committed sources and gave:
+
+| Level | Sign-off | Release bars (`--release`) | Open |
+|---|---|---|---|
+| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF PASS (signoff-tile-12) | SIGNOFF PASS | none |
+| link_tile_eco (the tile after the elastic-buffer ECO) | SIGNOFF PASS (signoff-tile-eco-3) | SIGNOFF PASS | none |
+| link_subsystem (frozen) | SIGNOFF OPEN (signoff-top-5) | SIGNOFF FAIL | `ir`, tool item |
+| link_subsystem_eco (the ECO tile in all eight places) | SIGNOFF OPEN (signoff-top-eco-2) | SIGNOFF FAIL | `ir`, tool item |
+
+So both tiles are signed off, and neither subsystem is: each stands open on
+the drop alone, which the release bars do not allow. Every own check of the
+run and its broken twin passed. The open items, each in `signoff/pending`:
+
+- `ir` at both subsystems, a tool item. The command draws each hardened tile's
+  whole power at one point at the tile's centre, and the drop peaks at the V6
+  vias there (6.66% VDD and 6.08% VSS frozen, 6.69% and 6.11% with the ECO
+  tile, against 2.2%). It was tried again with signoff 1.6d and gave the same
+  figures. The project's own estimate (`make top-drop`, `make top-drop-eco`),
+  which draws each tile's current where it enters the tile's pins, stands in
+  for it: 1.390% (VDD) and 1.404% (VSS) on the top grid, 1.905% and 1.920% with the tile's own 0.515%, frozen and with the ECO tile alike, within 2.2%, 0.8% and 3.0%. [doc/power.rst](doc/power.rst) says what it leaves out.
+- The global route before detailed routing ends 2 tracks (tile) and 3 tracks
+  (top) over the derated capacity. Every such edge keeps free tracks and
+  detailed routing ends clean at both levels, but neither level starts
+  detailed routing from zero overflow.
+
+Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
+RAM, power and drop) are estimates.
 
 The elastic-buffer ECO (per-lane watermarks and a sticky error status at
 registers 10h to 14h) is kept in `eco/` as patches against the frozen RTL and
-testbench. After the independent review of its text, the patched sources pass
-the bench, coverage (99.7% lines, 99.1% branches) and the mutant draw (93.3%
-and 90.0%) at the top, and the bench and coverage as the tile (run
-eco-bench-2). The ECO stage (`make layout-tile-eco views-tile-eco`) edits the
-routed tile-10 by query: 840 cells added, 265 removed, none of the 52,416 kept
-cells moved, DRC 0, setup +6.3 ps and hold +10.9 ps in the stage's own
-report, the edited netlist equal to the patched RTL, and the LEF equal to the
-frozen one (run tile-eco-2).
+testbench, and [eco/README.rst](eco/README.rst) describes its layout stage and
+sign-off. On the frozen tile the stage adds 850 cells (743 of the patch, 107
+of repair) and removes 265, moves or resizes none of the 52,416 kept cells,
+hangs the 116 new registers on 9 clones of their clock leaves' drivers, and
+keeps every new cell at least 46.5 um from the gearbox input registers. The
+ECO tile is proven equal to the patched RTL by the stage and by sign-off, its
+abstract equals the frozen one byte for byte, and the subsystem takes it with
+its own layout unchanged.
 
 ## Targets and results
 
-Every figure below comes from the run of `make signoff` on `cb34f39`
-(signoff-all-1) unless the row names another run.
+Every figure below comes from run release-1.0 (`make signoff` on
+`6494565`): signoff-tile-12, signoff-top-5, signoff-tile-eco-3,
+signoff-top-eco-2 and the own checks, unless the row names another run.
+Where the ECO levels differ, their figure follows "ECO".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.2 ps, hold +11.1 ps; top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner) | signoff-tile-11, signoff-top-4 |
-| Flat timing across both levels | every clock, both modes, both corners | func setup +12.4 ps, hold +15.1 ps; shift +281.8 ps and +15.1 ps; every tile budget and reset share met in all eight positions | signoff-all-1 |
-| Scan shift at 100 MHz | 10 ns | setup +62.4 ps tile, +164.1 ps top (sign-off); 17 tile and 144 top chains shift bit by bit | signoff-tile-11, signoff-top-4, signoff-all-1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.2 ps, hold +11.1 ps; top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); ECO tile setup +10.2 ps, hold +8.7 ps; ECO top setup +14.8 ps, hold +14.6 ps | signoff-tile-12, signoff-top-5, signoff-tile-eco-3, signoff-top-eco-2 |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +12.4 ps, hold +15.1 ps; shift +281.8 ps and +15.1 ps; every tile budget and reset share met in all eight positions; ECO func setup +12.4 ps, hold +9.0 ps | release-1.0 (`flat-timing`, `flat-timing-eco`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains shift bit by bit, frozen and ECO (longest 683 flops) | release-1.0 |
 | Tile placed timing | WNS >= -50 ps | -17.7 ps at placement | tile-10 |
 | Subsystem placed timing | WNS >= -50 ps | +5.5 ps at placement | top-8 |
-| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um) | signoff-tile-11 |
-| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-4 |
+| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO the same | signoff-tile-12, signoff-tile-eco-3 |
+| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um), ECO the same | signoff-top-5, signoff-top-eco-2 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-10 |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps) | signoff-tile-11 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-4 |
-| Cells, subsystem as placed | plan about 220,000 | 437,852 (8 x 50,328 + 35,228); 349,719 logic cells over both levels | signoff-all-1, signoff-top-4 |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-11, signoff-top-4 |
-| Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
-| Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
-| ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
-| NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO 50,913 | signoff-tile-12, signoff-tile-eco-3 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-5 |
+| Cells, subsystem as placed | plan about 220,000 | 437,852 (8 x 50,328 + 35,228); ECO 442,532 | release-1.0 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-12, signoff-top-5 |
+| Transmit lane bits a cycle a port | >= 126.0 | 126.03, ECO 126.03 | bench `workload` |
+| Receive lane bits a cycle a port | >= 126.0 | 126.03, ECO 126.03 | bench `workload` |
+| ACK turnaround, transmitter idle | <= 16 cycles | 14, ECO 14 | bench `latency` |
+| NAK to first replayed dword | <= 16 cycles | 12, ECO 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
-| SLVT share | <= 32% of cells | 5.3% tile, 2.8% spine, 5.1% flat | signoff-all-1 |
-| Static IR drop, tile share | <= 0.8% | 0.52% | signoff-tile-11 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.41% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure 6.66% stays a tool item | signoff-all-1, signoff-top-4 |
-| Design rules | no judged marker | none at either level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | signoff-tile-11, signoff-top-4 |
+| SLVT share | <= 32% of cells | 5.3% tile, 2.8% spine, 5.1% flat | release-1.0 (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.52%, ECO 0.52% | signoff-tile-12, signoff-tile-eco-3 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS, ECO the same (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.66%, ECO 6.69%) | release-1.0, signoff-top-5, signoff-top-eco-2 |
+| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | release-1.0 |
 | Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top; detailed routing ends clean | tile-10, top-8 |
-| Line and branch coverage | >= 90% | 99.7% lines and 98.7% branches (tile), 99.7% and 98.8% (top) | signoff-tile-11, signoff-top-4 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 93.3% and 85.0% | signoff-tile-11, signoff-top-4 |
+| Line and branch coverage | >= 90% | tile 99.7% and 98.7%, top 99.7% and 98.8%; ECO tile 99.7% and 99.0%, ECO top 99.7% and 99.1% | release-1.0 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%, top 93.3% and 95.0%; ECO tile 93.3% and 95.0%, ECO top 93.3% and 95.0% | release-1.0 |
+| ECO: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 52,416 | signoff-tile-eco-3 |
+| ECO: cells added, nets rerouted (tile) | <= 1,000, <= 2,650 (the ECO's own) | 850 (265 removed), 2,036 | signoff-tile-eco-3 |
+| ECO: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco-2 |
+| ECO: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.0 |
 
 The plan's cell estimates were made before the first synthesis; the
 specification gives the synthesized size (about 40,000 cells a tile). Placed
@@ -124,8 +140,11 @@ the project's sign-off.
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff` takes about 85 minutes at its fixed eight
-threads and writes its summary to `build/signoff_all/summary.txt`; CI took 15
-to 18 minutes on `cb34f39` and `6a5c17f`.
+threads without the ECO levels; with them and the release runs, at
+`SIGNOFF_CORES=14`, it took 207 minutes (run release-1.0), and four sign-off
+runs at once need more than the 47 GB of that machine (one was killed for
+memory and run again). It writes its summary to
+`build/signoff_all/summary.txt`. CI took 15 minutes on `179f7e6`.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
