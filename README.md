@@ -36,7 +36,9 @@ release-1.0) built all four levels from the committed sources and gave:
 
 So both tiles are signed off, and neither subsystem is: each stands open on
 the drop alone, which the release bars do not allow. Every own check of the
-run and its broken twin passed. The open items, each in `signoff/pending`:
+run and its broken twin passed. The frozen subsystem's first sign-off run was
+killed for memory, with four runs at once, and was run again alone on the
+same build ([runs/release-1.0.rst](runs/release-1.0.rst)). The open items, each in `signoff/pending`:
 
 - `ir` at both subsystems, a tool item. The command draws each hardened tile's
   whole power at one point at the tile's centre, and the drop peaks at the V6
