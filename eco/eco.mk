@@ -25,6 +25,31 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN) eco/eco.mk
 	fi
 	touch $@
 
+# The InitFC spacing ECO: its patch applies after both elastic-buffer patches,
+# to a copy of its own under build/eco2/src, so that the earlier tiles still build
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_PATCHES := $(ECO_PATCHES) eco/initfc.patch
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_SRC)/applied: $(ECO2_PATCHES) $(ECO_FROZEN) eco/eco.mk
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb tests $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+		echo "eco2: applying $$patch"; \
+		patch -d $(ECO2_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+			|| { echo "eco2: FAIL: $$patch does not apply after the patches before it"; exit 1; }; \
+	done
+	@if find $(ECO2_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+		echo "eco2: FAIL: rejected hunks in $(ECO2_SRC)"; exit 1; \
+	fi
+	touch $@
+
+$(ECO2_SRC)/link_tile.f: $(ECO2_SRC)/applied
+	sed -e 's#^rtl/#$(ECO2_SRC)/rtl/#' rtl/link_tile.f > $@
+
 # Synthesis of the patched tile, for its size and slack against the frozen netlist
 ECO_SYNTH := $(BUILD)/eco/synth
 
