@@ -1,24 +1,29 @@
 # Functional ECO of the tile on its frozen routed layout
 # The patched RTL comes from the ECO's own make include as build/eco/src, and
-# the frozen layout is read from TILE_LAYOUT without being rebuilt.
+# the layout that the ECO edits (ECO_BASE, the frozen tile unless a later ECO
+# names the earlier one's) is read without being rebuilt.
 
 .PHONY: layout-tile-eco views-tile-eco eco-equiv eco-equiv-rtl eco-equiv-broken eco-lef-check eco-lef-check-broken
 
 ECO_SOURCES ?= $(BUILD)/eco/src
 ECO_LAYOUT ?= $(BUILD)/link_tile/eco
+ECO_BASE ?= $(TILE_LAYOUT)
+ECO_NAME ?= eco
+ECO_PREFIX ?= eco_
+ECO_CONFIG ?= signoff/link_tile_eco.toml
 ECO_TILE_SYNTH := $(ECO_LAYOUT)/synth
 FROZEN_FILES := 9_finish.odb link_tile.v link_tile.lef scan_chains.txt
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) $(KIT_BUILD)/fakeram_256x128.lib $(KIT_BUILD)/fakeregfile_32x46.lib
-eco_cones = $(PYTHON) scripts/eco_cones.py --top link_tile --liberty $(ECO_LIBERTY)
-eco_env = $(tile_env) LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) FROZEN_LAYOUT=$(abspath $(TILE_LAYOUT)) \
-	ECO_EDITS=$(abspath $(ECO_LAYOUT)/edits.tcl)
+eco_cones = $(PYTHON) scripts/eco_cones.py --top link_tile --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX)
+eco_env = $(tile_env) LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) FROZEN_LAYOUT=$(abspath $(ECO_BASE)) \
+	ECO_EDITS=$(abspath $(ECO_LAYOUT)/edits.tcl) ECO_PREFIX=$(ECO_PREFIX)
 
 # Stamp the frozen layout by content, with no rule that could rebuild it
 $(ECO_LAYOUT)/frozen.sha: FORCE
-	@scripts/stamp.sh $@ $(addprefix $(TILE_LAYOUT)/,$(FROZEN_FILES)) \
-		|| { echo "eco: FAIL: the frozen layout in $(TILE_LAYOUT) is incomplete; run make layout-tile views-tile"; exit 1; }
+	@scripts/stamp.sh $@ $(addprefix $(ECO_BASE)/,$(FROZEN_FILES)) \
+		|| { echo "eco: FAIL: the layout in $(ECO_BASE) is incomplete; build it first"; exit 1; }
 
 # Synthesize the patched tile with the frozen tile's script and constraints
 $(ECO_TILE_SYNTH)/link_tile.v: $(ECO_SOURCES)/link_tile.f tools/synth.tcl constraints/link_tile_func.sdc | kit
@@ -26,12 +31,12 @@ $(ECO_TILE_SYNTH)/link_tile.v: $(ECO_SOURCES)/link_tile.f tools/synth.tcl constr
 
 # Find the changed cones: structure first, then the points that differ in function
 $(ECO_LAYOUT)/points/points.txt: $(ECO_TILE_SYNTH)/link_tile.v $(ECO_LAYOUT)/frozen.sha scripts/eco_cones.py $(ECO_POINTS_SCRIPT)
-	$(eco_cones) --frozen $(TILE_LAYOUT)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
+	$(eco_cones) --frozen $(ECO_BASE)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
 		--placeholders $(ECO_LAYOUT)/points_frozen.v $(ECO_LAYOUT)/points_patched.v
 	$(ECO_POINTS) link_tile $(ECO_LAYOUT)/points_frozen.v $(ECO_LAYOUT)/points_patched.v $(ECO_LAYOUT)/points
 
 $(ECO_LAYOUT)/edits.tcl: $(ECO_LAYOUT)/points/points.txt
-	$(eco_cones) --frozen $(TILE_LAYOUT)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
+	$(eco_cones) --frozen $(ECO_BASE)/link_tile.v --patched $(ECO_TILE_SYNTH)/link_tile.v \
 		--points $< --edits $@ --report $(ECO_LAYOUT)/cones.txt > $(ECO_LAYOUT)/cones.log 2>&1 \
 		|| { tail -20 $(ECO_LAYOUT)/cones.log; rm -f $@; exit 1; }
 	@grep "^eco_cones:" $(ECO_LAYOUT)/cones.log
@@ -85,7 +90,7 @@ layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt eco-e
 # Rewrite the except list of the ECO tile's frozen table from the edit list
 .PHONY: eco-except
 eco-except: $(ECO_LAYOUT)/edits.tcl
-	$(PYTHON) scripts/eco_except.py $< signoff/link_tile_eco.toml
+	$(PYTHON) scripts/eco_except.py --prefix $(ECO_PREFIX) $< $(ECO_CONFIG)
 
 # Hand-off views, one session for each corner
 $(ECO_LAYOUT)/link_tile_%.lib: $(ECO_LAYOUT)/9_finish.odb flow/link_tile/views.tcl $(tile_settings)
@@ -152,9 +157,9 @@ eco-top-chains-broken: $(TOP_ECO)/link_subsystem.gds
 # chains and on the subsystem that holds it, with reports under reports/eco.
 # Each check's broken twin runs on the frozen levels.
 .PHONY: flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco top-drop-eco own-checks-eco
-ECO_REPORTS := $(BUILD)/reports/eco
-eco_checks = $(MAKE) --no-print-directory TILE_FINAL=$(ECO_LAYOUT) SCAN_BUILD=$(BUILD)/scan/eco \
-	XPROP_BUILD=$(BUILD)/xprop/eco SUMMARIES=$(ECO_REPORTS) REPORTS=$(ECO_REPORTS)
+ECO_REPORTS := $(BUILD)/reports/$(ECO_NAME)
+eco_checks = $(MAKE) --no-print-directory TILE_FINAL=$(ECO_LAYOUT) SCAN_BUILD=$(BUILD)/scan/$(ECO_NAME) \
+	XPROP_BUILD=$(BUILD)/xprop/$(ECO_NAME) SUMMARIES=$(ECO_REPORTS) REPORTS=$(ECO_REPORTS)
 
 flat-timing-eco: $(TOP_ECO)/link_subsystem.gds
 	$(eco_checks) TOP_FINAL_NETLIST=$(TOP_ECO)/link_subsystem.v TOP_FINAL_SPEF=$(TOP_ECO)/link_subsystem.spef \
@@ -168,13 +173,56 @@ scan-shift-top-eco: $(TOP_ECO)/link_subsystem.gds
 
 # The four-state check on the patched RTL and on the ECO tile's netlist
 xprop-eco: $(ECO_LAYOUT)/9_finish.odb
-	python3 scripts/xprop.py --rtl $(ECO_SOURCES) --out $(BUILD)/xprop/eco/rtl --summary $(ECO_REPORTS)/xprop_rtl.txt; \
+	python3 scripts/xprop.py --rtl $(ECO_SOURCES) --out $(BUILD)/xprop/$(ECO_NAME)/rtl --summary $(ECO_REPORTS)/xprop_rtl.txt; \
 	status=$$?; cat $(ECO_REPORTS)/xprop_rtl.txt 2>/dev/null; exit $$status
 	$(eco_checks) XPROP_NETLIST=$(ECO_LAYOUT)/link_tile.v xprop-netlist
 
 # The own drop estimate of the subsystem with the ECO tile, from both ECO runs
 top-drop-eco: $(TOP_ECO)/link_subsystem.gds
-	$(eco_checks) TOP_DROP_DEF=$(TOP_ECO)/7_finish.def TILE_SIGNOFF_RUN=$(BUILD)/signoff/link_tile_eco \
-		TOP_SIGNOFF_RUN=$(BUILD)/signoff/link_subsystem_eco top-drop
+	$(eco_checks) TOP_DROP_DEF=$(TOP_ECO)/7_finish.def TILE_SIGNOFF_RUN=$(BUILD)/signoff/link_tile_$(ECO_NAME) \
+		TOP_SIGNOFF_RUN=$(BUILD)/signoff/link_subsystem_$(ECO_NAME) top-drop
+
+# The same estimate seen to fail, on the subsystem with the ECO tile
+.PHONY: top-drop-eco-broken
+top-drop-eco-broken: $(TOP_ECO)/link_subsystem.gds
+	$(eco_checks) TOP_DROP_DEF=$(TOP_ECO)/7_finish.def TILE_SIGNOFF_RUN=$(BUILD)/signoff/link_tile_$(ECO_NAME) \
+		TOP_SIGNOFF_RUN=$(BUILD)/signoff/link_subsystem_$(ECO_NAME) top-drop-broken
 
 own-checks-eco: flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco
+
+# The InitFC spacing ECO on the elastic-buffer ECO's routed tile
+# The same rules run again with the second ECO's sources, prefix and folders,
+# with the first ECO's layout as the one that is edited. Every level of the
+# first ECO is brought up to date before, and none of its files is rewritten.
+.PHONY: layout-tile-eco2 views-tile-eco2 layout-top-eco2 own-checks-eco2 eco2-checks-broken top-drop-eco2 top-drop-eco2-broken
+ECO2_LAYOUT := $(BUILD)/link_tile/eco2
+TOP_ECO2 := $(BUILD)/link_subsystem/eco2
+eco2_make = $(MAKE) --no-print-directory ECO_SOURCES=$(ECO2_SRC) ECO_LAYOUT=$(ECO2_LAYOUT) ECO_BASE=$(ECO_LAYOUT) \
+	ECO_NAME=eco2 ECO_PREFIX=eco2_ ECO_CONFIG=signoff/link_tile_eco2.toml TOP_ECO=$(TOP_ECO2)
+
+layout-tile-eco2: eco2-src
+	$(MAKE) --no-print-directory layout-tile-eco views-tile-eco
+	$(eco2_make) layout-tile-eco
+
+views-tile-eco2: layout-tile-eco2
+	$(eco2_make) views-tile-eco
+
+layout-top-eco2: views-tile-eco2
+	$(MAKE) --no-print-directory layout-top
+	$(eco2_make) layout-top-eco
+
+own-checks-eco2: layout-top-eco2
+	$(eco2_make) flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco
+
+eco2-checks-broken: layout-top-eco2
+	$(eco2_make) eco-equiv-broken eco-lef-check-broken eco-lane-check-broken eco-top-chains-broken
+
+top-drop-eco2: layout-top-eco2
+	$(eco2_make) top-drop-eco
+
+top-drop-eco2-broken: layout-top-eco2
+	$(eco2_make) top-drop-eco-broken
+
+.PHONY: eco2-except
+eco2-except: layout-tile-eco2
+	$(eco2_make) eco-except

@@ -1141,6 +1141,28 @@ def write_edits(options, old, new, library, old_endpoints, new_endpoints, change
     for key, net in edits.ports:
         used.add(net)
     live = logic_cone(old, library, used)
+
+    # Keep a register that the patched netlist lacks while kept logic still reads it
+    # Synthesis of the patched RTL can drop a register far from the change that
+    # the frozen netlist has, such as one whose data input is tied; its readers are
+    # not rebuilt, so removing it would leave their nets undriven.
+    def reads(name, nets):
+        cell = library.cell(old.netlist.masters[name])
+        return any(net in nets for pin, net in old.netlist.pins[name].items()
+                   if cell.direction.get(pin) == "input" and pin not in options.scan_pins)
+    kept_removed = []
+    for name in removed:
+        cell = library.cell(old.netlist.masters[name])
+        outputs = {net for pin, net in old.netlist.pins[name].items() if cell.direction.get(pin) == "output"}
+        readers = [other for other in live if reads(other, outputs)]
+        readers += [other for other, kind in old.kinds.items()
+                    if kind not in ("logic", "physical") and other not in removed_set and reads(other, outputs)]
+        if readers:
+            kept_removed.append(name)
+            print(f"eco_cones: kept {name}, which the patched netlist lacks, for its {len(readers)} kept readers "
+                  f"such as {sorted(readers)[0]}")
+    removed = [name for name in removed if name not in kept_removed]
+    edits.kept_registers = kept_removed
     released = [old.netlist.pins[name][pin] for name, pin in rewired
                 if name in old.netlist.pins and pin in old.netlist.pins[name]]
     for name in removed:
@@ -1236,6 +1258,10 @@ def write_report(options, edits, dead, removed, changed, added):
             handle.write(f"    {name}\n")
         handle.write(f"registers removed   {len(removed)}\n")
         for name in removed:
+            handle.write(f"    {name}\n")
+        kept = getattr(edits, "kept_registers", [])
+        handle.write(f"registers kept      {len(kept)} (absent from the patched netlist, read by kept logic)\n")
+        for name in kept:
             handle.write(f"    {name}\n")
         handle.write(f"cells created       {len(edits.cells)}\n")
         for name, master, connections, origin in edits.cells:

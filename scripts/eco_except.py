@@ -7,8 +7,9 @@ patterns of the cells that the ECO adds to the clock tree: the new registers
 and the clones of clock leaf drivers that feed them. It replaces the
 lines between the two marker comments of the configuration.
 
-Usage: scripts/eco_except.py EDITS_TCL CONFIG_TOML
+Usage: scripts/eco_except.py [--prefix PREFIX] EDITS_TCL CONFIG_TOML
 """
+import argparse
 import re
 import sys
 
@@ -33,7 +34,12 @@ def register_pattern(entry):
 
 
 def main():
-    edits_path, config_path = sys.argv[1:3]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--prefix", default="eco_", help="name prefix of the ECO's new cells")
+    parser.add_argument("edits")
+    parser.add_argument("config")
+    options = parser.parse_args()
+    edits_path, config_path = options.edits, options.config
     with open(edits_path) as handle:
         edits = handle.read()
     dead = tcl_list(edits, "eco_dead_cells")
@@ -46,7 +52,8 @@ def main():
     lines += [f'    "{name}",' for name in dead]
     lines += [f'    "{pattern}",' for pattern in registers]
     # The clones of clock leaf drivers that feed the new registers (flow/link_tile/eco.tcl)
-    lines.append('    "eco_clock_*",')
+    if tcl_list(edits, "eco_clock_hookups"):
+        lines.append(f'    "{options.prefix}clock_*",')
     lines.append("]")
     head, rest = config.split(BEGIN, 1)
     _, tail = rest.split(END, 1)

@@ -22,6 +22,9 @@ set settings(eco_clock_fanout) 20
 # Least distance of a new cell from a gearbox input register
 set settings(eco_lane_distance) [expr {[info exists ::env(ECO_LANE_DISTANCE)] ? $::env(ECO_LANE_DISTANCE) : 10.0}]
 
+# Name prefix of the cells and nets that the ECO adds
+set settings(eco_prefix) [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+
 # Instance or net of the frozen layout by name, or an error
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -336,8 +339,8 @@ dict for {leaf_name sinks} $leaf_sinks {
     for {set first 0} {$first < [llength $sinks]} {incr first $settings(eco_clock_fanout)} {
         set group [lrange $sinks $first [expr {$first + $settings(eco_clock_fanout) - 1}]]
         set index [llength $clock_clones]
-        set clone [odb::dbInst_create $block [$driver getMaster] "eco_clock_$index"]
-        set net [odb::dbNet_create $block "eco_clock_net_$index"]
+        set clone [odb::dbInst_create $block [$driver getMaster] "$settings(eco_prefix)clock_$index"]
+        set net [odb::dbNet_create $block "$settings(eco_prefix)clock_net_$index"]
         $net setSigType CLOCK
         foreach iterm [$driver getITerms] {
             set input [$iterm getNet]
