@@ -736,7 +736,7 @@ def run(arguments):
 
     # Read the loads and the bumps
     tile_report, own_pct, tile_power_mw, intakes = read_tile_run(arguments.tile_run, nets, supply)
-    log(f"tile's own drop {own_pct:.3f}% from {tile_report}")
+    log(f"tile's own drop {own_pct:.2f}% from {tile_report}")
     top_powers, top_source = read_top_cells(arguments.top_run, components, tiles)
     log(f"top cells: {sum(top_powers.values()) * 1e3:.2f} mW, {top_source}")
     with open_text(arguments.power, "power settings") as handle:
@@ -791,9 +791,11 @@ def run(arguments):
                                   len(sources), time.time() - started))
 
     # Print the verdict of each rail
+    # Percentages go to two decimals, because the third followed the sign-off
+    # runs that the estimate reads (1.404% and 1.405% on equal layouts).
     print(f"{'Rail':<5} {'Top grid':>9} {'Tile own':>9} {'Sum':>7}  Verdict")
     for result in results:
-        print(f"{result['net']:<5} {result['top_pct']:8.3f}% {own_pct:8.3f}% {result['sum_pct']:6.3f}%  "
+        print(f"{result['net']:<5} {result['top_pct']:8.2f}% {own_pct:8.2f}% {result['sum_pct']:6.2f}%  "
               f"{'pass' if result['passed'] else 'FAIL ' + ', '.join(result['misses'])}")
     print(f"Limits: top grid {arguments.top_limit}%, tile own {arguments.tile_limit}%, sum {arguments.sum_limit}% "
           f"of {supply} V")
@@ -872,21 +874,21 @@ def report_net(arguments, grid, drop, tiles, tile_size, tile_loads, own_pct, sup
     total = grid.current.sum()
     log(f"{net}: {grid.count:,} nodes, {len(grid.rows):,} resistors, {bumps} bumps, {total * 1e3:.1f} mA "
         f"({tile_amps * 1e3:.1f} mA in {len(tiles)} tiles), residual {grid.residual:.1e}, {seconds:.0f} s")
-    log(f"{net}: worst top-grid drop {drop[worst] * 1e3:.2f} mV ({top_pct:.3f}%) at ({x / units:.3f}, {y / units:.3f}) "
+    log(f"{net}: worst top-grid drop {drop[worst] * 1e3:.1f} mV ({top_pct:.2f}%) at ({x / units:.3f}, {y / units:.3f}) "
         f"on {grid.metals[layer]} in {where}")
     layers = [(grid.metals[index], np.nanmax(drop[grid.nodes[:, 0] == index]))
               for index in np.unique(grid.nodes[:, 0]) if np.isfinite(drop[grid.nodes[:, 0] == index]).any()]
-    log(f"{net}: worst by layer " + ", ".join(f"{metal} {value * 1e3:.2f} mV" for metal, value in reversed(layers)))
-    log(f"{net}: worst at a tile's pins {tile_worst[worst_tile]:.3f}% in {worst_tile}; "
-        + ", ".join(f"{name} {pct:.3f}%" for name, pct in sorted(tile_worst.items())))
+    log(f"{net}: worst by layer " + ", ".join(f"{metal} {value * 1e3:.1f} mV" for metal, value in reversed(layers)))
+    log(f"{net}: worst at a tile's pins {tile_worst[worst_tile]:.2f}% in {worst_tile}; "
+        + ", ".join(f"{name} {pct:.2f}%" for name, pct in sorted(tile_worst.items())))
     sum_pct = top_pct + own_pct
     misses = []
     if top_pct > arguments.top_limit:
-        misses.append(f"top grid {top_pct:.3f}% over {arguments.top_limit}%")
+        misses.append(f"top grid {top_pct:.2f}% over {arguments.top_limit}%")
     if own_pct > arguments.tile_limit:
-        misses.append(f"tile own {own_pct:.3f}% over {arguments.tile_limit}%")
+        misses.append(f"tile own {own_pct:.2f}% over {arguments.tile_limit}%")
     if sum_pct > arguments.sum_limit:
-        misses.append(f"sum {sum_pct:.3f}% over {arguments.sum_limit}%")
+        misses.append(f"sum {sum_pct:.2f}% over {arguments.sum_limit}%")
     for miss in misses:
         log(f"{net}: miss: {miss}")
     return {"net": net, "top_pct": top_pct, "sum_pct": sum_pct, "passed": not misses, "misses": misses}
