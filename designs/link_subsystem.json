@@ -279,7 +279,8 @@
    "+test=clocking",
    "+test=resets",
    "+test=ring",
-   "+test=credits"
+   "+test=credits",
+   "+test=dl_init"
   ],
   "timescale": "1ns/1ps"
  },

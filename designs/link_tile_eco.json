@@ -108,7 +108,8 @@
    "+test=credits",
    "+test=watermarks",
    "+test=buffer_errors",
-   "+test=margins"
+   "+test=margins",
+   "+test=dl_init"
   ],
   "timescale": "1ns/1ps"
  },
