@@ -81,11 +81,19 @@ eco-equiv-broken: $(ECO_LAYOUT)/points/points.txt
 	@echo "PASS: the proof found $$(wc -l < $<) points of the frozen layout different from the patched netlist"
 
 # Prove the edited layout equal to the patched RTL, as CI proves the placed tile
-eco-equiv-rtl: $(ECO_LAYOUT)/9_finish.odb
+# ECO_RTL_NETLIST names the netlist proven against the RTL: the edited layout's,
+# or the patched synthesis, which the rule above proves equal to the edited
+# layout register by register.
+ECO_RTL_NETLIST ?= $(ECO_LAYOUT)/link_tile.v
+$(ECO_LAYOUT)/equiv_rtl/passed: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt $(ECO_SOURCES)/link_tile.f
+	rm -f $@
 	KIT_BUILD=$(KIT_BUILD) THREADS=$(THREADS) tools/equiv.sh link_tile $(ECO_SOURCES)/link_tile.f \
-		$(ECO_LAYOUT)/link_tile.v $(ECO_TILE_SYNTH)/stages $(ECO_LAYOUT)/equiv_rtl
+		$(ECO_RTL_NETLIST) $(ECO_TILE_SYNTH)/stages $(ECO_LAYOUT)/equiv_rtl
+	touch $@
 
-layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt eco-equiv-rtl
+eco-equiv-rtl: $(ECO_LAYOUT)/equiv_rtl/passed
+
+layout-tile-eco: $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/equiv/points.txt $(ECO_LAYOUT)/equiv_rtl/passed
 
 # Rewrite the except list of the ECO tile's frozen table from the edit list
 .PHONY: eco-except
@@ -197,8 +205,13 @@ own-checks-eco: flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco
 .PHONY: layout-tile-eco2 views-tile-eco2 layout-top-eco2 own-checks-eco2 eco2-checks-broken top-drop-eco2 top-drop-eco2-broken
 ECO2_LAYOUT := $(BUILD)/link_tile/eco2
 TOP_ECO2 := $(BUILD)/link_subsystem/eco2
+# The edited layout's netlist is proven against the RTL in two steps. Proven
+# directly, the check found no relation between the registers in 1,500 s, with
+# the hints of either ECO's synthesis; the edited layout equals the patched
+# synthesis register by register, and that synthesis equals the RTL.
 eco2_make = $(MAKE) --no-print-directory ECO_SOURCES=$(ECO2_SRC) ECO_LAYOUT=$(ECO2_LAYOUT) ECO_BASE=$(ECO_LAYOUT) \
-	ECO_NAME=eco2 ECO_PREFIX=eco2_ ECO_CONFIG=signoff/link_tile_eco2.toml TOP_ECO=$(TOP_ECO2)
+	ECO_NAME=eco2 ECO_PREFIX=eco2_ ECO_CONFIG=signoff/link_tile_eco2.toml TOP_ECO=$(TOP_ECO2) \
+	ECO_RTL_NETLIST=$(ECO2_LAYOUT)/synth/link_tile.v
 
 layout-tile-eco2: eco2-src
 	$(MAKE) --no-print-directory layout-tile-eco views-tile-eco
