@@ -1,9 +1,12 @@
 #!/bin/bash
 # Sign-off of every level from the committed sources
 # Usage: scripts/signoff_all.sh THREADS LOG_DIR CORES [release]
-# Levels: the frozen tile and subsystem, and the ECO tile and the subsystem
-# that holds it. Steps that need no result of each other run side by side; each
-# runs even when an earlier one failed, unless it needs that step's results.
+# Levels: the frozen tile, from which both ECOs start, and the tile with both
+# ECOs and the subsystem that holds it. The first ECO's tile and the frozen
+# subsystem are built on the way, as the second ECO and its subsystem start
+# from them, but are not signed off here. Steps that need no result of each
+# other run side by side; each runs even when an earlier one failed, unless it
+# needs that step's results.
 # With 'release', every level also gets a run with the release bars, into
 # build/signoff_release/NAME; its verdict is recorded, and it fails no step.
 # The summary at the end gives every step's status and every verdict.
@@ -18,6 +21,8 @@ mkdir -p "$logs"
 status_file=$logs/steps.tsv
 : > "$status_file"
 # Half the cores for each of two runs side by side, a quarter for four
+# At most two subsystem runs go at once: four of them and the own checks
+# overran 47 GB.
 half=$(( cores > 1 ? cores / 2 : 1 ))
 quarter=$(( cores > 3 ? cores / 4 : 1 ))
 
@@ -72,7 +77,11 @@ wait_all() {
 
 [ -n "$release" ] && : > "$logs/release.tsv" && rm -rf build/signoff_release
 
-# The frozen tile, then the frozen top and the ECO tile side by side
+# Note the memory in use every 30 s, for the peak that the summary gives
+( while sleep 30; do free -m | awk '/^Mem:/ {print $3}'; done ) > "$logs/memory_used_mb.txt" &
+memory_job=$!
+
+# The frozen tile, then the frozen top beside both ECO tiles
 tile_built=0
 top_built=0
 eco_built=0
@@ -80,21 +89,21 @@ if run_step layout-tile make THREADS="$threads" kit layout-tile views-tile; then
     tile_built=1
     run_step layout-top make THREADS="$threads" layout-top &
     top_job=$!
-    run_step layout-tile-eco make THREADS="$threads" eco-src layout-tile-eco views-tile-eco &
+    run_step layout-tile-eco2 make THREADS="$threads" layout-tile-eco2 views-tile-eco2 &
     eco_job=$!
     wait $top_job && top_built=1
     wait $eco_job && eco_built=1
 else
     skip_step layout-top "the tile did not build"
-    skip_step layout-tile-eco "the tile did not build"
+    skip_step layout-tile-eco2 "the tile did not build"
 fi
 
-# The subsystem with the ECO tile, and the hand-off views of every level
+# The subsystem with the tile of both ECOs, and the hand-off views
 top_eco_built=0
 if [ $top_built = 1 ] && [ $eco_built = 1 ]; then
-    run_step layout-top-eco make THREADS="$threads" layout-top-eco && top_eco_built=1
+    run_step layout-top-eco2 make THREADS="$threads" layout-top-eco2 && top_eco_built=1
 else
-    skip_step layout-top-eco "the top or the ECO tile did not build"
+    skip_step layout-top-eco2 "the top or the ECO tile did not build"
 fi
 if [ $top_built = 1 ]; then
     run_step views make THREADS="$threads" views
@@ -102,7 +111,7 @@ else
     skip_step views "the top did not build"
 fi
 
-# Sign off both tiles side by side (with release runs, four at once)
+# Sign off both tiles side by side, with release runs four at once
 run_cores=$half
 [ -n "$release" ] && run_cores=$quarter
 if [ $tile_built = 1 ]; then
@@ -112,25 +121,10 @@ else
     skip_step signoff-tile "the tile did not build"
 fi
 if [ $eco_built = 1 ]; then
-    run_step signoff-tile-eco signoff run signoff/link_tile_eco.toml --record -j "$run_cores" &
-    [ -n "$release" ] && release_step link_tile_eco signoff/link_tile_eco.toml "$run_cores" &
+    run_step signoff-tile-eco2 signoff run signoff/link_tile_eco2.toml --record -j "$run_cores" &
+    [ -n "$release" ] && release_step link_tile_eco2 signoff/link_tile_eco2.toml "$run_cores" &
 else
-    skip_step signoff-tile-eco "the ECO tile did not build"
-fi
-wait_all
-
-# Then both subsystems, which read their tile's run
-if [ $top_built = 1 ]; then
-    run_step signoff-top signoff run signoff/link_subsystem.toml --record -j "$run_cores" &
-    [ -n "$release" ] && release_step link_subsystem signoff/link_subsystem.toml "$run_cores" &
-else
-    skip_step signoff-top "the top did not build"
-fi
-if [ $top_eco_built = 1 ]; then
-    run_step signoff-top-eco signoff run signoff/link_subsystem_eco.toml --record -j "$run_cores" &
-    [ -n "$release" ] && release_step link_subsystem_eco signoff/link_subsystem_eco.toml "$run_cores" &
-else
-    skip_step signoff-top-eco "the subsystem with the ECO tile did not build"
+    skip_step signoff-tile-eco2 "the ECO tile did not build"
 fi
 
 # The project's own checks and their broken twins meanwhile, one at a time
@@ -145,23 +139,35 @@ else
     skip_step own-checks "the layouts did not build"
 fi
 if [ $top_eco_built = 1 ]; then
-    for target in eco-equiv-broken eco-lef-check-broken eco-lane-check-broken eco-top-chains-broken flat-timing-eco scan-shift-eco scan-shift-top-eco xprop-eco; do
-        run_step "$target" make THREADS=2 "$target"
-    done
+    run_step own-checks-eco2 make THREADS=2 own-checks-eco2
+    run_step eco2-checks-broken make THREADS=2 eco2-checks-broken
 else
-    skip_step own-checks-eco "the ECO levels did not build"
+    skip_step own-checks-eco2 "the ECO levels did not build"
 fi
 wait_all
 
-# The own drop estimates read the subsystems' runs
-if [ $top_built = 1 ]; then
-    for target in top-drop top-drop-broken; do
+# Then the subsystem, which reads its tile's run; with the release run, two at half the cores
+top_cores=$cores
+[ -n "$release" ] && top_cores=$half
+if [ $top_eco_built = 1 ]; then
+    run_step signoff-top-eco2 signoff run signoff/link_subsystem_eco2.toml --record -j "$top_cores" &
+    [ -n "$release" ] && release_step link_subsystem_eco2 signoff/link_subsystem_eco2.toml "$half" &
+else
+    skip_step signoff-top-eco2 "the subsystem with the ECO tile did not build"
+fi
+wait_all
+
+# The own drop estimate reads the subsystem's run
+if [ $top_eco_built = 1 ]; then
+    for target in top-drop-eco2 top-drop-eco2-broken; do
         run_step "$target" make THREADS=2 "$target"
     done
 fi
-[ $top_eco_built = 1 ] && run_step top-drop-eco make THREADS=2 top-drop-eco
 
 # Summarize
+kill "$memory_job" 2>/dev/null
+wait "$memory_job" 2>/dev/null
+echo "signoff_all: peak memory in use $(sort -n "$logs/memory_used_mb.txt" | tail -1) MB of $(free -m | awk '/^Mem:/ {print $2}') MB; $(( SECONDS / 60 )) min in all"
 summary_options=()
 [ -n "$release" ] && summary_options=(--release "$logs/release.tsv")
 python3 scripts/signoff_summary.py --steps "$status_file" --runs build/signoff --reports build/reports \

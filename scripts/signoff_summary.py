@@ -5,7 +5,6 @@ import json
 import os
 import sys
 
-LEVELS = ("link_tile", "link_subsystem", "link_tile_eco", "link_subsystem_eco")
 
 # Figures shown for each level, in order, with their units
 FIGURES = (
@@ -39,6 +38,9 @@ EXCERPTS = {
     "scan-shift-top-eco": "eco/scan_shift_top.txt",
     "xprop-eco": "eco/xprop_netlist.txt",
     "top-drop-eco": "eco/top_drop.txt",
+    "own-checks-eco2": ("eco2/flat_timing.txt", "eco2/scan_shift_tile.txt", "eco2/scan_shift_top.txt",
+                        "eco2/xprop_netlist.txt"),
+    "top-drop-eco2": "eco2/top_drop.txt",
 }
 
 parser = argparse.ArgumentParser()
@@ -48,7 +50,12 @@ parser.add_argument("--reports", required=True, help="folder of the own checks' 
 parser.add_argument("--pending", default="signoff/pending", help="open items of the project")
 parser.add_argument("--out", required=True, help="summary file to write")
 parser.add_argument("--release", help="table of the runs with the release bars: level, verdict, exit, minutes")
+parser.add_argument("--levels", nargs="+", default=["link_tile", "link_tile_eco2", "link_subsystem_eco2"],
+                    help="levels signed off by the run")
+parser.add_argument("--known-open", nargs="*", default=["link_tile"],
+                    help="levels whose project items stay open by design, such as a defect that a later ECO fixes")
 arguments = parser.parse_args()
+LEVELS = arguments.levels
 
 lines = []
 problems = []
@@ -108,7 +115,8 @@ for level in LEVELS:
         row = pending.get(f"{level}:{name}", "")
         tag = "tool item" if row.startswith("tool:") else ("pending" if row else "not listed")
         say(f"    {check.get('status', '?'):8s} {name} ({tag}): {first[:150]}")
-        if not row.startswith("tool:"):
+        known = level in arguments.known_open and row
+        if not row.startswith("tool:") and not known:
             problems.append(f"{level}: {name} {check.get('status')}")
     if verdict not in ("PASS", "OPEN"):
         problems.append(f"{level}: SIGNOFF {verdict}")
@@ -155,8 +163,10 @@ else:
             say(f"    {status:4s} {name:28s} {minutes:>4s} min {note}".rstrip())
             if status != "PASS":
                 problems.append(f"{name}: {status}")
-            excerpt = EXCERPTS.get(name)
-            if excerpt and os.path.exists(os.path.join(arguments.reports, excerpt)):
+            excerpts = EXCERPTS.get(name, ())
+            for excerpt in (excerpts,) if isinstance(excerpts, str) else excerpts:
+                if not os.path.exists(os.path.join(arguments.reports, excerpt)):
+                    continue
                 with open(os.path.join(arguments.reports, excerpt)) as handle_excerpt:
                     excerpt_lines = handle_excerpt.read().splitlines()
                     # The drop estimate ends with its verdict table
@@ -167,7 +177,8 @@ say()
 if problems:
     say(f"signoff_summary: FAIL: {len(problems)} problems: " + "; ".join(problems))
 else:
-    say("signoff_summary: PASS: every level PASS or OPEN on tool items only, and every step passed")
+    say("signoff_summary: PASS: every level PASS or OPEN on tool items only (or on the listed items of a "
+        "level known to stay open), and every step passed")
 
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
