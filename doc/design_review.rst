@@ -247,7 +247,7 @@ check or a run record in ``runs/`` that does not exist yet.
        location, which keeps every chain at 740 flops or fewer against 624
        frozen. The records are ``overflow_record`` and
        ``underflow_record``, and the tapped nets keep their frozen names.
-     - register list in the *Elastic-buffer ECO* notes; chain lengths (633
+     - register list in the *Tile ECOs* notes; chain lengths (633
        to 681 in chains 5 to 9) in the run record of the ECO levels' first
        sign-off; ``scan-shift-eco`` and ``scan-shift-top-eco``
    * - ECO-6

@@ -455,7 +455,7 @@ inputs for every 20 new flops, and the clone drives them from their centre. The 
 flops each, so no chain can exceed 624 + 116 = 740 of the 800 allowed, and the
 physical ECO's run record lists each chain's new length. The registers added
 and changed, by their netlist names, are listed with the patches in the
-*Elastic-buffer ECO* notes, section *Registers*.
+*Tile ECOs* notes, section *Elastic-buffer ECO registers*.
 
 Verification of the ECO
 -----------------------
@@ -497,6 +497,144 @@ margins          on every port the highest DROP that the register takes, which m
 ===============  ===================================================================================
 
 Every other run reads EB_ERROR_STATUS of three ports at its end and expects 0.
+
+InitFC spacing ECO
+==================
+
+The second ECO corrects the interval between repeated InitFC sets in
+DL_Init. The frozen tile and the elastic-buffer ECO start the InitFC period in
+the cycle that DL_Init asks for InitFC, not when the first DLLP of a set
+leaves. At an L0 entry the first set waits behind the EIEOS and SDS blocks
+while the period already runs, so when DL_Init lasts longer than one period the
+second set reaches the lanes 57 cycles after the first instead of 64 (section
+*Transmit framing*). The ECO restarts the period in the cycle that the framer
+takes a set's first DLLP.
+
+The ECO lands on the elastic-buffer ECO's routed tile, in all eight instances,
+with the outline, pins and macro placement unchanged. ``eco/initfc.patch``
+changes ``dllp_transmitter.sv`` alone and applies after both elastic-buffer
+patches. ``make eco2-src`` writes the patched sources to ``build/eco2/src``.
+The frozen sources and the first ECO's patches stay as they are, so both
+earlier tiles still build.
+
+InitFC at the lanes
+-------------------
+
+The times below are counted in core cycles at the lane outputs. A data beat is
+a beat of a data block. The EIEOS, SDS and SKP blocks and the gearbox's stall
+cycle (one in 65) carry none. In DL_Init the tile sends sets of InitFC1, or of
+InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
+
+- each DLLP of a set goes in the first data beat at least 2 cycles after the
+  one before;
+- the next set's P goes in the first data beat at least 64 cycles after the
+  last set's P;
+- a set is never cut short by the period, and a DLLP may share the last beat
+  of a data block with EDS.
+
+The entries differ only in where the first set starts.
+
+=================================  ==========================================================
+DL_Init entry                      First set, and what follows
+=================================  ==========================================================
+at the L0 entry                    P in the first data beat after the EIEOS and SDS blocks
+                                   (eight beats after the EIEOS starts); the next P 64 cycles
+                                   later, the frozen tile's 57
+``credit_rx_empty`` seen later     P in the first data beat from the cycle that DL_Init asks,
+than the L0 entry                  plus the transmitter's two cycles; then every 64 cycles
+a SKP block or the stall cycle     the DLLP goes in the first data beat after it; a set can be
+in the way                         split by a SKP block, and the next P still counts from the
+                                   P that was sent
+EDS in the way                     EDS waits for no InitFC; the DLLP goes in the block's last
+                                   beat beside EDS if it fits, else after the SKP block
+retrain through RECOVERY           no InitFC, because the data link stays in DL_Active
+link down inside a set             the lanes carry the DLLPs that left before they go to 0,
+                                   and the next DL_Init starts a new set at P
+FC_INIT1 to FC_INIT2               the InitFC2 sets start at once; when the presentation
+                                   register already held the next InitFC1 of a set, that DLLP
+                                   leaves as InitFC2 of its class and the InitFC2 sets go on
+                                   from there, as in every earlier release
+=================================  ==========================================================
+
+The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
+overdue UpdateFC, ACK, InitFC, UpdateFC) and the sets' contents do not change,
+InitFC still goes only in DL_Init, the ACK turnaround (14 cycles) and the NAK
+replay (12 cycles) of the loop budgets and the throughput stay as they are,
+and none of the elastic-buffer ECO's registers changes.
+
+Registers
+---------
+
+No register is added or removed. The next state of
+``u_dllp_transmitter/initfc_timer[5:0]`` changes. The timer loads 2 in the
+cycle after the framer takes a set's first DLLP, which is the count that an
+unhindered first DLLP sees, and otherwise counts as before. ``initfc_index``
+and every other register keep their function.
+
+Physical ECO
+------------
+
+The physical ECO starts from the elastic-buffer ECO's routed tile and keeps
+its rules (section *Physical ECO* of the elastic-buffer ECO): the new cells go
+into free sites at least 10 um from every gearbox input register with every
+kept cell locked, no cell or net of a lane-input cone is touched, the touched
+nets are routed again incrementally, the rows are filled, and the tile is timed
+again with its own extraction. The change adds no flop, so the scan chains and
+the clock tree keep every sink.
+
+The tile has no spare cells, so the change cannot be made in the metal and via
+layers alone. The timer's new cone needs new cells in free sites, and the
+ECO therefore changes the tile's base layers. A later base revision that wants
+metal-only ECOs needs a spare-cell plan:
+
+- a spread of tied-off spare gates (inverters, NAND2, NOR2, AO22, OA22,
+  2-input multiplexers and a few XOR2) of about 1% of the tile's cells, in every
+  zone and within about 30 um of any register;
+- spare scan flops on the core clock tree's leaves, with their clock pins
+  connected and their scan pins in a chain, so that a new register needs no
+  clock or chain change;
+- spare cells kept out of the lane zone's 10 um keep-out, so that a metal ECO
+  never crowds the lane-input cones;
+- an ECO stage that maps the new cone onto spare cells by location and changes
+  only metal and vias, with equivalence and the frozen checks as now.
+
+The ECO's own targets are set here, before the stage runs, from the edit list
+of its cone search, which gives 244 new cells for the timer's six endpoints and
+7 kept cells that no kept endpoint reaches any more.
+
+==================  ==============  =======================================================
+Figure              Target          Reason
+==================  ==============  =======================================================
+cells moved         0               every kept cell stays locked
+cells resized       0               repair changes only new cells
+cells added         at most 500     the cone's 244 cells and the buffers that repair adds
+nets rerouted       at most 1,200   the cone's nets, their neighbours and the repaired nets
+==================  ==============  =======================================================
+
+The abstract must equal the frozen one byte for byte, the edited tile must be
+proven equal to the RTL with both patches, and the lane-input cone check must
+pass. The subsystem with this tile is the frozen top's layout, copied and
+compared byte for byte, with its GDS merged again, as for the first ECO.
+
+Verification of the ECO
+-----------------------
+
+Run ``dl_init`` of the testbench times every InitFC set of every port to the
+cycle against the rules above. It fails on the frozen tile and on the
+elastic-buffer ECO tile and passes with both patches. It stays in the
+testbench of every level.
+
+=========  ===========================================================================
+Run        Checks
+=========  ===========================================================================
+dl_init    on every port: DL_Init from the L0 entry with the far end silent for four or
+           more periods and then in FC_INIT1 for three or more, so that the tile repeats
+           both kinds of set; a retrain through RECOVERY, after which no InitFC may come;
+           the link down and up from DL_Active with DL_Init starting 0 to 67 cycles after
+           the entry; the link down inside an InitFC1 set (none, P alone, or P and NP on
+           the lanes), then a new entry. The run fails unless the sets met a SKP block,
+           the stall cycle and an EDS.
+=========  ===========================================================================
 
 Lane format
 ===========

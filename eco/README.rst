@@ -1,21 +1,26 @@
-Elastic-buffer ECO
-==================
+Tile ECOs
+=========
 
-This folder holds the elastic-buffer ECO as patches against the frozen RTL and
+This folder holds the tile's two ECOs as patches against the frozen RTL and
 testbench, which stay unchanged so that the build still makes the frozen tile.
-The *Ballater-PLT link subsystem* specification, section *Elastic-buffer ECO*,
-describes the change.
+The elastic-buffer ECO (release 1.0) makes the watermarks programmable and the
+buffer errors sticky. The InitFC spacing ECO (release 1.1) applies after it and
+corrects the interval between repeated InitFC sets. The *Ballater-PLT link
+subsystem* specification, sections *Elastic-buffer ECO* and *InitFC spacing
+ECO*, describes both changes.
 
-==============  ==============================================================
-File            Content
-==============  ==============================================================
-``rtl.patch``   the RTL change, against ``rtl/``
-``tb.patch``    the testbench change, against ``tb/``
-``eco.mk``      make rules that apply and regenerate the patches
-==============  ==============================================================
+================  ============================================================
+File              Content
+================  ============================================================
+``rtl.patch``     the elastic-buffer ECO's RTL change, against ``rtl/``
+``tb.patch``      the elastic-buffer ECO's testbench change, against ``tb/``
+``initfc.patch``  the InitFC spacing ECO's RTL change, against ``rtl/`` with
+                  ``rtl.patch`` applied
+``eco.mk``        make rules that apply and regenerate the patches
+================  ============================================================
 
-Registers
----------
+Elastic-buffer ECO registers
+----------------------------
 
 The ECO adds 116 registers, all in the core clock, and changes the input cones
 of 42 registers of the frozen tile. Names are given as in the tile's netlist,
@@ -138,3 +143,24 @@ outline that the table cannot judge.
 and runs flat timing, scan shift, the four-state check and the drop estimate
 on them (``flat-timing-eco``, ``scan-shift-eco``, ``scan-shift-top-eco``,
 ``xprop-eco`` and ``top-drop-eco``, with reports in ``build/reports/eco``).
+
+InitFC spacing ECO
+------------------
+
+``make eco2-src`` copies ``rtl/``, ``tb/`` and ``tests/`` to
+``build/eco2/src`` and applies ``rtl.patch``, ``tb.patch`` and
+``initfc.patch`` in that order, each with ``--fuzz=0``. The patch changes the
+next state of ``u_dllp_transmitter/initfc_timer[5:0]`` alone and adds no
+register. ``initfc.patch`` was made the same way as the others, between a copy
+of ``build/eco/src/rtl`` and an edited copy.
+
+``make layout-tile-eco2 views-tile-eco2`` runs the same layout rules as the
+first ECO with the second ECO's sources, on the first ECO's routed tile in
+``build/link_tile/eco``, which it brings up to date first and never rewrites.
+Its results are in ``build/link_tile/eco2``, its new cells and nets are named
+``eco2_*``, and ``make eco2-except`` writes the except list of
+``signoff/link_tile_eco2.toml``. ``make layout-top-eco2`` makes the subsystem
+with this tile in all eight places under ``build/link_subsystem/eco2``, as
+``make layout-top-eco`` does for the first ECO, and ``make own-checks-eco2``,
+``eco2-checks-broken``, ``top-drop-eco2`` and ``top-drop-eco2-broken`` run the
+own checks and their broken twins on both levels.
