@@ -242,11 +242,27 @@ received nothing after the entry, with and without mutant 6. The corner of
 mutant 6 was reached with 25 words, and there every line that the errors test
 printed was the same for both designs. The trial was not kept in the bench.
 
+InitFC spacing defect
+---------------------
+
 When DL_Init lasts longer than one InitFC period after an L0 entry, the second
 InitFC set of the tile reaches the lanes 57 cycles after the first, where the
 next set must start 64 cycles after the last one started (Specification,
 Transmit framing). The first set waits behind the EIEOS and SDS while the
-tile's period count already runs. The far end flags it, but no test keeps
-DL_Init going that long after an L0 entry, so the runs do not show it. It was
-seen in a trial of the SKP fault case at an entry with the data link down,
-which was not kept.
+tile's period count already runs. Run ``dl_init`` keeps DL_Init going for
+several periods at every kind of entry and times each set to the cycle.
+
+============================================  ==========================  ========================
+Level                                         Release                     Run ``dl_init``
+============================================  ==========================  ========================
+``link_tile``, ``link_subsystem``             1.0, frozen tile            fails, listed as pending
+``link_tile_eco``, ``link_subsystem_eco``     1.0, elastic-buffer ECO     fails, listed as pending
+``link_tile_eco2``, ``link_subsystem_eco2``   1.1, both ECOs              passes
+============================================  ==========================  ========================
+
+On the levels without the fix the run's failure also stops the gate-level
+runs, coverage and the mutant draw, which need every run to pass. Their rows
+in the pending list name the defect. Before the run existed the far end
+flagged the interval, but no test kept DL_Init going that long after an L0
+entry. It was seen in a trial of the SKP fault case at an entry with the data
+link down, which was not kept.
