@@ -98,6 +98,12 @@ list check (``eco-top-chains-broken``).
     VSS      1.404%    0.515%  1.920%  pass
     Limits: top grid 2.2%, tile own 0.8%, sum 3.0% of 0.7 V
 
+A later build of ``9e61f68`` with the same command gave 1.405% (VSS) and
+1.906% (VDD sum) on an equal top layout, so the third decimal of the estimate
+does not repeat from run to run. The estimate prints two decimals from
+release 1.1 on, and these figures read 1.39%, 1.40%, 1.91% and 1.92% at that
+precision.
+
 Not run
 -------
 
