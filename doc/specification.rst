@@ -507,8 +507,10 @@ the cycle that DL_Init asks for InitFC, not when the first DLLP of a set
 leaves. At an L0 entry the first set waits behind the EIEOS and SDS blocks
 while the period already runs, so when DL_Init lasts longer than one period the
 second set reaches the lanes 57 cycles after the first instead of 64 (section
-*Transmit framing*). The ECO restarts the period in the cycle that the framer
-takes a set's first DLLP.
+*Transmit framing*). Likewise each set that a SKP block or the stall cycle
+holds back is followed by a shorter interval, 63 cycles after the stall cycle
+and 60 to 62 after a SKP block. The ECO restarts the period in the cycle that
+the framer takes a set's first DLLP.
 
 The ECO lands on the elastic-buffer ECO's routed tile, in all eight instances,
 with the outline, pins and macro placement unchanged. ``eco/initfc.patch``
@@ -520,8 +522,10 @@ earlier tiles still build.
 InitFC at the lanes
 -------------------
 
-The times below are counted in core cycles at the lane outputs. A data beat is
-a beat of a data block. The EIEOS, SDS and SKP blocks and the gearbox's stall
+The times below are core cycles. A DLLP reaches the lane outputs 4 cycles
+after the framer takes it, the same for every beat, so the intervals hold at
+the lanes too. A is the cycle in which the framer starts the EIEOS of an L0
+entry. A data beat is a beat of a data block. The EIEOS, SDS and SKP blocks and the gearbox's stall
 cycle (one in 65) carry none. In DL_Init the tile sends sets of InitFC1, or of
 InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
 
@@ -532,28 +536,46 @@ InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
 - a set is never cut short by the period, and a DLLP may share the last beat
   of a data block with EDS.
 
+The rules bound the next P from below. Where the framer stops inside a set for
+longer than a period (a retrain in DL_Init), the next P follows the set as soon
+as the rules allow, without a further wait.
+
 The entries differ only in where the first set starts.
 
 =================================  ==========================================================
 DL_Init entry                      First set, and what follows
 =================================  ==========================================================
-at the L0 entry                    P in the first data beat after the EIEOS and SDS blocks
-                                   (eight beats after the EIEOS starts); the next P 64 cycles
-                                   later, the frozen tile's 57
-``credit_rx_empty`` seen later     P in the first data beat from the cycle that DL_Init asks,
-than the L0 entry                  plus the transmitter's two cycles; then every 64 cycles
-a SKP block or the stall cycle     the DLLP goes in the first data beat after it; a set can be
-in the way                         split by a SKP block, and the next P still counts from the
-                                   P that was sent
-EDS in the way                     EDS waits for no InitFC; the DLLP goes in the block's last
-                                   beat beside EDS if it fits, else after the SKP block
-retrain through RECOVERY           no InitFC, because the data link stays in DL_Active
-link down inside a set             the lanes carry the DLLPs that left before they go to 0,
-                                   and the next DL_Init starts a new set at P
-FC_INIT1 to FC_INIT2               the InitFC2 sets start at once; when the presentation
-                                   register already held the next InitFC1 of a set, that DLLP
-                                   leaves as InitFC2 of its class and the InitFC2 sets go on
-                                   from there, as in every earlier release
+at the L0 entry                    DL_Init asks in cycle A. P in A+8, the first data beat
+                                   after the EIEOS and SDS blocks, NP in A+10, Cpl in A+12,
+                                   the next P in A+72 (the frozen tile's A+65)
+``credit_rx_empty`` seen later     P in the first data beat from the cycle after DL_Init
+than the L0 entry                  asks (the transmitter's presentation register adds one
+                                   cycle), which is 3 cycles after ``credit_rx_empty`` is
+                                   first registered high; then every 64 cycles
+a SKP block or the stall cycle     the DLLP goes in the first data beat after it (2 to 4
+in the way                         cycles late after a SKP block, 1 after the stall cycle);
+                                   a set can be split by a SKP block, and the next P counts
+                                   from the P that was sent
+EDS in the way                     the DLLP goes in the block's last beat beside EDS. In
+                                   DL_Init no TLP is sent, so a DLLP always fits there
+retrain through RECOVERY           from DL_Active, no InitFC, because the data link stays in
+                                   DL_Active. From DL_Init, the held DLLP goes in the first
+                                   data beat after the new EIEOS and SDS. The period keeps
+                                   running, so when the set ends more than 62 cycles after
+                                   its P the next P follows right after the set
+link down inside a set             the DLLPs that the framer took before ``link_l0`` fell
+                                   reach the lanes before they go to 0, one taken in that
+                                   cycle does not, and the next DL_Init starts a new set at P
+FC_INIT1 to FC_INIT2               the InitFC2 sets start at once, P in the first data beat
+                                   from 2 cycles after FC_INIT2 begins (``initfc_phase``
+                                   high). If the InitFC1 set had sent P, or P and NP, and
+                                   its next DLLP is not taken in that cycle, that class
+                                   leaves first, as InitFC2, in the first data beat from the
+                                   next cycle, and the set goes on with NP and Cpl. The first
+                                   InitFC2 set is then NP, NP, Cpl or Cpl, NP, Cpl, and
+                                   InitFC2 P first goes 64 cycles after its first DLLP. An
+                                   InitFC1 taken in the cycle FC_INIT2 begins leaves as
+                                   InitFC1. Every earlier release does the same
 =================================  ==========================================================
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
@@ -566,10 +588,11 @@ Registers
 ---------
 
 No register is added or removed. The next state of
-``u_dllp_transmitter/initfc_timer[5:0]`` changes. The timer loads 2 in the
-cycle after the framer takes a set's first DLLP, which is the count that an
-unhindered first DLLP sees, and otherwise counts as before. ``initfc_index``
-and every other register keep their function.
+``u_dllp_transmitter/initfc_timer[5:0]`` changes. When the framer takes the
+DLLP of ``initfc_index`` 0, normally a set's P, the timer holds 2 in the next
+cycle, as it does after an unhindered first DLLP, which the framer takes one
+cycle after DL_Init asks or after the period ends. Otherwise it counts as
+before. ``initfc_index`` and every other register keep their function.
 
 Physical ECO
 ------------
