@@ -44,7 +44,7 @@ diff -ruN a/tb/link_model_pkg.sv b/tb/link_model_pkg.sv
 diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
 --- a/tb/link_subsystem_tb.sv
 +++ b/tb/link_subsystem_tb.sv
-@@ -483,6 +483,8 @@
+@@ -487,6 +487,8 @@
    real core_period = 1.0;
    real ring_period = 4.0;
    real lane_period [PORTS];
@@ -53,7 +53,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    real lane_phase [PORTS][4];
    bit lane_run [PORTS];
    bit checks_on = 0;
-@@ -664,7 +666,7 @@
+@@ -668,7 +670,7 @@
      int latency;
      int slack;
      best = -1000;
@@ -62,7 +62,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      foreach (partners[p].dl_cause_cycles[i]) begin
        latency = cycle - partners[p].dl_cause_cycles[i] - FRONT_END_LATENCY;
        if (latency >= DL_UP_MIN - slack && latency <= DL_UP_MAX + slack) best = latency;
-@@ -857,7 +859,7 @@
+@@ -861,7 +863,7 @@
            wait (lane_run[p]);
            next_edge = $realtime + lane_phase[p][l];
            while (lane_run[p]) begin
@@ -71,7 +71,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
              #(next_edge - $realtime);
              lane_clk[p][l] = ~lane_clk[p][l];
            end
-@@ -865,12 +867,17 @@
+@@ -869,12 +871,17 @@
          end
        end
  
@@ -90,7 +90,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
            if (index >= 0) partners[p].word_entered(l, index, cycle_at($realtime + lane_period[p]));
          end
        end
-@@ -1247,6 +1254,13 @@
+@@ -1251,6 +1258,13 @@
      end
    endtask
  
@@ -104,7 +104,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    // Clear a counter through the ring; the model counts restart from here
    task automatic clear_counter(int p, int address);
      bit [15:0] value;
-@@ -1933,6 +1947,12 @@
+@@ -1937,6 +1951,12 @@
      ring_write(1, 6'h08, 16'd256);
    endtask
  
@@ -117,7 +117,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    task automatic run_resets();
      for (int p = 0; p < PORTS; p++) begin
        traffic_kind[p] = 2;
-@@ -1947,16 +1967,31 @@
+@@ -1951,16 +1971,31 @@
      for (int p = 0; p < PORTS; p++) traffic_on[p] = 1;
      wait_cycles(300);
  
@@ -149,7 +149,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      wait_cycles(400);
  
      // Ring reset alone during an access
-@@ -2038,16 +2073,534 @@
+@@ -2042,16 +2077,534 @@
        ring_read(p, 6'(address), value);
        if (value != 0) bench_log::fail($sformatf("ring: counter %02h of port %0d reads %0d on a clean link", address, p, value));
      end
@@ -689,7 +689,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    endtask
  
    // STATUS follows link_state and the data link state
-@@ -2574,10 +3127,81 @@
+@@ -2612,10 +3165,81 @@
        "clocking": clocking_port(p);
        "resets": resets_port_rx(p);
        "credits": credits_port(p);
@@ -771,7 +771,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
    // Sequence of the run
    initial begin
      real period_argument;
-@@ -2660,7 +3284,11 @@
+@@ -2698,7 +3322,11 @@
        credit_release_header[p] = '0;
        credit_release_data[p] = '0;
        credit_rx_empty[p] = 1;
@@ -784,7 +784,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        partners[p] = new($sformatf("port %0d partner", p), 101 + p);
        partners[p].front_end_latency = FRONT_END_LATENCY;
        partners[p].fc_report_min = FC_REPORT_MIN;
-@@ -2699,6 +3327,8 @@
+@@ -2737,6 +3365,8 @@
        end
      end
  
@@ -793,7 +793,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      // Errors: ports 1, 2 and 7 lose TLPs on the link and recover by timeout; the others are
      // judged against the receive model of the tile
      if (test_name == "errors") begin
-@@ -2721,7 +3351,7 @@
+@@ -2759,7 +3389,7 @@
        "ring": run_ring();
        "resets": run_resets();
        "credits": run_credits();
@@ -802,7 +802,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          power_up();
          scenario_go = 1;
          wait_all_ports();
-@@ -2746,6 +3376,11 @@
+@@ -2784,6 +3414,11 @@
            wait_all_ports();
            scenario_go = 0;
          end
@@ -814,7 +814,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
          if (test_name == "latency") begin
            $display("latency: %0d ACK samples (%0d excluded, shortest raw %0d), %0d NAK samples (%0d excluded, shortest raw %0d), F = %0d", ack_samples, ack_excluded, ack_raw_min, nak_samples, nak_excluded, nak_raw_min, FRONT_END_LATENCY);
            $display("latency: ACK samples cover %0d of 65 gearbox phases, %0d with a SKP block in the loop; NAK samples cover %0d phases, %0d with a SKP block", phases_seen(ack_phase_seen), ack_skp_samples, phases_seen(nak_phase_seen), nak_skp_samples);
-@@ -2758,13 +3393,7 @@
+@@ -2796,13 +3431,7 @@
        default: bench_log::fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -829,7 +829,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
      for (int p = 0; p < PORTS; p++) final_port_checks(p);
      finish_run();
    end
-@@ -2778,6 +3407,9 @@
+@@ -2816,6 +3445,9 @@
        "clocking": return 4;
        "ring": return 6;
        "credits": return 7;
@@ -839,7 +839,7 @@ diff -ruN a/tb/link_subsystem_tb.sv b/tb/link_subsystem_tb.sv
        default: return 5;
      endcase
    endfunction
-@@ -2854,6 +3486,9 @@
+@@ -2892,6 +3524,9 @@
        "resets": limit_ns = 12000;
        "ring": limit_ns = 50000;
        "credits": limit_ns = 45000;
