@@ -13,7 +13,11 @@ units and their interfaces were defined. The elastic-buffer ECO changes the
 architecture after the freeze, so it was reviewed the same way, independently
 of its writing, from the requirements and the ECO's text, working concrete
 cases. Its faults are ECO-1 to ECO-10, and the patches and the specification,
-section *Elastic-buffer ECO*, carry the fixes.
+section *Elastic-buffer ECO*, carry the fixes. The InitFC spacing ECO was
+reviewed in the same way, from the ECO's text, the patched RTL and the
+testbench, with each case measured in simulation of the patched design. Its
+faults are IS-1 to IS-10, and the specification, section *InitFC spacing ECO*,
+and the testbench carry the fixes.
 
 Bench runs are named by their ``+test`` value, unit testbenches by their file
 in ``tests/unit``, and make targets by name. A cell marked *pending* names a
@@ -308,3 +312,82 @@ check or a run record in ``runs/`` that does not exist yet.
        written for every other write.
      - ``ring`` (every refused write must answer with the kept value, and
        writes to unknown addresses still answer with the data written)
+   * - IS-1
+     - The FC_INIT1 to FC_INIT2 row named the wrong trigger and the wrong first
+       set. In run ``dl_init``, port 6, InitFC1 P is taken in cycle 2606 and
+       ``initfc_phase`` rises in 2607 with nothing held; the tile then sends
+       InitFC2 NP, NP and Cpl (2608, 2610, 2612) and InitFC2 P only in 2672.
+     - major
+     - The row gives the start to the cycle and the first InitFC2 set (NP, NP,
+       Cpl or Cpl, NP, Cpl), and says that every release does the same. The
+       order is not changed by the ECO.
+     - ``dl_init`` (port 6 reaches the case)
+   * - IS-2
+     - "Plus the transmitter's two cycles" was one cycle. Port 4: DL_Init asks
+       in 1243 and P is taken in 1244, a data beat.
+     - major
+     - P goes in the first data beat from the cycle after DL_Init asks, 3
+       cycles after ``credit_rx_empty`` is first registered high.
+     - ``dl_init`` (later entries on six ports)
+   * - IS-3
+     - Run ``dl_init`` did not time the first set of an entry or of FC_INIT2,
+       though the text said it timed every set. A copy with P one cycle late at
+       every later entry, and one with P at A+10 at every L0 entry, both passed.
+     - major
+     - The testbench gives the first InitFC DLLP of each entry and of FC_INIT2
+       a due cycle from the rules of the specification.
+     - ``dl_init``
+   * - IS-4
+     - "DL_Init starting 0 to 67 cycles after the entry" named the bench's
+       hold of ``credit_rx_empty``, not the request, and no entry asked while
+       the EIEOS or SDS was still going out.
+     - minor
+     - The run's description gives the request's place, and port 0 asks
+       during the SDS at its second entry.
+     - ``dl_init``; no entry asks during the EIEOS itself
+   * - IS-5
+     - The run's description said the lanes were checked at a link down inside
+       a set, but the far end stops decoding when ``link_state`` leaves L0,
+       before the cut set reaches the lanes.
+     - minor
+     - The description names what the framer has taken at the cut and checks
+       only the new set at P.
+     - no directed test of the lanes at the cut: the far end stops decoding
+       when the link goes down
+   * - IS-6
+     - The run's pass condition listed three events where the testbench
+       requires four: a set split by a SKP block was left out.
+     - minor
+     - The description lists all four.
+     - ``dl_init``
+   * - IS-7
+     - An unhindered first DLLP is taken with the timer at 1, not 2, and the
+       DLLP that restarts the period is the one of index 0, which after
+       FC_INIT2 begins can be NP or Cpl.
+     - minor
+     - The *Registers* text says that the timer holds 2 in the cycle after the
+       DLLP of index 0 is taken.
+     - ``dl_init`` (the 64-cycle intervals)
+   * - IS-8
+     - The text named only the 57-cycle interval at L0 entries. With the frozen
+       timer a P held back by the stall cycle is followed by 63 cycles (15
+       sets in run ``dl_init``), and one held back by a SKP block by 60 to 62.
+     - minor
+     - The ECO's description names both.
+     - ``dl_init`` (fails on both earlier tiles at these intervals too)
+   * - IS-9
+     - The RECOVERY row covered DL_Active only. From DL_Init the set goes on
+       after the new EIEOS and SDS, and when the framer stops inside a set for
+       more than a period the next P follows the set at once (P 3, NP 80, Cpl
+       82, next P 85 in a bench of the transmitter alone).
+     - minor
+     - The row covers both, and the rules say that they bound the next P from
+       below.
+     - ``dl_init`` (RECOVERY for a period inside a set on every port; the rest
+       of the set and the next P must follow within 16 cycles)
+   * - IS-10
+     - The run's log printed the frame beat as the position modulo 4, so port
+       6's P at lane cycle 133 (block 1, beat 3) read beat 0.
+     - minor
+     - The log prints the beat within the frame.
+     - ``dl_init`` log

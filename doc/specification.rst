@@ -525,9 +525,9 @@ InitFC at the lanes
 The times below are core cycles. A DLLP reaches the lane outputs 4 cycles
 after the framer takes it, the same for every beat, so the intervals hold at
 the lanes too. A is the cycle in which the framer starts the EIEOS of an L0
-entry. A data beat is a beat of a data block. The EIEOS, SDS and SKP blocks and the gearbox's stall
-cycle (one in 65) carry none. In DL_Init the tile sends sets of InitFC1, or of
-InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
+entry. A data beat is a beat of a data block. The EIEOS, SDS and SKP blocks
+and the gearbox's stall cycle (one in 65) carry none. In DL_Init the tile
+sends sets of InitFC1, or of InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
 
 - each DLLP of a set goes in the first data beat at least 2 cycles after the
   one before;
@@ -537,8 +537,8 @@ InitFC2 in FC_INIT2, for P, NP and Cpl in turn:
   of a data block with EDS.
 
 The rules bound the next P from below. Where the framer stops inside a set for
-longer than a period (a retrain in DL_Init), the next P follows the set as soon
-as the rules allow, without a further wait.
+longer than a period (a retrain in DL_Init), the next P follows the set with
+no further wait.
 
 The entries differ only in where the first set starts.
 
@@ -550,8 +550,11 @@ at the L0 entry                    DL_Init asks in cycle A. P in A+8, the first 
                                    the next P in A+72 (the frozen tile's A+65)
 ``credit_rx_empty`` seen later     P in the first data beat from the cycle after DL_Init
 than the L0 entry                  asks (the transmitter's presentation register adds one
-                                   cycle), which is 3 cycles after ``credit_rx_empty`` is
-                                   first registered high; then every 64 cycles
+                                   cycle); then every 64 cycles. DL_Init asks as many cycles
+                                   after ``credit_rx_empty`` is first high at the port as the
+                                   EIEOS starts after ``link_state`` enters L0, because both
+                                   inputs pass the same registers, so a request during the
+                                   EIEOS or SDS gives the L0 entry's timing
 a SKP block or the stall cycle     the DLLP goes in the first data beat after it (2 to 4
 in the way                         cycles late after a SKP block, 1 after the stall cycle);
                                    a set can be split by a SKP block, and the next P counts
@@ -559,23 +562,28 @@ in the way                         cycles late after a SKP block, 1 after the st
 EDS in the way                     the DLLP goes in the block's last beat beside EDS. In
                                    DL_Init no TLP is sent, so a DLLP always fits there
 retrain through RECOVERY           from DL_Active, no InitFC, because the data link stays in
-                                   DL_Active. From DL_Init, the held DLLP goes in the first
-                                   data beat after the new EIEOS and SDS. The period keeps
-                                   running, so when the set ends more than 62 cycles after
-                                   its P the next P follows right after the set
+                                   DL_Active. From DL_Init, the set is not restarted. A DLLP
+                                   that the framer took before ``link_l0`` fell is lost, as
+                                   at a link down, and the set goes on with its next DLLP in
+                                   the first data beat after the new EIEOS and SDS. The
+                                   period keeps running, so when the set ends more than 62
+                                   cycles after its P the next P goes in the first data beat
+                                   from 3 cycles after the set's Cpl
 link down inside a set             the DLLPs that the framer took before ``link_l0`` fell
                                    reach the lanes before they go to 0, one taken in that
                                    cycle does not, and the next DL_Init starts a new set at P
-FC_INIT1 to FC_INIT2               the InitFC2 sets start at once, P in the first data beat
-                                   from 2 cycles after FC_INIT2 begins (``initfc_phase``
-                                   high). If the InitFC1 set had sent P, or P and NP, and
-                                   its next DLLP is not taken in that cycle, that class
-                                   leaves first, as InitFC2, in the first data beat from the
-                                   next cycle, and the set goes on with NP and Cpl. The first
+FC_INIT1 to FC_INIT2               FC_INIT2 begins (``initfc_phase`` high) in the cycle that
+                                   the far end's InitFC completing the three classes is
+                                   reported, one cycle before ``credit_tx_limit_*`` shows it.
+                                   The InitFC2 sets start at once, P in the first data beat
+                                   from the second cycle after. An InitFC1 that the framer
+                                   takes in the first cycle still leaves as InitFC1. If the
+                                   InitFC1 set had sent P, or P and NP, its next class
+                                   leaves first, as InitFC2, when the next cycle is a data
+                                   beat, and the set goes on with NP and Cpl. The first
                                    InitFC2 set is then NP, NP, Cpl or Cpl, NP, Cpl, and
-                                   InitFC2 P first goes 64 cycles after its first DLLP. An
-                                   InitFC1 taken in the cycle FC_INIT2 begins leaves as
-                                   InitFC1. Every earlier release does the same
+                                   InitFC2 P first goes 64 cycles after its first DLLP.
+                                   Every earlier release does the same
 =================================  ==========================================================
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
@@ -642,21 +650,28 @@ compared byte for byte, with its GDS merged again, as for the first ECO.
 Verification of the ECO
 -----------------------
 
-Run ``dl_init`` of the testbench times every InitFC set of every port to the
-cycle against the rules above. It fails on the frozen tile and on the
-elastic-buffer ECO tile and passes with both patches. It stays in the
-testbench of every level.
+Run ``dl_init`` of the testbench times every InitFC DLLP of every port to the
+cycle against the rules above. Only the set after a RECOVERY in DL_Init is
+bounded rather than timed, and the lanes at a link down are not checked. The
+run fails on the frozen tile and on the elastic-buffer ECO tile and passes
+with both patches. It stays in the testbench of every level.
 
 =========  ===========================================================================
 Run        Checks
 =========  ===========================================================================
 dl_init    on every port: DL_Init from the L0 entry with the far end silent for four or
            more periods and then in FC_INIT1 for three or more, so that the tile repeats
-           both kinds of set; a retrain through RECOVERY, after which no InitFC may come;
-           the link down and up from DL_Active with DL_Init starting 0 to 67 cycles after
-           the entry; the link down inside an InitFC1 set (none, P alone, or P and NP on
-           the lanes), then a new entry. The run fails unless the sets met a SKP block,
-           the stall cycle and an EDS.
+           both kinds of set; a retrain through RECOVERY from DL_Active, after which no
+           InitFC may come; the link down and up from DL_Active with ``credit_rx_empty``
+           held low after the L0 entry, so that DL_Init asks at the EIEOS start, during
+           the SDS (port 0) or 14 to 68 cycles after the EIEOS starts; RECOVERY for one
+           period after the framer has taken a set's P, after which the rest of the set
+           and the next P must reach the far end within 16 cycles; the link down inside an
+           InitFC1 set (the framer has taken none, P alone, or P and NP of it), after which
+           the next entry must start a new set at P. The first set of every entry and of
+           every FC_INIT2 is timed with the rest. The far end stops decoding when the link
+           leaves L0, so the lanes at a cut are not checked. The run fails unless the sets
+           met a SKP block, the stall cycle and an EDS, and a set was split by a SKP block.
 =========  ===========================================================================
 
 Lane format

@@ -250,7 +250,13 @@ InitFC set of the tile reaches the lanes 57 cycles after the first, where the
 next set must start 64 cycles after the last one started (Specification,
 Transmit framing). The first set waits behind the EIEOS and SDS while the
 tile's period count already runs. Run ``dl_init`` keeps DL_Init going for
-several periods at every kind of entry and times each set to the cycle.
+several periods at every kind of entry and times each set to the cycle. The
+first set of an entry is timed from the cycle that DL_Init asks, which the
+bench takes from the first cycle that it drives ``credit_rx_empty`` high, and
+the first InitFC2 set from the tile's report of the far end's InitFC that
+completes the three classes. With the frozen timer the run also shows 63
+cycles after each set held back by the stall cycle and 60 to 62 after a SKP
+block.
 
 ============================================  ==========================  ========================
 Level                                         Release                     Run ``dl_init``
@@ -266,3 +272,66 @@ in the pending list name the defect. Before the run existed the far end
 flagged the interval, but no test kept DL_Init going that long after an L0
 entry. It was seen in a trial of the SKP fault case at an entry with the data
 link down, which was not kept.
+
+Mutants of the InitFC timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eighteen mutants of the patched InitFC logic in ``dllp_transmitter.sv`` were
+applied by hand to a copy of the RTL with both patches and run through the
+simulator, ``dl_init`` first and then the other eleven runs. Eleven failed
+``dl_init``. Of the seven that passed every run, six cannot change an output,
+and the bench was extended to catch the seventh.
+
+======  ==============================================  =====================================
+No.     Mutant                                          Status
+======  ==============================================  =====================================
+1-3     the count loaded at a set's first DLLP 1, 3, 0  caught by ``dl_init``
+4-6     the load at every InitFC, at index 1 to 3, or   caught by ``dl_init``
+        at index 2 only
+7, 8    the load in every cycle of index 0, or while    equivalent
+        the DLLP is held
+9       the load at the request (the frozen timing)     caught by ``dl_init`` (57 cycles)
+10, 11  the reload at the index wrap changed or         equivalent
+        dropped
+12      the period ends one cycle early                 caught by ``dl_init``
+13      ``==`` for ``>=`` at the end of the period      equivalent (63 is the 6-bit maximum)
+14, 15  no restart when DL_Init ends, or when the       caught by ``dl_init``
+        phase changes
+16      the index wraps to 1                            caught by ``dl_init``
+17      the timer counts on past 63                     caught by ``dl_init`` since RECOVERY
+                                                        inside a set was added (a set that
+                                                        ends 62 or more cycles after its P)
+18      the restart loads all ones                      equivalent
+======  ==============================================  =====================================
+
+The timer is read only while ``initfc_index`` is 3, and the index reaches 3
+only through the take at index 0, which loads 2, so every value written while
+the index is 0 is overwritten before it is read. That makes mutants 7, 8, 10,
+11 and 18 equivalent, and leaves the reload at the index wrap without effect
+since the patch. The six equivalences rest on that reasoning and on a random
+lockstep simulation of the transmitter alone, 200,000 cycles each with framer
+stalls of up to 120 cycles, in which no output differed (mutant 17 differed in
+1,006 cycles). No formal proof was run.
+
+Weaknesses of run ``dl_init``:
+
+- The far end stops decoding when the link leaves L0, so the lanes at a link
+  down inside a set are not checked, only the new set at P after it.
+- After RECOVERY inside a set the rest of the set and the next P are bounded
+  to 16 cycles, not timed, and their classes are not checked. The DLLP that
+  the framer took before the cut is lost.
+- At FC_INIT2 only two cases occur with this RTL: nothing due (23 times) and
+  a held class (once, port 6). A held class whose next cycle is not a data
+  beat, the next set's P pending at the change, and an InitFC1 taken in the
+  change cycle are timed by the bench but reached only with mutated RTL or
+  not at all.
+- No entry asks during the EIEOS itself, only during the SDS (port 0).
+- The due cycle of an entry assumes that ``link_state`` and
+  ``credit_rx_empty`` pass the same registers into the tile, and that of
+  FC_INIT2 that the phase changes in the cycle that the tile reports the
+  completing InitFC. Both fit every case seen, and neither is checked on its
+  own.
+- The ordering at the change to FC_INIT2 (a first InitFC2 set of NP, NP, Cpl or
+  Cpl, NP, Cpl) is in every release and is specified as it is. The run counts
+  such sets and times them, and does not fault them.
+
