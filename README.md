@@ -124,9 +124,9 @@ the project's sign-off.
                      # bench, coverage and top-level mutants through sign-off,
                      # placed tile checks, floorplan check, equivalence, early
                      # sign-off, the drop estimate's own test
-    make signoff     # every level from a clean build to GDS and views: the frozen
-                     # tile and subsystem, the ECO tile and the subsystem with it;
-                     # sign-off of all four, every own check; one summary
+    make signoff     # every level from a clean build to GDS and views; sign-off of
+                     # the frozen tile, the tile with both ECOs and the subsystem
+                     # with it, every own check; one summary
                      # (SIGNOFF_RELEASE=release adds a run with the release bars)
     make unit        # the unit testbenches
     make layout-tile views-tile     # the tile to GDS and its timing views
@@ -139,6 +139,11 @@ the project's sign-off.
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
     make eco-src     # the frozen sources with the elastic-buffer ECO applied, in build/eco/src
     make test-eco    # sign-off's source, bench, coverage and mutant checks of the ECO
+    make eco2-src    # the sources with both ECOs applied, in build/eco2/src
+    make layout-tile-eco2 views-tile-eco2   # the InitFC spacing ECO on the first ECO's
+                     # routed tile, with its proofs, lane-cone and abstract checks
+    make layout-top-eco2   # the frozen subsystem with that tile in all eight places
+    make own-checks-eco2 eco2-checks-broken top-drop-eco2   # its own checks
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff` takes about 85 minutes at its fixed eight
