@@ -4,7 +4,8 @@ Verification status
 The subsystem testbench (``tb/link_subsystem_tb.sv``) runs eight tests
 through sign-off: workload, latency, small_tlp, errors, clocking, resets, ring
 and credits. With the elastic-buffer ECO it runs eleven, with watermarks,
-buffer_errors and margins. The tile is tested where it stands, in the same bench. Sign-off
+buffer_errors and margins, and every level also runs dl_init, which only the
+tile with both ECOs passes. The tile is tested where it stands, in the same bench. Sign-off
 draws mutants from the RTL of both levels and counts a mutant as caught when
 any test fails on it. This page lists the mutants that survived the draws on
 the RTL of ``b0b514a``, and what became of each.
@@ -210,6 +211,19 @@ other ports the mutant still sees a move in one of its two cycles (port 0
 underflows in the cycle after a move). A change of the receive pipeline can
 move that phase while the case still passes, because it checks only the
 specified record.
+
+Mutants of the InitFC spacing ECO's draw
+----------------------------------------
+
+The configurations of the tile with both ECOs and of the subsystem with it
+draw mutants from the RTL with both patches and run the twelve tests. In the
+first sign-off of both levels (runs signoff-tile-eco2-1 and
+signoff-top-eco2-1) each counted 93.3% of all mutants (28 of 30) and 95.0%
+of control mutants (19 of 20) caught. The survivors are those of the
+elastic-buffer ECO's draws at the same places, 10, 12 and 90 in the tile draw
+and 0, 6 and 93 in the top draw, none of them in the changed logic. The tile
+draw placed one mutant in the InitFC timer (control mutant 92, bit 0 of
+``initfc_timer`` stuck at 1), and ``dl_init`` caught it.
 
 Known weaknesses
 ----------------

@@ -57,6 +57,9 @@ signoff-tile-12        link_tile     SIGNOFF PASS     10.2       0          11.1
 signoff-tile-eco-3     link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,606       release-1.0, ECO tile (tile-eco-3 rebuilt), release bars PASS
 signoff-top-5          top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.0, run again after an out-of-memory kill; release bars FAIL on ir
 signoff-top-eco-2      top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.0, ECO subsystem; ir open (tool), release bars FAIL on ir
+tile-eco2-1            link_tile     ECO 9_finish     6.3        0          9.0        n/a         0      7,711       InitFC spacing ECO on the ECO tile: 366 added, 0 moved, LEF equal
+signoff-tile-eco2-1    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       tile-eco2-1, whole run with --record, drop 0.52%
+signoff-top-eco2-1     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       frozen top with tile-eco2-1, --record; ir open (tool), own drop 1.40%
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -89,4 +92,5 @@ Records
    eco-bench-review
    tile-eco-first
    eco-signoff-first
+   eco2-signoff-first
    release-1.0
