@@ -239,3 +239,11 @@ top-drop-eco2-broken: layout-top-eco2
 .PHONY: eco2-except
 eco2-except: layout-tile-eco2
 	$(eco2_make) eco-except
+
+# Picture of the second ECO's new cells on the first ECO's tile
+# The drawing needs a Python with the klayout module.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: eco2-picture
+eco2-picture: layout-tile-eco2
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_LAYOUT)/9_finish.def $(ECO2_LAYOUT)/9_finish.def \
+		$(ECO2_LAYOUT)/link_tile_eco2.png --lef $(REPLAY_RAM_LEF)
