@@ -67,9 +67,11 @@ skip_step() {
 }
 
 # wait_all: wait for every background step and report whether all passed
+# The memory sampler runs to the end, so it is left out.
 wait_all() {
     local status=0
     for job in $(jobs -p); do
+        [ "$job" = "${memory_job:-}" ] && continue
         wait "$job" || status=1
     done
     return $status

@@ -112,7 +112,9 @@ for level in LEVELS:
     for name, check in others:
         failing = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
         first = failing[0].get("text", "") if failing else ""
-        row = pending.get(f"{level}:{name}", "")
+        # A row may name the check or each item; the report gives each item's reason
+        reasons = [item.get("pending", "") for item in failing]
+        row = pending.get(f"{level}:{name}", "") or (reasons[0] if reasons and all(reasons) else "")
         tag = "tool item" if row.startswith("tool:") else ("pending" if row else "not listed")
         say(f"    {check.get('status', '?'):8s} {name} ({tag}): {first[:150]}")
         known = level in arguments.known_open and row
