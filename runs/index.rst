@@ -60,6 +60,8 @@ signoff-top-eco-2      top (spine)   SIGNOFF OPEN     14.8       0          14.6
 tile-eco2-1            link_tile     ECO 9_finish     6.3        0          9.0        n/a         0      7,711       InitFC spacing ECO on the ECO tile: 366 added, 0 moved, LEF equal
 signoff-tile-eco2-1    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       tile-eco2-1, whole run with --record, drop 0.52%
 signoff-top-eco2-1     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       frozen top with tile-eco2-1, --record; ir open (tool), own drop 1.40%
+signoff-tile-13        link_tile     SIGNOFF OPEN     10.2       0          11.1       n/a         0      7,517       release-1.1a (make signoff of bf7f76c); dl_init open (defect), release bars FAIL
+signoff-tile-eco2-2    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       release-1.1a, tile with both ECOs; release bars PASS; stopped before the top
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

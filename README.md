@@ -23,86 +23,138 @@ drawn by `scripts/layout_picture.py`).*
 (mirrored), the spine and the north band with the switch-core pins (run
 top-8, drawn by `scripts/layout_picture.py`).*
 
-**Status: Release 1.0, commit `6494565` (tag `v1.0`).** One
-`make signoff SIGNOFF_RELEASE=release` on a clean checkout of `6494565` (run
-release-1.0) built all four levels from the committed sources and gave:
+**Status: Release 1.1 candidate, commit `38566da`; its release run is under
+way.** An earlier `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a
+clean checkout of `bf7f76c` (run release-1.1a) built every level from the
+committed sources, passed every own check and its broken twin, and gave the
+tile verdicts below. It then stopped before the subsystem's sign-off, because
+each phase also waited for the run's memory sampler, which `38566da`
+corrects. The subsystem's verdict comes from its first sign-off on the same
+layout (signoff-top-eco2-1, without the release bars).
 
 | Level | Sign-off | Release bars (`--release`) | Open |
 |---|---|---|---|
-| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF PASS (signoff-tile-12) | SIGNOFF PASS | none |
-| link_tile_eco (the tile after the elastic-buffer ECO) | SIGNOFF PASS (signoff-tile-eco-3) | SIGNOFF PASS | none |
-| link_subsystem (frozen) | SIGNOFF OPEN (signoff-top-5) | SIGNOFF FAIL | `ir`, tool item |
-| link_subsystem_eco (the ECO tile in all eight places) | SIGNOFF OPEN (signoff-top-eco-2) | SIGNOFF FAIL | `ir`, tool item |
+| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF OPEN (signoff-tile-13) | SIGNOFF FAIL | the InitFC spacing defect (run `dl_init` and the checks that need every run to pass) |
+| link_tile_eco2 (the tile after both ECOs) | SIGNOFF PASS (signoff-tile-eco2-2) | SIGNOFF PASS | none |
+| link_subsystem_eco2 (that tile in all eight places) | SIGNOFF OPEN (signoff-top-eco2-1) | not run | `ir`, tool item |
 
-So both tiles are signed off, and neither subsystem is: each stands open on
-the drop alone, which the release bars do not allow. Every own check of the
-run and its broken twin passed. The frozen subsystem's first sign-off run was
-killed for memory, with four runs at once, and was run again alone on the
-same build ([runs/release-1.0.rst](runs/release-1.0.rst)). The open items, each in `signoff/pending`:
+So the tile with both ECOs is signed off, and the subsystem with it stands
+open on the drop's tool item alone, with the own drop estimate passing in
+its place, which the release bars do not allow. The frozen tile, from which
+both ECOs start, now fails the new run `dl_init` on the InitFC spacing defect
+that the second ECO fixes, so it is no longer signed off.
 
-- `ir` at both subsystems, a tool item. The command draws each hardened tile's
+Changes since release 1.0:
+
+- The InitFC spacing ECO. The frozen and the elastic-buffer ECO tile start
+  the 64-cycle InitFC period when DL_Init asks, so the second InitFC set of an
+  L0 entry reached the lanes 57 cycles after the first. `eco/initfc.patch`
+  restarts the period when the framer takes a set's first DLLP. Its physical
+  ECO starts from the elastic-buffer ECO's routed tile, adds 366 cells (244
+  of the patch, 122 of repair), removes 7, moves or resizes none of 53,259
+  kept cells, keeps every new cell at least 70.2 um from the gearbox input
+  registers, and leaves the abstract equal to the frozen one byte for byte.
+  The edited tile is proven equal to the patched synthesis, and that to the
+  RTL with both patches. [eco/README.rst](eco/README.rst) describes the stage,
+  and the specification, section *InitFC spacing ECO*, the behaviour to the
+  cycle.
+- The testbench's run `dl_init` keeps DL_Init going for several periods at
+  every kind of entry and times every InitFC set to the cycle. It fails on
+  the frozen and the elastic-buffer ECO tile and passes with both patches.
+  Every level without the fix lists it in `signoff/pending`.
+- `make signoff` judges the frozen tile, the tile with both ECOs and the
+  subsystem with it, and runs at most two subsystem sign-offs at once.
+- The own drop estimate prints two decimals, the digits that repeat from run
+  to run on equal layouts.
+
+Release 1.0 (tag `v1.0`, commit `6494565`) is still built and signed off
+from its tag: `git checkout v1.0` and `make signoff`, which judges the frozen
+tile and subsystem, the elastic-buffer ECO tile and the subsystem with it,
+as [runs/release-1.0.rst](runs/release-1.0.rst) records. On the current
+commit the same levels build with `make layout-tile-eco views-tile-eco
+layout-top-eco`, and their configurations list the InitFC spacing defect as
+pending.
+
+The open items, each in `signoff/pending`:
+
+- `ir` at the subsystem, a tool item. The command draws each hardened tile's
   whole power at one point at the tile's centre, and the drop peaks at the V6
-  vias there (6.66% VDD and 6.08% VSS frozen, 6.69% and 6.11% with the ECO
-  tile, against 2.2%). It was tried again with signoff 1.6d and gave the same
-  figures. The project's own estimate (`make top-drop`, `make top-drop-eco`),
-  which draws each tile's current where it enters the tile's pins, stands in
-  for it: 1.390% (VDD) and 1.404% (VSS) on the top grid, 1.905% and 1.920% with the tile's own 0.515%, frozen and with the ECO tile alike, within 2.2%, 0.8% and 3.0%. [doc/power.rst](doc/power.rst) says what it leaves out.
+  vias there (6.71% VDD and 6.13% VSS, against 2.2%). It was tried
+  again with signoff 1.6d and gave the same figures. The project's own
+  estimate (`make top-drop-eco2`), which draws each tile's current where it
+  enters the tile's pins, stands in for it: 1.39% (VDD) and 1.40% (VSS) on
+  the top grid, 1.91% and 1.92% with the tile's own 0.52%, within 2.2%, 0.8%
+  and 3.0%. [doc/power.rst](doc/power.rst) says what it leaves out.
+- The frozen tile's run `dl_init` and the items that need every run to pass
+  (gate-level runs of `dl_init`, coverage, mutants): the InitFC spacing
+  defect, which the second ECO fixes.
 - The global route before detailed routing ends 2 tracks (tile) and 3 tracks
-  (top) over the derated capacity. Every such edge keeps free tracks and
-  detailed routing ends clean at both levels, but neither level starts
-  detailed routing from zero overflow.
+  (top) over the derated capacity, and the second ECO's route of its own nets
+  1 track over on three edges. Every such edge keeps free tracks and detailed
+  routing ends clean at every level, but no level starts detailed routing
+  from zero overflow.
+- In the rtl check of the tile with both ECOs, 96 of 28,524 compare points
+  (the LCRC's partial terms) rest on 20,000 random cycles, as at both earlier
+  tiles. The ECO stage's own proof through the patched synthesis covers them.
+- Weaknesses of the testbench and the surviving mutants are listed in
+  [doc/verification.rst](doc/verification.rst).
 
 Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
 RAM, power and drop) are estimates.
 
-The elastic-buffer ECO (per-lane watermarks and a sticky error status at
-registers 10h to 14h) is kept in `eco/` as patches against the frozen RTL and
-testbench, and [eco/README.rst](eco/README.rst) describes its layout stage and
-sign-off. On the frozen tile the stage adds 850 cells (743 of the patch, 107
-of repair) and removes 265, moves or resizes none of the 52,416 kept cells,
-hangs the 116 new registers on 9 clones of their clock leaves' drivers, and
-keeps every new cell at least 46.5 um from the gearbox input registers. The
-ECO tile is proven equal to the patched RTL by the stage and by sign-off, its
-abstract equals the frozen one byte for byte, and the subsystem takes it with
-its own layout unchanged.
+The elastic-buffer ECO (release 1.0: per-lane watermarks and a sticky error
+status at registers 10h to 14h) stays in `eco/` as patches against the
+frozen RTL and testbench. On the frozen tile its stage adds 850 cells (743 of
+the patch, 107 of repair) and removes 265, moves or resizes none of the
+52,416 kept cells, and hangs the 116 new registers on 9 clones of their clock
+leaves' drivers.
+
+![link_tile_eco2 new cells](doc/images/link_tile_eco2.png)
+
+*link_tile after the InitFC spacing ECO: the 366 new cells in red, kept
+cells grey, RAMs dark (run tile-eco2-1, drawn by `scripts/eco_picture.py`,
+`make eco2-picture`). Most sit in one cluster near (180, 55) um.*
 
 ## Targets and results
 
-Every figure below comes from run release-1.0 (`make signoff` on
-`6494565`): signoff-tile-12, signoff-top-5, signoff-tile-eco-3,
-signoff-top-eco-2 and the own checks, unless the row names another run.
-Where the ECO levels differ, their figure follows "ECO".
+Every figure below comes from run release-1.1a (`make signoff` on
+`bf7f76c`: signoff-tile-13, signoff-tile-eco2-2 and the own checks) and from
+signoff-top-eco2-1 for the subsystem, unless the row names another run. "ECO2" marks the tile with
+both ECOs and the subsystem with it; the frozen tile's figures stand where
+they differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +10.2 ps, hold +11.1 ps; top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); ECO tile setup +10.2 ps, hold +8.7 ps; ECO top setup +14.8 ps, hold +14.6 ps | signoff-tile-12, signoff-top-5, signoff-tile-eco-3, signoff-top-eco-2 |
-| Flat timing across both levels | every clock, both modes, both corners | func setup +12.4 ps, hold +15.1 ps; shift +281.8 ps and +15.1 ps; every tile budget and reset share met in all eight positions; ECO func setup +12.4 ps, hold +9.0 ps | release-1.0 (`flat-timing`, `flat-timing-eco`) |
-| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains shift bit by bit, frozen and ECO (longest 683 flops) | release-1.0 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | ECO2 tile setup +10.2 ps, hold +8.7 ps; ECO2 top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); frozen tile setup +10.2 ps, hold +11.1 ps | signoff-tile-eco2-2, signoff-top-eco2-1, signoff-tile-13 |
+| Flat timing across both levels | every clock, both modes, both corners | ECO2 func setup +12.4 ps, hold +9.0 ps; shift +154.7 ps and +9.0 ps; every tile budget and reset share met in all eight positions; frozen func +12.4 ps and +15.1 ps | release-1.1a (`own-checks-eco2`, `flat-timing`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains of ECO2 shift bit by bit (longest 683 flops) | release-1.1a |
 | Tile placed timing | WNS >= -50 ps | -17.7 ps at placement | tile-10 |
 | Subsystem placed timing | WNS >= -50 ps | +5.5 ps at placement | top-8 |
-| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO the same | signoff-tile-12, signoff-tile-eco-3 |
-| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um), ECO the same | signoff-top-5, signoff-top-eco-2 |
+| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO2 the same | signoff-tile-13, signoff-tile-eco2-2 |
+| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-eco2-1 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-10 |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO 50,913 | signoff-tile-12, signoff-tile-eco-3 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-5 |
-| Cells, subsystem as placed | plan about 220,000 | 437,852 (8 x 50,328 + 35,228); ECO 442,532 | release-1.0 |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-12, signoff-top-5 |
-| Transmit lane bits a cycle a port | >= 126.0 | 126.03, ECO 126.03 | bench `workload` |
-| Receive lane bits a cycle a port | >= 126.0 | 126.03, ECO 126.03 | bench `workload` |
-| ACK turnaround, transmitter idle | <= 16 cycles | 14, ECO 14 | bench `latency` |
-| NAK to first replayed dword | <= 16 cycles | 12, ECO 12 | bench `latency` |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO2 51,272 | signoff-tile-13, signoff-tile-eco2-2 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-eco2-1 |
+| Cells, subsystem as placed | plan about 220,000 | ECO2 445,404 (8 x 51,272 + 35,228) | release-1.1a |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-eco2-2, signoff-top-eco2-1 |
+| Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
+| Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
+| ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
+| NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
-| SLVT share | <= 32% of cells | 5.3% tile, 2.8% spine, 5.1% flat | release-1.0 (`vt-mix`) |
-| Static IR drop, tile share | <= 0.8% | 0.52%, ECO 0.52% | signoff-tile-12, signoff-tile-eco-3 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS, ECO the same (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.66%, ECO 6.69%) | release-1.0, signoff-top-5, signoff-top-eco-2 |
-| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | release-1.0 |
-| Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top; detailed routing ends clean | tile-10, top-8 |
-| Line and branch coverage | >= 90% | tile 99.7% and 98.7%, top 99.7% and 98.8%; ECO tile 99.7% and 99.0%, ECO top 99.7% and 99.1% | release-1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%, top 93.3% and 95.0%; ECO tile 93.3% and 95.0%, ECO top 93.3% and 95.0% | release-1.0 |
-| ECO: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 52,416 | signoff-tile-eco-3 |
-| ECO: cells added, nets rerouted (tile) | <= 1,000, <= 2,650 (the ECO's own) | 850 (265 removed), 2,036 | signoff-tile-eco-3 |
-| ECO: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco-2 |
-| ECO: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.0 |
+| InitFC set interval in DL_Init | next P at least 64 cycles after the last, in the first data beat (specification, section *InitFC spacing ECO*) | ECO2 every set of every port to the cycle; frozen 57 cycles at every L0 entry | bench `dl_init` |
+| SLVT share | <= 32% of cells | frozen levels 5.3% tile, 2.8% spine, 5.1% flat; not measured on ECO2, whose 366 new cells could raise the tile's share to 5.9% at most | release-1.1a (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.52%, ECO2 0.52% | signoff-tile-13, signoff-tile-eco2-2 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.71%) | release-1.1a, signoff-top-eco2-1 |
+| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top over all eight tiles) | release-1.1a |
+| Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top, 1 on three edges of the second ECO's nets; detailed routing ends clean | tile-10, top-8, tile-eco2-1 |
+| Line and branch coverage | >= 90% | ECO2 tile 99.7% and 99.1%, ECO2 top 99.7% and 99.2%; frozen tile not counted (its `dl_init` fails) | release-1.1a |
+| Mutants | 85% of 30, 70% of 20 in control | ECO2 tile 93.3% and 95.0%, ECO2 top 93.3% and 95.0%; frozen tile not drawn (its `dl_init` fails) | release-1.1a |
+| ECO2: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 53,259 | signoff-tile-eco2-2 |
+| ECO2: cells added, nets rerouted (tile) | <= 500, <= 1,200 (the ECO's own) | 366 (7 removed), 732 | signoff-tile-eco2-2 |
+| ECO2: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco2-1 |
+| ECO2: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.1a |
+| ECO2: equivalence with the RTL of both patches | proven | layout equal to the patched synthesis, that synthesis equal to the RTL (stage); sign-off's equiv and rtl pass, 96 LCRC points of 28,524 on random cycles | release-1.1a, signoff-tile-eco2-2 |
 
 The plan's cell estimates were made before the first synthesis; the
 specification gives the synthesized size (about 40,000 cells a tile). Placed
