@@ -216,9 +216,9 @@ Mutants of the InitFC spacing ECO's draw
 ----------------------------------------
 
 The configurations of the tile with both ECOs and of the subsystem with it
-draw mutants from the RTL with both patches and run the twelve tests. In the
-first sign-off of both levels (runs signoff-tile-eco2-1 and
-signoff-top-eco2-1) each counted 93.3% of all mutants (28 of 30) and 95.0%
+draw mutants from the RTL with both patches and run the twelve tests. In run
+release-1.1 (signoff-tile-eco2-3 and signoff-top-eco2-2, as in the first
+sign-off of both levels) each counted 93.3% of all mutants (28 of 30) and 95.0%
 of control mutants (19 of 20) caught. The survivors are those of the
 elastic-buffer ECO's draws at the same places, 10, 12 and 90 in the tile draw
 and 0, 6 and 93 in the top draw, none of them in the changed logic. The tile

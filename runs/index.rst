@@ -62,6 +62,9 @@ signoff-tile-eco2-1    link_tile     SIGNOFF PASS     10.2       0          8.7 
 signoff-top-eco2-1     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       frozen top with tile-eco2-1, --record; ir open (tool), own drop 1.40%
 signoff-tile-13        link_tile     SIGNOFF OPEN     10.2       0          11.1       n/a         0      7,517       release-1.1a (make signoff of bf7f76c); dl_init open (defect), release bars FAIL
 signoff-tile-eco2-2    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       release-1.1a, tile with both ECOs; release bars PASS; stopped before the top
+signoff-tile-14        link_tile     SIGNOFF OPEN     10.2       0          11.1       n/a         0      7,517       release-1.1 (make signoff of 38566da); dl_init open (defect), release bars FAIL
+signoff-tile-eco2-3    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       release-1.1, tile with both ECOs (tile-eco2-1 rebuilt), release bars PASS
+signoff-top-eco2-2     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.1, subsystem with both ECOs; ir open (tool), release bars FAIL on ir
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -96,3 +99,4 @@ Records
    eco-signoff-first
    eco2-signoff-first
    release-1.0
+   release-1.1

@@ -23,26 +23,27 @@ drawn by `scripts/layout_picture.py`).*
 (mirrored), the spine and the north band with the switch-core pins (run
 top-8, drawn by `scripts/layout_picture.py`).*
 
-**Status: Release 1.1 candidate, commit `38566da`; its release run is under
-way.** An earlier `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a
-clean checkout of `bf7f76c` (run release-1.1a) built every level from the
-committed sources, passed every own check and its broken twin, and gave the
-tile verdicts below. It then stopped before the subsystem's sign-off, because
-each phase also waited for the run's memory sampler, which `38566da`
-corrects. The subsystem's verdict comes from its first sign-off on the same
-layout (signoff-top-eco2-1, without the release bars).
+**Status: Release 1.1, commit `38566da` (tag `v1.1`).** One
+`make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a clean checkout of
+`38566da` (run release-1.1) built every level from the committed sources,
+with no step killed, and gave:
 
 | Level | Sign-off | Release bars (`--release`) | Open |
 |---|---|---|---|
-| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF OPEN (signoff-tile-13) | SIGNOFF FAIL | the InitFC spacing defect (run `dl_init` and the checks that need every run to pass) |
-| link_tile_eco2 (the tile after both ECOs) | SIGNOFF PASS (signoff-tile-eco2-2) | SIGNOFF PASS | none |
-| link_subsystem_eco2 (that tile in all eight places) | SIGNOFF OPEN (signoff-top-eco2-1) | not run | `ir`, tool item |
+| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF OPEN (signoff-tile-14) | SIGNOFF FAIL | the InitFC spacing defect (run `dl_init` and the checks that need every run to pass) |
+| link_tile_eco2 (the tile after both ECOs) | SIGNOFF PASS (signoff-tile-eco2-3) | SIGNOFF PASS | none |
+| link_subsystem_eco2 (that tile in all eight places) | SIGNOFF OPEN (signoff-top-eco2-2) | SIGNOFF FAIL | `ir`, tool item |
 
 So the tile with both ECOs is signed off, and the subsystem with it stands
 open on the drop's tool item alone, with the own drop estimate passing in
 its place, which the release bars do not allow. The frozen tile, from which
 both ECOs start, now fails the new run `dl_init` on the InitFC spacing defect
-that the second ECO fixes, so it is no longer signed off.
+that the second ECO fixes, so it is no longer signed off. Every own check of
+the run and its broken twin passed
+([runs/release-1.1.rst](runs/release-1.1.rst)). A first run of the same
+command on `bf7f76c` (release-1.1a) gave the same tile verdicts and then
+stopped before the subsystem's sign-off, because each phase also waited for
+the run's memory sampler; `38566da` corrects that.
 
 Changes since release 1.0:
 
@@ -117,44 +118,44 @@ cells grey, RAMs dark (run tile-eco2-1, drawn by `scripts/eco_picture.py`,
 
 ## Targets and results
 
-Every figure below comes from run release-1.1a (`make signoff` on
-`bf7f76c`: signoff-tile-13, signoff-tile-eco2-2 and the own checks) and from
-signoff-top-eco2-1 for the subsystem, unless the row names another run. "ECO2" marks the tile with
+Every figure below comes from run release-1.1 (`make signoff` on
+`38566da`): signoff-tile-14, signoff-tile-eco2-3, signoff-top-eco2-2 and the
+own checks, unless the row names another run. "ECO2" marks the tile with
 both ECOs and the subsystem with it; the frozen tile's figures stand where
 they differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | ECO2 tile setup +10.2 ps, hold +8.7 ps; ECO2 top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); frozen tile setup +10.2 ps, hold +11.1 ps | signoff-tile-eco2-2, signoff-top-eco2-1, signoff-tile-13 |
-| Flat timing across both levels | every clock, both modes, both corners | ECO2 func setup +12.4 ps, hold +9.0 ps; shift +154.7 ps and +9.0 ps; every tile budget and reset share met in all eight positions; frozen func +12.4 ps and +15.1 ps | release-1.1a (`own-checks-eco2`, `flat-timing`) |
-| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains of ECO2 shift bit by bit (longest 683 flops) | release-1.1a |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | ECO2 tile setup +10.2 ps, hold +8.7 ps; ECO2 top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); frozen tile setup +10.2 ps, hold +11.1 ps | signoff-tile-eco2-3, signoff-top-eco2-2, signoff-tile-14 |
+| Flat timing across both levels | every clock, both modes, both corners | ECO2 func setup +12.4 ps, hold +9.0 ps; shift +154.7 ps and +9.0 ps; every tile budget and reset share met in all eight positions; frozen func +12.4 ps and +15.1 ps | release-1.1 (`own-checks-eco2`, `flat-timing`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains of ECO2 shift bit by bit (longest 683 flops) | release-1.1 |
 | Tile placed timing | WNS >= -50 ps | -17.7 ps at placement | tile-10 |
 | Subsystem placed timing | WNS >= -50 ps | +5.5 ps at placement | top-8 |
-| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO2 the same | signoff-tile-13, signoff-tile-eco2-2 |
-| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-eco2-1 |
+| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO2 the same | signoff-tile-14, signoff-tile-eco2-3 |
+| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-eco2-2 |
 | Tile utilization at first placement | 52% | 52.4% after scan swap | tile-10 |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO2 51,272 | signoff-tile-13, signoff-tile-eco2-2 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-eco2-1 |
-| Cells, subsystem as placed | plan about 220,000 | ECO2 445,404 (8 x 51,272 + 35,228) | release-1.1a |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-eco2-2, signoff-top-eco2-1 |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO2 51,272 | signoff-tile-14, signoff-tile-eco2-3 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-eco2-2 |
+| Cells, subsystem as placed | plan about 220,000 | ECO2 445,404 (8 x 51,272 + 35,228) | release-1.1 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-eco2-3, signoff-top-eco2-2 |
 | Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
 | Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
 | InitFC set interval in DL_Init | next P at least 64 cycles after the last, in the first data beat (specification, section *InitFC spacing ECO*) | ECO2 every set of every port to the cycle; frozen 57 cycles at every L0 entry | bench `dl_init` |
-| SLVT share | <= 32% of cells | frozen levels 5.3% tile, 2.8% spine, 5.1% flat; not measured on ECO2, whose 366 new cells could raise the tile's share to 5.9% at most | release-1.1a (`vt-mix`) |
-| Static IR drop, tile share | <= 0.8% | 0.52%, ECO2 0.52% | signoff-tile-13, signoff-tile-eco2-2 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.71%) | release-1.1a, signoff-top-eco2-1 |
-| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top over all eight tiles) | release-1.1a |
+| SLVT share | <= 32% of cells | frozen levels 5.3% tile, 2.8% spine, 5.1% flat; not measured on ECO2, whose 366 new cells could raise the tile's share to 5.9% at most | release-1.1 (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.52%, ECO2 0.52% | signoff-tile-14, signoff-tile-eco2-3 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.71%) | release-1.1, signoff-top-eco2-2 |
+| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | release-1.1 |
 | Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top, 1 on three edges of the second ECO's nets; detailed routing ends clean | tile-10, top-8, tile-eco2-1 |
-| Line and branch coverage | >= 90% | ECO2 tile 99.7% and 99.1%, ECO2 top 99.7% and 99.2%; frozen tile not counted (its `dl_init` fails) | release-1.1a |
-| Mutants | 85% of 30, 70% of 20 in control | ECO2 tile 93.3% and 95.0%, ECO2 top 93.3% and 95.0%; frozen tile not drawn (its `dl_init` fails) | release-1.1a |
-| ECO2: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 53,259 | signoff-tile-eco2-2 |
-| ECO2: cells added, nets rerouted (tile) | <= 500, <= 1,200 (the ECO's own) | 366 (7 removed), 732 | signoff-tile-eco2-2 |
-| ECO2: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco2-1 |
-| ECO2: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.1a |
-| ECO2: equivalence with the RTL of both patches | proven | layout equal to the patched synthesis, that synthesis equal to the RTL (stage); sign-off's equiv and rtl pass, 96 LCRC points of 28,524 on random cycles | release-1.1a, signoff-tile-eco2-2 |
+| Line and branch coverage | >= 90% | ECO2 tile 99.7% and 99.1%, ECO2 top 99.7% and 99.2%; frozen tile not counted (its `dl_init` fails) | release-1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | ECO2 tile 93.3% and 95.0%, ECO2 top 93.3% and 95.0%; frozen tile not drawn (its `dl_init` fails) | release-1.1 |
+| ECO2: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 53,259 | signoff-tile-eco2-3 |
+| ECO2: cells added, nets rerouted (tile) | <= 500, <= 1,200 (the ECO's own) | 366 (7 removed), 732 | signoff-tile-eco2-3 |
+| ECO2: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco2-2 |
+| ECO2: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.1 |
+| ECO2: equivalence with the RTL of both patches | proven | layout equal to the patched synthesis, that synthesis equal to the RTL (stage); sign-off's equiv and rtl pass, 96 LCRC points of 28,524 on random cycles | release-1.1, signoff-tile-eco2-3 |
 
 The plan's cell estimates were made before the first synthesis; the
 specification gives the synthesized size (about 40,000 cells a tile). Placed
@@ -198,12 +199,13 @@ the project's sign-off.
     make own-checks-eco2 eco2-checks-broken top-drop-eco2   # its own checks
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
-installs them. `make signoff` takes about 85 minutes at its fixed eight
-threads without the ECO levels; with them and the release runs, at
-`SIGNOFF_CORES=14`, it took 207 minutes (run release-1.0), and four sign-off
-runs at once need more than the 47 GB of that machine (one was killed for
-memory and run again). It writes its summary to
-`build/signoff_all/summary.txt`. CI took 15 minutes on `179f7e6`.
+installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
+165 minutes on the 15-core, 47 GB machine (run release-1.1), and its peak
+memory in use was 44.8 GB, in the four tile sign-offs that run side by side
+with the own checks: give it at least 47 GB, or lower `SIGNOFF_CORES`, which
+changes no figure. Without `SIGNOFF_RELEASE` it runs three sign-offs, not six. It
+writes its summary to `build/signoff_all/summary.txt`. CI took 18 minutes on
+`763250c`.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
