@@ -204,7 +204,7 @@ installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
 memory in use was 44.8 GB, in the four tile sign-offs that run side by side
 with the own checks: give it at least 47 GB, or lower `SIGNOFF_CORES`, which
 changes no figure. Without `SIGNOFF_RELEASE` it runs three sign-offs, not six. It
-writes its summary to `build/signoff_all/summary.txt`. CI took 19 minutes on
+writes its summary to `build/signoff_all/summary.txt`. CI took 18 minutes on
 `7093245`.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
