@@ -98,17 +98,15 @@ equiv-broken: $(TILE_EQUIV)/placed.v
 	@echo "PASS: the equivalence check failed the broken netlist"
 
 # Sign-off's own checks of sources and bench, and of constraints before routing
-# The frozen tile's bench runs as released, with the InitFC spacing defect
-# that its pending rows name. Mutants are drawn at the top of the current
-# release, with both ECOs, over every module of both levels; the tile's own
-# draw runs with its whole sign-off.
+# Mutants are drawn at the top, over every module of both levels; the tile's
+# own draw runs with its whole sign-off.
 test-bench: test-bench-tile test-bench-top
 
 test-bench-tile: kit
 	signoff run signoff/link_tile.toml --only lock,design,bench,coverage --out $(BUILD)/ci/link_tile.bench -j $(THREADS)
 
-test-bench-top: kit eco2-src
-	signoff run signoff/link_subsystem_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/link_subsystem_eco2.bench -j $(THREADS)
+test-bench-top: kit
+	signoff run signoff/link_subsystem.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/link_subsystem.bench -j $(THREADS)
 
 early: $(PLACED_TILE).odb $(TOP_SYNTH)/link_subsystem.v
 	signoff run signoff/link_tile.toml --early $(PLACED_TILE).def --out $(BUILD)/ci/link_tile.early -j $(THREADS)
@@ -116,8 +114,7 @@ early: $(PLACED_TILE).odb $(TOP_SYNTH)/link_subsystem.v
 
 test-placed: check-placed check-placed-broken floorplan-check floorplan-check-broken
 
-# Sign-off of every level from a clean build: the frozen tile and subsystem,
-# the ECO tile and the subsystem with it, and the own checks on each.
+# Sign-off of both levels from a clean build, and the own checks on each.
 # The thread count is fixed, so that a rerun repeats every layout and figure.
 # The sign-off runs share SIGNOFF_CORES, whose count changes no figure.
 # SIGNOFF_RELEASE=release adds a run with the release bars for every level.
@@ -135,4 +132,3 @@ include model/model.mk
 include tests/tests.mk
 include tests/unit/unit.mk
 include reports/reports.mk
-include eco/eco.mk

@@ -1,23 +1,23 @@
 Tile ECOs
 =========
 
-This folder holds the tile's two ECOs as patches against the frozen RTL and
-testbench, which stay unchanged so that the build still makes the frozen tile.
-The elastic-buffer ECO (release 1.0) makes the watermarks programmable and the
-buffer errors sticky. The InitFC spacing ECO (release 1.1) applies after it and
-corrects the interval between repeated InitFC sets. The *Ballater-PLT link
-subsystem* specification, sections *Elastic-buffer ECO* and *InitFC spacing
-ECO*, describes both changes.
+Releases 1.0 and 1.1 carried the tile's two ECOs as patches against the frozen
+RTL and testbench, applied by make rules of their own, with physical ECO
+stages on the frozen tile's routed database. The elastic-buffer ECO
+(release 1.0) makes the watermarks programmable and the buffer errors sticky.
+The InitFC spacing ECO (release 1.1) applies after it and corrects the
+interval between repeated InitFC sets. The *Ballater-PLT link subsystem*
+specification, sections *Elastic-buffer ECO* and *InitFC spacing ECO*,
+describes both changes.
 
-================  ============================================================
-File              Content
-================  ============================================================
-``rtl.patch``     the elastic-buffer ECO's RTL change, against ``rtl/``
-``tb.patch``      the elastic-buffer ECO's testbench change, against ``tb/``
-``initfc.patch``  the InitFC spacing ECO's RTL change, against ``rtl/`` with
-                  ``rtl.patch`` applied
-``eco.mk``        make rules that apply and regenerate the patches
-================  ============================================================
+From revision B on, both changes are folded into ``rtl/`` and ``tb/``: the
+sources are byte for byte what release 1.1's patch rules wrote, and both
+levels are laid out afresh from them. The patches, their make rules, the ECO
+stages and the ECO levels' sign-off configurations have left main. They stand
+at the tags ``v1.0`` and ``v1.1``, from which those releases build and sign
+off as the README describes. The register tables below stay as the record of
+what each change added; the sections after them describe the make rules and
+stages as they stand at tag ``v1.1``.
 
 Elastic-buffer ECO registers
 ----------------------------

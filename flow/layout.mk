@@ -210,4 +210,3 @@ $(SUBSYSTEM_LAYOUT)/placed.def: $(SUBSYSTEM_LAYOUT)/4_place.odb
 	@test -s $(SUBSYSTEM_LAYOUT)/4_place.def || (echo "top-early: no placed DEF"; exit 1)
 	cp $(SUBSYSTEM_LAYOUT)/4_place.def $@
 	@echo "top-early: wrote $@"
-include flow/eco.mk

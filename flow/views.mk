@@ -1,10 +1,9 @@
 # Hand-off views of both levels
 
-.PHONY: views views-eco views-top
+.PHONY: views views-top
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-TILE_ECO ?= $(BUILD)/link_tile/eco
 
 # view_names CELL
 view_names = $(1).gds $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
@@ -15,32 +14,10 @@ view_pairs = $(foreach name,$(call view_names,$(2)),$(1)/$(name)=$(if $(filter %
 
 TILE_HANDOFF := $(addprefix $(VIEWS_DIR)/link_tile/,$(call view_names,link_tile))
 SUBSYSTEM_HANDOFF := $(addprefix $(VIEWS_DIR)/link_subsystem/,$(call view_names,link_subsystem))
-ECO_HANDOFF := $(addprefix $(VIEWS_DIR)/link_tile_eco/,$(call view_names,link_tile))
-SUBSYSTEM_ECO_HANDOFF := $(addprefix $(VIEWS_DIR)/link_subsystem_eco/,$(call view_names,link_subsystem))
 HANDOFF_PAIRS := $(call view_pairs,link_tile,link_tile,$(TILE_LAYOUT)) \
 	$(call view_pairs,link_subsystem,link_subsystem,$(SUBSYSTEM_LAYOUT))
 
-# The ECO set joins once the ECO stage has finished a database, and must then be whole
-ECO_INPUTS := $(addprefix $(TILE_ECO)/,9_finish.odb link_tile.gds link_tile.lef link_tile.v \
-	$(foreach corner,$(VIEW_CORNERS),link_tile_$(corner).lib))
-ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
-ifeq ($(ECO_MISSING),)
-VIEW_SETS_ECO := $(ECO_HANDOFF)
-HANDOFF_PAIRS += $(call view_pairs,link_tile_eco,link_tile,$(TILE_ECO))
-endif
-
-# The subsystem with the ECO tile joins once make layout-top-eco has merged its GDS
-ifeq ($(ECO_MISSING),)
-ifneq ($(wildcard $(TOP_ECO)/link_subsystem.gds),)
-VIEW_SETS_ECO += $(SUBSYSTEM_ECO_HANDOFF)
-HANDOFF_PAIRS += $(call view_pairs,link_subsystem_eco,link_subsystem,$(TOP_ECO))
-endif
-endif
-ifneq ($(wildcard $(TILE_ECO)/9_finish.odb),)
-views: views-eco
-endif
-
-VIEW_FILES := $(TILE_HANDOFF) $(SUBSYSTEM_HANDOFF) $(VIEW_SETS_ECO)
+VIEW_FILES := $(TILE_HANDOFF) $(SUBSYSTEM_HANDOFF)
 views: $(VIEW_FILES) $(VIEWS_DIR)/README
 	@echo "views: $(words $(VIEW_FILES)) files and README in $(VIEWS_DIR)"
 
@@ -77,34 +54,9 @@ $(SUBSYSTEM_LAYOUT)/link_subsystem_%.spef: $(SUBSYSTEM_LAYOUT)/7_finish.odb $(TI
 		flow/parasitics.tcl $(top_settings)
 	$(call extract_corner,$(top_views_env),$(SUBSYSTEM_LAYOUT),$<,$*,$@)
 
-$(TILE_ECO)/link_tile_%.spef: $(TILE_ECO)/9_finish.odb flow/parasitics.tcl $(tile_settings)
-	$(call extract_corner,$(tile_env) LAYOUT_DIR=$(abspath $(TILE_ECO)),$(TILE_ECO),$<,$*,$@)
-
-# The subsystem with the ECO tile: the frozen top's database, timed and
-# extracted with the ECO tile's views
-top_eco_views_env = $(top_env) LAYOUT_DIR=$(abspath $(TOP_ECO)) BLOCK_LEFS=$(abspath $(TILE_ECO)/link_tile.lef) \
-	BLOCK_LIBS_SLOW=$(abspath $(TILE_ECO)/link_tile_slow.lib) BLOCK_LIBS_FAST=$(abspath $(TILE_ECO)/link_tile_fast.lib) \
-	BLOCK_LIBS_TYPICAL=$(abspath $(TILE_ECO)/link_tile_typical.lib)
-
-$(TOP_ECO)/link_subsystem_%.lib: $(TOP_ECO)/link_subsystem.gds $(TILE_ECO)/link_tile_%.lib \
-		flow/link_subsystem/views.tcl $(top_settings)
-	$(call run_stage,$(top_eco_views_env) VIEW_CORNER=$*,$(TOP_ECO),link_subsystem,views_$*,views)
-
-$(TOP_ECO)/link_subsystem.lef: $(TOP_ECO)/link_subsystem_slow.lib ;
-
-$(TOP_ECO)/link_subsystem_%.spef: $(TOP_ECO)/link_subsystem.gds $(TILE_ECO)/link_tile_%.lib flow/parasitics.tcl $(top_settings)
-	$(call extract_corner,$(top_eco_views_env),$(TOP_ECO),$(TOP_ECO)/7_finish.odb,$*,$@)
-
-# The subsystem's abstract must not change with the ECO tile
-$(VIEWS_DIR)/link_subsystem_eco/link_subsystem.lef: $(TOP_ECO)/link_subsystem.lef $(SUBSYSTEM_LAYOUT)/link_subsystem.lef
-	cmp $(SUBSYSTEM_LAYOUT)/link_subsystem.lef $<
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Keep the SPEF and Liberty files beside their databases, where make would delete them as intermediates
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TILE_LAYOUT)/link_tile_$(corner).spef \
-	$(SUBSYSTEM_LAYOUT)/link_subsystem_$(corner).spef $(TILE_ECO)/link_tile_$(corner).spef \
-	$(TOP_ECO)/link_subsystem_$(corner).spef $(TOP_ECO)/link_subsystem_$(corner).lib)
+	$(SUBSYSTEM_LAYOUT)/link_subsystem_$(corner).spef)
 
 # Copies into the hand-off folder
 $(VIEWS_DIR)/link_tile/%.sdc: constraints/%.sdc
@@ -112,14 +64,6 @@ $(VIEWS_DIR)/link_tile/%.sdc: constraints/%.sdc
 	cp $< $@
 
 $(VIEWS_DIR)/link_subsystem/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/link_tile_eco/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/link_subsystem_eco/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -131,34 +75,12 @@ $(VIEWS_DIR)/link_subsystem/%: $(SUBSYSTEM_LAYOUT)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/link_tile_eco/%: $(TILE_ECO)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/link_subsystem_eco/%: $(TOP_ECO)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Manifest of every file, its source and checksum, rewritten also when the list changes
-# A set whose sources are gone is removed.
 $(VIEWS_DIR)/.sources: FORCE
 	@mkdir -p $(@D)
-	$(if $(VIEW_SETS_ECO),,@rm -rf $(VIEWS_DIR)/link_tile_eco)
-	$(if $(filter $(SUBSYSTEM_ECO_HANDOFF),$(VIEW_SETS_ECO)),,@rm -rf $(VIEWS_DIR)/link_subsystem_eco)
 	@printf '%s\n' $(HANDOFF_PAIRS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_DIR)/README: $(VIEW_FILES) $(VIEWS_DIR)/.sources scripts/views_readme.py
 	rm -f $@
 	$(PYTHON) scripts/views_readme.py $(VIEWS_DIR) $(HANDOFF_PAIRS)
-
-# The ECO set alone, which fails unless the ECO stage has written its files
-ifeq ($(ECO_MISSING),)
-views-eco: $(VIEW_SETS_ECO) $(VIEWS_DIR)/README
-	@echo "views-eco: $(words $(VIEW_SETS_ECO)) files in $(VIEWS_DIR)/link_tile_eco and, once made, link_subsystem_eco"
-else
-views-eco:
-	@echo "views-eco: FAIL, the tile ECO stage has not written:"
-	@for file in $(ECO_MISSING); do echo "    $$file"; done
-	@exit 1
-endif

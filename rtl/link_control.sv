@@ -19,6 +19,7 @@ module link_control
   input  logic       link_retrain_request,
   input  logic       rx_framing_error,
   input  logic       force_retrain,
+  input  logic       buffer_retrain,
 
   // Link layer state to the other units
   output logic       dl_active,
@@ -156,7 +157,7 @@ module link_control
   end
 
   // Pulse retrain once per burst of causes
-  assign retrain_event = link_retrain_request || rx_framing_error || force_retrain;
+  assign retrain_event = link_retrain_request || rx_framing_error || force_retrain || (buffer_retrain && link_l0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

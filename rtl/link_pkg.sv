@@ -81,6 +81,12 @@ package link_pkg;
   parameter logic [4:0] EB_ADD_WATERMARK = 5'd6;
   parameter logic [4:0] EB_DROP_WATERMARK = 5'd14;
 
+  // Legal programmed watermarks, with a gap between the ranges that keeps add and drop apart
+  parameter logic [4:0] EB_ADD_WATERMARK_MIN = 5'd5;
+  parameter logic [4:0] EB_ADD_WATERMARK_MAX = 5'd10;
+  parameter logic [4:0] EB_DROP_WATERMARK_MIN = 5'd12;
+  parameter logic [4:0] EB_DROP_WATERMARK_MAX = 5'd14;
+
   // Ring flit kinds
   parameter logic [1:0] FLIT_NONE = 2'd0;
   parameter logic [1:0] FLIT_WRITE = 2'd1;

@@ -144,6 +144,7 @@ module link_tile
   logic       force_retrain;
   logic       link_retrain_request;
   logic       rx_framing_error;
+  logic       buffer_retrain;
 
   logic        dllp_ack_valid;
   logic        dllp_nak_valid;
@@ -166,6 +167,7 @@ module link_tile
     .link_retrain_request(link_retrain_request),
     .rx_framing_error(rx_framing_error),
     .force_retrain(force_retrain),
+    .buffer_retrain(buffer_retrain),
     .dl_active(dl_active),
     .dl_reset(dl_reset),
     .link_l0(link_l0),
@@ -188,11 +190,11 @@ module link_tile
   logic             rxb_aligned;
   logic [LANES-1:0][31:0] lane_rx_data;
 
-  // Elastic buffer error nets stay named for the sticky status register of the ECO
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0] eb_overflow;
-  logic [LANES-1:0] eb_underflow;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Elastic buffer errors and watermark settings, between the front end and the registers
+  logic [LANES-1:0] overflow_record;
+  logic [LANES-1:0] underflow_record;
+  logic [LANES-1:0][4:0] eb_add_watermark;
+  logic [LANES-1:0][4:0] eb_drop_watermark;
 
   assign lane_rx_data = {lane3_rx_data, lane2_rx_data, lane1_rx_data, lane0_rx_data};
 
@@ -202,6 +204,8 @@ module link_tile
     .lane_clk(lane_clk),
     .lane_reset(lane_reset),
     .lane_data(lane_rx_data),
+    .add_setting(eb_add_watermark),
+    .drop_setting(eb_drop_watermark),
     .rxb_valid(rxb_valid),
     .rxb_data(rxb_data),
     .rxb_block_start(rxb_block_start),
@@ -209,8 +213,9 @@ module link_tile
     .rxb_sds(rxb_sds),
     .rxb_error(rxb_error),
     .rxb_aligned(rxb_aligned),
-    .eb_overflow(eb_overflow),
-    .eb_underflow(eb_underflow)
+    .overflow_record(overflow_record),
+    .underflow_record(underflow_record),
+    .buffer_retrain(buffer_retrain)
   );
 
   // Receive link layer
@@ -791,9 +796,13 @@ module link_tile
     .replay_started(replay_started),
     .rx_overflow(rx_overflow),
     .rx_framing_error(rx_framing_error),
+    .overflow_record(overflow_record),
+    .underflow_record(underflow_record),
     .force_retrain(force_retrain),
     .replay_timer_limit(replay_timer_limit),
-    .ack_latency_limit(ack_latency_limit)
+    .ack_latency_limit(ack_latency_limit),
+    .eb_add_watermark(eb_add_watermark),
+    .eb_drop_watermark(eb_drop_watermark)
   );
 
 endmodule

@@ -148,7 +148,7 @@ module ring_node
       ring_response_data <= held_data;
       ring_response_error <= 1'b1;
     end else begin
-      ring_response_data <= held_write ? held_data : core_response_data;
+      ring_response_data <= core_response_data;
       ring_response_error <= core_response_error;
     end
   end

@@ -8,6 +8,8 @@ module rx_front_end
   input  logic [LANES-1:0]       lane_clk,
   input  logic [LANES-1:0]       lane_reset,
   input  logic [LANES-1:0][31:0] lane_data,
+  input  logic [LANES-1:0][4:0]  add_setting,
+  input  logic [LANES-1:0][4:0]  drop_setting,
   output logic                   rxb_valid,
   output logic [127:0]           rxb_data,
   output logic                   rxb_block_start,
@@ -15,8 +17,9 @@ module rx_front_end
   output logic                   rxb_sds,
   output logic                   rxb_error,
   output logic                   rxb_aligned,
-  output logic [LANES-1:0]       eb_overflow,
-  output logic [LANES-1:0]       eb_underflow
+  output logic [LANES-1:0]       overflow_record,
+  output logic [LANES-1:0]       underflow_record,
+  output logic                   buffer_retrain
 );
 
   // Gearbox to descrambler
@@ -46,12 +49,22 @@ module rx_front_end
   logic [LANES-1:0]        read_request;
   logic [LANES-1:0]        read_skip;
   logic [LANES-1:0]        resync;
+  logic [LANES-1:0]        eb_overflow;
+  logic [LANES-1:0]        eb_underflow;
 
-  // Watermarks, kept as a separate instance for later rewiring
+  // Watermarks
   logic [LANES-1:0][4:0]   add_watermark;
   logic [LANES-1:0][4:0]   drop_watermark;
+  logic                    watermark_load;
+
+  assign watermark_load = rxb_block_start || !rxb_aligned;
 
   eb_watermark_source u_watermarks (
+    .clk(clk),
+    .reset(reset),
+    .load(watermark_load),
+    .add_setting(add_setting),
+    .drop_setting(drop_setting),
     .add_watermark(add_watermark),
     .drop_watermark(drop_watermark)
   );
@@ -302,5 +315,58 @@ module rx_front_end
     .rxb_error(rxb_error),
     .rxb_aligned(rxb_aligned)
   );
+
+  // Record the buffer errors
+  // A stream that stops, as when the link leaves L0, always ends in an underflow. An
+  // underflow therefore counts only if the lane's write pointer moved in the four cycles
+  // before it and moves again in its cycle or the four after, so that a pause of nine
+  // cycles or more is never recorded. live is high for the two cycles after a move.
+  localparam logic [2:0] UNDERFLOW_WAIT = 3'd5;
+
+  logic [LANES-1:0] live_before;
+  logic [LANES-1:0] live_earlier;
+  logic [LANES-1:0] underflow_held;
+  logic [LANES-1:0] underflow_moved;
+  logic [2:0]       underflow_age;
+  logic             error_unaligned;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_record <= '0;
+      underflow_record <= '0;
+      live_before <= '0;
+      live_earlier <= '0;
+      underflow_held <= '0;
+      underflow_moved <= '0;
+      underflow_age <= '0;
+      error_unaligned <= 1'b0;
+    end else begin
+      overflow_record <= eb_overflow;
+      underflow_record <= '0;
+      live_before <= live;
+      live_earlier <= live_before;
+      if (|eb_underflow) begin
+        underflow_held <= eb_underflow & (live | live_before | live_earlier);
+        underflow_moved <= '0;
+        underflow_age <= 3'd1;
+      end else if (underflow_age != 3'd0) begin
+        if (underflow_age >= 3'd2) begin
+          underflow_moved <= underflow_moved | live;
+        end
+        if (underflow_age == UNDERFLOW_WAIT) begin
+          underflow_record <= underflow_held & (underflow_moved | live);
+          underflow_age <= 3'd0;
+        end else begin
+          underflow_age <= underflow_age + 3'd1;
+        end
+      end
+      if ((|eb_overflow) || (|eb_underflow)) begin
+        error_unaligned <= !rxb_aligned;
+      end
+    end
+  end
+
+  // Ask for a retrain on an error outside a deskewed stream, which the framer does not see
+  assign buffer_retrain = ((|overflow_record) || (|underflow_record)) && error_unaligned;
 
 endmodule

@@ -27,11 +27,15 @@ module tile_registers
   input  logic        replay_started,
   input  logic        rx_overflow,
   input  logic        rx_framing_error,
+  input  logic [LANES-1:0] overflow_record,
+  input  logic [LANES-1:0] underflow_record,
 
   // Control outputs
   output logic        force_retrain,
   output logic [15:0] replay_timer_limit,
-  output logic [15:0] ack_latency_limit
+  output logic [15:0] ack_latency_limit,
+  output logic [LANES-1:0][4:0] eb_add_watermark,
+  output logic [LANES-1:0][4:0] eb_drop_watermark
 );
 
   localparam int COUNTERS = 5;
@@ -47,6 +51,13 @@ module tile_registers
   logic                write_access;
   logic [15:0]         read_data;
   logic                read_error;
+  logic                watermark_access;
+  logic [1:0]          watermark_lane;
+  logic                watermark_legal;
+  logic                watermark_refused;
+  logic [LANES-1:0]    overflow_status;
+  logic [LANES-1:0]    underflow_status;
+  logic                status_clear;
 
   assign write_access = access_valid && access_write;
 
@@ -94,6 +105,39 @@ module tile_registers
     end
   end
 
+  // Accept a watermark write only when both fields are in range
+  assign watermark_access = access_address[5:2] == REG_EB_WATERMARK_BASE[5:2];
+  assign watermark_lane = access_address[1:0];
+  assign watermark_legal = (access_data[4:0] >= EB_ADD_WATERMARK_MIN) && (access_data[4:0] <= EB_ADD_WATERMARK_MAX) &&
+                           (access_data[12:8] >= EB_DROP_WATERMARK_MIN) && (access_data[12:8] <= EB_DROP_WATERMARK_MAX);
+  assign watermark_refused = access_write && watermark_access && !watermark_legal;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset) begin
+        eb_add_watermark[lane] <= EB_ADD_WATERMARK;
+        eb_drop_watermark[lane] <= EB_DROP_WATERMARK;
+      end else if (write_access && watermark_access && watermark_legal && (watermark_lane == 2'(lane))) begin
+        eb_add_watermark[lane] <= access_data[4:0];
+        eb_drop_watermark[lane] <= access_data[12:8];
+      end
+    end
+  end
+
+  // Sticky buffer errors, cleared by writing 1
+  // A set in the cycle of a clearing write wins, so no error is lost.
+  assign status_clear = write_access && (access_address == REG_EB_ERROR_STATUS);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_status <= '0;
+      underflow_status <= '0;
+    end else begin
+      overflow_status <= (overflow_status & ~(status_clear ? access_data[3:0] : 4'd0)) | overflow_record;
+      underflow_status <= (underflow_status & ~(status_clear ? access_data[7:4] : 4'd0)) | underflow_record;
+    end
+  end
+
   // Decode reads
   always_comb begin
     read_data = '0;
@@ -108,13 +152,16 @@ module tile_registers
       REG_FRAMING_ERROR: read_data = counter[COUNT_FRAMING];
       REG_REPLAY_TIMER_LIMIT: read_data = replay_timer_limit;
       REG_ACK_LATENCY_LIMIT: read_data = ack_latency_limit;
-      REG_EB_WATERMARK_BASE, REG_EB_WATERMARK_BASE + 6'd1, REG_EB_WATERMARK_BASE + 6'd2, REG_EB_WATERMARK_BASE + 6'd3: read_data = '0;
-      REG_EB_ERROR_STATUS: read_data = '0;
+      REG_EB_WATERMARK_BASE, REG_EB_WATERMARK_BASE + 6'd1, REG_EB_WATERMARK_BASE + 6'd2, REG_EB_WATERMARK_BASE + 6'd3:
+        read_data = {3'd0, eb_drop_watermark[watermark_lane], 3'd0, eb_add_watermark[watermark_lane]};
+      REG_EB_ERROR_STATUS: read_data = {8'd0, underflow_status, overflow_status};
       default: read_error = 1'b1;
     endcase
   end
 
   // Register the response
+  // A write answers with its own data, and a refused watermark write with the value that the
+  // register keeps, which is never 0, so that you can tell it from a tile in reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
@@ -123,8 +170,8 @@ module tile_registers
     end else begin
       response_valid <= access_valid;
       if (access_valid) begin
-        response_data <= read_data;
-        response_error <= read_error;
+        response_data <= (access_write && !watermark_refused) ? access_data : read_data;
+        response_error <= read_error || watermark_refused;
       end
     end
   end

@@ -1,12 +1,9 @@
 #!/bin/bash
 # Sign-off of every level from the committed sources
 # Usage: scripts/signoff_all.sh THREADS LOG_DIR CORES [release]
-# Levels: the frozen tile, from which both ECOs start, and the tile with both
-# ECOs and the subsystem that holds it. The first ECO's tile and the frozen
-# subsystem are built on the way, as the second ECO and its subsystem start
-# from them, but are not signed off here. Steps that need no result of each
-# other run side by side; each runs even when an earlier one failed, unless it
-# needs that step's results.
+# Levels: the tile and the subsystem that holds it in all eight places. Steps
+# that need no result of each other run side by side; each runs even when an
+# earlier one failed, unless it needs that step's results.
 # With 'release', every level also gets a run with the release bars, into
 # build/signoff_release/NAME; its verdict is recorded, and it fails no step.
 # The summary at the end gives every step's status and every verdict.
@@ -83,29 +80,14 @@ wait_all() {
 ( while sleep 30; do free -m | awk '/^Mem:/ {print $3}'; done ) > "$logs/memory_used_mb.txt" &
 memory_job=$!
 
-# The frozen tile, then the frozen top beside both ECO tiles
+# The tile, then the subsystem on the tile's views
 tile_built=0
 top_built=0
-eco_built=0
 if run_step layout-tile make THREADS="$threads" kit layout-tile views-tile; then
     tile_built=1
-    run_step layout-top make THREADS="$threads" layout-top &
-    top_job=$!
-    run_step layout-tile-eco2 make THREADS="$threads" layout-tile-eco2 views-tile-eco2 &
-    eco_job=$!
-    wait $top_job && top_built=1
-    wait $eco_job && eco_built=1
+    run_step layout-top make THREADS="$threads" layout-top && top_built=1
 else
     skip_step layout-top "the tile did not build"
-    skip_step layout-tile-eco2 "the tile did not build"
-fi
-
-# The subsystem with the tile of both ECOs, and the hand-off views
-top_eco_built=0
-if [ $top_built = 1 ] && [ $eco_built = 1 ]; then
-    run_step layout-top-eco2 make THREADS="$threads" layout-top-eco2 && top_eco_built=1
-else
-    skip_step layout-top-eco2 "the top or the ECO tile did not build"
 fi
 if [ $top_built = 1 ]; then
     run_step views make THREADS="$threads" views
@@ -113,20 +95,14 @@ else
     skip_step views "the top did not build"
 fi
 
-# Sign off both tiles side by side, with release runs four at once
-run_cores=$half
-[ -n "$release" ] && run_cores=$quarter
+# Sign off the tile, with its release run beside it
+run_cores=$cores
+[ -n "$release" ] && run_cores=$half
 if [ $tile_built = 1 ]; then
     run_step signoff-tile signoff run signoff/link_tile.toml --record -j "$run_cores" &
     [ -n "$release" ] && release_step link_tile signoff/link_tile.toml "$run_cores" &
 else
     skip_step signoff-tile "the tile did not build"
-fi
-if [ $eco_built = 1 ]; then
-    run_step signoff-tile-eco2 signoff run signoff/link_tile_eco2.toml --record -j "$run_cores" &
-    [ -n "$release" ] && release_step link_tile_eco2 signoff/link_tile_eco2.toml "$run_cores" &
-else
-    skip_step signoff-tile-eco2 "the ECO tile did not build"
 fi
 
 # The project's own checks and their broken twins meanwhile, one at a time
@@ -140,28 +116,22 @@ if [ $top_built = 1 ]; then
 else
     skip_step own-checks "the layouts did not build"
 fi
-if [ $top_eco_built = 1 ]; then
-    run_step own-checks-eco2 make THREADS=2 own-checks-eco2
-    run_step eco2-checks-broken make THREADS=2 eco2-checks-broken
-else
-    skip_step own-checks-eco2 "the ECO levels did not build"
-fi
 wait_all
 
 # Then the subsystem, which reads its tile's run; with the release run, two at half the cores
 top_cores=$cores
 [ -n "$release" ] && top_cores=$half
-if [ $top_eco_built = 1 ]; then
-    run_step signoff-top-eco2 signoff run signoff/link_subsystem_eco2.toml --record -j "$top_cores" &
-    [ -n "$release" ] && release_step link_subsystem_eco2 signoff/link_subsystem_eco2.toml "$half" &
+if [ $top_built = 1 ]; then
+    run_step signoff-top signoff run signoff/link_subsystem.toml --record -j "$top_cores" &
+    [ -n "$release" ] && release_step link_subsystem signoff/link_subsystem.toml "$half" &
 else
-    skip_step signoff-top-eco2 "the subsystem with the ECO tile did not build"
+    skip_step signoff-top "the subsystem did not build"
 fi
 wait_all
 
 # The own drop estimate reads the subsystem's run
-if [ $top_eco_built = 1 ]; then
-    for target in top-drop-eco2 top-drop-eco2-broken; do
+if [ $top_built = 1 ]; then
+    for target in top-drop top-drop-broken; do
         run_step "$target" make THREADS=2 "$target"
     done
 fi

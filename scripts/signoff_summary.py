@@ -33,14 +33,6 @@ EXCERPTS = {
     "scan-shift-top": "scan_shift_top.txt",
     "xprop": "xprop_netlist.txt",
     "top-drop": "top_drop.txt",
-    "flat-timing-eco": "eco/flat_timing.txt",
-    "scan-shift-eco": "eco/scan_shift_tile.txt",
-    "scan-shift-top-eco": "eco/scan_shift_top.txt",
-    "xprop-eco": "eco/xprop_netlist.txt",
-    "top-drop-eco": "eco/top_drop.txt",
-    "own-checks-eco2": ("eco2/flat_timing.txt", "eco2/scan_shift_tile.txt", "eco2/scan_shift_top.txt",
-                        "eco2/xprop_netlist.txt"),
-    "top-drop-eco2": "eco2/top_drop.txt",
 }
 
 parser = argparse.ArgumentParser()
@@ -50,9 +42,9 @@ parser.add_argument("--reports", required=True, help="folder of the own checks' 
 parser.add_argument("--pending", default="signoff/pending", help="open items of the project")
 parser.add_argument("--out", required=True, help="summary file to write")
 parser.add_argument("--release", help="table of the runs with the release bars: level, verdict, exit, minutes")
-parser.add_argument("--levels", nargs="+", default=["link_tile", "link_tile_eco2", "link_subsystem_eco2"],
+parser.add_argument("--levels", nargs="+", default=["link_tile", "link_subsystem"],
                     help="levels signed off by the run")
-parser.add_argument("--known-open", nargs="*", default=["link_tile"],
+parser.add_argument("--known-open", nargs="*", default=[],
                     help="levels whose project items stay open by design, such as a defect that a later ECO fixes")
 arguments = parser.parse_args()
 LEVELS = arguments.levels

@@ -10,11 +10,8 @@ Each file is a copy of the file named under Source, and equals it byte for
 byte. Sign-off reads the GDS of both levels, the tile's LEF and Liberty, and
 the constraints from these same sources.
 
-link_tile and link_subsystem are the frozen levels. link_tile_eco is the tile
-after the elastic-buffer ECO, and link_subsystem_eco the subsystem with it in
-all eight places: the frozen top's layout, netlist and abstract, its GDS
-merged with the ECO tile, and its Liberty and SPEF written with the ECO tile's
-views. Both abstracts equal the frozen ones.
+link_tile and link_subsystem are revision B of both levels, with the
+elastic-buffer and InitFC spacing changes in their sources.
 
 GDS
     The merged layout: standard cells, RAMs and, in the subsystem, the tile's

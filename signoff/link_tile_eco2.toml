@@ -1,154 +1,0 @@
-# link_tile sign-off configuration for the InitFC spacing ECO
-# The sources are the frozen RTL with both elastic-buffer patches and
-# eco/initfc.patch applied (make eco2-src). The layout files are those that the
-# second physical ECO writes under build/link_tile/eco2, from the elastic-buffer
-# ECO's routed tile.
-include = "signoff/link_tile.limits.toml"
-design = "designs/link_tile_eco2.json"
-
-[files]
-synth = "build/link_tile/eco2/link_tile.v"
-def = "build/link_tile/eco2/9_finish.def"
-gds = "build/link_tile/eco2/link_tile.gds"
-
-# The ECO keeps the first ECO tile's outline, pins, placement and clock tree
-# Every kept cell stays where it was. The exceptions are the cells of the InitFC
-# timer's old fan-in cone, which the patched netlist no longer has and the ECO
-# removes. The change adds no register, so the clock tree gains no sink.
-[frozen]
-start = "build/link_tile/eco/9_finish.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the eight tile instances take the changed tile in place, so its outline, pin shapes and pin order stay as released with the first ECO, and no kept cell moves; the excepted cells are the gates of the InitFC timer's old cone that the ECO removes"
-# except list: begin (written by scripts/eco_except.py from the ECO edit list)
-except = [
-    "_70327_",
-    "_70328_",
-    "_70329_",
-    "_70331_",
-    "_70332_",
-    "_70334_",
-    "_70335_",
-]
-# except list: end
-
-# The ECO's own targets, from the specification's InitFC spacing ECO: no kept
-# cell moves or changes size, and the change stays within the timer's cone
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 500
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1200
-
-[[mode]]
-name = "func"
-sdc = ["constraints/link_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/link_tile_shift.sdc"]
-
-# RAMs: typical Liberty only, copied at build time without power groups
-[[macro]]
-name = "fakeram_256x128"
-lef = "build/kit/fakeram_256x128.lef"
-lib = { typical = "build/kit/fakeram_256x128.lib" }
-model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lib = { typical = "build/kit/fakeregfile_32x46.lib" }
-model = ["rtl/models/fakeregfile_32x46.sv"]
-
-# Tile port budgets, derived in the specification for all eight positions
-[[timing.port]]
-name = ["lane*_rx_data"]
-modes = ["func"]
-input_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = ["lane*_tx_data"]
-modes = ["func"]
-output_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["tx_tlp_valid", "tx_tlp_data", "tx_tlp_sop", "tx_tlp_sop_dword", "tx_tlp_eop", "tx_tlp_eop_dword", "rx_tlp_ready", "credit_release_*", "credit_rx_empty", "link_state"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-
-[[timing.port]]
-name = ["rx_tlp_*", "tx_tlp_ready", "credit_tx_limit_*", "link_dl_up", "link_retrain"]
-modes = ["func"]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location after the first global placement"
-
-# Transmit bus markers that the tile does not read
-[[allow]]
-what = "unread_input"
-names = ["tx_tlp_eop", "tx_tlp_sop_dword", "tx_tlp_eop_dword"]
-reason = "the tile finds a TLP's end from its header length and every transmit TLP starts at dword 0; these markers are checked by the testbench's assertions only, as the interface document states under Transmit bus"
-
-# Asynchronous inputs and crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request_toggle", "u_ring_node.acknowledge_toggle", "u_rx_front_end.u_elastic_buffer_lane*.write_pointer_gray"]
-reason = "the ring node's request and acknowledge toggles and each elastic buffer's Gray write pointer cross through two-flop synchronizers (sync_cell)"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync_core.reset"]
-reason = "the core reset, synchronized in the core clock, joins the ring node's own reset synchronizer, so that a core reset also clears the node's core-side handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.held_address", "u_ring_node.held_data", "u_ring_node.held_write"]
-reason = "a ring request is held stable in the ring clock from the request toggle until the acknowledge returns, and the core side reads it only after the synchronized toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.core_response_data", "u_ring_node.core_response_error"]
-reason = "the core-side response is held stable from the acknowledge toggle until the next request, and the ring side reads it only after the synchronized acknowledge changes"

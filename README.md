@@ -23,6 +23,8 @@ drawn by `scripts/layout_picture.py`).*
 (mirrored), the spine and the north band with the switch-core pins (run
 top-8, drawn by `scripts/layout_picture.py`).*
 
+**Main: revision B in progress, with both ECOs folded into the sources; the figures below are release 1.1's.**
+
 **Status: Release 1.1, commit `38566da` (tag `v1.1`).** One
 `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a clean checkout of
 `38566da` (run release-1.1) built every level from the committed sources,
@@ -113,8 +115,8 @@ leaves' drivers.
 ![link_tile_eco2 new cells](doc/images/link_tile_eco2.png)
 
 *link_tile after the InitFC spacing ECO: the 366 new cells in red, kept
-cells grey, RAMs dark (run tile-eco2-1, drawn by `scripts/eco_picture.py`,
-`make eco2-picture`). Most sit in one cluster near (180, 55) um.*
+cells grey, RAMs dark (run tile-eco2-1, drawn by `scripts/eco_picture.py` with
+`make eco2-picture` at tag `v1.1`). Most sit in one cluster near (180, 55) um.*
 
 ## Targets and results
 
@@ -177,26 +179,15 @@ the project's sign-off.
                      # bench, coverage and top-level mutants through sign-off,
                      # placed tile checks, floorplan check, equivalence, early
                      # sign-off, the drop estimate's own test
-    make signoff     # every level from a clean build to GDS and views; sign-off of
-                     # the frozen tile, the tile with both ECOs and the subsystem
-                     # with it, every own check; one summary
+    make signoff     # both levels from a clean build to GDS and views; sign-off of
+                     # the tile and the subsystem, every own check; one summary
                      # (SIGNOFF_RELEASE=release adds a run with the release bars)
     make unit        # the unit testbenches
     make layout-tile views-tile     # the tile to GDS and its timing views
-    make layout-tile-eco views-tile-eco   # the elastic-buffer ECO on the frozen tile,
-                     # with its equivalence proofs, lane-cone and abstract checks
-    make layout-top-eco   # the frozen subsystem with the ECO tile in all eight places
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
-    make eco-src     # the frozen sources with the elastic-buffer ECO applied, in build/eco/src
-    make test-eco    # sign-off's source, bench, coverage and mutant checks of the ECO
-    make eco2-src    # the sources with both ECOs applied, in build/eco2/src
-    make layout-tile-eco2 views-tile-eco2   # the InitFC spacing ECO on the first ECO's
-                     # routed tile, with its proofs, lane-cone and abstract checks
-    make layout-top-eco2   # the frozen subsystem with that tile in all eight places
-    make own-checks-eco2 eco2-checks-broken top-drop-eco2   # its own checks
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
@@ -206,6 +197,21 @@ with the own checks: give it at least 47 GB, or lower `SIGNOFF_CORES`, which
 changes no figure. Without `SIGNOFF_RELEASE` it runs three sign-offs, not six. It
 writes its summary to `build/signoff_all/summary.txt`. CI took 18 minutes on
 `7093245`.
+
+### Releases 1.0 and 1.1
+
+Main holds revision B, whose sources carry both tile ECOs folded in (see
+[eco/README.rst](eco/README.rst)). The earlier releases build and sign off
+from their tags, each in a checkout of its own with its own `build/` link:
+
+    git worktree add ../ballater-v1.1 v1.1     # or v1.0
+    cd ../ballater-v1.1 && ln -s /var/cache/ballater-v1.1 build
+    make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14
+
+At `v1.1` this signs off the frozen tile, the tile with both ECOs and the
+subsystem with it (165 minutes, 44.8 GB peak, run release-1.1); at `v1.0`, the
+frozen levels and both levels with the elastic-buffer ECO. Each tag's README
+gives its own targets, figures and open items.
 
 Keep `build/` as a link to a folder outside the checkout (for example under
 `/var/cache`), so that a fresh checkout starts with an empty build.
