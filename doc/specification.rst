@@ -674,6 +674,51 @@ dl_init    on every port: DL_Init from the L0 entry with the far end silent for 
            met a SKP block, the stall cycle and an EDS, and a set was split by a SKP block.
 =========  ===========================================================================
 
+Revision B
+==========
+
+Revision B is a new base layout of both levels. Its function is release
+1.1's: the sources carry the elastic-buffer and InitFC spacing changes of
+sections *Elastic-buffer ECO* and *InitFC spacing ECO*, and the testbench is
+release 1.1's. Both levels are laid out again inside release 1.1's abstracts:
+the tile keeps its outline (278.964 x 69.660 um), pin names, shapes, layers and
+order, and the subsystem its outline (668.196 x 316.440 um), ports and pin
+positions, so that a user's integration of release 1.1 takes revision B
+unchanged. The revision recovers the power, hold and clock-tree cost of release
+1.1's layouts at their causes, adds clock gating where the workload shows that
+it pays, and places the spare cells of the spare-cell plan (section *Physical
+ECO* of the InitFC spacing ECO).
+
+Targets
+-------
+
+The revision's targets are set here, before its layout runs. Release 1.1's
+figures are those of its release run. Power is at the testbench's workload,
+with the RAMs at the figures of section *Power and Vt*.
+
+=========================================  =================  ===================  ======================================
+Figure                                     Release 1.1        Target               Judged by
+=========================================  =================  ===================  ======================================
+tile power at the workload                 41.27 mW           at most 38.0 mW      sign-off goal ``power_mw``
+subsystem power at the workload            351.4 mW           at most 330 mW       sign-off goal ``power_mw``
+hold cells in a tile                       4,010              at most 1,000        own report (delay and hold buffers)
+hold cells at the top level                7,813              at most 2,000        own report
+core-clock register skew in the tile, SS   90.2 ps            at most 50 ps        own report, over every core-clock
+                                           (313.6-403.8 ps)                        register's clock-pin arrival
+placed cells of the subsystem, both        445,404            at most 425,000      sign-off goals ``placed_cells``:
+levels (without fill, taps and decaps;     (35,228 + 8 x                           tile at most 48,750, top level
+spare cells and clock gates counted)       51,272)                                 alone at most 35,000
+global-route overflow before detailed      2 (tile), 3 (top)  0 at both levels     the route stage, which stops above
+routing                                                                            its limit
+=========================================  =================  ===================  ======================================
+
+Every target of release 1.1 stays. The constraints' uncertainty, derates,
+port budgets and exceptions are unchanged, and the flow's setup and hold guard
+bands (10 and 15 ps) are not lowered. The SLVT share (at most 32%) is measured
+on the new netlists. The drop shares, the outline goals, flat timing with every
+budget in all eight positions, scan shift of every chain, the four-state check,
+throughput, both loop latencies, coverage and mutants are judged as before.
+
 Lane format
 ===========
 
