@@ -22,9 +22,11 @@ foreach extra [split [string trim [expr {[info exists ::env(EXTRA_LIBS)] ? $::en
 read_liberty $libraries
 
 # Cells kept out of mapping
-# DFFHQx4 has no scan twin; scan flops and clock gates come only from the scan
-# swap and the RTL wrappers.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+# DFFHQx4 has no scan twin; scan flops come only from the scan swap. Clock
+# gates come from the RTL wrappers and from clock gating below, which names
+# its own cell; no other ICG is mapped.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*}
+set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Sources
 set sources {}
@@ -47,6 +49,17 @@ if {$top eq "link_tile"} {
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gating of enable registers: sets of at least this many registers that
+# share an enable get one gate (0 leaves gating off); CLOCK_GATE_MIN_BITS
+# overrides it for trials
+set gate_bits [dict get {link_tile 8 link_subsystem 8} $top]
+if {[info exists ::env(CLOCK_GATE_MIN_BITS)]} {
+    set gate_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+if {$gate_bits > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
+}
 
 file mkdir $out_dir
 synthesize -effort medium -stages $out_dir/stages
