@@ -348,3 +348,36 @@ proc label_zones {} {
     }
     return $label
 }
+
+# Put the test enable of every clock gate on scan enable
+# Synthesis ties the test enable of the gates that it infers low; in shift the
+# gates must pass the clock whatever their enable, so that every register shifts.
+proc join_gate_test_enables {scan_enable} {
+    set block [ord::get_db_block]
+    set joined 0
+    set total 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr total
+        set test_enable [$inst findITerm SE]
+        set tie [$test_enable getNet]
+        if {$tie eq $scan_enable} continue
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr joined
+        # A tie cell left with no load goes
+        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+            set driver [[lindex [$tie getITerms] 0] getInst]
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $tie
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+            error "scan_swap: clock gate [$inst getName] has its test enable off scan enable"
+        }
+    }
+    puts "scan_swap: $joined of $total clock gates put on scan enable"
+}

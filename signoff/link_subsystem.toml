@@ -9,6 +9,17 @@ synth = "build/link_subsystem/synth/link_subsystem.v"
 def = "build/link_subsystem/layout/7_finish.def"
 gds = "build/link_subsystem/layout/link_subsystem.gds"
 
+# Revision B's targets (specification, section Revision B): power at the
+# workload, and placed cells of the top level alone (the subsystem's whole count is
+# the top level's plus eight tiles', at most 425,000)
+[[goal]]
+figure = "power_mw"
+max = 330
+
+[[goal]]
+figure = "placed_cells"
+max = 35000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/link_subsystem_func.sdc"]

@@ -7,6 +7,17 @@ synth = "build/link_tile/synth/link_tile.v"
 def = "build/link_tile/layout/9_finish.def"
 gds = "build/link_tile/layout/link_tile.gds"
 
+# Revision B's targets (specification, section Revision B): power at the
+# workload, and placed cells of the tile (the subsystem's whole count is
+# the top level's plus eight tiles', at most 425,000)
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "placed_cells"
+max = 48750
+
 [[mode]]
 name = "func"
 sdc = ["constraints/link_tile_func.sdc"]

@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
         lappend kept [$inst getName]
     }
 }
+join_gate_test_enables $scan_enable_net
 global_connect
 
 # Report the swap

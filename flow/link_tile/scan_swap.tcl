@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
         lappend kept [$inst getName]
     }
 }
+
+join_gate_test_enables $scan_enable
 global_connect
 
 # Report the swap

@@ -9,7 +9,7 @@ set settings(clock_wire_layer) M5
 # unless tile_outline pins it as {width height} in microns after the freeze.
 set settings(utilization) 0.52
 set settings(aspect) 4.0
-set settings(tile_outline) {}
+set settings(tile_outline) {278.964 69.660}
 set settings(core_margin_x) 0.864
 set settings(core_margin_y) 0.0
 set settings(site) asap7sc7p5t
