@@ -14,9 +14,12 @@ LAYOUT_HOOK := tools/layout_hook.tcl
 EQUIV = eqcheck
 
 # synthesize TOP,OUT_DIR,FILE_LIST,SDC,BLACKBOXES
+# A release's own script can stand in for SYNTH_SCRIPT, as a target-specific value.
+SYNTH_SCRIPT ?= tools/synth.tcl
+
 define synthesize
 	mkdir -p $(2)
-	THREADS=$(THREADS) KIT_BUILD=$(abspath $(KIT_BUILD)) EXTRA_LIBS="$(6)" gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; exit 1)
+	THREADS=$(THREADS) KIT_BUILD=$(abspath $(KIT_BUILD)) EXTRA_LIBS="$(6)" gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; exit 1)
 	grep -E "^(wns|tns)" $(2)/wns.rpt || true
 endef
 
