@@ -12,6 +12,7 @@ module link_control_tb;
   logic       retrain_request = 1'b0;
   logic       framing_error = 1'b0;
   logic       force_retrain = 1'b0;
+  logic       buffer_retrain = 1'b0;
   logic       dl_active;
   logic       dl_reset;
   logic       link_l0;
@@ -37,6 +38,7 @@ module link_control_tb;
     .link_retrain_request(retrain_request),
     .rx_framing_error(framing_error),
     .force_retrain(force_retrain),
+    .buffer_retrain(buffer_retrain),
     .dl_active(dl_active),
     .dl_reset(dl_reset),
     .link_l0(link_l0),
@@ -85,10 +87,12 @@ module link_control_tb;
     if (cause == 0) retrain_request = 1'b1;
     if (cause == 1) framing_error = 1'b1;
     if (cause == 2) force_retrain = 1'b1;
+    if (cause == 3) buffer_retrain = 1'b1;
     @(negedge clk);
     retrain_request = 1'b0;
     framing_error = 1'b0;
     force_retrain = 1'b0;
+    buffer_retrain = 1'b0;
   endtask
 
   // Bring the link from DL_Inactive to DL_Active
@@ -160,11 +164,11 @@ module link_control_tb;
 
     $display("link_control_tb: retrain causes");
     retrain_pulses = 0;
-    for (int cause = 0; cause < 3; cause++) begin
+    for (int cause = 0; cause < 4; cause++) begin
       pulse_cause(cause);
       wait_cycles(3);
     end
-    check("one pulse for each cause", retrain_pulses == 3);
+    check("one pulse for each cause", retrain_pulses == 4);
     retrain_pulses = 0;
     retrain_request = 1'b1;
     framing_error = 1'b1;
@@ -174,6 +178,46 @@ module link_control_tb;
     framing_error = 1'b0;
     wait_cycles(3);
     check("causes in adjacent cycles give one pulse", retrain_pulses == 1);
+    retrain_pulses = 0;
+    buffer_retrain = 1'b1;
+    wait_cycles(1);
+    buffer_retrain = 1'b0;
+    force_retrain = 1'b1;
+    wait_cycles(1);
+    force_retrain = 1'b0;
+    wait_cycles(3);
+    check("buffer request and force retrain in adjacent cycles give one pulse", retrain_pulses == 1);
+
+    $display("link_control_tb: buffer retrain request");
+    buffer_retrain = 1'b1;
+    check("no pulse in the cycle of the request", !link_retrain);
+    @(negedge clk);
+    buffer_retrain = 1'b0;
+    check("pulse in the cycle after the request", link_retrain);
+    @(negedge clk);
+    check("pulse of one cycle", !link_retrain);
+    wait_cycles(3);
+
+    // The request counts only in L0, which link_l0 shows 3 cycles after link_state
+    for (int state = 0; state < 6; state++) begin
+      if (state == 3) continue;
+      link_state = 4'(state);
+      wait_cycles(3);
+      retrain_pulses = 0;
+      pulse_cause(3);
+      wait_cycles(3);
+      check($sformatf("no pulse for a buffer request in link state %0d", state), retrain_pulses == 0 && !link_l0);
+      retrain_pulses = 0;
+      pulse_cause(2);
+      wait_cycles(3);
+      check($sformatf("force retrain still pulses in link state %0d", state), retrain_pulses == 1);
+    end
+    link_state = 4'd3;
+    wait_cycles(3);
+    retrain_pulses = 0;
+    pulse_cause(3);
+    wait_cycles(3);
+    check("buffer request pulses again back in L0", retrain_pulses == 1 && link_l0);
 
     if (errors == 0) $display("PASS");
     else $display("FAIL");

@@ -10,6 +10,11 @@ module ring_node_tb;
   logic [7:0] core_reset = 8'hFF;
   logic [7:0] core_clock_enable = 8'hFF;
   logic [7:0] bad_tlp_pulse = '0;
+  logic [7:0][3:0] overflow_record = '0;
+  logic [7:0][3:0] underflow_record = '0;
+  logic [7:0] meet_armed = '0;
+  logic [3:0][4:0] add_watermark [8];
+  logic [3:0][4:0] drop_watermark [8];
 
   logic        request_valid = 1'b0;
   logic        request_ready;
@@ -119,9 +124,13 @@ module ring_node_tb;
       .replay_started(1'b0),
       .rx_overflow(1'b0),
       .rx_framing_error(1'b0),
+      .overflow_record(overflow_record[port] | {3'b000, meet_armed[port] && access_valid && access_write}),
+      .underflow_record(underflow_record[port]),
       .force_retrain(force_retrain),
       .replay_timer_limit(replay_timer_limit),
-      .ack_latency_limit(ack_latency_limit)
+      .ack_latency_limit(ack_latency_limit),
+      .eb_add_watermark(add_watermark[port]),
+      .eb_drop_watermark(drop_watermark[port])
     );
   end
 
@@ -155,17 +164,52 @@ module ring_node_tb;
 
   task automatic expect_access(input string label, input logic write, input int port, input logic [5:0] address,
                                input logic [15:0] data, input logic error, input logic [15:0] result);
+    expect_answer(label, write, port, address, data, error, result, 1'b0);
+  endtask
+
+  // The data of an error answer is compared only where the answer defines it
+  task automatic expect_answer(input string label, input logic write, input int port, input logic [5:0] address,
+                               input logic [15:0] data, input logic error, input logic [15:0] result,
+                               input logic data_with_error);
     logic        seen_error;
     logic [15:0] seen_data;
     int          cycles;
     access(write, port, address, data, seen_error, seen_data, cycles);
-    if (seen_error !== error || (!error && seen_data !== result)) begin
+    if (seen_error !== error || ((!error || data_with_error) && seen_data !== result)) begin
       $display("ERROR: %s: error %b data %h, expected error %b data %h", label, seen_error, seen_data, error, result);
       errors++;
     end else begin
       $display("  %s: ok (%0d ring cycles)", label, cycles);
     end
   endtask
+
+  // Pulse one lane's overflow or underflow record for one core cycle
+  task automatic record_error(input int port, input int lane, input logic underflow);
+    @(negedge core_clk);
+    if (underflow) underflow_record[port][lane] = 1'b1;
+    else overflow_record[port][lane] = 1'b1;
+    @(negedge core_clk);
+    overflow_record[port] = '0;
+    underflow_record[port] = '0;
+  endtask
+
+  // Compare the pairs that a port drives to the front end
+  task automatic check_watermarks(input string label, input int port, input logic [4:0] add [4],
+                                  input logic [4:0] drop [4]);
+    logic mismatch = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (add_watermark[port][lane] !== add[lane] || drop_watermark[port][lane] !== drop[lane]) mismatch = 1'b1;
+    end
+    if (mismatch) begin
+      $display("ERROR: %s: %p %p", label, add_watermark[port], drop_watermark[port]);
+      errors++;
+    end else begin
+      $display("  %s: ok", label);
+    end
+  endtask
+
+  // ADD below 5 or above 10, DROP below 12 or above 14
+  logic [15:0] refused_pair [6] = '{16'h0C04, 16'h0C0B, 16'h0B06, 16'h0F06, 16'h1006, 16'h0000};
 
   logic        random_error;
   logic [15:0] random_data;
@@ -197,10 +241,12 @@ module ring_node_tb;
 
     $display("ring_node_tb: address decode");
     expect_access("unknown address", 1'b0, 5, 6'h3F, 16'd0, 1'b1, 16'd0);
-    expect_access("reserved watermark reads 0", 1'b0, 5, REG_EB_WATERMARK_BASE + 6'd2, 16'd0, 1'b0, 16'd0);
-    expect_access("reserved watermark write ignored", 1'b1, 5, REG_EB_WATERMARK_BASE, 16'h1234, 1'b0, 16'h1234);
-    expect_access("reserved watermark still 0", 1'b0, 5, REG_EB_WATERMARK_BASE, 16'd0, 1'b0, 16'd0);
-    expect_access("reserved error status reads 0", 1'b0, 5, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'd0);
+    expect_answer("unknown address write answers with its data", 1'b1, 5, 6'h3F, 16'hA5C3, 1'b1, 16'hA5C3, 1'b1);
+    expect_access("watermark reset value", 1'b0, 5, REG_EB_WATERMARK_BASE + 6'd2, 16'd0, 1'b0, 16'h0E06);
+    expect_answer("illegal watermark write refused with the kept value", 1'b1, 5, REG_EB_WATERMARK_BASE, 16'h1234,
+                  1'b1, 16'h0E06, 1'b1);
+    expect_access("refused write keeps the watermark", 1'b0, 5, REG_EB_WATERMARK_BASE, 16'd0, 1'b0, 16'h0E06);
+    expect_access("error status reset value", 1'b0, 5, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'd0);
     expect_access("ACK latency reset value", 1'b0, 6, REG_ACK_LATENCY_LIMIT, 16'd0, 1'b0, 16'd256);
 
     expect_access("write to STATUS ignored", 1'b1, 1, REG_STATUS, 16'hFFFF, 1'b0, 16'hFFFF);
@@ -215,6 +261,69 @@ module ring_node_tb;
       $display("  one force-retrain pulse: ok");
     end
 
+    $display("ring_node_tb: elastic-buffer registers");
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_access($sformatf("port %0d watermark %0d reset value", port, lane), 1'b0, port,
+                      REG_EB_WATERMARK_BASE + 6'(lane), 16'd0, 1'b0, 16'h0E06);
+      end
+      expect_access($sformatf("port %0d error status reset value", port), 1'b0, port, REG_EB_ERROR_STATUS, 16'd0,
+                    1'b0, 16'd0);
+    end
+
+    // Write a legal pair with the unused bits set to one lane of port 2
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic logic [15:0] pair = {3'b111, 5'(12 + lane % 3), 3'b111, 5'(5 + lane)};
+      expect_access($sformatf("lane %0d legal pair", lane), 1'b1, 2, REG_EB_WATERMARK_BASE + 6'(lane), pair, 1'b0, pair);
+      expect_access($sformatf("lane %0d pair without the unused bits", lane), 1'b0, 2, REG_EB_WATERMARK_BASE + 6'(lane),
+                    16'd0, 1'b0, pair & 16'h1F1F);
+    end
+    check_watermarks("port 2 outputs the four pairs", 2, '{5'd5, 5'd6, 5'd7, 5'd8}, '{5'd12, 5'd13, 5'd14, 5'd12});
+    check_watermarks("port 1 keeps its reset pairs", 1, '{default: 5'd6}, '{default: 5'd14});
+    expect_access("other port keeps its pair", 1'b0, 1, REG_EB_WATERMARK_BASE + 6'd1, 16'd0, 1'b0, 16'h0E06);
+
+    // Range ends, then refused writes that answer with the kept value
+    expect_access("ADD 10 and DROP 12 taken", 1'b1, 2, REG_EB_WATERMARK_BASE + 6'd3, 16'h0C0A, 1'b0, 16'h0C0A);
+    expect_access("ADD 5 and DROP 14 taken", 1'b1, 2, REG_EB_WATERMARK_BASE + 6'd3, 16'h0E05, 1'b0, 16'h0E05);
+    expect_access("range ends read back", 1'b0, 2, REG_EB_WATERMARK_BASE + 6'd3, 16'd0, 1'b0, 16'h0E05);
+    foreach (refused_pair[index]) begin
+      expect_answer($sformatf("pair %h refused", refused_pair[index]), 1'b1, 2, REG_EB_WATERMARK_BASE + 6'd3,
+                    refused_pair[index], 1'b1, 16'h0E05, 1'b1);
+    end
+    expect_access("refused pairs leave the register", 1'b0, 2, REG_EB_WATERMARK_BASE + 6'd3, 16'd0, 1'b0, 16'h0E05);
+    for (int port = 0; port < 8; port++) begin
+      expect_answer($sformatf("port %0d DROP 15 refused", port), 1'b1, port, REG_EB_WATERMARK_BASE, 16'h0F06, 1'b1,
+                    (port == 2) ? 16'h0C05 : 16'h0E06, 1'b1);
+      expect_answer($sformatf("port %0d DROP 16 refused", port), 1'b1, port, REG_EB_WATERMARK_BASE, 16'h1006, 1'b1,
+                    (port == 2) ? 16'h0C05 : 16'h0E06, 1'b1);
+    end
+    check_watermarks("port 2 outputs after the refusals", 2, '{5'd5, 5'd6, 5'd7, 5'd5}, '{5'd12, 5'd13, 5'd14, 5'd14});
+
+    // Sticky errors, cleared only by writing 1
+    record_error(0, 2, 1'b0);
+    record_error(0, 1, 1'b1);
+    record_error(7, 3, 1'b1);
+    expect_access("overflow and underflow set their bits", 1'b0, 0, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0024);
+    expect_access("other port sets its own bit", 1'b0, 7, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0080);
+    expect_access("write of 0", 1'b1, 0, REG_EB_ERROR_STATUS, 16'h0000, 1'b0, 16'h0000);
+    expect_access("write of 0 keeps the bits", 1'b0, 0, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0024);
+    expect_access("write of the other bits", 1'b1, 0, REG_EB_ERROR_STATUS, 16'hFFDB, 1'b0, 16'hFFDB);
+    expect_access("other bits keep the set bits", 1'b0, 0, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0024);
+    expect_access("clear the overflow bit", 1'b1, 0, REG_EB_ERROR_STATUS, 16'h0004, 1'b0, 16'h0004);
+    expect_access("underflow bit stays", 1'b0, 0, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0020);
+    expect_access("status write of FFFFh", 1'b1, 0, REG_EB_ERROR_STATUS, 16'hFFFF, 1'b0, 16'hFFFF);
+    expect_access("every bit cleared", 1'b0, 0, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0000);
+    expect_access("the other port is untouched", 1'b0, 7, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0080);
+
+    // A record high in the access cycle of the clearing write wins
+    record_error(6, 0, 1'b0);
+    meet_armed[6] = 1'b1;
+    expect_access("clear in the cycle of a new error", 1'b1, 6, REG_EB_ERROR_STATUS, 16'h0001, 1'b0, 16'h0001);
+    meet_armed[6] = 1'b0;
+    expect_access("set wins over the clear", 1'b0, 6, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0001);
+    expect_access("clear once the error is gone", 1'b1, 6, REG_EB_ERROR_STATUS, 16'h00FF, 1'b0, 16'h00FF);
+    expect_access("bit cleared", 1'b0, 6, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0000);
+
     $display("ring_node_tb: counters");
     repeat (3) begin
       @(negedge core_clk);
@@ -227,6 +336,8 @@ module ring_node_tb;
     expect_access("count after clear", 1'b0, 2, REG_RX_BAD_TLP, 16'd0, 1'b0, 16'd0);
 
     $display("ring_node_tb: a port in core reset");
+    expect_access("port 3 pair before the reset", 1'b1, 3, REG_EB_WATERMARK_BASE + 6'd1, 16'h0C08, 1'b0, 16'h0C08);
+    record_error(3, 1, 1'b0);
     core_reset[3] = 1'b1;
     repeat (4) @(negedge ring_clk);
     expect_access("request to a port in reset", 1'b0, 3, REG_STATUS, 16'd0, 1'b1, 16'd0);
@@ -234,6 +345,9 @@ module ring_node_tb;
     core_reset[3] = 1'b0;
     @(negedge core_clk);
     expect_access("first access after the reset", 1'b0, 3, REG_REPLAY_TIMER_LIMIT, 16'd0, 1'b0, 16'd1024);
+    expect_access("core reset returns the pair to 0E06h", 1'b0, 3, REG_EB_WATERMARK_BASE + 6'd1, 16'd0, 1'b0, 16'h0E06);
+    expect_access("core reset clears the error status", 1'b0, 3, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0000);
+    check_watermarks("port 3 outputs after the reset", 3, '{default: 5'd6}, '{default: 5'd14});
     written[3] = 16'd1024;
 
     $display("ring_node_tb: a port with its core clock stopped");

@@ -30,8 +30,20 @@ module rx_front_end_tb;
   logic         rxb_sds;
   logic         rxb_error;
   logic         rxb_aligned;
+  logic [3:0]   overflow_record;
+  logic [3:0]   underflow_record;
+  logic         buffer_retrain;
+
+  // Tap the buffer error nets, which keep their names inside the front end
   logic [3:0]   eb_overflow;
   logic [3:0]   eb_underflow;
+
+  assign eb_overflow = dut.eb_overflow;
+  assign eb_underflow = dut.eb_underflow;
+
+  // Drive the watermark settings as the registers would
+  logic [3:0][4:0] add_setting = {4{EB_ADD_WATERMARK}};
+  logic [3:0][4:0] drop_setting = {4{EB_DROP_WATERMARK}};
 
   rx_front_end dut (
     .clk(clk),
@@ -39,6 +51,8 @@ module rx_front_end_tb;
     .lane_clk(lane_clk),
     .lane_reset(lane_reset),
     .lane_data(lane_data),
+    .add_setting(add_setting),
+    .drop_setting(drop_setting),
     .rxb_valid(rxb_valid),
     .rxb_data(rxb_data),
     .rxb_block_start(rxb_block_start),
@@ -46,8 +60,9 @@ module rx_front_end_tb;
     .rxb_sds(rxb_sds),
     .rxb_error(rxb_error),
     .rxb_aligned(rxb_aligned),
-    .eb_overflow(eb_overflow),
-    .eb_underflow(eb_underflow)
+    .overflow_record(overflow_record),
+    .underflow_record(underflow_record),
+    .buffer_retrain(buffer_retrain)
   );
 
   // Lane streams and the beats expected from them
@@ -80,6 +95,20 @@ module rx_front_end_tb;
   int     skp_adds;
   int     skp_drops;
   longint aligned_cycle;
+  int     overflow_records;
+  int     underflow_records;
+  int     retrain_requests;
+  int     record_mismatches;
+  int     retrain_mismatches;
+  int     copy_mismatches;
+  int     copy_loads;
+  int     early_loads;
+
+  // Watermarks of the scenario, the same on every lane, and a change of lane 2 during the run
+  logic [4:0] scenario_add = EB_ADD_WATERMARK;
+  logic [4:0] scenario_drop = EB_DROP_WATERMARK;
+  int         change_cycle = -1;
+  int         late_lane = -1;
 
   // Core clock, 1 ns
   always #0.5 clk = ~clk;
@@ -280,7 +309,7 @@ module rx_front_end_tb;
         errors_seen++;
       end
       if ($isunknown({rxb_valid, rxb_block_start, rxb_block_end, rxb_sds, rxb_error, rxb_aligned, eb_overflow,
-                      eb_underflow})) begin
+                      eb_underflow, overflow_record, underflow_record, buffer_retrain})) begin
         unknowns_seen++;
       end
       if (rxb_sds) begin
@@ -294,6 +323,57 @@ module rx_front_end_tb;
       end
       overflows_seen += $countones(eb_overflow);
       underflows_seen += $countones(eb_underflow);
+    end
+  end
+
+  // Model the error records, the retrain request and the watermark copy from the values before each edge
+  logic [3:0]      overflow_before [6];
+  logic [3:0]      underflow_before [6];
+  logic            error_unaligned = 1'b0;
+  logic [3:0][4:0] add_copy;
+  logic [3:0][4:0] drop_copy;
+
+  always @(posedge clk) begin
+    for (int age = 5; age > 0; age--) begin
+      overflow_before[age] <= overflow_before[age - 1];
+      underflow_before[age] <= underflow_before[age - 1];
+    end
+    overflow_before[0] <= reset ? 4'd0 : eb_overflow;
+    underflow_before[0] <= reset ? 4'd0 : eb_underflow;
+    if (reset) begin
+      error_unaligned <= 1'b0;
+      add_copy <= {4{EB_ADD_WATERMARK}};
+      drop_copy <= {4{EB_DROP_WATERMARK}};
+    end else begin
+      if ((|eb_overflow) || (|eb_underflow)) error_unaligned <= !rxb_aligned;
+      if (rxb_block_start || !rxb_aligned) begin
+        add_copy <= add_setting;
+        drop_copy <= drop_setting;
+      end
+    end
+  end
+
+  // Check that an overflow is recorded in the next cycle, and an underflow 6 cycles after it or never
+  always @(negedge clk) begin
+    if (!reset && lane_run) begin
+      overflow_records += $countones(overflow_record);
+      underflow_records += $countones(underflow_record);
+      if (overflow_record !== overflow_before[0] || (underflow_record & ~underflow_before[5]) != 4'd0) begin
+        if (record_mismatches < 5) begin
+          $display("  records %b %b at cycle %0d, errors %b and %b before", overflow_record, underflow_record, cycle,
+                   overflow_before[0], underflow_before[5]);
+        end
+        record_mismatches++;
+      end
+      if (buffer_retrain) retrain_requests++;
+      if (buffer_retrain !== (((|overflow_record) || (|underflow_record)) && error_unaligned)) retrain_mismatches++;
+    end
+    if (dut.u_watermarks.add_watermark !== add_copy || dut.u_watermarks.drop_watermark !== drop_copy) begin
+      if (copy_mismatches < 5) begin
+        $display("  watermark copy %p %p at cycle %0d, expected %p %p", dut.u_watermarks.add_watermark,
+                 dut.u_watermarks.drop_watermark, cycle, add_copy, drop_copy);
+      end
+      copy_mismatches++;
     end
   end
 
@@ -328,7 +408,7 @@ module rx_front_end_tb;
 
   // Run one scenario from reset
   // Expected outcome of a scenario
-  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT} outcome_t;
+  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT, EARLY_OVERFLOW} outcome_t;
 
   // A negative offset or phase is drawn at random for each lane
   task automatic run_scenario(input string name, input real period, input int skew_words,
@@ -346,7 +426,7 @@ module rx_front_end_tb;
 
     for (int lane = 0; lane < 4; lane++) begin
       prefix_bits[lane] = 32 * PREFIX_WORDS + ((bit_offset < 0) ? $urandom_range(0, 31) : bit_offset) +
-                          32 * $urandom_range(0, skew_words);
+                          32 * ((late_lane < 0) ? $urandom_range(0, skew_words) : ((lane == late_lane) ? skew_words : 0));
       lane_half[lane] = period / 2.0;
       lane_phase[lane] = (phase < 0.0) ? 0.05 + 0.9 * ($urandom_range(0, 1000) / 1000.0) : phase;
       word_position[lane] = 0;
@@ -355,6 +435,16 @@ module rx_front_end_tb;
     build_streams(prefix_bits, skp_interval, (outcome == HEADER_ERROR) ? 300 : -1, 1,
                   ((outcome == RESTART) || (outcome == SHIFT)) ? 200 : -1, (outcome == SHIFT) ? 5 : 64 * 32);
 
+    add_setting = {4{scenario_add}};
+    drop_setting = {4{scenario_drop}};
+    overflow_records = 0;
+    underflow_records = 0;
+    retrain_requests = 0;
+    record_mismatches = 0;
+    retrain_mismatches = 0;
+    copy_mismatches = 0;
+    copy_loads = 0;
+    early_loads = 0;
     beats_seen = 0;
     beat_mismatches = 0;
     errors_seen = 0;
@@ -383,7 +473,22 @@ module rx_front_end_tb;
     end
     test_reset = 1'b0;
     lane_run = 1'b1;
-    repeat (cycles) @(posedge clk);
+    if (change_cycle > 0) begin
+      repeat (change_cycle) @(posedge clk);
+      @(negedge clk);
+      add_setting[2] = 5'd9;
+      drop_setting[2] = 5'd12;
+      // The copy holds the old pair until the next block start
+      while (!rxb_block_start) begin
+        if (dut.u_watermarks.add_watermark[2] !== scenario_add) early_loads++;
+        @(negedge clk);
+      end
+      @(negedge clk);
+      if (dut.u_watermarks.add_watermark[2] === 5'd9 && dut.u_watermarks.drop_watermark[2] === 5'd12) copy_loads++;
+      repeat (cycles - change_cycle) @(posedge clk);
+    end else begin
+      repeat (cycles) @(posedge clk);
+    end
 
     expected_beats = (cycles - 200) * 3 / 4;
     scenario_failed = 1'b0;
@@ -395,6 +500,8 @@ module rx_front_end_tb;
     $display("  fill of the latest lane %0d..%0d, per lane %0d..%0d %0d..%0d %0d..%0d %0d..%0d",
              group_fill_low, group_fill_high, fill_low[0], fill_high[0], fill_low[1], fill_high[1],
              fill_low[2], fill_high[2], fill_low[3], fill_high[3]);
+    $display("  watermarks ADD %0d DROP %0d, records overflow %0d underflow %0d, retrain requests %0d",
+             scenario_add, scenario_drop, overflow_records, underflow_records, retrain_requests);
     case (outcome)
       CLEAN: begin
         if (errors_seen != 0) begin
@@ -405,8 +512,12 @@ module rx_front_end_tb;
           $display("  FAIL: %0d beats, expected at least %0d", beats_seen, expected_beats);
           scenario_failed = 1'b1;
         end
-        if ((group_fill_low < int'(EB_ADD_WATERMARK) - 2) || (group_fill_high > int'(EB_DROP_WATERMARK) + 2)) begin
+        if ((group_fill_low < int'(scenario_add) - 2) || (group_fill_high > int'(scenario_drop) + 2)) begin
           $display("  FAIL: fill more than 2 words outside the watermarks");
+          scenario_failed = 1'b1;
+        end
+        if ((overflow_records != 0) || (underflow_records != 0) || (retrain_requests != 0)) begin
+          $display("  FAIL: buffer error recorded, or retrain requested, in a clean stream");
           scenario_failed = 1'b1;
         end
       end
@@ -421,10 +532,18 @@ module rx_front_end_tb;
           $display("  FAIL: overflow not reported, or underflow reported");
           scenario_failed = 1'b1;
         end
+        if ((overflow_records == 0) || (underflow_records != 0)) begin
+          $display("  FAIL: overflow not recorded, or underflow recorded");
+          scenario_failed = 1'b1;
+        end
       end
       UNDERFLOW: begin
         if ((underflows_seen <= overflows_seen) || (errors_seen == 0)) begin
           $display("  FAIL: underflow not reported");
+          scenario_failed = 1'b1;
+        end
+        if (underflow_records == 0) begin
+          $display("  FAIL: underflow of a running stream not recorded");
           scenario_failed = 1'b1;
         end
       end
@@ -434,13 +553,40 @@ module rx_front_end_tb;
           scenario_failed = 1'b1;
         end
       end
+      EARLY_OVERFLOW: begin
+        if ((overflow_records == 0) || (underflow_records != 0) || (retrain_requests == 0)) begin
+          $display("  FAIL: overflow before deskew not recorded, or no retrain requested");
+          scenario_failed = 1'b1;
+        end
+      end
       default: begin
         if ((errors_seen == 0) || (beats_seen < expected_beats) || (latency_other_max != latency_other_min)) begin
           $display("  FAIL: the restarted stream was not received with the same latency");
           scenario_failed = 1'b1;
         end
+        if ((outcome == RESTART) && ((underflow_records != 0) || (overflow_records != 0))) begin
+          $display("  FAIL: the stopped stream left a buffer error record");
+          scenario_failed = 1'b1;
+        end
       end
     endcase
+    if (record_mismatches != 0) begin
+      $display("  FAIL: %0d cycles with a record that no buffer error explains", record_mismatches);
+      scenario_failed = 1'b1;
+    end
+    if (retrain_mismatches != 0) begin
+      $display("  FAIL: retrain request in %0d cycles differs from the records of errors before deskew",
+               retrain_mismatches);
+      scenario_failed = 1'b1;
+    end
+    if (copy_mismatches != 0) begin
+      $display("  FAIL: watermark copy differs from the settings loaded at block starts in %0d cycles", copy_mismatches);
+      scenario_failed = 1'b1;
+    end
+    if ((change_cycle > 0) && ((copy_loads != 1) || (early_loads != 0))) begin
+      $display("  FAIL: lane 2's new pair did not wait for the next block start");
+      scenario_failed = 1'b1;
+    end
     if (unknowns_seen != 0) begin
       $display("  FAIL: unknown value on a control output in %0d cycles", unknowns_seen);
       scenario_failed = 1'b1;
@@ -449,7 +595,7 @@ module rx_front_end_tb;
       $display("  FAIL: beats differ from the data blocks sent");
       scenario_failed = 1'b1;
     end
-    if (sds_seen != (((outcome == RESTART) || (outcome == SHIFT)) ? 2 : 1)) begin
+    if ((outcome != EARLY_OVERFLOW) && (sds_seen != (((outcome == RESTART) || (outcome == SHIFT)) ? 2 : 1))) begin
       $display("  FAIL: %0d SDS pulses", sds_seen);
       scenario_failed = 1'b1;
     end
@@ -485,6 +631,22 @@ module rx_front_end_tb;
     run_scenario("shift", 1.0, 4, -1, -1.0, SKP_INTERVAL_BLOCKS, 4000, SHIFT);
     run_scenario("overflow", 0.95, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, OVERFLOW);
     run_scenario("underflow", 1.05, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, UNDERFLOW);
+
+    // Programmed watermarks, and a new pair on lane 2 in a running stream
+    scenario_drop = 5'd12;
+    run_scenario("fast, DROP 12", 1.0 / 1.0056, MAX_LANE_SKEW, -1, -1.0, SKP_MAX_BLOCKS, 20000, CLEAN);
+    scenario_drop = EB_DROP_WATERMARK;
+    scenario_add = 5'd10;
+    run_scenario("slow, ADD 10", 1.0 / 0.9944, MAX_LANE_SKEW, -1, -1.0, SKP_MAX_BLOCKS, 20000, CLEAN);
+    scenario_add = EB_ADD_WATERMARK;
+    change_cycle = 3000;
+    run_scenario("new pair", 1.0, 0, 0, 0.25, SKP_INTERVAL_BLOCKS, 6000, CLEAN);
+    change_cycle = -1;
+
+    // Lanes 0 to 2 at twice the rate overflow while they wait for lane 3 at the SDS
+    late_lane = 3;
+    run_scenario("early overflow", 0.5, 8, -1, -1.0, SKP_INTERVAL_BLOCKS, 1000, EARLY_OVERFLOW);
+    late_lane = -1;
     if (failures == 0) begin
       $display("PASS");
     end else begin
