@@ -183,6 +183,9 @@ the project's sign-off.
                      # the tile and the subsystem, every own check; one summary
                      # (SIGNOFF_RELEASE=release adds a run with the release bars)
     make unit        # the unit testbenches
+    make fold-check fold-check-broken   # rtl/ and tb/ against release 1.1's patched
+                     # sources, byte for byte, and the two synthesized tiles
+                     # compared point by point; the broken twin must fail both
     make layout-tile views-tile     # the tile to GDS and its timing views
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
