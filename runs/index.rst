@@ -65,6 +65,7 @@ signoff-tile-eco2-2    link_tile     SIGNOFF PASS     10.2       0          8.7 
 signoff-tile-14        link_tile     SIGNOFF OPEN     10.2       0          11.1       n/a         0      7,517       release-1.1 (make signoff of 38566da); dl_init open (defect), release bars FAIL
 signoff-tile-eco2-3    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       release-1.1, tile with both ECOs (tile-eco2-1 rebuilt), release bars PASS
 signoff-top-eco2-2     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.1, subsystem with both ECOs; ir open (tool), release bars FAIL on ir
+fold-b                 link_tile     synthesis        -93.7      -8,089     n/a        n/a         n/a    6,231       43eed91 and tag v1.1 patched: sources and netlists equal
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -100,3 +101,4 @@ Records
    eco2-signoff-first
    release-1.0
    release-1.1
+   fold-b
