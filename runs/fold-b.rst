@@ -31,9 +31,10 @@ synthesis, revision B           41,896 cells, 6,231 um2, WNS -93.7 ps       done
 register-by-register compare    0 points differ, 0 undecided                pass
 ==============================  ==========================================  ========
 
-The lines of the comparison that decide it::
+The comparison proved every pair of registers and every output equal, with the
+scan outputs taken off and ``scan_enable`` held at 0, and its script and the
+check reported::
 
-    Verdict: EQUIVALENT (exit 0): ... register by register, assuming inputs held at constants: scan_enable=0
     eco_points: 0 points differ, 0 undecided
     fold: PASS the synthesized tiles of release 1.1 and of rtl/ are equal at every point
 
