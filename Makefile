@@ -131,5 +131,6 @@ test: test-bench test-placed equiv equiv-broken early top-drop-test
 include model/model.mk
 include tests/tests.mk
 include tests/fold.mk
+include tests/pins.mk
 include tests/unit/unit.mk
 include reports/reports.mk

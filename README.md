@@ -186,6 +186,10 @@ the project's sign-off.
     make fold-check fold-check-broken   # rtl/ and tb/ against release 1.1's patched
                      # sources, byte for byte, and the two synthesized tiles
                      # compared point by point; the broken twin must fail both
+    make pin-check pin-check-top pin-check-broken   # the tile's abstract and the
+                     # subsystem's DEF against release 1.1's pin tables in
+                     # signoff/pins (outline, names, layers, shapes, order);
+                     # make pin-tables PIN_RELEASE_BUILD=DIR writes the tables
     make layout-tile views-tile     # the tile to GDS and its timing views
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
