@@ -1,7 +1,7 @@
 # Fold check of the revision against release 1.1
 # Release 1.1's tile is rebuilt from its tag with its three ECO patches. Its
 # rtl/ and tb/ must equal ours byte for byte, and its synthesized tile must
-# equal ours register by register.
+# equal ours, synthesized with the same script, register by register.
 
 .PHONY: fold-check fold-check-broken fold-compare fold-equiv
 
@@ -32,12 +32,24 @@ $(FOLD_SYNTH)/link_tile.v: SYNTH_SCRIPT := $(FOLD_ARCHIVE)/tools/synth.tcl
 $(FOLD_SYNTH)/link_tile.v: $(FOLD_SYNTH)/inputs.sha | kit
 	$(call synthesize,link_tile,$(FOLD_SYNTH),$(FOLD_LIST),$(FOLD_SDC),)
 
+# Synthesis of our rtl/ with the same script and constraints, so that the
+# comparison judges the fold alone; revision B's own synthesis, with clock
+# gating, is proved against the RTL by make equiv and sign-off
+FOLD_OURS := $(FOLD)/ours/synth
+
+$(FOLD_OURS)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ rtl/link_tile.f $(TILE_SOURCES) $(FOLD_SDC) $(FOLD_ARCHIVE)/tools/synth.tcl tools/tools.mk
+
+$(FOLD_OURS)/link_tile.v: SYNTH_SCRIPT := $(FOLD_ARCHIVE)/tools/synth.tcl
+$(FOLD_OURS)/link_tile.v: $(FOLD_OURS)/inputs.sha $(FOLD_SOURCES)/applied | kit
+	$(call synthesize,link_tile,$(FOLD_OURS),rtl/link_tile.f,$(FOLD_SDC),)
+
 # Equivalence of the two synthesized tiles, register by register
 FOLD_POINTS := $(FOLD)/points
 
-fold-equiv: $(FOLD_SYNTH)/link_tile.v $(TILE_SYNTH)/link_tile.v
+fold-equiv: $(FOLD_SYNTH)/link_tile.v $(FOLD_OURS)/link_tile.v
 	rm -rf $(FOLD_POINTS)
-	$(ECO_POINTS) link_tile $(FOLD_SYNTH)/link_tile.v $(TILE_SYNTH)/link_tile.v $(FOLD_POINTS)
+	$(ECO_POINTS) link_tile $(FOLD_SYNTH)/link_tile.v $(FOLD_OURS)/link_tile.v $(FOLD_POINTS)
 	@test -f $(FOLD_POINTS)/points.txt || { echo "fold: FAIL no list of points in $(FOLD_POINTS)"; exit 1; }
 	@if [ -s $(FOLD_POINTS)/points.txt ]; then \
 		head -20 $(FOLD_POINTS)/points.txt; \
@@ -51,7 +63,7 @@ fold-check: fold-compare fold-equiv
 # and on our netlist with link_dl_up tied to 1
 FOLD_BROKEN := $(FOLD)/broken
 
-fold-check-broken: $(FOLD_SOURCES)/applied $(FOLD_SYNTH)/link_tile.v $(TILE_SYNTH)/link_tile.v
+fold-check-broken: $(FOLD_SOURCES)/applied $(FOLD_SYNTH)/link_tile.v $(FOLD_OURS)/link_tile.v
 	rm -rf $(FOLD_BROKEN)
 	mkdir -p $(FOLD_BROKEN)
 	cp -r rtl tb $(FOLD_BROKEN)/
@@ -64,7 +76,7 @@ fold-check-broken: $(FOLD_SOURCES)/applied $(FOLD_SYNTH)/link_tile.v $(TILE_SYNT
 	@test "$$(grep -c ' differ$$' $(FOLD_BROKEN)/compare.log)" = 1 && grep -q "rtl/link_pkg.sv .* differ$$" $(FOLD_BROKEN)/compare.log \
 		|| { echo "fold: FAIL the byte compare did not name link_pkg.sv alone"; exit 1; }
 	@echo "PASS: the byte compare failed the altered copy and named link_pkg.sv alone"
-	python3 scripts/break_netlist.py $(TILE_SYNTH)/link_tile.v $(FOLD_BROKEN)/link_tile.v
+	python3 scripts/break_netlist.py $(FOLD_OURS)/link_tile.v $(FOLD_BROKEN)/link_tile.v
 	$(ECO_POINTS) link_tile $(FOLD_SYNTH)/link_tile.v $(FOLD_BROKEN)/link_tile.v $(FOLD_BROKEN)/points \
 		|| { echo "fold: FAIL the equivalence run on the broken netlist gave no list of points"; exit 1; }
 	@cat $(FOLD_BROKEN)/points/points.txt
