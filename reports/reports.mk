@@ -3,7 +3,8 @@
 # and fails when one of them is missing.
 
 .PHONY: flat-timing flat-timing-broken vt-mix vt-mix-tile vt-mix-top vt-mix-broken \
-	clock-report clock-report-tile clock-report-top clock-report-broken top-drop top-drop-broken top-drop-test
+	clock-report clock-report-tile clock-report-top clock-report-broken top-drop top-drop-broken top-drop-test \
+	power-causes power-causes-broken
 
 REPORTS := $(BUILD)/reports
 REPORT_THREADS ?= 2
@@ -212,3 +213,49 @@ top-drop-broken:
 # Hand-worked cases of the solver
 top-drop-test:
 	@$(PYTHON) tests/drop/top_drop_test.py
+
+# Power by group and unit, and the enable registers a clock gate could hold,
+# from the sign-off runs of the tile and subsystem with both ECOs in the build
+# folder POWER_BUILD (by default this one)
+POWER_BUILD ?= $(BUILD)
+POWER_RUN ?= $(notdir $(abspath $(POWER_BUILD)))
+POWER_TILE_RUN := $(POWER_BUILD)/signoff/link_tile_eco2
+POWER_TOP_RUN := $(POWER_BUILD)/signoff/link_subsystem_eco2
+POWER_REPORTS := $(REPORTS)/power
+power_tile = $(PYTHON) scripts/power_by_unit.py --netlist $(POWER_BUILD)/link_tile/eco2/link_tile.v --top link_tile \
+	--limits signoff/link_tile.limits.toml --run $(POWER_RUN)
+power_top = $(PYTHON) scripts/power_by_unit.py --run-dir $(POWER_TOP_RUN) \
+	--netlist $(POWER_BUILD)/link_subsystem/eco2/link_subsystem.v --top link_subsystem \
+	--block link_tile=$(POWER_TILE_RUN)/report.json --run $(POWER_RUN) \
+	--unit 'u_tile*=tiles' --unit 'u_*_station*=spine stations' --unit 'u_band_port*=band port registers' \
+	--unit 'u_ring_root=ring root' --unit 'u_*=the rest'
+enable_activity = $(PYTHON) scripts/enable_activity.py --netlist $(POWER_BUILD)/link_tile/eco2/link_tile.v \
+	--top link_tile --run $(POWER_RUN)
+
+power-causes:
+	@mkdir -p $(POWER_REPORTS)
+	$(power_tile) --run-dir $(POWER_TILE_RUN) --out $(POWER_REPORTS)/tile_power.rst > $(POWER_REPORTS)/tile_power.log
+	$(power_top) --out $(POWER_REPORTS)/top_power.rst > $(POWER_REPORTS)/top_power.log
+	$(enable_activity) --run-dir $(POWER_TILE_RUN) --out $(POWER_REPORTS)/enable_groups.rst \
+		--csv $(POWER_REPORTS)/enable_groups.csv > $(POWER_REPORTS)/enable_groups.log
+	@grep -h "^\(power_by_unit\|enable_activity\): PASS" $(POWER_REPORTS)/*.log
+	@echo "power-causes: PASS tables in $(POWER_REPORTS)"
+
+# The same reports, seen to fail: a tile table with every other instance left
+# out, which no longer adds up to the report, and a run without its activity
+POWER_BROKEN := $(POWER_REPORTS)/broken
+power-causes-broken:
+	@mkdir -p $(POWER_BROKEN)/half/power $(POWER_BROKEN)/quiet/power
+	cp $(POWER_TILE_RUN)/report.json $(POWER_TILE_RUN)/power/*.lib $(POWER_BROKEN)/half/power/
+	mv $(POWER_BROKEN)/half/power/report.json $(POWER_BROKEN)/half/
+	awk 'NR == 1 || NR % 2 == 0' $(POWER_TILE_RUN)/power/instances.tsv > $(POWER_BROKEN)/half/power/instances.tsv
+	cp $(POWER_TILE_RUN)/power/instances.tsv $(POWER_TILE_RUN)/power/*.lib $(POWER_BROKEN)/quiet/power/
+	@if $(power_tile) --run-dir $(POWER_BROKEN)/half --out $(POWER_BROKEN)/half.rst > $(POWER_BROKEN)/half.log; then \
+		echo "power-causes-broken: FAIL half the instances passed"; exit 1; fi
+	@grep "^power_by_unit: FAIL total" $(POWER_BROKEN)/half.log \
+		|| { tail -3 $(POWER_BROKEN)/half.log; echo "power-causes-broken: FAIL half the instances failed for another reason"; exit 1; }
+	@if $(enable_activity) --run-dir $(POWER_BROKEN)/quiet --out $(POWER_BROKEN)/quiet.rst --csv $(POWER_BROKEN)/quiet.csv \
+		> $(POWER_BROKEN)/quiet.log; then echo "power-causes-broken: FAIL a run without activity passed"; exit 1; fi
+	@grep "^enable_activity: FAIL cannot run: .*activity.tcl is missing" $(POWER_BROKEN)/quiet.log \
+		|| { tail -3 $(POWER_BROKEN)/quiet.log; echo "power-causes-broken: FAIL a run without activity failed for another reason"; exit 1; }
+	@echo "power-causes-broken: PASS the tables failed half an instance table and a run without activity"
