@@ -102,3 +102,4 @@ Records
    release-1.0
    release-1.1
    fold-b
+   release-1.1-power
