@@ -57,6 +57,9 @@ set gate_bits [dict get {link_tile 8 link_subsystem 8} $top]
 if {[info exists ::env(CLOCK_GATE_MIN_BITS)]} {
     set gate_bits $::env(CLOCK_GATE_MIN_BITS)
 }
+# The lane units are gated too: their enables are on in 95 to 100% of cycles,
+# so their gates save little power, but without them the enable multiplexers
+# stay on the transmit gearboxes' paths (worst slack -99 ps against -44 ps)
 if {$gate_bits > 0} {
     set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
 }
