@@ -7,7 +7,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 KLAYOUT ?= klayout
-LAYOUT_SCRIPTS := flow/common.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/spares.tcl
 
 TILE_NETLIST ?= $(BUILD)/link_tile/synth/link_tile.v
 TILE_LAYOUT ?= $(BUILD)/link_tile/layout

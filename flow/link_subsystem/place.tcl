@@ -202,6 +202,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port buffers moved onto their pins"
 
+# Add the spare cells, ahead of the stitch that takes their flops
+source $flow_dir/spares.tcl; place_spares $settings(spare_areas) 0
+
 # Stitch the spine's chains by place
 source $flow_dir/link_subsystem/scan_stitch.tcl
 

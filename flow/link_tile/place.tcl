@@ -64,6 +64,9 @@ repair_design
 repair_timing -setup -setup_margin $settings(setup_margin)
 detailed_placement
 check_placement
+
+# Add the spare cells
+source $flow_dir/spares.tcl; place_spares core
 estimate_parasitics -placement
 
 save_stage 5_place

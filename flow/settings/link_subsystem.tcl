@@ -174,3 +174,37 @@ set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # routing ends with no violation.
 set settings(overflow_limit) 3
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Spare cells
+# Clusters on a grid over the spine and the band, of the tile's kinds on a tie
+# cell each; see the tile's settings for the groups. The grid is coarser than
+# the tile's, and each cluster has one inverter, for about 1% of the top
+# level's cells.
+set settings(spare_areas) {spine band}
+set settings(spare_groups) {
+    inverter INVx2_ASAP7_75t_R 1 1
+    nand2 NAND2x1_ASAP7_75t_R 1 1
+    nor2 NOR2x1_ASAP7_75t_R 1 1
+    ao22 AO22x1_ASAP7_75t_R 1 1
+    oa22 OA22x2_ASAP7_75t_R 1 1
+    mux {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R} 1 1
+    xor2 XOR2x1_ASAP7_75t_R 1 2
+}
+set settings(spare_tie) TIELOx1_ASAP7_75t_R
+set settings(spare_flop) SDFHx1_ASAP7_75t_R
+set settings(spare_clock) core_clk
+set settings(spare_clock_port) core_clk
+set settings(spare_flop_ratio) 100
+set settings(spare_pitch) {30.0 30.0}
+# Groups of kinds that stand in for one another, each within spare_distance of every register
+set settings(spare_distance_groups) {
+    inverter {inverter}
+    two_input {nand2 nor2 xor2}
+    and_or {ao22 oa22}
+    mux {mux}
+}
+set settings(spare_distance) 35.0
+set settings(spare_keepout) 0.0
+set settings(spare_keepout_ports) {}
+set settings(spare_spread) 3.0
+set settings(spare_search) 15

@@ -141,3 +141,37 @@ set settings(layer_adjustment) 0.25
 set settings(overflow_limit) 2
 # Fillers of every Vt, since rows of each implant need their own
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Spare cells
+# Clusters on a grid over the core, each on a tie cell of its own. Groups are
+# name, masters of one unit, units per cluster and the period in clusters. The
+# kit has no 2-input multiplexer, so a mux unit is an AO22 with an inverter for
+# its select.
+set settings(spare_groups) {
+    inverter INVx2_ASAP7_75t_R 2 1
+    nand2 NAND2x1_ASAP7_75t_R 1 1
+    nor2 NOR2x1_ASAP7_75t_R 1 1
+    ao22 AO22x1_ASAP7_75t_R 1 1
+    oa22 OA22x2_ASAP7_75t_R 1 1
+    mux {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R} 1 1
+    xor2 XOR2x1_ASAP7_75t_R 1 2
+}
+set settings(spare_tie) TIELOx1_ASAP7_75t_R
+set settings(spare_flop) SDFHx1_ASAP7_75t_R
+set settings(spare_clock) core_clk
+set settings(spare_clock_port) core_clk
+set settings(spare_flop_ratio) 100
+set settings(spare_pitch) {17.0 17.5}
+# Groups of kinds that stand in for one another, each within spare_distance of every register
+set settings(spare_distance_groups) {
+    inverter {inverter}
+    two_input {nand2 nor2 xor2}
+    and_or {ao22 oa22}
+    mux {mux}
+}
+set settings(spare_distance) 30.0
+set settings(spare_keepout) 10.0
+set settings(spare_keepout_ports) {lane*_rx_data*}
+# Room for a cluster's legalized spread, added to the keep-out and the macro halo
+set settings(spare_spread) 3.0
+set settings(spare_search) 15
