@@ -12,6 +12,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/layout.mk
 include flow/views.mk
+include flow/spares.mk
 
 all: synth
 

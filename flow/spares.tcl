@@ -101,6 +101,13 @@ proc spare_cluster_point {x y keepout_points obstacles} {
     return {}
 }
 
+# Start point of a cluster's nth cell
+# Cells start 2.4 um apart in four columns and every other row, so that the
+# cluster's tie net and pins do not crowd one spot of the routing.
+proc spare_slot {x y slot} {
+    return [list [expr {$x + ($slot % 4) * 2.4 - 3.6}] [expr {$y + ($slot / 4) * 0.54 - 1.6}]]
+}
+
 # Create one spare instance near a point
 proc spare_instance {master_name name x y} {
     set block [ord::get_db_block]
@@ -270,7 +277,7 @@ proc place_spares {areas {legalize 1}} {
                         append name _$part
                     }
                     set inst [spare_instance $master $name \
-                        [expr {$x + ($slot % 4) * 1.2 - 1.8}] [expr {$y + ($slot / 4) * 0.54 - 0.8}]]
+                        {*}[spare_slot $x $y $slot]]
                     spare_tie_inputs $inst $tie_net
                     $inst setDoNotTouch 1
                     lappend created $inst
@@ -281,7 +288,7 @@ proc place_spares {areas {legalize 1}} {
         for {set unit 0} {$unit < [lindex $flops $index]} {incr unit} {
             incr slot
             set inst [spare_instance $settings(spare_flop) spare_${index}_flop_${unit} \
-                [expr {$x + ($slot % 4) * 1.2 - 1.8}] [expr {$y + ($slot / 4) * 0.54 - 0.8}]]
+                {*}[spare_slot $x $y $slot]]
             [$inst findITerm D] connect $tie_net
             [$inst findITerm SE] connect $enable_net
             [$inst findITerm CLK] connect $clock_net

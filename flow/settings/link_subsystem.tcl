@@ -206,5 +206,5 @@ set settings(spare_distance_groups) {
 set settings(spare_distance) 35.0
 set settings(spare_keepout) 0.0
 set settings(spare_keepout_ports) {}
-set settings(spare_spread) 3.0
+set settings(spare_spread) 5.0
 set settings(spare_search) 15

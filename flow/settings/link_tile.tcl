@@ -173,5 +173,5 @@ set settings(spare_distance) 30.0
 set settings(spare_keepout) 10.0
 set settings(spare_keepout_ports) {lane*_rx_data*}
 # Room for a cluster's legalized spread, added to the keep-out and the macro halo
-set settings(spare_spread) 3.0
+set settings(spare_spread) 5.0
 set settings(spare_search) 15
