@@ -719,6 +719,102 @@ on the new netlists. The drop shares, the outline goals, flat timing with every
 budget in all eight positions, scan shift of every chain, the four-state check,
 throughput, both loop latencies, coverage and mutants are judged as before.
 
+Spare cells
+-----------
+
+Both levels carry tied-off spare gates and spare scan flops for metal-only
+ECOs. The placement stage adds them after placement in the tile and ahead of
+the spine's scan stitch at the top, so that they are legalized and held like
+any cell and count in every cell figure. They lie in clusters on a grid (17.0 x
+17.5 um in the tile, 30 x 30 um over the top's spine and band), each on a
+``TIELOx1_ASAP7_75t_R`` of its own that holds every input low. Outputs are
+left open, and the gates, ties and tie nets are dont_touch. In the tile the
+spares are legalized into free sites at once, with every other cell held, and
+then kept FIRM, so that later legalization does not push them toward the
+keep-out. At the top level the stage's own legalization places them.
+
+============  ===================================================  ====================
+Kind          Cells                                                In a cluster
+============  ===================================================  ====================
+inverter      ``INVx2_ASAP7_75t_R``                                2 (top level: 1)
+NAND2         ``NAND2x1_ASAP7_75t_R``                              1
+NOR2          ``NOR2x1_ASAP7_75t_R``                               1
+AO22          ``AO22x1_ASAP7_75t_R``                               1
+OA22          ``OA22x2_ASAP7_75t_R``                               1
+2-input mux   ``AO22x1_ASAP7_75t_R`` with ``INVx1_ASAP7_75t_R``    1 pair
+XOR2          ``XOR2x1_ASAP7_75t_R``                               1 in every other
+scan flop     ``SDFHx1_ASAP7_75t_R``                               by register count
+============  ===================================================  ====================
+
+The kit has no 2-input multiplexer cell, so a spare mux is an AO22 with an
+inverter for its select. There is one spare scan flop for every 100 core-clock
+registers, shared among the clusters by the registers nearest each. Its clock
+pin is on ``core_clk``, so that the tree builder places it on a leaf, its D
+pin is tied low and its SE pin is on the scan-enable tree. The flops are not
+dont_touch, because the tree builder must be able to connect them. The scan
+stitch takes them into the core-clock chains like any other flop, so that a
+new register needs no clock or chain change.
+
+No spare stands within 10 um of a gearbox input register (section *Physical
+ECO* of the elastic-buffer ECO, straight distance between cell centres). For
+the spread, every register is measured to the nearest spare of each group of
+kinds that can stand in for one another (Manhattan distance between cell
+centres). Each group must lie within 30 um of every register in the tile and
+within 35 um at the top level. ``make spare-check`` and ``make
+spare-check-top`` check the finished layouts against these rules, the ties and
+the dont_touch marks, and ``make spare-check-broken`` shows the check failing
+on a damaged copy.
+
+The figures below are from run spares-1 (record *Spare cells, first run*).
+The first four columns are the tile's zones, and the last three the top
+level's areas. The tile holds 684 spare cells (544 gate cells, 64 ties and
+76 flops) against 48,118 placed cells without them. The top level holds 490
+(390 gate cells, 52 ties and 48 flops).
+
+=============  ======  ======  ======  ======  ======  =========  =========  =========
+Kind           lane    link    replay  inner   tile    spine      band       top
+=============  ======  ======  ======  ======  ======  =========  =========  =========
+inverter       28      28      50      22      128     30         22         52
+NAND2          16      16      24      8       64      30         22         52
+NOR2           11      17      24      12      64      30         22         52
+AO22           12      16      24      12      64      30         22         52
+OA22           16      12      26      10      64      30         22         52
+mux (cells)    27      33      48      20      128     60         44         104
+XOR2           6       8       12      6       32      15         11         26
+scan flop      10      19      27      20      76      0          48         48
+tie            12      16      24      12      64      30         22         52
+=============  ======  ======  ======  ======  ======  =========  =========  =========
+
+The spine has no core-clock registers, so the top level's spare flops all
+stand in the band.
+
+===============================  ==========  ==========
+Worst distance to a register     Tile        Top level
+===============================  ==========  ==========
+inverter                         26.2 um     30.3 um
+NAND2, NOR2 or XOR2              23.8 um     29.2 um
+AO22 or OA22                     25.8 um     28.7 um
+mux                              23.7 um     28.8 um
+XOR2 alone                       29.9 um     44.1 um
+NOR2 alone                       30.5 um     30.3 um
+spare flop, core-clock only      26.5 um     25.4 um
+===============================  ==========  ==========
+
+In the tile, the worst registers are the lane 0 and lane 3 gearbox registers
+beside the keep-out, which the clusters must avoid. The nearest spare stands
+11.2 um from a gearbox input register.
+
+``make spare-trial`` shows that a spare can be used with metal and vias alone.
+On a scratch copy of the routed tile it connects a spare NAND2 to two nearby
+core-clock registers and its output to a spare inverter, routes the four
+touched nets incrementally, times the new path on extracted wires and checks
+that no instance was added, removed, moved or resized. The make target fails
+if the change does not route or time, and leaves the routed tile unchanged.
+``SPARE_GATE`` names the NAND2, which is otherwise the one nearest the core's
+centre. In run spares-1 the four nets routed with no violation, none of the
+122,065 instances changed, and the new path reached the inverter's output
+400.2 ps after the clock edge at SS.
+
 Lane format
 ===========
 

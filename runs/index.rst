@@ -66,6 +66,9 @@ signoff-tile-14        link_tile     SIGNOFF OPEN     10.2       0          11.1
 signoff-tile-eco2-3    link_tile     SIGNOFF PASS     10.2       0          8.7        n/a         0      7,642       release-1.1, tile with both ECOs (tile-eco2-1 rebuilt), release bars PASS
 signoff-top-eco2-2     top (spine)   SIGNOFF OPEN     14.8       0          14.6       n/a         0      4,228       release-1.1, subsystem with both ECOs; ir open (tool), release bars FAIL on ir
 fold-b                 link_tile     synthesis        -93.7      -8,089     n/a        n/a         n/a    6,231       43eed91 and tag v1.1 patched: sources and netlists equal
+spares-base-1          link_tile     9_finish         1.4        0          10.2       8           0      7,675       8e1a744, no spares; limit 2 raised to 12
+spares-1               link_tile     9_finish         7.6        0          13.1       10          0      7,785       flow of 79569ff; limit 2 raised to 12
+spares-1               top (spine)   7_finish         11.9       0          15.2       1           0      4,705       flow of 79569ff on release 1.1 tile views
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -103,3 +106,4 @@ Records
    release-1.1
    fold-b
    release-1.1-power
+   spares-first

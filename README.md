@@ -195,6 +195,8 @@ the project's sign-off.
     make views       # hand-off views of both levels in build/views
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
+    make spare-check spare-check-top spare-trial   # spare cells of the finished
+                     # layouts, and a metal-only trial on a copy of the routed tile
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
