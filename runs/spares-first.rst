@@ -65,5 +65,7 @@ The inverter drives nothing, so the path is reported unconstrained, with its
 arrival (400.2 ps at SS). The trial's own extraction reads the tile's hold at
 -12.8 ps before the change (an elastic-buffer SI pin in lane 0 and a replay
 RAM's ce_in), against +13.1 ps in the finish stage's report of the same
-database. The difference was not traced in this run. No sign-off ran on
-either level.
+database. The same database opened as a stage and extracted again also reads
+-12.8 ps, and spares-base-1's reads -13.0 ps against its +10.2 ps, so the
+difference lies in the finish stage's session and not in the spares. It was
+not traced further. No sign-off ran on either level.
