@@ -110,7 +110,8 @@ if [ $top_built = 1 ]; then
     for target in floorplan-check floorplan-check-broken floorplan-check-top floorplan-check-top-broken \
             scan-shift scan-shift-broken scan-shift-top scan-shift-top-broken \
             xprop xprop-broken flat-timing flat-timing-broken vt-mix vt-mix-broken \
-            clock-report clock-report-broken; do
+            clock-report clock-report-broken pin-check pin-check-top pin-check-broken \
+            spare-check spare-check-top spare-check-broken spare-trial spare-trial-broken; do
         run_step "$target" make THREADS=2 "$target"
     done
 else

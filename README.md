@@ -175,10 +175,11 @@ gives their versions and which tool runs each step, the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and the machine's `signoff` command, which is
 the project's sign-off.
 
-    make test        # the CI run (.ci/run runs it in three groups side by side):
+    make test        # the CI run (.ci/run runs it in four groups side by side):
                      # bench, coverage and top-level mutants through sign-off,
                      # placed tile checks, floorplan check, equivalence, early
-                     # sign-off, the drop estimate's own test
+                     # sign-off, the drop estimate's own test, the unit
+                     # testbenches and the fold check with its broken twin
     make signoff     # both levels from a clean build to GDS and views; sign-off of
                      # the tile and the subsystem, every own check; one summary
                      # (SIGNOFF_RELEASE=release adds a run with the release bars)
