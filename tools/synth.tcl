@@ -50,18 +50,27 @@ if {$top eq "link_tile"} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Clock gating of enable registers: sets of at least this many registers that
-# share an enable get one gate (0 leaves gating off); CLOCK_GATE_MIN_BITS
-# overrides it for trials
-set gate_bits [dict get {link_tile 8 link_subsystem 8} $top]
+# Clock gating of enable registers
+# Only sets of eight or more registers whose enable is on in at most a fifth
+# of the workload's cycles are gated (record Release 1.1 power). Gating every
+# set of eight gave 323 gates whose gated branches and clock cells cost as
+# much as the registers saved (41.18 against 41.27 mW).
+set gated_registers {
+    link_tile {
+        u_rx_tlp_output.entry_data* u_replay_buffer.buffer_data* u_credit_counters.fc_data*
+        u_tile_registers.eb_add_watermark* u_tile_registers.eb_drop_watermark*
+        u_dllp_transmitter.taken_fields* u_tx_sequencer.entry_seq* u_replay_buffer.head_line*
+        u_replay_buffer.head_seq* u_replay_buffer.keep_seq* u_rx_lcrc.tlp_seq* u_rx_lcrc.tlp_distance*
+    }
+    link_subsystem {}
+}
+set gate_bits 8
 if {[info exists ::env(CLOCK_GATE_MIN_BITS)]} {
     set gate_bits $::env(CLOCK_GATE_MIN_BITS)
 }
-# The lane units are gated too: their enables are on in 95 to 100% of cycles,
-# so their gates save little power, but without them the enable multiplexers
-# stay on the transmit gearboxes' paths (worst slack -99 ps against -44 ps)
-if {$gate_bits > 0} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
+set patterns [dict get $gated_registers $top]
+if {$gate_bits > 0 && [llength $patterns]} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits {*}$patterns
 }
 
 file mkdir $out_dir
