@@ -259,3 +259,85 @@ power-causes-broken:
 	@grep "^enable_activity: FAIL cannot run: .*activity.tcl is missing" $(POWER_BROKEN)/quiet.log \
 		|| { tail -3 $(POWER_BROKEN)/quiet.log; echo "power-causes-broken: FAIL a run without activity failed for another reason"; exit 1; }
 	@echo "power-causes-broken: PASS the tables failed half an instance table and a run without activity"
+
+# Hold cells by cause, on a finished release build folder
+# Each level is read at FF and at SS in sessions of their own, with sign-off's
+# wires, then flat at FF beside the top with the tile's views.
+.PHONY: hold-causes hold-causes-broken
+HOLD_BUILD ?= $(BUILD)
+HOLD_RUN ?= release-1.1
+HOLD_TILE ?= $(HOLD_BUILD)/link_tile/eco2
+HOLD_TILE_STAGES ?= $(HOLD_BUILD)/link_tile/layout
+HOLD_TOP ?= $(HOLD_BUILD)/link_subsystem/eco2
+HOLD_TOP_STAGES ?= $(HOLD_BUILD)/link_subsystem/layout
+HOLD_TILE_SIGNOFF ?= $(HOLD_BUILD)/signoff/link_tile_eco2
+HOLD_TOP_SIGNOFF ?= $(HOLD_BUILD)/signoff/link_subsystem_eco2
+HOLD_REPORTS := $(REPORTS)/hold
+hold_kit = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) KIT_BUILD=$(abspath $(KIT_BUILD)) \
+	REPLAY_RAM_LEF=$(abspath $(REPLAY_RAM_LEF)) LAYOUT_DIR=$(abspath $(HOLD_REPORTS))/scratch THREADS=$(REPORT_THREADS)
+hold_env_link_tile = $(hold_kit) LEVEL=link_tile SDC_FILE=$(abspath constraints/link_tile_func.sdc) \
+	STAGE_DB=$(abspath $(HOLD_TILE))/9_finish.def
+hold_env_link_subsystem = $(hold_kit) LEVEL=link_subsystem SDC_FILE=$(abspath $(SUBSYSTEM_SDC)) \
+	STAGE_DB=$(abspath $(HOLD_TOP))/7_finish.def BLOCK_LEFS=$(abspath $(HOLD_TILE))/link_tile.lef \
+	BLOCK_LIBS_FAST=$(abspath $(HOLD_TILE))/link_tile_fast.lib BLOCK_LIBS_SLOW=$(abspath $(HOLD_TILE))/link_tile_slow.lib \
+	HOLD_EXTRA_TO='u_tile*/*' HOLD_EXTRA_THROUGH='u_tile*/*'
+hold_spef_link_tile = $(abspath $(HOLD_TILE_SIGNOFF))/parasitics
+hold_spef_link_subsystem = $(abspath $(HOLD_TOP_SIGNOFF))/parasitics
+
+hold-causes: private THREADS = $(REPORT_THREADS)
+hold-causes: kit $(REPLAY_RAM_LEF)
+	@mkdir -p $(HOLD_REPORTS)
+	@for level in link_tile link_subsystem; do for corner in fast slow; do \
+		code=$$([ $$corner = fast ] && echo FF || echo SS); \
+		echo "hold-causes: $$level at $$corner, log $(HOLD_REPORTS)/$${level}_$$corner.log"; \
+		if [ $$level = link_tile ]; then \
+			$(hold_env_link_tile) STAGE_SPEF=$(hold_spef_link_tile)/$$code.spef HOLD_CORNER=$$corner \
+				HOLD_OUT=$(abspath $(HOLD_REPORTS))/$${level}_$$corner $(PNR) scripts/hold_classes.tcl \
+				> $(HOLD_REPORTS)/$${level}_$$corner.log 2>&1 & \
+		else \
+			$(hold_env_link_subsystem) STAGE_SPEF=$(hold_spef_link_subsystem)/$$code.spef HOLD_CORNER=$$corner \
+				HOLD_OUT=$(abspath $(HOLD_REPORTS))/$${level}_$$corner $(PNR) scripts/hold_classes.tcl \
+				> $(HOLD_REPORTS)/$${level}_$$corner.log 2>&1 & \
+		fi; \
+	done; wait; done
+	@echo "hold-causes: flat at fast, log $(HOLD_REPORTS)/flat_fast.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) KIT_BUILD=$(abspath $(KIT_BUILD)) THREADS=$(REPORT_THREADS) \
+		TOP_NETLIST=$(abspath $(HOLD_TOP))/link_subsystem.v TOP_SPEF=$(hold_spef_link_subsystem)/FF.spef \
+		TILE_NETLIST=$(abspath $(HOLD_TILE))/link_tile.v TILE_SPEF=$(hold_spef_link_tile)/FF.spef \
+		SDC_FILE=$(abspath $(SUBSYSTEM_SDC)) HOLD_CORNER=fast HOLD_OUT=$(abspath $(HOLD_REPORTS))/flat_fast \
+		TILE_INSTANCES="$(TILE_INSTANCES)" $(PNR) scripts/hold_views.tcl > $(HOLD_REPORTS)/flat_fast.log 2>&1 || true
+	@failed=0; for log in link_tile_fast link_tile_slow link_subsystem_fast link_subsystem_slow flat_fast; do \
+		grep -h "^hold_\(classes\|views\): \(PASS\|FAIL\)" $(HOLD_REPORTS)/$$log.log \
+			|| echo "hold-causes: FAIL no verdict in $(HOLD_REPORTS)/$$log.log"; \
+		grep -q "^hold_\(classes\|views\): PASS" $(HOLD_REPORTS)/$$log.log || failed=1; \
+	done; [ $$failed -eq 0 ]
+	$(PYTHON) scripts/hold_classes.py --run $(HOLD_RUN) --level link_tile --fast $(HOLD_REPORTS)/link_tile_fast \
+		--slow $(HOLD_REPORTS)/link_tile_slow --stages $(foreach stage,5_place 6_scan_stitch 7_cts 8_route,$(HOLD_TILE_STAGES)/$(stage).def) \
+		> $(HOLD_REPORTS)/hold_classes_link_tile.txt
+	$(PYTHON) scripts/hold_classes.py --run $(HOLD_RUN) --level link_subsystem --fast $(HOLD_REPORTS)/link_subsystem_fast \
+		--slow $(HOLD_REPORTS)/link_subsystem_slow --stages $(foreach stage,4_place 5_cts 6_global_route 6_route,$(HOLD_TOP_STAGES)/$(stage).def) \
+		> $(HOLD_REPORTS)/hold_classes_link_subsystem.txt
+	$(PYTHON) scripts/hold_views.py --run $(HOLD_RUN) --views $(HOLD_REPORTS)/link_subsystem_fast --flat $(HOLD_REPORTS)/flat_fast \
+		--tile $(HOLD_REPORTS)/link_tile_fast --fast-lib $(HOLD_TILE)/link_tile_fast.lib --slow-lib $(HOLD_TILE)/link_tile_slow.lib \
+		> $(HOLD_REPORTS)/hold_views.txt
+	@tail -n 1 $(HOLD_REPORTS)/hold_classes_link_tile.txt $(HOLD_REPORTS)/hold_classes_link_subsystem.txt $(HOLD_REPORTS)/hold_views.txt
+	@echo "hold-causes: PASS tables in $(HOLD_REPORTS)"
+
+# The same reading, seen to fail: a session without the tile's wires, and a
+# session folder whose netlist holds no hold cell
+hold-causes-broken: private THREADS = $(REPORT_THREADS)
+hold-causes-broken: kit $(REPLAY_RAM_LEF)
+	@mkdir -p $(HOLD_REPORTS)/broken/empty
+	@if $(hold_env_link_tile) STAGE_SPEF=$(abspath $(HOLD_REPORTS))/broken/no_such.spef HOLD_CORNER=fast \
+		HOLD_OUT=$(abspath $(HOLD_REPORTS))/broken/session $(PNR) scripts/hold_classes.tcl > $(HOLD_REPORTS)/broken/no_spef.log 2>&1; then \
+		echo "hold-causes-broken: FAIL a session without wires passed"; exit 1; fi
+	@grep -q "^hold_classes: FAIL link_tile fast: cannot run: no file" $(HOLD_REPORTS)/broken/no_spef.log \
+		|| { tail -3 $(HOLD_REPORTS)/broken/no_spef.log; echo "hold-causes-broken: FAIL a session without wires failed for another reason"; exit 1; }
+	@printf 'name\tmaster\tx\ty\tinput_net\toutput_net\nu_a\tBUFx2_ASAP7_75t_R\t0\t0\tn1\tn2\n' > $(HOLD_REPORTS)/broken/empty/cells.tsv
+	@printf 'net\tdriver\tloads\nn1\t\tu_a/A:BUFx2_ASAP7_75t_R\n' > $(HOLD_REPORTS)/broken/empty/nets.tsv
+	@echo '{"checks": []}' > $(HOLD_REPORTS)/broken/empty/hold_paths.json
+	@if $(PYTHON) scripts/hold_classes.py --level link_tile --fast $(HOLD_REPORTS)/broken/empty --slow $(HOLD_REPORTS)/broken/empty \
+		> $(HOLD_REPORTS)/broken/empty.txt; then echo "hold-causes-broken: FAIL a netlist without hold cells passed"; exit 1; fi
+	@grep -q "^hold_classes: FAIL cannot run: .*no hold cells" $(HOLD_REPORTS)/broken/empty.txt \
+		|| { cat $(HOLD_REPORTS)/broken/empty.txt; echo "hold-causes-broken: FAIL a netlist without hold cells failed for another reason"; exit 1; }
+	@echo "hold-causes-broken: PASS the reading failed a session without wires and a netlist without hold cells"
