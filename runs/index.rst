@@ -107,3 +107,4 @@ Records
    fold-b
    release-1.1-power
    spares-first
+   release-1.1-hold
