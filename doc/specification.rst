@@ -719,6 +719,32 @@ on the new netlists. The drop shares, the outline goals, flat timing with every
 budget in all eight positions, scan shift of every chain, the four-state check,
 throughput, both loop latencies, coverage and mutants are judged as before.
 
+Clock gating
+------------
+
+Besides the eight ``clock_gate`` instances of the RTL, synthesis gates sets
+of eight or more registers that share an enable, where the testbench's
+workload shows the enable on in at most a fifth of the cycles (record
+*Release 1.1 power*). These are the replay buffer's data words, the receive
+skid entries, the credit data words and the sequence and field registers of
+the DLLP transmitter, the transmit sequencer and the receive LCRC check. The
+gate is ``ICGx1_ASAP7_75t_R``, and its test enable is ``scan_enable``, so that
+every register shifts in the shift mode whatever its enable. Synthesis ties
+the inferred gates' test enable low, and the scan swap moves it onto the
+scan-enable net. The enable path is timed at the gate's clock pin, which is
+ahead of the registers behind it, by the clock-gating setup and hold checks.
+
+Synthesis leaves a set ungated where its enable is late against the gate's
+clock or the set is smaller than eight. In the tile 71 inferred gates cover
+556 registers; 1,024 bits of the listed sets, most of them in the receive skid
+entries, keep their enable multiplexers because their enable is late. Gating
+every set of eight or more (323 gates) was tried and dropped: the gates and
+their branches of the tree cost as much as the registers saved, with enables
+that are on in most cycles (41.18 mW against release 1.1's 41.27 mW, run
+gating-1). The top level has
+no inferred gates. Each netlist is proved equal to the RTL with the gates in
+place.
+
 Spare cells
 -----------
 

@@ -69,6 +69,8 @@ fold-b                 link_tile     synthesis        -93.7      -8,089     n/a 
 spares-base-1          link_tile     9_finish         1.4        0          10.2       8           0      7,675       8e1a744, no spares; limit 2 raised to 12
 spares-1               link_tile     9_finish         7.6        0          13.1       10          0      7,785       flow of 79569ff; limit 2 raised to 12
 spares-1               top (spine)   7_finish         11.9       0          15.2       1           0      4,705       flow of 79569ff on release 1.1 tile views
+gating-1               link_tile     9_finish         0.2        0          9.2        19          0      7,644       22e5b3f, every enable set of 8 gated; 41.18 mW (power alone)
+gating-2               link_tile     9_finish         3.0        0          14.2       5           0      7,757       5e2489f, selected enable sets gated, spares; 40.98 mW (power alone)
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -108,3 +110,4 @@ Records
    release-1.1-power
    spares-first
    release-1.1-hold
+   gating-trials
