@@ -39,7 +39,7 @@ $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) flow/link_tile/floorplan.tcl $(t
 	rm -f $(TILE_LAYOUT)/summary.txt
 	$(call run_stage,$(tile_env),$(TILE_LAYOUT),link_tile,1_floorplan,floorplan)
 
-$(TILE_LAYOUT)/2_pins.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/link_tile/pins.tcl $(tile_settings)
+$(TILE_LAYOUT)/2_pins.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/link_tile/pins.tcl flow/link_tile/release_1_1_pins.tcl $(tile_settings)
 	$(call run_stage,$(tile_env),$(TILE_LAYOUT),link_tile,2_pins,pins)
 
 $(TILE_LAYOUT)/3_pdn.odb: $(TILE_LAYOUT)/2_pins.odb flow/link_tile/pdn.tcl $(tile_settings)

@@ -74,10 +74,40 @@ if {[llength $missing]} {
     error "pins: ports without a side: $missing"
 }
 
-# Place the pins on M4 and M6 tracks
-place_pins -hor_layers $settings(pin_layers) -ver_layers M5 \
-    -min_distance $settings(pin_min_distance) -min_distance_in_tracks \
-    -exclude top:* -exclude bottom:*
+# Place the pins on M4 and M6 tracks, or copy them from a pin table
+if {$settings(pin_table) eq ""} {
+    place_pins -hor_layers $settings(pin_layers) -ver_layers M5 \
+        -min_distance $settings(pin_min_distance) -min_distance_in_tracks \
+        -exclude top:* -exclude bottom:*
+} else {
+    source $flow_dir/$level/$settings(pin_table)
+    if {$pin_table_units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        error "pins: the pin table is in $pin_table_units units a micron"
+    }
+    set tech [ord::get_db_tech]
+    set listed [dict create]
+    foreach row $pin_table {
+        lassign $row name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: the pin table names $name, which the netlist lacks"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+        dict set listed $name 1
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $listed [$bterm getName]]} {
+            error "pins: port [$bterm getName] is not in the pin table"
+        }
+    }
+    puts "pins: [dict size $listed] pins copied from $settings(pin_table)"
+}
 
 save_stage 2_pins
 report_stage 2_pins

@@ -7,6 +7,8 @@ set settings(clock_wire_layer) M5
 # Floorplan
 # The outline comes from the netlist's area at 52% utilization and a 4:1 strip,
 # unless tile_outline pins it as {width height} in microns after the freeze.
+# Release 1.1's outline is pinned, so that the abstract stays the same whatever
+# the netlist's area.
 set settings(utilization) 0.52
 set settings(aspect) 4.0
 set settings(tile_outline) {278.964 69.660}
@@ -61,6 +63,9 @@ set settings(macro_halo) 1.0
 # Pins
 set settings(pin_layers) {M4 M6}
 set settings(pin_min_distance) 2
+# Pins copied from release 1.1's layout, so that its abstract stays valid; empty
+# lets pin placement choose
+set settings(pin_table) release_1_1_pins.tcl
 set settings(west_pin_groups) {
     tx_tlp {tx_tlp_*}
     rx_tlp {rx_tlp_*}
