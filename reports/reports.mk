@@ -5,6 +5,7 @@
 .PHONY: flat-timing flat-timing-broken vt-mix vt-mix-tile vt-mix-top vt-mix-broken \
 	clock-report clock-report-tile clock-report-top clock-report-broken top-drop top-drop-broken top-drop-test \
 	power-causes power-causes-broken
+	clock-report clock-report-tile clock-report-top clock-report-broken clock-skew-tile clock-skew-tile-broken top-drop top-drop-broken top-drop-test
 
 REPORTS := $(BUILD)/reports
 REPORT_THREADS ?= 2
@@ -175,6 +176,37 @@ clock-report-broken: kit
 	@grep "^clock_report: FAIL link_tile slow: [1-9][0-9]* clocks without a tree" $(REPORTS)/clock_broken/link_tile_slow.log \
 		|| { echo "clock-report-broken: FAIL the clock report failed for another reason"; tail -3 $(REPORTS)/clock_broken/link_tile_slow.log; exit 1; }
 	@echo "clock-report-broken: PASS the clock report failed the placed tile, which has no tree"
+
+# Register clock skew and hold cells of the routed tile against the revision's
+# targets, at the slow corner
+TILE_SLOW_SPEF ?= $(TILE_FINAL)/link_tile_slow.spef
+skew_env = $(tile_env) STAGE_SPEF=$(abspath $(TILE_SLOW_SPEF))
+
+clock-skew-tile: private THREADS = $(REPORT_THREADS)
+clock-skew-tile: kit
+	@mkdir -p $(REPORTS)
+	@$(skew_env) STAGE_DB=$(abspath $(TILE_FINAL_DB)) $(PNR) scripts/clock_skew_report.tcl \
+		> $(REPORTS)/clock_skew_tile.log 2>&1; status=$$?; \
+		grep "^clock_skew_report:" $(REPORTS)/clock_skew_tile.log | tee $(REPORTS)/clock_skew_tile.txt; exit $$status
+
+# The same report, seen to fail: the routed tile against a 1 ps limit, and the
+# placed tile, which has no tree
+clock-skew-tile-broken: private THREADS = $(REPORT_THREADS)
+clock-skew-tile-broken: kit
+	@mkdir -p $(REPORTS)/clock_skew_broken
+	@if $(skew_env) STAGE_DB=$(abspath $(TILE_FINAL_DB)) SKEW_LIMIT=1 HOLD_CELL_LIMIT=1000000 $(PNR) scripts/clock_skew_report.tcl \
+		> $(REPORTS)/clock_skew_broken/limit.log 2>&1; then \
+		echo "clock-skew-tile-broken: FAIL the report passed a 1 ps limit"; exit 1; fi
+	@grep "^clock_skew_report: FAIL core_clk spreads .* over 1.0 ps" $(REPORTS)/clock_skew_broken/limit.log \
+		|| { echo "clock-skew-tile-broken: FAIL the report failed the 1 ps limit for another reason"; \
+		tail -3 $(REPORTS)/clock_skew_broken/limit.log; exit 1; }
+	@if $(skew_env) STAGE_DB=$(abspath $(TILE_PLACED_DB)) $(PNR) scripts/clock_skew_report.tcl \
+		> $(REPORTS)/clock_skew_broken/placed.log 2>&1; then \
+		echo "clock-skew-tile-broken: FAIL the report passed the placed tile"; exit 1; fi
+	@grep "^clock_skew_report: FAIL core_clk has no tree" $(REPORTS)/clock_skew_broken/placed.log \
+		|| { echo "clock-skew-tile-broken: FAIL the report failed the placed tile for another reason"; \
+		tail -3 $(REPORTS)/clock_skew_broken/placed.log; exit 1; }
+	@echo "clock-skew-tile-broken: PASS the report failed a 1 ps limit and a tile without a tree"
 
 # Static drop of the top grid, each tile's current drawn where its own drop run
 # saw it enter the tile's supply pins
