@@ -380,4 +380,55 @@ proc join_gate_test_enables {scan_enable} {
         }
     }
     puts "scan_swap: $joined of $total clock gates put on scan enable"
+
+# Clock port behind a clock net, through buffers, inverters and clock gates
+proc clock_root {net} {
+    global clock_root_of
+    if {[info exists clock_root_of($net)]} {
+        return $clock_root_of($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            set input ""
+            if {[string match ICG* $master]} {
+                set input [$driver findITerm CLK]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                set input [$driver findITerm A]
+            }
+            if {$input ne "" && [$input getNet] ne "NULL"} {
+                set root [clock_root [$input getNet]]
+            }
+        }
+    }
+    set clock_root_of($net) $root
+    return $root
+}
+
+# Driver instance of a net, through buffers and inverters
+proc data_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
 }

@@ -54,7 +54,7 @@ $(TILE_LAYOUT)/5_place.odb: $(TILE_LAYOUT)/4_scan_swap.odb flow/link_tile/place.
 $(TILE_LAYOUT)/6_scan_stitch.odb: $(TILE_LAYOUT)/5_place.odb flow/link_tile/scan_stitch.tcl $(tile_settings)
 	$(call run_stage,$(tile_env),$(TILE_LAYOUT),link_tile,6_scan_stitch,scan_stitch)
 
-$(TILE_LAYOUT)/7_cts.odb: $(TILE_LAYOUT)/6_scan_stitch.odb flow/link_tile/cts.tcl $(tile_settings)
+$(TILE_LAYOUT)/7_cts.odb: $(TILE_LAYOUT)/6_scan_stitch.odb flow/link_tile/cts.tcl flow/link_tile/scan_reorder.tcl $(tile_settings)
 	$(call run_stage,$(tile_env),$(TILE_LAYOUT),link_tile,7_cts,cts)
 
 $(TILE_LAYOUT)/8_route.odb: $(TILE_LAYOUT)/7_cts.odb flow/link_tile/route.tcl $(tile_settings)
@@ -141,8 +141,8 @@ POWER_SOURCES := signoff/link_subsystem.power.toml
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(SUBSYSTEM_LAYOUT)/bumps.txt $(POWER_SOURCES)
 
-# The tile's chain list comes with its scan stitch
-$(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/6_scan_stitch.odb
+# The tile's chain list comes with the clock tree stage, which stitches the chains again
+$(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/7_cts.odb
 	@test -f $@ || (echo "FAIL: no tile chain list $@"; exit 1)
 
 # Placement swaps the spine's flops for scan flops first and stitches them after global placement

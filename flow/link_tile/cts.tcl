@@ -26,7 +26,7 @@ puts "cts: [expr {[llength $ram_clocks] / 2}] RAM clock pins taken off for the t
 
 # Build the trees of every clock
 clock_tree_synthesis -root_buf $settings(cts_root_buffer) -buf_list $settings(cts_buffers) \
-    -max_skew $settings(cts_max_skew)
+    -max_skew $settings(cts_max_skew) {*}$settings(cts_options)
 
 # Leaf nets below a clock net: nets reached through tree buffers that clock registers
 proc leaf_nets {net} {
@@ -99,6 +99,141 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_clock_nets
+
+# Latency of a pin's rising clock edge at the slow corner, midway between early and late
+proc slow_latency {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    foreach line [split $text "\n"] {
+        if {[regexp {^\(\S+ \^\) r (\S+):(\S+)} $line -> early late]
+                && [string is double -strict $early] && [string is double -strict $late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+}
+
+# Timing object of the pin that drives a net
+proc driver_pin {net} {
+    foreach bterm [$net getBTerms] {
+        return [get_ports [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    error "cts: net [$net getName] has no driver"
+}
+
+# Nets of a clock's tree from its port, through tree buffers but not through gates
+proc tree_nets {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_ram* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && $output ne $current} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Earliest register latency of each clock at the slow corner
+set earliest [dict create]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set low ""
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {![regexp {^(SDF|DFF)} $master]} continue
+        set latency [slow_latency $pin]
+        if {$low eq "" || $latency < $low} {
+            set low $latency
+        }
+    }
+    if {$low ne ""} {
+        dict set earliest $name $low
+    }
+}
+
+# Hang each RAM clock pin where it is clocked a set lead ahead of the earliest register
+# The RAMs need 50 ps of hold at their inputs, which the registers that feed them
+# cannot give at the fast corner; the lead takes most of it from the tree. The pin
+# that moves is the RAM buffer's input, or the input of a clock gate that drives
+# nothing but that buffer. Each tree net takes one RAM at most: four RAM buffers
+# on one upper net had made that net's registers 15 ps late after routing.
+set used_nets [dict create]
+foreach {iterm net} $ram_clocks {
+    set inst [$iterm getInst]
+    set ram_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clock [get_name [lindex [get_property $ram_pin clocks] 0]]
+    set target [expr {[dict get $earliest $clock] - $settings(ram_clock_lead)}]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set movable [$buffer findITerm A]
+    set gate [[[$movable getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [llength [[$movable getNet] getITerms]] == 2} {
+        set movable [$gate findITerm CLK]
+    }
+    set start_net [$movable getNet]
+    set start [slow_latency $ram_pin]
+    set offset [expr {$start - [slow_latency [driver_pin $start_net]]}]
+    lassign [[$movable getInst] getLocation] x y
+    set root_net [[[ord::get_db_block] findBTerm [clock_root $start_net]] getNet]
+
+    # Rank the tree's free nets by the latency they would give, wire included
+    set ranked {}
+    foreach candidate [tree_nets $root_net] {
+        if {[dict exists $used_nets $candidate]} continue
+        set driver [$candidate getFirstOutput]
+        set distance 0.0
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+        }
+        set predicted [expr {[slow_latency [driver_pin $candidate]] + $offset + $settings(ram_clock_wire_delay) * $distance}]
+        set score [expr {abs($predicted - $target)}]
+        lappend ranked [list $candidate $score]
+    }
+    set ranked [lsort -real -index 1 $ranked]
+
+    # Try the best few and keep the nearest to the target
+    set best $start_net
+    set best_error [expr {abs($start - $target)}]
+    foreach item [lrange $ranked 0 7] {
+        set candidate [lindex $item 0]
+        if {$candidate eq [$movable getNet]} continue
+        $movable disconnect
+        $movable connect $candidate
+        estimate_parasitics -placement
+        set latency [slow_latency $ram_pin]
+        if {abs($latency - $target) < $best_error} {
+            set best $candidate
+            set best_error [expr {abs($latency - $target)}]
+        }
+    }
+    if {[$movable getNet] ne $best} {
+        $movable disconnect
+        $movable connect $best
+        estimate_parasitics -placement
+    }
+    dict set used_nets $best 1
+    puts [format "cts: %s/%s at %.1f ps on %s, was %.1f ps; target %.1f ps, earliest register %.1f ps" \
+        [plain_name $inst] [[$iterm getMTerm] getName] [slow_latency $ram_pin] [$best getName] $start \
+        $target [dict get $earliest $clock]]
+}
+
+# Stitch the chains again, leaf by leaf, before repair
+source $flow_dir/$level/scan_reorder.tcl
+global_connect
+estimate_parasitics -placement
 report_clock_skew
 
 # Buffer scan_enable again where placement moved its loads

@@ -5,38 +5,6 @@ open_stage 5_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock port behind a clock net, through buffers, inverters and clock gates
-proc clock_root {net} {
-    global clock_root_of
-    if {[info exists clock_root_of($net)]} {
-        return $clock_root_of($net)
-    }
-    set root ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set root [$bterm getName]
-        }
-    }
-    if {$root eq ""} {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            set master [[$driver getMaster] getName]
-            set input ""
-            if {[string match ICG* $master]} {
-                set input [$driver findITerm CLK]
-            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-                set input [$driver findITerm A]
-            }
-            if {$input ne "" && [$input getNet] ne "NULL"} {
-                set root [clock_root [$input getNet]]
-            }
-        }
-    }
-    set clock_root_of($net) $root
-    return $root
-}
-
 # Collect the scan flops by clock
 set domains [dict create]
 set domain_of [dict create]
@@ -53,26 +21,6 @@ foreach inst [$block getInsts] {
 }
 dict for {root flops} $domains {
     puts "scan_stitch: clock $root has [llength $flops] scan flops"
-}
-
-# Driver instance of a net, through buffers and inverters
-proc data_source {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-            return $driver
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
 }
 
 # Mark synchronizer first stages: flops named as such, and flops whose data

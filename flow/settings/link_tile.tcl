@@ -126,9 +126,18 @@ set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
 set settings(cts_max_skew) 30
+# Options of the tree builder beyond the skew limit. Sink clusters of at most 20
+# registers and 30 um, built without regard to data paths, balanced the gated
+# branches (20 ps over all core-clock flops after routing) but took the latency
+# from 320 to 370 ps; the derates then cost a hold cell on each inner input.
+set settings(cts_options) {}
 set settings(ram_clock_pins) {clk rclk wclk}
 # Buffer of its own for each RAM clock pin
 set settings(ram_clock_buffer) BUFx12_ASAP7_75t_R
+# RAM clock pins lead the earliest register of their clock by this much at SS
+# (ps); a tree net's wire to the pin that moves is guessed at this much a micron
+set settings(ram_clock_lead) 15
+set settings(ram_clock_wire_delay) 0.3
 set settings(setup_margin) 10
 set settings(hold_margin) 15
 # Delay cells are barred from mapping but serve hold repair
