@@ -138,6 +138,19 @@ proc report_stage {name {overflow "-"} {drc "-"}} {
     close $out
 }
 
+# Pad the full adders and wide XORs of the CRC trees, ahead of each legalization
+# They are the most pin-dense cells of the tile. Packed at the target density,
+# the receive and transmit LCRC trees left the global route over capacity.
+proc pad_dense_cells {} {
+    set masters {}
+    foreach base $::settings(padded_masters) {
+        foreach vt {R L SL} {
+            lappend masters ${base}_ASAP7_75t_$vt
+        }
+    }
+    set_placement_padding -masters $masters -left 1 -right 1
+}
+
 # Name of an instance without the escapes of its brackets
 proc plain_name {inst} {
     return [string map {\\ ""} [$inst getName]]

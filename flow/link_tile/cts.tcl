@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 6_scan_stitch
+pad_dense_cells
 set block [ord::get_db_block]
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)

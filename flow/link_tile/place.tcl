@@ -42,10 +42,8 @@ dict for {zone count} $counts {
     puts "place: zone $zone holds $count cells"
 }
 
-# Pad the full adders and wide XORs of the CRC trees
-# They are the most pin-dense cells of the tile. Packed at the target density,
-# the receive and transmit LCRC trees left the global route over capacity.
-set_placement_padding -masters $settings(padded_masters) -left 1 -right 1
+# Pad the CRC trees' dense cells
+pad_dense_cells
 
 # Place, timing driven
 global_placement -timing_driven -density $settings(place_density)

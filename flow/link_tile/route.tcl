@@ -3,9 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 open_stage 7_cts
+pad_dense_cells
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)
-set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
+set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(route_layer_adjustment)
 
 # Route globally and repair against the global routes
 global_route -congestion_report_file $layout_dir/8_congestion.rpt -allow_congestion

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 5_place
+pad_dense_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -117,9 +117,11 @@ set settings(scan_chain_clocks) {
 
 # Placement
 # Target density near the zones' own utilization (44 to 48%), so that no unit
-# packs to well above it; at 0.62 the CRC trees did, and overflowed
-set settings(place_density) 0.55
-set settings(padded_masters) {FAx1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
+# packs to well above it; at 0.62 the CRC trees did, and overflowed, and at 0.55
+# the transmit and receive LCRC trees still left single tracks over at global route
+set settings(place_density) 0.50
+# Padded cells, in every Vt, since repair swaps Vt after placement
+set settings(padded_masters) {FAx1 XOR2x2 XNOR2x2}
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 
 # Clock tree
@@ -148,9 +150,13 @@ set settings(min_layer) M2
 set settings(max_layer) M6
 set settings(clock_min_layer) M4
 set settings(layer_adjustment) 0.25
+# Global routing keeps a fifth of each layer for detailed routing; placement
+# plans with the quarter above, so that the route has a track in hand at the
+# LCRC trees' single-track hot spots
+set settings(route_layer_adjustment) 0.20
 # Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity. Two edges, one track each, stay over in the
-# receive and transmit LCRC trees; every edge there keeps free tracks, and
+# tracks over the adjusted capacity. One edge, one track, stays over in the
+# receive LCRC tree; every edge there keeps free tracks, and
 # detailed routing ends with no violation.
 set settings(overflow_limit) 2
 # Fillers of every Vt, since rows of each implant need their own
