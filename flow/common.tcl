@@ -393,6 +393,7 @@ proc join_gate_test_enables {scan_enable} {
         }
     }
     puts "scan_swap: $joined of $total clock gates put on scan enable"
+}
 
 # Clock port behind a clock net, through buffers, inverters and clock gates
 proc clock_root {net} {
