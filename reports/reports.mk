@@ -373,3 +373,41 @@ hold-causes-broken: kit $(REPLAY_RAM_LEF)
 	@grep -q "^hold_classes: FAIL cannot run: .*no hold cells" $(HOLD_REPORTS)/broken/empty.txt \
 		|| { cat $(HOLD_REPORTS)/broken/empty.txt; echo "hold-causes-broken: FAIL a netlist without hold cells failed for another reason"; exit 1; }
 	@echo "hold-causes-broken: PASS the reading failed a session without wires and a netlist without hold cells"
+
+# Revision B's targets that sign-off gives no figure for: hold cells at both
+# levels, the tile's core-clock skew from its clock skew report, the global
+# route's overflow at both levels and the placed cells over both levels
+.PHONY: revision-report revision-report-broken
+revision_report = $(PYTHON) scripts/revision_report.py --tile-def $(TILE_FINAL_DB) --top-def $(TOP_FINAL_DB) \
+	--tile-route-log $(TILE_FINAL)/8_route.log --top-route-log $(SUBSYSTEM_LAYOUT)/6_global_route.log
+
+# The clock skew report fails above its own limits, so its status is left to
+# this report, which fails when the report could not be written
+revision-report: kit
+	@rm -f $(REPORTS)/clock_skew_tile.txt
+	-@$(MAKE) --no-print-directory clock-skew-tile
+	@set -o pipefail; $(revision_report) --skew $(REPORTS)/clock_skew_tile.txt | tee $(REPORTS)/revision_report.txt
+
+# The same report, seen to fail: a route log without its summary line, a clock
+# report without the core clock, and the hold-cell target set to one cell
+REVISION_BROKEN := $(REPORTS)/revision_broken
+revision-report-broken: kit
+	@mkdir -p $(REVISION_BROKEN)
+	@test -s $(REPORTS)/clock_skew_tile.txt || { echo "revision-report-broken: FAIL run make revision-report first"; exit 1; }
+	grep -v "^summary: 8_global_route" $(TILE_FINAL)/8_route.log > $(REVISION_BROKEN)/8_route.log
+	grep -v "core_clk" $(REPORTS)/clock_skew_tile.txt > $(REVISION_BROKEN)/clock_skew_tile.txt
+	@if $(PYTHON) scripts/revision_report.py --tile-def $(TILE_FINAL_DB) --top-def $(TOP_FINAL_DB) \
+		--tile-route-log $(REVISION_BROKEN)/8_route.log --top-route-log $(SUBSYSTEM_LAYOUT)/6_global_route.log \
+		--skew $(REPORTS)/clock_skew_tile.txt > $(REVISION_BROKEN)/no_summary.txt; then \
+		echo "revision-report-broken: FAIL a route log without its summary passed"; exit 1; fi
+	@grep -q "FAIL cannot run: .* no summary line of 8_global_route" $(REVISION_BROKEN)/no_summary.txt \
+		|| { tail -2 $(REVISION_BROKEN)/no_summary.txt; echo "revision-report-broken: FAIL the missing summary failed for another reason"; exit 1; }
+	@if $(revision_report) --skew $(REVISION_BROKEN)/clock_skew_tile.txt > $(REVISION_BROKEN)/no_clock.txt; then \
+		echo "revision-report-broken: FAIL a clock report without the core clock passed"; exit 1; fi
+	@grep -q "FAIL cannot run: .* no core_clk line" $(REVISION_BROKEN)/no_clock.txt \
+		|| { tail -2 $(REVISION_BROKEN)/no_clock.txt; echo "revision-report-broken: FAIL the missing clock failed for another reason"; exit 1; }
+	@if $(revision_report) --skew $(REPORTS)/clock_skew_tile.txt --tile-hold-max 1 > $(REVISION_BROKEN)/one_cell.txt; then \
+		echo "revision-report-broken: FAIL a limit of one hold cell passed"; exit 1; fi
+	@grep -q "^revision_report: miss hold cells, tile" $(REVISION_BROKEN)/one_cell.txt \
+		|| { tail -2 $(REVISION_BROKEN)/one_cell.txt; echo "revision-report-broken: FAIL the one-cell limit failed for another reason"; exit 1; }
+	@echo "revision-report-broken: PASS the report failed a route log without its summary, a clock report without the core clock and a one-cell hold limit"
