@@ -150,6 +150,14 @@ puts [format "cts: %d delay buffers at the branch roots, tiles lead the stations
 
 repair_clock_nets
 report_clock_skew
+
+# Stitch the spine's chains again by clock leaf
+# Stitched by place, a chain crossed from leaf to leaf at random, and the skew
+# between leaves cost some 470 hold cells on the scan inputs. The chains keep
+# their count, ports and clocks; their flops now follow the order in which the
+# tree reaches them, so that consecutive flops hang on one leaf and a link
+# between leaves mostly joins two leaves of one parent.
+source $flow_dir/link_subsystem/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Buffer scan_enable again where the tree and legalizing moved its loads
