@@ -74,13 +74,13 @@ proc clock_arrival {pin clock corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# Mean clock arrival at the tiles' pins and at the station registers
-proc tile_lead {tile_pins} {
-    set station [mean_clock_arrival core_clk slow]
+# Mean clock arrival at the tiles' pins and at the station registers, at one corner
+proc tile_lead {tile_pins corner} {
+    set station [mean_clock_arrival core_clk $corner]
     set sum 0.0
     foreach iterm $tile_pins {
         set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set sum [expr {$sum + [clock_arrival $pin core_clk slow]}]
+        set sum [expr {$sum + [clock_arrival $pin core_clk $corner]}]
     }
     set tiles [expr {$sum / [llength $tile_pins]}]
     return [list [expr {$station - $tiles}] $station $tiles]
@@ -121,24 +121,26 @@ proc view_clock_latency {liberty pin slew} {
     return [expr {$total / 2.0}]
 }
 
-# Set the tiles' lead over the stations to the tile's own clock latency
+# Set the tiles' lead over the stations from the tile's own clock latency at FF
 # The tile's inner-edge budgets count from the mean clock arrival at its
-# registers, so those registers must see the clock when the stations do. The
-# latency comes from the tile's slow timing view at the slew on its clock pin.
-# Delay buffers go at the root of whichever branch is early.
+# registers, so those registers must see the clock about when the stations do.
+# The lead is set at the hold corner, short of the tile's latency by
+# clock_lead_short, so that the stations clock a little before the tile's
+# registers. Delay buffers go at the root of whichever branch is early.
 set first_pin [[[lindex $tile_pins 0] getInst] getName]/$settings(tile_core_clock_pin)
-set tile_slew [get_property [get_pins $first_pin] actual_rise_transition_max]
-set tile_latency [view_clock_latency [lindex $::env(BLOCK_LIBS_SLOW) 0] $settings(tile_core_clock_pin) $tile_slew]
-puts [format "cts: the tile's view gives %.1f ps of clock latency at %.1f ps of slew" $tile_latency $tile_slew]
+set tile_slew [get_property [get_pins $first_pin] actual_rise_transition_min]
+set tile_latency [view_clock_latency [lindex $::env(BLOCK_LIBS_FAST) 0] $settings(tile_core_clock_pin) $tile_slew]
+puts [format "cts: the tile's fast view gives %.1f ps of clock latency at %.1f ps of slew" $tile_latency $tile_slew]
+set lead_target [expr {$tile_latency - $settings(clock_lead_short)}]
 foreach iterm [$core_net getITerms] {
     if {[$iterm getInst] ne $tile_root} {
         set station_root $iterm
     }
 }
 for {set added 0} {$added < $settings(clock_delay_limit)} {incr added} {
-    lassign [tile_lead $tile_pins] lead station tiles
-    set miss [expr {$lead - $tile_latency}]
-    puts [format "cts: stations at %.1f ps, tiles at %.1f ps, lead %.1f ps" $station $tiles $lead]
+    lassign [tile_lead $tile_pins fast] lead station tiles
+    set miss [expr {$lead - $lead_target}]
+    puts [format "cts: at FF stations at %.1f ps, tiles at %.1f ps, lead %.1f ps" $station $tiles $lead]
     if {abs($miss) < $settings(clock_delay_step) / 2.0} break
     set load [expr {$miss > 0 ? [$tile_root findITerm A] : $station_root}]
     set name [expr {$miss > 0 ? "core_clk_tiles_delay" : "core_clk_stations_delay"}]
@@ -146,7 +148,9 @@ for {set added 0} {$added < $settings(clock_delay_limit)} {incr added} {
     insert_buffer -buffer_cell $settings(clock_delay_buffer) -load_pins [get_pins $pin] \
         -buffer_name $name -net_name ${name}_net -location [list [microns $port_x] [microns $port_y]]
 }
-puts [format "cts: %d delay buffers at the branch roots, tiles lead the stations by %.1f ps" $added $lead]
+lassign [tile_lead $tile_pins slow] slow_lead
+puts [format "cts: %d delay buffers at the branch roots, tiles lead the stations by %.1f ps at FF, %.1f ps at SS" \
+    $added $lead $slow_lead]
 
 repair_clock_nets
 report_clock_skew

@@ -148,9 +148,15 @@ proc apply_repair_settings {} {
 # its pin to the tile beside it.
 set settings(tile_core_clock_pin) core_clk
 # The tiles' core clock pins lead the station registers by the tile's clock
-# latency from its slow view, set by delay buffers at the root of the early branch
+# latency from its fast view, set by delay buffers at the root of the early
+# branch; the step is one buffer's delay at FF
 set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
-set settings(clock_delay_step) 32
+set settings(clock_delay_step) 18
+# The stations take the clock this much before the tile's registers at FF.
+# Paths out of the tiles pay the 5% derate on both unshared branches, some 35
+# ps at FF, and missed hold on every lane output by up to 16 ps; the paths into
+# the tiles keep over 100 ps of hold and the tile's input budgets over 50 ps.
+set settings(clock_lead_short) 35
 set settings(clock_delay_limit) 24
 set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
