@@ -77,6 +77,12 @@ proc repair_scan_enable {} {
     set_case_analysis 0 $port
 }
 
+# Repair hold to the margin
+# The tool setup's hook may replace this with the router's own options.
+proc repair_hold_timing {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+
 # Source the router's own steps from the tool setup's hook
 proc source_layout_hook {} {
     set hook [env_or LAYOUT_HOOK ""]

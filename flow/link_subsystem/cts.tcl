@@ -170,7 +170,7 @@ repair_scan_enable
 # Repair setup, then hold
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_hold_timing $settings(hold_margin)
 set_dont_use $settings(dont_use)
 detailed_placement
 check_placement
