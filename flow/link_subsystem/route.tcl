@@ -35,9 +35,12 @@ proc clear_congestion_markers {} {
 if {$route_stage eq "global"} {
     # Route globally and repair against the global routes
     # A report is written only where tracks overflow, so an old one goes first.
+    # The routes are not timing driven: routed by slack, the spine buses of the
+    # top tiles and of the stations beside the corners kept to the shortest way
+    # up the spine's edge, and overflowed by 3 tracks at its two top corners.
     file delete -force $congestion
     clear_congestion_markers
-    global_route -congestion_report_file $congestion -allow_congestion
+    global_route -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 0
     estimate_parasitics -global_routing
     report_stage 6_first_route [congestion_count $congestion]
     repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
@@ -52,7 +55,7 @@ if {$route_stage eq "global"} {
     # Route again from the repaired placement and count the overflow
     file delete -force $congestion
     clear_congestion_markers
-    global_route -congestion_report_file $congestion -allow_congestion
+    global_route -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 0
     set overflow [congestion_count $congestion]
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 20 -format end > $layout_dir/6_setup.rpt

@@ -172,13 +172,11 @@ set settings(clock_min_layer) M4
 # upper layers carry the buses down the spine
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity. One to five tracks stay over at the spine's
-# top corners, where the buses of tiles 0 and 4 climb into the band toward
-# stations beyond the spine's width: with the band's height and the north pins'
-# span fixed by the outline, about 650 nets cross the band's lower edge within
-# a few microns of each corner. Every edge there keeps free tracks, and detailed
-# routing ends with no violation.
-set settings(overflow_limit) 3
+# tracks over the adjusted capacity. About 650 nets cross the band's lower edge
+# within a few microns of each of the spine's top corners, where the buses of
+# tiles 0 and 4 and of the stations beside the corners climb into the band;
+# global routing that is not timing driven spreads them (see the route stage).
+set settings(overflow_limit) 0
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # Spare cells
