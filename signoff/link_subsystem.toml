@@ -53,7 +53,7 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location after the first global placement"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement, the spine's again by clock leaf after the clock tree"
 
 # Tile reset pins first, so that the spine's entry below judges only its own synchronizers
 [[crossing]]
