@@ -180,11 +180,14 @@ and 10% on the RAMs. In the shift mode every clock runs at 10 ns and
 the clock gates.
 
 The branch of ``core_clk`` to the tiles leads the station registers by the
-clock latency of the tile's slow view, so the registers on the two sides of
-each inner-edge path are balanced. The lane clock tree in the tile takes
-134.6 to 149.0 ps at SS (run tile-8). The core clock reaches the spine's
-registers with 7.7 ps of skew at SS (run signoff-all-1), and the tile's
-registers with 13.1 ps (run signoff-tile-11).
+clock latency of the tile's fast view less 35 ps, so the station registers take
+the clock 17 ps before the tile's registers at FF and 30 ps before them at SS
+(run flat-6). Paths out of a tile pay the derate on both unshared clock
+branches, while the paths into a tile keep over 100 ps of hold, so this lead
+spares the hold cells on the tile's lane and inner-edge outputs. The lane
+clock tree in the tile takes 134.6 to 149.0 ps at SS (run tile-8). The core
+clock reaches the spine's registers with 7.7 ps of skew at SS (run
+signoff-all-1), and the tile's registers with 13.1 ps (run signoff-tile-11).
 
 Resets
 ======
@@ -384,7 +387,9 @@ Scan
 ====
 
 Scan is mux-D, stitched by location after the first global placement, with no
-chain crossing a clock domain and at most 800 flops a chain. A tile has 17
+chain crossing a clock domain and at most 800 flops a chain. The spine's chains
+are stitched again by clock leaf once the tree is built, so that consecutive
+flops share a leaf; their ports and clocks stay as listed below. A tile has 17
 chains and the subsystem 144. Chain C of tile P is subsystem chain 17P + C,
 and the spine's chains follow.
 

@@ -71,6 +71,10 @@ spares-1               link_tile     9_finish         7.6        0          13.1
 spares-1               top (spine)   7_finish         11.9       0          15.2       1           0      4,705       flow of 79569ff on release 1.1 tile views
 gating-1               link_tile     9_finish         0.2        0          9.2        19          0      7,644       22e5b3f, every enable set of 8 gated; 41.18 mW (power alone)
 gating-2               link_tile     9_finish         3.0        0          14.2       5           0      7,757       5e2489f, selected enable sets gated, spares; 40.98 mW (power alone)
+top-b-0                top (spine)   7_finish         24.7       0          15.9       3           0      4,477       8e1a744 on tile-eco2-1 views; 7,427 hold cells
+top-b-2                top (spine)   7_finish         20.0       0          15.1       3           0      4,100       59a0540: chains by leaf, lead at FF, 1,504 hold cells
+top-b-3                top (spine)   7_finish         12.9       0          15.2       0           0      4,109       074c280: global route without timing weights
+flat-6                 both levels   flat timing      12.4       0          9.0        n/a         n/a    n/a         top-b-3 with tile-eco2-1; every budget and reset share met
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -93,6 +97,7 @@ Records
    flat-timing-first
    flat-timing-second
    top-grid-trial
+   top-revb-hold
    tile-signoff-budgets
    flat-timing-final
    top-signoff-first
