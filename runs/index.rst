@@ -75,6 +75,7 @@ top-b-0                top (spine)   7_finish         24.7       0          15.9
 top-b-2                top (spine)   7_finish         20.0       0          15.1       3           0      4,100       59a0540: chains by leaf, lead at FF, 1,504 hold cells
 top-b-3                top (spine)   7_finish         12.9       0          15.2       0           0      4,109       074c280: global route without timing weights
 flat-6                 both levels   flat timing      12.4       0          9.0        n/a         n/a    n/a         top-b-3 with tile-eco2-1; every budget and reset share met
+signoff-top-6          top (spine)   sign-off (part)  14.7       0          13.8       n/a         n/a    n/a         top-b-3; slack, clocks, electrical, sdc pass
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

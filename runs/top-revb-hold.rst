@@ -81,4 +81,8 @@ Open
   placement, but the global route then overflowed by 1 track; not taken.
 * Power was not measured. The hold cells and repeaters that went are top
   cells, and the subsystem's power is mostly the tiles'.
-* The sign-off below ran on top-b-3 with ``--only slack,clocks,electrical,sdc``.
+* Sign-off ran on top-b-3 with ``--only slack,clocks,electrical,sdc`` (run
+  signoff-top-6), since the whole run needs the tile's own sign-off. All four
+  passed (slack 42 of 42 items, clocks 16, electrical 13, sdc 55), with setup
+  +14.7 ps and hold +13.8 ps. Power, drop, DRC, LVS and the other items were
+  not run.
