@@ -17,6 +17,8 @@ parser.add_argument("--tile-hold-max", type=int, default=1000)
 parser.add_argument("--top-hold-max", type=int, default=2000)
 parser.add_argument("--skew-max-ps", type=float, default=50.0)
 parser.add_argument("--overflow-max", type=int, default=0)
+parser.add_argument("--pending", default="signoff/pending",
+                    help="open items; a missed target listed as revision_report:KEY stays open instead of failing")
 arguments = parser.parse_args()
 
 failures = []
@@ -89,27 +91,47 @@ print("revision_report: revision B's targets without a sign-off figure")
 rows = []
 try:
     tile_hold, tile_placed = count_cells(arguments.tile_def)
-    rows.append(("hold cells, tile", tile_hold, arguments.tile_hold_max, ""))
+    rows.append(("hold_cells_tile", "hold cells, tile", tile_hold, arguments.tile_hold_max, ""))
     top_hold, top_placed = count_cells(arguments.top_def)
-    rows.append(("hold cells, top level", top_hold, arguments.top_hold_max, ""))
-    rows.append(("global-route overflow, tile", overflow_of(arguments.tile_route_log, "8_global_route"),
+    rows.append(("hold_cells_top", "hold cells, top level", top_hold, arguments.top_hold_max, ""))
+    rows.append(("overflow_tile", "global-route overflow, tile", overflow_of(arguments.tile_route_log, "8_global_route"),
                  arguments.overflow_max, "tracks"))
-    rows.append(("global-route overflow, top", overflow_of(arguments.top_route_log, "6_global_route"),
+    rows.append(("overflow_top", "global-route overflow, top", overflow_of(arguments.top_route_log, "6_global_route"),
                  arguments.overflow_max, "tracks"))
-    rows.append(("core-clock register skew, tile, SS", skew_of(arguments.skew), arguments.skew_max_ps, "ps"))
-    rows.append(("placed cells, both levels", top_placed + 8 * tile_placed, 425000, ""))
+    rows.append(("skew_tile", "core-clock register skew, tile, SS", skew_of(arguments.skew), arguments.skew_max_ps, "ps"))
+    rows.append(("placed_cells", "placed cells, both levels", top_placed + 8 * tile_placed, 425000, ""))
 except (OSError, ValueError) as error:
     fail(f"cannot run: {error}")
     sys.exit(1)
 
-for name, value, limit, unit in rows:
-    verdict = "pass" if value <= limit else "miss"
+# Open items of the project
+pending = set()
+try:
+    with open(arguments.pending) as handle:
+        for line in handle:
+            key = line.split(" ", 1)[0].strip()
+            if key.startswith("revision_report:"):
+                pending.add(key.split(":", 1)[1])
+except OSError as error:
+    fail(f"cannot run: {error}")
+    sys.exit(1)
+
+opened = []
+for key, name, value, limit, unit in rows:
+    verdict = "pass" if value <= limit else ("open" if key in pending else "miss")
     text = f"{value:,.1f}" if isinstance(value, float) else f"{value:,}"
     print(f"revision_report: {verdict:4s} {name:38s} {text:>10s} {unit:6s} target at most {limit:,}")
     if verdict == "miss":
         failures.append(name)
+    elif verdict == "open":
+        opened.append(name)
+for key in sorted(pending - {row[0] for row in rows}):
+    fail(f"pending names revision_report:{key}, which is no target of this report")
 
 if failures:
     print(f"revision_report: FAIL {len(failures)} targets missed: {', '.join(failures)}")
     sys.exit(1)
-print("revision_report: PASS every target met")
+if opened:
+    print(f"revision_report: OPEN {len(opened)} targets missed and listed in {arguments.pending}: {', '.join(opened)}")
+else:
+    print("revision_report: PASS every target met")

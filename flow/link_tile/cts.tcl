@@ -242,8 +242,9 @@ repair_scan_enable
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $settings(setup_margin)
+source_layout_hook
 unset_dont_use $settings(hold_cells)
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_hold_timing $settings(hold_margin)
 set_dont_use $settings(dont_use)
 detailed_placement
 check_placement

@@ -63,8 +63,14 @@ repair_timing -setup -setup_margin $settings(setup_margin)
 detailed_placement
 check_placement
 
-# Add the spare cells
+# Add the spare cells, and spread the rest around them
+# Legalized into free sites alone, the spares packed the CRC trees' gaps and the
+# global route overflowed by 19 tracks; an incremental global placement around
+# them left none.
 source $flow_dir/spares.tcl; place_spares core
+global_placement -incremental -density $settings(place_density)
+detailed_placement
+check_placement
 estimate_parasitics -placement
 
 save_stage 5_place

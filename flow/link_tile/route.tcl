@@ -9,19 +9,24 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(route_layer_adjustment)
 
 # Route globally and repair against the global routes
-global_route -congestion_report_file $layout_dir/8_congestion.rpt -allow_congestion
+# The router writes its congestion report only when it finds congestion, so an
+# earlier run's report goes first.
+file delete -force $layout_dir/8_congestion.rpt
+global_route -congestion_report_file $layout_dir/8_congestion.rpt -allow_congestion -critical_nets_percentage 0
 estimate_parasitics -global_routing
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 repair_scan_enable
 repair_timing -setup -setup_margin $settings(setup_margin)
+source_layout_hook
 unset_dont_use $settings(hold_cells)
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_hold_timing $settings(hold_margin)
 set_dont_use $settings(dont_use)
 detailed_placement
 check_placement
 
 # Route again from the repaired placement and count the overflow
-global_route -congestion_report_file $layout_dir/8_congestion.rpt
+file delete -force $layout_dir/8_congestion.rpt
+global_route -congestion_report_file $layout_dir/8_congestion.rpt -critical_nets_percentage 0
 set overflow [congestion_count $layout_dir/8_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 8_global_route $overflow

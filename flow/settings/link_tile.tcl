@@ -154,11 +154,8 @@ set settings(layer_adjustment) 0.25
 # plans with the quarter above, so that the route has a track in hand at the
 # LCRC trees' single-track hot spots
 set settings(route_layer_adjustment) 0.20
-# Detailed routing starts only from a global route within this overflow, in
-# tracks over the adjusted capacity. One edge, one track, stays over in the
-# receive LCRC tree; every edge there keeps free tracks, and
-# detailed routing ends with no violation.
-set settings(overflow_limit) 2
+# Detailed routing starts only from a global route with no overflow
+set settings(overflow_limit) 0
 # Fillers of every Vt, since rows of each implant need their own
 set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
