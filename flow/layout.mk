@@ -210,3 +210,9 @@ $(SUBSYSTEM_LAYOUT)/placed.def: $(SUBSYSTEM_LAYOUT)/4_place.odb
 	@test -s $(SUBSYSTEM_LAYOUT)/4_place.def || (echo "top-early: no placed DEF"; exit 1)
 	cp $(SUBSYSTEM_LAYOUT)/4_place.def $@
 	@echo "top-early: wrote $@"
+
+# Layout picture of the finished subsystem, the tiles drawn from their abstract
+.PHONY: layout-picture-top
+layout-picture-top: $(SUBSYSTEM_LAYOUT)/7_finish.odb
+	$(PYTHON) scripts/layout_picture.py $(SUBSYSTEM_LAYOUT)/7_finish.def $(SUBSYSTEM_LAYOUT)/link_subsystem.png \
+		--lef $(TILE_VIEWS)/link_tile.lef --replay-ram-lef $(REPLAY_RAM_LEF) --resolution 0.4

@@ -60,7 +60,8 @@ proc next_on_chain {net} {
 # Head net and tail buffer of each chain, and the order it has now
 # Repair may have put buffers or inverter pairs after the scan input and before
 # the scan output, so the head is the net that feeds the first scan input and
-# the tail the cell that takes the last flop's output.
+# the tail the first cell of the scan output's own buffers, whose input net may
+# also feed logic.
 proc chain_ends {chain} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -101,6 +102,10 @@ proc chain_ends {chain} {
         set inverted [expr {$inverted ^ [string match INV* $master]}]
         set tail $inst
         set net [[$inst findITerm A] getNet]
+
+        # Stop at a net that also feeds logic: repair may have buffered the last
+        # flop's output for its functional loads, and those buffers must stay
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
     }
     if {$tail eq "" || $inverted} {
         error "scan_reorder: scan_out\[$chain\] is not driven from a flop through buffers"
