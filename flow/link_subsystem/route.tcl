@@ -18,7 +18,7 @@ apply_repair_settings
 set block [ord::get_db_block]
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)
-foreach {layers adjustment} $settings(layer_adjustments) {
+foreach {layers adjustment} $settings(route_layer_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
