@@ -1414,9 +1414,15 @@ column, across the spine's south end, and up the west column.
 
 Every clock has its own tree in each tile and at the top. The replay index,
 credit limits, ring registers and the replay RAM clocks are gated with
-``clock_gate`` cells, whose test enable is ``scan_enable``. Scan is mux-D,
-stitched by location after the first global placement, none crossing a clock
-domain, with at most 800 flops a chain. The tile holds about 7,350 core-clock
+``clock_gate`` cells, and from revision B synthesis gates more enable
+registers (section *Revision B*, *Clock gating*). Every gate's test enable is
+``scan_enable``. The tile's RAM clock pins are hung on the register tree once
+it is built, each on the tree net that clocks it about 15 ps ahead of the
+earliest register. Scan is mux-D, none crossing a clock domain, with at most
+800 flops a chain. The chains are stitched by location after the first
+global placement, and from revision B stitched again once the trees are
+built, leaf by leaf, so that consecutive flops share a clock leaf wherever
+the leaf has room; chain count, scan ports and each chain's clock stay. The tile holds about 7,350 core-clock
 flops, so it has 17 chains: 0 to 11 in the core clock, 12 to 15 in the lane
 clocks and 16 in the ring clock. Tile P's chain C is top-level chain 17P + C,
 and the spine's chains are 136 to 142 (core clock) and 143 (ring clock).
