@@ -111,7 +111,8 @@ if [ $top_built = 1 ]; then
             scan-shift scan-shift-broken scan-shift-top scan-shift-top-broken \
             xprop xprop-broken flat-timing flat-timing-broken vt-mix vt-mix-broken \
             clock-report clock-report-broken pin-check pin-check-top pin-check-broken \
-            spare-check spare-check-top spare-check-broken spare-trial spare-trial-broken; do
+            spare-check spare-check-top spare-check-broken spare-trial spare-trial-broken \
+            revision-report revision-report-broken clock-skew-tile-broken; do
         run_step "$target" make THREADS=2 "$target"
     done
 else
@@ -143,8 +144,9 @@ wait "$memory_job" 2>/dev/null
 echo "signoff_all: peak memory in use $(sort -n "$logs/memory_used_mb.txt" | tail -1) MB of $(free -m | awk '/^Mem:/ {print $2}') MB; $(( SECONDS / 60 )) min in all"
 summary_options=()
 [ -n "$release" ] && summary_options=(--release "$logs/release.tsv")
+# Both levels may stand open on the targets that signoff/pending lists
 python3 scripts/signoff_summary.py --steps "$status_file" --runs build/signoff --reports build/reports \
-    "${summary_options[@]}" --out "$logs/summary.txt"
+    --known-open link_tile link_subsystem "${summary_options[@]}" --out "$logs/summary.txt"
 summary_status=$?
 cat "$logs/summary.txt" 2>/dev/null
 failed=$(grep -c -v -P '\tPASS\t' "$status_file")

@@ -32,6 +32,7 @@ EXCERPTS = {
     "scan-shift": "scan_shift_tile.txt",
     "scan-shift-top": "scan_shift_top.txt",
     "xprop": "xprop_netlist.txt",
+    "revision-report": "revision_report.txt",
     "top-drop": "top_drop.txt",
 }
 
