@@ -13,17 +13,18 @@ RAMs a tile).
 
 ![link_tile layout](doc/images/link_tile.png)
 
-*link_tile, 278.964 x 69.660 um, lane edge east (right), spine edge west,
-replay RAMs turned with their read data toward the link zone (run tile-10,
-drawn by `scripts/layout_picture.py`).*
+*link_tile of revision B, 278.964 x 69.660 um, lane edge east (right), spine
+edge west, replay RAMs turned with their read data toward the link zone (run
+tile-b-m4, drawn by `scripts/layout_picture.py`, `make layout-picture`).*
 
 ![link_subsystem layout](doc/images/link_subsystem.png)
 
-*link_subsystem, 668.196 x 316.440 um: tiles 0 to 3 east (R0), 4 to 7 west
-(mirrored), the spine and the north band with the switch-core pins (run
-top-8, drawn by `scripts/layout_picture.py`).*
+*link_subsystem of revision B, 668.196 x 316.440 um: tiles 0 to 3 east (R0),
+4 to 7 west (mirrored), the spine and the north band with the switch-core
+pins (run top-b-m4, drawn by `scripts/layout_picture.py`, `make
+layout-picture-top`).*
 
-**Main: revision B in progress, with both ECOs folded into the sources; the figures below are release 1.1's.**
+**Main: revision B, the release 1.2 candidate, with both ECOs folded into the sources; its first sign-off runs are signoff-tile-b2 and signoff-top-b1 (runs/tile-revb.rst, runs/top-revb-hold.rst), and the figures below are release 1.1's until its release run is recorded.**
 
 **Status: Release 1.1, commit `38566da` (tag `v1.1`).** One
 `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a clean checkout of
