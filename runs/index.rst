@@ -76,6 +76,13 @@ top-b-2                top (spine)   7_finish         20.0       0          15.1
 top-b-3                top (spine)   7_finish         12.9       0          15.2       0           0      4,109       074c280: global route without timing weights
 flat-6                 both levels   flat timing      12.4       0          9.0        n/a         n/a    n/a         top-b-3 with tile-eco2-1; every budget and reset share met
 signoff-top-6          top (spine)   sign-off (part)  14.7       0          13.8       n/a         n/a    n/a         top-b-3; slack, clocks, electrical, sdc pass
+tile-b-12              link_tile     9_finish         -1.0       -1.0       14.0       1           0      n/a         815575f, RAM lead, chains by leaf; 1,815 hold cells
+tile-b-m3              link_tile     9_finish         1.4        0          8.3        0           0      7,675       7d60e6f, gating, spares; scan reorder rewired two bits
+tile-b-m4              link_tile     9_finish         0.3        0          8.3        0           0      7,616       817c55d, revision B's tile; 1,777 hold cells
+top-b-m4               top (spine)   7_finish         69.9       0          15.5       0           0      n/a         bcca305 on tile-b-m4 views; 1,386 hold cells
+signoff-tile-b2        link_tile     SIGNOFF FAIL     1.4        0          6.6        n/a         0      7,547       tile-b-m4 whole run; goals fail on power (40.34 mW), pending
+signoff-top-b1         top (spine)   sign-off (part)  74.6       0          11.8       n/a         0      3,900       top-b-m4; timing, layout, bench, power (343.8 mW) checks
+flat-b1                both levels   flat timing      32.6       0          13.2       n/a         n/a    n/a         top-b-m4 with tile-b-m4; every budget and reset share met
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -117,3 +124,5 @@ Records
    spares-first
    release-1.1-hold
    gating-trials
+   tile-revb
+   revision-b
