@@ -106,6 +106,9 @@
    "+test=resets",
    "+test=ring",
    "+test=credits",
+   "+test=watermarks",
+   "+test=buffer_errors",
+   "+test=margins",
    "+test=dl_init"
   ],
   "timescale": "1ns/1ps"
