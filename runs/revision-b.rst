@@ -25,10 +25,14 @@ Every check of signoff-tile-b2 passed but one item of goals::
 
 With the power goal listed in ``signoff/pending`` the verdict is OPEN. The
 equivalence and rtl checks prove the gated netlist, the crossing check finds
-every synchronizer, and the testbench passes every run on the RTL and on both
-netlists. Mutants: 86.7% caught (26 of 30) and 95.0% in control logic;
-survivors 10, 12 and 90 as in release 1.1, and 22 and 23, which the locked
-testbench does not catch (record of the verification guide).
+every synchronizer, and the testbench passed every run it was given on the
+RTL and on both netlists. That was nine of the twelve runs: the fold had
+taken the frozen levels' design files, whose bench lists lack the elastic-buffer
+ECO's runs ``watermarks``, ``buffer_errors`` and ``margins``. The mutant draw
+therefore counted 86.7% (26 of 30) and 95.0% in control logic, with survivors
+22 and 23 besides 10, 12 and 90, where the twelve runs of release 1.1 caught
+22 and 23 (verification guide, *Mutants*). ``caf5eb7`` gives both levels'
+design files the twelve runs again, and the release run judges them.
 
 ======================================  ==============  ==============
 Figure                                  release-1.1     signoff-tile-b2
@@ -67,7 +71,7 @@ hold cells (``hold*``)      4,021, 0.79 mW          1,777, 0.44 mW
 Subsystem
 ---------
 
-Every check that signoff-top-b1 ran passed: slack, clocks, electrical, sdc,
+Every check that signoff-top-b1 ran passed, its bench on the same nine runs: slack, clocks, electrical, sdc,
 constrained, exceptions, equiv, rtl, crossings, structure, macros, grid,
 placement, routing, size, design, bench, corners, parasitics and power.
 Setup slack is +74.6 ps and hold slack +11.8 ps (release 1.1: +14.8 and
