@@ -389,7 +389,8 @@ revision-report: kit
 	@set -o pipefail; $(revision_report) --skew $(REPORTS)/clock_skew_tile.txt | tee $(REPORTS)/revision_report.txt
 
 # The same report, seen to fail: a route log without its summary line, a clock
-# report without the core clock, and the hold-cell target set to one cell
+# report without the core clock, and the hold-cell target set to one cell with
+# no open items listed
 REVISION_BROKEN := $(REPORTS)/revision_broken
 revision-report-broken: kit
 	@mkdir -p $(REVISION_BROKEN)
@@ -406,7 +407,9 @@ revision-report-broken: kit
 		echo "revision-report-broken: FAIL a clock report without the core clock passed"; exit 1; fi
 	@grep -q "FAIL cannot run: .* no core_clk line" $(REVISION_BROKEN)/no_clock.txt \
 		|| { tail -2 $(REVISION_BROKEN)/no_clock.txt; echo "revision-report-broken: FAIL the missing clock failed for another reason"; exit 1; }
-	@if $(revision_report) --skew $(REPORTS)/clock_skew_tile.txt --tile-hold-max 1 > $(REVISION_BROKEN)/one_cell.txt; then \
+	@: > $(REVISION_BROKEN)/no_pending
+	@if $(revision_report) --skew $(REPORTS)/clock_skew_tile.txt --tile-hold-max 1 --pending $(REVISION_BROKEN)/no_pending \
+		> $(REVISION_BROKEN)/one_cell.txt; then \
 		echo "revision-report-broken: FAIL a limit of one hold cell passed"; exit 1; fi
 	@grep -q "^revision_report: miss hold cells, tile" $(REVISION_BROKEN)/one_cell.txt \
 		|| { tail -2 $(REVISION_BROKEN)/one_cell.txt; echo "revision-report-broken: FAIL the one-cell limit failed for another reason"; exit 1; }
