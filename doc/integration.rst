@@ -21,13 +21,18 @@ the *Ballater-PLT link subsystem interface*.
 
 .. figure:: images/link_subsystem.png
 
-   The layout of run top-8, with tiles 0 to 3 east, tiles 4 to 7 west, the
-   spine and the north band.
+   The layout of revision B (run top-b-m4), with tiles 0 to 3 east, tiles 4
+   to 7 west, the spine and the north band.
 
 Outline
 =======
 
-Both outlines come from the floorplan stage of the current flow.
+Both outlines are release 1.1's, and revision B keeps them with every pin:
+the tile's floorplan pins its outline and copies its pins from a table of
+release 1.1's pin stage, and ``make pin-check`` and ``make pin-check-top``
+compare the finished abstract and the top's pins with tables written from
+release 1.1's layouts. A user's integration of release 1.1 takes revision B
+unchanged.
 
 ==================  ==================  ===================  ============================
 Level               Die (um)            Core (um)            Die area against the goal
@@ -36,9 +41,9 @@ Level               Die (um)            Core (um)            Die area against th
 ``link_subsystem``  668.196 x 316.440   667.548 x 315.360    211,444 of 211,500 um2
 ==================  ==================  ===================  ============================
 
-The goals are the outlines locked at the RTL freeze. The tile outline follows
-from the area of the netlist (standard cells counted at their scan size, and
-the six RAMs) at 52% utilization in a 4:1 strip. The core height is rounded
+The goals are the outlines locked at the RTL freeze. The tile outline
+followed from the area of the first netlist (standard cells counted at their
+scan size, and the six RAMs) at 52% utilization in a 4:1 strip. The core height is rounded
 up to an even number of 0.270 um rows (258 rows), the width to the 0.054 um
 site, and 0.864 um is kept at the east and west edges. The first placement
 of run tile-10 is at 52.4% after the scan swap.
@@ -185,9 +190,13 @@ the clock 17 ps before the tile's registers at FF and 30 ps before them at SS
 (run flat-6). Paths out of a tile pay the derate on both unshared clock
 branches, while the paths into a tile keep over 100 ps of hold, so this lead
 spares the hold cells on the tile's lane and inner-edge outputs. The lane
-clock tree in the tile takes 134.6 to 149.0 ps at SS (run tile-8). The core
-clock reaches the spine's registers with 7.7 ps of skew at SS (run
-signoff-all-1), and the tile's registers with 13.1 ps (run signoff-tile-11).
+clock trees in the tile take 136.0 to 162.4 ps at SS (run tile-b-m4). The
+core clock reaches the spine's registers with 9.6 ps of skew at SS (run
+signoff-top-b1). In the tile it reaches the flops within 57.8 ps and, with
+the RAM clock pins, which lead the flops, within 94.7 ps at SS (run
+tile-b-m4). The tile's clock gates (the RTL's eight and 71 that synthesis
+infers) drive generated clocks of their own, whose test enable is
+``scan_enable``.
 
 Resets
 ======
@@ -350,8 +359,8 @@ VSS   M9     136    (15.324, 15.540)    (655.324, 295.540)  17 x 8 at 40 um pitc
 The grid stage writes the bump list, and ``make power-sources`` copies it into
 the sign-off power settings as the feed points of both nets.
 
-On the workload a tile draws 40.96 mW (run signoff-tile-11), and the
-subsystem 349.1 mW, of which 327.7 mW is the eight tiles (run signoff-top-4). The RAM
+On the workload a tile draws 40.34 mW (run signoff-tile-b3), and the
+subsystem 343.8 mW, of which 322.7 mW is the eight tiles (run signoff-top-b2). The RAM
 power in these figures is the one assumed for the drop analysis, 4 mW for
 each replay RAM and 1.5 mW for each elastic-buffer RAM, 14 mW a tile.
 
@@ -364,15 +373,15 @@ The 3% static drop allowed on each rail is shared as 0.8% within the tile and
 =================================  ======  ===============================  ===============
 Figure                             Limit   Result                           Run
 =================================  ======  ===============================  ===============
-tile                               0.8%    0.52% (3.61 mV)                  signoff-tile-11
-top grid, own estimate             2.2%    1.39% VDD, 1.41% VSS             signoff-all-1
-tile and top grid added            3.0%    1.91% VDD, 1.92% VSS             signoff-all-1
-top, each tile at one point        2.2%    6.66% VDD, 6.08% VSS, at the     signoff-top-4
+tile                               0.8%    0.49% (3.45 mV)                  signoff-tile-b3
+top grid, own estimate             2.2%    1.35% VDD, 1.41% VSS             release-1.2
+tile and top grid added            3.0%    1.84% VDD, 1.90% VSS             release-1.2
+top, each tile at one point        2.2%    6.56% VDD, 5.99% VSS, at the     signoff-top-b2
 (sign-off's tool item)                     tiles' centres
 top, each tile at its supply pins  2.2%    not yet run
 =================================  ======  ===============================  ===============
 
-Sign-off draws the whole power of each tile (41.0 mW, 58.5 mA) at one node at
+Sign-off draws the whole power of each tile (40.3 mW in revision B) at one node at
 its centre. The V6 vias within about 40 um of that node then carry nearly all
 of the current, and the drop peaks there, so the figure says little about the
 grid. The project's estimate, ``make top-drop``, solves the static drop over
@@ -380,16 +389,16 @@ the top's grid with each tile's current drawn at its supply pins as the
 tile's sign-off run found it, and adds the tile's drop to the result. It does
 not judge current density, it gives static drop only, and its RAM power is
 the figure that the specification assumes. On the final layouts it gives
-1.39% (VDD) and 1.41% (VSS) on the top grid, and 1.91% and 1.92% with the
-tile's own 0.52% added (run signoff-all-1).
+1.35% (VDD) and 1.41% (VSS) on the top grid, and 1.84% and 1.90% with the
+tile's own 0.49% added (run release-1.2).
 
 Scan
 ====
 
 Scan is mux-D, stitched by location after the first global placement, with no
-chain crossing a clock domain and at most 800 flops a chain. The spine's chains
-are stitched again by clock leaf once the tree is built, so that consecutive
-flops share a leaf; their ports and clocks stay as listed below. A tile has 17
+chain crossing a clock domain and at most 800 flops a chain. The chains of
+both levels are stitched again by clock leaf once the tree is built, so that
+consecutive flops share a leaf; their ports and clocks stay as listed below. A tile has 17
 chains and the subsystem 144. Chain C of tile P is subsystem chain 17P + C,
 and the spine's chains follow.
 
@@ -403,11 +412,11 @@ Subsystem chains       Clock
 143                    ``ring_clk``, spine
 =====================  ======================================================
 
-Each tile holds 9,040 scan flops and the spine 4,848 (run flat-3). The
-elastic-buffer ECO adds 116 scan flops to each tile in core chains 5 to 9,
-which then hold 633, 648, 645, 629 and 681 flops (run tile-eco-3). Chain
-numbers, scan pins and clocks stay as they were, and the chain list of the
-subsystem with the ECO tile names the new flops. The shift
+In revision B each tile holds 9,232 scan flops, 76 of them spare flops, and
+the spine 4,900, 48 of them spare flops (runs tile-b-m4 and top-b-m4). The
+tile's core chains hold 620 to 657 flops, its lane chains 367 each and its
+ring chain 84, and each build writes the chain list that the scan shift
+check and the top's stitch read. The shift
 mode times every clock at 10 ns with ``scan_enable`` held at 1 and 3.0 ns
 budgets on every port, with the uncertainty, variation and reset bound of
 the functional mode.
@@ -428,9 +437,9 @@ reads 0 while ``scan_enable`` is low and carries the last bit of its chain
 while it is high. The scan outputs of the tile itself are not gated. The
 project's scan shift simulation runs the routed subsystem in this way, with
 the other inputs at 0, and all 144 chains shift, checked bit by bit (run
-signoff-all-1). In the shift mode the routed subsystem has +164.1 ps of
-setup slack at SS in sign-off (run signoff-top-4) and the tile +62.4 ps (run
-signoff-tile-11).
+release-1.2). In the shift mode the routed subsystem has +180.7 ps of setup
+slack at SS in sign-off (run signoff-top-b2) and the tile +143.0 ps (run
+signoff-tile-b3).
 
 Estimates
 =========
@@ -439,9 +448,8 @@ The RAM Liberty of the kit is typical only, and the figures that rest on it
 are estimates:
 
 - the timing of paths into or out of a RAM, which carry 10% of variation
-  instead of 5%, for example the replay read of the NAK loop with +366.4 ps
-  at SS at placement (run tile-9)
-- power, 40.96 mW a tile and 349.1 mW for the subsystem
+  instead of 5%, for example the replay read of the NAK loop
+- power, 40.34 mW a tile and 343.8 mW for the subsystem
 - static drop at both levels
 
 No port budget rests on a RAM, because every data port of the tile meets a
@@ -450,28 +458,30 @@ register next to its pin.
 Status
 ======
 
-The tile is signed off. The subsystem stands SIGNOFF OPEN with only its drop
-check open, as a tool item, and the project's own drop estimate passes in its
-place. All figures below come from one ``make signoff`` on a clean checkout
-of ``cb34f39`` (run signoff-all-1).
+Revision B (release 1.2) folds both tile ECOs into the sources and lays both
+levels out again inside release 1.1's abstracts. Neither level is signed off:
+the tile stands SIGNOFF OPEN on its power goal alone, and the subsystem on its
+power goal, on the drop's tool item, for which the project's own estimate
+stands in, and on the tile's open run. Every other check of sign-off passes
+at both levels. All figures below come from one ``make signoff`` on a clean
+checkout of ``b1dadcd`` (run release-1.2).
 
 ==========================  ===========================  ============================  ==============
 Figure                      Tile                         Subsystem                     Run
 ==========================  ===========================  ============================  ==============
-setup slack, functional SS  +10.2 ps                     +14.8 ps                      signoff-tile-11,
-                                                                                       signoff-top-4
-hold slack, functional FF   +11.1 ps                     +14.6 ps                      as above
-setup slack, shift SS       +62.4 ps                     +164.1 ps                     as above
-design rules                no marker (40 of 196         no marker (429 of 2,144       as above
-                            windows)                     windows, all eight tiles)
-static drop                 0.52%                        1.39% VDD, 1.41% VSS on the   as above,
-                                                         top grid (own estimate)       signoff-all-1
-flat timing, functional     every budget and reset       setup +12.4 ps,               signoff-all-1
-                            share met in all eight       hold +15.1 ps
+setup slack, functional SS  +1.4 ps                      +74.6 ps                      signoff-tile-b3,
+                                                                                       signoff-top-b2
+hold slack, worst           +6.6 ps                      +11.8 ps                      as above
+setup slack, shift SS       +143.0 ps                    +180.7 ps                     as above
+power at the workload       40.34 mW (goal 38.0)         343.8 mW (goal 330)           as above
+design rules                no marker                    no marker                     as above
+static drop                 0.49%                        1.35% VDD, 1.41% VSS (own     as above,
+                                                         estimate)                     release-1.2
+flat timing, functional     every budget and reset       setup +32.6 ps,               release-1.2
+                            share met in all eight       hold +13.2 ps
                             positions
 ==========================  ===========================  ============================  ==============
 
-The global route of each level starts detailed routing a few tracks over its
-derated capacity (2 in the tile's LCRC trees, 3 at the spine's top corners,
-where the top tiles' buses climb into the band). Every such edge keeps free
-tracks, and detailed routing ends with no violation at both levels.
+Both levels start detailed routing from a global route with no overflow and
+end it with no violation. The tile's setup slack of +1.4 ps is the thinnest
+margin of the release.

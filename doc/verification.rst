@@ -225,6 +225,47 @@ and 0, 6 and 93 in the top draw, none of them in the changed logic. The tile
 draw placed one mutant in the InitFC timer (control mutant 92, bit 0 of
 ``initfc_timer`` stuck at 1), and ``dl_init`` caught it.
 
+Revision B
+----------
+
+Revision B keeps release 1.1's testbench unchanged, and its RTL is release
+1.1's patched sources byte for byte (run fold-b, ``make fold-check``). Its own
+changes are in synthesis and layout: clock gates on enable registers, spare
+cells, and new trees, scan orders and repairs. The sign-off of each level
+proves the final netlist equal to the synthesized one and to the RTL, and
+runs all twelve tests on the RTL and on both netlists. In run release-1.2 the
+tile's draw counted 93.3% of all mutants (28 of 30) and 95.0% of control mutants, with survivors 10, 12 and 90 and the top's 93.3% and 95.0%, with survivors 0, 6 and 93. These are the survivors of release 1.1's draws at the same places, and none lies in logic that the revision changed, since it changed none.
+
+The first sign-off of the revision (signoff-tile-b2 and signoff-top-b1) ran
+only nine of the twelve tests, because the fold had taken the frozen levels'
+design files, whose bench lists lack ``watermarks``, ``buffer_errors`` and
+``margins``. Its tile draw then left mutants 22 and 23 alive, which those
+tests catch (section *Mutants of the ECO draw*). The design files list all
+twelve again from ``caf5eb7``.
+
+Three unit testbenches were brought to the folded RTL, with every earlier
+check kept and adapted to the specified change:
+
+- ``link_control_tb`` takes the buffer retrain request as a fourth cause of
+  ``link_retrain``: one pulse for each cause, one pulse for causes in adjacent
+  cycles, the pulse in the cycle after the request, no pulse outside L0
+  while a forced retrain still pulses there.
+- ``ring_node_tb`` checks registers 10h to 14h as the elastic-buffer ECO
+  specifies them: reset values, legal pairs and range ends on every lane and
+  port, refused writes answered with an error and the kept value, sticky
+  status bits, a set that wins over a clear in the access cycle, and the core
+  reset.
+- ``rx_front_end_tb`` drives the watermark settings and reads the error
+  records and the retrain request, with new cases for a raised drop and a
+  lowered add watermark, a change that waits for the next block start, an
+  overflow before the SDS and a stopped stream.
+
+A deliberate fault in a copy of the RTL was seen to fail each of the three.
+The unit bench leaves out three rules of the error records (that only an
+error in the cycle that starts a resynchronization is recorded, the exact
+pointer-movement rule for an underflow, and that every qualifying underflow
+is recorded), which the subsystem testbench covers.
+
 Known weaknesses
 ----------------
 

@@ -83,6 +83,8 @@ top-b-m4               top (spine)   7_finish         69.9       0          15.5
 signoff-tile-b2        link_tile     SIGNOFF FAIL     1.4        0          6.6        n/a         0      7,547       tile-b-m4 whole run; goals fail on power (40.34 mW), pending
 signoff-top-b1         top (spine)   sign-off (part)  74.6       0          11.8       n/a         0      3,900       top-b-m4; timing, layout, bench, power (343.8 mW) checks
 flat-b1                both levels   flat timing      32.6       0          13.2       n/a         n/a    n/a         top-b-m4 with tile-b-m4; every budget and reset share met
+signoff-tile-b3        link_tile     SIGNOFF OPEN     1.4        0          6.6        n/a         0      7,547       release-1.2 on b1dadcd; open on the power goal, release bars FAIL
+signoff-top-b2         top (spine)   SIGNOFF OPEN     74.6       0          11.8       n/a         0      3,900       release-1.2; open on power goal, ir (tool), levels; release bars FAIL
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -126,3 +128,4 @@ Records
    gating-trials
    tile-revb
    revision-b
+   release-1.2

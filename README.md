@@ -24,150 +24,159 @@ tile-b-m4, drawn by `scripts/layout_picture.py`, `make layout-picture`).*
 pins (run top-b-m4, drawn by `scripts/layout_picture.py`, `make
 layout-picture-top`).*
 
-**Main: revision B, the release 1.2 candidate, with both ECOs folded into the sources; its first sign-off runs are signoff-tile-b2 and signoff-top-b1 (runs/tile-revb.rst, runs/top-revb-hold.rst), and the figures below are release 1.1's until its release run is recorded.**
-
-**Status: Release 1.1, commit `38566da` (tag `v1.1`).** One
+**Status: Release 1.2, revision B, commit `b1dadcd` (tag `v1.2`).** One
 `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a clean checkout of
-`38566da` (run release-1.1) built every level from the committed sources,
-with no step killed, and gave:
+`b1dadcd` (run release-1.2) built both levels from the committed sources in
+90 minutes, with no step killed, and gave:
 
 | Level | Sign-off | Release bars (`--release`) | Open |
 |---|---|---|---|
-| link_tile (frozen, RTL of `b0b514a`) | SIGNOFF OPEN (signoff-tile-14) | SIGNOFF FAIL | the InitFC spacing defect (run `dl_init` and the checks that need every run to pass) |
-| link_tile_eco2 (the tile after both ECOs) | SIGNOFF PASS (signoff-tile-eco2-3) | SIGNOFF PASS | none |
-| link_subsystem_eco2 (that tile in all eight places) | SIGNOFF OPEN (signoff-top-eco2-2) | SIGNOFF FAIL | `ir`, tool item |
+| link_tile | SIGNOFF OPEN (signoff-tile-b3) | SIGNOFF FAIL | the power goal: 40.34 mW against 38.0 mW |
+| link_subsystem | SIGNOFF OPEN (signoff-top-b2) | SIGNOFF FAIL | the power goal (343.8 mW against 330 mW), `ir` (tool item), and the tile's run, which stands open |
 
-So the tile with both ECOs is signed off, and the subsystem with it stands
-open on the drop's tool item alone, with the own drop estimate passing in
-its place, which the release bars do not allow. The frozen tile, from which
-both ECOs start, now fails the new run `dl_init` on the InitFC spacing defect
-that the second ECO fixes, so it is no longer signed off. Every own check of
-the run and its broken twin passed
-([runs/release-1.1.rst](runs/release-1.1.rst)). A first run of the same
-command on `bf7f76c` (release-1.1a) gave the same tile verdicts and then
-stopped before the subsystem's sign-off, because each phase also waited for
-the run's memory sampler; `38566da` corrects that.
+Revision B folds both ECOs of release 1.1 into the sources and lays both
+levels out again inside release 1.1's abstracts, to recover the hold,
+clock-tree and power cost of the release's layouts at their causes. At both
+levels every check of sign-off passes but the power goal, and at the top the
+drop's tool item, for which the project's own estimate stands in, and the
+tile's open run. The function is release 1.1's: the testbench of release 1.1
+passes all twelve runs on the RTL and on the netlists of both levels. The
+revision's targets without a sign-off figure are judged by `make
+revision-report`; the tile's hold cells and core-clock skew stay open. So
+neither level is signed off: each stands open on listed targets that three
+attempts each missed, with their best figures and what limits them in
+`signoff/pending`. Every other own check of the run and its broken twin
+passed ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-Changes since release 1.0:
+One own check of the run failed: the broken twin of the revision report,
+whose one-cell hold case passed because the pending list turned that miss
+into an open item. `bdc7f35` runs that case with no open items listed, and on
+the same build the twin then failed all three of its cases as it must. So
+`make signoff` on `b1dadcd` ends with one failed step.
 
-- The InitFC spacing ECO. The frozen and the elastic-buffer ECO tile start
-  the 64-cycle InitFC period when DL_Init asks, so the second InitFC set of an
-  L0 entry reached the lanes 57 cycles after the first. `eco/initfc.patch`
-  restarts the period when the framer takes a set's first DLLP. Its physical
-  ECO starts from the elastic-buffer ECO's routed tile, adds 366 cells (244
-  of the patch, 122 of repair), removes 7, moves or resizes none of 53,259
-  kept cells, keeps every new cell at least 70.2 um from the gearbox input
-  registers, and leaves the abstract equal to the frozen one byte for byte.
-  The edited tile is proven equal to the patched synthesis, and that to the
-  RTL with both patches. [eco/README.rst](eco/README.rst) describes the stage,
-  and the specification, section *InitFC spacing ECO*, the behaviour to the
-  cycle.
-- The testbench's run `dl_init` keeps DL_Init going for several periods at
-  every kind of entry and times every InitFC set to the cycle. It fails on
-  the frozen and the elastic-buffer ECO tile and passes with both patches.
-  Every level without the fix lists it in `signoff/pending`.
-- `make signoff` judges the frozen tile, the tile with both ECOs and the
-  subsystem with it, and runs at most two subsystem sign-offs at once.
-- The own drop estimate prints two decimals, the digits that repeat from run
-  to run on equal layouts.
+Changes since release 1.1:
 
-Release 1.0 (tag `v1.0`, commit `6494565`) is still built and signed off
-from its tag: `git checkout v1.0` and `make signoff`, which judges the frozen
-tile and subsystem, the elastic-buffer ECO tile and the subsystem with it,
-as [runs/release-1.0.rst](runs/release-1.0.rst) records. On the current
-commit the same levels build with `make layout-tile-eco views-tile-eco
-layout-top-eco`, and their configurations list the InitFC spacing defect as
-pending.
-
-The open items, each in `signoff/pending`:
-
-- `ir` at the subsystem, a tool item. The command draws each hardened tile's
-  whole power at one point at the tile's centre, and the drop peaks at the V6
-  vias there (6.71% VDD and 6.13% VSS, against 2.2%). It was tried
-  again with signoff 1.6d and gave the same figures. The project's own
-  estimate (`make top-drop-eco2`), which draws each tile's current where it
-  enters the tile's pins, stands in for it: 1.39% (VDD) and 1.40% (VSS) on
-  the top grid, 1.91% and 1.92% with the tile's own 0.52%, within 2.2%, 0.8%
-  and 3.0%. [doc/power.rst](doc/power.rst) says what it leaves out.
-- The frozen tile's run `dl_init` and the items that need every run to pass
-  (gate-level runs of `dl_init`, coverage, mutants): the InitFC spacing
-  defect, which the second ECO fixes.
-- The global route before detailed routing ends 2 tracks (tile) and 3 tracks
-  (top) over the derated capacity, and the second ECO's route of its own nets
-  1 track over on three edges. Every such edge keeps free tracks and detailed
-  routing ends clean at every level, but no level starts detailed routing
-  from zero overflow.
-- In the rtl check of the tile with both ECOs, 96 of 28,524 compare points
-  (the LCRC's partial terms) rest on 20,000 random cycles, as at both earlier
-  tiles. The ECO stage's own proof through the patched synthesis covers them.
-- Weaknesses of the testbench and the surviving mutants are listed in
-  [doc/verification.rst](doc/verification.rst).
-
-Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
-RAM, power and drop) are estimates.
-
-The elastic-buffer ECO (release 1.0: per-lane watermarks and a sticky error
-status at registers 10h to 14h) stays in `eco/` as patches against the
-frozen RTL and testbench. On the frozen tile its stage adds 850 cells (743 of
-the patch, 107 of repair) and removes 265, moves or resizes none of the
-52,416 kept cells, and hangs the 116 new registers on 9 clones of their clock
-leaves' drivers.
-
-![link_tile_eco2 new cells](doc/images/link_tile_eco2.png)
-
-*link_tile after the InitFC spacing ECO: the 366 new cells in red, kept
-cells grey, RAMs dark (run tile-eco2-1, drawn by `scripts/eco_picture.py` with
-`make eco2-picture` at tag `v1.1`). Most sit in one cluster near (180, 55) um.*
+- The fold. Both tile ECOs are part of the sources: `rtl/` is byte for byte
+  what release 1.1's patch rules wrote, and `tb/` is release 1.1's testbench.
+  `make fold-check` rebuilds release 1.1's patched sources from tag `v1.1`,
+  compares them with `rtl/` and `tb/` byte for byte, and compares the two
+  synthesized tiles point by point (run fold-b). The unit testbenches follow
+  the folded RTL with every earlier check kept. The ECO patches, rules,
+  stages and levels stay at the tags ([eco/README.rst](eco/README.rst)).
+- Both levels are laid out afresh inside release 1.1's abstracts: the tile's
+  outline and its pins are pinned to release 1.1's, and `make pin-check` and
+  `make pin-check-top` compare the new abstract and top DEF with tables
+  written from release 1.1's layouts.
+- Clock gating. Synthesis gates the enable registers whose sets are on in at
+  most a fifth of the workload's cycles (71 gates on 556 registers in the
+  tile), with the gates' test enable on `scan_enable`.
+- Spare cells of the specification's spare-cell plan at both levels (684 in
+  the tile, 490 at the top level), checked by `make spare-check` and
+  `spare-check-top`, with a metal-only trial connection (`make spare-trial`).
+- The tile's RAM clock pins are clocked just ahead of the registers, and the
+  scan chains of both levels are stitched again by clock leaf once the trees
+  are built. The top's tiles lead the stations by the tile's fast-view
+  latency less 35 ps, hold repair works only on ends that miss the margin,
+  and global routing at both levels runs without timing weights.
+- Both levels start detailed routing from a global route with no overflow,
+  and their route stages stop otherwise.
+- `make revision-report` judges the targets that sign-off gives no figure
+  for: hold cells at both levels, the tile's core-clock skew, global-route
+  overflow and placed cells over both levels.
+- The design files of both levels list all twelve bench runs, which the
+  fold's first sign-off had missed (record *Revision B, first sign-off*).
+- CI also runs the unit testbenches and the fold check with its broken twin.
+- Records of the causes: [runs/release-1.1-power.rst](runs/release-1.1-power.rst)
+  and [runs/release-1.1-hold.rst](runs/release-1.1-hold.rst), with their
+  scripts (`make power-causes`, `make hold-causes`).
 
 ## Targets and results
 
-Every figure below comes from run release-1.1 (`make signoff` on
-`38566da`): signoff-tile-14, signoff-tile-eco2-3, signoff-top-eco2-2 and the
-own checks, unless the row names another run. "ECO2" marks the tile with
-both ECOs and the subsystem with it; the frozen tile's figures stand where
-they differ.
+Recovered figures, release 1.1 against release 1.2 (runs release-1.1 and
+release-1.2):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Tile power at the workload | 41.27 mW | 40.34 mW |
+| of which registers, clock network, other logic | 13.49, 4.87, 8.80 mW | 12.97, 4.74, 8.55 mW |
+| Subsystem power at the workload | 351.4 mW | 343.8 mW |
+| Hold cells in a tile (named by hold repair) | 4,253 (4,021) | 1,911 (1,777) |
+| Hold cells at the top level (named by hold repair) | 9,515 (7,813) | 1,581 (1,386) |
+| Core-clock spread at SS, every register and RAM pin (flops alone) | 90.2 ps (15.2 ps) | 94.7 ps (57.8 ps) |
+| Placed cells, tile | 51,272 | 48,454, with 684 spare cells and 79 clock gates |
+| Placed cells, top level | 35,228 | 29,450, with 490 spare cells |
+| Placed cells, both levels | 445,404 | 417,082 |
+| Global-route overflow before detailed routing | 2 (tile), 3 (top) | 0, 0 |
+| Repair buffers at the top level (`rebuffer`) | 4,864 | 4,887 |
+| Spare cells | none | 684 a tile, 490 at the top level |
+
+The top's repair buffers are repeaters on about 2,000 spine buses of 150 to
+300 um, which the placement's own slew and capacitance repair puts in; they
+are no crosstalk buffers and stay (record *Top level, revision B hold*). The
+tile's skew grew where clock gating put the replay buffer's data words on
+gated branches 20 to 28 ps behind the other flops, and the RAM clock pins
+come out up to 20 ps off the lead set for them (record *Tile, revision B
+layouts*). The records *Release 1.1 power* and *Release 1.1 hold cells* give
+the causes that each change answers.
+
+Every target, from run release-1.2 unless the row names another run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | ECO2 tile setup +10.2 ps, hold +8.7 ps; ECO2 top setup +14.8 ps, hold +14.6 ps (extracted, every mode and corner); frozen tile setup +10.2 ps, hold +11.1 ps | signoff-tile-eco2-3, signoff-top-eco2-2, signoff-tile-14 |
-| Flat timing across both levels | every clock, both modes, both corners | ECO2 func setup +12.4 ps, hold +9.0 ps; shift +154.7 ps and +9.0 ps; every tile budget and reset share met in all eight positions; frozen func +12.4 ps and +15.1 ps | release-1.1 (`own-checks-eco2`, `flat-timing`) |
-| Scan shift at 100 MHz | 10 ns | 17 tile and 144 top chains of ECO2 shift bit by bit (longest 683 flops) | release-1.1 |
-| Tile placed timing | WNS >= -50 ps | -17.7 ps at placement | tile-10 |
-| Subsystem placed timing | WNS >= -50 ps | +5.5 ps at placement | top-8 |
-| Tile outline | <= 19,433 um2 | 19,432.6 um2 (278.964 x 69.660 um), ECO2 the same | signoff-tile-14, signoff-tile-eco2-3 |
-| Subsystem outline | <= 211,500 um2 | 211,443.9 um2 (668.196 x 316.440 um) | signoff-top-eco2-2 |
-| Tile utilization at first placement | 52% | 52.4% after scan swap | tile-10 |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 41,753 synthesized, 50,328 placed (without fill, taps and decaps); ECO2 51,272 | signoff-tile-14, signoff-tile-eco2-3 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 35,228 placed | signoff-top-eco2-2 |
-| Cells, subsystem as placed | plan about 220,000 | ECO2 445,404 (8 x 51,272 + 35,228) | release-1.1 |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-eco2-3, signoff-top-eco2-2 |
-| Transmit lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
-| Receive lane bits a cycle a port | >= 126.0 | 126.03 | bench `workload` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +1.4 ps, hold +6.6 ps; top setup +74.6 ps, hold +11.8 ps (extracted, every mode and corner) | signoff-tile-b3, signoff-top-b2 |
+| Flow's setup and hold guard bands | 10 and 15 ps, not lowered | 10 and 15 ps at both levels | flow settings |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +32.6 ps, hold +13.2 ps; shift +152.9 ps and +13.2 ps; every tile budget and reset share met in all eight positions | release-1.2 (`flat-timing`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile chains (9,232 flops, longest 657) and 144 top chains (78,752 flops, longest 690) shift bit by bit | release-1.2 |
+| Four-state reset check | no x after reset | passes on the RTL and the routed tile | release-1.2 (`xprop`) |
+| Tile outline, pins | release 1.1's abstract | 278.964 x 69.660 um (19,432.6 um2 of 19,433); outline, pin names, shapes, layers and order equal the table | signoff-tile-b3, release-1.2 (`pin-check`) |
+| Subsystem outline, ports | release 1.1's | 668.196 x 316.440 um (211,443.9 um2 of 211,500); ports and pin positions equal the table | signoff-top-b2, release-1.2 (`pin-check-top`) |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 40,879 synthesized, 48,454 placed | signoff-tile-b3 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 29,450 placed | signoff-top-b2 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-b3, signoff-top-b2 |
+| Transmit and receive lane bits a cycle a port | >= 126.0 | 126.03 and 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | 14 | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | 12 | bench `latency` |
-| Small-TLP lane bits a cycle | | 103.8 | bench `small_tlp` |
-| InitFC set interval in DL_Init | next P at least 64 cycles after the last, in the first data beat (specification, section *InitFC spacing ECO*) | ECO2 every set of every port to the cycle; frozen 57 cycles at every L0 entry | bench `dl_init` |
-| SLVT share | <= 32% of cells | frozen levels 5.3% tile, 2.8% spine, 5.1% flat; not measured on ECO2, whose 366 new cells could raise the tile's share to 5.9% at most | release-1.1 (`vt-mix`) |
-| Static IR drop, tile share | <= 0.8% | 0.52%, ECO2 0.52% | signoff-tile-14, signoff-tile-eco2-3 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.39% VDD, 1.40% VSS (sum with the tile 1.91% and 1.92%, limit 3%); sign-off's point-load figure stays a tool item (6.71%) | release-1.1, signoff-top-eco2-2 |
-| Design rules | no judged marker | none at any level (tile 40 of 196 windows; top 429 of 2,144 windows over all eight tiles) | release-1.1 |
-| Global-route overflow before detailed routing | 0 (project's goal) | open: 2 tracks in the tile, 3 at the top, 1 on three edges of the second ECO's nets; detailed routing ends clean | tile-10, top-8, tile-eco2-1 |
-| Line and branch coverage | >= 90% | ECO2 tile 99.7% and 99.1%, ECO2 top 99.7% and 99.2%; frozen tile not counted (its `dl_init` fails) | release-1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | ECO2 tile 93.3% and 95.0%, ECO2 top 93.3% and 95.0%; frozen tile not drawn (its `dl_init` fails) | release-1.1 |
-| ECO2: kept cells moved or resized (tile) | 0 (the ECO's own) | 0 of 53,259 | signoff-tile-eco2-3 |
-| ECO2: cells added, nets rerouted (tile) | <= 500, <= 1,200 (the ECO's own) | 366 (7 removed), 732 | signoff-tile-eco2-3 |
-| ECO2: top cells added, removed, resized | 0 (the ECO's own) | 0, 0, 0; the top's DEF equals the frozen one byte for byte | signoff-top-eco2-2 |
-| ECO2: abstract | the frozen one | equal byte for byte, tile and subsystem | release-1.1 |
-| ECO2: equivalence with the RTL of both patches | proven | layout equal to the patched synthesis, that synthesis equal to the RTL (stage); sign-off's equiv and rtl pass, 96 LCRC points of 28,524 on random cycles | release-1.1, signoff-tile-eco2-3 |
+| InitFC set interval in DL_Init | next P at least 64 cycles after the last | every set of every port to the cycle | bench `dl_init` |
+| SLVT share | <= 32% of cells | tile 7.6%, spine 4.2%, flat 7.3% | release-1.2 (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.49% | signoff-tile-b3 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.35% VDD, 1.41% VSS (sum with the tile 1.84% and 1.90%, limit 3%); sign-off's point-load figure stays a tool item (6.56%) | release-1.2, signoff-top-b2 |
+| Design rules | no judged marker | none at either level | signoff-tile-b3, signoff-top-b2 |
+| Line and branch coverage | >= 90% | tile 99.7% and 99.1%, top 99.7% and 99.2% | signoff-tile-b3, signoff-top-b2 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0% (survivors 10, 12, 90), top 93.3% and 95.0% (survivors 0, 6, 93) | signoff-tile-b3, signoff-top-b2 |
+| Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-b3, signoff-top-b2 |
+| Tile power (revision B) | <= 38.0 mW | 40.34 mW, open | signoff-tile-b3 |
+| Subsystem power (revision B) | <= 330 mW | 343.8 mW, open | signoff-top-b2 |
+| Hold cells, tile (revision B) | <= 1,000 | 1,911, open | release-1.2 (`revision-report`) |
+| Hold cells, top level (revision B) | <= 2,000 | 1,581 | release-1.2 (`revision-report`) |
+| Core-clock register skew at SS, tile (revision B) | <= 50 ps | 94.7 ps (57.8 ps over the flops), open | release-1.2 (`revision-report`) |
+| Placed cells, both levels (revision B) | <= 425,000 (tile 48,750, top level 35,000) | 417,082 (48,454 and 29,450) | signoff-tile-b3, signoff-top-b2 |
+| Global-route overflow before detailed routing (revision B) | 0 at both levels | 0 and 0 | release-1.2 (`revision-report`) |
+| Spare cells (revision B) | about 1% of the tile's cells in every zone, within about 30 um of any register | 684 in the tile (544 gates), worst group 26.5 um; 490 at the top level | release-1.2 (`spare-check`, `spare-check-top`) |
 
-The plan's cell estimates were made before the first synthesis; the
-specification gives the synthesized size (about 40,000 cells a tile). Placed
-counts include scan, clock-tree, repair and hold buffers.
+The open items, each in `signoff/pending`:
 
-The surviving mutants and what became of each are listed in
-[doc/verification.rst](doc/verification.rst). The CI equivalence proof of the
-placed tile passes; it compares the reference's x (reads past the end of the
-24-entry replay index) as don't-care.
+- The tile's power goal: 40.34 mW against 38.0 mW. Clock gating of every
+  enable set of eight (run gating-1), of the sets whose enable is on in at
+  most a fifth of the cycles (gating-2), and the revision's tree, scan order
+  and hold repair on top (signoff-tile-b2) each fell short. The flops that
+  are clocked in every cycle (12.9 mW), the RAMs at their specified 14.1 mW
+  and the clock network (4.7 mW) remain, and synthesis refuses to gate the
+  receive skid entries, whose enable is late.
+- The subsystem's power goal: 343.8 mW against 330 mW, which follows from
+  the tile's.
+- The tile's hold cells (1,911 against 1,000) and core-clock skew (94.7 ps
+  against 50 ps), from the revision report. About 800 hold cells sit on the
+  lane data inputs, whose minimum input delay the constraints keep; the skew
+  comes from the RAM clock lead and the gated branches.
+- `ir` at the subsystem, a tool item, tried again with signoff 1.6d: the command draws each tile's whole power at one point at its centre, and the drop peaks at the V6 vias there (6.56% VDD and 5.99% VSS, against 2.2%). The project's own estimate (`make top-drop`), which draws each tile's current where it enters the tile's pins, stands in for it: 1.35% (VDD) and 1.41% (VSS) on the top grid, 1.84% and 1.90% with the tile's own 0.49%, within 2.2%, 0.8% and 3.0%.
+- The tile's setup slack is +1.4 ps at SS, the thinnest margin of the
+  revision.
+- Weaknesses of the testbench and the surviving mutants are listed in
+  [doc/verification.rst](doc/verification.rst). The testbench stayed as
+  released for this revision.
+
+Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
+RAM, power and drop) are estimates.
 
 ## Building and testing
 
@@ -202,12 +211,14 @@ the project's sign-off.
 
 The scripts of the drop estimate need NumPy and SciPy for `python3`; CI
 installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
-165 minutes on the 15-core, 47 GB machine (run release-1.1), and its peak
-memory in use was 44.8 GB, in the four tile sign-offs that run side by side
-with the own checks: give it at least 47 GB, or lower `SIGNOFF_CORES`, which
-changes no figure. Without `SIGNOFF_RELEASE` it runs three sign-offs, not six. It
-writes its summary to `build/signoff_all/summary.txt`. CI took 18 minutes on
-`7093245`.
+90 minutes on the 15-core, 47 GB machine (run release-1.2), and its peak
+memory in use was 36.6 GB, while the tile's two sign-offs ran beside the own
+checks: give it at least 40 GB, or lower `SIGNOFF_CORES`, which changes no
+figure. Without `SIGNOFF_RELEASE` it runs two sign-offs, not four. It
+writes its summary to `build/signoff_all/summary.txt`. CI passed on `b1dadcd`
+in 39 minutes at two threads a group, beside the release run; alone at the
+default five threads it took 18 minutes on `7093245`, before the unit and
+fold groups joined it.
 
 ### Releases 1.0 and 1.1
 
@@ -242,8 +253,6 @@ differs from its source or when the folder holds a file of another build.
 |---|---|
 | `link_tile/` | GDS, LEF abstract, Liberty at slow, typical and fast, routed netlist, SPEF at each corner, SDC of the functional and shift modes |
 | `link_subsystem/` | the same set for the subsystem, whose GDS holds the tiles merged |
-| `link_tile_eco/` | the tile after the ECO, once its stage has written `build/link_tile/eco/9_finish.odb` |
-| `link_subsystem_eco/` | the subsystem with the ECO tile, once `make layout-top-eco` has run: the frozen top's layout, netlist and abstract, its GDS merged with the ECO tile, Liberty and SPEF written with the ECO tile's views |
 
 The Liberty views are timing models of the functional mode, each written in
 a session with one corner loaded and from the constraints without driving
@@ -254,10 +263,6 @@ extracted with the same rules. Each file still comes from its own extraction,
 in a session with only that corner's cells (and the tile's view of that
 corner) loaded, because the router's networks for a few nets depend on the
 cells loaded. Total capacitance is equal at every corner.
-
-`make views-eco` collects the ECO set alone. It fails with a list of the
-files that the ECO stage has not written yet, and `make views` fails the same
-way once an ECO database exists without the rest of its set.
 
 Note that the SDC files source the sign-off installation's SDC helper, which
 sets port delays from the mean clock arrival at the registers. The
@@ -270,12 +275,13 @@ VDD and VSS as pin geometry (about 20 MB).
 |---|---|
 | `rtl/` | the tile's units, wrappers and packages; `rtl/spine/` the spine; `rtl/models/` own models of the kit RAMs and clock gate |
 | `tb/` | reference model of the link layer and the subsystem testbench |
-| `tests/` | unit testbenches, scan shift, four-state check |
+| `tests/` | unit testbenches, scan shift, four-state check, fold and pin checks |
 | `constraints/` | functional and shift constraints of both levels |
 | `flow/` | layout stages of both levels and their settings |
-| `reports/` | flat timing, Vt mix and clock reports over both levels |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `reports/` | flat timing, Vt mix, clock, skew, power and hold-cause reports, and the revision report |
+| `signoff/` | sign-off configurations, the locked limits, the open items and release 1.1's pin tables |
 | `model/` | Murphi models and their make rules |
 | `doc/` | specification, interface, integration notes, supply drop, design review, verification status |
+| `eco/` | the record of the tile ECOs, whose patches and stages stand at tags `v1.0` and `v1.1` |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the installed tools |
