@@ -127,7 +127,7 @@ signoff:
 	scripts/signoff_all.sh $(SIGNOFF_THREADS) $(BUILD)/signoff_all $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
 
 # Continuous integration
-test: test-bench test-placed equiv equiv-broken early top-drop-test unit fold-check fold-check-broken
+test: test-bench test-placed equiv equiv-broken early top-drop-test unit
 
 include model/model.mk
 include tests/tests.mk

@@ -7,7 +7,7 @@ set -euo pipefail
 # Write the tag's tree and apply its ECO patches the way its patch rules did
 sources() {
     local tag=$1 archive=$2 out=$3
-    git rev-parse --verify --quiet "$tag^{commit}" > /dev/null || { echo "fold: FAIL no tag $tag"; exit 1; }
+    git rev-parse --verify --quiet "$tag^{commit}" > /dev/null || { echo "fold: FAIL no tag $tag in this checkout (a clone without tags cannot run the fold check: fetch the tags first)"; exit 1; }
     echo "fold: archive of $tag ($(git rev-parse --short "$tag^{commit}")) in $archive"
     rm -rf "$archive" "$out"
     mkdir -p "$archive" "$out"

@@ -85,7 +85,10 @@ Changes since release 1.1:
   overflow and placed cells over both levels.
 - The design files of both levels list all twelve bench runs, which the
   fold's first sign-off had missed (record *Revision B, first sign-off*).
-- CI also runs the unit testbenches and the fold check with its broken twin.
+- CI also runs the unit testbenches. It leaves out the fold check with its
+  broken twin, since the fold check reads release 1.1 from tag `v1.1` and the
+  CI checkout carries no tags (its first CI run failed there); both ran in
+  run fold-b and pass in a clone with tags.
 - Records of the causes: [runs/release-1.1-power.rst](runs/release-1.1-power.rst)
   and [runs/release-1.1-hold.rst](runs/release-1.1-hold.rst), with their
   scripts (`make power-causes`, `make hold-causes`).
@@ -188,15 +191,16 @@ the project's sign-off.
     make test        # the CI run (.ci/run runs it in four groups side by side):
                      # bench, coverage and top-level mutants through sign-off,
                      # placed tile checks, floorplan check, equivalence, early
-                     # sign-off, the drop estimate's own test, the unit
-                     # testbenches and the fold check with its broken twin
+                     # sign-off, the drop estimate's own test and the unit
+                     # testbenches
     make signoff     # both levels from a clean build to GDS and views; sign-off of
                      # the tile and the subsystem, every own check; one summary
                      # (SIGNOFF_RELEASE=release adds a run with the release bars)
     make unit        # the unit testbenches
     make fold-check fold-check-broken   # rtl/ and tb/ against release 1.1's patched
                      # sources, byte for byte, and the two synthesized tiles
-                     # compared point by point; the broken twin must fail both
+                     # compared point by point; the broken twin must fail both;
+                     # needs tag v1.1 in the checkout, so CI leaves it out
     make pin-check pin-check-top pin-check-broken   # the tile's abstract and the
                      # subsystem's DEF against release 1.1's pin tables in
                      # signoff/pins (outline, names, layers, shapes, order);
