@@ -84,3 +84,26 @@ $(VIEWS_DIR)/.sources: FORCE
 $(VIEWS_DIR)/README: $(VIEW_FILES) $(VIEWS_DIR)/.sources scripts/views_readme.py
 	rm -f $@
 	$(PYTHON) scripts/views_readme.py $(VIEWS_DIR) $(HANDOFF_PAIRS)
+
+# Timing views of each corner from a session of their own
+# With several corners loaded, a fast view can get the slow corner's delays and
+# hide hold misses at the level above; every delay arc must rise from the fast
+# to the typical to the slow view. The broken twin hands the slow view in as
+# the fast one, and the check must fail every arc.
+.PHONY: view-corners view-corners-broken
+view_libs = $(foreach corner,fast typical slow,$(1)_$(corner).lib)
+
+view-corners: $(call view_libs,$(TILE_LAYOUT)/link_tile) $(call view_libs,$(SUBSYSTEM_LAYOUT)/link_subsystem)
+	$(PYTHON) scripts/view_corners.py $(call view_libs,$(TILE_LAYOUT)/link_tile)
+	$(PYTHON) scripts/view_corners.py $(call view_libs,$(SUBSYSTEM_LAYOUT)/link_subsystem)
+
+view-corners-broken: $(call view_libs,$(TILE_LAYOUT)/link_tile)
+	@mkdir -p $(BUILD)/reports
+	@if $(PYTHON) scripts/view_corners.py $(TILE_LAYOUT)/link_tile_slow.lib $(TILE_LAYOUT)/link_tile_typical.lib \
+			$(TILE_LAYOUT)/link_tile_slow.lib > $(BUILD)/reports/view_corners_broken.log 2>&1; then \
+		cat $(BUILD)/reports/view_corners_broken.log; echo "view-corners-broken: FAIL the check passed a slow view in place of the fast one"; exit 1; \
+	fi
+	@tail -1 $(BUILD)/reports/view_corners_broken.log
+	@grep -q "FAIL \([0-9]*\) of \1 delay arcs are not ordered" $(BUILD)/reports/view_corners_broken.log \
+		|| { echo "view-corners-broken: FAIL the check did not fail every arc"; exit 1; }
+	@echo "PASS: the check failed every arc of a slow view handed in as the fast one"

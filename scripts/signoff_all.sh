@@ -112,7 +112,7 @@ if [ $top_built = 1 ]; then
             xprop xprop-broken flat-timing flat-timing-broken vt-mix vt-mix-broken \
             clock-report clock-report-broken pin-check pin-check-top pin-check-broken \
             spare-check spare-check-top spare-check-broken spare-trial spare-trial-broken \
-            revision-report revision-report-broken clock-skew-tile-broken; do
+            revision-report revision-report-broken clock-skew-tile-broken view-corners view-corners-broken; do
         run_step "$target" make THREADS=2 "$target"
     done
 else

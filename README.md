@@ -208,6 +208,10 @@ the project's sign-off.
     make layout-tile views-tile     # the tile to GDS and its timing views
     make layout-top  # the subsystem with the tile as a hard macro
     make views       # hand-off views of both levels in build/views
+    make view-corners view-corners-broken   # every delay arc of each level's
+                     # timing views rises from the fast to the typical to the
+                     # slow view, so that no view was written with another
+                     # corner loaded; the twin hands in the slow view as fast
     make model       # the Murphi models of the ACK/NAK protocol (needs rumur)
     make scan-shift scan-shift-top xprop flat-timing vt-mix clock-report top-drop
     make spare-check spare-check-top spare-trial   # spare cells of the finished
@@ -261,6 +265,13 @@ differs from its source or when the folder holds a file of another build.
 The Liberty views are timing models of the functional mode, each written in
 a session with one corner loaded and from the constraints without driving
 cells on the ports. A model's area is the sum of its cells, not the die.
+`make view-corners` checks that every delay arc rises from the fast to the
+typical to the slow view: with several corners loaded, a fast view can carry
+the slow corner's clock-to-output and hide hold misses at the level above. On
+release 1.2's layouts (run release-1.2's build) the tile's 1,408 arcs and the
+subsystem's 9,556 rise by at least 20% a step (for example `rx_tlp_valid`
+from the core clock, first table entry: 214, 283 and 405 ps), and the broken
+twin, which hands in the slow view as the fast one, fails all 1,408.
 
 The kit's extraction rules hold a single corner, so every corner's SPEF is
 extracted with the same rules. Each file still comes from its own extraction,
