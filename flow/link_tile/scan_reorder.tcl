@@ -89,6 +89,8 @@ proc chain_ends {chain} {
     }
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set tail ""
+    set walked {}
+    set shared 0
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
@@ -101,11 +103,24 @@ proc chain_ends {chain} {
         }
         set inverted [expr {$inverted ^ [string match INV* $master]}]
         set tail $inst
+        lappend walked $inst
         set net [[$inst findITerm A] getNet]
 
         # Stop at a net that also feeds logic: repair may have buffered the last
         # flop's output for its functional loads, and those buffers must stay
-        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            set shared 1
+            break
+        }
+    }
+    # Repair may share an inverter chain between the last flop's loads and the
+    # scan output, so that the output's own cells hold an odd count of
+    # inverters. The tail is then the cell after the last inverter of its own,
+    # and the sweep below takes that inverter out with the old links.
+    if {$shared && $inverted && [llength $walked] > 1 && [string match INV* [[[lindex $walked end] getMaster] getName]]} {
+        set walked [lrange $walked 0 end-1]
+        set tail [lindex $walked end]
+        set inverted 0
     }
     if {$tail eq "" || $inverted} {
         error "scan_reorder: scan_out\[$chain\] is not driven from a flop through buffers"
