@@ -1,6 +1,7 @@
 #!/bin/bash
 # Fold check of a release's patched sources
 # Usage: scripts/fold_check.sh sources TAG ARCHIVE_DIR SOURCE_DIR
+#        scripts/fold_check.sh tree COMMIT OUT_DIR
 #        scripts/fold_check.sh compare SOURCE_DIR TREE
 set -euo pipefail
 
@@ -25,6 +26,16 @@ sources() {
         exit 1
     fi
     echo "fold: patched sources in $out"
+}
+
+# Write rtl/ and tb/ of a commit into a folder
+tree() {
+    local commit=$1 out=$2
+    git cat-file -e "$commit^{commit}" 2>/dev/null || { echo "fold: FAIL no commit $commit in this checkout (a shallow clone cannot run the fold check)"; exit 1; }
+    rm -rf "$out"
+    mkdir -p "$out"
+    git archive "$commit" rtl tb | tar -x -C "$out"
+    echo "fold: rtl/ and tb/ of ${commit:0:7} in $out"
 }
 
 # Compare rtl/ and tb/ of the patched sources with a tree, byte for byte
@@ -55,6 +66,7 @@ compare() {
 
 case ${1:-} in
     sources) shift; sources "$@" ;;
+    tree) shift; tree "$@" ;;
     compare) shift; compare "$@" ;;
-    *) echo "usage: scripts/fold_check.sh sources TAG ARCHIVE_DIR SOURCE_DIR | compare SOURCE_DIR TREE" >&2; exit 2 ;;
+    *) echo "usage: scripts/fold_check.sh sources TAG ARCHIVE_DIR SOURCE_DIR | tree COMMIT OUT_DIR | compare SOURCE_DIR TREE" >&2; exit 2 ;;
 esac
