@@ -132,12 +132,7 @@ set settings(cts_max_skew) 30
 # registers and 30 um, built without regard to data paths, balanced the gated
 # branches (20 ps over all core-clock flops after routing) but took the latency
 # from 320 to 370 ps; the derates then cost a hold cell on each inner input.
-# Left to itself, the builder drove the core clock's leaves with BUFx8 cells of
-# about 16 registers on one netlist (467 leaves, 4.46 mW of clock buffers) and
-# with BUFx12 cells of about 25 on the next (304 leaves, 4.14 mW). BUFx12 leaves
-# of at most 32 registers kept the tree near the second, and the tile 0.28 mW
-# lower than without options (record Tile power, revision B).
-set settings(cts_options) {-sink_clustering_buffer BUFx12_ASAP7_75t_R -sink_clustering_size 32}
+set settings(cts_options) {}
 set settings(ram_clock_pins) {clk rclk wclk}
 # Buffer of its own for each RAM clock pin
 set settings(ram_clock_buffer) BUFx12_ASAP7_75t_R
