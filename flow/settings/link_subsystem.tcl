@@ -173,11 +173,8 @@ set settings(clock_min_layer) M4
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
 # The route takes back a little of the upper layers' reserve: at 0.15 and 0.12 one gcell
 # at the spine's north-west corner stayed one track over with revision B's
-# tile, and at 0.10 and 0.08 one at the north-east corner, beside tile 0's top
-# left corner, with the tile whose skid entries are gated (also with 100 rounds
-# against overflow); the router found free tracks in both, and detailed routing
-# has always cleared these corners
-set settings(route_layer_adjustments) {M2 0.25 M3-M7 0.05}
+# tile, and detailed routing has always cleared that corner
+set settings(route_layer_adjustments) {M2 0.25 M3-M7 0.10}
 # Detailed routing starts only from a global route within this overflow, in
 # tracks over the adjusted capacity. About 650 nets cross the band's lower edge
 # within a few microns of each of the spine's top corners, where the buses of
