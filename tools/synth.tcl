@@ -52,14 +52,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gating of enable registers
 # Only sets of eight or more registers whose enable is on in at most a fifth
-# of the workload's cycles are gated (record Release 1.1 power). The receive
-# skid entries' data words, whose enable is late, have gates of their own in
-# the RTL and are not listed. Gating every
+# of the workload's cycles are gated (record Release 1.1 power). Gating every
 # set of eight gave 323 gates whose gated branches and clock cells cost as
 # much as the registers saved (41.18 against 41.27 mW).
 set gated_registers {
     link_tile {
-        u_replay_buffer.buffer_data* u_credit_counters.fc_data*
+        u_rx_tlp_output.entry_data* u_replay_buffer.buffer_data* u_credit_counters.fc_data*
         u_tile_registers.eb_add_watermark* u_tile_registers.eb_drop_watermark*
         u_dllp_transmitter.taken_fields* u_tx_sequencer.entry_seq* u_replay_buffer.head_line*
         u_replay_buffer.head_seq* u_replay_buffer.keep_seq* u_rx_lcrc.tlp_seq* u_rx_lcrc.tlp_distance*
