@@ -722,12 +722,12 @@ throughput, both loop latencies, coverage and mutants are judged as before.
 Clock gating
 ------------
 
-Besides the ``clock_gate`` instances of the RTL, synthesis gates sets of
-eight or more registers that share an enable, where the testbench's workload
-shows the enable on in at most a fifth of the cycles (record *Release 1.1
-power*). These are the replay buffer's data words, the credit data words and
-the sequence and field registers of the DLLP transmitter, the transmit
-sequencer and the receive LCRC check. The
+Besides the eight ``clock_gate`` instances of the RTL, synthesis gates sets
+of eight or more registers that share an enable, where the testbench's
+workload shows the enable on in at most a fifth of the cycles (record
+*Release 1.1 power*). These are the replay buffer's data words, the receive
+skid entries, the credit data words and the sequence and field registers of
+the DLLP transmitter, the transmit sequencer and the receive LCRC check. The
 gate is ``ICGx1_ASAP7_75t_R``, and its test enable is ``scan_enable``, so that
 every register shifts in the shift mode whatever its enable. Synthesis ties
 the inferred gates' test enable low, and the scan swap moves it onto the
@@ -735,15 +735,9 @@ scan-enable net. The enable path is timed at the gate's clock pin, which is
 ahead of the registers behind it, by the clock-gating setup and hold checks.
 
 Synthesis leaves a set ungated where its enable is late against the gate's
-clock or the set is smaller than eight. It left the receive skid entries'
-data words (eight entries of 128 bits) ungated, because their write enable
-depends on the receive abort and reset and comes late. The RTL therefore
-gives each entry's data word a ``clock_gate`` of its own, enabled while the
-entry is the write index, which is a register. That enable holds in every
-cycle in which the entry can be written, and the write still selects the
-load within the cycle, so the words hold what they held before; each word's
-clock runs in about one cycle of eight. With the flow otherwise unchanged
-this took the tile's power from 40.34 to 39.15 mW (run power-e2b). Gating
+clock or the set is smaller than eight. In the tile 71 inferred gates cover
+556 registers; 1,024 bits of the listed sets, most of them in the receive skid
+entries, keep their enable multiplexers because their enable is late. Gating
 every set of eight or more (323 gates) was tried and dropped: the gates and
 their branches of the tree cost as much as the registers saved, with enables
 that are on in most cycles (41.18 mW against release 1.1's 41.27 mW, run
@@ -1419,9 +1413,8 @@ them are cleared by the core reset. The ring runs from the root down the east
 column, across the spine's south end, and up the west column.
 
 Every clock has its own tree in each tile and at the top. The replay index,
-credit limits, ring registers, the receive skid entries' data words and the
-replay RAM clocks are gated with ``clock_gate`` cells, and from revision B
-synthesis gates more enable
+credit limits, ring registers and the replay RAM clocks are gated with
+``clock_gate`` cells, and from revision B synthesis gates more enable
 registers (section *Revision B*, *Clock gating*). Every gate's test enable is
 ``scan_enable``. The tile's RAM clock pins are hung on the register tree once
 it is built, each on the tree net that clocks it about 15 ps ahead of the

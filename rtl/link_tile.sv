@@ -323,7 +323,6 @@ module link_tile
     .clk(core_clk),
     .reset(core_reset),
     .rx_core_reset(rx_core_reset),
-    .scan_enable(scan_enable),
     .rxf_valid(rxf_valid),
     .rxf_data(rxf_data),
     .rxf_tlp_dword(rxf_tlp_dword),

@@ -11,7 +11,6 @@ module rx_tlp_output
   input  logic         clk,
   input  logic         reset,
   input  logic         rx_core_reset,
-  input  logic         scan_enable,
 
   // Framer output
   input  logic         rxf_valid,
@@ -333,41 +332,13 @@ module rx_tlp_output
     end
   end
 
-  // Clock gates of the entries' data words
-  // An entry's data word loads only in a cycle in which that entry is the
-  // write index, so its clock runs only then, and the write decides within
-  // that cycle. The write index is a register, so the gates' enables come
-  // early in the cycle. Scan enable opens every gate, so that each data
-  // register shifts.
-  // Each data word is a register of its own entry, so that no tool takes the
-  // words for a memory with a write port on each gated clock.
-  logic [SKID_ENTRIES-1:0] entry_clk;
-
-  for (genvar index = 0; index < SKID_ENTRIES; index++) begin : g_entry
-    logic [127:0] data;
-
-    clock_gate u_data_gate (
-      .clk(clk),
-      .enable(write_index == INDEX_WIDTH'(index)),
-      .scan_enable(scan_enable),
-      .gated_clk(entry_clk[index])
-    );
-
-    always_ff @(posedge entry_clk[index]) begin
-      if (write && (write_index == INDEX_WIDTH'(index))) begin
-        for (int position = 0; position < 4; position++) begin
-          data[32*position +: 32] <= d_data[32*position +: 32] & {32{write_keep[position]}};
-        end
-      end
-    end
-
-    assign entry_data[index] = data;
-  end
-
   // Write, resolve and close entries
   always_ff @(posedge clk) begin
     for (int index = 0; index < SKID_ENTRIES; index++) begin
       if (write && (write_index == INDEX_WIDTH'(index))) begin
+        for (int position = 0; position < 4; position++) begin
+          entry_data[index][32*position +: 32] <= d_data[32*position +: 32] & {32{write_keep[position]}};
+        end
         entry_sop[index] <= write_sop;
         entry_eop[index] <= write_eop;
         entry_sop_dword[index] <= write_sop_dword;
