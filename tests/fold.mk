@@ -2,8 +2,8 @@
 # Release 1.1's tile is rebuilt from its tag with its three ECO patches. Its
 # rtl/ and tb/ must equal those of the fold commit byte for byte, and its
 # synthesized tile must equal the fold commit's, synthesized with the same
-# script, register by register. Later commits change rtl/ (the receive skid
-# entries' clock gates), so the fold commit's tree is taken from git.
+# script, register by register. Later commits may change rtl/, so the fold
+# commit's tree is taken from git.
 
 .PHONY: fold-check fold-check-broken fold-compare fold-equiv
 
