@@ -85,14 +85,36 @@ signoff-top-b1         top (spine)   sign-off (part)  74.6       0          11.8
 flat-b1                both levels   flat timing      32.6       0          13.2       n/a         n/a    n/a         top-b-m4 with tile-b-m4; every budget and reset share met
 signoff-tile-b3        link_tile     SIGNOFF OPEN     1.4        0          6.6        n/a         0      7,547       release-1.2 on b1dadcd; open on the power goal, release bars FAIL
 signoff-top-b2         top (spine)   SIGNOFF OPEN     74.6       0          11.8       n/a         0      3,900       release-1.2; open on power goal, ir (tool), levels; release bars FAIL
+power-e1               link_tile     9_finish         1.6        0          12.6       0           0      7,620       b1dadcd's netlist, tree slew aim 55 ps; sign-off power 40.10 mW
+power-e2               link_tile     9_finish         -0.1       -0.1       12.5       0           0      7,521       skid entries gated in the RTL (array form); sign-off power 38.63 mW
+power-e3               link_tile     9_finish         3.4        0          12.4       0           0      7,553       power-e2 with the router's power pricing; estimate only
+power-e21              link_tile     9_finish         1.5        0          11.8       0           0      7,503       power-e2 with power-e1's slew aim; estimate only
+power-e21b             link_tile     9_finish         -0.2       -0.4       13.4       0           0      7,517       words as registers, slew aim 55 ps; sign-off 38.49 mW, hold -1.6 ps
+power-e2b              link_tile     9_finish         10.4       0          12.5       0           0      7,583       33a3ccf's RTL, f5b1887's flow; sign-off power 39.15 mW
+power-t1               link_tile     9_finish         1.0        0          14.1       0           0      7,581       power-e2b with BUFx12 leaves; estimate only
+power-t2               link_tile     9_finish         1.6        0          3.9        0           0      7,565       power-e2b with clusters of at most 32; estimate only
+power-t3               link_tile     9_finish         2.4        0          4.9        0           0      7,546       a61fcf9's flow; sign-off power 38.87 mW, setup +6.2, hold +5.2 ps
+ir-retry-b             top (spine)   sign-off (ir)    n/a        n/a        n/a        n/a         n/a    n/a         release-1.2's build, ir alone again: 6.56% VDD, 5.99% VSS, unchanged
+main-c1                both levels   own checks       22.9       0          14.1       0           0      n/a         make signoff on a61fcf9; flat timing: lane inputs 1.4 ps early; stopped
+main-c2                link_tile     SIGNOFF OPEN     10.4       0          11.1       0           0      7,583       make signoff on 7451e9d: tile open on power alone (39.15 mW); top stopped
+top-c2-r100            top (spine)   6_global_route   28.2       0          11.8       1           n/a    n/a         main-c2's top with 100 rounds against overflow
+top-c2-08              top (spine)   6_global_route   21.1       0          3.4        1           n/a    n/a         main-c2's top, 8% reserve on M3 to M7
+top-c2-m2              top (spine)   6_global_route   26.1       0          11.8       1           n/a    n/a         main-c2's top, 15% reserve on M2
+top-c2-05              top (spine)   6_global_route   22.5       0          11.6       0           n/a    n/a         main-c2's top, 5% reserve on M3 to M7
+main-c3                both levels   own checks       31.7       0          18.3       0           0      n/a         make signoff on c7bc4b2; flat timing lane edge -155.6 ps, top 2,027 hold cells; stopped
+main-c4                link_tile     9_finish         0.3        0          8.3        0           0      7,616       77c71e1, release 1.2's design: final DEF equal to release-1.2's
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
 ----------
 
-The RTL proposed for freeze is that of ``b0b514a``. Every run from tile-8 on
-was built from it, and no file under ``rtl/`` has changed since. After it, an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL proposed for freeze is that of ``b0b514a``. Every run from tile-8 to
+release 1.0 was built from it. After it, an RTL change needs a reason from a
+report, a review or a failing test. The changes since: the two tile ECOs of
+release 1.1, folded into the sources by revision B (``634b744``, records
+*Elastic-buffer ECO, bench and mutants* and *Fold check of revision B*), and
+the receive skid entries' clock gates (``33a3ccf``, record *Tile power,
+revision B*).
 
 Records
 -------
@@ -129,3 +151,4 @@ Records
    tile-revb
    revision-b
    release-1.2
+   power-revb

@@ -24,7 +24,42 @@ tile-b-m4, drawn by `scripts/layout_picture.py`, `make layout-picture`).*
 pins (run top-b-m4, drawn by `scripts/layout_picture.py`, `make
 layout-picture-top`).*
 
-**Status: Release 1.2, revision B, commit `b1dadcd` (tag `v1.2`).** One
+**Status of main.** Main builds release 1.2's design: its RTL, testbench,
+constraints, synthesis and layout scripts are those of `b1dadcd` but for an
+own check of the timing views and a guard in the tile's scan reorder that acts
+only where `b1dadcd`'s stage would stop. A clean checkout of main at
+`77c71e1` wrote the tile's final DEF equal to run release-1.2's, line for
+line (run main-c4), so the release's figures and verdicts below stand for
+main. What changed after the release:
+
+- Power attempts on the tile (record
+  [Tile power, revision B](runs/power-revb.rst)). A clock gate on each
+  receive skid entry's data word in the RTL, which synthesis had left
+  ungated because the write enable is late, took the tile from 40.34 to
+  39.15 mW, open on its power goal alone at sign-off (run main-c2). Built on
+  it, the top level missed two targets that release 1.2 meets: in flat
+  timing the lane inputs of two tiles reached their pins up to 0.6 ps before
+  the -155 ps that the tile's constraints allow, and the top needed 2,027
+  hold cells against 2,000 (run main-c3). Main went back to release 1.2's RTL
+  (`4c37a43`), and the attempt stands in the record for the next revision.
+  A looser slew aim for the tree (40.10 mW), BUFx12 leaves (38.87 mW with the
+  gates, but slower lane trees) and the router's own power pricing were
+  measured too; none is taken.
+- `make view-corners` checks that every delay arc of each level's timing
+  views rises from the fast to the typical to the slow view, since a view
+  written with several corners loaded hides hold at the level above
+  (`aeffd1a`).
+- The tile's scan reorder no longer stops where repair shares an odd chain
+  of inverters between the last flop's loads and a scan output (`f5b1887`).
+- The fold check compares release 1.1's patched sources with the fold
+  commit's tree, and CI leaves it out, since a CI checkout carries no tags
+  (`2924832`, `6ff1347`).
+- The drop analysis's tool item was tried again on release 1.2's build (run
+  ir-retry-b): 6.56% and 5.99%, unchanged.
+
+### Release 1.2
+
+**Release 1.2, revision B, commit `b1dadcd` (tag `v1.2`).** One
 `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` on a clean checkout of
 `b1dadcd` (run release-1.2) built both levels from the committed sources in
 90 minutes, with no step killed, and gave:
@@ -163,8 +198,9 @@ The open items, each in `signoff/pending`:
   most a fifth of the cycles (gating-2), and the revision's tree, scan order
   and hold repair on top (signoff-tile-b2) each fell short. The flops that
   are clocked in every cycle (12.9 mW), the RAMs at their specified 14.1 mW
-  and the clock network (4.7 mW) remain, and synthesis refuses to gate the
-  receive skid entries, whose enable is late.
+  and the clock network (4.7 mW) remain. Gating the receive skid entries in
+  the RTL reached 39.15 mW but cost the top level two of its targets, and
+  was taken back (record *Tile power, revision B*).
 - The subsystem's power goal: 343.8 mW against 330 mW, which follows from
   the tile's.
 - The tile's hold cells (1,911 against 1,000) and core-clock skew (94.7 ps
