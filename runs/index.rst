@@ -103,6 +103,7 @@ top-c2-m2              top (spine)   6_global_route   26.1       0          11.8
 top-c2-05              top (spine)   6_global_route   22.5       0          11.6       0           n/a    n/a         main-c2's top, 5% reserve on M3 to M7
 main-c3                both levels   own checks       31.7       0          18.3       0           0      n/a         make signoff on c7bc4b2; flat timing lane edge -155.6 ps, top 2,027 hold cells; stopped
 main-c4                link_tile     9_finish         0.3        0          8.3        0           0      7,616       77c71e1, release 1.2's design: final DEF equal to release-1.2's
+main-c4                top (spine)   7_finish         69.9       0          15.5       0           0      4,196       main-c4's top on its tile: final DEF equal to release-1.2's
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

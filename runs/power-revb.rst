@@ -179,7 +179,10 @@ layout, and the subsystem's power goal would still be open: eight tiles at
 went back to release 1.2's design (``2dcd456``, ``7bcb298``, ``4c37a43``):
 the skid entries' gates stay an attempt of this record, with their
 figures, for the next revision, which has to close the lane inputs' edge
-and the top's hold cells with them.
+and the top's hold cells with them. A clean checkout of main at ``77c71e1``
+then wrote the final DEFs of both levels equal to run release-1.2's, line for
+line but for file paths (run main-c4, ``make layout-tile layout-top`` at four
+threads against the release run's eight).
 
 What limits the tile
 --------------------

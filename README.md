@@ -28,9 +28,9 @@ layout-picture-top`).*
 constraints, synthesis and layout scripts are those of `b1dadcd` but for an
 own check of the timing views and a guard in the tile's scan reorder that acts
 only where `b1dadcd`'s stage would stop. A clean checkout of main at
-`77c71e1` wrote the tile's final DEF equal to run release-1.2's, line for
-line (run main-c4), so the release's figures and verdicts below stand for
-main. What changed after the release:
+`77c71e1` wrote the final DEFs of the tile and of the subsystem equal to
+run release-1.2's, line for line but for file paths (run main-c4), so the
+release's figures and verdicts below stand for main. What changed after the release:
 
 - Power attempts on the tile (record
   [Tile power, revision B](runs/power-revb.rst)). A clock gate on each
