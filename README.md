@@ -259,10 +259,10 @@ installs them. `make signoff SIGNOFF_RELEASE=release SIGNOFF_CORES=14` took
 memory in use was 36.6 GB, while the tile's two sign-offs ran beside the own
 checks: give it at least 40 GB, or lower `SIGNOFF_CORES`, which changes no
 figure. Without `SIGNOFF_RELEASE` it runs two sign-offs, not four. It
-writes its summary to `build/signoff_all/summary.txt`. CI passed on `b1dadcd`
-in 39 minutes at two threads a group, beside the release run; alone at the
-default five threads it took 18 minutes on `7093245`, before the unit and
-fold groups joined it.
+writes its summary to `build/signoff_all/summary.txt`. `.ci/run` passed on a
+shallow clone of `77c71e1` without tags, as CI checks out, in 27 minutes at
+three threads a group; alone at the default five threads it took 18 minutes
+on `7093245`.
 
 ### Releases 1.0 and 1.1
 
