@@ -1126,7 +1126,10 @@ replay starts at once only when no TLP is open at the framer. Otherwise it
 waits, no further first line is offered, and it starts from the head in the
 cycle after the open TLP's last line is taken, because the tile never sends
 EDB. At the start, lines read but not yet taken are dropped, the reader jumps
-to the first line of the replay's first entry, and reads on from there. Lines
+to the first line of the replay's first entry, and reads on from there. The
+reader waits for a start only at a TLP boundary. Inside a TLP it reads on, so
+a NAK or timer request that starts no replay leaves the line stream whole, and
+a start there reads the first replayed line one cycle later. Lines
 of entries already sent carry ``tlp_line_replay``. The replay ends when the
 reader reaches an entry never sent, and the reader goes on with first
 transmissions. A NAK during a replay starts a new one.

@@ -466,19 +466,19 @@ module replay_buffer
   assign current_last = (read_position == current_lines - 5'd1);
   assign read_at_tail = (read_next_line == tail_line);
 
-  // Sequential reads stop for a waiting replay and for a NAK being decoded
-  assign normal_want = (!read_at_boundary | (current_valid & !replay_request))
+  // Sequential reads stop at a TLP boundary for a waiting replay and for a NAK being decoded. Inside
+  // a TLP they go on, because the framer may take the TLP's first line as soon as a try has started
+  // nothing and then needs a line every cycle. A start drops the read issued with it.
+  assign normal_want = (!read_at_boundary | (current_valid & !replay_request & !(dllp_nak_valid & !open_tlp)))
                      & (read_next_line != write_line)
-                     & (inflight < 3'(OUTPUT_LINES))
-                     & !(dllp_nak_valid & !open_tlp)
-                     & !deferred_try;
+                     & (inflight < 3'(OUTPUT_LINES));
 
   assign normal_issue = normal_want & !(write_urgent & (read_next_line[0] == write_line[0]));
-  assign start_issue = start & !write_pending;
+  assign start_issue = start & !write_pending & read_at_boundary;
 
   assign read_issue = normal_issue | start_issue;
-  // Address the replay target whenever a start is tried, since no sequential read is issued then
-  assign read_line = (nak_try | deferred_try) ? start_first[8:0] : read_next_line[8:0];
+  // Address the replay target when a start is tried at a boundary, since no sequential read is issued then
+  assign read_line = (read_at_boundary & (nak_try | deferred_try)) ? start_first[8:0] : read_next_line[8:0];
 
   always_comb begin
     if (start) begin
@@ -611,7 +611,7 @@ module replay_buffer
       fetch_valid <= 1'b0;
       arrive_valid <= 1'b0;
     end else begin
-      fetch_valid <= read_issue;
+      fetch_valid <= start_issue | (normal_issue & !start);
       arrive_valid <= fetch_valid & !start;
     end
   end

@@ -899,11 +899,121 @@ module replay_buffer_tb;
     if (replay_num != 2'd0) fail($sformatf("REPLAY_NUM %0d after a NAK without replay", replay_num));
     check_empty("after NAK of the newest TLP");
 
+    start_tries_case();
+
     finished = 1'b1;
     if (errors == 0) $display("PASS");
     else $display("FAIL (%0d errors)", errors);
     $finish;
   end
+
+  // Far end for the replay start tries: each TLP taken whole and in order is received, unless
+  // lost, and acknowledged some cycles later. NAKs carry NEXT_RCV_SEQ - 1, so that those sent with
+  // nothing lost name the newest TLP sent and start no replay.
+  logic tries_on = 1'b0;
+  int   tries_nak_gap_max = 0;
+  int   tries_drop_percent = 0;
+  int   tries_ack_min = 0;
+  int   tries_ack_max = 0;
+  int   tries_next_rcv = 0;
+  int   tries_nak_due = 0;
+  int   tries_ack_due [$];
+  int   tries_ack_seq [$];
+  int   tries_line_seq = 0;
+  int   tries_inside = 0;
+
+  always @(posedge clk) begin
+    if (tries_on) begin
+      // Receive in order
+      if (tlp_line_valid && tlp_line_ready && tlp_line_first) tries_line_seq = {tlp_line_data[23:20], tlp_line_data[31:24]};
+      if (tlp_line_valid && tlp_line_ready && tlp_line_last && tries_line_seq == tries_next_rcv % 4096
+          && $urandom_range(99) >= tries_drop_percent) begin
+        tries_next_rcv++;
+        tries_ack_due.push_back(cycle + $urandom_range(tries_ack_max, tries_ack_min));
+        tries_ack_seq.push_back(tries_next_rcv - 1);
+      end
+
+      // Send a NAK when due, else a late ACK
+      if (tries_nak_gap_max > 0 && cycle >= tries_nak_due) begin
+        dllp_ack_valid <= 1'b0;
+        dllp_nak_valid <= 1'b1;
+        dllp_ack_seq <= 12'(tries_next_rcv - 1);
+        tries_nak_due = cycle + $urandom_range(tries_nak_gap_max, 1);
+      end else if (tries_ack_due.size() > 0 && cycle >= tries_ack_due[0]) begin
+        dllp_ack_valid <= 1'b1;
+        dllp_nak_valid <= 1'b0;
+        dllp_ack_seq <= 12'(tries_ack_seq.pop_front());
+        void'(tries_ack_due.pop_front());
+      end else begin
+        dllp_ack_valid <= 1'b0;
+        dllp_nak_valid <= 1'b0;
+      end
+
+      // Count replay start tries that start nothing while the reader is inside a TLP
+      if ((u_buffer.nak_try || u_buffer.deferred_try) && !u_buffer.start && !u_buffer.read_at_boundary) tries_inside++;
+    end
+  end
+
+  // TLPs of 3 to 10 dwords and a framer that takes a line every cycle. First TLPs back to back,
+  // ACKs 20 to 60 cycles late, NAKs every 1 to 25 cycles and 10% of the TLPs lost, so that NAKs
+  // meet replays. Then REPLAY_TIMER_LIMIT 0 without NAKs or losses, up to 20 idle cycles between
+  // TLPs and ACKs 1 to 20 cycles late, so that ACKs often purge everything a waiting timer
+  // replay was asked for.
+  task automatic start_tries_case();
+    int waited;
+    $display("step 17: replay start tries that start nothing");
+    ready_percent = 100;
+    for (int part = 0; part < 2; part++) begin
+      received_first = 0;
+      received_replay = 0;
+      replays_seen = 0;
+      tries_inside = 0;
+      tries_next_rcv = accepted;
+      tries_ack_due.delete();
+      tries_ack_seq.delete();
+      tries_nak_gap_max = (part == 0) ? 25 : 0;
+      tries_drop_percent = (part == 0) ? 10 : 0;
+      tries_ack_min = (part == 0) ? 20 : 1;
+      tries_ack_max = (part == 0) ? 60 : 20;
+      tries_nak_due = cycle + 10;
+      gap_max = (part == 0) ? 0 : 20;
+      replay_timer_limit = (part == 0) ? 16'(REPLAY_TIMER_LIMIT) : 16'd0;
+      for (int index = 0; index < 400; index++) begin
+        bit four_dword_header;
+        four_dword_header = 1'($urandom());
+        offered.push_back(make_tlp($urandom_range(four_dword_header ? 6 : 7), four_dword_header, 1'b0));
+      end
+      tries_on = 1'b1;
+
+      // Stop the NAKs and losses once every TLP is in, then wait for the far end to receive all
+      waited = 0;
+      while ((offers_left() != 0 || sop_check) && waited < 30000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      tries_nak_gap_max = 0;
+      tries_drop_percent = 0;
+      while ((tries_next_rcv != accepted || tries_ack_due.size() != 0) && waited < 40000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      @(negedge clk);
+      tries_on = 1'b0;
+      dllp_ack_valid = 1'b0;
+      dllp_nak_valid = 1'b0;
+      gap_max = 0;
+      replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+      wait_quiet(3000);
+      $display("  %s, until cycle %0d: %0d first transmissions, %0d replayed TLPs, %0d replays, %0d tries inside a TLP that started nothing",
+               (part == 0) ? "NAKs" : "REPLAY_TIMER_LIMIT 0", cycle, received_first, received_replay, replays_seen, tries_inside);
+      if (received_first != 400) fail($sformatf("received %0d of 400 TLPs", received_first));
+      if (tries_next_rcv != accepted) fail($sformatf("far end received %0d of %0d TLPs", tries_next_rcv, accepted));
+      if (tries_inside == 0) fail("no try that starts nothing with the reader inside a TLP");
+      send_dllp(1'b0, accepted - 1);
+      wait_cycles(DEPTH + 4);
+      check_empty("after the start tries");
+    end
+  endtask
 
   // Report a run cut short, by an assertion for instance
   final begin
