@@ -1112,7 +1112,8 @@ interface*, section *Transmit bus*, gives the resulting bus behaviour. A
 cycles back to back, which matches the one line a cycle of the line stream.
 
 An ACK or NAK with sequence number A is compared with every outstanding
-entry. If none matches, it is ignored. A match is progress: the replay timer
+entry except those that a running purge is still to free. If none matches, it
+is ignored. A match is progress: the replay timer
 and REPLAY_NUM are reset, and entries are purged from the head, one a cycle,
 up to the matching one. Each purge frees the entry and its lines, which count
 as free one cycle later.

@@ -81,6 +81,7 @@ module replay_buffer
   logic [1:0]       index_last_dwords [DEPTH];
   logic [DEPTH-1:0] index_valid;
   logic [DEPTH-1:0] index_sent;
+  logic [DEPTH-1:0] index_acked;
 
   index_t           tail;
   logic [9:0]       tail_line;
@@ -92,11 +93,12 @@ module replay_buffer
   logic             status_enable;
   logic             write_entry;
   logic             purge_now;
+  logic             progress;
   logic             sent_set;
   index_t           sent_entry;
 
   assign write_entry = entry_valid & !clear;
-  assign status_enable = clear | write_entry | purge_now | sent_set;
+  assign status_enable = clear | write_entry | purge_now | progress | sent_set;
 
   // Gate the index clocks
   clock_gate u_index_gate (
@@ -115,6 +117,12 @@ module replay_buffer
 
   // Write entry fields at the tail
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [INDEX_WIDTH:0] ack_distance;
+
+    // Valid entries hold consecutive sequence numbers, fewer than DEPTH apart, so the sign of a
+    // short distance tells the entries at or before the one an ACK or NAK names
+    assign ack_distance = dllp_ack_seq[INDEX_WIDTH:0] - index_seq[entry][INDEX_WIDTH:0];
+
     always_ff @(posedge index_clk) begin
       if (write_entry && (tail == index_t'(entry))) begin
         index_seq[entry] <= entry_seq;
@@ -128,12 +136,17 @@ module replay_buffer
       if (clear) begin
         index_valid[entry] <= 1'b0;
         index_sent[entry] <= 1'b0;
+        index_acked[entry] <= 1'b0;
       end else if (write_entry && (tail == index_t'(entry))) begin
         index_valid[entry] <= 1'b1;
         index_sent[entry] <= 1'b0;
+        index_acked[entry] <= 1'b0;
       end else begin
         if (purge_now && (head == index_t'(entry))) begin
           index_valid[entry] <= 1'b0;
+        end
+        if (progress && !ack_distance[INDEX_WIDTH]) begin
+          index_acked[entry] <= 1'b1;
         end
         if (sent_set && (sent_entry == index_t'(entry))) begin
           index_sent[entry] <= 1'b1;
@@ -157,7 +170,6 @@ module replay_buffer
   logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] match_next;
   logic             any_match;
-  logic             progress;
   logic             purge_active;
   logic [11:0]      keep_seq;
   logic             head_valid;
@@ -168,9 +180,11 @@ module replay_buffer
   logic [9:0]       head_line;
   logic [9:0]       head_line_next;
 
-  // Find the outstanding entry named by the DLLP
+  // Find the outstanding entry named by the DLLP. An entry that a purge has already been told to
+  // free never matches, so that an older ACK or NAK cannot end the purge early.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    assign match[entry] = index_valid[entry] & index_sent[entry] & (index_seq[entry] == dllp_ack_seq);
+    assign match[entry] = index_valid[entry] & index_sent[entry] & !index_acked[entry]
+                          & (index_seq[entry] == dllp_ack_seq);
     assign match_next[(entry + 1) % DEPTH] = match[entry];
   end
 

@@ -900,6 +900,7 @@ module replay_buffer_tb;
     check_empty("after NAK of the newest TLP");
 
     start_tries_case();
+    older_ack_case();
 
     finished = 1'b1;
     if (errors == 0) $display("PASS");
@@ -1013,6 +1014,38 @@ module replay_buffer_tb;
       wait_cycles(DEPTH + 4);
       check_empty("after the start tries");
     end
+  endtask
+
+  // 22 TLPs outstanding, an ACK of the newest, then 2 to 31 cycles later an ACK or a NAK of the
+  // eighth, which the running purge has already been told to free. The second DLLP must change
+  // nothing, so every entry is freed and no replay starts.
+  task automatic older_ack_case();
+    int purged;
+    int first_ack;
+    bit nak;
+    $display("step 18: older ACK or NAK during a purge");
+    ready_percent = 100;
+    replay_timer_limit = 16'd200;
+    for (int delay = 0; delay <= 30; delay += 2) begin
+      replays_seen = 0;
+      for (int index = 0; index < 22; index++) offered.push_back(make_tlp(0, 1'b0, 1'b0));
+      wait_quiet(2000);
+      send_dllp(1'b0, accepted - 1);
+      first_ack = cycle;
+      wait_cycles(delay);
+      nak = 1'((delay / 2) % 2);
+      send_dllp(nak, accepted - 15);
+      $display("  %s of seq %0d %0d cycles after the ACK of %0d", nak ? "NAK" : "ACK", accepted - 15, cycle - first_ack, accepted - 1);
+      wait_cycles(260);
+      purged = int'(entries_free);
+      $display("    %0d entries free, %0d replays, REPLAY_NUM %0d", purged, replays_seen, replay_num);
+      if (purged != DEPTH || replays_seen != 0) fail("older ACK or NAK during a purge kept entries outstanding or replayed them");
+      send_dllp(1'b0, accepted - 1);
+      wait_quiet(2000);
+      wait_cycles(DEPTH + 4);
+      check_empty("after the older ACK");
+    end
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
   endtask
 
   // Report a run cut short, by an assertion for instance
