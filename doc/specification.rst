@@ -109,15 +109,20 @@ under way
 total, against a limit of 16                           16        16
 =====================================================  ========  ========  =====================
 
-The receive front end adds a fixed latency F before cycle 0. F is 19 core
-cycles from the cycle a lane word is sampled at ``lane<L>_rx_data`` to the
-cycle in which the payload word that ends in it is in the elastic buffers'
-read data, taking the latest lane of the beat. It holds when every lane clock
-has the core period, at any phase, block offset and skew up to 8 words, and it
-does not vary over the gearbox frame. Each SKP add or drop, which happens only
-when the lane clocks are off the core frequency, changes F by one cycle. To
-measure a loop at the ports, subtract F from the cycles between the lane input
-and the lane output.
+The receive front end adds a latency F before cycle 0, from the cycle a lane
+word is sampled at ``lane<L>_rx_data`` to the cycle in which the payload word
+that ends in it is in the elastic buffers' read data, taking the latest lane of
+the beat. A lane word counts as sampled in the core cycle whose rising edge is
+the last at or before the lane edge. With every lane clock at the core period
+and the same block offset on all lanes, F is 19 core cycles at any phase and
+skew up to 8 words. When the latest lane's block offset differs from that of
+lane 0, whose gearbox pauses pace the reads, F alternates over the gearbox
+frame between 19 and 18 or between 19 and 20. Each SKP add or drop, which
+happens only when the lane clocks are off the core frequency, changes F by one
+cycle. To measure a loop at the ports, subtract F from the cycles between the
+lane input and the lane output, and count the answer's first dword from the
+first output cycle that carries any of its bits. With the lane clocks at the
+core period, subtracting 18 gives an upper bound.
 
 In the NAK loop the decoded NAK is valid in cycle 4. In that cycle the replay
 buffer purges the acknowledged entries, reads the index entry at the new head
@@ -588,8 +593,8 @@ FC_INIT1 to FC_INIT2               FC_INIT2 begins (``initfc_phase`` high) in th
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
 overdue UpdateFC, ACK, InitFC, UpdateFC) and the sets' contents do not change,
-InitFC still goes only in DL_Init, the ACK turnaround (14 cycles) and the NAK
-replay (12 cycles) of the loop budgets and the throughput stay as they are,
+InitFC still goes only in DL_Init, the ACK turnaround (at most 14 cycles) and the
+NAK replay (at most 12 cycles) of the loop budgets and the throughput stay as they are,
 and none of the elastic-buffer ECO's registers changes.
 
 Registers
@@ -1647,9 +1652,10 @@ it go. SKP, EDS and the IDL that the framing rules force count as moved. The
 receive figure counts the words read from the four elastic buffers before SKP
 handling. Both are averaged over the eight ports over 6,500 cycles (100
 gearbox frames), against a ceiling of 128 x 64/65 = 126.03 and a target of
-126.0. The latency figures are measured at the ports, from the lane input
-cycle of the received packet's last word less F (19 cycles), to the first
-dword of the answer at the lane outputs.
+126.0. The latency figures are worst cases measured at the ports, from the
+lane input cycle of the received packet's last word less F, to the first dword
+of the answer at the lane outputs. In run ``latency`` every lane has the same
+block offset, so F is 19 cycles throughout.
 
 Unit testbenches in Verilator cover the receive front end, receive framer,
 replay buffer, transmit framer, ACK/NAK scheduler, credit counters, link
