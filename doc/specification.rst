@@ -578,17 +578,21 @@ link down inside a set             the DLLPs that the framer took before ``link_
                                    reach the lanes before they go to 0, one taken in that
                                    cycle does not, and the next DL_Init starts a new set at P
 FC_INIT1 to FC_INIT2               FC_INIT2 begins (``initfc_phase`` high) in the cycle that
-                                   the far end's InitFC completing the three classes is
-                                   reported, one cycle before ``credit_tx_limit_*`` shows it.
-                                   The InitFC2 sets start at once, P in the first data beat
-                                   from the second cycle after. An InitFC1 that the framer
-                                   takes in the first cycle still leaves as InitFC1. If the
-                                   InitFC1 set had sent P, or P and NP, its next class
-                                   leaves first, as InitFC2, when the next cycle is a data
-                                   beat, and the set goes on with NP and Cpl. The first
-                                   InitFC2 set is then NP, NP, Cpl or Cpl, NP, Cpl, and
-                                   InitFC2 P first goes 64 cycles after its first DLLP.
-                                   Every earlier release does the same
+                                   the tile's ``credit_tx_limit_*`` shows the far end's InitFC
+                                   completing the three classes, one cycle before the
+                                   subsystem's port shows it. An InitFC1 that the framer
+                                   takes in that cycle still leaves as InitFC1, and none
+                                   leaves later. If the framer takes none in that cycle and
+                                   the set has a DLLP pending (the next class of a set under
+                                   way, or P once the period has run), that class leaves
+                                   first, as InitFC2, when the next cycle is a data beat, and
+                                   the set goes on with NP and Cpl. The first InitFC2 set is
+                                   then P, NP, Cpl, or NP, NP, Cpl, or Cpl, NP, Cpl.
+                                   Otherwise the InitFC2 sets start with P in the first data
+                                   beat from the second cycle after. Either way the next
+                                   InitFC2 P goes in the first data beat at least 64 cycles
+                                   after the first InitFC2. Earlier releases switch in the
+                                   same way
 =================================  ==========================================================
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
