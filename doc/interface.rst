@@ -177,7 +177,11 @@ cannot stall the link, so each hold leaves up to five beats in its eight-entry
 skid buffer, and the buffer gives back one entry only in a cycle in which the
 link delivers no bus beat (idle, DLLP or SKP cycles). The buffer has drained
 when ``rx_tlp_valid`` is low in a cycle that follows a cycle with
-``rx_tlp_ready`` high. On a saturated link two holds of 4 cycles therefore
+``rx_tlp_ready`` high. At the subsystem's ports it has drained when
+``port<P>_rx_tlp_valid`` is low in two consecutive cycles that follow a cycle
+with ``port<P>_rx_tlp_ready`` high, because the relay station passes on the
+cycle in which the tile withdraws a beat after a hold.
+On a saturated link two holds of 4 cycles therefore
 add up however far apart they are, and a longer hold, or a second hold before
 the buffer has drained, can overflow it. A beat that continues a TLP
 and finds no room is an overflow: the TLP is cut and ends with ``eop`` and
@@ -198,7 +202,8 @@ one of 5 as 6.
 
 ``rx_tlp_valid`` is 0 during the core reset and from the second cycle of the
 receive reset. Beats already in the skid buffer when the receive reset starts
-leave after it.
+leave after it. At the subsystem's ports ``port<P>_rx_tlp_valid`` follows the
+tile's one cycle later, after the beats that the relay station already holds.
 
 Credits
 =======
