@@ -285,13 +285,13 @@ Address  Register             Access  Reset         Bits
 01h      CONTROL              RW      0             [0] force retrain: a write of 1 pulses
                                                     ``link_retrain`` once, and the bit reads 0
 02h      RX_BAD_TLP           RC      0             TLPs with a bad LCRC or sequence number, not
-                                                    nullified or cut ones
+                                                    duplicates, nullified or cut ones
 03h      RX_BAD_DLLP          RC      0             DLLPs with a bad CRC or an unknown type
 04h      REPLAY_COUNT         RC      0             replays started, by NAK or timer
 05h      RX_OVERFLOW          RC      0             TLPs cut or dropped by a skid overflow
 06h      FRAMING_ERROR        RC      0             framing errors
-07h      REPLAY_TIMER_LIMIT   RW      1024          replay timer limit in core cycles
-08h      ACK_LATENCY_LIMIT    RW      256           AckNak latency limit in core cycles
+07h      REPLAY_TIMER_LIMIT   RW      1024          [15:0] replay timer limit in core cycles
+08h      ACK_LATENCY_LIMIT    RW      256           [15:0] AckNak latency limit in core cycles
 10h-13h  EB_WATERMARK 0-3     RW      0E06h         elastic-buffer watermarks of lanes 0 to 3,
                                                     see *Elastic-buffer registers*
 14h      EB_ERROR_STATUS      RW1C    0             sticky elastic-buffer errors, see
@@ -303,6 +303,11 @@ whatever its data. A write to a read-only register is ignored without an
 error. Any address not listed
 answers with an error. Every register is reset by ``core_rst_n``, not by
 ``ring_rst_n``.
+
+Set REPLAY_TIMER_LIMIT above the far end's AckNak latency plus the time of a
+RECOVERY. A smaller value replays TLPs that the far end already holds, and
+below about a quarter of that time the fourth replay without an ACK pulses
+``link_retrain``, so that the link retrains again and again under traffic.
 
 Before the elastic-buffer ECO, addresses 10h to 14h read 0 and ignore writes.
 The rest of this document describes the tile with the ECO.
@@ -407,7 +412,8 @@ write of CONTROL bit 0, REPLAY_NUM rollover and  One ``link_retrain`` pulse. A c
 a framing error in one cycle                     after a pulse gives no second pulse, so the output
                                                  is never high two cycles in a row.
 write to REPLAY_TIMER_LIMIT while the timer      The new limit applies from the next cycle to the
-runs                                             running count.
+runs                                             running count, so a count at or above it expires
+                                                 in that cycle.
 credit release and an UpdateFC of the same       The UpdateFC carries the credits before the
 class taken in the same cycle                    release, and a further UpdateFC is requested with
                                                  the new total.
@@ -416,13 +422,18 @@ in the same cycle                                separate counters.
 credit release outside DL_Active, or in the      Ignored.
 cycle the link goes down
 ACK and NAK in one received beat                 The NAK wins, with its own sequence number. The
-                                                 ACK's progress is taken from the next ACK.
+                                                 ACK's progress is taken from the next ACK. A
+                                                 DLLP belongs to the beat in which its last dword
+                                                 arrives.
 two flow-control DLLPs in one beat               Both are reported on ``credit_tx_limit_*``, in link
                                                  order, in consecutive cycles.
 ACK that purges entries while a replay runs      Entries the replay has not started are skipped. A
                                                  purged entry whose replay has started is sent
                                                  whole. Lines are freed after the RAM has read
                                                  them.
+replay start in the cycle in which an ACK        The TLP is sent whole and counts in REPLAY_COUNT,
+purges every entry                               and REPLAY_NUM stays at 1 until the next
+                                                 progress.
 NAK while a replay runs                          The purge applies at once, and the replay restarts
                                                  from the head at the next TLP boundary.
 NAK or timer expiry while a first transmission   The TLP under way is finished, then the replay
