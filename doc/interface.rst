@@ -104,9 +104,12 @@ Lanes
 
 Each lane input carries one 32-bit word a lane clock, bit 0 first on the wire,
 in 128b/130b blocks. The tile finds block alignment from an EIEOS at any bit
-offset and takes up to 8 words of skew between lanes. Outside L0 the tile
+offset and takes up to 8 words of skew between lanes. It takes the far end's
+SKP ordered sets at any interval, and off the core frequency the
+elastic-buffer margins assume one at least every 37 blocks. Outside L0 the tile
 ignores the lane inputs, drives the lane outputs with 0, and the PHY owns the
-lanes.
+lanes. The far end's EIEOS may start in the first cycle in which
+``link_state`` is L0.
 
 On every entry to L0 the lane outputs carry one EIEOS block, then one SDS
 block, then the data stream, starting with IDL when nothing is pending. All
@@ -226,6 +229,9 @@ UpdateFC received, with the class and the header and data values exactly as
 received. The infinite flags are set when an InitFC1 or InitFC2 of the class
 carried 0, and an UpdateFC keeps the flags of its class. The switch core keeps
 its own consumed count for each class and compares it with these limits.
+No flow-control DLLP is reported while the port is in DL_Inactive, except in
+its first cycle, which can still carry the report of one received just before
+the link went down.
 
 Link state and retrain
 ======================
@@ -487,4 +493,6 @@ nodes, and the port returns to DL_Inactive. ``ring_rst_n`` alone resets the
 ring side of the nodes and the root, and abandons a pending ring access
 without a response. After the release, the port accepts a
 transfer on every interface in the first cycle in which its ``ready`` is
-high, and the first ring access after ``ring_rst_n`` is served normally.
+high, and the first ring access after ``ring_rst_n`` is served normally. A
+ring request that reaches the node within 3 ring cycles after ``core_rst_n``
+rises can still be answered as for a tile in reset.

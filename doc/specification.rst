@@ -947,7 +947,9 @@ A framing error is any of these while a data stream runs:
   header, 64 data, 1 digest, STP and LCRC);
 - an EDS anywhere but in dword 3 of a block's last beat, or an EDB anywhere
   but right after an LCRC dword;
-- a lane error (``rxb_error``) or loss of deskew (``rxb_aligned`` low);
+- a lane error (``rxb_error``: a sync-header error or lost block alignment on
+  any lane, a buffer error or a deskew fault) or loss of deskew
+  (``rxb_aligned`` low);
 - a first beat after SDS that does not start a block, or an SDS while a TLP or
   DLLP is open.
 
@@ -957,6 +959,9 @@ TLP with ``eop`` and ``error``, counts the error and pulses ``link_retrain``.
 Payload after a corrupted STP is therefore never decoded as a DLLP. Leaving L0
 closes the open TLP and stops the stream in the same way without counting a
 framing error.
+An SDS inside an open TLP or DLLP ends the discard at once, so the rest of
+that packet after it counts a second framing error in the next cycle, and
+``link_retrain`` pulses once.
 
 A nullified TLP carries the inverted LCRC. The check recognizes it from its
 residue in cycle 5 without waiting for the EDB, so it is dropped silently
@@ -1205,7 +1210,8 @@ A data credit is 16 bytes. ``credit_counters`` keeps CREDITS_ALLOCATED per
 class, 8 bits for headers and 12 bits for data, modulo. Each release on
 ``credit_release_*`` adds to it and requests an UpdateFC for that class. In
 DL_Active each class also requests an UpdateFC 384 cycles after its last one
-was sent, so that one leaves at least every 512 cycles even without releases
+was sent, or after the entry to DL_Active for the first,
+so that one leaves at least every 512 cycles even without releases
 and with the request queued behind a TLP, an ACK and a SKP ordered set.
 Releases outside DL_Active are ignored.
 
