@@ -597,8 +597,8 @@ FC_INIT1 to FC_INIT2               FC_INIT2 begins (``initfc_phase`` high) in th
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
 overdue UpdateFC, ACK, InitFC, UpdateFC) and the sets' contents do not change,
-InitFC still goes only in DL_Init, the ACK turnaround (at most 14 cycles) and the
-NAK replay (at most 12 cycles) of the loop budgets and the throughput stay as they are,
+InitFC still goes only in DL_Init, the ACK turnaround (at most 15 cycles) and the
+NAK replay (at most 13 cycles) of the loop budgets and the throughput stay as they are,
 and none of the elastic-buffer ECO's registers changes.
 
 Registers
@@ -1664,8 +1664,9 @@ handling. Both are averaged over the eight ports over 6,500 cycles (100
 gearbox frames), against a ceiling of 128 x 64/65 = 126.03 and a target of
 126.0. The latency figures are worst cases measured at the ports, from the
 lane input cycle of the received packet's last word less F, to the first dword
-of the answer at the lane outputs. In run ``latency`` every lane has the same
-block offset, so F is 19 cycles throughout.
+of the answer at the lane outputs. Run ``latency`` measures 14 and 12 cycles
+with F taken as 19. Because F can be one cycle less, the loops are stated as
+at most 15 and at most 13 cycles.
 
 Unit testbenches in Verilator cover the receive front end, receive framer,
 replay buffer, transmit framer, ACK/NAK scheduler, credit counters, link

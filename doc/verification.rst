@@ -28,8 +28,8 @@ Testbench         All mutants          Control mutants      Survivors
 
 The figures of the runs did not change: ``tx_lane_bits_per_cycle`` and
 ``rx_lane_bits_per_cycle`` 126.03, TLP goodput 113.82, no avoidable IDL
-dword, small-TLP throughput 103.81, ACK turnaround at most 14 cycles and NAK
-replay at most 12 cycles.
+dword, small-TLP throughput 103.81, ACK turnaround at most 15 cycles and NAK
+replay at most 13 cycles.
 
 ====  ==============================================  ==================================================
 No.   Mutant                                          Status

@@ -172,8 +172,8 @@ Every target, from run release-1.2 unless the row names another run:
 | Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,681 synthesized, 29,450 placed | signoff-top-b2 |
 | SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-b3, signoff-top-b2 |
 | Transmit and receive lane bits a cycle a port | >= 126.0 | 126.03 and 126.03 | bench `workload` |
-| ACK turnaround, transmitter idle | <= 16 cycles | at most 14 | bench `latency` |
-| NAK to first replayed dword | <= 16 cycles | at most 12 | bench `latency` |
+| ACK turnaround, transmitter idle | <= 16 cycles | at most 15 (14 with F = 19) | bench `latency` |
+| NAK to first replayed dword | <= 16 cycles | at most 13 (12 with F = 19) | bench `latency` |
 | InitFC set interval in DL_Init | next P at least 64 cycles after the last | every set of every port to the cycle | bench `dl_init` |
 | SLVT share | <= 32% of cells | tile 7.6%, spine 4.2%, flat 7.3% | release-1.2 (`vt-mix`) |
 | Static IR drop, tile share | <= 0.8% | 0.49% | signoff-tile-b3 |
