@@ -304,16 +304,22 @@ module rx_lcrc
   // can only move in the STP's own cycle, by the TLP ending in the same beat,
   // and that step is kept apart in tlp_advanced to keep it off the adder.
   logic start_reset;
+  logic tlp_stale;
 
   assign start_reset = core_reset || dl_reset;
 
+  // A TLP that is open or starts while the link is down or the core is in
+  // reset is dropped. It gets a distance that is neither a match nor a
+  // duplicate, and it is not counted as a bad TLP.
   always_ff @(posedge clk) begin
     if (a_valid && a_start) begin
-      tlp_distance <= (start_reset ? 12'd0 : next_rcv_seq) - a_seq;
+      tlp_distance <= start_reset ? 12'hFFF : next_rcv_seq - a_seq;
       tlp_advanced <= advance && !start_reset;
+      tlp_stale <= start_reset;
     end else if (start_reset) begin
-      tlp_distance <= 12'd0 - tlp_seq;
+      tlp_distance <= 12'hFFF;
       tlp_advanced <= 1'b0;
+      tlp_stale <= 1'b1;
     end
   end
 
@@ -334,7 +340,7 @@ module rx_lcrc
       rx_tlp_result_bad <= result_bad;
       rx_tlp_check_valid <= end_now;
       rx_tlp_check_error <= !result_good;
-      rx_bad_tlp <= end_now && !rx_tlp_cut && !result_nullified
+      rx_bad_tlp <= end_now && !rx_tlp_cut && !tlp_stale && !result_nullified
                     && (!crc_good || (!seq_match && !seq_duplicate));
     end
   end

@@ -937,6 +937,58 @@ module rx_framer_tb;
              framed, alignment, hold, cut_cycles, last_offset, first_counted_offset, reached_eop);
   endtask
 
+  // Link down in every cycle of three back-to-back TLPs behind a good one.
+  // The framer sees link_l0 fall one cycle before dl_reset rises, as in the
+  // tile. A TLP checked before the link went down is good and every later one
+  // is cut, so RX_BAD_TLP counts none and NEXT_RCV_SEQ restarts at 0. The
+  // result monitors stay off, because the model's NEXT_RCV_SEQ jumps to 0 at an
+  // edge that races the result check.
+  int link_down_bad_tlps = 0;
+
+  always @(posedge clk) begin
+    if (rx_bad_tlp && !monitors_on) link_down_bad_tlps++;
+  end
+
+  task automatic link_down_sweep();
+    int counted_offsets;
+    counted_offsets = 0;
+    monitors_on = 1'b0;
+    ready_mode = 0;
+    gap_percent = 0;
+    for (int offset = -2; offset <= 16; offset++) begin
+      logic [11:0] first_seq;
+      int          position;
+      action_t     action;
+      link_down_bad_tlps = 0;
+      first_seq = next_rcv_seq;
+      start_stream();
+      void'(add_tlp(first_seq, 6, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+      position = 3 + stream_word.size() / 4 + offset;
+      for (int index = 1; index <= 3; index++) void'(add_tlp(first_seq + 12'(index), 6, 1'b0, 0, 1'b0, 1'b0, 1'b0));
+      add_idle(8);
+      pack(1'b1);
+      while (actions.size() < position) add_action(ACTION_GAP, 1);
+      action = '{kind: ACTION_L0_HIGH, length: 1, data: '0, block_start: 0, block_end: 0,
+                 lcrc_id: -1, dllp_id: '{-1, -1}};
+      actions.insert(position, action);
+      action.kind = ACTION_DL_RESET;
+      action.length = 4;
+      actions.insert(position, action);
+      action.kind = ACTION_L0_LOW;
+      action.length = 1;
+      actions.insert(position, action);
+      run_actions();
+      repeat (40) @(posedge clk);
+      if (link_down_bad_tlps != 0) begin
+        fail($sformatf("link down at offset %0d: RX_BAD_TLP counted %0d", offset, link_down_bad_tlps));
+        counted_offsets++;
+      end
+      if (next_rcv_seq != 12'd0) fail($sformatf("link down at offset %0d: NEXT_RCV_SEQ %0d", offset, next_rcv_seq));
+      result_order.delete();
+    end
+    $display("  link down at offsets -2 to 16: RX_BAD_TLP counted at %0d", counted_offsets);
+  endtask
+
   // Test sequence
   initial begin
     int id;
@@ -1314,6 +1366,9 @@ module rx_framer_tb;
     finish_phase("phase 15");
     overflow_allowed = 0;
     ready_mode = 0;
+
+    $display("phase 16: link down in every cycle of three TLPs");
+    link_down_sweep();
 
     running = 1'b0;
     if (errors == 0) $display("PASS");
