@@ -459,10 +459,12 @@ SKP due and an ACK, NAK or replay pending        The SKP waits until the first d
                                                  replayed TLP has gone, within 37 blocks.
 ring access to a tile and its core reset         Before the node takes the request: it passes on
                                                  with hops 7 and the root answers with an error.
-                                                 After: the node answers with an error. A write
-                                                 already made in the core domain is undone, as
-                                                 the reset returns every register to its reset
-                                                 value.
+                                                 After: the node answers with an error and the
+                                                 request's own data. A write already made in the
+                                                 core domain is undone, as the reset returns
+                                                 every register to its reset value. An access
+                                                 that the registers answered just before the
+                                                 reset can keep that answer.
 ring reset during an access                      No response reaches the host. A core-side access
                                                  already started completes once and stands.
 ``rx_rst_n`` during a received TLP               The TLP ends with ``eop`` and ``error``.
@@ -488,11 +490,15 @@ logic behind a port is in reset:
 
 ``rx_rst_n`` alone clears the receive path of its port and keeps the
 link-layer state, so TLPs in flight are recovered by a NAK or the replay
-timer. ``core_rst_n`` alone resets everything but the ring side of the ring
-nodes, and the port returns to DL_Inactive. ``ring_rst_n`` alone resets the
-ring side of the nodes and the root, and abandons a pending ring access
-without a response. After the release, the port accepts a
-transfer on every interface in the first cycle in which its ``ready`` is
-high, and the first ring access after ``ring_rst_n`` is served normally. A
-ring request that reaches the node within 3 ring cycles after ``core_rst_n``
-rises can still be answered as for a tile in reset.
+timer. The LCRC check takes the reset at the third or fourth core edge after
+``rx_rst_n`` falls. A TLP checked before that edge is delivered without error
+and counted as received, and every later one is lost. ``core_rst_n`` alone
+resets everything but the ring side of the ring nodes, and the port returns to
+DL_Inactive. ``ring_rst_n`` alone resets the ring side of the nodes and the
+root from the third or fourth ring edge after it falls, and abandons a pending
+ring access without a response. A request that reaches a node before that edge
+is taken whole and its register access is made once. After the release, the
+port accepts a transfer on every interface in the first cycle in which its
+``ready`` is high, and the first ring access after ``ring_rst_n`` is served
+normally. A ring request that reaches the node within 3 ring cycles after
+``core_rst_n`` rises can still be answered as for a tile in reset.

@@ -1323,21 +1323,31 @@ Every reset is active low, asserts asynchronously and is released through a
 ``reset_sync`` (two flops) in each clock domain that it reaches. Every other
 register has a synchronous reset or none, so that it maps to a scan flop.
 
-=======================  ==================================  ====================  ==============
-Synchronized reset       Source                              Clock                 Holds
-=======================  ==================================  ====================  ==============
-lane L reset             ``rx_rst_n`` and ``core_rst_n``     ``lane<L>_rx_clk``    gearbox,
-                                                                                   descrambler, EB
-                                                                                   write half
-``rx_core_reset``        ``rx_rst_n`` and ``core_rst_n``     ``core_clk``          EB read halves,
-                                                                                   deskew, framer,
-                                                                                   LCRC check,
-                                                                                   DLLP receiver
-``core_reset``           ``core_rst_n``                      ``core_clk``          all other core
-                                                                                   logic
-ring reset               ``ring_rst_n``                      ``ring_clk``          ring side of the
-                                                                                   node, ring root
-=======================  ==================================  ====================  ==============
+Most synchronized resets assert at once. The ring reset and
+``rx_core_reset_clocked`` assert at a clock edge as well, the third or fourth
+after the port falls, because state that the reset keeps reads them: the ring
+node's request toggle and held fields, and NEXT_RCV_SEQ. Every load of such a
+reset takes it at the same edge as the registers that it clears. The ring
+node's core side takes the core reset through two more flops in the same way.
+
+===========================  ==================================  ====================  ==============
+Synchronized reset           Source                              Clock                 Holds
+===========================  ==================================  ====================  ==============
+lane L reset                 ``rx_rst_n`` and ``core_rst_n``     ``lane<L>_rx_clk``    gearbox,
+                                                                                       descrambler, EB
+                                                                                       write half
+``rx_core_reset``            ``rx_rst_n`` and ``core_rst_n``     ``core_clk``          EB read halves,
+                                                                                       deskew, framer,
+                                                                                       DLLP receiver,
+                                                                                       ``rx_tlp_valid``
+``rx_core_reset_clocked``    ``rx_rst_n`` and ``core_rst_n``     ``core_clk``          LCRC check, cut
+                                                                                       of the open
+                                                                                       receive TLP
+``core_reset``               ``core_rst_n``                      ``core_clk``          all other core
+                                                                                       logic
+ring reset                   ``ring_rst_n``                      ``ring_clk``          ring side of the
+                                                                                       node, ring root
+===========================  ==================================  ====================  ==============
 
 Both halves of an elastic buffer are therefore always reset together.
 
@@ -1361,11 +1371,16 @@ A reset of one domain alone has this effect:
   halves, deskew, framer and LCRC check. Link-layer state (sequence numbers,
   replay buffer, credits and DL state) is kept. An open receive TLP is closed
   with ``eop`` and ``error``, and TLPs in flight are lost and recovered by a
-  NAK or the replay timer.
+  NAK or the replay timer. A TLP whose LCRC is checked before
+  ``rx_core_reset_clocked`` takes effect is delivered without error and
+  counted in NEXT_RCV_SEQ, and no later one is counted.
 - ``core_rst_n`` alone resets the whole port except the ring side of the ring
   node, and through the joined resets also the receive logic of the lanes. The
   DL state returns to DL_Inactive. A ring request to the port is answered with
-  an error.
+  an error. An access that the node took and the registers had not answered
+  is answered with an error and the request's own data, from whichever of the
+  node's two sides learns of the reset first. An access that the registers
+  answered just before the reset can keep that answer.
 - ``ring_rst_n`` alone resets the ring side of each node and the root. A
   pending ring access is abandoned and the host gets no response for it. A
   core-side register access that had already started completes and stands,

@@ -395,7 +395,9 @@ module link_subsystem
     .reset(core_reset)
   );
 
-  reset_sync u_ring_reset_sync (
+  // The root asserts its ring reset at a clock edge, so that it never sends a
+  // torn flit to a node that takes its own ring reset an edge later
+  reset_sync #(.CLOCKED_ASSERT(1'b1)) u_ring_reset_sync (
     .clk(ring_clk),
     .reset_n_async(ring_rst_n),
     .reset(ring_reset)

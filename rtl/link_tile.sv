@@ -80,9 +80,13 @@ module link_tile
 
   logic             core_reset;
   logic             rx_core_reset;
+  logic             rx_core_reset_clocked;
   logic             ring_reset;
   logic [LANES-1:0] lane_reset;
+  // One synchronizer samples the joined reset as data, the others take it at once
+  /* verilator lint_off SYNCASYNCNET */
   logic             receive_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [LANES-1:0] lane_clk;
 
   // Join the receive and core resets so that both halves of every elastic
@@ -102,7 +106,18 @@ module link_tile
     .reset(rx_core_reset)
   );
 
-  reset_sync u_reset_sync_ring (
+  // The LCRC check and the receive bus's link side decide together whether a
+  // TLP ended before the receive reset, and NEXT_RCV_SEQ follows that decision,
+  // so they take the reset at a clock edge.
+  reset_sync #(.CLOCKED_ASSERT(1'b1)) u_reset_sync_rx_core_clocked (
+    .clk(core_clk),
+    .reset_n_async(receive_rst_n),
+    .reset(rx_core_reset_clocked)
+  );
+
+  // The ring node keeps its request toggle and held fields through a ring
+  // reset, and the root must not tear a flit that a node still takes.
+  reset_sync #(.CLOCKED_ASSERT(1'b1)) u_reset_sync_ring (
     .clk(ring_clk),
     .reset_n_async(ring_rst_n),
     .reset(ring_reset)
@@ -294,7 +309,7 @@ module link_tile
 
   rx_lcrc u_rx_lcrc (
     .clk(core_clk),
-    .reset(rx_core_reset),
+    .reset(rx_core_reset_clocked),
     .core_reset(core_reset),
     .dl_reset(dl_reset),
     .rxf_valid(rxf_valid),
@@ -323,6 +338,7 @@ module link_tile
     .clk(core_clk),
     .reset(core_reset),
     .rx_core_reset(rx_core_reset),
+    .rx_core_reset_clocked(rx_core_reset_clocked),
     .rxf_valid(rxf_valid),
     .rxf_data(rxf_data),
     .rxf_tlp_dword(rxf_tlp_dword),

@@ -50,6 +50,8 @@ module ring_node
   logic        request_sync;
   logic        acknowledge_toggle;
   logic        access_pending;
+  logic        core_reset_clocked;
+  logic        reset_answer;
 
   // Held fields of the access in flight
   logic        held_write;
@@ -81,16 +83,21 @@ module ring_node
 
   // Accept a request only when idle and the core side is out of reset
   // The toggle comparison also covers an access that a ring reset abandoned
-  // while the core side was still running it.
+  // while the core side was still running it. The ring reset must assert at a
+  // ring clock edge, because the toggle and the held fields' clock gate must
+  // both take a consume or both miss it.
   assign consume = in_for_node && !ring_reset && !core_in_reset && !waiting && !response_pending
                    && (acknowledge_sync == request_toggle);
+
+  // An abandon gives the answer that the core side gives in its reset, so the
+  // order in which the core reset and the toggle arrive does not matter.
   assign complete = waiting && !core_in_reset && (acknowledge_sync == request_toggle);
   assign abandon = waiting && core_in_reset;
 
   // Run the ring side handshake
   // The toggle is not cleared by the ring reset, because a toggle that falls
   // back while the core side already answered would start a second access.
-  // It returns to 0 during a core reset, where the core side returns to 0 too.
+  // It returns to 0 during a core reset, and the core side's toggle follows it.
   always_ff @(posedge ring_clk) begin
     if (core_in_reset) begin
       request_toggle <= 1'b0;
@@ -185,9 +192,20 @@ module ring_node
   assign access_address = held_address;
   assign access_data = held_data;
 
+  // Take the core reset at a core clock edge for the answer registers
+  sync_cell #(.WIDTH(1)) u_core_reset_clocked (
+    .clk(core_clk),
+    .data_in(core_reset),
+    .data_out(core_reset_clocked)
+  );
+
+  // A core reset answers the request in flight with an error and the request's
+  // own data, through the acknowledge toggle like any answer. The ring side
+  // then never sees the toggle move without the answer that goes with it.
+  assign reset_answer = core_reset_clocked && (request_sync != acknowledge_toggle);
+
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      acknowledge_toggle <= 1'b0;
+    if (core_reset || core_reset_clocked) begin
       access_pending <= 1'b0;
       access_valid <= 1'b0;
     end else begin
@@ -197,25 +215,35 @@ module ring_node
       end else if (response_valid) begin
         access_pending <= 1'b0;
       end
-      if (access_pending && response_valid) begin
-        acknowledge_toggle <= request_sync;
-      end
     end
   end
 
-  // Hold the register response for the ring side
+  // The toggle follows the request toggle through the reset, so both sides are
+  // equal at its release
+  always_ff @(posedge core_clk) begin
+    if (core_reset_clocked || (!core_reset && access_pending && response_valid)) begin
+      acknowledge_toggle <= request_sync;
+    end
+  end
+
+  // Hold the answer for the ring side
   logic core_response_clock;
 
   clock_gate u_core_response_clock_gate (
     .clk(core_clk),
-    .enable(response_valid),
+    .enable(response_valid || reset_answer),
     .scan_enable(scan_enable),
     .gated_clk(core_response_clock)
   );
 
   always_ff @(posedge core_response_clock) begin
-    core_response_data <= response_data;
-    core_response_error <= response_error;
+    if (reset_answer) begin
+      core_response_data <= held_data;
+      core_response_error <= 1'b1;
+    end else begin
+      core_response_data <= response_data;
+      core_response_error <= response_error;
+    end
   end
 
 endmodule

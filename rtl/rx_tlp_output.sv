@@ -11,6 +11,8 @@ module rx_tlp_output
   input  logic         clk,
   input  logic         reset,
   input  logic         rx_core_reset,
+  // The receive reset at the LCRC check's clock edge, for all but the bus valid
+  input  logic         rx_core_reset_clocked,
 
   // Framer output
   input  logic         rxf_valid,
@@ -60,8 +62,8 @@ module rx_tlp_output
       d_valid <= 1'b0;
       d_abort <= 1'b0;
     end else begin
-      d_valid <= rxf_valid && !rx_core_reset;
-      d_abort <= rxf_abort && !rx_core_reset;
+      d_valid <= rxf_valid && !rx_core_reset_clocked;
+      d_abort <= rxf_abort && !rx_core_reset_clocked;
     end
   end
 
@@ -158,7 +160,7 @@ module rx_tlp_output
   logic                   bus_open_next;
   logic                   dropping_next;
 
-  assign abort_any = rx_core_reset || d_abort;
+  assign abort_any = rx_core_reset_clocked || d_abort;
 
   always_comb begin
     write = 1'b0;
@@ -423,7 +425,9 @@ module rx_tlp_output
       output_full <= output_full_next;
       backup_full <= backup_full_next;
       backup_offered <= rx_tlp_valid;
-      // Offer the next beat only when the one offered now is taken
+      // Offer the next beat only when the one offered now is taken. The valid
+      // alone drops at once in a receive reset, since no other register
+      // depends on the reset reaching it at the same edge.
       rx_tlp_valid <= output_full_next && (rx_tlp_ready || !rx_tlp_valid) && !rx_core_reset;
     end
   end

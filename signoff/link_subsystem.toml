@@ -61,10 +61,10 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "port*_rx_rst_n"]
 to = ["u_tile*.core_rst_n", "u_tile*.ring_rst_n", "u_tile*.rx_rst_n"]
 modes = ["func"]
-reason = "each tile releases these resets through its own two-flop reset synchronizers, which the tile's sign-off judges under its reset entry"
+reason = "each tile takes these resets through its own two-flop reset synchronizers, which the tile's sign-off judges under its reset entry"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through the spine's two-flop reset synchronizers"
+reason = "outside resets, taken through the spine's two-flop reset synchronizers that release at a clock edge. The core reset asserts at once and clears every spine register that reads it, and the ring reset asserts at a clock edge too, so that the root never sends a torn flit to a node"

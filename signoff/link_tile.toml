@@ -100,7 +100,7 @@ reason = "the tile finds a TLP's end from its header length and every transmit T
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
+reason = "outside resets, taken into each clock domain by two-flop reset synchronizers that release at a clock edge. The ring reset and the receive reset's copy for the LCRC check and the receive bus assert at a clock edge too, because state that the reset keeps reads them. The core, receive-path and lane resets assert at once and clear or hold every register that reads them, except two synchronizers in the ring node that take the core reset to its ring side and to a core clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +110,7 @@ reason = "the ring node's request and acknowledge toggles and each elastic buffe
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_core.reset"]
-reason = "the core reset, synchronized in the core clock, joins the ring node's own reset synchronizer, so that a core reset also clears the node's core-side handshake"
+reason = "the core reset, synchronized in the core clock, reaches the ring side of the ring node only through the node's own two-flop synchronizer, which stops the node taking requests and returns its request toggle to 0. An access in flight gets the same error answer from the ring side and from the core side's acknowledge toggle, so the order of the two crossings does not matter"
 
 [[crossing]]
 scheme = "qualified"

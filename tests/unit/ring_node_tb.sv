@@ -218,6 +218,45 @@ module ring_node_tb;
   int          hangs = 0;
   int          answered = 0;
 
+  // Core reset of port 5 while its node waits for an even-numbered access, with
+  // the ring side's core reset synchronizer one ring cycle late, as when its
+  // first flop resolves late. The acknowledge toggle may then reach the ring
+  // side first, and the answer must still be an error with the request's data.
+  task automatic core_reset_late_ring_side();
+    logic        seen_error;
+    logic [15:0] seen_data;
+    int          cycles;
+    $display("ring_node_tb: core reset seen late by the ring side");
+    if (g_port[5].u_ring_node.request_toggle !== 1'b0) begin
+      expect_access("port 5 read to make the next access even", 1'b0, 5, REG_STATUS, 16'd0, 1'b0, 16'h002F);
+    end
+    expect_access("port 5 read before the reset", 1'b0, 5, REG_STATUS, 16'd0, 1'b0, 16'h002F);
+    fork
+      access(1'b1, 5, REG_ACK_LATENCY_LIMIT, 16'hBEEF, seen_error, seen_data, cycles);
+      begin
+        @(posedge g_port[5].u_ring_node.waiting);
+        @(negedge core_clk);
+        force g_port[5].u_ring_node.u_core_reset_sync.data_out = 1'b0;
+        core_reset[5] = 1'b1;
+        @(posedge g_port[5].u_ring_node.u_core_reset_sync.meta);
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        release g_port[5].u_ring_node.u_core_reset_sync.data_out;
+        repeat (24) @(negedge core_clk);
+        core_reset[5] = 1'b0;
+      end
+    join
+    if (seen_error !== 1'b1 || seen_data !== 16'hBEEF) begin
+      $display("ERROR: write answered with error %b data %h, expected error 1 data beef", seen_error, seen_data);
+      errors++;
+    end else begin
+      $display("  write cut by the core reset answered with an error: ok");
+    end
+    repeat (10) @(negedge ring_clk);
+    expect_access("port 5 after the reset", 1'b0, 5, REG_ACK_LATENCY_LIMIT, 16'd0, 1'b0, 16'd256);
+    written[5] = 16'd1024;
+  endtask
+
   initial begin
     $display("ring_node_tb: reset");
     repeat (8) @(negedge ring_clk);
@@ -349,6 +388,7 @@ module ring_node_tb;
     expect_access("core reset clears the error status", 1'b0, 3, REG_EB_ERROR_STATUS, 16'd0, 1'b0, 16'h0000);
     check_watermarks("port 3 outputs after the reset", 3, '{default: 5'd6}, '{default: 5'd14});
     written[3] = 16'd1024;
+    core_reset_late_ring_side();
 
     $display("ring_node_tb: a port with its core clock stopped");
     core_clock_enable[4] = 1'b0;

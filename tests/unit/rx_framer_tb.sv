@@ -119,7 +119,7 @@ module rx_framer_tb;
   );
 
   rx_tlp_output u_output (
-    .clk, .reset(core_reset), .rx_core_reset,
+    .clk, .reset(core_reset), .rx_core_reset, .rx_core_reset_clocked(rx_core_reset),
     .rxf_valid, .rxf_data, .rxf_tlp_dword, .rxf_tlp_first, .rxf_tlp_last, .rxf_lcrc, .rxf_abort,
     .rx_tlp_check_valid, .rx_tlp_check_error, .rx_tlp_cut,
     .rx_tlp_valid, .rx_tlp_ready, .rx_tlp_data, .rx_tlp_sop, .rx_tlp_eop,
