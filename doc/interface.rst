@@ -155,7 +155,10 @@ limits reported on ``credit_tx_limit_*``.
 
 At the top, ``port<P>_tx_tlp_ready`` is the relay station's ready, high while
 the station has a free entry, and the tile's ready pattern above applies
-between the station and the tile.
+between the station and the tile. While ``port<P>_link_dl_up`` is low the
+station empties itself, keeps its ready high and drops every beat that it
+takes. Only the rest of a TLP whose sop the tile has already taken still
+passes, and the tile drops it.
 
 Receive bus
 ===========
@@ -220,9 +223,14 @@ is not in DL_Active are ignored. The initial credits advertised are P 32 header 
 16 and 16, Cpl 32 and 256, a data credit being 16 bytes.
 
 ``credit_rx_empty`` must be high whenever the switch core holds no received
-TLP of this port. After the link goes down, the port stays in DL_Inactive
-until it has seen ``credit_rx_empty`` high, so that the initial credits
-advertised on the next DL_Init are all free.
+TLP of this port, and low from the cycle after it takes the last beat of a TLP
+that it keeps until it frees that TLP. After the link goes down, the port
+stays in DL_Inactive until it has seen ``credit_rx_empty`` high with no
+received beat still on its way. The tile counts the report only once
+``rx_tlp_valid`` has been low for 7 cycles in DL_Inactive, and at the top the
+band register holds it low while the receive relay station holds a beat. No
+TLP of the old link can then reach the switch core after the report, so the
+initial credits advertised on the next DL_Init are all free.
 
 ``credit_tx_limit_valid`` pulses for one cycle for each InitFC1, InitFC2 or
 UpdateFC received, with the class and the header and data values exactly as
@@ -242,6 +250,14 @@ RECOVERY. Leaving L0 closes an open receive TLP with ``eop`` and ``error`` and
 abandons a partial transmission, which the replay sends again later. When the
 physical link goes down the port returns to DL_Inactive and resets its
 sequence numbers, replay buffer and credits.
+
+At the subsystem's ports, the switch core must take as lost every TLP whose
+sop the port took before ``link_dl_up`` fell, unless the far end has received
+it on the old link, and every TLP whose sop the port takes while
+``link_dl_up`` is low, which is dropped. None of them goes out on a later
+link, so the switch core counts none of them against the limits of the next
+DL_Init. Once it sees ``link_dl_up`` low, the switch core finishes the TLP
+under way and starts no other until ``link_dl_up`` is high again.
 
 ``link_dl_up`` is high in DL_Active, from a register, and follows a change of
 ``link_state`` by 3 cycles. ``link_retrain`` pulses for one cycle on the

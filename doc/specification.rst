@@ -1243,7 +1243,12 @@ link is up in L0 and RECOVERY.
 The data link layer is in DL_Inactive while the physical link is down, and
 after that until ``credit_rx_empty`` has been seen high. The switch core
 drives ``credit_rx_empty`` high when its receive buffers for the port are
-empty, so the initial credits advertised afterwards are all free. DL_Init then
+empty, so the initial credits advertised afterwards are all free. The report
+counts only after the receive bus has offered no beat for 7 cycles in
+DL_Inactive, because received TLPs of the old link still leave the framer in
+the first 6 cycles and a beat that the switch core holds back returns within
+two. At the top the band register also holds ``credit_rx_empty`` low while
+the receive relay station holds a beat. DL_Init then
 sends InitFC1 for P, NP and Cpl, repeated every 64 cycles (FC_INIT1). After
 InitFC1 or InitFC2 of all three classes has been received it sends InitFC2
 (FC_INIT2), and on the first InitFC2 or UpdateFC received it enters DL_Active.
@@ -1438,6 +1443,8 @@ against the abutting PHY.
 
 Each port's receive and transmit buses pass one relay station in the north
 band, a two-entry FIFO with registered ready and one cycle of latency. The
+transmit station is flushed while the port's ``link_dl_up`` is low (the
+*Ballater-PLT link subsystem interface*, section *Transmit bus*). The
 credit and link signals of each port (``credit_release_*``,
 ``credit_rx_empty`` and ``link_state`` toward the tile, ``credit_tx_limit_*``,
 ``link_dl_up`` and ``link_retrain`` toward the switch core) pass one register

@@ -386,6 +386,9 @@ Weaknesses of run ``dl_init``:
   FC_INIT2 that the phase changes in the cycle that the tile reports the
   completing InitFC. Both fit every case seen, and neither is checked on its
   own.
+- After the link down under traffic at the end of the run, the odd ports hold
+  ``rx_tlp_ready`` low over the retrain, so their first InitFC sets are not
+  timed.
 - The ordering at the change to FC_INIT2 (a first InitFC2 set of NP, NP, Cpl or
   Cpl, NP, Cpl) is in every release and is specified as it is. The run counts
   such sets and times them, and does not fault them.

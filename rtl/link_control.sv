@@ -9,6 +9,7 @@ module link_control
   // Physical link and switch core
   input  logic [3:0] link_state,
   input  logic       credit_rx_empty,
+  input  logic       rx_tlp_valid,
 
   // Flow control DLLPs received
   input  logic       dllp_fc_valid,
@@ -45,12 +46,14 @@ module link_control
   localparam logic [1:0] FC_KIND_INIT1 = 2'd1;
   localparam logic [1:0] FC_KIND_INIT2 = 2'd2;
   localparam logic [1:0] FC_KIND_UPDATE = 2'd3;
+  localparam int RX_QUIET_CYCLES = 7;
 
   dl_state_t  state;
   dl_state_t  state_next;
   logic       physical_up;
   logic       rx_empty_q;
   logic       empty_seen;
+  logic [2:0] rx_quiet;
   logic [2:0] initfc_seen;
   logic [2:0] initfc_seen_next;
   logic       init_fc_received;
@@ -126,13 +129,26 @@ module link_control
     end
   end
 
-  // Require an empty receive buffer report after every link down
+  // Count the cycles in DL_Inactive since the receive bus last offered a beat
+  // Received TLPs of the old link still leave the framer in the first 6 cycles
+  // of DL_Inactive, and a beat held back by the switch core comes back within
+  // two cycles, so a report counts only after 7 quiet cycles.
+  always_ff @(posedge clk) begin
+    if (reset || state != DL_INACTIVE || rx_tlp_valid) begin
+      rx_quiet <= '0;
+    end else if (rx_quiet != 3'(RX_QUIET_CYCLES)) begin
+      rx_quiet <= rx_quiet + 3'd1;
+    end
+  end
+
+  // Require an empty receive buffer report after every link down, once no
+  // received TLP of the old link can still reach the switch core
   always_ff @(posedge clk) begin
     if (reset) begin
       empty_seen <= 1'b0;
     end else if (state != DL_INACTIVE) begin
       empty_seen <= 1'b0;
-    end else if (rx_empty_q) begin
+    end else if (rx_empty_q && rx_quiet == 3'(RX_QUIET_CYCLES)) begin
       empty_seen <= 1'b1;
     end
   end

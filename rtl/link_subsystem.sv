@@ -450,6 +450,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station0 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile0_rx_valid),
     .in_ready(tile0_rx_ready),
     .in_data(tile0_rx_beat),
@@ -458,9 +459,11 @@ module link_subsystem
     .out_data(tile0_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station0 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station0 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port0_link_dl_up),
     .in_valid(port0_tx_tlp_valid),
     .in_ready(port0_tx_tlp_ready),
     .in_data({port0_tx_tlp_data, port0_tx_tlp_eop_dword, port0_tx_tlp_sop_dword, port0_tx_tlp_eop, port0_tx_tlp_sop}),
@@ -513,7 +516,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port0_credit_release_valid;
-        credit_rx_empty <= port0_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port0_credit_rx_empty && !port0_rx_tlp_valid;
         link_state <= port0_link_state;
         credit_tx_limit_valid <= tile0_credit_tx_limit_valid;
         link_dl_up <= tile0_link_dl_up;
@@ -627,6 +631,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station1 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile1_rx_valid),
     .in_ready(tile1_rx_ready),
     .in_data(tile1_rx_beat),
@@ -635,9 +640,11 @@ module link_subsystem
     .out_data(tile1_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station1 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station1 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port1_link_dl_up),
     .in_valid(port1_tx_tlp_valid),
     .in_ready(port1_tx_tlp_ready),
     .in_data({port1_tx_tlp_data, port1_tx_tlp_eop_dword, port1_tx_tlp_sop_dword, port1_tx_tlp_eop, port1_tx_tlp_sop}),
@@ -690,7 +697,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port1_credit_release_valid;
-        credit_rx_empty <= port1_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port1_credit_rx_empty && !port1_rx_tlp_valid;
         link_state <= port1_link_state;
         credit_tx_limit_valid <= tile1_credit_tx_limit_valid;
         link_dl_up <= tile1_link_dl_up;
@@ -804,6 +812,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station2 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile2_rx_valid),
     .in_ready(tile2_rx_ready),
     .in_data(tile2_rx_beat),
@@ -812,9 +821,11 @@ module link_subsystem
     .out_data(tile2_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station2 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station2 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port2_link_dl_up),
     .in_valid(port2_tx_tlp_valid),
     .in_ready(port2_tx_tlp_ready),
     .in_data({port2_tx_tlp_data, port2_tx_tlp_eop_dword, port2_tx_tlp_sop_dword, port2_tx_tlp_eop, port2_tx_tlp_sop}),
@@ -867,7 +878,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port2_credit_release_valid;
-        credit_rx_empty <= port2_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port2_credit_rx_empty && !port2_rx_tlp_valid;
         link_state <= port2_link_state;
         credit_tx_limit_valid <= tile2_credit_tx_limit_valid;
         link_dl_up <= tile2_link_dl_up;
@@ -981,6 +993,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station3 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile3_rx_valid),
     .in_ready(tile3_rx_ready),
     .in_data(tile3_rx_beat),
@@ -989,9 +1002,11 @@ module link_subsystem
     .out_data(tile3_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station3 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station3 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port3_link_dl_up),
     .in_valid(port3_tx_tlp_valid),
     .in_ready(port3_tx_tlp_ready),
     .in_data({port3_tx_tlp_data, port3_tx_tlp_eop_dword, port3_tx_tlp_sop_dword, port3_tx_tlp_eop, port3_tx_tlp_sop}),
@@ -1044,7 +1059,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port3_credit_release_valid;
-        credit_rx_empty <= port3_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port3_credit_rx_empty && !port3_rx_tlp_valid;
         link_state <= port3_link_state;
         credit_tx_limit_valid <= tile3_credit_tx_limit_valid;
         link_dl_up <= tile3_link_dl_up;
@@ -1158,6 +1174,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station4 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile4_rx_valid),
     .in_ready(tile4_rx_ready),
     .in_data(tile4_rx_beat),
@@ -1166,9 +1183,11 @@ module link_subsystem
     .out_data(tile4_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station4 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station4 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port4_link_dl_up),
     .in_valid(port4_tx_tlp_valid),
     .in_ready(port4_tx_tlp_ready),
     .in_data({port4_tx_tlp_data, port4_tx_tlp_eop_dword, port4_tx_tlp_sop_dword, port4_tx_tlp_eop, port4_tx_tlp_sop}),
@@ -1221,7 +1240,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port4_credit_release_valid;
-        credit_rx_empty <= port4_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port4_credit_rx_empty && !port4_rx_tlp_valid;
         link_state <= port4_link_state;
         credit_tx_limit_valid <= tile4_credit_tx_limit_valid;
         link_dl_up <= tile4_link_dl_up;
@@ -1335,6 +1355,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station5 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile5_rx_valid),
     .in_ready(tile5_rx_ready),
     .in_data(tile5_rx_beat),
@@ -1343,9 +1364,11 @@ module link_subsystem
     .out_data(tile5_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station5 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station5 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port5_link_dl_up),
     .in_valid(port5_tx_tlp_valid),
     .in_ready(port5_tx_tlp_ready),
     .in_data({port5_tx_tlp_data, port5_tx_tlp_eop_dword, port5_tx_tlp_sop_dword, port5_tx_tlp_eop, port5_tx_tlp_sop}),
@@ -1398,7 +1421,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port5_credit_release_valid;
-        credit_rx_empty <= port5_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port5_credit_rx_empty && !port5_rx_tlp_valid;
         link_state <= port5_link_state;
         credit_tx_limit_valid <= tile5_credit_tx_limit_valid;
         link_dl_up <= tile5_link_dl_up;
@@ -1512,6 +1536,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station6 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile6_rx_valid),
     .in_ready(tile6_rx_ready),
     .in_data(tile6_rx_beat),
@@ -1520,9 +1545,11 @@ module link_subsystem
     .out_data(tile6_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station6 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station6 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port6_link_dl_up),
     .in_valid(port6_tx_tlp_valid),
     .in_ready(port6_tx_tlp_ready),
     .in_data({port6_tx_tlp_data, port6_tx_tlp_eop_dword, port6_tx_tlp_sop_dword, port6_tx_tlp_eop, port6_tx_tlp_sop}),
@@ -1575,7 +1602,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port6_credit_release_valid;
-        credit_rx_empty <= port6_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port6_credit_rx_empty && !port6_rx_tlp_valid;
         link_state <= port6_link_state;
         credit_tx_limit_valid <= tile6_credit_tx_limit_valid;
         link_dl_up <= tile6_link_dl_up;
@@ -1689,6 +1717,7 @@ module link_subsystem
   relay_station #(.WIDTH(RX_WIDTH), .CONTROL_WIDTH(7)) u_rx_station7 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(1'b0),
     .in_valid(tile7_rx_valid),
     .in_ready(tile7_rx_ready),
     .in_data(tile7_rx_beat),
@@ -1697,9 +1726,11 @@ module link_subsystem
     .out_data(tile7_rx_station_data)
   );
 
-  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6)) u_tx_station7 (
+  // Flush while the port shows the data link down
+  relay_station #(.WIDTH(TX_WIDTH), .CONTROL_WIDTH(6), .FLUSHABLE(1'b1)) u_tx_station7 (
     .clk(core_clk),
     .reset(core_reset),
+    .flush(!port7_link_dl_up),
     .in_valid(port7_tx_tlp_valid),
     .in_ready(port7_tx_tlp_ready),
     .in_data({port7_tx_tlp_data, port7_tx_tlp_eop_dword, port7_tx_tlp_sop_dword, port7_tx_tlp_eop, port7_tx_tlp_sop}),
@@ -1752,7 +1783,8 @@ module link_subsystem
         link_retrain <= 1'b0;
       end else begin
         credit_release_valid <= port7_credit_release_valid;
-        credit_rx_empty <= port7_credit_rx_empty;
+        // Hold the empty report back while the receive station holds a beat
+        credit_rx_empty <= port7_credit_rx_empty && !port7_rx_tlp_valid;
         link_state <= port7_link_state;
         credit_tx_limit_valid <= tile7_credit_tx_limit_valid;
         link_dl_up <= tile7_link_dl_up;

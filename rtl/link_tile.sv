@@ -176,6 +176,7 @@ module link_tile
     .reset(core_reset),
     .link_state(link_state),
     .credit_rx_empty(credit_rx_empty),
+    .rx_tlp_valid(rx_tlp_valid),
     .dllp_fc_valid(dllp_fc_valid),
     .dllp_fc_kind(dllp_fc_kind),
     .dllp_fc_class(dllp_fc_class),

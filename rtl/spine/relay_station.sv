@@ -2,10 +2,15 @@
 
 module relay_station #(
   parameter int WIDTH = 8,
-  parameter int CONTROL_WIDTH = 1
+  parameter int CONTROL_WIDTH = 1,
+  parameter bit FLUSHABLE = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
+  // A station built without FLUSHABLE leaves flush unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             flush,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Upstream
   input  logic             in_valid,
@@ -25,6 +30,7 @@ module relay_station #(
   logic [1:0]       count_next;
   logic             push;
   logic             pop;
+  logic             clear;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
@@ -38,15 +44,35 @@ module relay_station #(
     end
   end
 
+  // Empty the station on a flush once no TLP is open downstream, and drop
+  // every beat taken meanwhile with ready high, so that a cut TLP can finish.
+  // The rest of a TLP already open downstream still passes, since the sink
+  // takes a TLP to its end. Frame markers: sop in bit 0, eop in bit 1.
+  if (FLUSHABLE) begin : g_flush
+    logic out_open;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_open <= 1'b0;
+      end else if (pop) begin
+        out_open <= (out_open | out_data[0]) & !out_data[1];
+      end
+    end
+
+    assign clear = flush && !out_open;
+  end else begin : g_no_flush
+    assign clear = 1'b0;
+  end
+
   // Track occupancy
   // in_valid and out_ready arrive late from far ends of the spine, so they
   // steer only these few flops. in_ready and out_valid are flops of their own.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || clear) begin
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      in_ready <= 1'b0;
+      in_ready <= !reset;
       out_valid <= 1'b0;
     end else begin
       count <= count_next;

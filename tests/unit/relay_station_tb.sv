@@ -24,6 +24,7 @@ module relay_station_tb;
   relay_station #(.WIDTH(WIDTH), .CONTROL_WIDTH(4)) dut (
     .clk(clk),
     .reset(reset),
+    .flush(1'b0),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
