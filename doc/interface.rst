@@ -414,8 +414,9 @@ resource in the same cycle, or the statement that their order is free.
 ===============================================  =====================================================
 Requests                                         Outcome
 ===============================================  =====================================================
-ring write to a counter and a counted event in   The counter restarts at 1: the write clears it and
-the same core cycle                              the event is kept.
+ring write to a counter and a counted event in   The counter restarts at the number of events: the
+the same core cycle                              write clears it and the events are kept. It is 2
+                                                 for two bad DLLPs in one beat and 1 otherwise.
 counter at FFFFh and an event                    The counter stays at FFFFh.
 ring read of a counter and an event              The read returns the value before the event.
 clearing write to EB_ERROR_STATUS and a buffer   The bit stays set, so no error is lost. A set

@@ -938,7 +938,8 @@ InitFC2    C0h, D0h, E0h           as InitFC1
 UpdateFC   80h, 90h, A0h           as InitFC1
 =========  ======================  ==========================================================
 
-A DLLP with a bad CRC or an unknown type is dropped and counted.
+A DLLP with a bad CRC or an unknown type is dropped and counted. RX_BAD_DLLP
+adds both bad DLLPs of a beat in the same cycle.
 
 A framing error is any of these while a data stream runs:
 

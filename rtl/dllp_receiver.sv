@@ -22,7 +22,7 @@ module dllp_receiver
   output logic [7:0]       dllp_fc_header,
   output logic [11:0]      dllp_fc_data,
 
-  output logic             dllp_bad
+  output logic [1:0]       dllp_bad
 );
 
   localparam logic [1:0] KIND_INITFC1 = 2'd1;
@@ -146,19 +146,12 @@ module dllp_receiver
     dllp_fc_data <= pending[0].data;
   end
 
-  // Two bad DLLPs in one beat give two pulses
-  logic [1:0] bad_owed;
-  logic [2:0] bad_total;
-
-  assign bad_total = 3'(bad_owed) + 3'(slot_bad[0]) + 3'(slot_bad[1]);
-
+  // Count the bad DLLPs of the beat, up to two
   always_ff @(posedge clk) begin
     if (reset) begin
-      bad_owed <= '0;
-      dllp_bad <= 1'b0;
+      dllp_bad <= 2'd0;
     end else begin
-      dllp_bad <= (bad_total != 3'd0);
-      bad_owed <= (bad_total > 3'd3) ? 2'd3 : ((bad_total == 3'd0) ? 2'd0 : 2'(bad_total - 3'd1));
+      dllp_bad <= 2'(slot_bad[0]) + 2'(slot_bad[1]);
     end
   end
 

@@ -169,7 +169,7 @@ module link_tile
   logic [1:0]  dllp_fc_class;
   logic [7:0]  dllp_fc_header;
   logic [11:0] dllp_fc_data;
-  logic        dllp_bad;
+  logic [1:0]  dllp_bad;
 
   link_control u_link_control (
     .clk(core_clk),

@@ -23,7 +23,7 @@ module tile_registers
 
   // Event pulses
   input  logic        rx_bad_tlp,
-  input  logic        rx_bad_dllp,
+  input  logic [1:0]  rx_bad_dllp,
   input  logic        replay_started,
   input  logic        rx_overflow,
   input  logic        rx_framing_error,
@@ -46,7 +46,8 @@ module tile_registers
   localparam int COUNT_FRAMING = 4;
 
   logic [15:0]         counter [COUNTERS];
-  logic [COUNTERS-1:0] counter_event;
+  logic [1:0]          counter_event [COUNTERS];
+  logic [16:0]         counter_sum [COUNTERS];
   logic [COUNTERS-1:0] counter_clear;
   logic                write_access;
   logic [15:0]         read_data;
@@ -61,12 +62,12 @@ module tile_registers
 
   assign write_access = access_valid && access_write;
 
-  // Gather event pulses
-  assign counter_event[COUNT_BAD_TLP] = rx_bad_tlp;
+  // Gather the events of the cycle; two bad DLLPs can share a beat
+  assign counter_event[COUNT_BAD_TLP] = {1'b0, rx_bad_tlp};
   assign counter_event[COUNT_BAD_DLLP] = rx_bad_dllp;
-  assign counter_event[COUNT_REPLAY] = replay_started;
-  assign counter_event[COUNT_OVERFLOW] = rx_overflow;
-  assign counter_event[COUNT_FRAMING] = rx_framing_error;
+  assign counter_event[COUNT_REPLAY] = {1'b0, replay_started};
+  assign counter_event[COUNT_OVERFLOW] = {1'b0, rx_overflow};
+  assign counter_event[COUNT_FRAMING] = {1'b0, rx_framing_error};
 
   assign counter_clear[COUNT_BAD_TLP] = write_access && (access_address == REG_RX_BAD_TLP);
   assign counter_clear[COUNT_BAD_DLLP] = write_access && (access_address == REG_RX_BAD_DLLP);
@@ -75,15 +76,21 @@ module tile_registers
   assign counter_clear[COUNT_FRAMING] = write_access && (access_address == REG_FRAMING_ERROR);
 
   // Count events, saturating
-  // An event in the cycle of a clearing write is kept, so the counter restarts at 1.
+  // The events in the cycle of a clearing write are kept, so the counter restarts at their number.
+  always_comb begin
+    for (int counter_index = 0; counter_index < COUNTERS; counter_index++) begin
+      counter_sum[counter_index] = 17'(counter[counter_index]) + 17'(counter_event[counter_index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int counter_index = 0; counter_index < COUNTERS; counter_index++) begin
       if (reset) begin
         counter[counter_index] <= '0;
       end else if (counter_clear[counter_index]) begin
         counter[counter_index] <= 16'(counter_event[counter_index]);
-      end else if (counter_event[counter_index] && counter[counter_index] != 16'hFFFF) begin
-        counter[counter_index] <= counter[counter_index] + 16'd1;
+      end else if (counter_event[counter_index] != 2'd0) begin
+        counter[counter_index] <= counter_sum[counter_index][16] ? 16'hFFFF : counter_sum[counter_index][15:0];
       end
     end
   end

@@ -120,7 +120,7 @@ module ring_node_tb;
       .link_state(4'(port)),
       .replay_num(2'd0),
       .rx_bad_tlp(bad_tlp_pulse[port]),
-      .rx_bad_dllp(1'b0),
+      .rx_bad_dllp(2'd0),
       .replay_started(1'b0),
       .rx_overflow(1'b0),
       .rx_framing_error(1'b0),

@@ -83,7 +83,7 @@ module rx_framer_tb;
   logic [1:0]  dllp_fc_class;
   logic [7:0]  dllp_fc_header;
   logic [11:0] dllp_fc_data;
-  logic        dllp_bad;
+  logic [1:0]  dllp_bad;
 
   // Receive bus
   logic         rx_tlp_valid;
@@ -631,7 +631,7 @@ module rx_framer_tb;
       end
     end
     if (monitors_on) begin
-      if (dllp_bad) seen_bad_dllp++;
+      seen_bad_dllp += int'(dllp_bad);
       if (rx_framing_error) seen_framing++;
       if (rx_overflow) seen_overflow++;
       if (rx_bad_tlp) seen_bad_tlp++;
