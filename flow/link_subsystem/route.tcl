@@ -43,6 +43,11 @@ if {$route_stage eq "global"} {
     global_route -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 0
     estimate_parasitics -global_routing
     report_stage 6_first_route [congestion_count $congestion]
+
+    # Keep the first routes and reroute only the nets that the repairs touch
+    # A second full route of the repaired placement finds a new solution, and
+    # one such left a gcell at the spine's north-east corner one track over.
+    global_route -start_incremental -allow_congestion
     repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
     repair_scan_enable
     repair_timing -setup -setup_margin $settings(setup_margin)
@@ -52,10 +57,10 @@ if {$route_stage eq "global"} {
     detailed_placement
     check_placement
 
-    # Route again from the repaired placement and count the overflow
+    # Reroute the repaired nets and count the overflow
     file delete -force $congestion
     clear_congestion_markers
-    global_route -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 0
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     set overflow [congestion_count $congestion]
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 20 -format end > $layout_dir/6_setup.rpt
