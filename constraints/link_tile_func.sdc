@@ -88,6 +88,10 @@ set_false_path -hold -from $reset_ports
 # the bound keeps each pointer's bits within one period of the lane clock.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
+# The registered L0 state of link control enters each lane clock through a
+# two-flop synchronizer, and it is a single bit.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
 # The ring node's request and acknowledge toggles cross through synchronizers,
 # and the flit fields they qualify are held stable while a toggle is in flight.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

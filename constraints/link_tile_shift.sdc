@@ -81,10 +81,13 @@ set_max_delay $reset_spread -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock-domain crossings
-# The functional crossings stay bounded in shift mode: Gray write pointers and
-# ring toggles pass through two-flop synchronizers; no chain crosses a domain.
+# The functional crossings stay bounded in shift mode: Gray write pointers, the
+# L0 state and ring toggles pass through two-flop synchronizers; no chain crosses
+# a domain.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks $lane_clocks] -to [get_clocks core_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clocks]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

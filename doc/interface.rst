@@ -108,8 +108,10 @@ offset and takes up to 8 words of skew between lanes. It takes the far end's
 SKP ordered sets at any interval, and off the core frequency the
 elastic-buffer margins assume one at least every 37 blocks. Outside L0 the tile
 ignores the lane inputs, drives the lane outputs with 0, and the PHY owns the
-lanes. The far end's EIEOS may start in the first cycle in which
-``link_state`` is L0.
+lanes, so what the lanes carry there leaves no state, status bit or retrain.
+On every L0 entry the receive side starts afresh at the first EIEOS, which may
+start in the first core cycle in which ``link_state`` is L0 at the
+subsystem's port or at the tile's pin.
 
 On every entry to L0 the lane outputs carry one EIEOS block, then one SDS
 block, then the data stream, starting with IDL when nothing is pending. All
@@ -382,10 +384,13 @@ watermarks of a lane that leads by k words k higher than those of the
 latest lane if you want them to decide for it.
 
 EB_ERROR_STATUS bits are set by the hardware and stay set until you write 1 to
-them. A write of 0 to a bit leaves it as it is. A stream that stops (the link
-leaves L0, or a lane loses block alignment) always ends in an underflow,
-which is not recorded: an underflow counts only while the lane's write
-pointer keeps moving, within four cycles before it and five cycles from it.
+them. A write of 0 to a bit leaves it as it is. A stream that stops because
+a lane loses block alignment always ends in an underflow, which is not
+recorded: an underflow counts only while the lane's write pointer keeps
+moving, within four cycles before it and five cycles from it. When
+``link_state`` leaves L0, an error in that cycle or the two after it (at the
+tile's pin) is still recorded, and the lanes then report none until the next
+L0.
 Only the errors of the cycle that starts a resynchronization are recorded,
 because the lanes report none while they resynchronize.
 

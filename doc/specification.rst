@@ -172,6 +172,11 @@ stream                               half ignores the write pointer for 7 cycles
                                      reset
 ===================================  =====================================================
 
+Outside L0 the deskew holds every lane in resynchronization without a fault,
+so no lane reads or reports an error there, and each buffer drops what it
+holds once its writes stop. Every L0 entry thus starts the lanes as after a
+stopped stream.
+
 Overflow and underflow are detected as their own signals apart from the
 resynchronization that follows, and each also pulses ``rxb_error``. The
 watermarks come from one unit, ``eb_watermark_source`` (instance
@@ -330,9 +335,9 @@ bit in the status register, where a set wins over a clear in the same cycle.
 Only the errors of the cycle that starts a resynchronization are recorded,
 because the lanes report none while they resynchronize.
 
-An overflow is recorded in the cycle after it. A stream that stops, as when
-the link leaves L0 or a lane loses block alignment, always ends in an
-underflow, which is no buffer error. An underflow is therefore held for five
+An overflow is recorded in the cycle after it. A stream that stops because a
+lane loses block alignment always ends in an underflow, which is no buffer
+error. An underflow is therefore held for five
 cycles and recorded only if the lane's synchronized write pointer moved in
 the four cycles before it and moves again in its own cycle or the four after
 it. A pause of nine cycles or more in a lane's writes thus never leaves a
@@ -857,7 +862,11 @@ Each lane carries 32 bits a clock, bit 0 first on the wire. A block is a 2-bit
 sync header followed by 128 payload bits (16 bytes a lane). A data block has
 h0 = 0 and h1 = 1, an ordered-set block h0 = 1 and h1 = 0, and any other value
 is a sync-header error. The receive gearbox searches all 32 bit offsets for an
-EIEOS in every cycle and aligns to the first one it finds. Four sync-header
+EIEOS in every cycle and aligns to the first one it finds in L0. Outside L0 it
+holds no alignment, so the lane writes nothing until the first EIEOS of the
+next L0. The L0 state of ``link_control`` reaches each lane clock through a
+``sync_cell``, and only the alignment waits for it, not the search, so that an
+EIEOS that starts in the first L0 cycle is still found. Four sync-header
 errors in a row drop the alignment, and the lane then writes nothing until the
 next EIEOS. Sixteen blocks take 65 lane words, so the transmit
 gearbox takes 64 words in 65 cycles and stalls the framer one cycle in 65, and

@@ -5,6 +5,7 @@ module lane_deskew
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    link_l0,
   input  logic [LANES-1:0][45:0]  read_word,
   input  logic [LANES-1:0]        read_fresh,
   input  logic [LANES-1:0][5:0]   fill,
@@ -179,12 +180,13 @@ module lane_deskew
     end
   end
 
-  // Resynchronize all lanes in the cycle after a fault
+  // Resynchronize all lanes in the cycle after a fault, and hold them so outside L0 without a
+  // fault, so that the next L0 starts them as after a stopped stream
   always_ff @(posedge clk) begin
     if (reset) begin
       fault_held <= 1'b0;
     end else begin
-      fault_held <= fault;
+      fault_held <= fault || !link_l0;
     end
   end
 
@@ -307,7 +309,7 @@ module lane_deskew
     end
   end
 
-  assign aligned_next = !fault && (aligned_now || sds_now);
+  assign aligned_next = !fault && !fault_held && (aligned_now || sds_now);
   assign sds_sent_next = !fault_held && !release_hold && (sds_sent || sds_now);
   assign add_waited_next = !fault_held && !release_hold && (add_waited || add_now);
 

@@ -222,6 +222,7 @@ module link_tile
     .lane_data(lane_rx_data),
     .add_setting(eb_add_watermark),
     .drop_setting(eb_drop_watermark),
+    .link_l0(link_l0),
     .rxb_valid(rxb_valid),
     .rxb_data(rxb_data),
     .rxb_block_start(rxb_block_start),

@@ -10,6 +10,7 @@ module rx_front_end
   input  logic [LANES-1:0][31:0] lane_data,
   input  logic [LANES-1:0][4:0]  add_setting,
   input  logic [LANES-1:0][4:0]  drop_setting,
+  input  logic                   link_l0,
   output logic                   rxb_valid,
   output logic [127:0]           rxb_data,
   output logic                   rxb_block_start,
@@ -21,6 +22,9 @@ module rx_front_end
   output logic [LANES-1:0]       underflow_record,
   output logic                   buffer_retrain
 );
+
+  // Link in L0, as each lane clock sees it
+  logic [LANES-1:0]        lane_l0;
 
   // Gearbox to descrambler
   logic [LANES-1:0]        word_valid;
@@ -70,9 +74,16 @@ module rx_front_end
   );
 
   // Lane 0
+  sync_cell u_l0_sync_lane0 (
+    .clk(lane_clk[0]),
+    .data_in(link_l0),
+    .data_out(lane_l0[0])
+  );
+
   rx_gearbox u_gearbox_lane0 (
     .clk(lane_clk[0]),
     .reset(lane_reset[0]),
+    .link_l0(lane_l0[0]),
     .rx_data(lane_data[0]),
     .word_valid(word_valid[0]),
     .word_data(word_data[0]),
@@ -125,9 +136,16 @@ module rx_front_end
   );
 
   // Lane 1
+  sync_cell u_l0_sync_lane1 (
+    .clk(lane_clk[1]),
+    .data_in(link_l0),
+    .data_out(lane_l0[1])
+  );
+
   rx_gearbox u_gearbox_lane1 (
     .clk(lane_clk[1]),
     .reset(lane_reset[1]),
+    .link_l0(lane_l0[1]),
     .rx_data(lane_data[1]),
     .word_valid(word_valid[1]),
     .word_data(word_data[1]),
@@ -180,9 +198,16 @@ module rx_front_end
   );
 
   // Lane 2
+  sync_cell u_l0_sync_lane2 (
+    .clk(lane_clk[2]),
+    .data_in(link_l0),
+    .data_out(lane_l0[2])
+  );
+
   rx_gearbox u_gearbox_lane2 (
     .clk(lane_clk[2]),
     .reset(lane_reset[2]),
+    .link_l0(lane_l0[2]),
     .rx_data(lane_data[2]),
     .word_valid(word_valid[2]),
     .word_data(word_data[2]),
@@ -235,9 +260,16 @@ module rx_front_end
   );
 
   // Lane 3
+  sync_cell u_l0_sync_lane3 (
+    .clk(lane_clk[3]),
+    .data_in(link_l0),
+    .data_out(lane_l0[3])
+  );
+
   rx_gearbox u_gearbox_lane3 (
     .clk(lane_clk[3]),
     .reset(lane_reset[3]),
+    .link_l0(lane_l0[3]),
     .rx_data(lane_data[3]),
     .word_valid(word_valid[3]),
     .word_data(word_data[3]),
@@ -293,6 +325,7 @@ module rx_front_end
   lane_deskew u_deskew (
     .clk(clk),
     .reset(reset),
+    .link_l0(link_l0),
     .read_word(read_word),
     .read_fresh(read_fresh),
     .fill(fill),

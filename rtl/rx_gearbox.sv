@@ -5,6 +5,7 @@ module rx_gearbox
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        link_l0,
   input  logic [31:0] rx_data,
   output logic        word_valid,
   output logic [31:0] word_data,
@@ -259,6 +260,9 @@ module rx_gearbox
     end
   end
 
+  // Hold no alignment outside L0, so that every stream starts at an EIEOS found in L0. The L0
+  // state gates the alignment and not the search, because an EIEOS that starts in the first L0
+  // cycle is found only after the synchronizer has passed that state in.
   always_ff @(posedge clk) begin
     if (reset) begin
       aligned <= 1'b0;
@@ -268,7 +272,7 @@ module rx_gearbox
       block_done <= 1'b0;
       error_count <= '0;
     end else begin
-      aligned <= next_aligned;
+      aligned <= next_aligned && link_l0;
       header_offset <= next_offset;
       block_word <= next_word;
       skip <= next_skip;

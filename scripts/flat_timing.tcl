@@ -248,10 +248,11 @@ note "read $::env(FLAT_SDC)"
 
 # Bound the crossings inside each tile as the tile's own constraints do
 # The top's constraints time the tiles as macros and so hold none of the
-# tiles' crossing exceptions. Without them the flat run times the Gray pointers
-# and ring toggles as single-clock paths and fails their hold by some 350 ps. Each
-# of these crossings passes a two-flop synchronizer, so its setup is bounded to
-# 900 ps and its hold is not checked, in both modes.
+# tiles' crossing exceptions. Without them the flat run times the Gray pointers,
+# the L0 state and the ring toggles as single-clock paths, and the pointers and
+# toggles fail their hold by some 350 ps. Each of these crossings passes a
+# two-flop synchronizer, so its setup is bounded to 900 ps and its hold is not
+# checked, in both modes.
 set crossing_bound 900
 if {[llength $tile_instances]} {
     set lane_clocks {}
@@ -264,11 +265,11 @@ if {[llength $tile_instances]} {
     }
     set core_clock [get_clocks core_clk]
     set ring_clock [get_clocks ring_clk]
-    foreach {from to} [list $lane_clocks $core_clock $ring_clock $core_clock $core_clock $ring_clock] {
+    foreach {from to} [list $lane_clocks $core_clock $core_clock $lane_clocks $ring_clock $core_clock $core_clock $ring_clock] {
         set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
         set_false_path -hold -from $from -to $to
     }
-    note "crossings inside the tiles bounded to $crossing_bound ps: [llength $lane_clocks] lane clocks to core_clk, ring_clk and core_clk both ways"
+    note "crossings inside the tiles bounded to $crossing_bound ps: [llength $lane_clocks] lane clocks and core_clk both ways, ring_clk and core_clk both ways"
 }
 
 # Derate the RAMs

@@ -108,6 +108,11 @@ from = ["u_ring_node.request_toggle", "u_ring_node.acknowledge_toggle", "u_rx_fr
 reason = "the ring node's request and acknowledge toggles and each elastic buffer's Gray write pointer cross through two-flop synchronizers (sync_cell)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_link_control.link_l0"]
+reason = "the registered L0 decode of link_state enters each lane clock through a two-flop synchronizer (sync_cell) in the receive front end, which gates each gearbox's block alignment"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_core.reset"]
 reason = "the core reset, synchronized in the core clock, reaches the ring side of the ring node only through the node's own two-flop synchronizer, which stops the node taking requests and returns its request toggle to 0. An access in flight gets the same error answer from the ring side and from the core side's acknowledge toggle, so the order of the two crossings does not matter"

@@ -45,6 +45,9 @@ module rx_front_end_tb;
   logic [3:0][4:0] add_setting = {4{EB_ADD_WATERMARK}};
   logic [3:0][4:0] drop_setting = {4{EB_DROP_WATERMARK}};
 
+  // Link state as link control registers it
+  logic link_l0 = 1'b1;
+
   rx_front_end dut (
     .clk(clk),
     .reset(reset),
@@ -53,6 +56,7 @@ module rx_front_end_tb;
     .lane_data(lane_data),
     .add_setting(add_setting),
     .drop_setting(drop_setting),
+    .link_l0(link_l0),
     .rxb_valid(rxb_valid),
     .rxb_data(rxb_data),
     .rxb_block_start(rxb_block_start),
@@ -73,6 +77,13 @@ module rx_front_end_tb;
   bit         expected_start [$];
   int         expected_last_word [4][$];
   int         restart_beat;
+
+  // Recovery scenario: TS1 ordered sets on the old grid ahead of the restart gap, and the
+  // words where the sets and the restart EIEOS begin on each lane
+  int         recovery_blocks = 0;
+  int         segment_eieos;
+  int         recovery_word [4];
+  int         entry_word [4];
 
   // Results of one scenario
   int     beats_seen;
@@ -192,26 +203,30 @@ module rx_front_end_tb;
     expected_start.delete();
     data_blocks = 0;
     segment_start = 0;
+    segment_eieos = 2;
     restart_beat = -1;
 
     for (int block = 0; block < STREAM_BLOCKS; block++) begin
       // Stop the stream for a while, then start again with EIEOS and SDS
       if (block == restart_block) begin
+        recovery_sets(bits);
         for (int lane = 0; lane < 4; lane++) begin
           for (int index = 0; index < restart_gap_bits; index++) begin
             bits[lane].push_back(1'b0);
           end
+          entry_word[lane] = bits[lane].size() / 32;
         end
         segment_start = block;
+        segment_eieos = (recovery_blocks > 0) ? 1 : 2;
         restart_beat = expected_beat.size();
       end
 
       // 0 EIEOS, 1 SDS, 2 SKP, 3 data
-      if (block - segment_start < 2) begin
+      if (block - segment_start < segment_eieos) begin
         kind = 0;
-      end else if (block - segment_start == 2) begin
+      end else if (block - segment_start == segment_eieos) begin
         kind = 1;
-      end else if (((block - segment_start - 3) % skp_interval) == skp_interval - 1) begin
+      end else if (((block - segment_start - segment_eieos - 1) % skp_interval) == skp_interval - 1) begin
         kind = 2;
       end else begin
         kind = 3;
@@ -269,6 +284,43 @@ module rx_front_end_tb;
         lane_words[lane].push_back(word);
       end
     end
+  endtask
+
+  // Append TS1 ordered sets (identifier 1Eh in byte 0, other bytes random) to every lane
+  task automatic recovery_sets(ref bit bits [4][$]);
+    bit [127:0] payload;
+    for (int lane = 0; lane < 4; lane++) begin
+      recovery_word[lane] = bits[lane].size() / 32 + 1;
+      for (int block = 0; block < recovery_blocks; block++) begin
+        payload = {$urandom, $urandom, $urandom, $urandom};
+        payload[7:0] = 8'h1E;
+        bits[lane].push_back(SYNC_ORDERED_SET[0]);
+        bits[lane].push_back(SYNC_ORDERED_SET[1]);
+        for (int bit_index = 0; bit_index < 128; bit_index++) begin
+          bits[lane].push_back(payload[bit_index]);
+        end
+      end
+    end
+  endtask
+
+  // Take the link out of L0 once the first lane carries ordered sets, and back into L0 two edges
+  // after the first edge at which any lane carries the restart EIEOS, as link control's register
+  // does when link_state changes at the subsystem's port in that cycle
+  task automatic recovery_link_state();
+    bit started;
+    started = 1'b0;
+    while (!started) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++) started |= word_position[lane] > recovery_word[lane];
+    end
+    link_l0 <= 1'b0;
+    started = 1'b0;
+    while (!started) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++) started |= word_position[lane] > entry_word[lane];
+    end
+    repeat (2) @(posedge clk);
+    link_l0 <= 1'b1;
   endtask
 
   // Check every beat against the expected data blocks, and count the latency from the latest lane
@@ -408,7 +460,7 @@ module rx_front_end_tb;
 
   // Run one scenario from reset
   // Expected outcome of a scenario
-  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT, EARLY_OVERFLOW} outcome_t;
+  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT, EARLY_OVERFLOW, RECOVERY} outcome_t;
 
   // A negative offset or phase is drawn at random for each lane
   task automatic run_scenario(input string name, input real period, input int skew_words,
@@ -432,8 +484,10 @@ module rx_front_end_tb;
       word_position[lane] = 0;
       word_sampled[lane].delete();
     end
+    recovery_blocks = (outcome == RECOVERY) ? 12 : 0;
     build_streams(prefix_bits, skp_interval, (outcome == HEADER_ERROR) ? 300 : -1, 1,
-                  ((outcome == RESTART) || (outcome == SHIFT)) ? 200 : -1, (outcome == SHIFT) ? 5 : 64 * 32);
+                  ((outcome == RESTART) || (outcome == SHIFT) || (outcome == RECOVERY)) ? 200 : -1,
+                  (outcome == SHIFT) ? 5 : (outcome == RECOVERY) ? 13 : 64 * 32);
 
     add_setting = {4{scenario_add}};
     drop_setting = {4{scenario_drop}};
@@ -473,6 +527,11 @@ module rx_front_end_tb;
     end
     test_reset = 1'b0;
     lane_run = 1'b1;
+    if (outcome == RECOVERY) begin
+      fork
+        recovery_link_state();
+      join_none
+    end
     if (change_cycle > 0) begin
       repeat (change_cycle) @(posedge clk);
       @(negedge clk);
@@ -559,6 +618,16 @@ module rx_front_end_tb;
           scenario_failed = 1'b1;
         end
       end
+      RECOVERY: begin
+        if ((errors_seen != 0) || (beats_seen < expected_beats)) begin
+          $display("  FAIL: the stream after L0 entry was not received, or rxb_error was seen");
+          scenario_failed = 1'b1;
+        end
+        if ((overflow_records != 0) || (underflow_records != 0) || (retrain_requests != 0)) begin
+          $display("  FAIL: the ordered sets out of L0 left a buffer error record or a retrain request");
+          scenario_failed = 1'b1;
+        end
+      end
       default: begin
         if ((errors_seen == 0) || (beats_seen < expected_beats) || (latency_other_max != latency_other_min)) begin
           $display("  FAIL: the restarted stream was not received with the same latency");
@@ -595,7 +664,7 @@ module rx_front_end_tb;
       $display("  FAIL: beats differ from the data blocks sent");
       scenario_failed = 1'b1;
     end
-    if ((outcome != EARLY_OVERFLOW) && (sds_seen != (((outcome == RESTART) || (outcome == SHIFT)) ? 2 : 1))) begin
+    if ((outcome != EARLY_OVERFLOW) && (sds_seen != (((outcome == RESTART) || (outcome == SHIFT) || (outcome == RECOVERY)) ? 2 : 1))) begin
       $display("  FAIL: %0d SDS pulses", sds_seen);
       scenario_failed = 1'b1;
     end
@@ -631,6 +700,11 @@ module rx_front_end_tb;
     run_scenario("shift", 1.0, 4, -1, -1.0, SKP_INTERVAL_BLOCKS, 4000, SHIFT);
     run_scenario("overflow", 0.95, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, OVERFLOW);
     run_scenario("underflow", 1.05, 2, -1, -1.0, SKP_MAX_BLOCKS, 3000, UNDERFLOW);
+
+    // Ordered sets out of L0, then one EIEOS on a new offset from the first L0 cycle
+    foreach (sweep_phase[index]) begin
+      run_scenario("recovery", 1.0, MAX_LANE_SKEW, -1, sweep_phase[index], SKP_INTERVAL_BLOCKS, 3000, RECOVERY);
+    end
 
     // Programmed watermarks, and a new pair on lane 2 in a running stream
     scenario_drop = 5'd12;
