@@ -387,7 +387,10 @@ EB_ERROR_STATUS bits are set by the hardware and stay set until you write 1 to
 them. A write of 0 to a bit leaves it as it is. A stream that stops because
 a lane loses block alignment always ends in an underflow, which is not
 recorded: an underflow counts only while the lane's write pointer keeps
-moving, within four cycles before it and five cycles from it. When
+moving, within four cycles before it and five cycles from it. An overflow
+of a lane that holds at the end of an ordered set for the other lanes is not
+recorded while its fill has grown by no more than one word for each cycle of
+the hold plus two, because the wait alone then explains it. When
 ``link_state`` leaves L0, an error in that cycle or the two after it (at the
 tile's pin) is still recorded, and the lanes then report none until the next
 L0.

@@ -335,9 +335,16 @@ bit in the status register, where a set wins over a clear in the same cycle.
 Only the errors of the cycle that starts a resynchronization are recorded,
 because the lanes report none while they resynchronize.
 
-An overflow is recorded in the cycle after it. A stream that stops because a
-lane loses block alignment always ends in an underflow, which is no buffer
-error. An underflow is therefore held for five
+An overflow is recorded in the cycle after it, unless the lane holds at an
+ordered-set end with its next word loaded and its fill has grown by at most
+one word for each held cycle plus two since the cycle before the hold
+(``wait_overflow`` of the deskew). Such an overflow comes only from the wait
+for another lane, for example one whose stream stopped or slipped, and it still
+starts the resynchronization. A lane written faster than it is read exceeds
+that growth from its second held cycle on and is recorded.
+
+A stream that stops because a lane loses block alignment always ends in an
+underflow, which is no buffer error. An underflow is therefore held for five
 cycles and recorded only if the lane's synchronized write pointer moved in
 the four cycles before it and moves again in its own cycle or the four after
 it. A pause of nine cycles or more in a lane's writes thus never leaves a

@@ -26,7 +26,8 @@ module lane_deskew
   output logic                    rxb_block_end,
   output logic                    rxb_sds,
   output logic                    rxb_error,
-  output logic                    rxb_aligned
+  output logic                    rxb_aligned,
+  output logic [LANES-1:0]        wait_overflow
 );
 
   // Elastic buffer word fields
@@ -265,6 +266,28 @@ module lane_deskew
         endcase
       end
       hold_loaded_next[lane] = (state_next[lane] == LANE_HOLD) && loaded_next[lane];
+    end
+  end
+
+  // Flag an overflow that only the wait at a hold explains. The fill may grow by one word a held
+  // cycle and two more for the pointer synchronizer, and a lane written faster is not flagged.
+  localparam logic [6:0] WAIT_GROWTH_MARGIN = 7'd2;
+
+  logic [LANES-1:0][6:0] wait_base;
+  logic [LANES-1:0][6:0] wait_level;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_level[lane] = {1'b0, fill[lane]} + 7'd32 - {2'b0, hold_timer};
+      wait_overflow[lane] = in_hold[lane] && loaded[lane] && (wait_level[lane] <= wait_base[lane] + WAIT_GROWTH_MARGIN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!in_hold[lane] || !loaded[lane]) begin
+        wait_base[lane] <= wait_level[lane];
+      end
     end
   end
 

@@ -55,6 +55,7 @@ module rx_front_end
   logic [LANES-1:0]        resync;
   logic [LANES-1:0]        eb_overflow;
   logic [LANES-1:0]        eb_underflow;
+  logic [LANES-1:0]        wait_overflow;
 
   // Watermarks
   logic [LANES-1:0][4:0]   add_watermark;
@@ -346,7 +347,8 @@ module rx_front_end
     .rxb_block_end(rxb_block_end),
     .rxb_sds(rxb_sds),
     .rxb_error(rxb_error),
-    .rxb_aligned(rxb_aligned)
+    .rxb_aligned(rxb_aligned),
+    .wait_overflow(wait_overflow)
   );
 
   // Record the buffer errors
@@ -374,7 +376,7 @@ module rx_front_end
       underflow_age <= '0;
       error_unaligned <= 1'b0;
     end else begin
-      overflow_record <= eb_overflow;
+      overflow_record <= eb_overflow & ~wait_overflow;
       underflow_record <= '0;
       live_before <= live;
       live_earlier <= live_before;

@@ -378,7 +378,8 @@ module rx_front_end_tb;
     end
   end
 
-  // Model the error records, the retrain request and the watermark copy from the values before each edge
+  // Model the error records, the retrain request and the watermark copy from the values before each
+  // edge, with the overflows of lanes held only by the wait for the other lanes left out
   logic [3:0]      overflow_before [6];
   logic [3:0]      underflow_before [6];
   logic            error_unaligned = 1'b0;
@@ -390,7 +391,7 @@ module rx_front_end_tb;
       overflow_before[age] <= overflow_before[age - 1];
       underflow_before[age] <= underflow_before[age - 1];
     end
-    overflow_before[0] <= reset ? 4'd0 : eb_overflow;
+    overflow_before[0] <= reset ? 4'd0 : eb_overflow & ~dut.u_deskew.wait_overflow;
     underflow_before[0] <= reset ? 4'd0 : eb_underflow;
     if (reset) begin
       error_unaligned <= 1'b0;
