@@ -171,10 +171,10 @@ set settings(clock_min_layer) M4
 # Global-route capacity held back by layer: M2 serves the cells' pins, the
 # upper layers carry the buses down the spine
 set settings(layer_adjustments) {M2 0.25 M3-M7 0.15}
-# The route takes back a little of the upper layers' reserve: at 0.15 and 0.12 one gcell
-# at the spine's north-west corner stayed one track over with revision B's
-# tile, and detailed routing has always cleared that corner
-set settings(route_layer_adjustments) {M2 0.25 M3-M7 0.10}
+# The route takes back a little of the upper layers' reserve. About 650 nets
+# turn at each of the spine's top corners, and at 0.15, 0.12 and 0.10 one gcell
+# there stayed one track over; detailed routing has always cleared them.
+set settings(route_layer_adjustments) {M2 0.25 M3-M7 0.08}
 # Detailed routing starts only from a global route within this overflow, in
 # tracks over the adjusted capacity. About 650 nets cross the band's lower edge
 # within a few microns of each of the spine's top corners, where the buses of
