@@ -506,7 +506,10 @@ buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 
                  clear and an error one cycle before, in and after the meeting cycle, for an overflow
                  on port 3 and an underflow on port 4; then lane p mod 4 two words late and the
                  lanes of a running stream at a quarter of the rate, whose underflow must set that
-                 lane's bit alone
+                 lane's bit alone; then, with EB_ERROR_STATUS 0 and one retrain each, four bad sync
+                 headers on one lane, random bits on the lanes in RECOVERY, and a one-bit slip and
+                 one bad sync header of one lane in L0, the last two also with RECOVERY 400 cycles
+                 after the retrain request
 margins          on every port the highest DROP that the register takes, which must be 14, on all lanes
                  at +5,600 ppm for 4,000 cycles with lane 3 eight words late and each lane delayed by
                  its own number of bits (no error allowed); then ADD 5 at -5,600 ppm and three
@@ -693,6 +696,10 @@ dl_init    on every port: DL_Init from the L0 entry with the far end silent for 
            every FC_INIT2 is timed with the rest. The far end stops decoding when the link
            leaves L0, so the lanes at a cut are not checked. The run fails unless the sets
            met a SKP block, the stall cycle and an EDS, and a set was split by a SKP block.
+           At the end every port takes a link down under back-to-back traffic, the odd
+           ports with ``rx_tlp_ready`` low for 200 cycles over it; no TLP handed over before
+           the switch core sees ``link_dl_up`` low may go out on the next link, and no TLP
+           of the old link may reach the switch core after ``link_dl_up`` rises again.
 =========  ===========================================================================
 
 Revision B
@@ -1680,7 +1687,10 @@ errors          bad LCRC, sync-header flip, bad STP with a valid ACK hidden in t
                 whose replay must start within 200 cycles; then eight SKP faults a port, among
                 them an SDS in place of one lane's SKP, after which the tile must resume at the
                 next SDS
-clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew
+clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew; four returns a port
+                from RECOVERY (20 to 60 cycles of TS1 sets on the old block grid) to L0 with one
+                to three EIEOS from the first L0 cycle on a new bit offset, after which a TLP
+                must arrive with EB_ERROR_STATUS 0 and no ``link_retrain``
 resets          each reset alone in mid-traffic at 24 ns, ``rx_rst_n`` with the lane clocks
                 stopped, all together, and an access in the first cycle after each release
 ring            every register of every tile, unknown addresses, force retrain, tiles in
@@ -1709,7 +1719,9 @@ at most 15 and at most 13 cycles.
 
 Unit testbenches in Verilator cover the receive front end, receive framer,
 replay buffer, transmit framer, ACK/NAK scheduler, credit counters, link
-control, ring node with the ring root, relay station and the reference model.
+control, ring node with the ring root, relay station with its flush, the
+counting of bad DLLPs, the tile's resets asserted apart from a clock edge, and
+the reference model.
 The project's own scripts run a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset (with
 the lane clocks running, stopped, or started at the release), flat timing over

@@ -266,6 +266,77 @@ error in the cycle that starts a resynchronization is recorded, the exact
 pointer-movement rule for an underflow, and that every qualifying underflow
 is recorded), which the subsystem testbench covers.
 
+Repairs of release 1.2
+----------------------
+
+Each repair of release 1.2's RTL has a test that fails on the RTL of
+``d707a2e`` and passes on the repaired RTL. The commit of each repair quotes
+both transcripts.
+
+==================================  ==============================================  ========================================
+Defect                              Test                                            On ``d707a2e``
+==================================  ==============================================  ========================================
+A replay start try that starts      ``replay_buffer_tb`` step 17: back-to-back      gap inside a TLP on the line stream (16
+nothing cuts a TLP on the lanes     TLPs of 3 to 10 dwords, late ACKs, NAKs of      errors; seeds 1 to 8 fail)
+                                    NEXT_RCV_SEQ - 1 every 1 to 25 cycles, then
+                                    REPLAY_TIMER_LIMIT 0
+An older ACK or NAK ends a running  ``replay_buffer_tb`` step 18: 22 TLPs           entries kept outstanding and replayed
+purge early                         outstanding, ACK of the newest, then an ACK or
+                                    NAK of the eighth 2 to 31 cycles later
+Lane content outside L0 reaches     runs ``clocking`` (TS1 sets on the old grid in  no TLP after the return, status 0001 to
+the next L0 entry                   RECOVERY, one to three EIEOS from the first L0  0009, extra ``link_retrain`` pulses
+                                    cycle on a new offset) and ``buffer_errors``    (clocking 359 and buffer_errors 162
+                                    (a lane losing alignment, random bits in        errors); every recovery phase of
+                                    RECOVERY, a one-bit slip and a bad sync         ``rx_front_end_tb`` fails
+                                    header, also with RECOVERY 400 cycles after
+                                    the retrain request); the recovery scenario of
+                                    ``rx_front_end_tb``
+TLPs held by a relay station go     run ``dl_init``: a link down under              old TLPs sent on the next link and
+out on the next link                back-to-back traffic on every port, the odd     received as new, credits over-advertised
+                                    ports holding ``rx_tlp_ready`` low for 200      (41 errors)
+                                    cycles
+Reset assertion reaches kept state  ``tile_reset_edge_tb``: a reset input that      two ``link_retrain`` pulses for one
+at one edge and not at another      rises less than 450 ps before an edge, seen at  write; NEXT_RCV_SEQ 1 with no TLP
+                                    that edge by its synchronizer only              delivered
+Core reset and acknowledge reach    ``ring_node_tb``: a core reset during an        the previous access's data without error
+the ring side in either order       even-numbered write, the ring side's reset
+                                    synchronizer one ring cycle late
+RX_BAD_DLLP drops the excess of a   ``bad_dllp_count_tb``: runs of 8 to 12 bad      35 counted for 36; 32770 for 65534
+run of bad DLLPs                    DLLPs, two a beat, and the counter's
+                                    saturation
+RX_BAD_TLP counts a TLP cut by a    ``rx_framer_tb`` phase 16: link down at 19      counted 1 at offsets 4, 7 and 9
+link down                           offsets around three back-to-back TLPs
+==================================  ==============================================  ========================================
+
+Weaknesses of these tests and repairs:
+
+- Replay reader. That bank conflicts and the in-flight limit cannot pause
+  the reader inside a TLP right after a replay start rests on reasoning and
+  random simulation, not on a proof. The margin is zero cycles where a held
+  first line, a full in-flight count and one bank yield meet. Step 17 reads
+  internal names of the replay buffer and draws its timing at random.
+- Receive front end. A lane that lost alignment in L0 marks the first word
+  of the next L0 as lost, which gives one ``rxb_error`` before the SDS that
+  the framer ignores. A RECOVERY shorter than about two core cycles can pass
+  the lane synchronizers unseen. After a deskew fault the latest lane
+  restarts 14 words behind its write pointer, not 10, because the restart
+  step comes from a lowest fill that lags. An overflow of a lane that first
+  reaches 28 words while the group waits at a hold, growing by at most one
+  word a cycle, is taken for an effect of the wait and not recorded; so is a
+  lane written at twice the rate that overflows in the first waiting cycle.
+  The slow PHY case was run only with RECOVERY 400 cycles after the request.
+- Link down. The station flush relies on the switch core finishing a cut TLP
+  before ``link_dl_up`` rises again, as the interface asks. DL_Init waits for
+  ``rx_tlp_valid`` to stay low for 7 cycles; the latest old beat seen reached
+  the port 4 cycles into DL_Inactive. A receive reset during DL_Inactive can
+  hold beats back past that wait, and no test covers it. The InitFC timing
+  of ports whose switch core holds ``rx_tlp_ready`` low is not timed.
+- Resets. ``rx_tlp_valid``, the receive front end, framer and DLLP receiver
+  and the node's normal answer path still take their resets at once; that no
+  other register depends on the edge at which they see it rests on reasoning.
+  The split test covers one phase and one register of each case, and the
+  ring root's clocked reset has no test that fails on ``d707a2e``.
+
 Known weaknesses
 ----------------
 
