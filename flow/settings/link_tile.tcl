@@ -25,7 +25,7 @@ set settings(zones) {lane 50 link 60 replay 90 inner 40}
 # Units by zone, as instance-name patterns
 set settings(zone_units,lane) {
     *gearbox* *descrambler* *elastic_buffer* *eb_ram* *watermarks*
-    *tx_scrambler* *lane_reset* *reset_sync_lane*
+    *tx_scrambler* *lane_reset* *reset_sync_lane* *l0_sync_lane*
 }
 set settings(zone_units,link) {
     *deskew* *rx_framer* *rx_lcrc* *dllp_receiver* *dllp_transmitter*
