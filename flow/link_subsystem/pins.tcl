@@ -160,7 +160,19 @@ foreach {group names} $groups {
 set names [ports_matching $settings(south_ports)]
 set south_x0 [expr {$middle - $settings(south_port_span) / 2.0}]
 set south_x1 [expr {$middle + $settings(south_port_span) / 2.0}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_x0 $south_x1] -pin_names $names
+# Each takes its place of release 1.1's abstract, which the top's integration
+# keeps; the pin placer would move them as the netlist behind them changes.
+foreach {name layer offset} $settings(south_pin_places) {
+    lassign [dict get $settings(south_pin_sizes) $layer] width height
+    set x [expr {[dbu [expr {$middle + $offset}]] - [dbu $width] / 2}]
+    set bterm [$block findBTerm $name]
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x 0 [expr {$x + [dbu $width]}] [dbu $height]
+    $pin setPlacementStatus FIRM
+}
 set placed [concat $placed $names]
 puts [format "pins: south edge %d shared pins, x %.1f to %.1f um" [llength $names] $south_x0 $south_x1]
 
@@ -326,6 +338,13 @@ if {[llength $missing]} {
 place_pins -hor_layers {M4 M6} -ver_layers $settings(edge_pin_layers) \
     -min_distance $settings(pin_min_distance) -min_distance_in_tracks \
     -exclude left:* -exclude right:*
+
+# Mark the shared pins as placed, as in release 1.1's abstract
+foreach {name layer offset} $settings(south_pin_places) {
+    foreach pin [[$block findBTerm $name] getBPins] {
+        $pin setPlacementStatus PLACED
+    }
+}
 
 # Record the north stretches for placement
 set out [open $layout_dir/pin_ranges.tcl w]

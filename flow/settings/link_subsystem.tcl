@@ -46,6 +46,15 @@ set settings(lane_edge_patterns) {port*_lane* port*_rx_rst_n}
 # South edge of the spine, in a stretch about its middle: shared clocks, resets and scan enable
 set settings(south_ports) {core_clk core_rst_n ring_clk ring_rst_n scan_enable}
 set settings(south_port_span) 8.0
+# Layer and offset from the spine's middle in microns of each, as release 1.1 placed them
+set settings(south_pin_places) {
+    ring_rst_n  M5 -1.206
+    core_rst_n  M3 -1.197
+    core_clk    M3 -0.117
+    scan_enable M3  0.027
+    ring_clk    M3  3.987
+}
+set settings(south_pin_sizes) {M3 {0.018 0.037} M5 {0.024 0.084}}
 # A tile's scan ports go to the free stretch of the north or south edge nearest
 # its scan pins, the farthest tile first. The top tiles' scan pins lie nearer the
 # middle of the north edge than any free stretch, so their ports stand among the
