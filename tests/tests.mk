@@ -101,7 +101,6 @@ xprop-netlist:
 xprop: xprop-rtl xprop-netlist
 
 # broken_rtl NAME,PATCH,FILE,REMOVED_LINE: copy the RTL and apply one patch that must change that line alone
-comma := ,
 define broken_rtl
 	rm -rf $(XPROP_BUILD)/$(1)_sources
 	mkdir -p $(XPROP_BUILD)/$(1)_sources
@@ -116,10 +115,21 @@ define broken_rtl
 	rm $(XPROP_BUILD)/$(1)_sources/$(3).orig
 endef
 
+# Line of the lane 1 reset synchronizer that the second broken copy changes
+lane1_reset_sync := reset_sync u_reset_sync_lane1 (
+
 # The same check on two broken copies of the RTL. In the first, the receive
 # bus's output-full flag has no reset, which every start mode must find. In the
-# second, the read halves of the elastic buffers leave reset with the core
-# reset alone, a fault that only the starts with the lane clocks stopped show.
+# second, lane 1's reset synchronizer asserts only at a lane clock edge. When
+# the lane clocks start at the release, lane 1's clock first rises after
+# rx_rst_n is high, so that lane never takes its reset and that start must fail.
+# The running start and the start with the lane clocks stopped clock the lanes
+# under reset and must pass.
+# No one-line fault is known that both starts with the lane clocks stopped find
+# and the running start does not. The receive front end holds every lane in
+# resynchronization outside L0, which clears what its read halves took from
+# unclocked lanes before the link comes up, so a receive reset split from the
+# core reset no longer leaves an output unknown.
 xprop-broken:
 	$(call broken_rtl,broken,tests/xprop/remove_reset.patch,rtl/rx_tlp_output.sv,output_full <= 1'b0;)
 	@if python3 scripts/xprop.py --rtl $(XPROP_BUILD)/broken_sources --out $(XPROP_BUILD)/broken \
@@ -131,18 +141,18 @@ xprop-broken:
 			|| { echo "FAIL: the four-state check missed the unknown rx_tlp_valid ($$mode)"; exit 1; }; \
 	done
 	@echo "PASS: the four-state check found rx_tlp_valid unknown in every start mode of the broken RTL"
-	$(call broken_rtl,split_reset,tests/xprop/split_receive_reset.patch,rtl/link_tile.sv,.reset_n_async(receive_rst_n)$(comma))
-	@if python3 scripts/xprop.py --rtl $(XPROP_BUILD)/split_reset_sources --out $(XPROP_BUILD)/split_reset \
-		> $(XPROP_BUILD)/split_reset.log 2>&1; then \
-		echo "FAIL: the four-state check passed RTL whose elastic buffers leave reset with the core"; exit 1; \
+	$(call broken_rtl,clocked_lane_reset,tests/xprop/clocked_lane_reset.patch,rtl/link_tile.sv,$(lane1_reset_sync))
+	@if python3 scripts/xprop.py --rtl $(XPROP_BUILD)/clocked_lane_reset_sources --out $(XPROP_BUILD)/clocked_lane_reset \
+		> $(XPROP_BUILD)/clocked_lane_reset.log 2>&1; then \
+		echo "FAIL: the four-state check passed RTL whose lane 1 reset asserts only at a lane clock edge"; exit 1; \
 	fi
-	@grep -q "^xprop: running: PASS" $(XPROP_BUILD)/split_reset.log \
-		|| { echo "FAIL: the running start failed the split reset, which it cannot see"; exit 1; }
-	@for mode in lanes_stopped lanes_with_release; do \
-		grep -q "^xprop: $$mode: FAIL" $(XPROP_BUILD)/split_reset.log \
-			|| { echo "FAIL: the four-state check missed the split reset ($$mode)"; exit 1; }; \
+	@for mode in running lanes_stopped; do \
+		grep -q "^xprop: $$mode: PASS" $(XPROP_BUILD)/clocked_lane_reset.log \
+			|| { echo "FAIL: the $$mode start failed the clocked lane reset, which clocks the lanes under reset"; exit 1; }; \
 	done
-	@grep "^xprop: lanes_stopped: " $(XPROP_BUILD)/split_reset.log | grep -v "tx_tlp_ready not high" | head -4
-	@echo "PASS: both starts with the lane clocks stopped failed the split reset, and the running start did not"
+	@grep -q "^xprop: lanes_with_release: FAIL" $(XPROP_BUILD)/clocked_lane_reset.log \
+		|| { echo "FAIL: the four-state check missed the clocked lane reset (lanes_with_release)"; exit 1; }
+	@grep "^xprop: lanes_with_release: " $(XPROP_BUILD)/clocked_lane_reset.log | grep -v "simulating" | head -4
+	@echo "PASS: the start with the lane clocks started at the release failed the clocked lane reset, and the other two did not"
 
 test-verif: scan-shift scan-shift-broken xprop xprop-broken
