@@ -126,7 +126,9 @@ proc view_clock_latency {liberty pin slew} {
 # registers, so those registers must see the clock about when the stations do.
 # The lead is set at the hold corner, short of the tile's latency by
 # clock_lead_short, so that the stations clock a little before the tile's
-# registers. Delay buffers go at the root of whichever branch is early.
+# registers. Delay buffers go at the root of whichever branch is early. The
+# lead ends within one step at or above the target, never below it, since a
+# lead short of it clocks the stations early for the paths into the tiles.
 set first_pin [[[lindex $tile_pins 0] getInst] getName]/$settings(tile_core_clock_pin)
 set tile_slew [get_property [get_pins $first_pin] actual_rise_transition_min]
 set tile_latency [view_clock_latency [lindex $::env(BLOCK_LIBS_FAST) 0] $settings(tile_core_clock_pin) $tile_slew]
@@ -141,7 +143,7 @@ for {set added 0} {$added < $settings(clock_delay_limit)} {incr added} {
     lassign [tile_lead $tile_pins fast] lead station tiles
     set miss [expr {$lead - $lead_target}]
     puts [format "cts: at FF stations at %.1f ps, tiles at %.1f ps, lead %.1f ps" $station $tiles $lead]
-    if {abs($miss) < $settings(clock_delay_step) / 2.0} break
+    if {$miss >= 0 && $miss < $settings(clock_delay_step)} break
     set load [expr {$miss > 0 ? [$tile_root findITerm A] : $station_root}]
     set name [expr {$miss > 0 ? "core_clk_tiles_delay" : "core_clk_stations_delay"}]
     set pin [[$load getInst] getName]/[[$load getMTerm] getName]

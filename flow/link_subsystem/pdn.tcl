@@ -43,15 +43,20 @@ foreach {x0 x1} [list [expr {$spine_x0 - $m5_pitch}] $spine_x0 $spine_x1 [expr {
         [dbu $x0] [dbu $band_y0] [dbu $x1] [dbu $band_y1]]
 }
 
-# Keep M5 straps out of the spine's mouths
-# The spine's outer strap pairs stand 1.35 um inside its edges, in the gcell
+# Keep M5 and M6 straps out of the spine's mouths
+# The spine's outer M5 pairs stand 1.35 um inside its edges, in the gcell
 # column where the band's buses turn down, and with their via stacks they took
-# half of its vertical tracks; global routing then stayed one track over at
-# the corner. The mouths hold no cells, so the straps stop short of them.
+# half of its vertical tracks; the M6 pairs across the mouths crowd the rows
+# where the buses turn. Global routing stayed one track over at a corner in
+# each direction. The mouths hold no cells, so the straps stop short of them.
 set mouth $settings(spine_mouth)
 foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + $m5_pitch}] [expr {$spine_x1 - $m5_pitch}] $spine_x1] {
     lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
         [dbu $x0] [dbu [expr {$band_y0 - $mouth}]] [dbu $x1] [dbu [expr {$band_y0 + $mouth}]]]
+}
+foreach x [list $spine_x0 $spine_x1] {
+    lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M6] \
+        [dbu [expr {$x - $mouth}]] [dbu [expr {$band_y0 - $mouth}]] [dbu [expr {$x + $mouth}]] [dbu [expr {$band_y0 + $mouth}]]]
 }
 
 # Build the grid of the band and spine, and the mesh over the whole die

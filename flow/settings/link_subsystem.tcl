@@ -163,8 +163,9 @@ set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
 set settings(clock_delay_step) 18
 # The stations take the clock this much before the tile's registers at FF.
 # Paths out of the tiles pay the 5% derate on both unshared branches, some 35
-# ps at FF, and missed hold on every lane output by up to 16 ps; the paths into
-# the tiles keep over 100 ps of hold and the tile's input budgets over 50 ps.
+# ps at FF, and missed hold on every lane output by up to 16 ps. In flat timing
+# at FF the tiles' station inputs reach their pins 14.6 ps or more after the
+# tile's registers take the clock, and the stations' inputs 21.5 ps or more.
 set settings(clock_lead_short) 35
 set settings(clock_delay_limit) 24
 set settings(cts_buffers) {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
