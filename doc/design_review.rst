@@ -42,8 +42,10 @@ check or a run record in ``runs/`` that does not exist yet.
      - ``rx_rst_n`` is also synchronized into the core clock and holds the
        read halves, deskew and framer, and ``core_rst_n`` joins each lane's
        reset, so both halves are always reset together.
-     - ``resets``; ``make xprop`` (four-state reset check, lane clocks stopped
-       until ``rx_rst_n`` releases)
+     - ``resets``. ``make xprop`` (four-state reset check, lane clocks stopped
+       until ``rx_rst_n`` releases) no longer sees a read half left out of the
+       receive reset, since the front end holds every lane outside L0 and the
+       read halves are cleared before the next L0 entry.
    * - DR-2
      - A 17-beat TLP has sent 14 beats when the switch core holds ready low
        past what the skid buffer and station absorb. Its ``eop`` is dropped,
