@@ -325,6 +325,11 @@ Weaknesses of these tests and repairs:
   word a cycle, is taken for an effect of the wait and not recorded; so is a
   lane written at twice the rate that overflows in the first waiting cycle.
   The slow PHY case was run only with RECOVERY 400 cycles after the request.
+  Since the front end holds every lane outside L0, the four-state check sees
+  no single reset removed from the receive front end in any of its starts,
+  and its broken twin now shows a fault only in the start whose lane clocks
+  begin at the release; no fault is known that only the start with the lane
+  clocks stopped finds.
 - Link down. The station flush relies on the switch core finishing a cut TLP
   before ``link_dl_up`` rises again, as the interface asks. DL_Init waits for
   ``rx_tlp_valid`` to stay low for 7 cycles; the latest old beat seen reached
