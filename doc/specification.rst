@@ -1669,7 +1669,7 @@ A SystemVerilog reference model and a self-checking testbench of
 reference model provides the lane encoder and decoder and a link partner with
 its own sequence numbers, ACK/NAK, replay and credits for each port. The
 testbench runs in Verilator, each run under a watchdog, all runs together in
-under 40 seconds.
+about 42 seconds at sign-off.
 
 ==============  ==============================================================================
 Run             Checks

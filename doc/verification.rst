@@ -308,6 +308,31 @@ RX_BAD_TLP counts a TLP cut by a    ``rx_framer_tb`` phase 16: link down at 19  
 link down                           offsets around three back-to-back TLPs
 ==================================  ==============================================  ========================================
 
+The mutant draws of sign-off (run signoff-c) moved with the repaired RTL.
+The tile's draw caught 90.0% of all mutants and 95.0% of control mutants,
+the top's 93.3% and 90.0% (bars 85% and 70%).
+
+===========  ============================================  ==================================================
+Mutant       Change                                        Status
+===========  ============================================  ==================================================
+tile 10, 12  ``rx_framer.sv:113``, a constant bit, and     Open, as in release 1.2.
+             ``tx_tlp_input.sv:150``, ``lines_free`` bit
+             5
+tile 29      ``reset_sync.sv:27``, lane 2's reset stuck    Not observable in the bench. The front end holds
+             at 0                                          the lanes outside L0, and the lane state that the
+                                                           reset would clear is cleared before the first L0
+                                                           entry; this rests on reasoning, not on a proof.
+top 0        ``rx_descrambler.sv:104``, ``held_header``    Not observable, as in release 1.2.
+             bit 0 stuck at 1
+top 5        ``elastic_buffer.sv:152``, ``start_count``    Open, mutant 6 of release 1.2 under a new number.
+             bit 1 stuck at 1
+top 90       ``replay_buffer.sv:486``, ``!open_tlp``       Open in the subsystem bench, which sends no NAK of
+             inverted in the boundary hold of the replay   an entry that is not outstanding at a TLP
+             reader                                        boundary. The replay buffer's unit bench catches
+                                                           it (step 17, 58 errors), but sign-off draws
+                                                           mutants against the subsystem bench alone.
+===========  ============================================  ==================================================
+
 Weaknesses of these tests and repairs:
 
 - Replay reader. That bank conflicts and the in-flight limit cannot pause

@@ -104,6 +104,20 @@ top-c2-05              top (spine)   6_global_route   22.5       0          11.6
 main-c3                both levels   own checks       31.7       0          18.3       0           0      n/a         make signoff on c7bc4b2; flat timing lane edge -155.6 ps, top 2,027 hold cells; stopped
 main-c4                link_tile     9_finish         0.3        0          8.3        0           0      7,616       77c71e1, release 1.2's design: final DEF equal to release-1.2's
 main-c4                top (spine)   7_finish         69.9       0          15.5       0           0      4,196       main-c4's top on its tile: final DEF equal to release-1.2's
+repair-1               link_tile     9_finish         2.2        0          12.9       0           0      7,461       0972832: replay reader, purge, resets, link-down flush, counters
+repair-1               top (spine)   6_global_route   42.3       0          4.0        1           n/a    n/a         second full global route 1 track over at the NE corner; f767702
+repair-2               link_tile     9_finish         1.6        0          3.7        0           0      7,510       1843645: receive front end held outside L0
+repair-2               top (spine)   6_global_route   9.4        0          15.0       1           n/a    n/a         first global route 1 track over at the NW corner; 7f2523d
+repair-3               link_tile     9_finish         4.4        0          2.0        0           0      7,678       eab623c: overflow record rule at a hold
+repair-3               top (spine)   6_global_route   8.7        0          15.0       1           n/a    n/a         NW corner again (capacity 19, usage 20); M5 straps cut, 3127b70
+repair-3b              top (spine)   7_finish         46.6       0          15.1       0           0      4,194       3127b70; flat timing lane edge -238 ps, pin check of the top failed
+signoff-tile-c0        link_tile     SIGNOFF OPEN     5.9        0          1.0        n/a         0      7,610       repair-3's tile: open on power (39.72 mW) alone; stopped with the top
+repair-4               link_tile     9_finish         3.9        0          10.1       0           0      7,522       4d6996e: L0 synchronizers in the lane zone; d9f8257 pins
+repair-4               top (spine)   7_finish         11.6       0          15.1       0           0      4,184       flat timing FF: tile 4 station input 1.7 ps early; 4692341
+repair-5               top (spine)   7_finish         36.5       0          15.2       0           0      4,194       4692341: lead at or above target, M6 cut at the corners; flat passes
+signoff-tile-c1        link_tile     SIGNOFF OPEN     4.2        0          8.7        n/a         0      7,454       signoff-c on 4692341: open on the power goal (39.36 mW)
+signoff-top-c1         top (spine)   SIGNOFF OPEN     43.7       0          10.4       n/a         0      3,899       signoff-c: power goal (335.3 mW), ir (tool, 6.40%), levels
+signoff-c              both levels   own checks       41.2       0          10.2       0           0      n/a         flat timing (shown), every own check but top-drop (no SciPy; passed after)
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -153,3 +167,4 @@ Records
    revision-b
    release-1.2
    power-revb
+   release-1.2-repairs
