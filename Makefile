@@ -65,12 +65,14 @@ check-placed: $(PLACED_TILE).odb scripts/check_placed.tcl
 		grep "check_placed: PASS" $(TILE_LAYOUT)/check_placed_$$mode.log; \
 	done
 
-# The same check on a broken copy: a macro moved off the die, supplies cut, a port delay gone
+# The same check on a broken copy: a macro moved off the die, supplies cut, a
+# port delay gone, and the reset ports' maximum delay gone, which must leave the
+# reset synchronizers' first stages unconstrained
 check-placed-broken: $(PLACED_TILE).odb scripts/check_placed.tcl
 	sed -E -e '0,/fakeregfile_32x46 \+ FIXED \( [0-9]+ [0-9]+ \)/s//fakeregfile_32x46 + FIXED ( 9000000 9000000 )/' \
 		-e 's/\( \* VDD \)//g' $(PLACED_TILE).def > $(TILE_LAYOUT)/broken_placed.def
-	grep -v "lane\*_tx_data" constraints/link_tile_func.sdc | sed 's/rx_tlp_ready credit_release/rx_tlp_ready no_such_port credit_release/' \
-		> $(TILE_LAYOUT)/broken_func.sdc
+	grep -v -e "lane\*_tx_data" -e "^set_max_delay .*-from \$$reset_ports" constraints/link_tile_func.sdc \
+		| sed 's/rx_tlp_ready credit_release/rx_tlp_ready no_such_port credit_release/' > $(TILE_LAYOUT)/broken_func.sdc
 	@if $(tile_env) STAGE_DB=$(abspath $(TILE_LAYOUT)/broken_placed.def) CHECK_SDC_FILES=$(abspath $(TILE_LAYOUT)/broken_func.sdc) \
 		$(PNR) scripts/check_placed.tcl > $(TILE_LAYOUT)/check_placed_broken.log 2>&1; then \
 		echo "FAIL: the placed check passed a broken design"; exit 1; \
@@ -79,7 +81,9 @@ check-placed-broken: $(PLACED_TILE).odb scripts/check_placed.tcl
 		grep -q "check_placed: FAIL.*$$expected" $(TILE_LAYOUT)/check_placed_broken.log \
 			|| { echo "FAIL: the placed check missed: $$expected"; exit 1; }; \
 	done
-	@echo "PASS: the placed check failed the broken design on all four counts"
+	@grep -q "check_placed: unconstrained: u_reset_sync_ring" $(TILE_LAYOUT)/check_placed_broken.log \
+		|| { echo "FAIL: the placed check passed a reset synchronizer without the reset ports' maximum delay"; exit 1; }
+	@echo "PASS: the placed check failed the broken design on all four counts and on the unbounded reset synchronizer"
 
 # Equivalence of the placed tile's netlist with the RTL
 TILE_EQUIV := $(BUILD)/link_tile/equiv

@@ -58,10 +58,51 @@ if {$unmatched} {
 }
 
 # Unconstrained endpoints
+# The router counts as unconstrained a synchronizer's first stage whose only
+# start is a reset port, since reset ports carry no input delay, though the
+# constraints bound those paths by a maximum delay. Such an endpoint passes
+# only where every start is a port and the router reports the path from it
+# against that maximum delay.
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-if {[string match "*unconstrained*" $report]} {
-    puts $report
-    fail "unconstrained endpoints"
+set unconstrained {}
+foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "*unconstrained*" $line]} continue
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        set pins [get_ports -quiet $name]
+    }
+    if {![llength $pins]} {
+        lappend unconstrained $name
+        continue
+    }
+    set bounded 1
+    set starts [concat {*}[get_fanin -to $pins -startpoints_only -flat]]
+    if {![llength $starts]} {
+        set bounded 0
+    }
+    foreach start $starts {
+        if {![get_property $start is_port]} {
+            set bounded 0
+            break
+        }
+        with_output_to_variable path { report_checks -path_delay max -from $start -to $pins }
+        if {![string match "*max_delay*" $path]} {
+            set bounded 0
+            break
+        }
+    }
+    if {$bounded} {
+        puts "check_placed: note $name is bounded only by a maximum delay from [lmap start $starts {get_full_name $start}]"
+    } else {
+        lappend unconstrained $name
+    }
+}
+if {[llength $unconstrained]} {
+    foreach name $unconstrained {
+        puts "check_placed: unconstrained: $name"
+    }
+    fail "unconstrained endpoints: [llength $unconstrained], first [lrange $unconstrained 0 9]"
 } else {
     puts "check_placed: pass no unconstrained endpoint"
 }
