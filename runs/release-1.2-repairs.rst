@@ -166,3 +166,19 @@ routed tile, and the pin checks of both levels against release 1.1's tables.
 
 The bench's twelve runs took 42 s together at sign-off, over the 40 s that
 the specification aims at; the repairs' checks added about 2 s.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a shallow clone of ``73c9ad8`` without tags, as CI checks
+out, failed in ``check-placed``: the router's ``check_setup`` listed the D
+pins of the two reset synchronizers that assert at a clock edge as
+unconstrained, since the reset ports carry no input delay, although the
+reset spread bound constrains them and sign-off times them. ``667ad3b``
+lets the check accept an endpoint whose every start is a port and whose path
+the router reports against a maximum delay, names each such endpoint, and
+makes the broken twin drop the reset ports' maximum delay, which must leave
+both synchronizers reported. On a shallow clone of ``667ad3b`` without tags
+``.ci/run`` then passed in 35 minutes at three threads a group (top bench,
+coverage and mutants 2,120 s; its top draw left mutants 0, 5, 90 and 93,
+within the bars).

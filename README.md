@@ -227,6 +227,12 @@ The open items, each in `signoff/pending`:
   1.40% (VSS) on the top grid, 1.75% and 1.81% with the tile's own 0.41%,
   within 2.2%, 0.8% and 3.0%.
 - The tile's setup slack is +4.2 ps at SS, the thinnest margin of the design.
+- The reset ports carry no input delay, so the router does not time the
+  first stages of the two reset synchronizers that assert at a clock edge,
+  which take a reset port at their D pins. Sign-off times them against the
+  reset spread bound, and the placed-design check names them (`667ad3b`).
+  An input delay on the reset ports waits for the next layout, since it
+  changes the constraints that signoff-c ran with.
 - Mutant 90 of the top draw (the NAK term of the replay reader's boundary
   hold inverted) survives the subsystem bench, which sends no NAK of an entry
   that is not outstanding at a TLP boundary; the replay buffer's unit bench
@@ -281,9 +287,8 @@ memory in use was 36.6 GB, while the tile's two sign-offs ran beside the own
 checks: give it at least 40 GB, or lower `SIGNOFF_CORES`, which changes no
 figure. Without `SIGNOFF_RELEASE` it runs two sign-offs, not four. It
 writes its summary to `build/signoff_all/summary.txt`. `.ci/run` passed on a
-shallow clone of `77c71e1` without tags, as CI checks out, in 27 minutes at
-three threads a group; alone at the default five threads it took 18 minutes
-on `7093245`.
+shallow clone of `667ad3b` without tags, as CI checks out, in 35 minutes at
+three threads a group, most of it the top bench's mutant draw.
 
 ### Releases 1.0 and 1.1
 
