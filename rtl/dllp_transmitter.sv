@@ -90,7 +90,6 @@ module dllp_transmitter
   // held back behind the EIEOS and SDS of an L0 entry does not shorten the next
   // interval. The restart value is the count an unhindered first DLLP sees.
   assign initfc_timer_done = (initfc_timer == INITFC_TIMER_BITS'(INITFC_PERIOD - 1));
-  assign initfc_pending = initfc_request && (initfc_index != 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset || !initfc_request || (initfc_phase != initfc_phase_last)) begin
@@ -112,6 +111,10 @@ module dllp_transmitter
     end
     initfc_phase_last <= initfc_phase;
   end
+
+  // Offer no InitFC in the cycle that FC_INIT2 begins. The index still names the old set's
+  // next class until the end of that cycle, and a DLLP loaded then would leave out of order.
+  assign initfc_pending = initfc_request && (initfc_index != 2'd3) && (initfc_phase == initfc_phase_last);
 
   // Select the InitFC type of the current class
   always_comb begin
