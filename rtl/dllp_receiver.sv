@@ -75,17 +75,21 @@ module dllp_receiver
     end
   end
 
-  // Merge ACK and NAK of one beat. A NAK wins, and the later DLLP of a kind
-  // carries the newer sequence number.
+  // Merge the ACKs and NAKs of one beat as if taken in link order
+  // Slot 1 is dropped when it names a sequence number before slot 0's, because slot 0 has
+  // already acknowledged past it. A distance of 2048 or more modulo 4096 puts it before.
+  // Otherwise slot 1's sequence number stands, and the beat is a NAK if either DLLP is one.
+  logic [11:0] seq_distance;
+  logic        slot1_older;
+  logic        slot1_used;
   logic        ack_any;
   logic        nak_any;
-  logic [11:0] ack_seq_merged;
-  logic [11:0] nak_seq_merged;
 
-  assign ack_any = |slot_ack;
-  assign nak_any = |slot_nak;
-  assign ack_seq_merged = slot_ack[1] ? slot_seq[1] : slot_seq[0];
-  assign nak_seq_merged = slot_nak[1] ? slot_seq[1] : slot_seq[0];
+  assign seq_distance = slot_seq[1] - slot_seq[0];
+  assign slot1_older = (slot_ack[0] || slot_nak[0]) && (seq_distance >= 12'h800);
+  assign slot1_used = (slot_ack[1] || slot_nak[1]) && !slot1_older;
+  assign ack_any = slot_ack[0] || (slot_ack[1] && slot1_used);
+  assign nak_any = slot_nak[0] || (slot_nak[1] && slot1_used);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -98,7 +102,7 @@ module dllp_receiver
   end
 
   always_ff @(posedge clk) begin
-    dllp_ack_seq <= nak_any ? nak_seq_merged : ack_seq_merged;
+    dllp_ack_seq <= slot1_used ? slot_seq[1] : slot_seq[0];
   end
 
   // Flow control DLLPs leave one a cycle; a second one in the same beat

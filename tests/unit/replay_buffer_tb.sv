@@ -120,6 +120,31 @@ module replay_buffer_tb;
     .crc_line_data(crc_line_data)
   );
 
+  // DLLP receiver ahead of the replay buffer, as in the tile; idle outside step 19
+  logic [1:0]       rx_dllp_valid = '0;
+  logic [1:0][47:0] rx_dllp = '0;
+  logic             merged_ack_valid;
+  logic             merged_nak_valid;
+  logic [11:0]      merged_ack_seq;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dllp_receiver u_receiver (
+    .clk(clk),
+    .reset(reset),
+    .rxf_dllp_valid(rx_dllp_valid),
+    .rxf_dllp(rx_dllp),
+    .dllp_ack_valid(merged_ack_valid),
+    .dllp_nak_valid(merged_nak_valid),
+    .dllp_ack_seq(merged_ack_seq),
+    .dllp_fc_valid(),
+    .dllp_fc_kind(),
+    .dllp_fc_class(),
+    .dllp_fc_header(),
+    .dllp_fc_data(),
+    .dllp_bad()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   replay_buffer u_buffer (
     .clk(clk),
     .reset(reset),
@@ -135,9 +160,9 @@ module replay_buffer_tb;
     .entry_last_dwords(entry_last_dwords),
     .crc_line_valid(crc_line_valid),
     .crc_line_data(crc_line_data),
-    .dllp_ack_valid(dllp_ack_valid),
-    .dllp_nak_valid(dllp_nak_valid),
-    .dllp_ack_seq(dllp_ack_seq),
+    .dllp_ack_valid(dllp_ack_valid | merged_ack_valid),
+    .dllp_nak_valid(dllp_nak_valid | merged_nak_valid),
+    .dllp_ack_seq((merged_ack_valid | merged_nak_valid) ? merged_ack_seq : dllp_ack_seq),
     .replay_timer_limit(replay_timer_limit),
     .tlp_line_valid(tlp_line_valid),
     .tlp_line_ready(tlp_line_ready),
@@ -901,6 +926,7 @@ module replay_buffer_tb;
 
     start_tries_case();
     older_ack_case();
+    paired_dllp_case();
 
     finished = 1'b1;
     if (errors == 0) $display("PASS");
@@ -1045,6 +1071,96 @@ module replay_buffer_tb;
       wait_cycles(DEPTH + 4);
       check_empty("after the older ACK");
     end
+    replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
+  endtask
+
+  // Two ACKs or NAKs in one received beat, slot 0 first on the link
+  function automatic logic [47:0] acknak_dllp(input bit nak, input int seq);
+    logic [11:0] number;
+    number = 12'(seq);
+    return {16'h0000, number[7:0], 4'h0, number[11:8], 8'h00, nak ? DLLP_NAK : DLLP_ACK};
+  endfunction
+
+  task automatic send_pair(input bit first_nak, input int first_seq, input bit second_nak, input int second_seq);
+    @(negedge clk);
+    rx_dllp_valid = 2'b11;
+    rx_dllp[0] = acknak_dllp(first_nak, first_seq);
+    rx_dllp[1] = acknak_dllp(second_nak, second_seq);
+    @(negedge clk);
+    rx_dllp_valid = 2'b00;
+  endtask
+
+  // Send 21 TLPs, then one beat with the pair, numbered from the oldest TLP (0) to the newest
+  // (20). The expected outcome takes the two DLLPs in link order: one that names a TLP before
+  // the newest acknowledged changes nothing, any other acknowledges up to its TLP, and a NAK
+  // that counts asks for a replay of what is left.
+  task automatic pair_trial(input bit first_nak, input int first_rel, input bit second_nak, input int second_rel);
+    int base;
+    int acked;
+    bit replay;
+    int left;
+    int replays_expected;
+    int replayed_expected;
+    string label;
+    base = accepted;
+    for (int index = 0; index < 21; index++) offered.push_back(make_tlp(0, 1'b0, 1'b0));
+    wait_quiet(2000);
+    acked = -1;
+    replay = 1'b0;
+    if (first_rel >= acked) begin
+      acked = first_rel;
+      replay = first_nak;
+    end
+    if (second_rel >= acked) begin
+      acked = second_rel;
+      replay = replay | second_nak;
+    end
+    left = 20 - acked;
+    replays_expected = (replay && left > 0) ? 1 : 0;
+    replayed_expected = replay ? left : 0;
+    received_replay = 0;
+    replays_seen = 0;
+    label = $sformatf("%s %0d then %s %0d", first_nak ? "NAK" : "ACK", (base + first_rel) % 4096,
+                      second_nak ? "NAK" : "ACK", (base + second_rel) % 4096);
+    send_pair(first_nak, base + first_rel, second_nak, base + second_rel);
+    wait_cycles(4);
+    wait_quiet(2000);
+    wait_cycles(DEPTH + 4);
+    $display("  %s, TLPs %0d to %0d: %0d left, %0d replays of %0d TLPs, REPLAY_NUM %0d (expected %0d left, %0d replays of %0d)",
+             label, base % 4096, (base + 20) % 4096, DEPTH - int'(entries_free), replays_seen, received_replay, replay_num,
+             left, replays_expected, replayed_expected);
+    if (DEPTH - int'(entries_free) != left || replays_seen != replays_expected || received_replay != replayed_expected
+        || int'(replay_num) != replays_expected) begin
+      fail($sformatf("%s in one beat: outcome differs from the two DLLPs taken in link order", label));
+    end
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty($sformatf("after %s", label));
+  endtask
+
+  // Every order of ACK and NAK in one beat, the second older, newer or the same, and an ACK
+  // already acknowledged before the beat, numbered from 0 after a link-layer reset. Then the
+  // newest acknowledged once more with the 21 TLPs across sequence number 4095.
+  task automatic paired_dllp_case();
+    bit first_nak [16] = '{0, 0, 0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0};
+    int first_rel [16] = '{20, 17, 17, 17, 14, 20, 14, 17, 14, 17, 17, 17, 20, -3, 17, -3};
+    bit second_nak [16] = '{0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 1};
+    int second_rel [16] = '{17, 20, 17, 14, 17, 17, 17, 17, 17, 14, 20, 17, 17, 17, -3, 17};
+    $display("step 19: two ACKs or NAKs in one received beat");
+    ready_percent = 100;
+    replay_timer_limit = 16'hFFFF;
+    restart();
+    for (int index = 0; index < 16; index++) pair_trial(first_nak[index], first_rel[index], second_nak[index], second_rel[index]);
+    auto_ack = 1'b1;
+    for (int index = accepted; index < 4096 - 10; index++) offered.push_back(make_tlp(0, 1'b0, 1'b0));
+    wait_quiet(20000);
+    auto_ack = 1'b0;
+    @(negedge clk);
+    dllp_ack_valid = 1'b0;
+    send_dllp(1'b0, accepted - 1);
+    wait_cycles(DEPTH + 4);
+    check_empty("before the pair across sequence number 4095");
+    pair_trial(1'b0, 20, 1'b0, 7);
     replay_timer_limit = 16'(REPLAY_TIMER_LIMIT);
   endtask
 

@@ -428,17 +428,17 @@ module rx_framer_tb;
   endtask
   // verilator lint_on INITIALDLY
 
-  // Expected decode of the DLLPs completing in one beat
+  // Expected decode of the DLLPs completing in one beat. ACKs and NAKs are taken in link order,
+  // and a second one that names a sequence number before the first (modulo 4096) changes nothing.
   function automatic void expect_dllps(input action_t action);
     bit          ack_seen;
     bit          nak_seen;
-    logic [11:0] ack_seq;
-    logic [11:0] nak_seq;
+    logic [11:0] acknak_seq;
+    logic [11:0] seq;
     acknak_t     entry;
     ack_seen = 0;
     nak_seen = 0;
-    ack_seq = '0;
-    nak_seq = '0;
+    acknak_seq = '0;
     for (int slot = 0; slot < 2; slot++) begin
       int          id;
       logic [7:0]  type_byte;
@@ -447,12 +447,13 @@ module rx_framer_tb;
       type_byte = dllp_word[id][7:0];
       if (!dllp_good[id]) begin
         expect_bad_dllp++;
-      end else if (type_byte == DLLP_ACK) begin
-        ack_seen = 1;
-        ack_seq = {dllp_word[id][19:16], dllp_word[id][31:24]};
-      end else if (type_byte == DLLP_NAK) begin
-        nak_seen = 1;
-        nak_seq = {dllp_word[id][19:16], dllp_word[id][31:24]};
+      end else if (type_byte == DLLP_ACK || type_byte == DLLP_NAK) begin
+        seq = {dllp_word[id][19:16], dllp_word[id][31:24]};
+        if (!(ack_seen || nak_seen) || 12'(seq - acknak_seq) < 12'h800) begin
+          acknak_seq = seq;
+          if (type_byte == DLLP_NAK) nak_seen = 1;
+          else ack_seen = 1;
+        end
       end else if (type_byte[3:0] == 4'h0 && type_byte[5:4] != 2'b11 && type_byte[7:6] != 2'b00) begin
         logic [1:0] kind;
         kind = (type_byte[7:6] == 2'b01) ? 2'd1 : (type_byte[7:6] == 2'b11) ? 2'd2 : 2'd3;
@@ -465,7 +466,7 @@ module rx_framer_tb;
     if (nak_seen || ack_seen) begin
       entry.cycle = now() + 2;
       entry.nak = nak_seen;
-      entry.seq = nak_seen ? nak_seq : ack_seq;
+      entry.seq = acknak_seq;
       expect_acknak.push_back(entry);
     end
   endfunction
