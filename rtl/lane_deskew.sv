@@ -27,7 +27,8 @@ module lane_deskew
   output logic                    rxb_sds,
   output logic                    rxb_error,
   output logic                    rxb_aligned,
-  output logic [LANES-1:0]        wait_overflow
+  output logic [LANES-1:0]        wait_overflow,
+  output logic                    deskew_fault
 );
 
   // Elastic buffer word fields
@@ -151,6 +152,8 @@ module lane_deskew
   assign fault = !fault_held &&
                  (take_mismatch || content_mismatch || hold_mismatch || hold_timeout ||
                   (|eb_overflow) || (|eb_underflow));
+
+  assign deskew_fault = fault;
 
   assign beat = aligned_now && (&take) && (&word_data) && !content_mismatch;
 

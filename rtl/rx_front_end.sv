@@ -56,6 +56,7 @@ module rx_front_end
   logic [LANES-1:0]        eb_overflow;
   logic [LANES-1:0]        eb_underflow;
   logic [LANES-1:0]        wait_overflow;
+  logic                    deskew_fault;
 
   // Watermarks
   logic [LANES-1:0][4:0]   add_watermark;
@@ -348,7 +349,8 @@ module rx_front_end
     .rxb_sds(rxb_sds),
     .rxb_error(rxb_error),
     .rxb_aligned(rxb_aligned),
-    .wait_overflow(wait_overflow)
+    .wait_overflow(wait_overflow),
+    .deskew_fault(deskew_fault)
   );
 
   // Record the buffer errors
@@ -364,6 +366,8 @@ module rx_front_end
   logic [LANES-1:0] underflow_moved;
   logic [2:0]       underflow_age;
   logic             error_unaligned;
+  logic             entry_unaligned;
+  logic             entry_fault;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -396,12 +400,32 @@ module rx_front_end
         end
       end
       if ((|eb_overflow) || (|eb_underflow)) begin
-        error_unaligned <= !rxb_aligned;
+        error_unaligned <= !rxb_aligned && !entry_unaligned;
       end
     end
   end
 
+  // Ask for a retrain on every deskew fault from L0 entry up to the first SDS pulse, since the
+  // restart can lie past the entry's only SDS and the framer then never sees a stream. A buffer
+  // error there does not ask again through its record, and a fault in the cycle of the SDS pulse
+  // is left to the framer, which already sees it.
+  always_ff @(posedge clk) begin
+    if (reset || !link_l0) begin
+      entry_unaligned <= 1'b1;
+    end else if (rxb_sds) begin
+      entry_unaligned <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_fault <= 1'b0;
+    end else begin
+      entry_fault <= deskew_fault && entry_unaligned && !rxb_sds;
+    end
+  end
+
   // Ask for a retrain on an error outside a deskewed stream, which the framer does not see
-  assign buffer_retrain = ((|overflow_record) || (|underflow_record)) && error_unaligned;
+  assign buffer_retrain = (((|overflow_record) || (|underflow_record)) && error_unaligned) || entry_fault;
 
 endmodule

@@ -111,6 +111,9 @@ module rx_front_end_tb;
   int     retrain_requests;
   int     record_mismatches;
   int     retrain_mismatches;
+  int     hold_timeouts;
+  int     wait_overflows;
+  int     records_at_request;
   int     copy_mismatches;
   int     copy_loads;
   int     early_loads;
@@ -120,6 +123,9 @@ module rx_front_end_tb;
   logic [4:0] scenario_drop = EB_DROP_WATERMARK;
   int         change_cycle = -1;
   int         late_lane = -1;
+
+  // Lane whose EIEOS blocks carry sync header 11b, so that it finds no block alignment
+  int         lost_lane = -1;
 
   // Core clock, 1 ns
   always #0.5 clk = ~clk;
@@ -241,7 +247,7 @@ module rx_front_end_tb;
       end
       for (int lane = 0; lane < 4; lane++) begin
         header = (kind == 3) ? 2'b10 : 2'b01;
-        if ((block == flip_block) && (lane == flip_lane)) begin
+        if (((block == flip_block) && (lane == flip_lane)) || ((kind == 0) && (lane == lost_lane))) begin
           header[1] = ~header[1];
         end
         bits[lane].push_back(header[0]);
@@ -379,10 +385,14 @@ module rx_front_end_tb;
   end
 
   // Model the error records, the retrain request and the watermark copy from the values before each
-  // edge, with the overflows of lanes held only by the wait for the other lanes left out
+  // edge, with the overflows of lanes held only by the wait for the other lanes left out. From
+  // reset or L0 entry up to the first SDS pulse, every deskew fault asks for the retrain in the
+  // next cycle, and the buffer errors there do not ask through their records.
   logic [3:0]      overflow_before [6];
   logic [3:0]      underflow_before [6];
   logic            error_unaligned = 1'b0;
+  logic            before_sds = 1'b1;
+  logic            entry_fault = 1'b0;
   logic [3:0][4:0] add_copy;
   logic [3:0][4:0] drop_copy;
 
@@ -395,10 +405,15 @@ module rx_front_end_tb;
     underflow_before[0] <= reset ? 4'd0 : eb_underflow;
     if (reset) begin
       error_unaligned <= 1'b0;
+      before_sds <= 1'b1;
+      entry_fault <= 1'b0;
       add_copy <= {4{EB_ADD_WATERMARK}};
       drop_copy <= {4{EB_DROP_WATERMARK}};
     end else begin
-      if ((|eb_overflow) || (|eb_underflow)) error_unaligned <= !rxb_aligned;
+      if ((|eb_overflow) || (|eb_underflow)) error_unaligned <= !rxb_aligned && !before_sds;
+      entry_fault <= dut.u_deskew.fault && before_sds && !rxb_sds;
+      if (!link_l0) before_sds <= 1'b1;
+      else if (rxb_sds) before_sds <= 1'b0;
       if (rxb_block_start || !rxb_aligned) begin
         add_copy <= add_setting;
         drop_copy <= drop_setting;
@@ -418,8 +433,11 @@ module rx_front_end_tb;
         end
         record_mismatches++;
       end
-      if (buffer_retrain) retrain_requests++;
-      if (buffer_retrain !== (((|overflow_record) || (|underflow_record)) && error_unaligned)) retrain_mismatches++;
+      if (buffer_retrain) begin
+        if (retrain_requests == 0) records_at_request = overflow_records + underflow_records;
+        retrain_requests++;
+      end
+      if (buffer_retrain !== ((((|overflow_record) || (|underflow_record)) && error_unaligned) || entry_fault)) retrain_mismatches++;
     end
     if (dut.u_watermarks.add_watermark !== add_copy || dut.u_watermarks.drop_watermark !== drop_copy) begin
       if (copy_mismatches < 5) begin
@@ -454,6 +472,14 @@ module rx_front_end_tb;
     if (dut.u_deskew.add_now) begin
       skp_adds++;
     end
+
+    // Causes of deskew faults up to the first retrain request
+    if (retrain_requests == 0) begin
+      if (dut.u_deskew.hold_timeout && !dut.u_deskew.fault_held) begin
+        hold_timeouts++;
+      end
+      wait_overflows += $countones(eb_overflow & dut.u_deskew.wait_overflow);
+    end
     if (|(dut.u_deskew.read_skip & dut.u_deskew.read_request)) begin
       skp_drops++;
     end
@@ -461,7 +487,8 @@ module rx_front_end_tb;
 
   // Run one scenario from reset
   // Expected outcome of a scenario
-  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT, EARLY_OVERFLOW, RECOVERY} outcome_t;
+  typedef enum {CLEAN, HEADER_ERROR, OVERFLOW, UNDERFLOW, RESTART, SHIFT, EARLY_OVERFLOW, RECOVERY, LOST_EIEOS,
+                LATE_LANE} outcome_t;
 
   // A negative offset or phase is drawn at random for each lane
   task automatic run_scenario(input string name, input real period, input int skew_words,
@@ -497,6 +524,9 @@ module rx_front_end_tb;
     retrain_requests = 0;
     record_mismatches = 0;
     retrain_mismatches = 0;
+    hold_timeouts = 0;
+    wait_overflows = 0;
+    records_at_request = 0;
     copy_mismatches = 0;
     copy_loads = 0;
     early_loads = 0;
@@ -562,6 +592,8 @@ module rx_front_end_tb;
              fill_low[2], fill_high[2], fill_low[3], fill_high[3]);
     $display("  watermarks ADD %0d DROP %0d, records overflow %0d underflow %0d, retrain requests %0d",
              scenario_add, scenario_drop, overflow_records, underflow_records, retrain_requests);
+    $display("  before the first retrain request: hold timeouts %0d, overflows of held lanes %0d, records %0d",
+             hold_timeouts, wait_overflows, records_at_request);
     case (outcome)
       CLEAN: begin
         if (errors_seen != 0) begin
@@ -619,6 +651,20 @@ module rx_front_end_tb;
           scenario_failed = 1'b1;
         end
       end
+      LOST_EIEOS, LATE_LANE: begin
+        if (retrain_requests == 0) begin
+          $display("  FAIL: the lanes never deskewed and no retrain was requested");
+          scenario_failed = 1'b1;
+        end
+        if ((records_at_request != 0) || ((outcome == LOST_EIEOS) && ((overflow_records != 0) || (underflow_records != 0)))) begin
+          $display("  FAIL: the wait for the missing lane left a buffer error record");
+          scenario_failed = 1'b1;
+        end
+        if (((outcome == LOST_EIEOS) && (wait_overflows == 0)) || ((outcome == LATE_LANE) && (hold_timeouts == 0))) begin
+          $display("  FAIL: the wait did not end as the scenario intends");
+          scenario_failed = 1'b1;
+        end
+      end
       RECOVERY: begin
         if ((errors_seen != 0) || (beats_seen < expected_beats)) begin
           $display("  FAIL: the stream after L0 entry was not received, or rxb_error was seen");
@@ -665,7 +711,12 @@ module rx_front_end_tb;
       $display("  FAIL: beats differ from the data blocks sent");
       scenario_failed = 1'b1;
     end
-    if ((outcome != EARLY_OVERFLOW) && (sds_seen != (((outcome == RESTART) || (outcome == SHIFT) || (outcome == RECOVERY)) ? 2 : 1))) begin
+    if ((outcome == LOST_EIEOS) || (outcome == LATE_LANE)) begin
+      if (sds_seen != 0) begin
+        $display("  FAIL: %0d SDS pulses, expected none", sds_seen);
+        scenario_failed = 1'b1;
+      end
+    end else if ((outcome != EARLY_OVERFLOW) && (sds_seen != (((outcome == RESTART) || (outcome == SHIFT) || (outcome == RECOVERY)) ? 2 : 1))) begin
       $display("  FAIL: %0d SDS pulses", sds_seen);
       scenario_failed = 1'b1;
     end
@@ -721,6 +772,15 @@ module rx_front_end_tb;
     // Lanes 0 to 2 at twice the rate overflow while they wait for lane 3 at the SDS
     late_lane = 3;
     run_scenario("early overflow", 0.5, 8, -1, -1.0, SKP_INTERVAL_BLOCKS, 1000, EARLY_OVERFLOW);
+
+    // A lane that never aligns, so that the others overflow while they wait at the SDS, and a lane
+    // 24 words late with slow lanes, so that the hold times out first
+    late_lane = -1;
+    lost_lane = $urandom_range(0, 3);
+    run_scenario($sformatf("lost EIEOS, lane %0d", lost_lane), 1.0, 0, -1, -1.0, SKP_INTERVAL_BLOCKS, 1000, LOST_EIEOS);
+    lost_lane = -1;
+    late_lane = $urandom_range(0, 3);
+    run_scenario($sformatf("late lane %0d", late_lane), 1.15, 24, -1, -1.0, SKP_INTERVAL_BLOCKS, 1000, LATE_LANE);
     late_lane = -1;
     if (failures == 0) begin
       $display("PASS");
