@@ -9,7 +9,7 @@ module link_control
   // Physical link and switch core
   input  logic [3:0] link_state,
   input  logic       credit_rx_empty,
-  input  logic       rx_tlp_valid,
+  input  logic       rx_beats_held,
 
   // Flow control DLLPs received
   input  logic       dllp_fc_valid,
@@ -129,12 +129,13 @@ module link_control
     end
   end
 
-  // Count the cycles in DL_Inactive since the receive bus last offered a beat
+  // Count the cycles in DL_Inactive since the tile last held a received beat
   // Received TLPs of the old link still leave the framer in the first 6 cycles
-  // of DL_Inactive, and a beat held back by the switch core comes back within
-  // two cycles, so a report counts only after 7 quiet cycles.
+  // of DL_Inactive, so a report counts only after 7 quiet cycles. The count
+  // waits on every beat kept for the bus, not on rx_tlp_valid, because a
+  // receive reset holds the valid low and the kept beats leave after it.
   always_ff @(posedge clk) begin
-    if (reset || state != DL_INACTIVE || rx_tlp_valid) begin
+    if (reset || state != DL_INACTIVE || rx_beats_held) begin
       rx_quiet <= '0;
     end else if (rx_quiet != 3'(RX_QUIET_CYCLES)) begin
       rx_quiet <= rx_quiet + 3'd1;

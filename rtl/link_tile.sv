@@ -160,6 +160,7 @@ module link_tile
   logic       link_retrain_request;
   logic       rx_framing_error;
   logic       buffer_retrain;
+  logic       rx_beats_held;
 
   logic        dllp_ack_valid;
   logic        dllp_nak_valid;
@@ -176,7 +177,7 @@ module link_tile
     .reset(core_reset),
     .link_state(link_state),
     .credit_rx_empty(credit_rx_empty),
-    .rx_tlp_valid(rx_tlp_valid),
+    .rx_beats_held(rx_beats_held),
     .dllp_fc_valid(dllp_fc_valid),
     .dllp_fc_kind(dllp_fc_kind),
     .dllp_fc_class(dllp_fc_class),
@@ -359,6 +360,7 @@ module link_tile
     .rx_tlp_sop_dword(rx_tlp_sop_dword),
     .rx_tlp_eop_dword(rx_tlp_eop_dword),
     .rx_tlp_error(rx_tlp_error),
+    .rx_beats_held(rx_beats_held),
     .rx_overflow(rx_overflow)
   );
 

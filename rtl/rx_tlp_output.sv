@@ -40,6 +40,9 @@ module rx_tlp_output
   output logic [1:0]   rx_tlp_eop_dword,
   output logic         rx_tlp_error,
 
+  // A received beat is still kept here, offered or not
+  output logic         rx_beats_held,
+
   output logic         rx_overflow
 );
 
@@ -431,6 +434,9 @@ module rx_tlp_output
       rx_tlp_valid <= output_full_next && (rx_tlp_ready || !rx_tlp_valid) && !rx_core_reset;
     end
   end
+
+  // Report every beat kept, also while the receive reset holds the valid low
+  assign rx_beats_held = (count != '0) || output_full || backup_full;
 
   always_ff @(posedge clk) begin
     if (rx_tlp_valid || returned) begin

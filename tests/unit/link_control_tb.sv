@@ -6,7 +6,7 @@ module link_control_tb;
   logic       reset = 1'b1;
   logic [3:0] link_state = 4'd0;
   logic       credit_rx_empty = 1'b0;
-  logic       rx_tlp_valid = 1'b0;
+  logic       rx_beats_held = 1'b0;
   logic       fc_valid = 1'b0;
   logic [1:0] fc_kind = '0;
   logic [1:0] fc_class = '0;
@@ -33,7 +33,7 @@ module link_control_tb;
     .reset(reset),
     .link_state(link_state),
     .credit_rx_empty(credit_rx_empty),
-    .rx_tlp_valid(rx_tlp_valid),
+    .rx_beats_held(rx_beats_held),
     .dllp_fc_valid(fc_valid),
     .dllp_fc_kind(fc_kind),
     .dllp_fc_class(fc_class),
@@ -228,9 +228,9 @@ module link_control_tb;
     link_state = 4'd3;
     credit_rx_empty = 1'b1;
     for (int beat = 0; beat < 10; beat++) begin
-      rx_tlp_valid = 1'b1;
+      rx_beats_held = 1'b1;
       wait_cycles(1);
-      rx_tlp_valid = 1'b0;
+      rx_beats_held = 1'b0;
       wait_cycles(1);
     end
     check("no DL_Init while the receive bus offers beats", dl_state == 2'd0);
@@ -238,6 +238,22 @@ module link_control_tb;
     check("no DL_Init before 7 quiet cycles", dl_state == 2'd0);
     wait_cycles(2);
     check("DL_Init after 7 quiet cycles", dl_state == 2'd1);
+
+    // Beats kept through a receive reset, with the bus valid low all along
+    $display("link_control_tb: beats kept through a receive reset hold the empty report back");
+    credit_rx_empty = 1'b0;
+    link_state = 4'd0;
+    rx_beats_held = 1'b1;
+    wait_cycles(4);
+    link_state = 4'd3;
+    credit_rx_empty = 1'b1;
+    wait_cycles(60);
+    check("no DL_Init while beats are kept", dl_state == 2'd0);
+    rx_beats_held = 1'b0;
+    wait_cycles(7);
+    check("no DL_Init before 7 cycles without a kept beat", dl_state == 2'd0);
+    wait_cycles(2);
+    check("DL_Init after 7 cycles without a kept beat", dl_state == 2'd1);
 
     if (errors == 0) $display("PASS");
     else $display("FAIL");

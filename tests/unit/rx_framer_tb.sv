@@ -94,6 +94,7 @@ module rx_framer_tb;
   logic [1:0]   rx_tlp_sop_dword;
   logic [1:0]   rx_tlp_eop_dword;
   logic         rx_tlp_error;
+  logic         rx_beats_held;
   logic         rx_overflow;
 
   rx_framer u_framer (
@@ -123,7 +124,7 @@ module rx_framer_tb;
     .rxf_valid, .rxf_data, .rxf_tlp_dword, .rxf_tlp_first, .rxf_tlp_last, .rxf_lcrc, .rxf_abort,
     .rx_tlp_check_valid, .rx_tlp_check_error, .rx_tlp_cut,
     .rx_tlp_valid, .rx_tlp_ready, .rx_tlp_data, .rx_tlp_sop, .rx_tlp_eop,
-    .rx_tlp_sop_dword, .rx_tlp_eop_dword, .rx_tlp_error, .rx_overflow
+    .rx_tlp_sop_dword, .rx_tlp_eop_dword, .rx_tlp_error, .rx_beats_held, .rx_overflow
   );
 
   // Bookkeeping
@@ -602,6 +603,22 @@ module rx_framer_tb;
   always @(posedge clk) begin
     if (rx_core_reset && reset_previous && rx_tlp_valid && !core_reset) fail("rx_tlp_valid during receive reset");
     reset_previous = rx_core_reset;
+  end
+
+  // From the second cycle of a receive reset nothing more is written, so a beat that leaves after
+  // the reset and before the next framer beat must have shown on rx_beats_held all along
+  bit held_reset_previous = 1'b0;
+  bit held_gap = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) held_gap = 1'b0;
+    else if (rx_core_reset && held_reset_previous && !rx_beats_held) held_gap = 1'b1;
+    else if (!rx_core_reset && rxf_valid) held_gap = 1'b0;
+    if (!rx_core_reset && held_gap && rx_tlp_valid && rx_tlp_ready) begin
+      fail("beat kept over a receive reset with rx_beats_held low during the reset");
+      held_gap = 1'b0;
+    end
+    held_reset_previous = rx_core_reset;
   end
 
   // Check DLLP decode
