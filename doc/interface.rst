@@ -452,10 +452,14 @@ credit release and a good TLP of the same class  Both count: allocated and consu
 in the same cycle                                separate counters.
 credit release outside DL_Active, or in the      Ignored.
 cycle the link goes down
-ACK and NAK in one received beat                 The NAK wins, with its own sequence number. The
-                                                 ACK's progress is taken from the next ACK. A
-                                                 DLLP belongs to the beat in which its last dword
-                                                 arrives.
+two ACKs, two NAKs, or an ACK and a NAK in one   The beat acts as one DLLP. If the second's sequence
+received beat                                    number is 1 to 2048 before the first's, modulo 4096,
+                                                 that DLLP is the first alone. Otherwise it carries
+                                                 the second's sequence number and is a NAK if either
+                                                 of them is one. Unless one of them names a TLP not
+                                                 yet sent, this is the outcome of the two taken in
+                                                 link order. A DLLP belongs to the beat in which its
+                                                 last dword arrives.
 two flow-control DLLPs in one beat               Both are reported on ``credit_tx_limit_*``, in link
                                                  order, in consecutive cycles.
 ACK that purges entries while a replay runs      Entries the replay has not started are skipped. A

@@ -597,17 +597,15 @@ FC_INIT1 to FC_INIT2               FC_INIT2 begins (``initfc_phase`` high) in th
                                    completing the three classes, one cycle before the
                                    subsystem's port shows it. An InitFC1 that the framer
                                    takes in that cycle still leaves as InitFC1, and none
-                                   leaves later. If the framer takes none in that cycle and
-                                   the set has a DLLP pending (the next class of a set under
-                                   way, or P once the period has run), that class leaves
-                                   first, as InitFC2, when the next cycle is a data beat, and
-                                   the set goes on with NP and Cpl. The first InitFC2 set is
-                                   then P, NP, Cpl, or NP, NP, Cpl, or Cpl, NP, Cpl.
-                                   Otherwise the InitFC2 sets start with P in the first data
-                                   beat from the second cycle after. Either way the next
-                                   InitFC2 P goes in the first data beat at least 64 cycles
-                                   after the first InitFC2. Earlier releases switch in the
-                                   same way
+                                   leaves later. The transmitter offers no InitFC in that
+                                   cycle, so the InitFC2 sets start with P in the first data
+                                   beat from the second cycle after, wherever the InitFC1 set
+                                   stood, and every set goes P, NP, Cpl. The next InitFC2 P
+                                   goes in the first data beat at least 64 cycles after the
+                                   first. Releases 1.0 to 1.2 offer the InitFC in that cycle
+                                   too, so their first InitFC2 set can begin with the class
+                                   that the InitFC1 set had reached (NP, NP, Cpl or Cpl, NP,
+                                   Cpl)
 =================================  ==========================================================
 
 The change leaves the rest of the transmitter alone. The DLLP order (NAK, an
@@ -693,9 +691,10 @@ dl_init    on every port: DL_Init from the L0 entry with the far end silent for 
            and the next P must reach the far end within 16 cycles; the link down inside an
            InitFC1 set (the framer has taken none, P alone, or P and NP of it), after which
            the next entry must start a new set at P. The first set of every entry and of
-           every FC_INIT2 is timed with the rest. The far end stops decoding when the link
-           leaves L0, so the lanes at a cut are not checked. The run fails unless the sets
-           met a SKP block, the stall cycle and an EDS, and a set was split by a SKP block.
+           every FC_INIT2 is timed with the rest and must begin with P. The far end stops
+           decoding when the link leaves L0, so the lanes at a cut are not checked. The run
+           fails unless the sets met a SKP block, the stall cycle and an EDS, and a set was
+           split by a SKP block.
            At the end every port takes a link down under back-to-back traffic, the odd
            ports with ``rx_tlp_ready`` low for 200 cycles over it; no TLP handed over before
            the switch core sees ``link_dl_up`` low may go out on the next link, and no TLP
