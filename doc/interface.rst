@@ -264,8 +264,9 @@ under way and starts no other until ``link_dl_up`` is high again.
 ``link_dl_up`` is high in DL_Active, from a register, and follows a change of
 ``link_state`` by 3 cycles. ``link_retrain`` pulses for one cycle on the
 fourth replay in a row without an ACK or NAK that purged an entry, on a
-framing error, on an elastic-buffer error while the lanes are not deskewed
-(see *Elastic-buffer registers*), and on a write of 1 to CONTROL bit 0.
+framing error, on an elastic-buffer error while the lanes are not deskewed,
+on any deskew fault between L0 entry and the first SDS (see *Elastic-buffer
+registers*), and on a write of 1 to CONTROL bit 0.
 
 Ring host
 =========
@@ -402,11 +403,23 @@ lanes stop, drop what they hold and restart together behind the synchronized
 write pointer once every lane is live again. When the lanes were deskewed,
 the receive framer takes the error as a framing error. It discards every TLP
 and DLLP up to the next SDS, closes an open TLP with ``eop`` and ``error``,
-counts FRAMING_ERROR and pulses ``link_retrain``. When they were not, as
-between L0 entry and the SDS, the recorded error pulses ``link_retrain``
-itself while the link is in L0, and FRAMING_ERROR does not count. TLPs lost
-meanwhile come back by NAK or the replay timer. The status bit is set in
-either case, so that you can tell a buffer error from other framing errors.
+counts FRAMING_ERROR and pulses ``link_retrain``. When they were not,
+FRAMING_ERROR does not count, and the tile pulses ``link_retrain`` itself
+while the link is in L0. After a fault in a deskewed stream, until the next
+SDS, it does so once the error is recorded. TLPs lost meanwhile come back by
+NAK or the replay timer. The status bit is set in either case, so that you
+can tell a buffer error from other framing errors.
+
+Between L0 entry and the first SDS, every deskew fault pulses ``link_retrain``
+two cycles after it, a buffer error or another, because the restart that
+follows can lie past the only SDS of the entry. When one lane finds no block
+alignment at the entry, for example because its EIEOS carries a bad sync
+header, or comes more than 8 words after the others, the other lanes hold at
+the SDS until one of them overflows or the hold has lasted 20 cycles.
+``link_retrain`` then pulses at most 22 cycles after the first lane began to
+hold, so that the next L0 entry can complete DL_Init or bring the receive
+direction back. Such an entry sets no bit in EB_ERROR_STATUS and does not
+count FRAMING_ERROR, so the retrain is its only trace.
 
 ``core_rst_n`` returns EB_WATERMARK to 0E06h and EB_ERROR_STATUS to 0.
 ``rx_rst_n`` alone keeps both. A buffer error in the cycle in which a receive

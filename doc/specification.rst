@@ -355,13 +355,31 @@ of a running lane are all recorded.
 
 Before the SDS that follows L0 entry, and after a fault until the next SDS,
 the lanes are not deskewed and the framer takes no framing error from them.
-A buffer error that starts while ``rxb_aligned`` is low therefore asks for
-the retrain itself: its record raises a request to ``link_control``, which
-pulses ``link_retrain`` when the link is in L0. Without it an error in that
-window would leave the lanes running past the SDS, and DL_Init would never
-complete.
+The front end then asks ``link_control`` for the retrain itself, and
+``link_control`` pulses ``link_retrain`` when the link is in L0. Without the
+request DL_Init would never complete, and after a RECOVERY in DL_Active the
+receive direction would stay down.
+
+From L0 entry until the first ``rxb_sds`` pulse, every deskew fault asks for
+the retrain in the cycle after it (``entry_fault`` of the front end), whatever
+its cause. The fault restarts the lanes 10 words behind their write pointers,
+which can lie past the only SDS of the entry. A buffer error in that window
+asks through the fault and not again through its record. The usual cause is
+a lane that never reaches the SDS, because its EIEOS was corrupted and it
+found no block alignment, or because it comes more than 8 words after the
+others. The other lanes then hold at the SDS until one of them overflows or
+the hold has lasted 20 cycles, so ``link_retrain`` follows at most 22 cycles
+after the first lane began to hold. The overflow of that wait is not recorded,
+as above, and FRAMING_ERROR does not count, so ``link_retrain`` is the only
+trace of such an entry.
+
+After a fault in a deskewed stream, until the next SDS, the framer has already
+asked for the retrain. A buffer error that starts there while ``rxb_aligned``
+is low asks again through its record.
 
 The table counts cycles from the cycle X in which a buffer raises its error.
+A deskew fault of another kind in cycle X before the first SDS after L0 entry
+pulses ``link_retrain`` in cycle X + 2.
 
 ==================================  ============  ============
 Event                               Overflow      Underflow
@@ -369,8 +387,10 @@ Event                               Overflow      Underflow
 record register high                X + 1         X + 6
 status bit reads set                X + 2         X + 7
 ``link_retrain``, lanes deskewed    X + 4         X + 4
-``link_retrain``, lanes not         X + 2         X + 7
-deskewed
+``link_retrain``, before the first  X + 2         X + 2
+SDS after L0 entry
+``link_retrain``, after a fault     X + 2         X + 7
+until the next SDS
 ==================================  ============  ============
 
 A clearing write acts at the end of its access cycle W, and a write of 1 to
@@ -509,7 +529,13 @@ buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 
                  lane's bit alone; then, with EB_ERROR_STATUS 0 and one retrain each, four bad sync
                  headers on one lane, random bits on the lanes in RECOVERY, and a one-bit slip and
                  one bad sync header of one lane in L0, the last two also with RECOVERY 400 cycles
-                 after the retrain request
+                 after the retrain request; then L0 entries at which the lanes cannot deskew: lane p
+                 mod 4's EIEOS with sync header 11b after a link down, the same on lane p + 1 mod 4
+                 after RECOVERY in DL_Active, and lane p + 2 mod 4 24 words late after RECOVERY. Each
+                 must give one ``link_retrain`` within 62 cycles of the entry at the port, with
+                 EB_ERROR_STATUS 0 and FRAMING_ERROR unchanged. After the link down ``link_dl_up``
+                 must rise within 185 cycles of the entry, and after RECOVERY a TLP must arrive
+                 within 400 cycles of the retrain
 margins          on every port the highest DROP that the register takes, which must be 14, on all lanes
                  at +5,600 ppm for 4,000 cycles with lane 3 eight words late and each lane delayed by
                  its own number of bits (no error allowed); then ADD 5 at -5,600 ppm and three
