@@ -210,8 +210,10 @@ one of 5 as 6.
 
 ``rx_tlp_valid`` is 0 during the core reset and from the second cycle of the
 receive reset. Beats already in the skid buffer when the receive reset starts
-leave after it. At the subsystem's ports ``port<P>_rx_tlp_valid`` follows the
-tile's one cycle later, after the beats that the relay station already holds.
+leave after it, also when the link has gone down meanwhile. At the subsystem's
+ports ``port<P>_rx_tlp_valid`` follows the tile's one cycle later, after the
+beats that the relay station already holds. A port whose link goes down stays
+in DL_Inactive until such beats have left (see *Credits*).
 
 Credits
 =======
@@ -228,11 +230,14 @@ is not in DL_Active are ignored. The initial credits advertised are P 32 header 
 TLP of this port, and low from the cycle after it takes the last beat of a TLP
 that it keeps until it frees that TLP. After the link goes down, the port
 stays in DL_Inactive until it has seen ``credit_rx_empty`` high with no
-received beat still on its way. The tile counts the report only once
-``rx_tlp_valid`` has been low for 7 cycles in DL_Inactive, and at the top the
-band register holds it low while the receive relay station holds a beat. No
-TLP of the old link can then reach the switch core after the report, so the
-initial credits advertised on the next DL_Init are all free.
+received beat still on its way. The tile counts the report only once its skid
+buffer and output registers have held no beat for 7 cycles in DL_Inactive, and
+at the top the band register holds it low while the receive relay station
+holds a beat. The receive reset holds ``rx_tlp_valid`` low but keeps the beats
+in the skid buffer, so when it meets a link down, in either order, the report
+waits until the reset has ended and those beats have left. No TLP of the old
+link can then reach the switch core after the report, so the initial credits
+advertised on the next DL_Init are all free.
 
 ``credit_tx_limit_valid`` pulses for one cycle for each InitFC1, InitFC2 or
 UpdateFC received, with the class and the header and data values exactly as

@@ -1293,12 +1293,16 @@ The data link layer is in DL_Inactive while the physical link is down, and
 after that until ``credit_rx_empty`` has been seen high. The switch core
 drives ``credit_rx_empty`` high when its receive buffers for the port are
 empty, so the initial credits advertised afterwards are all free. The report
-counts only after the receive bus has offered no beat for 7 cycles in
-DL_Inactive, because received TLPs of the old link still leave the framer in
-the first 6 cycles and a beat that the switch core holds back returns within
-two. At the top the band register also holds ``credit_rx_empty`` low while
-the receive relay station holds a beat. DL_Init then
-sends InitFC1 for P, NP and Cpl, repeated every 64 cycles (FC_INIT1). After
+counts only after ``rx_tlp_output`` has held no beat for 7 cycles in
+DL_Inactive (``rx_beats_held`` low, with the skid buffer, the output register
+and the backup register empty), because received TLPs of the old link still
+leave the framer in the first 6 cycles. The count follows the beats held and
+not ``rx_tlp_valid``, because the receive reset holds the valid low while the
+skid buffer keeps its beats for after the reset. A receive reset that meets a
+link down therefore holds the port in DL_Inactive until the reset has ended
+and the kept beats have left. At the top the band register also holds
+``credit_rx_empty`` low while the receive relay station holds a beat. DL_Init
+then sends InitFC1 for P, NP and Cpl, repeated every 64 cycles (FC_INIT1). After
 InitFC1 or InitFC2 of all three classes has been received it sends InitFC2
 (FC_INIT2), and on the first InitFC2 or UpdateFC received it enters DL_Active.
 The state is coded 0 DL_Inactive, 1 FC_INIT1, 2 FC_INIT2 and 3 DL_Active.
@@ -1425,7 +1429,8 @@ A reset of one domain alone has this effect:
   halves, deskew, framer and LCRC check. Link-layer state (sequence numbers,
   replay buffer, credits and DL state) is kept. An open receive TLP is closed
   with ``eop`` and ``error``, and TLPs in flight are lost and recovered by a
-  NAK or the replay timer. A TLP whose LCRC is checked before
+  NAK or the replay timer. Beats already in the skid buffer are kept and leave
+  after the reset. A TLP whose LCRC is checked before
   ``rx_core_reset_clocked`` takes effect is delivered without error and
   counted in NEXT_RCV_SEQ, and no later one is counted.
 - ``core_rst_n`` alone resets the whole port except the ring side of the ring
@@ -1717,7 +1722,9 @@ clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew; four 
                 to three EIEOS from the first L0 cycle on a new bit offset, after which a TLP
                 must arrive with EB_ERROR_STATUS 0 and no ``link_retrain``
 resets          each reset alone in mid-traffic at 24 ns, ``rx_rst_n`` with the lane clocks
-                stopped, all together, and an access in the first cycle after each release
+                stopped, two link downs a port in a receive ready hold of 1 to 4 cycles with
+                ``rx_rst_n`` low 0 to 2 cycles later for 300 to 800 cycles, all together, and
+                an access in the first cycle after each release
 ring            every register of every tile, unknown addresses, force retrain, tiles in
                 core reset
 credits         receive ready held low 1 to 20 cycles at every beat of 2-beat and 17-beat
@@ -1728,7 +1735,9 @@ credits         receive ready held low 1 to 20 cycles at every beat of 2-beat an
 Every run checks that each TLP arrives once, in order and bit-exact in both
 directions, that every sop has one eop, that ``tx_tlp_valid`` has no gap inside
 a TLP, that the tile's lane stream is legal (EIEOS and SDS on every L0 entry,
-tokens, CRCs, SKP within 37 blocks), and that no credit drifts.
+tokens, CRCs, SKP within 37 blocks), that no credit drifts, and that no beat
+of an old link reaches the receive port after the far end has taken the tile's
+first InitFC1 of the next link.
 
 The transmit figure counts, at the lane outputs, every dword except an
 avoidable IDL, one sent while a TLP or DLLP was ready and the framing rules let
