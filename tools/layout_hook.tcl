@@ -19,3 +19,10 @@ proc repair_extracted_timing {setup_margin hold_margin extraction_rules drc_repo
         -hold_args [list -hold_missed_only] \
         -route_args [list -output_drc $drc_report]
 }
+
+# Leave out the repairs against crosstalk
+# Unasked, repair buffers nets into and over hardened blocks against noise from
+# their neighbours. No limit asks for it, and sign-off times without crosstalk.
+proc drop_noise_repair {} {
+    set_signoff_parts -noise_cures 0
+}
