@@ -48,6 +48,16 @@ if {$route_stage eq "global"} {
     # A second full route of the repaired placement finds a new solution, and
     # one such left a gcell at the spine's north-east corner one track over.
     global_route -start_incremental -allow_congestion
+
+    # Leave crosstalk out of the repairs that follow
+    # The router's own cures of noise put about 60 buffers on nets into the
+    # tiles here, against no limit, and one of them, on a net of tile 0 that
+    # it moved into the spine below the north-east corner, left that corner
+    # one track over; without them 9 buffers go in for slew.
+    if {[info commands drop_noise_repair] eq ""} {
+        error "route: no drop_noise_repair; LAYOUT_HOOK must name the tool setup's hook"
+    }
+    drop_noise_repair
     repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
     repair_scan_enable
     repair_timing -setup -setup_margin $settings(setup_margin)
