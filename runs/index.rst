@@ -118,6 +118,19 @@ repair-5               top (spine)   7_finish         36.5       0          15.2
 signoff-tile-c1        link_tile     SIGNOFF OPEN     4.2        0          8.7        n/a         0      7,454       signoff-c on 4692341: open on the power goal (39.36 mW)
 signoff-top-c1         top (spine)   SIGNOFF OPEN     43.7       0          10.4       n/a         0      3,899       signoff-c: power goal (335.3 mW), ir (tool, 6.40%), levels
 signoff-c              both levels   own checks       41.2       0          10.2       0           0      n/a         flat timing (shown), every own check but top-drop (no SciPy; passed after)
+rebuild-5f2515f        link_tile     9_finish         3.9        0          10.1       0           0      7,522       5f2515f on a new machine: as repair-4
+rebuild-5f2515f        top (spine)   7_finish         36.5       0          15.2       0           0      4,194       5f2515f on a new machine: as repair-5
+repair-6               link_tile     9_finish         3.3        0          12.1       0           0      7,541       c221678: the four mends of the second pass
+repair-6               top (spine)   6_global_route   52.6       0          15.0       1           n/a    n/a         noise buffer moved a tile 0 net across the NE corner; a248657
+top-r6-cut20           top (spine)   6_global_route   52.9       0          15.0       35          n/a    n/a         repair-6 tree, 20% more M2, M4, M6 reserve in the corner rows
+top-r6-cut5            top (spine)   6_global_route   54.4       0          15.0       1           n/a    n/a         repair-6 tree, 5% more M4 reserve in the corner rows
+top-r6-r100            top (spine)   6_global_route   52.6       0          15.0       1           n/a    n/a         repair-6 tree, 100 congestion rounds
+top-r6-full            top (spine)   6_global_route   53.7       0          6.3        1           n/a    n/a         repair-6 tree, a full global route after the repair
+top-r6-quiet           top (spine)   6_global_route   52.6       0          15.0       0           n/a    n/a         repair-6 tree, no noise cures in the repair
+repair-7               top (spine)   7_finish         52.6       0          15.2       0           0      4,160       a248657 on repair-6's tile; flat passes
+signoff-tile-d1        link_tile     SIGNOFF OPEN     4.6        0          11.1       n/a         0      7,472       signoff-d on a248657: open on the power goal (39.23 mW)
+signoff-top-d1         top (spine)   SIGNOFF OPEN     53.3       0          13.3       n/a         0      3,865       signoff-d: power goal (334.2 mW), ir (tool, 6.38%), levels
+signoff-d              both levels   own checks       42.5       0          12.8       0           0      n/a         flat timing (shown), every own check and broken twin passed
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze
@@ -168,3 +181,4 @@ Records
    release-1.2
    power-revb
    release-1.2-repairs
+   release-1.2-repairs-2

@@ -15,31 +15,38 @@ RAMs a tile).
 
 *link_tile of revision B, 278.964 x 69.660 um, lane edge east (right), spine
 edge west, replay RAMs turned with their read data toward the link zone (run
-repair-4, signed off in run signoff-c, drawn by `scripts/layout_picture.py`,
+repair-6, signed off in run signoff-d, drawn by `scripts/layout_picture.py`,
 `make layout-picture`).*
 
 ![link_subsystem layout](doc/images/link_subsystem.png)
 
 *link_subsystem of revision B, 668.196 x 316.440 um: tiles 0 to 3 east (R0),
 4 to 7 west (mirrored), the spine and the north band with the switch-core
-pins (run signoff-c, drawn by `scripts/layout_picture.py`, `make
-layout-picture-top`).*
+pins (run repair-7, signed off in run signoff-d, drawn by
+`scripts/layout_picture.py`, `make layout-picture-top`).*
 
-**Status of main.** Main is release 1.2 with eight defects of its RTL
-mended, each with a test that fails on release 1.2's RTL (`d707a2e`) and
-passes now (doc/verification.rst, *Repairs of release 1.2*):
+**Status of main.** Main is release 1.2 with twelve defects of its RTL
+mended in two passes, each with a test that fails on the RTL before its mend
+and passes now (doc/verification.rst, *Repairs of release 1.2* and *Second
+repairs of release 1.2*):
 
 - A NAK or replay request that starts no replay no longer cuts a TLP on the
   lanes: the replay reader holds its reads for a start only at a TLP
-  boundary. An ACK or NAK older than a running purge's end changes nothing.
+  boundary. An ACK or NAK older than a running purge's end changes nothing,
+  and of two ACKs or NAKs in one received beat an older one in the later
+  slot changes nothing either.
 - The receive front end starts afresh on every L0 entry: outside L0 the
   gearboxes drop alignment and the deskew holds every lane, so what the
   lanes carry there leaves no state, error record or retrain. An overflow
   that only the wait at a hold for another lane explains is not recorded.
+  Every deskew fault between L0 entry and the first SDS, such as a lane
+  whose EIEOS was lost, pulses `link_retrain`, so DL_Init completes at the
+  next entry.
 - At a link down the transmit relay stations drop what they hold and take,
-  and DL_Init waits until no old receive beat is on its way, so no TLP of an
-  old link reaches the next one in either direction (interface, *Link state
-  and retrain*).
+  and DL_Init waits until no old receive beat is on its way or kept in the
+  tile, also over a receive reset, so no TLP of an old link reaches the next
+  one in either direction (interface, *Link state and retrain*, *Credits*).
+- Every InitFC2 set goes P, NP, Cpl, the first included.
 - Logic that a reset must keep reads a copy of the reset that asserts at a
   clock edge, and the ring node answers a core reset through its own
   acknowledge toggle, so the order in which its synchronizers see the reset
@@ -47,24 +54,26 @@ passes now (doc/verification.rst, *Repairs of release 1.2*):
 - RX_BAD_DLLP counts both bad DLLPs of a beat, and RX_BAD_TLP leaves out a TLP
   cut by a link down.
 
-Both levels were laid out again (record
-[Release 1.2 repairs](runs/release-1.2-repairs.rst)). The subsystem's route
-stage keeps its first global routes, its route reserve on M3 to M7 is 8%,
-its M5 and M6 straps stop short of the spine's two top corners, where about
-650 nets turn, the tiles' lead over the stations ends at or above its target,
-and its shared south pins are drawn at release 1.1's places; the tile's new
-L0 synchronizers sit in the lane zone. One `make signoff` on main at
-`4692341` (run signoff-c) gave:
+Both levels were laid out again after each pass (records
+[Release 1.2 repairs](runs/release-1.2-repairs.rst) and
+[Release 1.2 repairs, second pass](runs/release-1.2-repairs-2.rst)). The
+subsystem's route stage keeps its first global routes and leaves the
+router's own cures of crosstalk out of its repair after them, its route
+reserve on M3 to M7 is 8%, its M5 and M6 straps stop short of the spine's
+two top corners, where about 650 nets turn, the tiles' lead over the
+stations ends at or above its target, and its shared south pins are drawn at
+release 1.1's places; the tile's L0 synchronizers sit in the lane zone. No
+ECO was needed, so no ECO script or patch is left over. One `make signoff`
+on main at `a248657` (run signoff-d) gave:
 
 | Level | Sign-off | Open |
 |---|---|---|
-| link_tile | SIGNOFF OPEN (signoff-tile-c1) | the power goal: 39.36 mW against 38.0 mW |
-| link_subsystem | SIGNOFF OPEN (signoff-top-c1) | the power goal (335.3 mW against 330 mW), `ir` (tool item, 6.40%), and the tile's run, which stands open |
+| link_tile | SIGNOFF OPEN (signoff-tile-d1) | the power goal: 39.23 mW against 38.0 mW |
+| link_subsystem | SIGNOFF OPEN (signoff-top-d1) | the power goal (334.2 mW against 330 mW), `ir` (tool item, tried again, 6.38%), and the tile's run, which stands open |
 
 Every other check of sign-off passed at both levels, and so did every own
-check and its broken twin, the drop estimate after SciPy was installed on the
-machine that ran it. The release runs (`--release`) were not repeated. The
-documents also state, after a reading against release 1.2, the front-end
+check and its broken twin. The release runs (`--release`) were not repeated.
+The documents also state, after a reading against release 1.2, the front-end
 latency F (18 to 20 cycles), the loop figures as bounds (ACK turnaround at
 most 15 cycles, NAK to the first replayed dword at most 13), the drain rule
 at the subsystem's ports, the switch to FC_INIT2 and fifteen rules that a
@@ -170,69 +179,69 @@ come out up to 20 ps off the lead set for them (record *Tile, revision B
 layouts*). The records *Release 1.1 power* and *Release 1.1 hold cells* give
 the causes that each change answers.
 
-Every target, from run signoff-c (`make signoff` on `4692341`) unless the
+Every target, from run signoff-d (`make signoff` on `a248657`) unless the
 row names another run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +4.2 ps, hold +8.7 ps; top setup +43.7 ps, hold +10.4 ps (extracted, every mode and corner) | signoff-tile-c1, signoff-top-c1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +4.6 ps, hold +11.1 ps; top setup +53.3 ps, hold +13.3 ps (extracted, every mode and corner) | signoff-tile-d1, signoff-top-d1 |
 | Flow's setup and hold guard bands | 10 and 15 ps, not lowered | 10 and 15 ps at both levels | flow settings |
-| Flat timing across both levels | every clock, both modes, both corners | func setup +41.2 ps, hold +10.2 ps; shift +203.5 ps and +10.2 ps; every tile budget and reset share met in all eight positions | signoff-c (`flat-timing`) |
-| Scan shift at 100 MHz | 10 ns | 17 tile chains (9,288 flops, longest 660) and 144 top chains (79,210 flops, longest 691) shift bit by bit | signoff-c |
-| Four-state reset check | no x after reset | passes on the RTL and the routed tile | signoff-c (`xprop`) |
-| Tile outline, pins | release 1.1's abstract | 278.964 x 69.660 um (19,432.6 um2 of 19,433); outline, pin names, shapes, layers and order equal the table | signoff-tile-c1, signoff-c (`pin-check`) |
-| Subsystem outline, ports | release 1.1's | 668.196 x 316.440 um (211,443.9 um2 of 211,500); ports and pin positions equal the table | signoff-top-c1, signoff-c (`pin-check-top`) |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 40,175 synthesized, 47,541 placed | signoff-tile-c1 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,723 synthesized, 29,330 placed | signoff-top-c1 |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-c1, signoff-top-c1 |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +42.5 ps, hold +12.8 ps; shift +181.7 ps and +12.8 ps; every tile budget and reset share met in all eight positions | signoff-d (`flat-timing`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile chains (9,292 flops, longest 666) and 144 top chains (79,242 flops, longest 691) shift bit by bit | signoff-d |
+| Four-state reset check | no x after reset | passes on the RTL and the routed tile | signoff-d (`xprop`) |
+| Tile outline, pins | release 1.1's abstract | 278.964 x 69.660 um (19,432.6 um2 of 19,433); outline, pin names, shapes, layers and order equal the table | signoff-tile-d1, signoff-d (`pin-check`) |
+| Subsystem outline, ports | release 1.1's | 668.196 x 316.440 um (211,443.9 um2 of 211,500); ports and pin positions equal the table | signoff-top-d1, signoff-d (`pin-check-top`) |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 40,239 synthesized, 47,936 placed | signoff-tile-d1 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,723 synthesized, 29,270 placed | signoff-top-d1 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-d1, signoff-top-d1 |
 | Transmit and receive lane bits a cycle a port | >= 126.0 | 126.03 and 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | at most 15 (14 with F = 19) | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | at most 13 (12 with F = 19) | bench `latency` |
 | InitFC set interval in DL_Init | next P at least 64 cycles after the last | every set of every port to the cycle | bench `dl_init` |
-| SLVT share | <= 32% of cells | tile 6.5%, spine 0.2%, flat 6.0% | signoff-c (`vt-mix`) |
-| Static IR drop, tile share | <= 0.8% | 0.41% | signoff-tile-c1 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.34% VDD, 1.40% VSS (sum with the tile 1.75% and 1.81%, limit 3%); sign-off's point-load figure stays a tool item (6.40%) | signoff-c, signoff-top-c1 |
-| Design rules | no judged marker | none at either level | signoff-tile-c1, signoff-top-c1 |
-| Line and branch coverage | >= 90% | tile 99.86% and 99.52%, top 99.87% and 99.54% | signoff-tile-c1, signoff-top-c1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 90.0% and 95.0% (survivors 10, 12, 29), top 93.3% and 90.0% (survivors 0, 5, 90) | signoff-tile-c1, signoff-top-c1 |
-| Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-c1, signoff-top-c1 |
-| Tile power (revision B) | <= 38.0 mW | 39.36 mW, open | signoff-tile-c1 |
-| Subsystem power (revision B) | <= 330 mW | 335.3 mW, open | signoff-top-c1 |
-| Hold cells, tile (revision B) | <= 1,000 | 1,792, open | signoff-c (`revision-report`) |
-| Hold cells, top level (revision B) | <= 2,000 | 1,746 | signoff-c (`revision-report`) |
-| Core-clock register skew at SS, tile (revision B) | <= 50 ps | 65.8 ps, open | signoff-c (`revision-report`) |
-| Placed cells, both levels (revision B) | <= 425,000 (tile 48,750, top level 35,000) | 409,658 (47,541 and 29,330) | signoff-tile-c1, signoff-top-c1 |
-| Global-route overflow before detailed routing (revision B) | 0 at both levels | 0 and 0 | signoff-c (`revision-report`) |
-| Spare cells (revision B) | about 1% of the tile's cells in every zone, within about 30 um of any register | worst group 22.5 um in the tile; spare-check passes at both levels | signoff-c (`spare-check`, `spare-check-top`) |
+| SLVT share | <= 32% of cells | tile 7.2%, spine 2.1%, flat 6.8% | signoff-d (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.41% | signoff-tile-d1 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.34% VDD, 1.39% VSS (sum with the tile 1.75% and 1.80%, limit 3%); sign-off's point-load figure stays a tool item (6.38%) | signoff-d, signoff-top-d1 |
+| Design rules | no judged marker | none at either level | signoff-tile-d1, signoff-top-d1 |
+| Line and branch coverage | >= 90% | tile 99.86% and 99.52%, top 99.87% and 99.54% | signoff-tile-d1, signoff-top-d1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 95.0% (survivors 10, 12, 22, 29, 90), top 93.3% and 90.0% (survivors 0, 5, 90, 93) | signoff-tile-d1, signoff-top-d1 |
+| Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-d1, signoff-top-d1 |
+| Tile power (revision B) | <= 38.0 mW | 39.23 mW, open | signoff-tile-d1 |
+| Subsystem power (revision B) | <= 330 mW | 334.2 mW, open | signoff-top-d1 |
+| Hold cells, tile (revision B) | <= 1,000 | 1,923, open | signoff-d (`revision-report`) |
+| Hold cells, top level (revision B) | <= 2,000 | 1,717 | signoff-d (`revision-report`) |
+| Core-clock register skew at SS, tile (revision B) | <= 50 ps | 79.2 ps, open | signoff-d (`revision-report`) |
+| Placed cells, both levels (revision B) | <= 425,000 (tile 48,750, top level 35,000) | 412,758 (47,936 and 29,270) | signoff-tile-d1, signoff-top-d1 |
+| Global-route overflow before detailed routing (revision B) | 0 at both levels | 0 and 0 | signoff-d (`revision-report`) |
+| Spare cells (revision B) | about 1% of the tile's cells in every zone, within about 30 um of any register | worst group 25.1 um in the tile; spare-check passes at both levels | signoff-d (`spare-check`, `spare-check-top`) |
 
 The open items, each in `signoff/pending`:
 
-- The tile's power goal: 39.36 mW against 38.0 mW (release 1.2: 40.34 mW).
+- The tile's power goal: 39.23 mW against 38.0 mW (release 1.2: 40.34 mW).
   Clock gating of every enable set of eight (run gating-1), of the sets whose
   enable is on in at most a fifth of the cycles (gating-2), and the revision's
   tree, scan order and hold repair (signoff-tile-b2) each fell short. The
   flops that are clocked in every cycle, the RAMs at their specified 14.1 mW
   and the clock network remain (record *Tile power, revision B*).
-- The subsystem's power goal: 335.3 mW against 330 mW, which follows from
+- The subsystem's power goal: 334.2 mW against 330 mW, which follows from
   the tile's.
-- The tile's hold cells (1,792 against 1,000) and core-clock skew (65.8 ps
+- The tile's hold cells (1,923 against 1,000) and core-clock skew (79.2 ps
   against 50 ps), from the revision report. Most hold cells sit on the lane
   data inputs, whose minimum input delay the constraints keep; the skew comes
   from the RAM clock lead and the gated branches.
 - `ir` at the subsystem, a tool item, tried again with signoff 1.6d: the
   command draws each tile's whole power at one point at its centre, and the
-  drop peaks at the V6 vias there (6.40% VDD and 5.85% VSS, against 2.2%).
+  drop peaks at the V6 vias there (6.38% VDD and 5.83% VSS, against 2.2%).
   The project's own estimate (`make top-drop`), which draws each tile's
   current where it enters the tile's pins, stands in for it: 1.34% (VDD) and
-  1.40% (VSS) on the top grid, 1.75% and 1.81% with the tile's own 0.41%,
+  1.39% (VSS) on the top grid, 1.75% and 1.80% with the tile's own 0.41%,
   within 2.2%, 0.8% and 3.0%.
-- The tile's setup slack is +4.2 ps at SS, the thinnest margin of the design.
+- The tile's setup slack is +4.6 ps at SS, the thinnest margin of the design.
 - The reset ports carry no input delay, so the router does not time the
   first stages of the two reset synchronizers that assert at a clock edge,
   which take a reset port at their D pins. Sign-off times them against the
   reset spread bound, and the placed-design check names them (`667ad3b`).
-  An input delay on the reset ports waits for the next layout, since it
-  changes the constraints that signoff-c ran with.
+  The layouts of the second repairs kept signoff-c's constraints, so the
+  reset ports still carry no input delay.
 - Mutant 90 of the top draw (the NAK term of the replay reader's boundary
   hold inverted) survives the subsystem bench, which sends no NAK of an entry
   that is not outstanding at a TLP boundary; the replay buffer's unit bench
