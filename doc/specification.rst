@@ -535,7 +535,10 @@ buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 
                  must give one ``link_retrain`` within 62 cycles of the entry at the port, with
                  EB_ERROR_STATUS 0 and FRAMING_ERROR unchanged. After the link down ``link_dl_up``
                  must rise within 185 cycles of the entry, and after RECOVERY a TLP must arrive
-                 within 400 cycles of the retrain
+                 within 400 cycles of the retrain. Last, an entry with eight EIEOS blocks and the
+                 lanes at a third of the rate, which underflow before the first SDS. The underflow
+                 must be recorded, FRAMING_ERROR must not change, and exactly one ``link_retrain``
+                 must come while the far end stays in L0
 margins          on every port the highest DROP that the register takes, which must be 14, on all lanes
                  at +5,600 ppm for 4,000 cycles with lane 3 eight words late and each lane delayed by
                  its own number of bits (no error allowed); then ADD 5 at -5,600 ppm and three
