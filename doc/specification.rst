@@ -1719,7 +1719,9 @@ errors          bad LCRC, sync-header flip, bad STP with a valid ACK hidden in t
                 timer limit set through the ring; counters read back; a NAK in the SKP window,
                 whose replay must start within 200 cycles; then eight SKP faults a port, among
                 them an SDS in place of one lane's SKP, after which the tile must resume at the
-                next SDS
+                next SDS. Last, with every TLP acknowledged, the far end sends four NAKs of
+                NEXT_RCV_SEQ - 1 while four two-line TLPs reach the replay buffer, one cycle
+                later at each of 12 attempts, and the TLPs must arrive whole, once and in order
 clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew; four returns a port
                 from RECOVERY (20 to 60 cycles of TS1 sets on the old block grid) to L0 with one
                 to three EIEOS from the first L0 cycle on a new bit offset, after which a TLP
