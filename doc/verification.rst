@@ -367,6 +367,140 @@ Weaknesses of these tests and repairs:
   The split test covers one phase and one register of each case, and the
   ring root's clocked reset has no test that fails on ``d707a2e``.
 
+Second repairs of release 1.2
+-----------------------------
+
+Four more defects of the RTL were mended after the first repairs. Each has a
+test that fails on the RTL of ``5f2515f`` and passes on the mended RTL, and
+the commit of each mend quotes both transcripts.
+
+==================================  ==============================================  ========================================
+Defect                              Test                                            On ``5f2515f``
+==================================  ==============================================  ========================================
+Lanes that cannot deskew after an   run ``buffer_errors``, last phase on every      no ``link_retrain`` within 62 cycles of
+L0 entry ask for no retrain, and    port: one lane's EIEOS with sync header 11b     the entry in all 24 entries (48
+DL_Init never completes             after a link down and after RECOVERY in         errors); ``rx_front_end_tb``: no retrain
+                                    DL_Active, one lane 24 words late after         request, or a record before it
+                                    RECOVERY; two scenarios of
+                                    ``rx_front_end_tb`` from reset
+Beats of the old link reach the     run ``resets``, last phase: two link downs a    11 errors; beats of the old link at the
+switch core after the empty report  port inside a ready hold of 1 to 4 cycles,      port up to 493 cycles after the far end
+when a receive reset meets the      ``rx_rst_n`` low 0 to 2 cycles later for 300    took the tile's first InitFC1 of the
+link down                           to 795 cycles; ``link_control_tb`` and a        next link
+                                    monitor of ``rx_framer_tb``
+The first InitFC2 set can begin     ``dllp_transmitter_tb``: FC_INIT2 from 1 to     36 of 544 trials out of order, 18 with
+with NP or Cpl                      136 cycles after DL_Init with four framer       the first InitFC2 mistimed; run
+                                    patterns; run ``dl_init``, whose model now      ``dl_init`` fails on port 6
+                                    wants P first in every FC_INIT2
+An older ACK or NAK in a beat's     ``replay_buffer_tb`` step 19, a DLLP receiver   ACK 20 then ACK 17 left TLPs 18 to 20
+later slot hides the newer one      in front of the replay buffer: every order of   outstanding (7 errors); the merge
+                                    two ACKs or NAKs in one beat, also across       reference of ``rx_framer_tb`` fails 3
+                                    sequence number 4095                            times
+==================================  ==============================================  ========================================
+
+The mutant draws of sign-off (run signoff-d, on ``a248657``) moved with the
+mended RTL. The tile's draw caught 86.7% of all mutants and 95.0% of control
+mutants, the top's 93.3% and 90.0% (bars 85% and 70%). With the tests of
+``114f01c`` and ``6fe56ee`` the same draws on ``84070d4`` (runs
+mutants-e-tile and mutants-e-top, bench, coverage and mutants only) caught
+90.0% and 95.0% at the tile and 93.3% and 95.0% at the top, with tile
+survivors 10, 12, 29 and 90 and top survivors 0, 5 and 93.
+
+===========  ============================================  ==================================================
+Mutant       Change                                        Status
+===========  ============================================  ==================================================
+tile 10      ``rx_framer.sv:113``, a constant bit          Open, as in release 1.2.
+tile 12      ``tx_tlp_input.sv:150``, ``lines_free`` bit   Not observable, by reasoning: with 24 index
+             5 inverted                                    entries of at most 18 lines in 512, ``lines_free``
+                                                           stays at 80 or more, and with bit 5 inverted at 48
+                                                           or more, which still passes the comparison.
+tile 22      ``rx_front_end.sv:403``, ``entry_unaligned``  Caught by run ``buffer_errors`` since ``114f01c``:
+             stuck at 0 in the rule that keeps a buffer    an underflow before the first SDS with the far end
+             error before the first SDS from asking again  held in L0 must give one ``link_retrain``; the
+             through its record                            mutant adds a second 5 cycles later (8 errors).
+tile 29      ``reset_sync.sv:27``, lane 2's reset stuck    Not observable in sign-off's two-state runs, as in
+             at 0                                          the first repairs. The four-state simulator sees
+                                                           lane 2's write pointer stay unknown in every run.
+                                                           By reasoning, a receive reset while the far end
+                                                           stays in L0 would differ, a case that no document
+                                                           states and no run makes.
+tile 90      ``credit_counters.sv:150``, the core reset    Not observable at the ports. The link-layer reset
+             stuck at 0 in the enable of the credit        follows the core reset one edge later, so the
+             limits' clock gate                            limit registers clear one cycle late, and only the
+                                                           ``credit_tx_limit_*`` fields other than valid differ
+                                                           for that cycle, while valid is low; no document
+                                                           states them without valid. A side-by-side
+                                                           simulation of both counters over 1,274 core resets
+                                                           found no other difference.
+top 0        ``rx_descrambler.sv:104``, ``held_header``  Not observable: the bit feeds only bit 32 of the
+             bit 0 stuck at 1                              elastic-buffer word, which the deskew does not read.
+top 5        ``elastic_buffer.sv:152``, ``start_count``    Not observable within the interface's 8 words of
+             bit 1 stuck at 1                              skew: the lane's start becomes a pulse every 16
+                                                           cycles, which matters only when a fresh lane's
+                                                           timer expires during a held deskew fault. Only the
+                                                           entry with a lane 24 words late starts a lane 2
+                                                           cycles later, with identical transcripts in six
+                                                           runs; not proved equivalent beyond the limit.
+top 90       ``replay_buffer.sv:486``, ``!open_tlp``       Caught by run ``errors`` since ``6fe56ee``: runs of
+             inverted in the boundary hold of the replay   four NAKs of NEXT_RCV_SEQ - 1 while four two-line
+             reader                                        TLPs go out at 12 offsets; the mutant gives the next
+                                                           TLP its predecessor's first line (bad LCRC at the
+                                                           far end, 4 errors with the mutant in tile 3).
+top 93       ``tx_framer.sv:322``, ``running`` stuck at 0  Open. The mutant never sets the replay mark, which
+             in the replay mark                            is what *Transmit framing* asks for after a NAK that
+                                                           starts no replay (EDS at beat 123); the RTL keeps
+                                                           the mark and holds the SKP interval at 37 blocks
+                                                           (see *Known weaknesses*). A test that fails on the
+                                                           mutant would have to require that deviation, so
+                                                           none was written.
+===========  ============================================  ==================================================
+
+Weaknesses of these tests and mends:
+
+- Deskew at L0 entry. If every lane loses its EIEOS, or the far end sends
+  none, no lane holds at the SDS, no fault is raised and the port waits
+  without a retrain. In the subsystem bench every case ends the wait by an
+  overflow of the held lanes; only ``rx_front_end_tb`` reaches the 20-cycle
+  hold timeout, with lanes about 15% slow. The late lane is tested after
+  RECOVERY only, not after a link down. A fault early in the window whose
+  restart still lands before the SDS now asks for a retrain that the lanes
+  did not need (untested). With a PHY that stays in L0 after the request,
+  each further fault in the window asks again. The retrain came 58 or 59
+  cycles after the entry against the bench's bound of 62. The unit bench
+  reads the deskew's internal fault, so it checks the rule and its timing
+  rather than deriving them.
+- Receive reset at a link down. The bench checks from the cycle in which the
+  far end has decoded the tile's first InitFC1, some cycles after the report
+  counts, so a beat in that gap would pass unseen; the window ends at the far
+  end's DL_Active. 11 of the 16 link downs keep beats in the tile over the
+  reset, and the bench's own random source gives the same draw on every seed.
+  A receive reset that starts long before the link down, a release before
+  the link trains, stopped lane clocks during this reset and holds longer
+  than 4 cycles are not tested. The subsystem test still passes if the
+  kept-beat signal leaves out the output register or takes the skid count
+  alone; only ``rx_framer_tb`` catches these. Leaving the backup register out
+  would open at most a one-cycle gap inside the 7-cycle count, which no test
+  shows.
+- InitFC2 order. The unit bench's framer patterns are modelled; in run
+  ``dl_init`` 3 of 84 switches met a class under way, and none had an
+  InitFC1 taken in the switch cycle. The unit bench sends no ACK or UpdateFC.
+- Tests of the survivors. The underflow before the first SDS counts the
+  ``link_retrain`` pulses over 20 cycles but does not time the one it sees,
+  so a design that asks only through the record passes it; the RTL of
+  ``5f2515f`` does. The lane rate and the eight EIEOS blocks that put the
+  underflow there are a chosen margin (with one block it moves to the SDS
+  cycle), and the status check takes any underflow bits. The NAK runs meet
+  the reader at a TLP boundary in about 3 of 12 attempts a port; the bench
+  checks that its sweep brackets the last replayed burst, not that the
+  corner is reached, so a change of the tile's latencies can leave it
+  passing without reaching it. REPLAY_COUNT is not checked there.
+- ACKs in one beat. A sequence number ahead of every TLP sent, a protocol
+  error, still hides the other DLLP of its beat, as the interface states
+  (untested). Sequence numbers exactly 2048 apart count as older (untested,
+  and out of reach with 24 replay entries). Across sequence number 4095 only
+  ACK then ACK is tested. No subsystem run puts two ACKs or NAKs in one beat,
+  so the subsystem bench's transcripts are the same with the old receiver.
+
 Known weaknesses
 ----------------
 

@@ -131,6 +131,8 @@ repair-7               top (spine)   7_finish         52.6       0          15.2
 signoff-tile-d1        link_tile     SIGNOFF OPEN     4.6        0          11.1       n/a         0      7,472       signoff-d on a248657: open on the power goal (39.23 mW)
 signoff-top-d1         top (spine)   SIGNOFF OPEN     53.3       0          13.3       n/a         0      3,865       signoff-d: power goal (334.2 mW), ir (tool, 6.38%), levels
 signoff-d              both levels   own checks       42.5       0          12.8       0           0      n/a         flat timing (shown), every own check and broken twin passed
+mutants-e-tile         link_tile     bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 90.0%, 95.0%; survivors 10, 12, 29, 90; bench 42 s
+mutants-e-top          top (spine)   bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 93.3%, 95.0%; survivors 0, 5, 93; bench 46 s
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

@@ -163,3 +163,29 @@ aims at. The new phases lengthen runs buffer_errors (19,231 to 20,551
 cycles) and resets (7,617 to 9,368 cycles); the bench of ``5f2515f`` took
 49 s on this machine under load, so most of the rise against signoff-c's
 42 s is the machine's.
+
+Tests of the survivors
+----------------------
+
+Each survivor of signoff-d's draws was read against the RTL and the
+documents. Two got a test that fails with the mutant planted by hand and
+passes on the RTL: the tile's entry-window mutant (run buffer_errors, an
+underflow before the first SDS with the far end held in L0, ``114f01c``) and
+the top's boundary-hold mutant (run errors, runs of NAKs that start no replay
+while short TLPs go out, ``6fe56ee``). The others are not observable at the
+ports or open, as doc/verification.rst gives. Sign-off's bench, coverage and
+mutants on ``84070d4``, the layouts unchanged:
+
+==============  ===================  ===================  ====================
+Run             All mutants          Control mutants      Survivors
+==============  ===================  ===================  ====================
+signoff-tile-d1 86.7% (26 of 30)     95.0% (19 of 20)     10, 12, 22, 29, 90
+mutants-e-tile  90.0% (27 of 30)     95.0% (19 of 20)     10, 12, 29, 90
+signoff-top-d1  93.3% (28 of 30)     90.0% (18 of 20)     0, 5, 90, 93
+mutants-e-top   93.3% (28 of 30)     95.0% (19 of 20)     0, 5, 93
+==============  ===================  ===================  ====================
+
+The bench took 42 s in the tile's run and 46 s in the top's, the two
+side by side. The top's mutant 93 does what *Transmit framing* asks for
+after a NAK that starts no replay, where the RTL keeps the replay mark and
+holds the SKP interval at 37 blocks; it stays listed.

@@ -203,7 +203,7 @@ row names another run:
 | Static IR drop, top share | <= 2.2% | own estimate 1.34% VDD, 1.39% VSS (sum with the tile 1.75% and 1.80%, limit 3%); sign-off's point-load figure stays a tool item (6.38%) | signoff-d, signoff-top-d1 |
 | Design rules | no judged marker | none at either level | signoff-tile-d1, signoff-top-d1 |
 | Line and branch coverage | >= 90% | tile 99.86% and 99.52%, top 99.87% and 99.54% | signoff-tile-d1, signoff-top-d1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 95.0% (survivors 10, 12, 22, 29, 90), top 93.3% and 90.0% (survivors 0, 5, 90, 93) | signoff-tile-d1, signoff-top-d1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 90.0% and 95.0% (survivors 10, 12, 29, 90), top 93.3% and 95.0% (survivors 0, 5, 93), with the tests added after signoff-d (86.7%, 95.0% and 93.3%, 90.0% there) | mutants-e-tile, mutants-e-top |
 | Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-d1, signoff-top-d1 |
 | Tile power (revision B) | <= 38.0 mW | 39.23 mW, open | signoff-tile-d1 |
 | Subsystem power (revision B) | <= 330 mW | 334.2 mW, open | signoff-top-d1 |
@@ -242,13 +242,18 @@ The open items, each in `signoff/pending`:
   reset spread bound, and the placed-design check names them (`667ad3b`).
   The layouts of the second repairs kept signoff-c's constraints, so the
   reset ports still carry no input delay.
-- Mutant 90 of the top draw (the NAK term of the replay reader's boundary
-  hold inverted) survives the subsystem bench, which sends no NAK of an entry
-  that is not outstanding at a TLP boundary; the replay buffer's unit bench
-  catches it. Mutant 29 of the tile draw (lane 2's reset stuck inactive)
-  makes no difference that the bench can see, since the lanes are held
-  outside L0. These and the other weaknesses of the testbench are listed in
+- Mutant 93 of the top draw (the transmit framer's replay mark never set)
+  survives because the RTL deviates from *Transmit framing* in that one
+  case: after a NAK or timer try that starts no replay while a TLP is
+  outstanding, the RTL keeps the mark and holds the SKP interval at 37
+  blocks where the specification asks for EDS at beat 123; the mutant does
+  what the specification says. Of the other survivors, tile 12 and 90 and top
+  0 and 5 are not observable at the ports (by reasoning and side-by-side
+  simulation), tile 29 only in four-state simulation, and tile 10 is open.
+  These and the other weaknesses of the testbench are listed in
   [doc/verification.rst](doc/verification.rst).
+- The bench's twelve runs take 42 to 46 s together at sign-off, over the
+  40 s that the specification aims at.
 
 Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
 RAM, power and drop) are estimates.
