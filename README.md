@@ -76,8 +76,9 @@ check and its broken twin. Two tests for surviving mutants came after that
 run (`114f01c`, `6fe56ee`, testbench only); sign-off's bench, coverage and
 mutants passed with them on `84070d4` (runs mutants-e-tile and
 mutants-e-top), and its bench on the netlists (`gatesim`) was not repeated.
-The release runs (`--release`) were not repeated. The documents also state, after a reading against release 1.2, the front-end
-latency F (18 to 20 cycles), the loop figures as bounds (ACK turnaround at
+The release runs (`--release`) were not repeated. The documents also state,
+after a reading against release 1.2, the front-end latency F (18 to 20
+cycles), the loop figures as bounds (ACK turnaround at
 most 15 cycles, NAK to the first replayed dword at most 13), the drain rule
 at the subsystem's ports, the switch to FC_INIT2 and fifteen rules that a
 reader had to guess.
