@@ -133,6 +133,9 @@ signoff-top-d1         top (spine)   SIGNOFF OPEN     53.3       0          13.3
 signoff-d              both levels   own checks       42.5       0          12.8       0           0      n/a         flat timing (shown), every own check and broken twin passed
 mutants-e-tile         link_tile     bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 90.0%, 95.0%; survivors 10, 12, 29, 90; bench 42 s
 mutants-e-top          top (spine)   bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 93.3%, 95.0%; survivors 0, 5, 93; bench 46 s
+gatesim-e-tile         link_tile     gatesim          n/a        n/a        n/a        n/a         n/a    n/a         4998065: 24 of 24 runs on the routed netlist pass
+gatesim-e-top          top (spine)   gatesim          n/a        n/a        n/a        n/a         n/a    n/a         4998065: 24 of 24 runs on the routed netlists pass
+ci-e                   CI            .ci/run          n/a        n/a        n/a        n/a         n/a    n/a         shallow clone of 6d17a9c without tags: pass in 32 min
 =====================  ============  ===============  =========  =========  =========  ==========  =====  ==========  ==========================================
 
 RTL freeze

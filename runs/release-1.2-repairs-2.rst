@@ -189,3 +189,16 @@ The bench took 42 s in the tile's run and 46 s in the top's, the two
 side by side. The top's mutant 93 does what *Transmit framing* asks for
 after a NAK that starts no replay, where the RTL keeps the replay mark and
 holds the SKP interval at 37 blocks; it stays listed.
+
+Sign-off's bench on the routed netlists of both levels (``gatesim``) then
+passed with the new tests on ``4998065`` (runs gatesim-e-tile and
+gatesim-e-top, 24 of 24 items each), on the layouts of signoff-d.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a shallow clone of ``6d17a9c`` without tags, as CI checks
+out, passed in 32 minutes at three threads a group: the tile bench in 11
+minutes, the top bench, coverage and mutant draw in 31 (survivors 0, 5 and
+93, as in mutants-e-top), the placed tile's checks, equivalence and early
+sign-off in 8, and the unit benches.

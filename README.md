@@ -75,7 +75,8 @@ Every other check of sign-off passed at both levels, and so did every own
 check and its broken twin. Two tests for surviving mutants came after that
 run (`114f01c`, `6fe56ee`, testbench only); sign-off's bench, coverage and
 mutants passed with them on `84070d4` (runs mutants-e-tile and
-mutants-e-top), and its bench on the netlists (`gatesim`) was not repeated.
+mutants-e-top), and its bench on the routed netlists of both levels
+(`gatesim`) on `4998065` (runs gatesim-e-tile and gatesim-e-top).
 The release runs (`--release`) were not repeated. The documents also state,
 after a reading against release 1.2, the front-end latency F (18 to 20
 cycles), the loop figures as bounds (ACK turnaround at
@@ -305,8 +306,8 @@ memory in use was 36.6 GB, while the tile's two sign-offs ran beside the own
 checks: give it at least 40 GB, or lower `SIGNOFF_CORES`, which changes no
 figure. Without `SIGNOFF_RELEASE` it runs two sign-offs, not four. It
 writes its summary to `build/signoff_all/summary.txt`. `.ci/run` passed on a
-shallow clone of `667ad3b` without tags, as CI checks out, in 35 minutes at
-three threads a group, most of it the top bench's mutant draw.
+shallow clone of `6d17a9c` without tags, as CI checks out, in 32 minutes at
+three threads a group, most of it the top bench's mutant draw (31 minutes).
 
 ### Releases 1.0 and 1.1
 
