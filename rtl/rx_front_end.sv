@@ -417,11 +417,31 @@ module rx_front_end
     end
   end
 
+  // Bound the wait for the first SDS pulse after L0 entry. When no lane finds block alignment, no
+  // lane holds at the SDS and no deskew fault comes, so the wait itself asks for the retrain once
+  // ENTRY_WAIT_CYCLES have passed in L0 without an SDS pulse, and again after each further
+  // ENTRY_WAIT_CYCLES while the link stays in L0 without one.
+  localparam int ENTRY_WAIT_CYCLES = 1024;
+  localparam int ENTRY_WAIT_BITS = $clog2(ENTRY_WAIT_CYCLES);
+
+  logic [ENTRY_WAIT_BITS-1:0] entry_wait;
+  logic                       entry_timeout;
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_l0 || !entry_unaligned) begin
+      entry_wait <= '0;
+    end else begin
+      entry_wait <= entry_wait + 1'b1;
+    end
+  end
+
+  assign entry_timeout = entry_unaligned && (entry_wait == ENTRY_WAIT_BITS'(ENTRY_WAIT_CYCLES - 1));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_fault <= 1'b0;
     end else begin
-      entry_fault <= deskew_fault && entry_unaligned && !rxb_sds;
+      entry_fault <= (deskew_fault || entry_timeout) && entry_unaligned && !rxb_sds;
     end
   end
 
