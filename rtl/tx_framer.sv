@@ -84,7 +84,6 @@ module tx_framer
   logic [COUNT_BITS-1:0] queue_count;
   logic stream_open;
   logic intake_open;
-  logic replay_armed;
   logic acknak_sent_last;
   logic [PROMOTE_BIT:0] dllp_wait;
 
@@ -140,7 +139,7 @@ module tx_framer
       line_entry[index].data = tlp_line_data[32*index +: 32];
       line_entry[index].start = tlp_line_first && (index == 0);
       line_entry[index].last = tlp_line_last && (index == int'(tlp_line_last_dwords));
-      line_entry[index].mark = tlp_line_first && tlp_line_replay && (replay_pending || replay_armed) && (index == 0);
+      line_entry[index].mark = tlp_line_first && tlp_line_replay && replay_pending && (index == 0);
     end
   end
 
@@ -218,7 +217,7 @@ module tx_framer
 
   assign defer = (skp_defer_request && !acknak_sent_last && !ack_going)
                  || (dllp_valid && dllp_is_acknak && !ack_going)
-                 || replay_pending || replay_armed || queue_marked
+                 || replay_pending || queue_marked
                  || (line_accept && line_entry[0].mark);
   assign eds_wanted = data_beat && last_beat && due && (forced || !defer);
 
@@ -308,18 +307,16 @@ module tx_framer
     end
   end
 
-  // Track the line stream and the replayed TLP awaited
+  // Track the line stream
   always_ff @(posedge clk) begin
     if (reset) begin
       intake_open <= 1'b0;
-      replay_armed <= 1'b0;
     end else begin
       if (line_accept) begin
         intake_open <= !tlp_line_last;
       end else if (!running && tlp_line_valid && tlp_line_first) begin
         intake_open <= 1'b0;
       end
-      replay_armed <= running && (replay_armed || replay_pending) && !(line_accept && line_entry[0].mark);
     end
   end
 

@@ -137,6 +137,7 @@ module tx_framer_tb;
   int skp_gap_max = 0;
   int skp_gap_min = 1000;
   int blocks_since_skp = 0;
+  int skp_gaps[$];
   int pending_idle = 0;
   int avoidable_idle = 0;
   int forced_idle = 0;
@@ -430,6 +431,7 @@ module tx_framer_tb;
         skp_count++;
         if (blocks_since_skp > skp_gap_max) skp_gap_max = blocks_since_skp;
         if (blocks_since_skp < skp_gap_min) skp_gap_min = blocks_since_skp;
+        skp_gaps.push_back(blocks_since_skp);
         blocks_since_skp = 0;
         decode_state = IN_DATA;
       end else begin
@@ -695,6 +697,39 @@ module tx_framer_tb;
       end
       $display("tx_framer_tb: %s latency with SKP falling due, min %0d max %0d", (kind == 0) ? "ACK" : "replay", latency_min, latency_max);
       if (latency_max > ((kind == 0) ? 8 : 6)) fail($sformatf("worst latency %0d with SKP falling due", latency_max));
+    end
+    drain(200);
+
+    // Replay tries that start no replay: replay_pending high for one to three cycles, as for a NAK
+    // of the newest TLP or a timer request whose entries an ACK purged before the try, and no
+    // replayed line after it. Each try comes in another data beat, up to one in the SKP window.
+    // Nothing is pending once the pulse has ended, so the interval after the one that holds the
+    // pulse, and every later one on the idle link, must be the nominal 32 blocks (31 data blocks).
+    $display("tx_framer_tb: replay tries without a replay");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int target;
+      int gaps_before;
+      int waited;
+      target = (attempt < 3) ? 20 + 40 * attempt : 118 + attempt;
+      while (!((u_framer.data_beats == 8'(target)) && (u_framer.block_kind == 2'd2))) step();
+      replay_pending = 1'b1;
+      step(1 + attempt % 3);
+      replay_pending = 1'b0;
+      gaps_before = skp_gaps.size();
+      waited = 0;
+      while ((skp_gaps.size() < gaps_before + 3) && (waited < 1000)) begin
+        step();
+        waited++;
+      end
+      if (skp_gaps.size() < gaps_before + 3) begin
+        fail($sformatf("no three SKP sets within 1000 cycles of replay try %0d", attempt));
+      end else begin
+        $display("tx_framer_tb: replay try %0d of %0d cycles in data beat %0d, then %0d, %0d and %0d data blocks between SKP",
+                 attempt, 1 + attempt % 3, target, skp_gaps[gaps_before], skp_gaps[gaps_before + 1], skp_gaps[gaps_before + 2]);
+        for (int index = gaps_before + 1; index < gaps_before + 3; index++) begin
+          if (skp_gaps[index] != 31) fail($sformatf("%0d data blocks between SKP after replay try %0d, expected 31", skp_gaps[index], attempt));
+        end
+      end
     end
     drain(200);
 
