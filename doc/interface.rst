@@ -111,7 +111,12 @@ ignores the lane inputs, drives the lane outputs with 0, and the PHY owns the
 lanes, so what the lanes carry there leaves no state, status bit or retrain.
 On every L0 entry the receive side starts afresh at the first EIEOS, which may
 start in the first core cycle in which ``link_state`` is L0 at the
-subsystem's port or at the tile's pin.
+subsystem's port or at the tile's pin. The tile waits 1,024 core cycles from
+the cycle in which ``link_state`` is L0 at its pin for the first SDS to reach
+its receive framer. When none has come by then, it pulses ``link_retrain``,
+1,029 cycles after the first cycle in which ``link_state`` is L0 at the
+subsystem's port, and again every 1,024 cycles while the link stays in L0
+without an SDS (see *Elastic-buffer registers*).
 
 On every entry to L0 the lane outputs carry one EIEOS block, then one SDS
 block, then the data stream, starting with IDL when nothing is pending. All
@@ -423,8 +428,15 @@ header, or comes more than 8 words after the others, the other lanes hold at
 the SDS until one of them overflows or the hold has lasted 20 cycles.
 ``link_retrain`` then pulses at most 22 cycles after the first lane began to
 hold, so that the next L0 entry can complete DL_Init or bring the receive
-direction back. Such an entry sets no bit in EB_ERROR_STATUS and does not
-count FRAMING_ERROR, so the retrain is its only trace.
+direction back. When no lane finds block alignment at the entry, for example
+because every lane's EIEOS carries a bad sync header or the far end sends no
+EIEOS, no lane holds and no fault comes. The wait for the first SDS then
+ends the entry: 1,024 cycles after ``link_state`` reached L0 at the tile's
+pin without an SDS at the receive framer, the tile pulses ``link_retrain``
+(1,029 cycles after the L0 entry at the subsystem's port), and again every
+1,024 cycles while the link stays in L0 without an SDS. Such an entry sets no
+bit in EB_ERROR_STATUS and does not count FRAMING_ERROR, so the retrain is its
+only trace.
 
 ``core_rst_n`` returns EB_WATERMARK to 0E06h and EB_ERROR_STATUS to 0.
 ``rx_rst_n`` alone keeps both. A buffer error in the cycle in which a receive

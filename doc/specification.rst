@@ -373,6 +373,21 @@ after the first lane began to hold. The overflow of that wait is not recorded,
 as above, and FRAMING_ERROR does not count, so ``link_retrain`` is the only
 trace of such an entry.
 
+The wait for the first ``rxb_sds`` pulse after L0 entry is bounded. The front
+end counts the cycles in which ``link_l0`` is high before that pulse
+(``entry_wait``, 10 bits); when the count reaches 1,024 it asks for the
+retrain through ``entry_fault`` in the next cycle, and counts again, so the
+request repeats every 1,024 cycles while the link stays in L0 without an SDS.
+This ends an entry at which no lane finds block alignment, because every
+lane's EIEOS was corrupted or the far end sent none: no lane then holds at the
+SDS and no deskew fault comes, and without the bound DL_Init would never
+complete and the receive direction would stay down after a RECOVERY in
+DL_Active. ``link_l0`` follows ``link_state`` at the tile's pin by two
+registers, and ``link_retrain`` leaves ``link_control`` one register after
+the request, so at the subsystem's port ``link_retrain`` pulses 1,029 cycles
+after the first cycle in which ``link_state`` is L0 there. The far end thus
+has about 1,000 cycles after the L0 entry to start its EIEOS and SDS.
+
 After a fault in a deskewed stream, until the next SDS, the framer has already
 asked for the retrain. A buffer error that starts there while ``rxb_aligned``
 is low asks again through its record.
@@ -535,7 +550,10 @@ buffer_errors    overflow of lanes 0 to 3 (ports 0 to 3) and underflow of lanes 
                  must give one ``link_retrain`` within 62 cycles of the entry at the port, with
                  EB_ERROR_STATUS 0 and FRAMING_ERROR unchanged. After the link down ``link_dl_up``
                  must rise within 185 cycles of the entry, and after RECOVERY a TLP must arrive
-                 within 400 cycles of the retrain. Last, an entry with eight EIEOS blocks and the
+                 within 400 cycles of the retrain. The same with every lane's EIEOS lost, after a
+                 link down and after RECOVERY, must give one ``link_retrain`` within 1,030 cycles
+                 of the entry; once more after RECOVERY with the far end held in L0, two pulses
+                 exactly 1,024 cycles apart. Last, an entry with eight EIEOS blocks and the
                  lanes at a third of the rate, which underflow before the first SDS. The underflow
                  must be recorded, FRAMING_ERROR must not change, and exactly one ``link_retrain``
                  must come while the far end stays in L0
@@ -1109,7 +1127,11 @@ EDS is committed only in a block's last beat, in a last dword that no TLP or
 DLLP holds, and a TLP that has started is always finished first. While a SKP
 is due, EDS waits as long as an ACK or NAK is owed or waiting in the DLLP
 register, a replay is pending, or the first line of the awaited replayed TLP
-is still queued. The awaited replayed TLP may start while the SKP is due if
+is still queued. A replay is pending from the NAK or timer request until the
+framer takes the first line of the replayed TLP; a request that starts no
+replay, such as a NAK of the newest TLP, leaves nothing pending once the
+replay buffer has tried it, so the next EDS goes in beat 123 unless something
+else defers it. The awaited replayed TLP may start while the SKP is due if
 its STP length lets it end by dword 575 of the interval, which leaves room for
 EDS in beat 143. In the idle NAK case this holds for every TLP length and
 every phase.
@@ -1721,7 +1743,11 @@ errors          bad LCRC, sync-header flip, bad STP with a valid ACK hidden in t
                 them an SDS in place of one lane's SKP, after which the tile must resume at the
                 next SDS. Last, with every TLP acknowledged, the far end sends four NAKs of
                 NEXT_RCV_SEQ - 1 while four two-line TLPs reach the replay buffer, one cycle
-                later at each of 12 attempts, and the TLPs must arrive whole, once and in order
+                later at each of 12 attempts, and the TLPs must arrive whole, once and in order;
+                then the far end NAKs one TLP, the newest, in place of its ACK, which starts no
+                replay: the idle SKP intervals after it must be 32 blocks, and with 256-byte TLPs
+                back to back no interval may be longer than the longest before the NAK and the TLP
+                rate must stay within 3% of the rate before it
 clocking        lanes at +5,600 and -5,600 ppm with up to 8 words of skew; four returns a port
                 from RECOVERY (20 to 60 cycles of TS1 sets on the old block grid) to L0 with one
                 to three EIEOS from the first L0 cycle on a new bit offset, after which a TLP

@@ -457,10 +457,8 @@ top 93       ``tx_framer.sv:322``, ``running`` stuck at 0  Open. The mutant neve
 
 Weaknesses of these tests and mends:
 
-- Deskew at L0 entry. If every lane loses its EIEOS, or the far end sends
-  none, no lane holds at the SDS, no fault is raised and the port waits
-  without a retrain. In the subsystem bench every case ends the wait by an
-  overflow of the held lanes; only ``rx_front_end_tb`` reaches the 20-cycle
+- Deskew at L0 entry. In the subsystem bench every case with a lane that
+  holds ends the wait by an overflow of the held lanes; only ``rx_front_end_tb`` reaches the 20-cycle
   hold timeout, with lanes about 15% slow. The late lane is tested after
   RECOVERY only, not after a link down. A fault early in the window whose
   restart still lands before the SDS now asks for a retrain that the lanes
@@ -501,16 +499,54 @@ Weaknesses of these tests and mends:
   ACK then ACK is tested. No subsystem run puts two ACKs or NAKs in one beat,
   so the subsystem bench's transcripts are the same with the old receiver.
 
+Third repairs of release 1.2
+----------------------------
+
+Two more defects of the RTL were mended after the second repairs. Each has a
+test that fails on the RTL of ``ed32730`` and passes on the mended RTL, and
+the commit of each mend quotes both transcripts.
+
+==================================  ==============================================  ========================================
+Defect                              Test                                            On ``ed32730``
+==================================  ==============================================  ========================================
+No lane aligned at an L0 entry      run ``buffer_errors``, ``entry_fault_port`` on  no ``link_retrain`` within 1,030 cycles
+(every lane's EIEOS lost): no       every port: every lane's EIEOS with sync        of the entry in all 24 entries, and
+retrain, DL_Init never completes    header 11b after a link down (retrain within    no second pulse with the far end held
+                                    1,030 cycles, then DL_Active) and after         in L0 (56 errors)
+                                    RECOVERY in DL_Active (retrain, then a TLP
+                                    received), and once more after RECOVERY with
+                                    the far end held in L0 (two pulses exactly
+                                    1,024 cycles apart)
+A NAK or timer request that starts  ``tx_framer_tb``: ``replay_pending`` high for   36 data blocks between SKP after every
+no replay leaves the transmit       1 to 3 cycles with no replayed line, in six     try (12 errors); run ``errors``: idle
+framer's replay mark set, and       data beats up to the SKP window, then two       intervals of 37 blocks and 3.163 TLP
+every SKP interval is 37 blocks     intervals of 31 data blocks; run ``errors``,    dwords a cycle against 3.634 before
+                                    last phase on every port: NAK of the newest     (32 errors)
+                                    TLP in place of its ACK, then idle intervals
+                                    of 32 blocks, and with 256-byte TLPs back to
+                                    back no longer intervals and at least 97% of
+                                    the TLP rate before the NAK
+==================================  ==============================================  ========================================
+
+Weaknesses of these tests and mends:
+
+- Wait for the first SDS. A far end that sends no EIEOS at all is not run;
+  the tile sees it as the case of every lane's EIEOS lost, since no lane
+  aligns in either. The bound is not tested against a far end whose first
+  SDS comes late but within 1,024 cycles, nor with the lane clocks stopped
+  during the wait. The repeat every 1,024 cycles is tested once (two pulses)
+  and only after RECOVERY. ``rx_front_end_tb`` has no case for the bound.
+- Replay mark. The timer request that starts no replay (its entries purged by
+  an ACK between the expiry and the try) is tested only in the unit bench,
+  where ``replay_pending`` is a modelled pulse; no subsystem run makes it. The
+  mend rests on the replay buffer holding ``replay_pending`` until the framer
+  takes the first replayed line, which the existing replay latency and SKP
+  deferral tests exercise but no assertion states. The rate comparison
+  allows 3%, since 256-byte TLPs that straddle beat 120 make intervals of 32
+  or 33 blocks with the phase.
+
 Known weaknesses
 ----------------
-
-A NAK that starts no replay (its sequence number names no outstanding TLP)
-leaves the transmit framer's replay mark set until the next replay. Until then
-every SKP is held to the forced EDS at block 35 or 36 instead of being sent at
-block 32. The interval stays within the 37 blocks that the SKP schedule allows
-(Specification, Transmit framing), and the bench does not check it, which is
-why mutant 93 survives. It was found by reasoning from that mutant, and no test
-shows it.
 
 The SKP fault case reaches the corner of mutant 108 only through the restart
 timing of this RTL. The specification gives the restart point as 10 words
