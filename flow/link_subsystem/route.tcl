@@ -72,6 +72,20 @@ if {$route_stage eq "global"} {
     clear_congestion_markers
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     set overflow [congestion_count $congestion]
+
+    # Where overflow is left, reroute once more around it in a session of its own
+    # A session's rounds stay with the nets that it started from: with the tile of
+    # the third repairs, 50 and 150 rounds both left the spine's north-west corner
+    # one track over, and a second session moved the one net that crossed it there
+    # on M5 to another way.
+    if {$overflow > 0} {
+        puts "route: $overflow tracks over after the repair; rerouting around them once more"
+        file delete -force $congestion
+        clear_congestion_markers
+        global_route -start_incremental -allow_congestion
+        global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+        set overflow [congestion_count $congestion]
+    }
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 20 -format end > $layout_dir/6_setup.rpt
     report_checks -path_delay min -group_path_count 20 -format end > $layout_dir/6_hold.rpt
