@@ -111,9 +111,13 @@ def write_netlist_copy_with_swap(netlist, out_path, flops, position):
     nets = []
     spans = []
     for name in (first, second):
-        start = text.find("\\" + name + " ")
-        if start < 0:
+        # An instance name is escaped when it holds characters such as '.' or '$',
+        # and plain otherwise, as the spare flops' names are
+        instance = re.compile(r"\s(?:\\" + re.escape(name) + r"\s|" + re.escape(name) + r"\s*\()")
+        found = instance.search(text)
+        if not found:
             fail(f"flop {name} not found in {netlist}")
+        start = found.start()
         end = text.find(";", start)
         si = re.compile(r"\.SI\(([^()]*)\)").search(text, start, end)
         if not si:
