@@ -1617,9 +1617,12 @@ themselves, whose stations sit next to the pins.
 
 The ring runs at 4 ns and each node registers its ring input and output, so
 half the cycle is given to the wire between neighbors, the longest being the
-hop across the spine's south end from tile 3 to tile 7. Flat timing over both
-levels, with extracted parasitics at both corners and in both modes, confirms
-these budgets.
+hop across the spine's south end from tile 3 to tile 7. The tile's timing
+view gives the top only the tile's own setup at each pin, which leaves an inner
+input up to about 90 ps more than its outside share, so the top's repairs time
+each inner input from its port's band registers against the share itself, 15
+ps under it. Flat timing over both levels, with extracted parasitics at both
+corners and in both modes, confirms these budgets.
 
 Power and Vt
 ============

@@ -150,14 +150,14 @@ $(SUBSYSTEM_LAYOUT)/4_place.odb: $(SUBSYSTEM_LAYOUT)/3_pdn.odb flow/link_subsyst
 		flow/link_subsystem/scan_stitch.tcl $(TILE_VIEWS)/scan_chains.txt $(top_settings)
 	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,4_place,place)
 
-$(SUBSYSTEM_LAYOUT)/5_cts.odb: $(SUBSYSTEM_LAYOUT)/4_place.odb flow/link_subsystem/cts.tcl flow/link_subsystem/scan_restitch.tcl $(top_settings)
+$(SUBSYSTEM_LAYOUT)/5_cts.odb: $(SUBSYSTEM_LAYOUT)/4_place.odb flow/link_subsystem/cts.tcl flow/link_subsystem/scan_restitch.tcl flow/link_subsystem/budgets.tcl $(top_settings)
 	$(call run_stage,$(top_env),$(SUBSYSTEM_LAYOUT),link_subsystem,5_cts,cts)
 
 # Global routing is judged before detailed routing: ROUTE_STAGES=global stops there
-$(SUBSYSTEM_LAYOUT)/6_global_route.odb: $(SUBSYSTEM_LAYOUT)/5_cts.odb flow/link_subsystem/route.tcl $(top_settings)
+$(SUBSYSTEM_LAYOUT)/6_global_route.odb: $(SUBSYSTEM_LAYOUT)/5_cts.odb flow/link_subsystem/route.tcl flow/link_subsystem/budgets.tcl $(top_settings)
 	$(call run_stage,$(top_env) ROUTE_STAGES=global,$(SUBSYSTEM_LAYOUT),link_subsystem,6_global_route,route)
 
-$(SUBSYSTEM_LAYOUT)/6_route.odb: $(SUBSYSTEM_LAYOUT)/6_global_route.odb flow/link_subsystem/route.tcl $(top_settings)
+$(SUBSYSTEM_LAYOUT)/6_route.odb: $(SUBSYSTEM_LAYOUT)/6_global_route.odb flow/link_subsystem/route.tcl flow/link_subsystem/budgets.tcl $(top_settings)
 	$(call run_stage,$(top_env) ROUTE_STAGES=detail,$(SUBSYSTEM_LAYOUT),link_subsystem,6_route,route)
 
 $(SUBSYSTEM_LAYOUT)/7_finish.odb: $(SUBSYSTEM_LAYOUT)/6_route.odb flow/link_subsystem/finish.tcl flow/merge_gds.py $(top_settings)

@@ -1,6 +1,7 @@
 # Subsystem clock trees
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/link_subsystem/budgets.tcl
 open_stage 4_place
 apply_repair_settings
 set block [ord::get_db_block]
@@ -63,17 +64,6 @@ read_constraints
 apply_repair_settings
 estimate_parasitics -placement
 
-# Clock arrival at a pin, midway between early and late, at one corner
-proc clock_arrival {pin clock corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "cts: no arrival of $clock at $pin"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 # Mean clock arrival at the tiles' pins and at the station registers, at one corner
 proc tile_lead {tile_pins corner} {
     set station [mean_clock_arrival core_clk $corner]
@@ -84,41 +74,6 @@ proc tile_lead {tile_pins corner} {
     }
     set tiles [expr {$sum / [llength $tile_pins]}]
     return [list [expr {$station - $tiles}] $station $tiles]
-}
-
-# Clock latency of a block from its timing view: midway between the rise tables
-# of its min and max clock tree paths at a clock pin, read at the pin's slew
-proc view_clock_latency {liberty pin slew} {
-    set handle [open $liberty]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "cts: $liberty has no pin $pin"
-    }
-    set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $type;" $text $start]
-        set next_pin [string first "pin(" $text [expr {$start + 1}]]
-        if {$at < 0 || ($next_pin >= 0 && $next_pin < $at)
-            || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-            error "cts: $liberty gives $pin no $type"
-        }
-        set pattern [string cat {lu_table_template\(} $template {\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)}]
-        if {![regexp $pattern $text -> index]} {
-            error "cts: $liberty has no slew template $template"
-        }
-        set slews [split $index ,]
-        set delays [split $values ,]
-        set segment 0
-        while {$segment < [llength $slews] - 2 && $slew > [lindex $slews [expr {$segment + 1}]]} {
-            incr segment
-        }
-        lassign [lrange $slews $segment [expr {$segment + 1}]] slew0 slew1
-        lassign [lrange $delays $segment [expr {$segment + 1}]] delay0 delay1
-        set total [expr {$total + $delay0 + ($delay1 - $delay0) * ($slew - $slew0) / ($slew1 - $slew0)}]
-    }
-    return [expr {$total / 2.0}]
 }
 
 # Set the tiles' lead over the stations from the tile's own clock latency at FF
@@ -169,7 +124,8 @@ estimate_parasitics -placement
 # Buffer scan_enable again where the tree and legalizing moved its loads
 repair_scan_enable
 
-# Repair setup, then hold
+# Repair setup, then hold, with the tiles' inputs from the band held to their share
+constrain_tile_inputs slow
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
 repair_hold_timing $settings(hold_margin)

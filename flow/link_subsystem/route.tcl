@@ -1,6 +1,7 @@
 # Subsystem routing
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/link_subsystem/budgets.tcl
 set ::clock_tree_built 1
 
 # Pick the half of the stage
@@ -58,6 +59,7 @@ if {$route_stage eq "global"} {
         error "route: no drop_noise_repair; LAYOUT_HOOK must name the tool setup's hook"
     }
     drop_noise_repair
+    constrain_tile_inputs slow
     repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
     repair_scan_enable
     repair_timing -setup -setup_margin $settings(setup_margin)
@@ -116,6 +118,8 @@ if {$route_stage eq "global"} {
     if {[info commands repair_extracted_timing] eq ""} {
         error "route: no repair_extracted_timing; LAYOUT_HOOK must name the tool setup's hook"
     }
+    estimate_parasitics -placement
+    constrain_tile_inputs slow
     unset_dont_use $settings(hold_cells)
     repair_extracted_timing $settings(setup_margin) $settings(hold_margin) \
         $platform_dir/rcx_patterns.rules $layout_dir/6_route_drc.rpt

@@ -140,6 +140,15 @@ set settings(place_density) 0.6
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(setup_margin) 10
 set settings(hold_margin) 15
+# The tiles' inner-edge inputs from the band keep to their outside share
+# (specification, Port budgets), timed from the band registers in the repairs
+# after the tree and at global and detailed route (budgets.tcl); the margin is
+# ps under the share, against the placement's and routes' estimates
+set settings(budget_clock) core_clk
+set settings(tile_input_budget) 600
+set settings(budget_uncertainty) 30
+set settings(budget_margin) 15
+set settings(tile_input_patterns) {tx_tlp_valid tx_tlp_data* tx_tlp_sop* tx_tlp_eop* rx_tlp_ready credit_release_* credit_rx_empty link_state*}
 set settings(scan_enable_port) scan_enable
 
 # Repair
