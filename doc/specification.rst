@@ -1727,7 +1727,7 @@ A SystemVerilog reference model and a self-checking testbench of
 reference model provides the lane encoder and decoder and a link partner with
 its own sequence numbers, ACK/NAK, replay and credits for each port. The
 testbench runs in Verilator, each run under a watchdog, all runs together in
-about 46 seconds at sign-off (run signoff-d).
+48 to 52 seconds at sign-off (run signoff-e).
 
 ==============  ==============================================================================
 Run             Checks

@@ -432,8 +432,8 @@ tile 90      ``credit_counters.sv:150``, the core reset    Not observable at the
                                                            states them without valid. A side-by-side
                                                            simulation of both counters over 1,274 core resets
                                                            found no other difference.
-top 0        ``rx_descrambler.sv:104``, ``held_header``  Not observable: the bit feeds only bit 32 of the
-             bit 0 stuck at 1                              elastic-buffer word, which the deskew does not read.
+top 0        ``rx_descrambler.sv:104``,                    Not observable: the bit feeds only bit 32 of the
+             ``held_header`` bit 0 stuck at 1              elastic-buffer word, which the deskew does not read.
 top 5        ``elastic_buffer.sv:152``, ``start_count``    Not observable within the interface's 8 words of
              bit 1 stuck at 1                              skew: the lane's start becomes a pulse every 16
                                                            cycles, which matters only when a fresh lane's
@@ -446,13 +446,11 @@ top 90       ``replay_buffer.sv:486``, ``!open_tlp``       Caught by run ``error
              reader                                        TLPs go out at 12 offsets; the mutant gives the next
                                                            TLP its predecessor's first line (bad LCRC at the
                                                            far end, 4 errors with the mutant in tile 3).
-top 93       ``tx_framer.sv:322``, ``running`` stuck at 0  Open. The mutant never sets the replay mark, which
-             in the replay mark                            is what *Transmit framing* asks for after a NAK that
-                                                           starts no replay (EDS at beat 123); the RTL keeps
-                                                           the mark and holds the SKP interval at 37 blocks
-                                                           (see *Known weaknesses*). A test that fails on the
-                                                           mutant would have to require that deviation, so
-                                                           none was written.
+top 93       ``tx_framer.sv:322``, ``running`` stuck at 0  The mutant never set the replay mark, which is what
+             in the replay mark                            *Transmit framing* asks for after a NAK that starts
+                                                           no replay. The third repairs removed that register
+                                                           (``45ab4d0``), and the tests of *Third repairs of
+                                                           release 1.2* require EDS at beat 123 there.
 ===========  ============================================  ==================================================
 
 Weaknesses of these tests and mends:
@@ -527,6 +525,12 @@ every SKP interval is 37 blocks     intervals of 31 data blocks; run ``errors``,
                                     back no longer intervals and at least 97% of
                                     the TLP rate before the NAK
 ==================================  ==============================================  ========================================
+
+The mutant draws of sign-off (run signoff-e, on ``c25f97a``) moved with the
+mended RTL. The tile's draw caught 90.0% of all mutants and 95.0% of control
+mutants, with survivors 10, 12, 29 and 90 as in the second repairs; the top's
+caught 93.3% and 100% (one control mutant equivalent), with survivors 0 and 5,
+also as before. The earlier entries of these survivors stand.
 
 Weaknesses of these tests and mends:
 
