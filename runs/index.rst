@@ -131,6 +131,17 @@ repair-7               top (spine)   7_finish         52.6       0          15.2
 signoff-tile-d1        link_tile     SIGNOFF OPEN     4.6        0          11.1       n/a         0      7,472       signoff-d on a248657: open on the power goal (39.23 mW)
 signoff-top-d1         top (spine)   SIGNOFF OPEN     53.3       0          13.3       n/a         0      3,865       signoff-d: power goal (334.2 mW), ir (tool, 6.38%), levels
 signoff-d              both levels   own checks       42.5       0          12.8       0           0      n/a         flat timing (shown), every own check and broken twin passed
+repair-8               link_tile     9_finish         1.4        0          13.5       0           0      7,519       c8df93b: the two mends of the third pass
+repair-8               top (spine)   6_global_route   21.2       0          15.0       1           n/a    n/a         reroute after the repair 1 track over at the NW corner; 24ee5ce
+top-r8-r150            top (spine)   6_global_route   21.2       0          15.0       1           n/a    n/a         repair-8 tree, 150 congestion rounds
+top-r8-07              top (spine)   6_global_route   19.7       0          15.0       0           n/a    n/a         repair-8 tree, 7% reserve on M3 to M7 (+336 cells)
+top-r8-second          top (spine)   6_global_route   21.2       0          15.0       0           n/a    n/a         repair-8 tree, a second incremental session
+repair-9               top (spine)   7_finish         29.9       0          15.3       0           0      4,173       24ee5ce; flat: tile 7 station inputs 612.3 ps of 600; c25f97a
+top-budget             top (spine)   7_finish         44.4       0          15.1       0           0      4,189       c25f97a's flow in a scratch folder on repair-8's tile; flat passes
+repair-10              top (spine)   7_finish         44.4       0          15.1       0           0      4,189       signoff-e's build of c25f97a: as top-budget
+signoff-tile-e1        link_tile     SIGNOFF OPEN     5.4        0          11.7       n/a         0      7,450       signoff-e on c25f97a: open on the power goal (39.34 mW)
+signoff-top-e1         top (spine)   SIGNOFF OPEN     50.0       0          13.4       n/a         0      3,893       signoff-e: power goal (335.6 mW), ir (tool, 6.39%), levels
+signoff-e              both levels   own checks       22.1       0          13.6       0           0      n/a         flat timing (shown), every own check and broken twin passed
 mutants-e-tile         link_tile     bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 90.0%, 95.0%; survivors 10, 12, 29, 90; bench 42 s
 mutants-e-top          top (spine)   bench, mutants   n/a        n/a        n/a        n/a         n/a    n/a         84070d4: 93.3%, 95.0%; survivors 0, 5, 93; bench 46 s
 gatesim-e-tile         link_tile     gatesim          n/a        n/a        n/a        n/a         n/a    n/a         4998065: 24 of 24 runs on the routed netlist pass
@@ -187,3 +198,4 @@ Records
    power-revb
    release-1.2-repairs
    release-1.2-repairs-2
+   release-1.2-repairs-3

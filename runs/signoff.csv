@@ -6,19 +6,19 @@ link_subsystem,bench_rx_lane_bits_per_cycle,126.03
 link_subsystem,bench_small_tlp_bits_per_cycle,103.81
 link_subsystem,bench_tlp_goodput_bits_per_cycle,113.82
 link_subsystem,bench_tx_lane_bits_per_cycle,126.03
-link_subsystem,cell_area_um2,3864.72
+link_subsystem,cell_area_um2,3893.43
 link_subsystem,core_area_um2,210518
 link_subsystem,die_area_um2,211444
 link_subsystem,excepted_endpoints,156
 link_subsystem,exceptions,8
-link_subsystem,hold_slack_ns,0.013275
+link_subsystem,hold_slack_ns,0.013418
 link_subsystem,max_delays_ns,1.35
 link_subsystem,period_ns,1
-link_subsystem,power_mw,334.215
-link_subsystem,setup_slack_ns,0.053281
+link_subsystem,power_mw,335.56
+link_subsystem,setup_slack_ns,0.049977
 link_subsystem,synth_cells,16723
 link_subsystem,timed_endpoints,29746
-link_subsystem,wire_length_um,640497
+link_subsystem,wire_length_um,639713
 link_subsystem_eco,bench_ack_turnaround_cycles,14
 link_subsystem_eco,bench_avoidable_idl_dwords,0
 link_subsystem_eco,bench_nak_replay_cycles,12
@@ -66,19 +66,19 @@ link_tile,bench_rx_lane_bits_per_cycle,126.03
 link_tile,bench_small_tlp_bits_per_cycle,103.81
 link_tile,bench_tlp_goodput_bits_per_cycle,113.82
 link_tile,bench_tx_lane_bits_per_cycle,126.03
-link_tile,cell_area_um2,7472.12
+link_tile,cell_area_um2,7450.02
 link_tile,core_area_um2,19312.3
 link_tile,die_area_um2,19432.6
 link_tile,excepted_endpoints,1024
 link_tile,exceptions,22
-link_tile,hold_slack_ns,0.011125
+link_tile,hold_slack_ns,0.011664
 link_tile,max_delays_ns,1.35
 link_tile,period_ns,1
-link_tile,power_mw,39.2333
-link_tile,setup_slack_ns,0.004574
-link_tile,synth_cells,40239
-link_tile,timed_endpoints,38924
-link_tile,wire_length_um,336142
+link_tile,power_mw,39.3433
+link_tile,setup_slack_ns,0.005444
+link_tile,synth_cells,40340
+link_tile,timed_endpoints,38954
+link_tile,wire_length_um,333899
 link_tile_eco,bench_ack_turnaround_cycles,14
 link_tile_eco,bench_avoidable_idl_dwords,0
 link_tile_eco,bench_nak_replay_cycles,12

@@ -15,20 +15,20 @@ RAMs a tile).
 
 *link_tile of revision B, 278.964 x 69.660 um, lane edge east (right), spine
 edge west, replay RAMs turned with their read data toward the link zone (run
-repair-6, signed off in run signoff-d, drawn by `scripts/layout_picture.py`,
+repair-8, signed off in run signoff-e, drawn by `scripts/layout_picture.py`,
 `make layout-picture`).*
 
 ![link_subsystem layout](doc/images/link_subsystem.png)
 
 *link_subsystem of revision B, 668.196 x 316.440 um: tiles 0 to 3 east (R0),
 4 to 7 west (mirrored), the spine and the north band with the switch-core
-pins (run repair-7, signed off in run signoff-d, drawn by
+pins (run repair-10, signed off in run signoff-e, drawn by
 `scripts/layout_picture.py`, `make layout-picture-top`).*
 
-**Status of main.** Main is release 1.2 with twelve defects of its RTL
-mended in two passes, each with a test that fails on the RTL before its mend
-and passes now (doc/verification.rst, *Repairs of release 1.2* and *Second
-repairs of release 1.2*):
+**Status of main.** Main is release 1.2 with fourteen defects of its RTL
+mended in three passes, each with a test that fails on the RTL before its mend
+and passes now (doc/verification.rst, *Repairs of release 1.2*, *Second
+repairs of release 1.2* and *Third repairs of release 1.2*):
 
 - A NAK or replay request that starts no replay no longer cuts a TLP on the
   lanes: the replay reader holds its reads for a start only at a TLP
@@ -41,7 +41,14 @@ repairs of release 1.2*):
   that only the wait at a hold for another lane explains is not recorded.
   Every deskew fault between L0 entry and the first SDS, such as a lane
   whose EIEOS was lost, pulses `link_retrain`, so DL_Init completes at the
-  next entry.
+  next entry. When no lane finds block alignment at all, the wait for the
+  first SDS ends after 1,024 cycles in L0 with `link_retrain` too (1,029
+  cycles after the entry at the subsystem's port), and again every 1,024
+  cycles while the link stays in L0 without an SDS (interface, *Lanes*).
+- A NAK or replay-timer request that starts no replay leaves nothing
+  pending, so the SKP interval stays at 32 blocks and the transmit rate is
+  kept; before, the transmit framer held every EDS to the latest one (37
+  blocks) until the next replay.
 - At a link down the transmit relay stations drop what they hold and take,
   and DL_Init waits until no old receive beat is on its way or kept in the
   tile, also over a receive reset, so no TLP of an old link reaches the next
@@ -55,29 +62,31 @@ repairs of release 1.2*):
   cut by a link down.
 
 Both levels were laid out again after each pass (records
-[Release 1.2 repairs](runs/release-1.2-repairs.rst) and
-[Release 1.2 repairs, second pass](runs/release-1.2-repairs-2.rst)). The
-subsystem's route stage keeps its first global routes and leaves the
-router's own cures of crosstalk out of its repair after them, its route
-reserve on M3 to M7 is 8%, its M5 and M6 straps stop short of the spine's
-two top corners, where about 650 nets turn, the tiles' lead over the
-stations ends at or above its target, and its shared south pins are drawn at
-release 1.1's places; the tile's L0 synchronizers sit in the lane zone. No
-ECO was needed, so no ECO script or patch is left over. One `make signoff`
-on main at `a248657` (run signoff-d) gave:
+[Release 1.2 repairs](runs/release-1.2-repairs.rst),
+[Release 1.2 repairs, second pass](runs/release-1.2-repairs-2.rst) and
+[Release 1.2 repairs, third pass](runs/release-1.2-repairs-3.rst)). The
+subsystem's repairs time each tile input from the band against its outside
+share of the specification's port budgets, which the tile's timing view
+alone leaves about 90 ps looser. Its route stage keeps its first global
+routes, leaves the router's own cures of crosstalk out of its repair after
+them, and reroutes once more in a session of its own where that repair
+leaves overflow; its route reserve on M3 to M7 is 8%, its M5 and M6 straps
+stop short of the spine's two top corners, where about 650 nets turn, the
+tiles' lead over the stations ends at or above its target, and its shared
+south pins are drawn at release 1.1's places; the tile's L0 synchronizers
+sit in the lane zone. No ECO was needed, so no ECO script or patch is left
+over. One `make signoff` on main at `c25f97a` (run signoff-e), from an empty
+build folder, gave:
 
 | Level | Sign-off | Open |
 |---|---|---|
-| link_tile | SIGNOFF OPEN (signoff-tile-d1) | the power goal: 39.23 mW against 38.0 mW |
-| link_subsystem | SIGNOFF OPEN (signoff-top-d1) | the power goal (334.2 mW against 330 mW), `ir` (tool item, tried again, 6.38%), and the tile's run, which stands open |
+| link_tile | SIGNOFF OPEN (signoff-tile-e1) | the power goal: 39.34 mW against 38.0 mW |
+| link_subsystem | SIGNOFF OPEN (signoff-top-e1) | the power goal (335.6 mW against 330 mW), `ir` (tool item, tried again, 6.39%), and the tile's run, which stands open |
 
-Every other check of sign-off passed at both levels, and so did every own
-check and its broken twin. Two tests for surviving mutants came after that
-run (`114f01c`, `6fe56ee`, testbench only); sign-off's bench, coverage and
-mutants passed with them on `84070d4` (runs mutants-e-tile and
-mutants-e-top), and its bench on the routed netlists of both levels
-(`gatesim`) on `4998065` (runs gatesim-e-tile and gatesim-e-top).
-The release runs (`--release`) were not repeated. The documents also state,
+Every other check of sign-off passed at both levels, the bench's twelve runs
+on the RTL and on the routed netlists, coverage and the mutant draws
+included, and so did every own check and its broken twin. The release runs
+(`--release`) were not repeated. The documents also state,
 after a reading against release 1.2, the front-end latency F (18 to 20
 cycles), the loop figures as bounds (ACK turnaround at
 most 15 cycles, NAK to the first replayed dword at most 13), the drain rule
@@ -184,81 +193,77 @@ come out up to 20 ps off the lead set for them (record *Tile, revision B
 layouts*). The records *Release 1.1 power* and *Release 1.1 hold cells* give
 the causes that each change answers.
 
-Every target, from run signoff-d (`make signoff` on `a248657`) unless the
+Every target, from run signoff-e (`make signoff` on `c25f97a`) unless the
 row names another run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +4.6 ps, hold +11.1 ps; top setup +53.3 ps, hold +13.3 ps (extracted, every mode and corner) | signoff-tile-d1, signoff-top-d1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns, slack >= 0 | tile setup +5.4 ps, hold +11.7 ps; top setup +50.0 ps, hold +13.4 ps (extracted, every mode and corner) | signoff-tile-e1, signoff-top-e1 |
 | Flow's setup and hold guard bands | 10 and 15 ps, not lowered | 10 and 15 ps at both levels | flow settings |
-| Flat timing across both levels | every clock, both modes, both corners | func setup +42.5 ps, hold +12.8 ps; shift +181.7 ps and +12.8 ps; every tile budget and reset share met in all eight positions | signoff-d (`flat-timing`) |
-| Scan shift at 100 MHz | 10 ns | 17 tile chains (9,292 flops, longest 666) and 144 top chains (79,242 flops, longest 691) shift bit by bit | signoff-d |
-| Four-state reset check | no x after reset | passes on the RTL and the routed tile | signoff-d (`xprop`) |
-| Tile outline, pins | release 1.1's abstract | 278.964 x 69.660 um (19,432.6 um2 of 19,433); outline, pin names, shapes, layers and order equal the table | signoff-tile-d1, signoff-d (`pin-check`) |
-| Subsystem outline, ports | release 1.1's | 668.196 x 316.440 um (211,443.9 um2 of 211,500); ports and pin positions equal the table | signoff-top-d1, signoff-d (`pin-check-top`) |
-| Cells, link_tile | plan about 26,000; size check 52,000 | 40,239 synthesized, 47,936 placed | signoff-tile-d1 |
-| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,723 synthesized, 29,270 placed | signoff-top-d1 |
-| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-d1, signoff-top-d1 |
+| Flat timing across both levels | every clock, both modes, both corners | func setup +22.1 ps, hold +13.6 ps; shift +178.2 ps and +13.6 ps; every tile budget and reset share met in all eight positions (tile 7's station inputs at 531.7 ps of 600) | signoff-e (`flat-timing`) |
+| Scan shift at 100 MHz | 10 ns | 17 tile chains (9,298 flops, longest 661) and 144 top chains (79,290 flops, longest 691) shift bit by bit | signoff-e |
+| Four-state reset check | no x after reset | passes on the RTL and the routed tile | signoff-e (`xprop`) |
+| Tile outline, pins | release 1.1's abstract | 278.964 x 69.660 um (19,432.6 um2 of 19,433); outline, pin names, shapes, layers and order equal the table | signoff-tile-e1, signoff-e (`pin-check`) |
+| Subsystem outline, ports | release 1.1's | 668.196 x 316.440 um (211,443.9 um2 of 211,500); ports and pin positions equal the table | signoff-top-e1, signoff-e (`pin-check-top`) |
+| Cells, link_tile | plan about 26,000; size check 52,000 | 40,340 synthesized, 47,634 placed | signoff-tile-e1 |
+| Cells, spine (top level alone) | plan about 12,000; size check 24,000 | 16,723 synthesized, 29,437 placed | signoff-top-e1 |
+| SRAM macros | 48 | 48: four fakeregfile_32x46 and two fakeram_256x128 in each of 8 tiles | signoff-tile-e1, signoff-top-e1 |
 | Transmit and receive lane bits a cycle a port | >= 126.0 | 126.03 and 126.03 | bench `workload` |
 | ACK turnaround, transmitter idle | <= 16 cycles | at most 15 (14 with F = 19) | bench `latency` |
 | NAK to first replayed dword | <= 16 cycles | at most 13 (12 with F = 19) | bench `latency` |
 | InitFC set interval in DL_Init | next P at least 64 cycles after the last | every set of every port to the cycle | bench `dl_init` |
-| SLVT share | <= 32% of cells | tile 7.2%, spine 2.1%, flat 6.8% | signoff-d (`vt-mix`) |
-| Static IR drop, tile share | <= 0.8% | 0.41% | signoff-tile-d1 |
-| Static IR drop, top share | <= 2.2% | own estimate 1.34% VDD, 1.39% VSS (sum with the tile 1.75% and 1.80%, limit 3%); sign-off's point-load figure stays a tool item (6.38%) | signoff-d, signoff-top-d1 |
-| Design rules | no judged marker | none at either level | signoff-tile-d1, signoff-top-d1 |
-| Line and branch coverage | >= 90% | tile 99.86% and 99.52%, top 99.87% and 99.54% | signoff-tile-d1, signoff-top-d1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 90.0% and 95.0% (survivors 10, 12, 29, 90), top 93.3% and 95.0% (survivors 0, 5, 93), with the tests added after signoff-d (86.7%, 95.0% and 93.3%, 90.0% there) | mutants-e-tile, mutants-e-top |
-| Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-d1, signoff-top-d1 |
-| Tile power (revision B) | <= 38.0 mW | 39.23 mW, open | signoff-tile-d1 |
-| Subsystem power (revision B) | <= 330 mW | 334.2 mW, open | signoff-top-d1 |
-| Hold cells, tile (revision B) | <= 1,000 | 1,923, open | signoff-d (`revision-report`) |
-| Hold cells, top level (revision B) | <= 2,000 | 1,717 | signoff-d (`revision-report`) |
-| Core-clock register skew at SS, tile (revision B) | <= 50 ps | 79.2 ps, open | signoff-d (`revision-report`) |
-| Placed cells, both levels (revision B) | <= 425,000 (tile 48,750, top level 35,000) | 412,758 (47,936 and 29,270) | signoff-tile-d1, signoff-top-d1 |
-| Global-route overflow before detailed routing (revision B) | 0 at both levels | 0 and 0 | signoff-d (`revision-report`) |
-| Spare cells (revision B) | about 1% of the tile's cells in every zone, within about 30 um of any register | worst group 25.1 um in the tile; spare-check passes at both levels | signoff-d (`spare-check`, `spare-check-top`) |
+| SLVT share | <= 32% of cells | tile 5.3%, spine 2.1%, flat 5.1% | signoff-e (`vt-mix`) |
+| Static IR drop, tile share | <= 0.8% | 0.59% (VSS, at two RAM clock buffers in the top row; VDD 0.41%) | signoff-tile-e1 |
+| Static IR drop, top share | <= 2.2% | own estimate 1.35% VDD, 1.38% VSS (sum with the tile 1.95% and 1.97%, limit 3%); sign-off's point-load figure stays a tool item (6.39%) | signoff-e, signoff-top-e1 |
+| Design rules | no judged marker | none at either level | signoff-tile-e1, signoff-top-e1 |
+| Line and branch coverage | >= 90% | tile 99.86% and 99.52%, top 99.87% and 99.54% | signoff-tile-e1, signoff-top-e1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 90.0% and 95.0% (survivors 10, 12, 29, 90), top 93.3% and 100% (survivors 0, 5) | signoff-tile-e1, signoff-top-e1 |
+| Equivalence with the RTL | proven | both levels' final netlists, clock gates included, equal to their synthesis and the RTL | signoff-tile-e1, signoff-top-e1 |
+| Tile power (revision B) | <= 38.0 mW | 39.34 mW, open | signoff-tile-e1 |
+| Subsystem power (revision B) | <= 330 mW | 335.6 mW, open | signoff-top-e1 |
+| Hold cells, tile (revision B) | <= 1,000 | 1,589, open | signoff-e (`revision-report`) |
+| Hold cells, top level (revision B) | <= 2,000 | 1,737 | signoff-e (`revision-report`) |
+| Core-clock register skew at SS, tile (revision B) | <= 50 ps | 92.1 ps (59.1 ps over the flops alone), open | signoff-e (`revision-report`) |
+| Placed cells, both levels (revision B) | <= 425,000 (tile 48,750, top level 35,000) | 410,509 (47,634 and 29,437) | signoff-tile-e1, signoff-top-e1 |
+| Global-route overflow before detailed routing (revision B) | 0 at both levels | 0 and 0 | signoff-e (`revision-report`) |
+| Spare cells (revision B) | about 1% of the tile's cells in every zone, within about 30 um of any register | worst group 22.9 um in the tile; spare-check passes at both levels | signoff-e (`spare-check`, `spare-check-top`) |
 
 The open items, each in `signoff/pending`:
 
-- The tile's power goal: 39.23 mW against 38.0 mW (release 1.2: 40.34 mW).
+- The tile's power goal: 39.34 mW against 38.0 mW (release 1.2: 40.34 mW).
   Clock gating of every enable set of eight (run gating-1), of the sets whose
   enable is on in at most a fifth of the cycles (gating-2), and the revision's
   tree, scan order and hold repair (signoff-tile-b2) each fell short. The
   flops that are clocked in every cycle, the RAMs at their specified 14.1 mW
   and the clock network remain (record *Tile power, revision B*).
-- The subsystem's power goal: 334.2 mW against 330 mW, which follows from
-  the tile's.
-- The tile's hold cells (1,923 against 1,000) and core-clock skew (79.2 ps
-  against 50 ps), from the revision report. Most hold cells sit on the lane
-  data inputs, whose minimum input delay the constraints keep; the skew comes
-  from the RAM clock lead and the gated branches.
+- The subsystem's power goal: 335.6 mW against 330 mW, which follows from
+  the tile's (314.7 mW in the eight tiles).
+- The tile's hold cells (1,589 against 1,000) and core-clock skew (92.1 ps
+  against 50 ps; 59.1 ps over the flops alone), from the revision report.
+  Most hold cells sit on the lane data inputs, whose minimum input delay the
+  constraints keep; the skew comes from the RAM clock lead and the gated
+  branches, and moves by tens of picoseconds between placements.
 - `ir` at the subsystem, a tool item, tried again with signoff 1.6d: the
   command draws each tile's whole power at one point at its centre, and the
-  drop peaks at the V6 vias there (6.38% VDD and 5.83% VSS, against 2.2%).
-  The project's own estimate (`make top-drop`), which draws each tile's
-  current where it enters the tile's pins, stands in for it: 1.34% (VDD) and
-  1.39% (VSS) on the top grid, 1.75% and 1.80% with the tile's own 0.41%,
-  within 2.2%, 0.8% and 3.0%.
-- The tile's setup slack is +4.6 ps at SS, the thinnest margin of the design.
+  drop peaks at the V6 vias there (6.39% VDD and 5.84% VSS, against 2.2%). The
+  project's own estimate (`make top-drop`), which draws each tile's current
+  where it enters the tile's pins, stands in for it: 1.35% (VDD) and 1.38%
+  (VSS) on the top grid, 1.95% and 1.97% with the tile's own 0.59%, within
+  2.2%, 0.8% and 3.0%.
+- The tile's setup slack is +5.4 ps at SS, the thinnest margin of the design.
 - The reset ports carry no input delay, so the router does not time the
   first stages of the two reset synchronizers that assert at a clock edge,
   which take a reset port at their D pins. Sign-off times them against the
   reset spread bound, and the placed-design check names them (`667ad3b`).
-  The layouts of the second repairs kept signoff-c's constraints, so the
-  reset ports still carry no input delay.
-- Mutant 93 of the top draw (the transmit framer's replay mark never set)
-  survives because the RTL deviates from *Transmit framing* in that one
-  case: after a NAK or timer try that starts no replay while a TLP is
-  outstanding, the RTL keeps the mark and holds the SKP interval at 37
-  blocks where the specification asks for EDS at beat 123; the mutant does
-  what the specification says. Of the other survivors, tile 12 and 90 and top
-  0 and 5 are not observable at the ports (by reasoning and side-by-side
-  simulation), tile 29 only in four-state simulation, and tile 10 is open.
-  These and the other weaknesses of the testbench are listed in
-  [doc/verification.rst](doc/verification.rst).
-- The bench's twelve runs take 42 to 46 s together at sign-off, over the
-  40 s that the specification aims at.
+  The layouts of the second and third repairs kept signoff-c's constraints,
+  so the reset ports still carry no input delay.
+- Mutant survivors: tile 12 and 90 and top 0 and 5 are not observable at the
+  ports (by reasoning and side-by-side simulation), tile 29 only in
+  four-state simulation, and tile 10 is open. These and the other weaknesses
+  of the testbench are listed in [doc/verification.rst](doc/verification.rst).
+- The bench's twelve runs take 48 to 52 s together at sign-off, over the
+  40 s that the specification aims at; the tests of the third repairs
+  lengthen runs buffer_errors and errors.
 
 Figures that rest on the RAMs' typical-only Liberty (paths into or out of a
 RAM, power and drop) are estimates.
