@@ -172,3 +172,12 @@ tables.
 The tile's hold cells fell from 1,923 to 1,589 and its core-clock spread at
 SS rose from 79.2 to 92.1 ps (59.1 ps over the flops alone) with the new
 placement; both stay open, with the causes given before.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a shallow clone of ``c25f97a`` without tags, as CI checks
+out, passed in 38 minutes at three threads a group: the tile bench in 14
+minutes, the top bench, coverage and mutant draw in 37 (survivors 0 and 5, as
+in signoff-top-e1), the placed tile's checks, equivalence and early sign-off
+in 9, and the unit benches.
